@@ -1,0 +1,1975 @@
+// ============================================================================
+// mie_tb.sv
+// Self-checking top-level testbench of the engine
+// ============================================================================
+
+module mie_tb;
+
+  import mie_tb_pkg::*;
+  import mie_ref_model_pkg::*;
+
+  localparam int HIT_LATENCY     = 7;
+  localparam int LINK_SLACK      = 3;
+  localparam int RESET_SLACK     = 3;
+  localparam int CORE_RESET_MIN  = 64;
+  localparam int APB_RESET_MIN   = 4;
+  localparam int START_LIMIT     = 600;
+  localparam int WAIT_LIMIT      = 20000;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic         core_clk    = 1'b0;
+  logic         apb_clk     = 1'b0;
+  logic         core_rst_n  = 1'b0;
+  logic         apb_rst_n   = 1'b0;
+
+  logic         fe_req_valid;
+  logic         fe_req_ready;
+  logic [39:0]  fe_req_addr;
+  logic [7:0]   fe_req_id;
+  logic         fe_req_write;
+  logic         fe_rsp_valid;
+  logic         fe_rsp_ready;
+  logic [7:0]   fe_rsp_id;
+  logic [55:0]  fe_rsp_counter;
+  logic [2:0]   fe_rsp_status;
+  logic         fe_link_up;
+
+  logic         dram_rd_req_valid;
+  logic         dram_rd_req_ready;
+  logic [33:0]  dram_rd_req_addr;
+  logic [7:0]   dram_rd_req_tag;
+  logic         dram_rd_valid;
+  logic         dram_rd_ready;
+  logic [255:0] dram_rd_data;
+  logic [7:0]   dram_rd_tag;
+  logic         dram_rd_half;
+  logic         dram_wr_valid;
+  logic         dram_wr_ready;
+  logic [34:0]  dram_wr_addr;
+  logic [255:0] dram_wr_data;
+  logic         dram_wr_done;
+  logic         dram_link_up;
+  logic         dram_peer_up;
+
+  logic         aes_req_valid;
+  logic [127:0] aes_req_data;
+  logic [7:0]   aes_req_tag;
+  logic         aes_req_credit;
+  logic         aes_rsp_valid;
+  logic [127:0] aes_rsp_pad;
+  logic [7:0]   aes_rsp_tag;
+  logic         aes_rsp_credit;
+  logic         aes_link_up;
+  logic         aes_peer_up;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en     = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  logic [15:0]  scan_out;
+
+  // ==========================================================================
+  // Design and neighbours
+  // ==========================================================================
+
+  mie dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .apb_clk           (apb_clk),
+    .apb_rst_n         (apb_rst_n),
+    .fe_req_valid      (fe_req_valid),
+    .fe_req_ready      (fe_req_ready),
+    .fe_req_addr       (fe_req_addr),
+    .fe_req_id         (fe_req_id),
+    .fe_req_write      (fe_req_write),
+    .fe_rsp_valid      (fe_rsp_valid),
+    .fe_rsp_ready      (fe_rsp_ready),
+    .fe_rsp_id         (fe_rsp_id),
+    .fe_rsp_counter    (fe_rsp_counter),
+    .fe_rsp_status     (fe_rsp_status),
+    .fe_link_up        (fe_link_up),
+    .dram_rd_req_valid (dram_rd_req_valid),
+    .dram_rd_req_ready (dram_rd_req_ready),
+    .dram_rd_req_addr  (dram_rd_req_addr),
+    .dram_rd_req_tag   (dram_rd_req_tag),
+    .dram_rd_valid     (dram_rd_valid),
+    .dram_rd_ready     (dram_rd_ready),
+    .dram_rd_data      (dram_rd_data),
+    .dram_rd_tag       (dram_rd_tag),
+    .dram_rd_half      (dram_rd_half),
+    .dram_wr_valid     (dram_wr_valid),
+    .dram_wr_ready     (dram_wr_ready),
+    .dram_wr_addr      (dram_wr_addr),
+    .dram_wr_data      (dram_wr_data),
+    .dram_wr_done      (dram_wr_done),
+    .dram_link_up      (dram_link_up),
+    .dram_peer_up      (dram_peer_up),
+    .aes_req_valid     (aes_req_valid),
+    .aes_req_data      (aes_req_data),
+    .aes_req_tag       (aes_req_tag),
+    .aes_req_credit    (aes_req_credit),
+    .aes_rsp_valid     (aes_rsp_valid),
+    .aes_rsp_pad       (aes_rsp_pad),
+    .aes_rsp_tag       (aes_rsp_tag),
+    .aes_rsp_credit    (aes_rsp_credit),
+    .aes_link_up       (aes_link_up),
+    .aes_peer_up       (aes_peer_up),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  mie_dram_model u_dram (
+    .clk               (core_clk),
+    .dram_rd_req_valid (dram_rd_req_valid),
+    .dram_rd_req_ready (dram_rd_req_ready),
+    .dram_rd_req_addr  (dram_rd_req_addr),
+    .dram_rd_req_tag   (dram_rd_req_tag),
+    .dram_rd_valid     (dram_rd_valid),
+    .dram_rd_ready     (dram_rd_ready),
+    .dram_rd_data      (dram_rd_data),
+    .dram_rd_tag       (dram_rd_tag),
+    .dram_rd_half      (dram_rd_half),
+    .dram_wr_valid     (dram_wr_valid),
+    .dram_wr_ready     (dram_wr_ready),
+    .dram_wr_addr      (dram_wr_addr),
+    .dram_wr_data      (dram_wr_data),
+    .dram_wr_done      (dram_wr_done),
+    .dram_link_up      (dram_link_up),
+    .dram_peer_up      (dram_peer_up)
+  );
+
+  mie_aes_model u_aes (
+    .clk            (core_clk),
+    .aes_req_valid  (aes_req_valid),
+    .aes_req_data   (aes_req_data),
+    .aes_req_tag    (aes_req_tag),
+    .aes_req_credit (aes_req_credit),
+    .aes_rsp_valid  (aes_rsp_valid),
+    .aes_rsp_pad    (aes_rsp_pad),
+    .aes_rsp_tag    (aes_rsp_tag),
+    .aes_rsp_credit (aes_rsp_credit),
+    .aes_link_up    (aes_link_up),
+    .aes_peer_up    (aes_peer_up)
+  );
+
+  mie_apb_driver u_apb (
+    .apb_clk     (apb_clk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  mie_ref_model model;
+
+  // ==========================================================================
+  // Front end: requests
+  // ==========================================================================
+
+  typedef struct {
+    bit [39:0] address;
+    bit        write;
+  } request_t;
+
+  typedef struct {
+    bit [39:0]       address;
+    bit              write;
+    bit [2:0]        status;
+    bit [55:0]       counter;
+    longint unsigned accepted;
+    int unsigned     order;
+    bit              fast;
+    bit              timed;
+  } pending_t;
+
+  request_t        request_queue [$];
+  pending_t        pending [256];
+  bit              pending_valid [256];
+  int              pending_count          = 0;
+  int unsigned     line_accepted [bit [33:0]];
+  int unsigned     line_answered [bit [33:0]];
+
+  request_t        presented;
+  bit              presenting             = 1'b0;
+  bit [7:0]        presented_id           = '0;
+  bit [7:0]        next_id                = '0;
+  bit              ready_at_negedge       = 1'b0;
+  bit              ready_sampled          = 1'b0;
+
+  bit              frontend_enable        = 1'b0;
+  bit              monitor_on             = 1'b0;
+  bit              core_in_reset          = 1'b1;
+  int              core_reset_edges       = 0;
+  int              request_gap_percent    = 0;
+  int              response_ready_percent = 100;
+  bit              response_hold          = 1'b0;
+  bit              latency_window         = 1'b0;
+
+  // statistics
+  longint unsigned accepted_total         = 0;
+  longint unsigned checked_total          = 0;
+  longint unsigned fail_responses         = 0;
+  longint unsigned fail_responses_apb     = 0;
+  longint unsigned bad_fetches_at_reset   = 0;
+  longint unsigned bad_fetches_at_apb     = 0;
+  longint unsigned last_ready_low         = 0;
+  int              worst_timed_latency    = 0;
+  int              most_pending           = 0;
+  int              fast_checked           = 0;
+
+  // held response
+  bit              response_held          = 1'b0;
+  bit [7:0]        held_id;
+  bit [55:0]       held_counter;
+  bit [2:0]        held_status;
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      pending_valid[i] = 1'b0;
+    end
+    fe_req_valid = 1'b0;
+    fe_req_addr  = '0;
+    fe_req_id    = '0;
+    fe_req_write = 1'b0;
+    fe_rsp_ready = 1'b0;
+  end
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic longint unsigned random_below(longint unsigned limit);
+    longint unsigned value;
+    value = {$urandom(), $urandom()};
+    return value % limit;
+  endfunction
+
+  function automatic void send(bit [39:0] address, bit write);
+    request_t request;
+    request.address = address;
+    request.write = write;
+    request_queue.push_back(request);
+  endfunction
+
+  // Bits 5:0 are ignored by the engine, so they carry noise.
+  function automatic void send_line(bit [29:0] line, bit write);
+    send({window_base, line, 6'($urandom())}, write);
+  endfunction
+
+  function automatic bit allocate_id(output bit [7:0] id);
+    for (int i = 0; i < 256; i++) begin
+      if (!pending_valid[next_id]) begin
+        id = next_id;
+        next_id++;
+        return 1'b1;
+      end
+      next_id++;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_pending();
+    for (int i = 0; i < 256; i++) begin
+      pending_valid[i] = 1'b0;
+    end
+    pending_count = 0;
+    line_accepted.delete();
+    line_answered.delete();
+    response_held = 1'b0;
+  endfunction
+
+  // Request changes at the falling edge, so that a ready that followed
+  // fe_req_valid combinationally would show before the next rising edge.
+  always @(negedge core_clk) begin
+    ready_at_negedge = fe_req_ready;
+    ready_sampled = 1'b1;
+    if (!frontend_enable) begin
+      presenting   = 1'b0;
+      fe_req_valid = 1'b0;
+      fe_rsp_ready = 1'b0;
+    end else begin
+      if (!presenting && request_queue.size() != 0 && !chance(request_gap_percent)) begin
+        if (allocate_id(presented_id)) begin
+          presented = request_queue.pop_front();
+          presenting = 1'b1;
+        end
+      end
+      fe_req_valid = presenting;
+      if (presenting) begin
+        fe_req_addr  = presented.address;
+        fe_req_id    = presented_id;
+        fe_req_write = presented.write;
+      end
+      fe_rsp_ready = !response_hold && chance(response_ready_percent);
+    end
+  end
+
+  // ==========================================================================
+  // Front end: acceptance and responses
+  // ==========================================================================
+
+  function automatic void accept_request();
+    pending_t  entry;
+    bit [33:0] line_key;
+    entry.address  = presented.address;
+    entry.write    = presented.write;
+    entry.accepted = cycle;
+    entry.timed    = latency_window;
+    entry.fast     = model.summary_elided(presented.address, presented.write)
+                     && cycle - last_ready_low > 64;
+    model.predict(presented.address, presented.write, entry.status, entry.counter);
+    line_key = presented.address[39:6];
+    entry.order = line_accepted.exists(line_key) ? line_accepted[line_key] : 0;
+    line_accepted[line_key] = entry.order + 1;
+    if (verbose) begin
+      $display("[%0d] accept ID %0d %s %h expect %0d/%0d", cycle, presented_id,
+               presented.write ? "write" : "read", presented.address, entry.status, entry.counter);
+    end
+    pending[presented_id] = entry;
+    pending_valid[presented_id] = 1'b1;
+    pending_count++;
+    accepted_total++;
+    presenting = 1'b0;
+    if (pending_count > most_pending) begin
+      most_pending = pending_count;
+    end
+  endfunction
+
+  function automatic void take_response();
+    pending_t    entry;
+    bit [33:0]   line_key;
+    int unsigned answered;
+    int          latency;
+
+    if (!pending_valid[fe_rsp_id]) begin
+      bench_error($sformatf("response with ID %0d, which is not outstanding", fe_rsp_id));
+      return;
+    end
+    entry = pending[fe_rsp_id];
+    if (verbose) begin
+      $display("[%0d] response ID %0d status %0d counter %0d", cycle, fe_rsp_id, fe_rsp_status,
+               fe_rsp_counter);
+    end
+    pending_valid[fe_rsp_id] = 1'b0;
+    pending_count--;
+    checked_total++;
+    latency = int'(cycle - entry.accepted);
+
+    line_key = entry.address[39:6];
+    answered = line_answered.exists(line_key) ? line_answered[line_key] : 0;
+    if (entry.order != answered) begin
+      bench_error($sformatf("ID %0d (%s %h) answered out of order on its line",
+                            fe_rsp_id, entry.write ? "write" : "read", entry.address));
+    end
+    line_answered[line_key] = answered + 1;
+
+    if (fe_rsp_status != entry.status || fe_rsp_counter != entry.counter) begin
+      bench_error($sformatf("ID %0d (%s %h): status %0d counter %0d, expected status %0d counter %0d",
+                            fe_rsp_id, entry.write ? "write" : "read", entry.address,
+                            fe_rsp_status, fe_rsp_counter, entry.status, entry.counter));
+    end
+    if (fe_rsp_status == STATUS_INTEGRITY_FAIL) begin
+      fail_responses++;
+      fail_responses_apb++;
+    end
+
+    if (entry.timed && latency > worst_timed_latency) begin
+      worst_timed_latency = latency;
+    end
+    if (entry.fast && last_ready_low < entry.accepted) begin
+      fast_checked++;
+      if (latency != HIT_LATENCY) begin
+        bench_error($sformatf("ID %0d: read elided by the summary answered after %0d cycles",
+                              fe_rsp_id, latency));
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+
+    if (!core_rst_n) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (!monitor_on && core_reset_edges > RESET_SLACK) begin
+      monitor_on = 1'b1;
+      u_dram.checks_on = 1'b1;
+      u_aes.checks_on = 1'b1;
+    end
+
+    if (monitor_on) begin
+      if (!core_in_reset) begin
+        // accepted requests
+        if (ready_sampled && fe_req_ready != ready_at_negedge) begin
+          bench_error("fe_req_ready changed between edges with the request inputs");
+        end
+        if (fe_req_valid && fe_req_ready) begin
+          accept_request();
+        end
+
+        // responses
+        if (response_held) begin
+          if (!fe_rsp_valid || fe_rsp_id != held_id || fe_rsp_counter != held_counter
+              || fe_rsp_status != held_status) begin
+            bench_error("response changed or dropped before it was taken");
+          end
+        end
+        response_held = 1'b0;
+        if (fe_rsp_valid && fe_rsp_ready) begin
+          take_response();
+        end else if (fe_rsp_valid) begin
+          response_held = 1'b1;
+          held_id       = fe_rsp_id;
+          held_counter  = fe_rsp_counter;
+          held_status   = fe_rsp_status;
+        end
+        if (!fe_rsp_ready) begin
+          last_ready_low = cycle;
+        end
+      end
+
+      // link and ready rules
+      if (fe_req_ready && !fe_link_up) begin
+        bench_error("fe_req_ready high while fe_link_up is low");
+      end
+      if (fe_req_ready && (u_dram.down_edges > LINK_SLACK || u_aes.down_edges > LINK_SLACK)) begin
+        bench_error("fe_req_ready high while the south or east port is down");
+      end
+      if ((dram_link_up || aes_link_up) && !fe_link_up) begin
+        bench_error("a port link-up is high while fe_link_up is low");
+      end
+      if (core_reset_edges > RESET_SLACK
+          && (fe_link_up || dram_link_up || aes_link_up || fe_req_ready)) begin
+        bench_error("link-up or fe_req_ready still high three cycles into a core reset");
+      end
+    end
+    ready_sampled = 1'b0;
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  function automatic void phase(string name);
+    $display("[%0d] %s", cycle, name);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Fails only when no request is accepted or answered for the given cycles.
+  task automatic wait_answered(int limit = WAIT_LIMIT);
+    int              waited;
+    longint unsigned progress;
+    waited = 0;
+    progress = accepted_total + checked_total;
+    while (request_queue.size() != 0 || presenting || pending_count != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (accepted_total + checked_total != progress) begin
+        progress = accepted_total + checked_total;
+        waited = 0;
+      end
+      if (waited > limit) begin
+        bench_error($sformatf("%0d requests unanswered and %0d waiting, no progress for %0d cycles",
+                              pending_count, request_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Answered, DRAM and AES idle, and every write done, for 16 cycles in a row.
+  task automatic wait_quiet(int limit = WAIT_LIMIT);
+    int waited;
+    int calm;
+    wait_answered(limit);
+    waited = 0;
+    calm = 0;
+    while (calm < 16) begin
+      @(posedge core_clk);
+      waited++;
+      if (u_dram.idle() && u_aes.idle() && !dram_wr_valid && !dram_rd_req_valid && !aes_req_valid) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (waited > limit) begin
+        bench_error("south or east port still busy with no request outstanding");
+        return;
+      end
+    end
+
+    // Every pad buffer entry is free at rest, so all 16 credits are out.
+    if (u_aes.up_edges > 64 && u_aes.response_credits != PAD_CREDITS) begin
+      bench_error($sformatf("%0d pad response credits granted at rest, expected %0d",
+                            u_aes.response_credits, PAD_CREDITS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error != expect_error) begin
+      bench_error($sformatf("APB write of %h to %h: pslverr %0d, expected %0d",
+                            data, address, error, expect_error));
+    end
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    u_apb.read(address, data, error);
+    if (error) begin
+      bench_error($sformatf("APB read of %h: unexpected pslverr", address));
+    end
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = '1);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      bench_error($sformatf("register %h reads %h, expected %h under mask %h",
+                            address, data, value, mask));
+    end
+  endtask
+
+  // The first access after an APB reset may be refused with pslverr while the
+  // port is still held in its synchronised reset; one that completes must be right.
+  task automatic first_read_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = '1);
+    bit [31:0] data;
+    bit        error;
+    u_apb.read(address, data, error);
+    if (!error && (data & mask) != (value & mask)) begin
+      bench_error($sformatf("register %h read in the first cycle after an APB reset: %h, expected %h",
+                            address, data, value));
+    end
+  endtask
+
+  task automatic status_expect(bit key_valid, bit locked, bit running);
+    reg_expect(REG_STATUS, {29'd0, running, locked, key_valid}, 32'h7);
+  endtask
+
+  // ==========================================================================
+  // Resets and start-up
+  // ==========================================================================
+
+  function automatic void core_reset_begin();
+    frontend_enable = 1'b0;
+    core_in_reset = 1'b1;
+    request_queue.delete();
+    clear_pending();
+    model.clear();
+    failing.delete();
+  endfunction
+
+  function automatic void core_reset_end();
+    u_dram.core_reset_clear();
+    bad_fetches_at_reset = u_dram.bad_fetches;
+    bad_fetches_at_apb = u_dram.bad_fetches;
+    fail_responses = 0;
+    fail_responses_apb = 0;
+    core_in_reset = 1'b0;
+    frontend_enable = 1'b1;
+  endfunction
+
+  // Assert at a random point of the cycle and hold for the given core cycles.
+  task automatic core_reset(int length = CORE_RESET_MIN);
+    #($urandom_range(900) * period_ns / 1000.0);
+    core_reset_begin();
+    core_rst_n = 1'b0;
+    repeat (length) @(posedge core_clk);
+    #($urandom_range(900) * period_ns / 1000.0);
+    core_rst_n = 1'b1;
+    core_reset_end();
+  endtask
+
+  task automatic apb_reset(int length = APB_RESET_MIN);
+    #($urandom_range(9000) / 1000.0);
+    apb_rst_n = 1'b0;
+    bad_fetches_at_apb = u_dram.bad_fetches;
+    fail_responses_apb = 0;
+    repeat (length) @(posedge apb_clk);
+    #($urandom_range(9000) / 1000.0);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      core_reset(CORE_RESET_MIN + $urandom_range(8));
+      begin
+        #($urandom_range(20000) / 1000.0);
+        apb_reset(APB_RESET_MIN + $urandom_range(2));
+      end
+    join
+  endtask
+
+  // Writes the bases and key and leaves START to the caller.
+  task automatic load_configuration(bit [3:0] window, bit [5:0] tree, bit [63:0] key);
+    reg_write(REG_WINDOW_BASE, {28'd0, window});
+    reg_write(REG_TREE_BASE, {26'd0, tree});
+    reg_write(REG_KEY_LO, key[31:0]);
+    reg_write(REG_KEY_HI, key[63:32]);
+    window_base = window;
+    tree_base = tree;
+    hash_key = key;
+  endtask
+
+  // fe_link_up and STATUS.RUNNING both within the start-up budget of START.
+  task automatic wait_running();
+    longint unsigned deadline;
+    longint unsigned read_start;
+    bit [31:0]       status;
+    deadline = cycle + START_LIMIT;
+    status = '0;
+    while (!status[STATUS_RUNNING]) begin
+      read_start = cycle;
+      reg_read(REG_STATUS, status);
+      if (read_start > deadline) begin
+        bench_error($sformatf("STATUS.RUNNING not set %0d cycles after CTRL.START", START_LIMIT));
+        return;
+      end
+    end
+    if (!fe_link_up || !dram_link_up || !aes_link_up) begin
+      bench_error("STATUS.RUNNING set while a link-up output is low");
+    end
+  endtask
+
+  task automatic configure(bit [3:0] window, bit [5:0] tree, bit [63:0] key);
+    load_configuration(window, tree, key);
+    status_expect(1'b1, 1'b0, 1'b0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_running();
+    status_expect(1'b1, 1'b1, 1'b1);
+  endtask
+
+  function automatic bit [63:0] random_key();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic bit [3:0] random_window();
+    return 4'($urandom());
+  endfunction
+
+  // The tree never overlaps the window, so a stray write is not hidden.
+  function automatic bit [5:0] random_tree(bit [3:0] window);
+    bit [5:0] tree;
+    tree = 6'($urandom());
+    while (tree[5:2] == window) begin
+      tree = 6'($urandom());
+    end
+    return tree;
+  endfunction
+
+  task automatic bring_up();
+    bit [3:0] window;
+    window = random_window();
+    configure(window, random_tree(window), random_key());
+  endtask
+
+  // ==========================================================================
+  // Neighbour profiles
+  // ==========================================================================
+
+  task automatic dram_profile(int latency_min, int latency_max, int request_ready,
+                              int write_ready, int beat_valid);
+    u_dram.latency_min = latency_min;
+    u_dram.latency_max = latency_max;
+    u_dram.request_ready_percent = request_ready;
+    u_dram.write_ready_percent = write_ready;
+    u_dram.beat_valid_percent = beat_valid;
+  endtask
+
+  task automatic aes_profile(int latency_min, int latency_max, int credit, int response);
+    u_aes.latency_min = latency_min;
+    u_aes.latency_max = latency_max;
+    u_aes.credit_percent = credit;
+    u_aes.response_percent = response;
+  endtask
+
+  task automatic fast_neighbours();
+    dram_profile(4, 12, 100, 100, 100);
+    u_dram.done_delay_min = 2;
+    u_dram.done_delay_max = 8;
+    aes_profile(4, 10, 100, 100);
+    u_aes.credit_limit = 32;
+  endtask
+
+  task automatic brisk_neighbours();
+    dram_profile(6, 20, 90, 90, 100);
+    u_dram.done_delay_min = 2;
+    u_dram.done_delay_max = 10;
+    aes_profile(4, 12, 90, 100);
+    u_aes.credit_limit = 24;
+  endtask
+
+  task automatic normal_neighbours();
+    dram_profile(20, 60, 80, 80, 90);
+    u_dram.done_delay_min = 4;
+    u_dram.done_delay_max = 30;
+    aes_profile(8, 40, 60, 90);
+    u_aes.credit_limit = 24;
+  endtask
+
+  // ==========================================================================
+  // Background traffic
+  // ==========================================================================
+
+  bit              traffic_on         = 1'b0;
+  bit [29:0]       traffic_base       = '0;
+  longint unsigned traffic_span       = 1024;
+  int              traffic_write      = 33;
+  int              traffic_outside    = 0;
+  int              traffic_depth      = 2;
+
+  // Leaves that share a few cache sets, so most of their accesses miss.
+  longint unsigned conflict_leaf      = 0;
+  int              conflict_sets      = 4;
+  int              conflict_ways      = 12;
+  int              traffic_conflict   = 0;
+
+  function automatic void conflict_setup(int sets, int ways);
+    conflict_sets = sets;
+    conflict_ways = ways;
+    conflict_leaf = random_below((64'd1 << 27) - 128 * 64'(ways) - 64'(sets));
+  endfunction
+
+  function automatic bit [29:0] conflict_line();
+    longint unsigned leaf;
+    leaf = conflict_leaf + 64'($urandom_range(conflict_sets - 1))
+           + 128 * 64'($urandom_range(conflict_ways - 1));
+    return 30'(leaf * 8 + 64'($urandom_range(7)));
+  endfunction
+
+  function automatic void send_random();
+    bit [3:0] outside;
+    if (chance(traffic_outside)) begin
+      outside = window_base + 4'(1 + $urandom_range(14));
+      send({outside, 30'($urandom()), 6'($urandom())}, chance(traffic_write));
+    end else if (chance(traffic_conflict)) begin
+      send_line(conflict_line(), chance(traffic_write));
+    end else begin
+      send_line(traffic_base + 30'(random_below(traffic_span)), chance(traffic_write));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (traffic_on && frontend_enable) begin
+      while (request_queue.size() < traffic_depth) begin
+        send_random();
+      end
+    end
+  end
+
+  task automatic traffic(bit [29:0] base, longint unsigned span, int write_percent, int cycles);
+    traffic_base = base;
+    traffic_span = span;
+    traffic_write = write_percent;
+    traffic_on = 1'b1;
+    wait_cycles(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Eviction
+  // ==========================================================================
+
+  function automatic int unsigned writeback_count(bit [33:0] node);
+    return writebacks.exists(node) ? writebacks[node] : 0;
+  endfunction
+
+  function automatic bit written_back_since(bit [33:0] node, longint unsigned since);
+    return last_writeback.exists(node) && last_writeback[node] > since;
+  endfunction
+
+  // Writes lines under other nodes of the same cache set until the node has
+  // been written back after the given cycle and its beats are done. The node
+  // must have been dirty at that cycle, with its older writebacks finished,
+  // and no request may enter its subtree meanwhile, so it is then off chip.
+  task automatic evict_node(int level, longint unsigned index, longint unsigned since);
+    bit [33:0]       node;
+    longint unsigned stride;
+    longint unsigned nodes;
+    longint unsigned other;
+    int              shift;
+    node = node_address(level, index);
+    stride = (level == LEAF_LEVEL) ? 128 : 32;
+    nodes = 64'd1 << (3 * level);
+    shift = 30 - 3 * level;
+    if (written_back_since(node, since) && u_dram.node_quiet(node)) begin
+      return;
+    end
+    for (int round = 0; round < 40; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        other = (index + stride * (1 + random_below(31))) % nodes;
+        send_line(30'((other << shift) + random_below(64'd1 << shift)), 1'b1);
+      end
+      wait_answered();
+      for (int waited = 0; waited < 300; waited++) begin
+        if (written_back_since(node, since) && u_dram.node_quiet(node)) begin
+          return;
+        end
+        @(posedge core_clk);
+      end
+    end
+    bench_error($sformatf("node %h of level %0d was not written back", node, level));
+  endtask
+
+  // Writes to lines of one leaf, then evicts it and leaves it off chip.
+  task automatic write_and_evict(bit [29:0] lines [$]);
+    longint unsigned mark;
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b1);
+    end
+    wait_quiet();
+    mark = cycle;
+    evict_node(LEAF_LEVEL, 64'(lines[0] >> 3), mark);
+  endtask
+
+  function automatic bit [33:0] leaf_node(bit [29:0] line);
+    return path_address(line, LEAF_LEVEL);
+  endfunction
+
+  function automatic bit [29:0] random_line();
+    return 30'($urandom());
+  endfunction
+
+  // ==========================================================================
+  // Failure registers
+  // ==========================================================================
+
+  // The failure registers cross into apb_clk, so they are read once the
+  // crossing has had 20 apb_clk cycles to settle. FAIL_COUNT may count failed
+  // fetches or failed responses, and an APB reset alone may or may not clear it.
+  task automatic fail_registers_expect(bit [33:0] node);
+    bit [31:0]       count;
+    longint unsigned counts [4];
+    longint unsigned low;
+    longint unsigned high;
+    repeat (20) @(posedge apb_clk);
+    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    reg_expect(REG_FAIL_ADDR_LO, node[31:0]);
+    reg_expect(REG_FAIL_ADDR_HI, {30'd0, node[33:32]}, 32'h3);
+    reg_read(REG_FAIL_COUNT, count);
+    counts[0] = u_dram.bad_fetches - bad_fetches_at_reset;
+    counts[1] = fail_responses;
+    counts[2] = u_dram.bad_fetches - bad_fetches_at_apb;
+    counts[3] = fail_responses_apb;
+    low = counts[0];
+    high = counts[0];
+    foreach (counts[i]) begin
+      low = (counts[i] < low) ? counts[i] : low;
+      high = (counts[i] > high) ? counts[i] : high;
+    end
+    if (64'(count[15:0]) < low || 64'(count[15:0]) > high) begin
+      bench_error($sformatf("FAIL_COUNT %0d, expected %0d to %0d failures", count[15:0], low, high));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint unsigned hot_leaf;
+    longint unsigned start_accepted;
+    longint unsigned start_nodes;
+    longint unsigned start_cycle;
+    longint unsigned nodes;
+    int              window;
+
+    bring_up();
+    window = 4000;
+
+    phase("phase A: hits, two reads to one write over all banks");
+    hot_leaf = random_below(64'd1 << 20) * 128;
+    for (int i = 0; i < 128; i++) begin
+      send_line(30'(((hot_leaf + i) << 3) + $urandom_range(7)), 1'b1);
+    end
+    wait_quiet();
+    traffic_depth = 4;
+    traffic_base = 30'(hot_leaf << 3);
+    traffic_span = 1024;
+    traffic_write = 33;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    latency_window = 1'b1;
+    start_accepted = accepted_total;
+    wait_cycles(window);
+    latency_window = 1'b0;
+    $display("FIGURE lookups_per_kcycle %0d", (accepted_total - start_accepted) * 1000 / window);
+    traffic_on = 1'b0;
+    wait_quiet();
+    $display("FIGURE hit_latency %0d", worst_timed_latency);
+
+    phase("phase B: misses and evictions with fast neighbours");
+    fast_neighbours();
+    conflict_setup(16, 16);
+    for (int way = 0; way < conflict_ways; way++) begin
+      for (int set = 0; set < conflict_sets; set++) begin
+        send_line(30'((conflict_leaf + 64'(set) + 128 * 64'(way)) * 8 + 64'($urandom_range(7))), 1'b1);
+      end
+    end
+    wait_quiet();
+    traffic_conflict = 100;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    start_nodes = u_dram.reads_completed + u_dram.write_beats / 2;
+    start_cycle = cycle;
+    wait_cycles(window);
+    nodes = u_dram.reads_completed + u_dram.write_beats / 2 - start_nodes;
+    $display("FIGURE nodes_per_kcycle %0d", nodes * 1000 / (cycle - start_cycle));
+    traffic_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: elision
+  // ==========================================================================
+
+  // A line under a level-5 node that nothing has written yet.
+  function automatic bit [29:0] fresh_line();
+    bit [29:0] line;
+    line = random_line();
+    while (model.level5_touched.exists(line[29:15])) begin
+      line = random_line();
+    end
+    return line;
+  endfunction
+
+  task automatic test_elision();
+    bit [29:0] line;
+    bit [29:0] leaf_line;
+
+    bring_up();
+
+    phase("never-written lines, answered from the flags");
+    for (int i = 0; i < 24; i++) begin
+      send_line(fresh_line(), 1'b0);
+    end
+    wait_answered();
+
+    phase("first touch, then other lines of the leaf and its neighbours");
+    for (int i = 0; i < 8; i++) begin
+      line = fresh_line();
+      send_line(line, 1'b1);
+      send_line(line, 1'b0);
+      send_line(line ^ 30'd1, 1'b0);
+      send_line(line + 30'd8, 1'b0);
+      send_line(line, 1'b1);
+      wait_answered();
+      send_line(line ^ 30'd4, 1'b0);
+      send_line(line + 30'd64, 1'b0);
+      send_line(line + 30'd8, 1'b1);
+      wait_answered();
+    end
+
+    phase("back to back on never-written nodes");
+    for (int pattern = 0; pattern < 12; pattern++) begin
+      for (int i = 0; i < 2; i++) begin
+        line = fresh_line();
+        case (pattern)
+          0: begin send_line(line, 1'b1); send_line(line, 1'b0); end
+          1: begin send_line(line, 1'b1); send_line(line, 1'b1); end
+          2: begin send_line(line, 1'b0); send_line(line, 1'b1); send_line(line, 1'b0); end
+          3: begin send_line(line, 1'b1); send_line(line ^ 30'd1, 1'b0); end
+          4: begin send_line(line, 1'b1); send_line(line ^ 30'd1, 1'b1); end
+          5: begin send_line(line, 1'b1); send_line(line + 30'd8, 1'b0); end
+          6: begin send_line(line, 1'b1); send_line(line + 30'd8, 1'b1); end
+          7: begin send_line(line, 1'b1); send_line(line + 30'd64, 1'b1); send_line(line, 1'b0); end
+          8: begin send_line(line, 1'b0); send_line(line ^ 30'd1, 1'b0); send_line(line ^ 30'd2, 1'b1);
+                   send_line(line ^ 30'd2, 1'b0); end
+          9: begin send_line(line, 1'b1); send_line(line + 30'd8, 1'b1); send_line(line + 30'd16, 1'b1);
+                   send_line(line, 1'b1); send_line(line + 30'd8, 1'b0); end
+          10: begin send_line(line, 1'b1); send_line(line + 30'd4096, 1'b1); send_line(line, 1'b0);
+                    send_line(line + 30'd4096, 1'b0); end
+          default: begin send_line(line, 1'b1); send_line(line, 1'b1); send_line(line, 1'b1);
+                         send_line(line ^ 30'd7, 1'b0); send_line(line, 1'b0); end
+        endcase
+        wait_answered();
+      end
+    end
+
+    phase("all eight lines of one node, and one line, back to back");
+    for (int round = 0; round < 3; round++) begin
+      leaf_line = fresh_line() & ~30'd7;
+      for (int j = 0; j < 8; j++) begin
+        send_line(leaf_line + 30'(j), 1'b1);
+      end
+      wait_answered();
+      for (int j = 0; j < 8; j++) begin
+        send_line(leaf_line + 30'(j), 1'b1);
+      end
+      for (int j = 0; j < 8; j++) begin
+        send_line(leaf_line + 30'(3), 1'b1);
+      end
+      for (int j = 0; j < 8; j++) begin
+        send_line(leaf_line + 30'(j), 1'b0);
+        send_line(leaf_line + 30'(j), 1'b1);
+      end
+      wait_answered();
+    end
+
+    phase("the same on written leaves that are no longer cached");
+    for (int round = 0; round < 2; round++) begin
+      leaf_line = fresh_line() & ~30'd7;
+      write_and_evict('{leaf_line + 30'd2});
+      send_line(leaf_line + 30'd2, 1'b1);
+      send_line(leaf_line + 30'd2, 1'b0);
+      send_line(leaf_line + 30'd5, 1'b1);
+      for (int j = 0; j < 8; j++) begin
+        send_line(leaf_line + 30'(j), 1'b1);
+      end
+      send_line(leaf_line + 30'd8, 1'b0);
+      send_line(leaf_line + 30'd8, 1'b1);
+      wait_answered();
+    end
+
+    phase("written level-5 node over never-written leaves");
+    line = fresh_line();
+    send_line(line, 1'b1);
+    wait_answered();
+    for (int i = 1; i < 12; i++) begin
+      send_line(line ^ 30'(i * 37), 1'b0);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: evict
+  // ==========================================================================
+
+  task automatic test_evict();
+    bit [29:0]       lines [$];
+    bit [29:0]       line;
+    longint unsigned set_leaf;
+    longint unsigned leaf_p;
+    longint unsigned leaf_q;
+    longint unsigned mark;
+
+    bring_up();
+    normal_neighbours();
+
+    phase("hits on the victims of pending fills");
+    set_leaf = random_below(64'd1 << 20);
+    for (int i = 0; i < 4; i++) begin
+      send_line(30'(((set_leaf + 128 * i) << 3) + 1), 1'b1);
+    end
+    wait_answered();
+    for (int round = 0; round < 12; round++) begin
+      send_line(30'(((set_leaf + 128 * (4 + round)) << 3) + 2), 1'b1);
+      for (int i = 0; i < 4; i++) begin
+        send_line(30'(((set_leaf + 128 * i) << 3) + 1), round % 2 == 0);
+        send_line(30'(((set_leaf + 128 * ((i + round) % 16)) << 3) + 2), 1'b0);
+      end
+    end
+    wait_quiet();
+    for (int i = 0; i < 16; i++) begin
+      send_line(30'(((set_leaf + 128 * i) << 3) + 1), 1'b0);
+      send_line(30'(((set_leaf + 128 * i) << 3) + 2), 1'b1);
+    end
+    wait_quiet();
+
+    phase("write hits to two ways of one set, then their eviction");
+    leaf_p = random_below(64'd1 << 20);
+    leaf_q = leaf_p + 128;
+    send_line(30'(leaf_p << 3), 1'b1);
+    send_line(30'(leaf_q << 3), 1'b1);
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      send_line(30'((leaf_p << 3) + i), 1'b1);
+      send_line(30'((leaf_q << 3) + i), 1'b1);
+    end
+    wait_quiet();
+    mark = cycle;
+    evict_node(LEAF_LEVEL, leaf_p, mark);
+    evict_node(LEAF_LEVEL, leaf_q, mark);
+    for (int i = 0; i < 4; i++) begin
+      send_line(30'((leaf_p << 3) + i), 1'b0);
+      send_line(30'((leaf_q << 3) + i), 1'b0);
+    end
+    wait_quiet();
+
+    phase("the all-zero path and the last line of the window");
+    send_line(30'd0, 1'b1);
+    send_line(30'd1, 1'b1);
+    send_line(30'd8, 1'b1);
+    send_line('1, 1'b1);
+    wait_quiet();
+    mark = cycle;
+    evict_node(LEAF_LEVEL, 0, mark);
+    evict_node(LEAF_LEVEL, 1, mark);
+    evict_node(LEAF_LEVEL - 1, 0, mark);
+    send_line(30'd0, 1'b0);
+    send_line(30'd1, 1'b1);
+    send_line(30'd8, 1'b0);
+    send_line('1, 1'b0);
+    wait_quiet();
+
+    phase("storm over the whole window");
+    brisk_neighbours();
+    for (int i = 0; i < 48; i++) begin
+      line = random_line();
+      lines.push_back(line);
+      send_line(line, 1'b1);
+    end
+    wait_quiet();
+
+    phase("deep cold walks, beats out of order");
+    normal_neighbours();
+    for (int i = 0; i < 24; i++) begin
+      send_line(lines[i], 1'b0);
+      if (i % 3 == 0) begin
+        send_line(30'(((set_leaf + 128 * (i % 16)) << 3) + 2), 1'b0);
+      end
+    end
+    send_line(30'd0, 1'b0);
+    send_line(30'd8, 1'b1);
+    wait_quiet();
+
+    phase("fetched nodes written again");
+    for (int i = 0; i < 12; i++) begin
+      send_line(lines[i], 1'b1);
+      send_line(lines[24 + i], 1'b1);
+      send_line(lines[i] ^ 30'd1, 1'b0);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: tamper
+  // ==========================================================================
+
+  task automatic test_tamper();
+    bit [29:0]       line;
+    bit [33:0]       leaf;
+    bit [33:0]       parent;
+    bit [511:0]      good_image;
+    bit [511:0]      first_image;
+    bit [511:0]      old_image;
+    longint unsigned mark;
+
+    bring_up();
+    normal_neighbours();
+
+    phase("tampered leaf with requests parked on its walk");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line, line ^ 30'd1});
+    good_image = u_dram.read_node(leaf);
+    u_dram.tamper_node(leaf, $urandom_range(447));
+    failing[leaf] = 1'b1;
+    send_line(line, 1'b0);
+    send_line(line, 1'b1);
+    send_line(line ^ 30'd1, 1'b0);
+    send_line(line ^ 30'd2, 1'b1);
+    send_line(line, 1'b0);
+    wait_answered();
+    fail_registers_expect(leaf);
+
+    phase("traffic elsewhere goes on");
+    traffic(random_line() & ~30'hFFF, 4096, 40, 600);
+    wait_answered();
+    send_line(line ^ 30'd5, 1'b0);
+    wait_answered();
+    fail_registers_expect(leaf);
+    u_dram.write_node(leaf, good_image);
+    failing.delete(leaf);
+    send_line(line, 1'b0);
+    send_line(line ^ 30'd1, 1'b1);
+    wait_quiet();
+
+    phase("a replayed older copy of a leaf");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line});
+    first_image = u_dram.read_node(leaf);
+    write_and_evict('{line});
+    good_image = u_dram.read_node(leaf);
+    u_dram.write_node(leaf, first_image);
+    failing[leaf] = 1'b1;
+    send_line(line, 1'b0);
+    send_line(line, 1'b1);
+    wait_answered();
+    fail_registers_expect(leaf);
+    u_dram.write_node(leaf, good_image);
+    failing.delete(leaf);
+    send_line(line, 1'b0);
+    send_line(line, 1'b1);
+    wait_quiet();
+
+    phase("tampered level-8 node over written and never-written leaves");
+    line = random_line();
+    parent = path_address(line, LEAF_LEVEL - 1);
+    send_line(line, 1'b1);
+    wait_quiet();
+    mark = cycle;
+    evict_node(LEAF_LEVEL, 64'(line >> 3), mark);
+    evict_node(LEAF_LEVEL - 1, 64'(line >> 6), mark);
+    good_image = u_dram.read_node(parent);
+    u_dram.tamper_node(parent, 256 + $urandom_range(223));
+    failing[parent] = 1'b1;
+    send_line(line, 1'b0);
+    send_line(line ^ 30'd8, 1'b0);
+    send_line(line ^ 30'd16, 1'b1);
+    send_line(line, 1'b1);
+    wait_answered();
+    fail_registers_expect(parent);
+    u_dram.write_node(parent, good_image);
+    failing.delete(parent);
+    send_line(line, 1'b1);
+    send_line(line ^ 30'd8, 1'b0);
+    wait_quiet();
+
+    phase("a node written before a core reset fails under the new key");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line});
+    old_image = u_dram.read_node(leaf);
+    core_reset();
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    configure(window_base, tree_base, random_key());
+    send_line(line, 1'b0);
+    write_and_evict('{line});
+    good_image = u_dram.read_node(leaf);
+    u_dram.write_node(leaf, old_image);
+    failing[leaf] = 1'b1;
+    send_line(line, 1'b0);
+    send_line(line ^ 30'd3, 1'b1);
+    wait_answered();
+    fail_registers_expect(leaf);
+    u_dram.write_node(leaf, good_image);
+    failing.delete(leaf);
+    send_line(line, 1'b1);
+    send_line(line ^ 30'd3, 1'b0);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: apb
+  // ==========================================================================
+
+  task automatic test_apb();
+    bit [11:0] unmapped [8];
+    bit [11:0] read_only [5];
+    bit [31:0] data;
+    bit        error;
+    bit [3:0]  window;
+    bit [5:0]  tree;
+    bit [63:0] key;
+
+    unmapped  = '{12'h028, 12'h02C, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h006, 12'h013};
+    read_only = '{REG_ID, REG_STATUS, REG_FAIL_COUNT, REG_FAIL_ADDR_LO, REG_FAIL_ADDR_HI};
+
+    phase("values after both resets");
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+    reg_expect(REG_STATUS, 32'h0, 32'hF);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    reg_expect(REG_KEY_LO, 32'h0);
+    reg_expect(REG_KEY_HI, 32'h0);
+    reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
+    reg_expect(REG_TREE_BASE, 32'h0, 32'h3F);
+
+    phase("read and write paths of the configuration");
+    window = random_window();
+    tree = random_tree(window);
+    key = random_key();
+    reg_write(REG_WINDOW_BASE, {28'd0, ~window});
+    reg_expect(REG_WINDOW_BASE, {28'd0, ~window}, 32'hF);
+    reg_write(REG_TREE_BASE, {26'd0, ~tree});
+    reg_expect(REG_TREE_BASE, {26'd0, ~tree}, 32'h3F);
+    reg_write(REG_KEY_LO, ~key[31:0]);
+    reg_expect(REG_KEY_LO, 32'h0);
+    status_expect(1'b0, 1'b0, 1'b0);
+    reg_write(REG_KEY_HI, ~key[63:32]);
+    reg_expect(REG_KEY_HI, 32'h0);
+    status_expect(1'b1, 1'b0, 1'b0);
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+
+    phase("unmapped and read-only addresses");
+    foreach (unmapped[i]) begin
+      u_apb.read(unmapped[i], data, error);
+      if (!error) begin
+        bench_error($sformatf("APB read of unmapped %h without pslverr", unmapped[i]));
+      end
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    reg_expect(REG_ID, ID_VALUE);
+    status_expect(1'b1, 1'b0, 1'b0);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    reg_expect(REG_WINDOW_BASE, {28'd0, ~window}, 32'hF);
+    reg_expect(REG_TREE_BASE, {26'd0, ~tree}, 32'h3F);
+
+    phase("start, then every configuration write is refused");
+    configure(window, tree, key);
+    reg_expect(REG_CTRL, 32'h1, 32'h1);
+    reg_write(REG_CTRL, 32'h0, 1'b1);
+    reg_write(REG_KEY_LO, 32'h1234_5678, 1'b1);
+    reg_write(REG_KEY_HI, 32'h9ABC_DEF0, 1'b1);
+    reg_write(REG_WINDOW_BASE, {28'd0, ~window}, 1'b1);
+    reg_write(REG_TREE_BASE, {26'd0, ~tree}, 1'b1);
+    reg_expect(REG_WINDOW_BASE, {28'd0, window}, 32'hF);
+    reg_expect(REG_TREE_BASE, {26'd0, tree}, 32'h3F);
+    reg_expect(REG_CTRL, 32'h1, 32'h1);
+    status_expect(1'b1, 1'b1, 1'b1);
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'h0, 1'b1);
+    end
+    reg_expect(REG_ID, ID_VALUE);
+
+    phase("key writes during traffic; writebacks stay on the old key");
+    normal_neighbours();
+    conflict_setup(4, 12);
+    traffic_conflict = 50;
+    traffic_base = random_line() & ~30'hFFFF;
+    traffic_span = 1 << 16;
+    traffic_write = 50;
+    traffic_outside = 5;
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    reg_write(REG_KEY_LO, 32'hFFFF_0000, 1'b1);
+    reg_write(REG_KEY_HI, 32'h0000_FFFF, 1'b1);
+    reg_write(REG_CTRL, 32'h1, 1'b1);
+    status_expect(1'b1, 1'b1, 1'b1);
+    wait_cycles(1500);
+
+    phase("an APB reset alone under traffic");
+    apb_reset();
+    first_read_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
+    reg_expect(REG_TREE_BASE, 32'h0, 32'h3F);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    reg_write(REG_CTRL, 32'h1, 1'b1);
+    reg_write(REG_KEY_LO, 32'h5555_5555, 1'b1);
+    reg_write(REG_KEY_HI, 32'hAAAA_AAAA, 1'b1);
+    reg_write(REG_WINDOW_BASE, {28'd0, ~window}, 1'b1);
+    reg_write(REG_TREE_BASE, {26'd0, ~tree}, 1'b1);
+    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    traffic_outside = 0;
+    wait_quiet();
+    if (!fe_link_up) begin
+      bench_error("engine stopped after an APB reset alone");
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    bring_up();
+    normal_neighbours();
+    conflict_setup(4, 12);
+    traffic_conflict = 60;
+    traffic_base = random_line() & ~30'h3FFF;
+    traffic_span = 1 << 14;
+    traffic_write = 40;
+    traffic_depth = 3;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+
+    phase("front end stops taking responses");
+    response_hold = 1'b1;
+    wait_cycles(800);
+    if (fe_req_ready) begin
+      bench_error("fe_req_ready still high after 800 cycles without a response taken");
+    end
+    response_hold = 1'b0;
+    response_ready_percent = 20;
+    wait_cycles(2000);
+    response_ready_percent = 100;
+
+    phase("DRAM scheduler stalls");
+    u_dram.request_ready_percent = 0;
+    wait_cycles(800);
+    u_dram.request_ready_percent = 80;
+    u_dram.write_ready_percent = 0;
+    wait_cycles(800);
+    u_dram.write_ready_percent = 80;
+    u_dram.beat_valid_percent = 0;
+    wait_cycles(600);
+    dram_profile(20, 80, 10, 10, 10);
+    wait_cycles(800);
+    normal_neighbours();
+
+    phase("AES cluster without request credits");
+    u_aes.starve = 1'b1;
+    wait_cycles(1200);
+    u_aes.starve = 1'b0;
+    aes_profile(8, 60, 5, 20);
+    u_aes.credit_limit = 2;
+    wait_cycles(1500);
+    normal_neighbours();
+
+    phase("everything slow at once");
+    dram_profile(30, 90, 30, 30, 40);
+    aes_profile(10, 50, 20, 40);
+    response_ready_percent = 40;
+    request_gap_percent = 30;
+    wait_cycles(3000);
+    traffic_on = 1'b0;
+    wait_answered();
+    response_ready_percent = 100;
+    request_gap_percent = 0;
+    normal_neighbours();
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: limits
+  // ==========================================================================
+
+  task automatic test_limits();
+    bit [29:0]   line;
+    bit [33:0]   leaf;
+    bit [511:0]  image;
+    bit [3:0]    outside;
+
+    bring_up();
+    normal_neighbours();
+
+    phase("counter one below its maximum, crafted in DRAM with a valid MAC");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line, line ^ 30'd1, line ^ 30'd1});
+    image = set_node_counter(u_dram.read_node(leaf), int'(line[2:0]), COUNTER_MAX - 56'd1);
+    u_dram.write_node(leaf, sign_node(image, leaf, 56'(writeback_count(leaf)), hash_key));
+    model.set_counter(line, COUNTER_MAX - 56'd1);
+    send_line(line, 1'b0);
+    send_line(line, 1'b1);
+    send_line(line, 1'b1);
+    send_line(line, 1'b0);
+    send_line(line, 1'b1);
+    send_line(line ^ 30'd1, 1'b1);
+    wait_answered();
+
+    phase("the saturated counter survives a writeback and a fetch");
+    write_and_evict('{line ^ 30'd1});
+    send_line(line, 1'b1);
+    send_line(line, 1'b0);
+    send_line(line ^ 30'd1, 1'b0);
+    wait_answered();
+
+    phase("a counter crafted at its maximum");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line ^ 30'd4});
+    image = set_node_counter(u_dram.read_node(leaf), int'(line[2:0]), COUNTER_MAX);
+    u_dram.write_node(leaf, sign_node(image, leaf, 56'(writeback_count(leaf)), hash_key));
+    model.set_counter(line, COUNTER_MAX);
+    send_line(line, 1'b1);
+    send_line(line, 1'b0);
+    send_line(line ^ 30'd4, 1'b1);
+    wait_answered();
+
+    phase("outside the window");
+    for (int i = 0; i < 40; i++) begin
+      outside = window_base + 4'(1 + $urandom_range(14));
+      if (i % 4 == 0) begin
+        outside = window_base + 4'd1;
+      end else if (i % 4 == 1) begin
+        outside = window_base - 4'd1;
+      end
+      send({outside, (i % 2 == 0) ? line : random_line(), 6'($urandom())}, chance(50));
+      if (i % 5 == 0) begin
+        send_line(line, 1'b0);
+      end
+    end
+    wait_answered();
+
+    phase("both ends of the window");
+    send_line(30'd0, 1'b1);
+    send_line('1, 1'b1);
+    send_line(30'd0, 1'b0);
+    send_line('1, 1'b0);
+    send_line('1 - 30'd1, 1'b0);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  // A few requests that show the engine alive and using its configuration.
+  task automatic check_alive(bit force_writeback);
+    bit [29:0] line;
+    line = random_line();
+    send_line(line, 1'b0);
+    send({window_base + 4'd1, line, 6'd0}, 1'b0);
+    if (force_writeback) begin
+      write_and_evict('{line});
+    end else begin
+      send_line(line, 1'b1);
+    end
+    send_line(line, 1'b0);
+    wait_answered();
+  endtask
+
+  task automatic test_resets();
+    bit [29:0] old_lines [$];
+    bit        error;
+    int        waited;
+
+    bring_up();
+    normal_neighbours();
+
+    phase("core reset alone under traffic");
+    conflict_setup(4, 12);
+    traffic_conflict = 50;
+    traffic_base = random_line() & ~30'hFFFF;
+    traffic_span = 1 << 16;
+    traffic_write = 60;
+    traffic_on = 1'b1;
+    wait_cycles(300 + $urandom_range(1200));
+    for (int i = 0; i < 4; i++) begin
+      old_lines.push_back(traffic_base + 30'(random_below(traffic_span)));
+    end
+    foreach (old_lines[i]) begin
+      send_line(old_lines[i], 1'b1);
+    end
+    wait_cycles($urandom_range(40));
+    traffic_on = 1'b0;
+    core_reset();
+
+    phase("a request in the first cycle after the reset waits for START");
+    send_line(old_lines[0], 1'b0);
+    wait_cycles(100);
+    if (pending_count != 0) begin
+      bench_error("request accepted before the engine was running");
+    end
+    reg_expect(REG_CTRL, 32'h0, 32'h1);
+    status_expect(1'b0, 1'b0, 1'b0);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    configure(window_base, tree_base, random_key());
+    foreach (old_lines[i]) begin
+      send_line(old_lines[i], 1'b0);
+    end
+    check_alive(1'b1);
+    wait_quiet();
+
+    phase("APB reset alone under traffic, and an access right after it");
+    traffic_on = 1'b1;
+    wait_cycles(200 + $urandom_range(400));
+    apb_reset();
+    u_apb.write(REG_WINDOW_BASE, {28'd0, ~window_base}, error);
+    if (!error) begin
+      bench_error("WINDOW_BASE write in the first cycle after an APB reset accepted while RUNNING");
+    end
+    reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
+    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    wait_quiet();
+
+    phase("both resets together under traffic");
+    traffic_on = 1'b1;
+    wait_cycles(200 + $urandom_range(400));
+    traffic_on = 1'b0;
+    both_resets();
+    first_read_expect(REG_ID, ID_VALUE);
+    status_expect(1'b0, 1'b0, 1'b0);
+    configure(window_base, tree_base, random_key());
+    check_alive(1'b0);
+    wait_quiet();
+
+    phase("core reset swept across the configuration copy");
+    for (int delay = 0; delay < 24; delay++) begin
+      core_reset();
+      load_configuration(window_base, tree_base, random_key());
+      reg_write(REG_CTRL, 32'h1);
+      wait_cycles(delay);
+      core_reset();
+      wait_cycles(60);
+      if (fe_link_up) begin
+        bench_error("engine running after a core reset without a new START");
+      end
+      status_expect(1'b0, 1'b0, 1'b0);
+      configure(window_base, tree_base, random_key());
+      check_alive(delay % 8 == 0);
+    end
+
+    phase("core reset during the start-up sequence");
+    for (int round = 0; round < 4; round++) begin
+      core_reset();
+      load_configuration(window_base, tree_base, random_key());
+      reg_write(REG_CTRL, 32'h1);
+      wait_cycles(30 + $urandom_range(400));
+      core_reset();
+      status_expect(1'b0, 1'b0, 1'b0);
+    end
+    configure(window_base, tree_base, random_key());
+    check_alive(1'b0);
+
+    phase("APB reset swept across the configuration copy");
+    for (int delay = 0; delay < 10; delay++) begin
+      core_reset();
+      load_configuration(window_base, tree_base, random_key());
+      reg_write(REG_CTRL, 32'h1);
+      repeat (delay) @(posedge apb_clk);
+      apb_reset();
+      first_read_expect(REG_ID, ID_VALUE);
+      waited = 0;
+      while (!fe_link_up && waited < START_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!fe_link_up) begin
+        status_expect(1'b0, 1'b0, 1'b0);
+        configure(window_base, tree_base, random_key());
+      end else begin
+        wait_cycles(20);
+        reg_expect(REG_STATUS, 32'h4, 32'h5);
+      end
+      check_alive(1'b1);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: links
+  // ==========================================================================
+
+  // Waits, for a bounded time, until the chosen transfer is outstanding.
+  task automatic wait_outstanding(int kind);
+    for (int waited = 0; waited < 2000; waited++) begin
+      case (kind)
+        1: if (u_dram.done_queue.size() != 0) return;
+        2: if (u_dram.reads_outstanding != 0) return;
+        3: if (u_aes.in_flight.size() != 0) return;
+        default: return;
+      endcase
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_links();
+    int port;
+    bring_up();
+    normal_neighbours();
+    conflict_setup(4, 12);
+    traffic_conflict = 70;
+    traffic_base = random_line() & ~30'h7FFF;
+    traffic_span = 1 << 15;
+    traffic_write = 50;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+
+    // Ports go down at random points and with a write, a read or a pad outstanding.
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(400 + $urandom_range(800));
+      wait_outstanding(round / 3);
+      port = round % 3;
+      if (port != 1) begin
+        u_dram.peer_enable = 1'b0;
+      end
+      if (port != 0) begin
+        u_aes.peer_enable = 1'b0;
+      end
+      wait_cycles(20 + $urandom_range(250));
+      if (fe_req_ready) begin
+        bench_error("fe_req_ready high while a port is down");
+      end
+      if (round == 5) begin
+        u_dram.peer_enable = 1'b1;
+        wait_cycles($urandom_range(30));
+      end
+      u_dram.peer_enable = 1'b1;
+      u_aes.peer_enable = 1'b1;
+    end
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: stream
+  // ==========================================================================
+
+  task automatic test_stream();
+    bit [29:0]       base;
+    int              leaves;
+    longint unsigned start_accepted;
+    longint unsigned start_nodes;
+    longint unsigned start_cycle;
+    longint unsigned cycles;
+
+    bring_up();
+    brisk_neighbours();
+    leaves = 768;
+    base = random_line() & ~30'h3FFFF;
+
+    phase("write every leaf once");
+    for (int i = 0; i < leaves; i++) begin
+      send_line(base + 30'(i * 8 + (i % 8)), 1'b1);
+    end
+    wait_quiet();
+
+    // The leaves written first are no longer cached, so the stream covers those.
+    phase("sequential stream, two reads to one write");
+    start_accepted = accepted_total;
+    start_nodes = u_dram.reads_completed + u_dram.write_beats / 2;
+    start_cycle = cycle;
+    for (int i = 0; i < 448 * 8; i++) begin
+      send_line(base + 30'(i), i % 3 == 2);
+      while (request_queue.size() > 8) begin
+        @(posedge core_clk);
+      end
+    end
+    while (request_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+    cycles = cycle - start_cycle;
+    $display("FIGURE stream_lookups_per_kcycle %0d", (accepted_total - start_accepted) * 1000 / cycles);
+    $display("FIGURE stream_nodes_per_kcycle %0d",
+             (u_dram.reads_completed + u_dram.write_beats / 2 - start_nodes) * 1000 / cycles);
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: random
+  // ==========================================================================
+
+  task automatic random_tamper();
+    bit [29:0]  line;
+    bit [33:0]  leaf;
+    bit [511:0] good_image;
+    int         requests;
+    line = traffic_base + 30'(traffic_span) + 30'(random_below(64'd1 << 20));
+    leaf = leaf_node(line);
+    write_and_evict('{line});
+    good_image = u_dram.read_node(leaf);
+    u_dram.tamper_node(leaf, $urandom_range(511));
+    failing[leaf] = 1'b1;
+    requests = 1 + $urandom_range(4);
+    for (int i = 0; i < requests; i++) begin
+      send_line(line ^ 30'($urandom_range(7)), chance(50));
+    end
+    wait_answered();
+    fail_registers_expect(leaf);
+    u_dram.write_node(leaf, good_image);
+    failing.delete(leaf);
+  endtask
+
+  task automatic test_random();
+    int action;
+    bit [29:0] line;
+    bring_up();
+    normal_neighbours();
+    traffic_base = random_line() & ~30'h3FFFF;
+    traffic_span = 64'd1 << (10 + $urandom_range(8));
+    conflict_setup(1 + $urandom_range(7), 6 + $urandom_range(10));
+    for (int step = 0; step < 20; step++) begin
+      traffic_conflict = $urandom_range(80);
+      action = $urandom_range(9);
+      traffic_write = $urandom_range(80);
+      traffic_depth = 1 + $urandom_range(3);
+      traffic_outside = $urandom_range(5);
+      request_gap_percent = chance(50) ? 0 : $urandom_range(50);
+      response_ready_percent = chance(50) ? 100 : 30 + $urandom_range(70);
+      dram_profile(2 + $urandom_range(30), 40 + $urandom_range(60), 20 + $urandom_range(80),
+                   20 + $urandom_range(80), 20 + $urandom_range(80));
+      aes_profile(2 + $urandom_range(20), 30 + $urandom_range(40), 10 + $urandom_range(90),
+                  20 + $urandom_range(80));
+      u_aes.credit_limit = 1 + $urandom_range(23);
+      traffic_on = 1'b1;
+      case (action)
+        0: begin
+          u_dram.peer_enable = 1'b0;
+          wait_cycles(20 + $urandom_range(200));
+          u_dram.peer_enable = 1'b1;
+        end
+        1: begin
+          u_aes.peer_enable = 1'b0;
+          wait_cycles(20 + $urandom_range(200));
+          u_aes.peer_enable = 1'b1;
+        end
+        2: begin
+          reg_write(REG_KEY_LO, $urandom(), 1'b1);
+          reg_expect(REG_STATUS, 32'h4, 32'h4);
+        end
+        3: begin
+          apb_reset(APB_RESET_MIN + $urandom_range(3));
+          first_read_expect(REG_STATUS, 32'h4, 32'h5);
+          reg_expect(REG_STATUS, 32'h4, 32'h5);
+        end
+        4: begin
+          traffic_on = 1'b0;
+          wait_quiet();
+          random_tamper();
+        end
+        5: begin
+          response_hold = 1'b1;
+          wait_cycles(100 + $urandom_range(300));
+          response_hold = 1'b0;
+        end
+        6: begin
+          traffic_on = 1'b0;
+          wait_answered();
+          for (int i = 0; i < 16; i++) begin
+            line = random_line();
+            send_line(line, 1'b1);
+          end
+        end
+        7: begin
+          u_aes.starve = 1'b1;
+          wait_cycles(100 + $urandom_range(300));
+          u_aes.starve = 1'b0;
+        end
+        8: begin
+          if (step % 4 == 0) begin
+            traffic_on = 1'b0;
+            wait_cycles($urandom_range(30));
+            core_reset(CORE_RESET_MIN + $urandom_range(40));
+            configure(window_base, tree_base, random_key());
+          end
+        end
+        default: begin
+          traffic_span = 64'd1 << (8 + $urandom_range(12));
+        end
+      endcase
+      wait_cycles(200 + $urandom_range(600));
+    end
+    traffic_on = 1'b0;
+    response_ready_percent = 100;
+    request_gap_percent = 0;
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  string           test_name;
+  int              seed;
+  real             period_ns;
+  real             apb_offset_ns;
+  longint unsigned cycle_limit;
+  int              max_errors;
+
+  function automatic void finish_run();
+    $display("requests checked %0d of %0d accepted, at most %0d outstanding, %0d elided reads timed",
+             checked_total, accepted_total, most_pending, fast_checked);
+    $display("writebacks %0d, fetches %0d, pads %0d, cycles %0d", u_dram.write_beats / 2,
+             u_dram.reads_completed, u_aes.requests, cycle);
+    if (error_count != 0) begin
+      $display("BENCH FAIL %s", first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (error_count >= max_errors) begin
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      bench_error($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
+    if (!$value$plusargs("cycles=%d", cycle_limit)) begin
+      cycle_limit = 400000;
+    end
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    apb_offset_ns = 3.7;
+    if (test_name == "resets" || test_name == "random") begin
+      apb_offset_ns = 3.7 + $urandom_range(1000) / 1000.0;
+    end
+    model = new();
+    cycle = 0;
+    error_count = 0;
+
+    fork
+      forever #(period_ns / 2.0) core_clk = !core_clk;
+      begin
+        #(apb_offset_ns);
+        forever #5.0 apb_clk = !apb_clk;
+      end
+    join_none
+
+    // both resets from power-up
+    core_in_reset = 1'b1;
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (APB_RESET_MIN + 2) @(posedge apb_clk);
+    apb_rst_n = 1'b1;
+    repeat (CORE_RESET_MIN) @(posedge core_clk);
+    #(period_ns / 3.0);
+    core_rst_n = 1'b1;
+    core_reset_end();
+    u_dram.peer_enable = 1'b1;
+    u_aes.peer_enable = 1'b1;
+    wait_cycles(4);
+
+    $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":     test_workload();
+      "elision":      test_elision();
+      "evict":        test_evict();
+      "tamper":       test_tamper();
+      "apb":          test_apb();
+      "backpressure": test_backpressure();
+      "limits":       test_limits();
+      "resets":       test_resets();
+      "links":        test_links();
+      "stream":       test_stream();
+      "random":       test_random();
+      default:        bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    finish_run();
+  end
+
+endmodule
