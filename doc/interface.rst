@@ -104,7 +104,7 @@ The ports are listed below by edge. Widths are in bits. A single-bit
    apb_paddr          in   12     APB byte address
    apb_pwdata         in   32     APB write data
    apb_prdata         out  32     APB read data
-   apb_pready         out  1      Always 1
+   apb_pready         out  1      Transfer complete; low only while the APB logic is in reset
    apb_pslverr        out  1      Error response
    scan_en            in   1      Scan shift enable, 0 in functional operation
    scan_in            in   16     Scan chain inputs
@@ -178,6 +178,13 @@ void. The engine repeats, after the port comes up again, every write whose
 completion it has not seen, and restarts every walk whose fetch or pad was
 void. The neighbour must discard its own state of the port while it is down.
 ``fe_link_up`` is high while the engine is running.
+
+A transfer or a credit counts only at an edge at which both signals of the
+port's link pair are high. After either signal falls, the engine lowers its
+valids and credits within 2 cycles, and anything sent in between is void.
+Credits are counted from the first edge at which both signals are high again.
+A valid that is not void is held, with its payload unchanged, until it is
+accepted. A writeback always sends both halves of the node.
 
 4.2 DRAM scheduler
 ------------------
@@ -268,10 +275,14 @@ reached 2^56 - 1 is not incremented.
 6. Registers
 ============
 
-The APB port is APB3 with no wait states. ``apb_pready`` is always high. An
-access to an address not in the table, or a write to a read-only register,
-returns ``apb_pslverr`` and changes nothing. Reads of write-only registers
-return zero.
+The APB port is APB3. ``apb_pready`` is high in every cycle except the two
+``apb_clk`` cycles after ``apb_rst_n`` rises, while the APB logic is still in
+its synchronised reset, so a transfer started in the first cycle after the
+reset ends waits and then completes normally. Registers are 32-bit words at
+word addresses. An access to an address not in the table (including an
+address with bits 1:0 not zero), or a write to a read-only register, returns
+``apb_pslverr`` and changes nothing. Reads of write-only registers return
+zero.
 
 .. table:: Register map
 
@@ -289,6 +300,11 @@ return zero.
    0x020    FAIL_ADDR_LO  RO      bits 31:0, address bits 37:6 of the last failing node
    0x024    FAIL_ADDR_HI  RO      bits 1:0, address bits 39:38 of the last failing node
    =======  ============  ======  ==============================================
+
+FAIL, FAIL_COUNT and FAIL_ADDR record the walks that failed verification (one
+count per failing node, however many requests it answers). They are held on
+the APB side and are cleared by either reset. A failure appears in them within
+10 ``apb_clk`` cycles.
 
 The start-up sequence after a core reset is to write WINDOW_BASE, TREE_BASE,
 KEY_LO and KEY_HI, then CTRL.START. The core then copies the key and the
@@ -323,16 +339,17 @@ reset or none.
                                 are cleared on the APB side. The engine stays
                                 down until software writes a new key and START.
                                 Every line then reads ELIDED.
-   apb_rst_n       4 apb_clk    Clears every APB register. The core keeps
-                   cycles       running on the key and bases that it copied.
+   apb_rst_n       4 apb_clk    Clears every APB register, LOCKED and the
+                   cycles       failure record included. The core keeps
+                                running on the key and bases that it copied.
                                 RUNNING still reads 1.
    ==============  ===========  ===============================================
 
 The core reset's minimum length covers its own synchroniser, four
 ``apb_clk`` periods (47 ``core_clk`` cycles) for the APB side to see the core
 down, and the link-down exchange with the neighbours. Applying both resets
-together has the effect of both. A request accepted in the first cycle after
-a core reset ends is impossible, since ``fe_req_ready`` stays low until the
+together has the effect of both. Requests accepted before a core reset, and their responses, are void. A
+request accepted in the first cycle after a core reset ends is impossible, since ``fe_req_ready`` stays low until the
 engine is running again. The contents of DRAM survive a core reset, but the
 new key makes every old node fail verification. Software that wants the old
 tree back must keep the key; the engine does not.
@@ -362,6 +379,8 @@ engine's own work, meet on one address or resource.
                                                FAIL, FAIL_COUNT and FAIL_ADDR are updated; the node is not cached
    A key or base write while running           ``apb_pslverr``; traffic continues on the old key
    Counter at 2^56 - 1                         Write returns SATURATED with the counter unchanged
+   Parent counter at 2^56 - 1                  The child is written back with the same parent counter,
+                                               so its pad repeats; this needs 2^56 writebacks of one node
    ==========================================  ==============================================
 
 9. Numbers for verification
@@ -374,7 +393,8 @@ The table gives every number that a test needs.
    ===============================  ===========================================
    Figure                           Value
    ===============================  ===========================================
-   Hit latency                      7 cycles, accepting edge to response valid
+   Hit latency                      7 cycles, accepting edge to the edge that takes the response;
+                                    also for OUT_OF_WINDOW and for summary-elided reads
    Lookup rate                      at least 941 accepted per 1,000 cycles, hits, two reads to one write
    Node rate                        at least 250 verified or written back per 1,000 cycles with the hash unit busy
    Path table                       16 requests in flight beyond the pipeline

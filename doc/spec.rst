@@ -266,12 +266,12 @@ pad arrives. Pad tags 0 to 15 belong to walks (one per path-table entry) and
 
 .. table:: Modes
 
-   ======  ==================  ==================  ==================
-   Mode    core_clk            apb_clk             Case analysis
-   ======  ==================  ==================  ==================
-   func    1.176 ns (850 MHz)  10 ns, asynchronous scan_en = 0
-   shift   10 ns               10 ns               scan_en = 1
-   ======  ==================  ==================  ==================
+   ======  ==================  ========================  =============
+   Mode    core_clk            apb_clk                   Case analysis
+   ======  ==================  ========================  =============
+   func    1.176 ns (850 MHz)  10 ns, asynchronous       scan_en = 0
+   shift   10 ns               10 ns                     scan_en = 1
+   ======  ==================  ========================  =============
 
 Uncertainty is 35 ps for setup and 8 ps for hold, with 5% derates on cells
 and nets and 10% on the three SRAM macros, which have a typical view only.

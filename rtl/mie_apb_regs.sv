@@ -213,9 +213,14 @@ module mie_apb_regs (
   logic [15:0] fail_count_q;
   logic [33:0] fail_address_q;
   logic [4:0]  write_select_q;
+  logic        decided_q;
 
-  assign setup  = apb_psel & ~apb_penable;
-  assign access = apb_psel & apb_penable;
+  // A transfer is decoded in the first cycle of it that sees the logic out of
+  // reset. That is its setup phase, except for a transfer that began while
+  // the synchronised reset was still active: its access phase then waits one
+  // cycle with pready low and decodes there.
+  assign setup  = apb_psel & ~decided_q;
+  assign access = apb_psel & apb_penable & decided_q;
 
   assign select_id                = (apb_paddr == 12'h000);
   assign select_ctrl              = (apb_paddr == 12'h004);
@@ -259,23 +264,30 @@ module mie_apb_regs (
   // Response registers
   // --------------------------------------------------------------------------
 
-  // The response is decided in the setup phase, so prdata and pslverr leave
+  // The response is decided in the decode cycle, so prdata and pslverr leave
   // from flops during the access phase.
-  assign apb_pready = 1'b1;
+  assign apb_pready = decided_q;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
+      decided_q      <= 1'b0;
       apb_prdata     <= 32'd0;
       apb_pslverr    <= 1'b0;
       write_select_q <= 5'd0;
+    end else if (setup) begin
+      decided_q      <= 1'b1;
+      apb_prdata     <= (!apb_pwrite && mapped) ? read_value : 32'd0;
+      apb_pslverr    <= access_error;
+      write_select_q <= access_error ? 5'd0 : {select_tree_base,
+                                               select_window_base,
+                                               select_key_high,
+                                               select_key_low,
+                                               select_ctrl} & {5{apb_pwrite}};
     end else begin
-      apb_prdata     <= (setup && !apb_pwrite && mapped) ? read_value : 32'd0;
-      apb_pslverr    <= setup & access_error;
-      write_select_q <= (setup && !access_error) ? {select_tree_base,
-                                                    select_window_base,
-                                                    select_key_high,
-                                                    select_key_low,
-                                                    select_ctrl} & {5{apb_pwrite}} : 5'd0;
+      decided_q      <= 1'b0;
+      apb_prdata     <= 32'd0;
+      apb_pslverr    <= 1'b0;
+      write_select_q <= 5'd0;
     end
   end
 

@@ -31,6 +31,7 @@ module mie_apb_driver (
   // one and the transfer completes at the second rising edge after it.
   task automatic access(input bit write, input bit [11:0] address, input bit [31:0] data,
                         output bit [31:0] read_data, output bit error);
+    int waits;
     @(negedge apb_clk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -41,9 +42,15 @@ module mie_apb_driver (
     @(negedge apb_clk);
     apb_penable = 1'b1;
 
+    // The access phase may wait only while the APB logic leaves its reset.
+    waits = 0;
     @(posedge apb_clk);
+    while (apb_pready !== 1'b1 && waits < 4) begin
+      waits++;
+      @(posedge apb_clk);
+    end
     if (apb_pready !== 1'b1) begin
-      bench_error($sformatf("apb_pready not high in the access phase at %h", address));
+      bench_error($sformatf("apb_pready low for %0d access cycles at %h", waits + 1, address));
     end
     read_data = apb_prdata;
     error = apb_pslverr;

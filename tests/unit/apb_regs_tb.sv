@@ -112,6 +112,7 @@ module apb_regs_tb;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
+    int waits;
     @(negedge apb_clk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -120,7 +121,12 @@ module apb_regs_tb;
     apb_pwdata  = data;
     @(negedge apb_clk);
     apb_penable = 1'b1;
+    waits = 0;
     @(posedge apb_clk);
+    while (apb_pready !== 1'b1 && waits < 4) begin
+      waits++;
+      @(posedge apb_clk);
+    end
     read_data = apb_prdata;
     error     = apb_pslverr;
     if (!apb_pready) begin

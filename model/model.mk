@@ -1,0 +1,48 @@
+# ============================================================================
+# model.mk
+# Murphi checks of the walk and lookup pipeline
+# ============================================================================
+
+MODEL_OUT   := build/model
+MODEL_RUMUR := rumur --threads 4 --pack-state off --deadlock-detection off
+MODEL_CC    := cc -O2 -mcx16
+MODEL_RUNS  := mie_messages mie_messages_writeback \
+               mie_pipeline mie_pipeline_writes mie_pipeline_reads
+
+.PHONY: model
+model: $(MODEL_RUNS:%=$(MODEL_OUT)/%.log)
+
+# ============================================================================
+# Model sources
+# ============================================================================
+
+$(MODEL_OUT)/mie_messages.m $(MODEL_OUT)/mie_pipeline.m: $(MODEL_OUT)/%.m: model/%.m
+	mkdir -p $(MODEL_OUT)
+	cp $< $@
+
+# These runs check assertions only, so their covers are removed. The
+# writeback run also drops the liveness check to stay within five minutes.
+$(MODEL_OUT)/mie_messages_writeback.m: model/mie_messages.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/^\(  LINE_SET *\): 0;/\1: 1;/' -e 's/^\(  WB_SIZE *\): 1;/\1: 2;/' \
+	    -e 's/^\(  WRITES *\): 2;/\1: 3;/' -e 's/^\(  CMAX *\): 2;/\1: 3;/' \
+	    -e '/cover "/d' -e '/^liveness/,$$d' $< > $@
+
+$(MODEL_OUT)/mie_pipeline_writes.m: model/mie_pipeline.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/^\(  REQUESTS *\): 4;/\1: 10;/' -e 's/^\(  STREAM *\): 0;/\1: 1;/' -e '/cover "/d' $< > $@
+
+$(MODEL_OUT)/mie_pipeline_reads.m: model/mie_pipeline.m
+	mkdir -p $(MODEL_OUT)
+	sed -e 's/^\(  REQUESTS *\): 4;/\1: 10;/' -e 's/^\(  STREAM *\): 0;/\1: 2;/' -e '/cover "/d' $< > $@
+
+# ============================================================================
+# Checker build and run
+# ============================================================================
+
+$(MODEL_OUT)/%.log: $(MODEL_OUT)/%.m
+	$(MODEL_RUMUR) --output $(MODEL_OUT)/$*.c $<
+	$(MODEL_CC) -o $(MODEL_OUT)/$* $(MODEL_OUT)/$*.c -lpthread
+	$(MODEL_OUT)/$* > $@.part 2>&1 || { tail -n 40 $@.part; exit 1; }
+	mv $@.part $@
+	@grep -A2 "State Space Explored" $@
