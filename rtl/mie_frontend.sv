@@ -1,0 +1,205 @@
+// ============================================================================
+// mie_frontend.sv
+// Request intake, slot booking and response queue
+// ============================================================================
+
+module mie_frontend
+  import mie_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        running,
+  input  logic        ports_up,
+
+  input  logic        fe_req_valid,
+  output logic        fe_req_ready,
+  input  logic [39:0] fe_req_addr,
+  input  logic [7:0]  fe_req_id,
+  input  logic        fe_req_write,
+  output logic        fe_rsp_valid,
+  input  logic        fe_rsp_ready,
+  output logic [7:0]  fe_rsp_id,
+  output logic [55:0] fe_rsp_counter,
+  output logic [2:0]  fe_rsp_status,
+
+  input  logic        slot_request,
+  input  stage_t      slot_op,
+  output logic        slot_grant,
+
+  input  stage_t      s1,
+  input  stage_t      s2,
+  input  logic        book_request,
+  input  logic [4:0]  table_free,
+
+  input  logic        result_valid,
+  input  logic [7:0]  result_id,
+  input  logic [55:0] result_counter,
+  input  logic [2:0]  result_status,
+
+  output stage_t      s0,
+  output logic [3:0]  s0_window
+);
+
+  // --------------------------------------------------------------------------
+  // Response credits
+  // --------------------------------------------------------------------------
+
+  // Nine credits cover the six stages ahead of the queue, the response
+  // leaving, and the two acceptances that a registered ready can still let
+  // through, so a front end that takes every response never sees a booking.
+  localparam int CREDITS     = 9;
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [3:0] credits;
+  logic       credit_take;
+  logic       credit_park;
+  logic       credit_leave;
+
+  assign credit_take  = s0.valid && (s0.kind != KIND_WALK);
+  assign credit_park  = s2.valid && s2.park;
+  assign credit_leave = fe_rsp_valid && fe_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 4'(CREDITS);
+    end else begin
+      credits <= credits - 4'(credit_take) + 4'(credit_park) + 4'(credit_leave);
+    end
+  end
+
+  // Stage 0 still holds a credit not yet taken, and one more request can be
+  // accepted at the coming edge.
+  logic credit_room;
+
+  assign credit_room = credits >= 4'd2 + 4'(credit_take);
+
+  // --------------------------------------------------------------------------
+  // Path-table room
+  // --------------------------------------------------------------------------
+
+  logic [1:0] may_park;
+  logic       room;
+
+  assign may_park = 2'(s0.valid && (s0.kind == KIND_REQUEST))
+                  + 2'(s1.valid && (s1.kind != KIND_WALK) && (s1.force_status == FORCE_NONE))
+                  + 2'(s2.valid && (s2.kind != KIND_WALK) && (s2.force_status == FORCE_NONE));
+
+  assign room = table_free >= 5'(may_park) + 5'd2;
+
+  // --------------------------------------------------------------------------
+  // Ready and slot booking
+  // --------------------------------------------------------------------------
+
+  logic grant_next;
+  logic ready_next;
+
+  assign grant_next = running
+                   && slot_request
+                   && !slot_grant
+                   && !book_request
+                   && ((slot_op.kind != KIND_REPLAY) || credit_room);
+
+  assign ready_next = running
+                   && ports_up
+                   && !book_request
+                   && !grant_next
+                   && credit_room
+                   && room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fe_req_ready <= 1'b0;
+      slot_grant   <= 1'b0;
+    end else begin
+      fe_req_ready <= ready_next;
+      slot_grant   <= grant_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 0
+  // --------------------------------------------------------------------------
+
+  stage_t request;
+
+  always_comb begin
+    request       = STAGE_EMPTY;
+    request.valid = 1'b1;
+    request.kind  = KIND_REQUEST;
+    request.id    = fe_req_id;
+    request.write = fe_req_write;
+    request.line  = fe_req_addr[35:6];
+    request.set   = fe_req_addr[15:9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0 <= STAGE_EMPTY;
+    end else if (fe_req_valid && fe_req_ready) begin
+      s0 <= request;
+    end else if (slot_grant) begin
+      s0 <= slot_op;
+    end else begin
+      s0 <= STAGE_EMPTY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_window <= fe_req_addr[39:36];
+  end
+
+  // --------------------------------------------------------------------------
+  // Response queue
+  // --------------------------------------------------------------------------
+
+  // The output register is the head of the queue, so a result reaches the
+  // port at edge 6 whenever the queue behind it is empty.
+  logic [66:0] queue [QUEUE_DEPTH];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic        output_free;
+  logic        from_queue;
+  logic        push;
+
+  assign output_free = !fe_rsp_valid || fe_rsp_ready;
+  assign from_queue  = output_free && (queue_count != 4'd0);
+  assign push        = result_valid && !(output_free && (queue_count == 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_head  <= queue_head + 3'(from_queue);
+      queue_tail  <= queue_tail + 3'(push);
+      queue_count <= queue_count + 4'(push) - 4'(from_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_tail] <= {result_id, result_counter, result_status};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fe_rsp_valid <= 1'b0;
+    end else if (output_free) begin
+      fe_rsp_valid <= from_queue || result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {fe_rsp_id, fe_rsp_counter, fe_rsp_status} <= '0;
+    end else if (from_queue) begin
+      {fe_rsp_id, fe_rsp_counter, fe_rsp_status} <= queue[queue_head];
+    end else if (output_free && result_valid) begin
+      {fe_rsp_id, fe_rsp_counter, fe_rsp_status} <= {result_id, result_counter, result_status};
+    end
+  end
+
+endmodule

@@ -1,0 +1,412 @@
+// ============================================================================
+// mie_node_banks.sv
+// Node data banks, gather, forwarding and counter update
+// ============================================================================
+
+module mie_node_banks
+  import mie_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  stage_t       s1,
+  input  stage_t       s2,
+  output stage_t       s3,
+  output stage_t       s5,
+  output logic [511:0] node_data,
+
+  output logic         result_valid,
+  output logic [7:0]   result_id,
+  output logic [55:0]  result_counter,
+  output logic [2:0]   result_status,
+
+  input  logic [6:0]   check_set,
+  input  logic [1:0]   check_way,
+  output logic         check_busy,
+
+  input  logic         walk_write_valid,
+  input  logic [2:0]   walk_write_bank,
+  input  logic         walk_write_half,
+  input  logic [5:0]   walk_write_row,
+  input  logic [255:0] walk_write_data,
+  output logic         walk_write_ready,
+
+  output logic         book_request
+);
+
+  localparam int BUFFER = 4;
+
+  stage_t s4;
+
+  // --------------------------------------------------------------------------
+  // Bank write register
+  // --------------------------------------------------------------------------
+
+  // One write reaches the banks per cycle, from the write buffer, straight
+  // from the counter update, or from the walk. It is chosen one cycle ahead
+  // so that the bank it writes is never the one read by the lookup in
+  // stage 1 at that time.
+  logic         write_valid;
+  logic [2:0]   write_bank;
+  logic         write_half;
+  logic [5:0]   write_row;
+  logic [255:0] write_data;
+  logic         write_forward;
+  logic [9:0]   write_key;
+
+  // --------------------------------------------------------------------------
+  // Edge 3: bank access
+  // --------------------------------------------------------------------------
+
+  logic [255:0] macro_rdata [16];
+  logic [7:0]   read_bank;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      read_bank[b] = s2.valid && s2.bank_read && (s2.set[2:0] == 3'(b));
+    end
+  end
+
+  for (genvar m = 0; m < 16; m++) begin : macro
+    localparam int BANK = m / 2;
+    localparam int HALF = m % 2;
+
+    logic write_here;
+
+    assign write_here = write_valid && (write_bank == 3'(BANK)) && (write_half == 1'(HALF));
+
+    mie_sram_64x256 sram (
+      .clk   (clk),
+      .ce    (read_bank[BANK] || write_here),
+      .we    (write_here),
+      .addr  (read_bank[BANK] ? {s2.set[6:3], s2.way} : write_row),
+      .wdata (write_data),
+      .rdata (macro_rdata[m])
+    );
+  end
+
+  logic [7:0] gather_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3            <= STAGE_EMPTY;
+      gather_select <= '0;
+    end else begin
+      s3            <= s2;
+      gather_select <= read_bank;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write buffer
+  // --------------------------------------------------------------------------
+
+  logic [BUFFER-1:0] buffer_valid;
+  logic [9:0]        buffer_key [BUFFER];
+  logic [255:0]      buffer_data [BUFFER];
+
+  // Newest copy of one half from the buffer and the write register
+  function automatic logic [256:0] newest(input logic [9:0] key,
+                                          input logic [BUFFER-1:0] valid,
+                                          input logic [9:0] keys [BUFFER],
+                                          input logic [255:0] data [BUFFER],
+                                          input logic held,
+                                          input logic [9:0] held_key,
+                                          input logic [255:0] held_data);
+    newest = '0;
+    if (held && (held_key == key)) begin
+      newest = {1'b1, held_data};
+    end
+    for (int e = 0; e < BUFFER; e++) begin
+      if (valid[e] && (keys[e] == key)) begin
+        newest = {1'b1, data[e]};
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Edge 4: gather in each half of the row
+  // --------------------------------------------------------------------------
+
+  logic [511:0] gather_low;
+  logic [511:0] gather_high;
+  logic         gather_side;
+  logic [1:0]   early_valid;
+  logic [255:0] early_data [2];
+
+  always_ff @(posedge clk) begin
+    logic [511:0] low;
+    logic [511:0] high;
+
+    low  = '0;
+    high = '0;
+    for (int b = 0; b < 4; b++) begin
+      low  = low  | ({512{gather_select[b]}}     & {macro_rdata[2*b+1], macro_rdata[2*b]});
+      high = high | ({512{gather_select[b + 4]}} & {macro_rdata[2*b+9], macro_rdata[2*b+8]});
+    end
+    gather_low  <= low;
+    gather_high <= high;
+    gather_side <= s3.set[2];
+  end
+
+  // Halves that leave the buffer between the bank read and edge 5
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      logic [256:0] found;
+
+      found = newest({s3.set, s3.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
+                     write_valid && write_forward, write_key, write_data);
+      early_valid[h] <= found[256];
+      early_data[h]  <= found[255:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4 <= STAGE_EMPTY;
+    end else begin
+      s4 <= s3;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 5: centre register
+  // --------------------------------------------------------------------------
+
+  logic [255:0] centre [2];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      logic [256:0] found;
+
+      found = newest({s4.set, s4.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
+                     write_valid && write_forward, write_key, write_data);
+      if (found[256]) begin
+        centre[h] <= found[255:0];
+      end else if (early_valid[h]) begin
+        centre[h] <= early_data[h];
+      end else if (gather_side) begin
+        centre[h] <= gather_high[256*h +: 256];
+      end else begin
+        centre[h] <= gather_low[256*h +: 256];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5 <= STAGE_EMPTY;
+    end else begin
+      s5 <= s4;
+    end
+  end
+
+  assign node_data = {centre[1], centre[0]};
+
+  // --------------------------------------------------------------------------
+  // Edge 6: counter select and increment
+  // --------------------------------------------------------------------------
+
+  // The update of the lookup one ahead entered the buffer at edge 5, after
+  // this lookup's centre was loaded, so it is taken from its own register.
+  logic         last_valid;
+  logic [9:0]   last_key;
+  logic [255:0] last_data;
+
+  logic         lookup;
+  logic         half;
+  logic [1:0]   slot;
+  logic [9:0]   key;
+  logic [255:0] source;
+  logic [55:0]  counter;
+  logic         saturated;
+  logic         update;
+  logic [255:0] updated;
+
+  assign lookup    = s5.valid && s5.bank_read && (s5.kind != KIND_WALK);
+  assign half      = s5.line[2];
+  assign slot      = s5.line[1:0];
+  assign key       = {s5.set, s5.way, half};
+  assign source    = (last_valid && (last_key == key)) ? last_data : centre[half];
+  assign counter   = source[56*slot +: 56];
+  assign saturated = counter == COUNTER_MAX;
+  assign update    = lookup && s5.write && !saturated;
+
+  always_comb begin
+    updated                = source;
+    updated[56*slot +: 56] = counter + 56'd1;
+  end
+
+  assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);
+  assign result_id      = s5.id;
+  assign result_counter = s5.respond ? 56'd0 : (update ? counter + 56'd1 : counter);
+  assign result_status  = s5.respond ? s5.status
+                        : (s5.write && saturated) ? STATUS_SATURATED : STATUS_VERIFIED;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_key  <= key;
+    last_data <= updated;
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffer drain and write register load
+  // --------------------------------------------------------------------------
+
+  logic                predicted;
+  logic [2:0]          predicted_bank;
+  logic [BUFFER-1:0]   can_drain;
+  logic                drain;
+  logic [1:0]          drain_index;
+  logic [BUFFER-1:0]   same_key;
+  logic                coalesce;
+  logic                bypass;
+  logic                take_walk;
+  logic                buffer_allocate;
+  logic [1:0]          allocate_index;
+
+  assign predicted = s1.valid
+                  && ((s1.kind == KIND_WALK) ? s1.node_read
+                                             : (s1.in_window && (s1.force_status == FORCE_NONE)));
+  assign predicted_bank = (s1.kind == KIND_WALK) ? s1.read_set[2:0] : s1.set[2:0];
+
+  always_comb begin
+    drain_index    = '0;
+    allocate_index = '0;
+    for (int e = 0; e < BUFFER; e++) begin
+      can_drain[e] = buffer_valid[e] && (!predicted || (buffer_key[e][5:3] != predicted_bank));
+      same_key[e]  = buffer_valid[e] && (buffer_key[e] == key);
+    end
+    for (int e = BUFFER - 1; e >= 0; e--) begin
+      if (can_drain[e]) begin
+        drain_index = 2'(e);
+      end
+      if (!buffer_valid[e]) begin
+        allocate_index = 2'(e);
+      end
+    end
+  end
+
+  assign drain            = |can_drain;
+  assign coalesce         = update && (|same_key);
+  assign bypass           = update && !drain && !coalesce && (!predicted || (s5.set[2:0] != predicted_bank));
+  assign buffer_allocate  = update && !coalesce && !bypass;
+  assign take_walk        = walk_write_valid && !drain && !bypass && (!predicted || (walk_write_bank != predicted_bank));
+  assign walk_write_ready = take_walk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= '0;
+    end else begin
+      for (int e = 0; e < BUFFER; e++) begin
+        if ((coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)))) begin
+          buffer_valid[e] <= 1'b1;
+        end else if (drain && (drain_index == 2'(e))) begin
+          buffer_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BUFFER; e++) begin
+      if ((coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)))) begin
+        buffer_key[e]  <= key;
+        buffer_data[e] <= updated;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= drain || bypass || take_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain) begin
+      write_bank    <= buffer_key[drain_index][5:3];
+      write_half    <= buffer_key[drain_index][0];
+      write_row     <= {buffer_key[drain_index][9:6], buffer_key[drain_index][2:1]};
+      write_data    <= buffer_data[drain_index];
+      write_forward <= 1'b1;
+      write_key     <= buffer_key[drain_index];
+    end else if (bypass) begin
+      write_bank    <= s5.set[2:0];
+      write_half    <= half;
+      write_row     <= {s5.set[6:3], s5.way};
+      write_data    <= updated;
+      write_forward <= 1'b1;
+      write_key     <= key;
+    end else begin
+      write_bank    <= walk_write_bank;
+      write_half    <= walk_write_half;
+      write_row     <= walk_write_row;
+      write_data    <= walk_write_data;
+      write_forward <= 1'b0;
+      write_key     <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Booking
+  // --------------------------------------------------------------------------
+
+  // Four pending halves (buffered, or from writes in stages 2 to 5) book a
+  // cycle, which leaves the banks idle three edges later for a drain. With
+  // the registered ready this holds the buffer at three entries at most.
+  logic [3:0] pending;
+  logic [1:0] walk_wait;
+
+  function automatic logic lookup_write(input stage_t stage);
+    lookup_write = stage.valid && stage.bank_read && stage.write && (stage.kind != KIND_WALK);
+  endfunction
+
+  always_comb begin
+    pending = 4'(lookup_write(s2)) + 4'(lookup_write(s3)) + 4'(lookup_write(s4)) + 4'(lookup_write(s5));
+    for (int e = 0; e < BUFFER; e++) begin
+      pending = pending + 4'(buffer_valid[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_wait <= '0;
+    end else if (walk_write_valid && !walk_write_ready) begin
+      walk_wait <= walk_wait + 2'(walk_wait != 2'd3);
+    end else begin
+      walk_wait <= '0;
+    end
+  end
+
+  assign book_request = (pending >= 4'd4) || (walk_wait == 2'd3);
+
+  // --------------------------------------------------------------------------
+  // Victim hold check
+  // --------------------------------------------------------------------------
+
+  function automatic logic holds(input stage_t stage, input logic [6:0] set, input logic [1:0] way);
+    holds = stage.valid && stage.bank_read && (stage.set == set) && (stage.way == way);
+  endfunction
+
+  always_comb begin
+    check_busy = holds(s2, check_set, check_way)
+              || holds(s3, check_set, check_way)
+              || holds(s4, check_set, check_way)
+              || holds(s5, check_set, check_way)
+              || (write_valid && write_forward && (write_key[9:1] == {check_set, check_way}));
+    for (int e = 0; e < BUFFER; e++) begin
+      check_busy = check_busy || (buffer_valid[e] && (buffer_key[e][9:1] == {check_set, check_way}));
+    end
+  end
+
+endmodule

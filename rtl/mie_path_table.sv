@@ -1,0 +1,237 @@
+// ============================================================================
+// mie_path_table.sv
+// Parked requests, leaf compare and per-leaf order
+// ============================================================================
+
+module mie_path_table
+  import mie_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  stage_t      s0,
+  input  stage_t      s1,
+  input  stage_t      s2,
+  output logic        table_match,
+  output logic        ahead1_match,
+  output logic        ahead2_match,
+  output logic [4:0]  table_free,
+
+  output logic [15:0] entry_valid,
+  output logic [15:0] entry_head,
+  input  logic [3:0]  read_index,
+  output logic [29:0] read_line,
+  output logic        read_write,
+  input  logic        retire_valid,
+  input  logic [3:0]  retire_index,
+  input  logic [26:0] query_leaf,
+  output logic        query_found,
+  output logic [3:0]  query_index,
+  output logic [29:0] query_line,
+  output logic        query_write,
+  output logic [7:0]  query_id
+);
+
+  localparam int ENTRIES = 16;
+
+  logic [15:0] valid;
+  logic [15:0] waits_on [ENTRIES];
+  logic [29:0] line [ENTRIES];
+  logic [7:0]  id [ENTRIES];
+  logic        write [ENTRIES];
+  logic [15:0] retire;
+
+  assign retire = retire_valid ? (16'd1 << retire_index) : 16'd0;
+
+  // --------------------------------------------------------------------------
+  // Edge 1: compare against every entry and the two requests ahead
+  // --------------------------------------------------------------------------
+
+  logic [15:0] match_now;
+  logic        ahead1_now;
+  logic        ahead2_now;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      match_now[i] = valid[i] && (line[i][29:3] == s0.line[29:3]);
+    end
+  end
+
+  assign ahead1_now = s1.valid && (s1.kind != KIND_WALK) && (s1.line[29:3] == s0.line[29:3]);
+  assign ahead2_now = s2.valid && (s2.kind != KIND_WALK) && (s2.line[29:3] == s0.line[29:3]);
+
+  logic [15:0] match1;
+  logic [15:0] match2;
+  logic        ahead1_at2;
+  logic        ahead2_at2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match1       <= '0;
+      match2       <= '0;
+      ahead1_match <= 1'b0;
+      ahead2_match <= 1'b0;
+      ahead1_at2   <= 1'b0;
+      ahead2_at2   <= 1'b0;
+      table_match  <= 1'b0;
+    end else begin
+      match1       <= match_now & ~retire;
+      match2       <= match1 & ~retire;
+      ahead1_match <= s0.valid && (s0.kind == KIND_REQUEST) && ahead1_now;
+      ahead2_match <= s0.valid && (s0.kind == KIND_REQUEST) && ahead2_now;
+      ahead1_at2   <= ahead1_match;
+      ahead2_at2   <= ahead2_match;
+      table_match  <= |match_now;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Edge 3: allocation
+  // --------------------------------------------------------------------------
+
+  // The two entries allocated at the previous two edges belong to the
+  // requests one and two ahead of the one allocating now.
+  logic       allocate;
+  logic [3:0] free_index;
+  logic       recent1_valid;
+  logic [3:0] recent1_index;
+  logic       recent2_valid;
+  logic [3:0] recent2_index;
+  logic [15:0] order;
+
+  assign allocate = s2.valid && s2.park;
+
+  always_comb begin
+    free_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_index = 4'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    order = match2;
+    if (ahead1_at2 && recent1_valid) begin
+      order = order | (16'd1 << recent1_index);
+    end
+    if (ahead2_at2 && recent2_valid) begin
+      order = order | (16'd1 << recent2_index);
+    end
+    order = order & ~retire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent1_valid <= 1'b0;
+      recent1_index <= '0;
+      recent2_valid <= 1'b0;
+      recent2_index <= '0;
+    end else begin
+      recent1_valid <= allocate;
+      recent1_index <= free_index;
+      recent2_valid <= recent1_valid;
+      recent2_index <= recent1_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        waits_on[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (allocate && (free_index == 4'(i))) begin
+          valid[i]    <= 1'b1;
+          waits_on[i] <= order;
+        end else begin
+          valid[i]    <= valid[i] && !retire[i];
+          waits_on[i] <= waits_on[i] & ~retire;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_free <= 5'(ENTRIES);
+    end else begin
+      table_free <= table_free - 5'(allocate) + 5'(retire_valid);
+    end
+  end
+
+  // Entry contents
+  for (genvar i = 0; i < ENTRIES; i++) begin : entry
+    logic gated_clk;
+
+    mie_clock_gate gate (
+      .clk         (clk),
+      .enable      (allocate && (free_index == 4'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [29:0] line_q;
+    logic [7:0]  id_q;
+    logic        write_q;
+
+    always_ff @(posedge gated_clk) begin
+      line_q  <= s2.line;
+      id_q    <= s2.id;
+      write_q <= s2.write;
+    end
+
+    assign line[i]  = line_q;
+    assign id[i]    = id_q;
+    assign write[i] = write_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Walk side
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_head[i] = valid[i] && (waits_on[i] == 16'd0);
+    end
+  end
+
+  assign entry_valid = valid;
+  assign read_line   = line[read_index];
+  assign read_write  = write[read_index];
+
+  logic [15:0] query_hits;
+  logic [3:0]  query_first;
+
+  always_comb begin
+    query_first = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      query_hits[i] = entry_head[i] && (line[i][29:3] == query_leaf);
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (query_hits[i]) begin
+        query_first = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      query_found <= 1'b0;
+      query_index <= '0;
+      query_line  <= '0;
+      query_write <= 1'b0;
+      query_id    <= '0;
+    end else begin
+      query_found <= |query_hits;
+      query_index <= query_first;
+      query_line  <= line[query_first];
+      query_write <= write[query_first];
+      query_id    <= id[query_first];
+    end
+  end
+
+endmodule

@@ -1,0 +1,388 @@
+// ============================================================================
+// mie_tag_lookup.sv
+// Tag and summary lookup, way status and elision decode
+// ============================================================================
+
+module mie_tag_lookup
+  import mie_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [3:0]   window_base,
+
+  input  stage_t       s0,
+  input  logic [3:0]   s0_window,
+  output stage_t       s1,
+  output stage_t       s2,
+
+  input  logic         table_match,
+  input  logic         ahead1_match,
+  input  logic         ahead2_match,
+  input  logic         s3_park,
+
+  input  logic [1:0]   walk_tag_write,
+  input  logic [63:0]  walk_tag_data,
+  input  logic [8:0]   walk_summary_word,
+  input  logic         walk_summary_write,
+  input  logic [63:0]  walk_summary_data,
+  output logic [127:0] tag_rdata,
+  output logic [63:0]  summary_rdata,
+  output logic [31:0]  set_status,
+
+  input  logic         way_op_valid,
+  input  logic [2:0]   way_op_kind,
+  input  logic [6:0]   way_op_set,
+  input  logic [1:0]   way_op_way,
+  output logic         way_dirty,
+
+  input  logic         flag1_set,
+  input  logic [2:0]   flag1_index,
+  input  logic         flag2_set,
+  input  logic [5:0]   flag2_index,
+  output logic [7:0]   flags1,
+  output logic [63:0]  flags2,
+
+  input  logic         clear_valid,
+  input  logic [7:0]   clear_row
+);
+
+  // --------------------------------------------------------------------------
+  // Edge 1: SRAM access
+  // --------------------------------------------------------------------------
+
+  logic        walk_slot;
+  logic        tag_enable;
+  logic [8:0]  word;
+  logic [1:0]  summary_enable;
+  logic [1:0]  summary_write;
+  logic [7:0]  summary_row;
+  logic [63:0] summary_data;
+  logic [63:0] summary_rdata0;
+  logic [63:0] summary_rdata1;
+  logic        summary_high;
+
+  assign walk_slot  = s0.valid && (s0.kind == KIND_WALK);
+  assign tag_enable = s0.valid
+                   && ((s0.kind != KIND_WALK) ? (s0.force_status == FORCE_NONE) : s0.tag_access);
+  assign word       = walk_slot ? walk_summary_word : s0.line[29:21];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      summary_enable[m] = clear_valid || (tag_enable && (word[8] == m[0]));
+      summary_write[m]  = clear_valid || (walk_slot && s0.tag_access && walk_summary_write && (word[8] == m[0]));
+    end
+  end
+
+  assign summary_row  = clear_valid ? clear_row : word[7:0];
+  assign summary_data = clear_valid ? 64'd0 : walk_summary_data;
+
+  for (genvar m = 0; m < 2; m++) begin : tags
+    mie_sram_128x64 sram (
+      .clk   (clk),
+      .ce    (tag_enable),
+      .we    (walk_slot && s0.tag_access && walk_tag_write[m]),
+      .addr  (s0.set),
+      .wdata (walk_tag_data),
+      .rdata (tag_rdata[64*m +: 64])
+    );
+  end
+
+  mie_sram_256x64 summary0 (
+    .clk   (clk),
+    .ce    (summary_enable[0]),
+    .we    (summary_write[0]),
+    .addr  (summary_row),
+    .wdata (summary_data),
+    .rdata (summary_rdata0)
+  );
+
+  mie_sram_256x64 summary1 (
+    .clk   (clk),
+    .ce    (summary_enable[1]),
+    .we    (summary_write[1]),
+    .addr  (summary_row),
+    .wdata (summary_data),
+    .rdata (summary_rdata1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1           <= STAGE_EMPTY;
+      summary_high <= 1'b0;
+    end else begin
+      s1           <= s0;
+      s1.in_window <= s0.valid && ((s0.kind == KIND_REQUEST) ? (s0_window == window_base) : (s0.kind == KIND_REPLAY));
+      summary_high <= word[8];
+    end
+  end
+
+  assign summary_rdata = summary_high ? summary_rdata1 : summary_rdata0;
+
+  // --------------------------------------------------------------------------
+  // Way status
+  // --------------------------------------------------------------------------
+
+  // Valid, reserved, dirty and the recently-used bits are held as one
+  // 4-bit vector per set, the cached-child counts as 4 bits per way.
+  logic [3:0]  valid [128];
+  logic [3:0]  reserved [128];
+  logic [3:0]  dirty [128];
+  logic [3:0]  used [128];
+  logic [15:0] count [128];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      set_status[8*w + WAY_VALID]    = valid[s1.set][w];
+      set_status[8*w + WAY_RESERVED] = reserved[s1.set][w];
+      set_status[8*w + WAY_DIRTY]    = dirty[s1.set][w];
+      set_status[8*w + WAY_USED]     = used[s1.set][w];
+      set_status[8*w +: 4]           = count[s1.set][4*w +: 4];
+    end
+  end
+
+  // The one way that a walk operation touches
+  logic [3:0] op_count;
+  logic [3:0] op_used;
+
+  assign op_count  = count[way_op_set][4*way_op_way +: 4];
+  assign op_used   = used[way_op_set];
+  assign way_dirty = dirty[way_op_set][way_op_way];
+
+  // --------------------------------------------------------------------------
+  // Edge 2: compare and elision decode
+  // --------------------------------------------------------------------------
+
+  logic [31:0] leaf_tag;
+  logic [3:0]  hit_ways;
+  logic        hit;
+  logic [1:0]  hit_way;
+  logic        path_written;
+  logic        blocked;
+  logic        lookup;
+  logic        replay_forced;
+  stage_t      decided;
+
+  assign leaf_tag = tag_of(4'd9, s1.line[29:3]);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      hit_ways[w] = set_status[8*w + WAY_VALID] && (tag_rdata[32*w +: 32] == leaf_tag);
+    end
+  end
+
+  assign hit     = |hit_ways;
+  assign hit_way = {hit_ways[3] || hit_ways[2], hit_ways[3] || hit_ways[1]};
+
+  assign path_written = flags1[s1.line[29:27]]
+                     && flags2[s1.line[29:24]]
+                     && (|summary_rdata)
+                     && (|summary_rdata[8*s1.line[20:18] +: 8])
+                     && summary_rdata[s1.line[20:15]];
+
+  assign blocked = table_match
+                || (ahead1_match && s2.park)
+                || (ahead2_match && s3_park);
+
+  assign lookup        = s1.valid && (s1.kind != KIND_WALK);
+  assign replay_forced = s1.kind == KIND_REPLAY && s1.force_status != FORCE_NONE;
+
+  always_comb begin
+    decided           = s1;
+    decided.bank_read = 1'b0;
+    decided.park      = 1'b0;
+    decided.respond   = 1'b0;
+    decided.status    = STATUS_VERIFIED;
+    if (s1.valid) begin
+      if (s1.kind == KIND_WALK) begin
+        decided.bank_read = s1.node_read;
+        decided.set       = s1.read_set;
+      end else if (replay_forced) begin
+        decided.respond = 1'b1;
+        decided.status  = (s1.force_status == FORCE_FAIL) ? STATUS_INTEGRITY_FAIL : STATUS_ELIDED;
+      end else if (!s1.in_window) begin
+        decided.respond = 1'b1;
+        decided.status  = STATUS_OUT_OF_WINDOW;
+      end else if (blocked && (s1.kind == KIND_REQUEST)) begin
+        decided.park = 1'b1;
+      end else if (hit) begin
+        decided.bank_read = 1'b1;
+        decided.way       = hit_way;
+      end else if (!path_written && !s1.write && (s1.kind == KIND_REQUEST)) begin
+        decided.respond = 1'b1;
+        decided.status  = STATUS_ELIDED;
+      end else begin
+        decided.park = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2 <= STAGE_EMPTY;
+    end else begin
+      s2 <= decided;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status updates
+  // --------------------------------------------------------------------------
+
+  logic       touch_lookup;
+  logic [3:0] touch_ways;
+  logic       touch_write;
+  logic [3:0] op_way_mask;
+  logic       op_fill;
+  logic       op_same_set;
+  logic [3:0] lookup_used;
+  logic [3:0] fill_used;
+  logic       op_sets_valid;
+  logic       op_valid_value;
+  logic       op_sets_reserved;
+  logic       op_reserved_value;
+  logic       op_sets_dirty;
+  logic       op_dirty_value;
+  logic       op_sets_count;
+  logic [3:0] op_count_value;
+
+  assign touch_lookup = lookup && decided.bank_read;
+  assign touch_ways   = 4'b0001 << hit_way;
+  assign touch_write  = touch_lookup && s1.write;
+  assign op_way_mask  = 4'b0001 << way_op_way;
+  assign op_fill      = way_op_valid && ((way_op_kind == WAY_FILL_CLEAN) || (way_op_kind == WAY_FILL_DIRTY));
+  assign op_same_set  = way_op_set == s1.set;
+
+  // A set whose ways have all been used keeps only the newest used bit. A
+  // fill in the set of the lookup is folded into the lookup's update.
+  function automatic logic [3:0] touch_used(input logic [3:0] old, input logic [3:0] touched);
+    touch_used = old | touched;
+    if (&touch_used) begin
+      touch_used = touched;
+    end
+  endfunction
+
+  assign lookup_used = touch_used(used[s1.set], touch_ways | ((op_fill && op_same_set) ? op_way_mask : 4'd0));
+  assign fill_used   = touch_used(op_used, op_way_mask);
+
+  // New value of each field that the operation writes
+  always_comb begin
+    op_sets_valid     = 1'b0;
+    op_valid_value    = 1'b0;
+    op_sets_reserved  = 1'b0;
+    op_reserved_value = 1'b0;
+    op_sets_dirty     = 1'b0;
+    op_dirty_value    = 1'b0;
+    op_sets_count     = 1'b0;
+    op_count_value    = 4'd0;
+    case (way_op_kind)
+      WAY_RESERVE: begin
+        op_sets_valid     = 1'b1;
+        op_sets_reserved  = 1'b1;
+        op_reserved_value = 1'b1;
+        op_sets_dirty     = 1'b1;
+        op_sets_count     = 1'b1;
+      end
+      WAY_INVALIDATE: begin
+        op_sets_valid     = 1'b1;
+        op_sets_reserved  = 1'b1;
+        op_reserved_value = 1'b1;
+      end
+      WAY_FILL_CLEAN: begin
+        op_sets_valid    = 1'b1;
+        op_valid_value   = 1'b1;
+        op_sets_reserved = 1'b1;
+        op_sets_dirty    = 1'b1;
+      end
+      WAY_FILL_DIRTY: begin
+        op_sets_valid    = 1'b1;
+        op_valid_value   = 1'b1;
+        op_sets_reserved = 1'b1;
+        op_sets_dirty    = 1'b1;
+        op_dirty_value   = 1'b1;
+      end
+      WAY_FREE: begin
+        op_sets_valid    = 1'b1;
+        op_sets_reserved = 1'b1;
+        op_sets_dirty    = 1'b1;
+        op_sets_count    = 1'b1;
+      end
+      WAY_COUNT_UP: begin
+        op_sets_count  = 1'b1;
+        op_count_value = op_count + 4'd1;
+      end
+      WAY_COUNT_DOWN: begin
+        op_sets_count  = 1'b1;
+        op_count_value = op_count - 4'd1;
+      end
+      default: begin
+        op_sets_dirty  = 1'b1;
+        op_dirty_value = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 128; s++) begin
+        valid[s]    <= '0;
+        reserved[s] <= '0;
+        dirty[s]    <= '0;
+        used[s]     <= '0;
+        count[s]    <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 128; s++) begin
+        logic       lookup_here;
+        logic       op_here;
+        logic [3:0] mask;
+
+        lookup_here = touch_lookup && (s1.set == 7'(s));
+        op_here     = way_op_valid && (way_op_set == 7'(s));
+        mask        = op_here ? op_way_mask : 4'd0;
+
+        if (op_sets_valid) begin
+          valid[s] <= (valid[s] & ~mask) | (op_valid_value ? mask : 4'd0);
+        end
+        if (op_sets_reserved) begin
+          reserved[s] <= (reserved[s] & ~mask) | (op_reserved_value ? mask : 4'd0);
+        end
+        if (op_sets_dirty) begin
+          dirty[s] <= (dirty[s] & ~mask) | (op_dirty_value ? mask : 4'd0) | ((lookup_here && touch_write) ? touch_ways : 4'd0);
+        end else if (lookup_here && touch_write) begin
+          dirty[s] <= dirty[s] | touch_ways;
+        end
+        if (op_sets_count) begin
+          for (int w = 0; w < 4; w++) begin
+            if (mask[w]) begin
+              count[s][4*w +: 4] <= op_count_value;
+            end
+          end
+        end
+        if (lookup_here) begin
+          used[s] <= lookup_used;
+        end else if (op_here && op_fill) begin
+          used[s] <= fill_used;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Written flags of levels 1 and 2
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flags1 <= '0;
+      flags2 <= '0;
+    end else begin
+      if (flag1_set) begin
+        flags1[flag1_index] <= 1'b1;
+      end
+      if (flag2_set) begin
+        flags2[flag2_index] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

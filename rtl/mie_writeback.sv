@@ -1,0 +1,295 @@
+// ============================================================================
+// mie_writeback.sv
+// Writeback buffer of dirty nodes
+// ============================================================================
+
+module mie_writeback
+  import mie_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         dram_ok,
+  input  logic         aes_ok,
+
+  input  logic         alloc_valid,
+  input  logic [33:0]  alloc_addr,
+  input  logic [511:0] alloc_data,
+  output logic         free_available,
+  output logic [2:0]   free_index,
+  input  logic         counter_valid,
+  input  logic [2:0]   counter_index,
+  input  logic [55:0]  counter_value,
+
+  input  logic [33:0]  query_addr,
+  output logic         query_found,
+  output logic [2:0]   query_index,
+  input  logic         hold_valid,
+  input  logic         read_valid,
+  input  logic [2:0]   read_index,
+  input  logic         read_half,
+  output logic [255:0] read_data,
+
+  input  logic         result_valid,
+  input  logic [7:0]   result_tag,
+  input  logic [63:0]  result_mac,
+
+  output logic [7:0]   pad_sent_entries,
+  output logic         pad_valid,
+  output logic [7:0]   pad_tag,
+  output logic [127:0] pad_data,
+  input  logic         pad_ready,
+  input  logic [31:0]  tag_busy,
+  input  logic         taken_valid,
+  input  logic [7:0]   taken_tag,
+
+  output logic         write_valid,
+  output logic [34:0]  write_addr,
+  output logic [255:0] write_data,
+  output logic [3:0]   write_label,
+  input  logic         write_ready,
+  input  logic         done_valid,
+  input  logic [3:0]   done_label
+);
+
+  localparam int ENTRIES = 8;
+
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] pad_need;
+  logic [ENTRIES-1:0] pad_sent;
+  logic [ENTRIES-1:0] pad_taken;
+  logic [ENTRIES-1:0] signed_node;
+  logic [1:0]         issued [ENTRIES];
+  logic [1:0]         done [ENTRIES];
+
+  logic [33:0]        address [ENTRIES];
+  logic [447:0]       counters [ENTRIES];
+  logic [55:0]        counter [ENTRIES];
+  logic [63:0]        mac [ENTRIES];
+
+  // --------------------------------------------------------------------------
+  // Free entry
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    free_index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        free_index = 3'(e);
+      end
+    end
+  end
+
+  assign free_available = !(&valid);
+
+  // --------------------------------------------------------------------------
+  // Lookups from the walk
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] query_hits;
+
+  always_comb begin
+    query_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      query_hits[e] = valid[e] && (address[e] == query_addr);
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (query_hits[e]) begin
+        query_index = 3'(e);
+      end
+    end
+  end
+
+  assign query_found = |query_hits;
+
+  // --------------------------------------------------------------------------
+  // Pad requests
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] pad_want;
+  logic [2:0]         pad_index;
+
+  always_comb begin
+    pad_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pad_want[e] = valid[e] && pad_need[e] && !tag_busy[BUFFER_TAG0 + e] && aes_ok;
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (pad_want[e]) begin
+        pad_index = 3'(e);
+      end
+    end
+  end
+
+  assign pad_valid        = |pad_want;
+  assign pad_sent_entries = pad_sent;
+  assign pad_tag          = 8'(BUFFER_TAG0) + 8'(pad_index);
+  assign pad_data         = {38'd0, address[pad_index], counter[pad_index]};
+
+  // --------------------------------------------------------------------------
+  // Write beats
+  // --------------------------------------------------------------------------
+
+  logic [2*ENTRIES-1:0] beat_want;
+  logic [3:0]           beat_index;
+  logic [2:0]           beat_entry;
+  logic                 beat_half;
+  logic [255:0]         beat_node_half;
+
+  always_comb begin
+    beat_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        beat_want[2*e + h] = valid[e] && signed_node[e] && !issued[e][h] && dram_ok;
+      end
+    end
+    for (int b = 2 * ENTRIES - 1; b >= 0; b--) begin
+      if (beat_want[b]) begin
+        beat_index = 4'(b);
+      end
+    end
+  end
+
+  assign beat_entry = beat_index[3:1];
+  assign beat_half  = beat_index[0];
+
+  // One half-node multiplexer serves both the DRAM beats and the copies
+  // back into the cache, which take it for their two cycles.
+  logic [2:0] half_entry;
+  logic       half_select;
+
+  assign half_entry     = read_valid ? read_index : beat_entry;
+  assign half_select    = read_valid ? read_half : beat_half;
+  assign beat_node_half = {mac[half_entry][32*half_select +: 32], counters[half_entry][224*half_select +: 224]};
+
+  assign read_data   = beat_node_half;
+  assign write_valid = (|beat_want) && !read_valid;
+  assign write_label = beat_index;
+  assign write_addr  = {address[beat_entry], beat_half};
+  assign write_data  = beat_node_half;
+
+  // --------------------------------------------------------------------------
+  // Entry state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid       <= '0;
+      pad_need    <= '0;
+      pad_sent    <= '0;
+      pad_taken   <= '0;
+      signed_node <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        issued[e] <= '0;
+        done[e]   <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic [1:0] issued_next;
+        logic [1:0] done_next;
+
+        issued_next = issued[e];
+        done_next   = done[e];
+
+        if (write_valid && write_ready && (beat_entry == 3'(e))) begin
+          issued_next[beat_half] = 1'b1;
+        end
+        if (done_valid && (done_label[3:1] == 3'(e))) begin
+          done_next[done_label[0]] = 1'b1;
+        end
+        if (!dram_ok) begin
+          issued_next = done_next;
+        end
+
+        if (alloc_valid && (free_index == 3'(e))) begin
+          valid[e]       <= 1'b1;
+          pad_need[e]    <= 1'b0;
+          pad_sent[e]    <= 1'b0;
+          pad_taken[e]   <= 1'b0;
+          signed_node[e] <= 1'b0;
+          issued[e]      <= '0;
+          done[e]        <= '0;
+        end else begin
+          if ((&done_next) && !(hold_valid && (read_index == 3'(e)))) begin
+            valid[e] <= 1'b0;
+          end
+          if (counter_valid && (counter_index == 3'(e))) begin
+            pad_need[e] <= 1'b1;
+          end else if (pad_valid && pad_ready && (pad_index == 3'(e))) begin
+            pad_need[e] <= 1'b0;
+          end else if (!aes_ok && pad_sent[e] && !pad_taken[e]) begin
+            pad_need[e] <= 1'b1;
+          end
+          if (pad_valid && pad_ready && (pad_index == 3'(e))) begin
+            pad_sent[e] <= 1'b1;
+          end else if (!aes_ok && !pad_taken[e]) begin
+            pad_sent[e] <= 1'b0;
+          end
+          if (taken_valid && (taken_tag == 8'(BUFFER_TAG0 + e))) begin
+            pad_taken[e] <= 1'b1;
+          end
+          if (result_valid && (result_tag == 8'(BUFFER_TAG0 + e))) begin
+            signed_node[e] <= 1'b1;
+          end
+          issued[e] <= issued_next;
+          done[e]   <= done_next;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry contents
+  // --------------------------------------------------------------------------
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : entry
+    logic node_clk;
+    logic counter_clk;
+    logic mac_clk;
+
+    mie_clock_gate node_gate (
+      .clk         (clk),
+      .enable      (alloc_valid && (free_index == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (node_clk)
+    );
+
+    mie_clock_gate counter_gate (
+      .clk         (clk),
+      .enable      (counter_valid && (counter_index == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    mie_clock_gate mac_gate (
+      .clk         (clk),
+      .enable      (result_valid && (result_tag == 8'(BUFFER_TAG0 + e))),
+      .test_enable (scan_en),
+      .gated_clk   (mac_clk)
+    );
+
+    logic [33:0]  address_q;
+    logic [447:0] counters_q;
+    logic [55:0]  counter_q;
+    logic [63:0]  mac_q;
+
+    always_ff @(posedge node_clk) begin
+      address_q  <= alloc_addr;
+      counters_q <= {alloc_data[479:256], alloc_data[223:0]};
+    end
+
+    always_ff @(posedge counter_clk) begin
+      counter_q <= counter_value;
+    end
+
+    always_ff @(posedge mac_clk) begin
+      mac_q <= result_mac;
+    end
+
+    assign address[e]  = address_q;
+    assign counters[e] = counters_q;
+    assign counter[e]  = counter_q;
+    assign mac[e]      = mac_q;
+  end
+
+endmodule
