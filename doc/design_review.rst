@@ -115,5 +115,78 @@ in section 2.
 2. State of the cover
 =====================
 
-The state of each cover is updated as runs land. Section 2 of the README
-gives the run and commit of each figure.
+All twelve bench runs of ``signoff run --only design,bench`` pass on the RTL,
+and the five runs of ``make model`` pass. The workload run
+(``+test=workload``) gives 984 lookups per kcycle, a worst hit latency of 7
+and 22 nodes per kcycle. The stream run (``+test=stream``) gives 76 lookups
+and 19 nodes per kcycle. The mutant runs do not pass yet, because the
+workload run fails on the RTL as Yosys reads it, so no mutant is scored. The
+table gives the state of each cover.
+
+.. list-table:: State of the cover
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - Id
+     - Cover
+     - State
+   * - R1
+     - ``+test=elision``, ``mie_pipeline``
+     - Passes
+   * - R2
+     - ``+test=elision``, ``mie_pipeline``
+     - Passes
+   * - R3
+     - ``+test=evict``, ``mie_pipeline``
+     - Passes
+   * - R4
+     - ``+test=evict``, ``nodes_per_kcycle``
+     - ``+test=evict`` passes. The node rate is open at 22 per kcycle
+       against 250
+   * - R5
+     - ``hit_latency`` and ``lookups_per_kcycle`` of ``+test=workload``,
+       ``mie_pipeline``
+     - Latency 7 (at most 7) and 984 lookups per kcycle (at least 941)
+       pass. The node rate is open as for R4
+   * - R6
+     - ``+test=tamper``, ``+test=resets``
+     - Passes
+   * - R7
+     - ``+test=links``, ``+test=resets``
+     - Passes
+   * - R8
+     - ``+test=tamper``
+     - Passes. Walks of other leaves under the failing node fetch it again
+       themselves (design specification, section 11, M9)
+   * - R9
+     - ``signoff run --early``, both modes
+     - The sdc check passed on an earlier trial netlist and has not been
+       repeated on this RTL
+   * - R10
+     - ``+test=evict``, ``mie_messages``
+     - Passes
+   * - R11
+     - ``signoff run --early`` (sdc)
+     - As for R9
+   * - S1
+     - ``+test=stream``
+     - The run passes its checks. Throughput is open at 76 lookups and 19
+       nodes per kcycle
+   * - S2
+     - ``+test=evict``, ``mie_messages``
+     - Passes
+   * - S3
+     - ``+test=evict``, ``mie_messages``
+     - Passes
+   * - S4
+     - ``+test=evict``
+     - Passes
+   * - S5
+     - ``+test=evict``, ``+test=links``, ``mie_messages``
+     - Passes
+   * - S6
+     - ``+test=apb``
+     - Passes
+
+The runs ``+test=backpressure``, ``+test=limits``, ``+test=random +seed=1``
+and ``+test=random +seed=2`` also pass and cover no single finding.

@@ -175,8 +175,8 @@ sent or accepted on it, both credit counts of the east port are zero, and
 every transfer outstanding on it (read requests without both beats, pad
 requests without their pad, write beats without their ``dram_wr_done``) is
 void. The engine repeats, after the port comes up again, every write whose
-completion it has not seen, and restarts every walk whose fetch or pad was
-void. The neighbour must discard its own state of the port while it is down.
+completion it has not seen, and every read or pad request whose transfer was
+void, with the same tag. The neighbour must discard its own state of the port while it is down.
 ``fe_link_up`` is high while the engine is running.
 
 A transfer or a credit counts only at an edge at which both signals of the
@@ -301,8 +301,9 @@ zero.
    0x024    FAIL_ADDR_HI  RO      bits 1:0, address bits 39:38 of the last failing node
    =======  ============  ======  ==============================================
 
-FAIL, FAIL_COUNT and FAIL_ADDR record the walks that failed verification (one
-count per failing node, however many requests it answers). They are held on
+FAIL, FAIL_COUNT and FAIL_ADDR record failed verifications. FAIL_COUNT counts
+one for each fetch that fails, however many requests it answers, so a node
+fetched and failed by two walks counts twice. They are held on
 the APB side and are cleared by either reset. A failure appears in them within
 10 ``apb_clk`` cycles.
 
@@ -346,7 +347,7 @@ reset or none.
    ==============  ===========  ===============================================
 
 The core reset's minimum length covers its own synchroniser, four
-``apb_clk`` periods (47 ``core_clk`` cycles) for the APB side to see the core
+``apb_clk`` periods (34 ``core_clk`` cycles) for the APB side to see the core
 down, and the link-down exchange with the neighbours. Applying both resets
 together has the effect of both. Requests accepted before a core reset, and their responses, are void. A
 request accepted in the first cycle after a core reset ends is impossible, since ``fe_req_ready`` stays low until the

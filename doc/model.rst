@@ -18,8 +18,8 @@ the DRAM scheduler and the AES cluster. A message that arrives when its
 receiver does not expect it is an error. The pipeline model
 (``model/mie_pipeline.m``) has one rule per ``core_clk`` edge and holds
 stages 0 to 6, the tag, valid and dirty flops, the bank rows, the write
-buffer and the path table, with only the stalls and bypasses of the design
-specification, section 4, and the rules of section 8 below.
+buffer and the path table, with only the stalls and bypasses of the lookup
+pipeline as first specified and the rules of section 8 below.
 
 Both models are run by ``make model`` with rumur on 4 threads, outside CI.
 The checker is compiled with ``-O2 -mcx16``. Idle fields are undefined so
@@ -235,8 +235,9 @@ pipeline model.
 7. Decisions
 ============
 
-The design specification leaves the points below open, and the models take
-them as stated.
+The specification left the points below open, and the models take them as
+stated. The design specification, section 11, gives where the RTL takes
+them otherwise.
 
 * The update of the request one ahead reaches the centre register at the
   same edge 5 through a bypass from its increment. The request two ahead is
@@ -255,8 +256,9 @@ them as stated.
 8. Rules for the RTL
 ====================
 
-The rules below are added to the design specification, sections 3 to 6.
-Each rule comes with the directed test that shows it on the RTL.
+The rules below were added to the specification. Each rule comes with the
+directed test that shows it on the RTL. The design specification, section
+11, gives how the RTL meets each rule and which are still open.
 
 .. table:: Rules and directed tests
 

@@ -15,7 +15,9 @@ channel and answers one counter lookup per ``core_clk`` cycle at 850 MHz. It
 is a flat hardened block, ``mie``, placed once per channel. The ports,
 protocols, register map, node format and the outcome of colliding requests
 are given in the interface specification, which this document does not
-repeat. This document gives the internal organisation that the RTL follows.
+repeat. This document gives the organisation of the RTL as built, the sizes
+and margins behind it, and the points at which it departs from the Murphi
+models of ``doc/model.rst``.
 
 The tree, its node format and its MAC are those of the interface
 specification, section 5. Level 0 (eight root counters) and the written
@@ -23,40 +25,48 @@ flags of levels 1 and 2 (8 and 64 bits) are held in flops. The elision
 summary holds one written bit for each level-5 node. Nodes of levels 1 to 9
 are cached on chip in a 4-way node cache of 512 nodes.
 
+A lookup pipeline of seven stages owns the SRAM ports and answers every hit
+at a fixed latency. A request that misses parks in a path table. One walk
+sequencer then fetches, verifies or instantiates the missing levels of its
+path and replays the parked requests through the pipeline. Dirty victims
+leave through a writeback buffer, and a hash unit of ``HASH_LANES`` lanes
+(2) verifies and signs nodes with pads from the AES cluster.
+
 2. Units
 ========
 
-The RTL has one module per file. The units and their jobs are listed below.
+The RTL has one module per file. The table lists the units and their jobs.
 
 .. table:: Units
 
    ====================  ====================================================
    Module                Function
    ====================  ====================================================
-   mie                   Top level, reset synchronisers, start-up sequencer
-   mie_frontend          Request input register, registered ready and slot
-                         booking, response queue, replay injection
-   mie_path_table        16 entries of parked or walking requests, compare of
-                         each new request against every entry and the two
-                         requests ahead, order of parked requests
-   mie_tag_lookup        Tag and summary SRAMs, valid, dirty, reserved,
-                         cached-child count and recently-used flops, 4-way
-                         compare, elision decode, level-1 and level-2 flags
-   mie_node_banks        8 banks of two 64x256 SRAMs, row drive, 512-bit
-                         gather, centre register, forwarding, counter select
-                         and increment, 4-entry write buffer, background
-                         access of idle banks
-   mie_walk              Walk sequencer: probe, victim choice, fetch,
-                         instantiation, fill, eviction, replay, failure
-   mie_writeback         8-node writeback buffer, MAC signing, DRAM writes
-                         until done, service of fetches of buffered nodes
-   mie_dram_if           South port, read tags, beat intake, write beats,
-                         link pair
-   mie_hash_unit         Key powers, block distribution, lane combine, pad
-                         XOR, MAC compare
+   mie                   Top level, reset synchronisers, start-up sequencer,
+                         configuration register
+   mie_frontend          Request register, registered ready, walk slot
+                         grant, response credits and response queue
+   mie_path_table        16 entries of parked requests, compare at edge 1,
+                         order masks, query of the head of a leaf
+   mie_tag_lookup        Tag and summary SRAMs, valid, reserved, dirty,
+                         recently-used and child-count flops, 4-way compare,
+                         elision decode, level-1 and level-2 flags
+   mie_node_banks        8 banks of two 64x256 SRAMs, 512-bit gather, centre
+                         register, forwarding, counter update, 4-entry write
+                         buffer, bank write register, booking, victim check
+   mie_walk              Walk sequencer, victim choice and descent, root
+                         counters, DRAM read and pad request choice, hash
+                         job staging
+   mie_writeback         8-node writeback buffer, signing, DRAM writes until
+                         done, copies back into the cache
+   mie_dram_if           South port, link pair, read requests, two-beat read
+                         buffer, write beats and completions
+   mie_hash_unit         Key powers, block schedule, lane combine, result
+                         queue, pad xor and MAC compare
    mie_hash_lane         One GF(2^64) multiply-accumulate step per cycle
-   mie_pad_port          East port, credits, link pair, 16-entry pad buffer
-   mie_apb_regs          APB slave, key and base registers, crossings
+   mie_pad_port          East port, link pair, credits, 16-entry pad buffer
+   mie_apb_regs          APB slave, registers, configuration and failure
+                         crossings
    mie_sram_64x256,      SRAM wrappers
    mie_sram_128x64,
    mie_sram_256x64
@@ -75,18 +85,21 @@ The cache has 128 sets of 4 ways. A leaf (level 9) node n is placed in set
 ``n[6:0]``. A node n of level k from 1 to 8 is placed in set
 ``{k[1:0], n[4:0]}``. With this index at most three nodes of one path share
 a set: the leaf, and two interior levels whose numbers are equal modulo 4.
-Random addresses and the all-zero path behave alike.
 
 Bank b holds the sets with ``set[2:0] = b`` at row ``{set[6:3], way}``, so
 consecutive leaves fall in different banks. Macro 2b holds half 0 and macro
 2b+1 half 1 of each node in bank b.
 
-Each way has a 32-bit tag, ``{level[3:0], node[26:0]}``, held in the tag
-SRAMs (macro w holds ways 2w and 2w+1 of each set). The tags are written once
-per fill. The state that changes on a hit or a walk step is held in flops for
-every way: valid, dirty, reserved (a fill is in flight), a cached-child count
-of 0 to 8, and a recently-used bit. A way hits only when it is valid and its
-tag matches.
+Each way has a 32-bit tag, ``{level[3:0], 1'b0, node[26:0]}``. Tag macro w
+holds ways 2w and 2w+1 of each set in one row and has no write mask, so a
+tag write rewrites the whole row and copies the other way's tag from the
+read made in the same walk step. Tags are written once per fill, in the step
+that reserves the way. The state that changes on a hit or a walk step is
+held in flops for every way: valid, reserved (the way belongs to a walk),
+dirty, a cached-child count of 0 to 8, and a recently-used bit. A way hits only
+when it is valid and its tag matches. The recently-used bit is set by a hit
+or a fill, and when all four bits of a set would be set only the newest is
+kept.
 
 3.2 Inclusion
 -------------
@@ -95,29 +108,50 @@ A node is cached only while its parent is cached, and the root is always on
 chip. A fetched node is therefore always verified against a trusted parent,
 and a dirty victim always finds its parent on chip to take the counter
 increment. The cached-child count of a node counts its children that are
-cached or reserved. The walk raises the parent's count in the same step that
+valid or reserved. The walk raises the parent's count in the step that
 reserves a way for a child, and lowers it when the child is evicted or its
-fill fails. A node with a nonzero count is never a victim.
+fetch fails. A node with a nonzero count is never a victim, and neither is
+a node on the path of the line whose walk is choosing.
 
 3.3 Victim choice
 -----------------
 
-The walk chooses a victim in the target set in this order: an invalid way
-that is not reserved; then the least recently used valid way with a zero
-child count that is not reserved. When every way has children, the walk
-evicts descendants of the least recently used way first: it probes that
-way's children, descends to a cached descendant without children, evicts
-it, and repeats. This needs no fetch, and the descent is at most eight
-levels deep. A way that is reserved, or whose child count includes a
-reserved child, is skipped, and the walk waits for that fill to end.
+The walk chooses a way in the target set in this order:
 
-A victim is invalidated in a booked cycle and read out only when no lookup in
-stages 2 to 6 holds its set and way and the write buffer holds no half of
-it. A clean victim is dropped. A dirty victim is copied into a writeback
-buffer entry, its parent's counter for it is incremented in the cache and the
-parent is marked dirty, all in the step that invalidates it. The buffer entry
-holds the node's address from that step, so a walk that needs the node finds
-it there (section 5.4).
+1. a way that is neither valid nor reserved,
+2. a valid way with a zero child count, taking one with its recently-used
+   bit clear first,
+3. otherwise the valid way with cached children that holds the deepest
+   node, taking one with its recently-used bit clear among equals, which
+   is then emptied by descent.
+
+Reserved ways and ways on the walk's own path are never chosen. When no way
+qualifies, the walk waits and tries again later (section 5.3).
+
+Descent keeps a stack of up to nine levels below the chosen way, each with
+its location and the count of its children still cached. It probes each
+child of a node once, evicts a cached descendant that has no cached
+children, and climbs back up. The chosen way itself is evicted once its
+count reaches zero, and that eviction reserves it for the walk's node. A
+descendant whose fill is in flight makes the walk wait.
+
+3.4 Eviction
+------------
+
+A victim is invalidated in the step that chooses it and stays reserved for
+the evicting walk, so neither a lookup nor another walk can use its way. The
+walk then takes empty slots until no lookup in stages 2 to 5, no write
+buffer entry and no pending bank write holds a half of the victim. A clean
+victim is dropped.
+
+A dirty victim waits for a free writeback entry and an empty hash staging
+register, and also until no writeback entry still holds the same node. It
+is then read out through a walk slot into a writeback entry and into the
+staging register at once. The parent's counter for it is incremented in the
+cache by a bank write, and the parent is marked dirty. For a level-1 victim
+the root counter in flops is incremented instead. The incremented counter
+goes into the writeback entry. In the same blocking step the freed way is
+reserved for the walk's own node, so no other walk can take it.
 
 4. Lookup pipeline
 ==================
@@ -127,54 +161,97 @@ it there (section 5.4).
 
 Lookups own the SRAM ports. An accepted request never waits, so every hit
 responds at the same latency. Edge 0 is the edge at which ``fe_req_valid``
-and ``fe_req_ready`` are both high.
+and ``fe_req_ready`` are both high. The table gives the registered result of
+each edge.
 
 .. table:: Pipeline stages
 
    =====  ====================================================================
    Edge   Registered result
    =====  ====================================================================
-   0      Request in the input register
-   1      Window check, line index, leaf set; tag SRAMs and summary SRAM
-          capture the set and the level-3 word; path-table compare against
-          every entry and the two requests ahead
-   2      4-way compare, hit way, elision decode of levels 1 to 5, park decision
+   0      Request, replay or walk slot in the stage-0 register
+   1      Window check, tag SRAMs read the leaf set and the summary SRAM the
+          level-3 word, path-table compare against every entry and the two
+          requests ahead
+   2      4-way compare, hit way, elision decode of levels 1 to 5, park
+          decision, recently-used bit of a hit and dirty bit of a write hit
    3      The hit bank's two SRAMs capture the row address, driven along the
-          row from the centre
-   4      Each half-row's gather register takes the bank's 512 bits
-   5      Centre register holds the node, with the newest copy of each half
-          from the write buffer and from updates in stages 3 to 6
-   6      Counter selected and incremented for a write; response register
-          loaded; the updated half enters the write buffer
+          row from the centre, and a parked request's entry is written
+   4      Each half-row's gather register takes the bank's 512 bits, and a
+          snapshot of the write buffer and the bank write register is taken
+   5      Centre register takes the newest copy of each half
+   6      Counter selected and incremented for a write, response register
+          loaded, updated half to the write buffer or the bank write register
    7      Response taken by the front end at the latest
    =====  ====================================================================
 
-A request that is outside the window, or whose path the level-1, level-2 or
-summary flags show as never written and that is a read, is answered at the
-same latency with status OUT_OF_WINDOW or ELIDED and touches no bank. A
-request that misses, or that must wait behind an earlier request, parks in
-the path table at edge 2 and leaves the pipeline.
+A request outside the window, a read whose path the level-1, level-2 or
+summary flags show as never written, and a replay with a forced status are
+answered at the same latency and touch no bank. A request that misses, a
+write whose path is not written, and a request that must wait behind an
+earlier one park in the path table at edge 2 and leave the pipeline.
 
 4.2 Forwarding and the write buffer
 -----------------------------------
 
-A write hit produces one updated half at edge 6. The half waits in a
-four-entry write buffer at the centre and is written to its bank in a cycle
-in which no lookup uses that bank. Every lookup takes the newest copy of each
-half of its node from the write buffer and from the updates of the requests
-in stages 3 to 6, for reads and writes alike, so writes that follow writes
-to one node, in any line, see each other. When the buffer holds three
-entries, the next cycle is booked so that a drain is certain.
+A write hit produces one updated half at edge 6. The half merges into a
+write buffer entry that holds the same half, or goes straight to the bank
+write register when its bank is free in the next cycle and no drain takes
+that cycle, or else takes a free entry of the four-entry write buffer. The
+buffer never holds two copies of one half.
 
-4.3 Booked cycles
------------------
+Every lookup takes the newest copy of each half of its node, for reads and
+writes alike. At edge 4 it takes a snapshot of the write buffer and the bank
+write register. At edge 5 it takes the buffer and the bank write register
+again, which override the snapshot, which overrides the gathered row. At
+edge 6 it takes the update of the lookup just ahead from that lookup's own
+update register. A half that drains between the bank read at edge 3 and
+edge 5 is therefore still seen, and writes that follow writes to one node,
+in any line, see each other.
 
-The walk's tag and summary accesses, replays and write buffer drains need
-cycles without a lookup. Such a cycle is booked one cycle ahead by holding
-the registered ``fe_req_ready`` low, so no compare result reaches a port in
-the same cycle. ``fe_req_ready`` is also low unless the response queue and
-the path table have room for every request that is accepted but not yet
-answered.
+4.3 Bank writes
+---------------
+
+One write reaches the banks in each cycle, from the bank write register. It
+is chosen one cycle ahead, never for the bank that the lookup in stage 1
+reads at the next edge, so a write never delays a lookup. The order is a
+buffer drain, then a fresh update, then a walk write. Walk writes are fill
+beats, the zero halves of an instantiated node, halves copied from the
+writeback buffer and the parent half of an eviction. A walk write that has
+waited three cycles books a cycle in every further cycle that it waits.
+
+4.4 Booked cycles and ready
+---------------------------
+
+``fe_req_ready`` is driven from a register and decides one cycle ahead. It
+is low in the next cycle when any of the conditions below holds:
+
+* the engine is not running, or the south or east port is down,
+* the node banks book a cycle,
+* the walk is granted a slot for that cycle,
+* fewer than two response credits would remain free (section 4.5),
+* the path table has fewer free entries than the requests in stages 0 to 2
+  that may park, plus two.
+
+The node banks book a cycle when the write buffer entries plus the lookup
+writes in stages 2 to 5 reach four, or for a walk write that has waited
+three cycles. A booked cycle leaves the banks free of lookups three edges
+later, which holds the write buffer at three entries or fewer.
+
+A walk slot is a granted cycle without an accepted request, in which stage
+0 carries the walk's operation. A slot can access the tag and summary SRAMs
+at edge 1 (a read, or a write of a tag row and a summary word) and read a
+node at edge 3, which the walk takes from the centre register at edge 5. A
+replay also enters in a slot. The walk has one slot in flight at a time and
+is granted a slot only in a cycle that no bank booking takes.
+
+4.5 Response queue
+------------------
+
+Responses leave through an output register followed by an 8-entry queue. A
+request takes one of 9 response credits when it enters stage 0 and returns
+it when it parks or when its response is taken. A replay takes a credit
+again when it is injected. Section 10.4 derives the number.
 
 5. Misses and the walk
 ======================
@@ -182,87 +259,142 @@ answered.
 5.1 Path table
 --------------
 
-The path table holds 16 requests. A request parks when its leaf is not
-cached, when its leaf matches an entry, or when one of the two requests
-accepted just ahead of it has the same leaf and parked. Requests to one leaf
-are kept in acceptance order. The first request of a leaf starts a walk; the
-others wait for it.
+The path table holds 16 parked requests. At edge 1 each request is compared
+with every entry and with the requests in stages 1 and 2. At edge 2 a
+request parks when it matches an entry, when the request one or two ahead
+has the same leaf and parks, when its leaf misses, or when it is a write
+whose path is not written.
+
+The entry is written at edge 3, with a 16-bit mask of the older entries of
+its leaf. These are the entries that it matched and the entries just
+written for the matching requests ahead. An entry whose mask is empty is
+the head of its leaf, so the requests to one leaf replay in acceptance
+order. A replay frees its entry when it is injected, clears that bit from
+every mask, and skips both compares.
 
 5.2 Walk
 --------
 
-One walk sequencer serves all walks, one step at a time, so each step sees
-the cache, the flags and the writeback buffer as the previous step left
-them. A step that needs the tag or summary SRAMs books a cycle. DRAM fetches
-of different walks overlap; the walk of one request has at most one fetch in
-flight, and fetches a level only after its parent is verified.
+Walk state is kept per path-table entry, and the entry index (0 to 15) is
+the walk's DRAM read tag and pad tag. One sequencer runs the steps of all
+walks, one at a time, choosing among the head entries round-robin, so each
+step sees the cache, the flags and the writeback buffer as the previous
+step left them. The sequencer stays with one walk from its probe through
+its fills, evictions and replays. It leaves the walk only while a fetched
+node is in flight (DRAM read, read-back and hash) or when the walk must
+wait.
 
-The walk first finds the deepest cached ancestor of the leaf by probing
-upwards from level 8. It then handles each missing level top-down:
+The walk first probes upwards from level 8 for the deepest cached ancestor
+of the leaf. It then handles each missing level top-down, one step per
+level. The step reads the tags of the node's set and, in the same slot, the
+parent node, and then decides:
 
-1. The node is written when its written flag is set (levels 1 to 5, from the
-   level-1 and level-2 flops and the summary word), or, for levels 6 to 9,
-   when its counter in the parent is nonzero or it is in the writeback
-   buffer.
-2. A node in the writeback buffer is copied back into the cache from the
-   buffer, clean, once the buffer entry holds its data.
-3. A written node is fetched. The walk chooses and reserves a way, writes its
-   tag, raises the parent's child count, and sends the DRAM read and the pad
-   request with one tag, the walk's own. Both beats are written into the
-   reserved way as they arrive, then the node is read back and hashed. A node
+1. A valid node is passed and the walk moves down a level.
+2. A node in the writeback buffer is copied back into a reserved way,
+   clean. Its buffer entry is kept until the copy ends.
+3. A written node is fetched. The walk chooses and reserves a way, writes
+   its tag, raises the parent's child count, and sends the DRAM read and the
+   pad request with its own tag. Both beats are written into the reserved
+   way as they arrive. Once both are in and the pad request has been sent,
+   the node is read back into the hash staging register and checked. A node
    whose MAC matches becomes valid and clean.
-4. A node that is not written ends a read's walk: every read waiting on it is
-   answered ELIDED with counter 0. A write instantiates it as a new dirty node
-   with zero counters, sets its written flag (the summary bit for levels 3 to
-   5 is set when the level-5 node is instantiated) and goes on.
+4. A node that is not written ends a read's walk. The parked reads of the
+   leaf up to the first parked write are answered ELIDED with counter 0, and
+   the write then leads its own walk. A write instantiates the node in a
+   reserved way with zero counters, sets its written flag and moves down.
 
-When the leaf is cached, the walk's requests replay through the lookup
-pipeline in booked cycles, in acceptance order, and are answered there.
+The written test takes the flops for levels 1 and 2 and the summary word
+for levels 3 to 5. Level 3 is written when any bit of its word is set,
+level 4 when any bit of its byte is set and level 5 when its own bit is set.
+Levels 6 to 9 are written when their counter in the parent is nonzero. The
+summary bit is written in the step that reserves an instantiated level-5
+node.
 
-5.3 Failure
------------
+Instantiated nodes are dirty, except at levels 3 and 4, which start clean.
+Their written state comes from level-5 bits that are not set yet, so one
+evicted before any level-5 descendant exists is dropped. Writing it back
+lost a parent increment and reused a pad.
 
-A walk whose fetched node fails verification fills nothing. It frees the
-reserved way, lowers the parent's count, answers every request waiting on its
-leaf with INTEGRITY_FAIL, frees their entries and latches the node address for
-APB.
+Once the leaf is valid, the parked requests of the leaf replay through the
+lookup pipeline in walk slots, oldest first, and are answered there. The
+sequencer then waits three cycles, so that the last replay passes its tag
+compare before any later step can choose a victim.
 
-5.4 Walks that meet
+5.3 Walks that meet
 -------------------
 
-Before a step fetches or instantiates a node, it compares the node with the
-node in flight of every other walk. A step that meets a fetch of the same
-node waits until that fetch ends, then probes again. A step whose node is in
-the writeback buffer takes it from there. Because the sequencer is serial,
-two walks can never instantiate one node.
+A fill in flight shows as a reserved way holding the node's tag. A probe or
+step that meets one, a step that finds no way it may use and a descent that
+meets a fill all make the walk wait. A waiting walk keeps no state. Once any
+walk step has filled or freed a way, it probes again from level 8. Because
+the sequencer is serial, two walks can never fill or instantiate one node,
+and a node that is still in the writeback buffer is taken from there, never
+from DRAM.
+
+5.4 Failure
+-----------
+
+A walk whose fetched node fails verification frees the reserved way, lowers
+the parent's count and reports the node address to the APB registers. Every
+request parked on its leaf then replays with status INTEGRITY_FAIL forced,
+is answered at the fixed latency and frees its entry. Walks of other leaves
+that wait on the same node are not failed with it. They probe again, fetch
+the node themselves and fail in turn.
+
+5.5 Port drops
+--------------
+
+While the south port is down, a fetch whose two beats have not both arrived
+is void. The walk keeps its reserved way, its pad and its tag, and sends the
+same DRAM read again once the port is up. The beats are then written again.
+While the east port is down, a pad request without its pad is void, and the
+walk or writeback entry sends it again with the same tag once the port is
+up. No pad request is ever abandoned, so the pad port's drop input is tied
+off.
 
 6. Writeback
 ============
 
-The writeback buffer holds 8 nodes. An entry is allocated, with the node's
-address, in the step that invalidates a dirty victim. The node's data is read
-out of its bank once no lookup holds it, the pad is requested with the
-incremented parent counter and the entry's own tag, the hash unit signs the
-node, and the two halves are written to DRAM, each with its own 32-byte
-address. The entry is freed when ``dram_wr_done`` has been seen for both
-beats. While the south port is down, sent beats without their done are sent
-again once the port is up. A victim that finds the buffer full waits.
+The writeback buffer holds 8 nodes. An entry is allocated when a dirty
+victim is read out, with the node's address and data, and takes the
+incremented parent counter from the same eviction step. It then requests its
+pad with tag 16 plus its index. The hash job in the staging register enters
+the hash unit once that request has been sent, and the MAC returns to the
+entry. The two halves go to DRAM as two beats, half 0 first, each with its
+own 32-byte address.
 
-7. Hash unit
-============
+The entry is freed when ``dram_wr_done`` has been seen for both beats,
+unless a copy back into the cache is in progress, in which case it is freed
+when the copy ends. While the south port is down, sent beats without their
+done are void and are sent again once the port is up.
 
-A node's MAC uses the eight counters as 64-bit blocks. Lane j of
-``HASH_LANES`` takes blocks j, j+L, j+2L and so on, with Horner steps
+7. Hash unit and pads
+=====================
+
+A node's MAC uses the eight counters as 64-bit blocks. Lane j of L lanes
+takes blocks j, j+L, j+2L and so on, with Horner steps
 ``acc = (acc xor c) * P``. P is K^L for every step but the lane's last, and
-K^(8-i) for its last block i, so the lane results combine by xor. The key
-powers are computed once at key load by the lane multipliers. A node takes
-``ceil(8 / HASH_LANES)`` cycles, and a new node starts every such period.
-The pad is needed only at the final xor, so a node starts hashing before its
-pad arrives. Pad tags 0 to 15 belong to walks (one per path-table entry) and
-16 to 23 to writeback entries, so no tag aliases.
+K^(8-i) for its last block i, so the lane results combine by xor. Every
+lane finishes on the same step, and a lane with fewer blocks starts with
+zero blocks. At key load lane 0 computes K^2, and K^3 for three lanes. A
+node takes ``ceil(8 / HASH_LANES)`` cycles, and a new node can start every
+such period.
+
+Jobs come from one staging register that holds a node read out of the
+banks. A job enters the hash unit only after its pad request has been sent,
+and a fetched node is read back only then. Results wait in a four-entry
+queue, in order, until the pad of the oldest arrives. The pad is taken from
+the pad buffer by tag and xored, and the MAC is compared for a fetch or
+returned to the writeback entry for a signing. Pad tags 0 to 15 belong to
+walks and 16 to 23 to writeback entries, so no tag aliases. Section 10.5
+shows that the 16-entry pad buffer always holds the pad that the oldest job
+needs.
 
 8. Clocks, resets and modes
 ===========================
+
+The table gives the two modes, named as below in every SDC, configuration
+and limits file.
 
 .. table:: Modes
 
@@ -275,12 +407,408 @@ pad arrives. Pad tags 0 to 15 belong to walks (one per path-table entry) and
 
 Uncertainty is 35 ps for setup and 8 ps for hold, with 5% derates on cells
 and nets and 10% on the three SRAM macros, which have a typical view only.
-Each reset enters through a two-flop synchroniser in its own domain. After a
-core reset the start-up sequencer waits for the configuration copy, loads
-the key into the hash unit, clears the 512 summary words (256 cycles, both
-macros in parallel) and then raises the link-up outputs. The tag SRAMs need
-no clearing, because every way's valid flop is reset.
+Every figure that rests on SRAM timing is therefore an estimate. Each reset
+enters through a two-flop synchroniser in its own domain, which samples the
+raw reset like any other level, because no ASAP7 scan flop has an
+asynchronous reset. Assertion therefore also takes two edges.
 
-Full scan uses 16 chains, 15 in the ``core_clk`` domain and one in the
-``apb_clk`` domain. Clock gates are kit ICG cells whose test enable is
-``scan_en``.
+After a core reset the start-up sequencer waits for the configuration copy,
+loads the key into the hash unit, clears the 512 summary words (256 cycles,
+both macros in parallel) and then raises RUNNING and the link-up outputs.
+The tag SRAMs need no clearing, because every way's valid flop is reset.
+
+The configuration crosses to the core by a request and acknowledge pair.
+The core holds its request while it waits in start-up. The APB side grants
+it once START and KEY_VALID are set and no write to a frozen register is in
+flight, and the core copies the bases through a gated register and the key
+into the hash unit on the acknowledge. The APB side learns of a core reset
+from a core-alive flop and clears START, KEY_VALID and LOCKED when it sees
+that flop fall. The synchronisers from the core into the APB domain have no
+reset, so an APB reset alone cannot show a running core as stopped.
+Section 10.7 derives the minimum length of each reset.
+
+9. Floorplan and clocking
+=========================
+
+9.1 Outline and macros
+----------------------
+
+The outline is a 5:1 rectangle with its long edges against the front end
+(north) and the DRAM scheduler (south). Section 10.1 derives its size. The
+16 data macros form one row of eight facing pairs across the full core
+width, south of centre, with banks 0 to 7 from west to east. The left macro
+of each pair is mirrored, so that both face their pins into a shared
+channel, and the remaining width goes to equal gaps between the pairs. The
+table gives the place of every macro.
+
+.. table:: Macros
+
+   ====================  ====================  ======  ===============================
+   Instances             Macro                 Orient  Place
+   ====================  ====================  ======  ===============================
+   Data, even            fakeram7_64x256       MY      Left of each pair, row 27 um
+                                                       above the south core edge
+   Data, odd             fakeram7_64x256       R0      Right of each pair, same row
+   Tags, way pair 0      fakeram7_128x64       MY      West of the centre, just
+                                                       above the data row
+   Tags, way pair 1      fakeram7_128x64       R0      East of the centre, 36 um
+                                                       from the west tag macro
+   Summary 0             fakeram_256x64        MY      Against the north core edge,
+                                                       10 um west of the tags
+   Summary 1             fakeram_256x64        R0      Against the north core edge,
+                                                       10 um east of the tags
+   ====================  ====================  ======  ===============================
+
+The placer is given no regions. The pins and macros are placed so that the
+request pipeline, the path table, the tag logic and the centre register
+gather at the middle of the north band under the ``fe_`` pins, the hash
+lanes and the pad port at the east end of the north band next to the
+``aes_`` pins, and the DRAM interface, the walk and the writeback buffer in
+the south band under the ``dram_`` pins. Soft blockages cover the pin
+channels and the gaps of the data row, so that they stay free for repair and
+hold buffers.
+
+9.2 Pins
+--------
+
+Each edge carries its port groups in name order, evenly spread over the
+span that faces their logic. The table gives the pin sides.
+
+.. table:: Pin placement
+
+   ============================================  ======  =====  ==========================
+   Ports                                         Edge    Layer  Span
+   ============================================  ======  =====  ==========================
+   ``fe_``                                       North   M5     Over the four north macros
+   ``dram_``                                     South   M5     Full width
+   ``aes_``                                      East    M4     North band
+   ``apb_``, ``core_clk``, ``core_rst_n``        West    M4     North band
+   ``scan_en``, ``scan_in``, ``scan_out``        West    M4     South band
+   ============================================  ======  =====  ==========================
+
+North and south pins avoid the M5 tracks under the supply straps.
+
+9.3 Layers and power
+--------------------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M1 and M2 carry the
+rails, straps on M5 to M7 tie them to the mesh on M8 and M9, and every macro
+connects its M4 supply pins to the M5 straps. The static drop limit is 3%
+per rail, with every SRAM macro taken as active at 4 mW.
+
+9.4 Clock gates
+---------------
+
+Clock gates are kit ICG cells behind ``mie_clock_gate``, with ``scan_en`` as
+the test enable so that shift clocks every flop. All 58 are in the
+``core_clk`` domain, and each gates a wide register that loads rarely. The
+table lists them.
+
+.. table:: Clock gates
+
+   ==============================================  =====
+   Gated register                                  Gates
+   ==============================================  =====
+   Window and tree bases (configuration copy)      1
+   Path-table entry (line, ID, write)              16
+   Walk fetch address and parent counter           16
+   Hash job staging register                       1
+   Writeback entry node, counter and MAC           24
+   ==============================================  =====
+
+9.5 Scan
+--------
+
+Full scan uses 16 chains, chains 0 to 14 in the ``core_clk`` domain and
+chain 15 in the ``apb_clk`` domain, so no chain mixes clocks. Flops are swapped for scan
+flops after synthesis and stitched by location after global placement, so
+the RTL ties ``scan_out`` low. In the trial netlist the 23,877 scan flops
+give core chains of 1,579 or 1,580 flops and an APB chain of 180.
+
+10. Sizes and margins
+=====================
+
+10.1 Outline
+------------
+
+The outline is set at RTL freeze from a starting utilisation of 53%, which
+is the standard-cell area of the scan netlist plus the macro area, over the
+core area. The die is a 5:1 rectangle with its height rounded to whole
+rows, and the core lies inside a 1.08 um margin. The macros take
+16 x 33.25 x 46.80 + 2 x 16.72 x 21.60 + 2 x 16.72 x 42.00 = 27,024 um2.
+The table gives the estimate made before synthesis and the figures of the
+trial netlist, which are not frozen.
+
+.. table:: Outline
+
+   ==========================  ===============  ==================
+   Quantity                    Estimate         Trial netlist
+   ==========================  ===============  ==================
+   Standard cells              about 50,000     163,322
+   Standard-cell area (um2)    about 10,200     22,236
+   Macro area (um2)            27,024           27,024
+   Core area (um2)             about 70,200     93,027
+   Core (um)                   about 593 x 119  686.3 x 135.5
+   Die (um)                                     688.5 x 137.7
+   Pin channel (um)            about 6.5        10.0
+   Gap between pairs (um)                       10.6
+   North band (um)             about 45         61.7
+   ==========================  ===============  ==================
+
+The data row needs 16 x 33.25 = 532 um of width. At the trial width 154 um
+remain, which give the largest pin channel the floorplan allows (10 um) and
+10.6 um between pairs. The south band is held at 27 um for the DRAM
+interface, walk and writeback logic. The north band takes the rest of the
+height and must hold the 42 um summary macros upright.
+
+10.2 Stage budget
+-----------------
+
+Every stage has one ``core_clk`` period of 1,176 ps at the slow corner. The
+budget takes off the 35 ps setup uncertainty and the capturing setup time,
+and the 5% late derate scales the rest. The SRAM clock-to-output is taken as
+240 ps, which is the Liberty's 218 ps with the 10% derate, and the SRAM
+setup and hold as 50 ps. A scan flop (SDFHx1, slow corner) is taken at 80
+ps clock-to-output and 25 ps setup. The table gives what is left for logic
+and wire in each kind of stage.
+
+.. table:: Stage budget at 1,176 ps
+
+   ============  ==========================================  =============  =========
+   Stage         Examples                                    Fixed (ps)     Left (ps)
+   ============  ==========================================  =============  =========
+   Flop to flop  Path-table compare, centre load, counter    35 + 25 + 80   about 980
+                 update, lane accumulator loop
+   SRAM to flop  Tag compare and elision decode, gather      35 + 25 + 240  about 830
+   Flop to SRAM  Tag and summary address, row address,       35 + 50 + 80   about 960
+                 bank write
+   ============  ==========================================  =============  =========
+
+The three loops named as risks each have a stage of their own. The lane
+accumulator runs from its operand register through the 64 x 64 carry-less
+product (at most 64 terms per bit in a balanced xor tree) and the one-layer
+reduction, about a dozen gate levels. The path-table compare is sixteen
+27-bit compares against the registered request, and its result reaches
+``fe_req_ready`` only through registers. The bank-row paths are derived
+below.
+
+10.3 Bank row
+-------------
+
+The request pipeline and the centre register sit at the middle of the row
+(x = 344 um in the trial floorplan). The row address of edge 3 runs from
+there to the pin channel of the addressed pair, at most about 305 um. Each
+half-row (banks 0 to 3 and banks 4 to 7) has its own gather register at its
+middle, at most about 131 um from its farthest channel, and the centre
+register takes both gather registers from about 174 um away.
+
+With the kit's M6 values (11.9 ohm/um, 0.176 fF/um) an unbuffered 305 um
+wire has an RC delay of about 0.5 r c L^2 = 97 ps, and on M5 about 154 ps.
+Each of the three stages therefore leaves most of its budget to the gather
+and forwarding logic and to repeaters. Track count is the harder limit. The
+gather brings 512 bits from each bank, so up to 1,024 wires cross the middle
+of a half-row, while the row offers 731 M6 tracks (46.8 um at a 0.064 um
+pitch) less the straps. Part of the gather must therefore route in the bands
+beside the row, and global route must show this before any routing run.
+
+10.4 Queues and tables
+----------------------
+
+A hit holds its response credit from stage 0 until its response is taken at
+edge 7. At one request per cycle that covers the six stages ahead of the
+output register and the response leaving it. The registered ready decides a
+cycle ahead and stage 0 can hold a request whose credit is not yet counted,
+so two more credits are kept in hand, which makes 9. The output register and
+the 8-entry queue hold one response per credit, so a response never waits
+for room and a front end that takes every response never loses a cycle to
+credits.
+
+The path table must have room for every request in stages 0 to 2 that may
+park, plus the two that the registered ready can still accept. Its 16
+entries are the requests in flight beyond the pipeline given in the
+interface, and the entry index also serves as the walk's DRAM read tag and
+pad tag. Booking at four pending halves holds the write buffer at three
+entries, which leaves one of its four entries spare. The 8 writeback entries
+take pad tags 16 to 23.
+
+10.5 Pad buffer
+---------------
+
+The pad buffer has 16 entries and grants 16 response credits. A pad is owed
+from the cycle its request is sent until the hash unit takes it. Walks owe
+at most 8 pads. New walk requests stop at 7 owed, and the eighth is kept for
+the walk whose job waits in staging, which must request its pad again after
+the east port has been down. Writeback entries owe at most 8, one each. At
+most 16 pads are therefore owed at any time, each has a buffer entry, and
+the oldest job in the hash unit always finds its pad, in whatever order the
+cluster returns them.
+
+10.6 Hash lanes
+---------------
+
+A node takes ``ceil(8 / L)`` cycles in L lanes, and the target of one node
+every four cycles needs at least two lanes. The table gives the choice,
+with the cell count of the first synthesis (two lanes, flattened) and the
+counts that one and three lanes would give.
+
+.. table:: Hash lane count
+
+   =====  ===============  ================  ======================
+   Lanes  Cycles per node  Nodes per kcycle  Cells
+   =====  ===============  ================  ======================
+   1      8                125               about 105,500
+   2      4                250               about 114,000
+   3      3                333               about 122,800
+   =====  ===============  ================  ======================
+
+Each lane took about 8,550 cells, and a third lane would have added about
+8,800. The first synthesis was already above the planned 50,000 instances,
+so ``HASH_LANES`` is 2, the fewest lanes that meet the node rate and so the
+nearest to the planned size.
+
+10.7 Resets and start-up
+------------------------
+
+The core reset must last until the APB side has seen it, because otherwise
+the core could copy the old key after the reset and an old node could
+replay. The table gives what the 64 ``core_clk`` cycles of the interface
+cover.
+
+.. list-table:: Core reset length
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - core_clk cycles
+   * - Synchroniser asserts the reset, link-ups and ``fe_req_ready`` fall
+     - 3
+   * - Every core register with a reset is cleared
+     - 1
+   * - APB side sees the core-alive flop fall and clears START, KEY_VALID
+       and LOCKED (4 ``apb_clk`` periods)
+     - 34
+   * - Total
+     - 38
+
+The 64 cycles leave 26 cycles of margin. The summary clearing and the
+link-down exchange need no length of their own, because they happen after
+the reset ends, while ``fe_req_ready`` and the link-ups stay low. The APB
+reset needs two ``apb_clk`` edges for its synchroniser and one to clear the
+registers, and the fourth cycle of its 4-cycle minimum covers the
+asynchronous assertion.
+
+From the CTRL.START write, the grant takes up to 2 ``apb_clk`` periods (17
+cycles), the acknowledge reaches the core in up to 4 cycles, the key powers
+take 3, the summary clearing 256, and RUNNING reaches STATUS in up to 3
+``apb_clk`` periods (26 cycles). Start-up therefore takes about 310 cycles
+against the 600 of the interface.
+
+11. Model rules in the RTL
+==========================
+
+The Murphi models forced the rules M1 to M10 and P1 to P5 (``doc/model.rst``,
+sections 5 and 6). The table gives how the RTL meets each one.
+
+.. list-table:: Model rules
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Ref
+     - RTL
+     - State
+   * - M1
+     - Reads parked ahead of the first parked write of an unwritten leaf are
+       answered ELIDED, and the write leads its own walk (5.2)
+     - As modelled
+   * - M2
+     - Each step reads the tags of its node's set in its own slot. A valid
+       node is passed and a reserved one is waited for (5.2, 5.3)
+     - As modelled
+   * - M3
+     - No pin count. The sequencer stays with one walk from its probe to its
+       last replay, except while a fetch is in flight, when the reserved
+       child holds the parent's count. Nodes on the walk's own path are
+       never victims (3.2, 5.2)
+     - Other mechanism, open
+   * - M4
+     - The victim's way stays reserved for the evicting walk and is read
+       out before the new node is written (3.4)
+     - As modelled
+   * - M5
+     - A void fetch keeps its way, pad and tag and sends the same read
+       again (5.5)
+     - As modelled
+   * - M6
+     - Eviction and reservation of the freed way are one blocking step (3.4)
+     - As modelled
+   * - M7
+     - Not implemented. A descent takes the busy way with the deepest node
+       each time, and nothing stops new walks filling under it
+     - Open
+   * - M8
+     - Not implemented. A walk that meets a fetch waits and probes again
+       from level 8 (5.3)
+     - Open
+   * - M9
+     - Not implemented. Walks waiting on a failing node fetch it again
+       themselves and fail in turn (5.4)
+     - Open
+   * - M10
+     - A dirty victim whose node is still in the writeback buffer waits
+       until that entry is freed (3.4)
+     - As modelled
+   * - P1
+     - Forwarding from an edge-4 snapshot, edge 5 and the update register
+       of the lookup ahead, instead of a drained-half history per bank (4.2)
+     - Other mechanism, open
+   * - P2
+     - A write hit sets the dirty flag at edge 2 (4.1)
+     - As modelled
+   * - P3
+     - A replay skips both compares and frees its entry when injected (5.1)
+     - As modelled
+   * - P4
+     - Booking counts the buffer entries and the lookup writes in stages 2
+       to 5 against four, instead of stages 0 to 5 and the request being
+       accepted (4.4)
+     - Other mechanism, open
+   * - P5
+     - Walk SRAM accesses use slots, a walk bank write that waits three
+       cycles books, and a victim waiting for the buffer takes empty slots
+       (4.3, 3.4)
+     - As modelled, drains first
+
+Of the model's decisions the RTL keeps the entry write at edge 3 with the
+ahead compares, the writeback order (half 0 first) and the read-out of a
+dirty victim before its way is written. It differs in three. The update of
+the request one ahead is taken at edge 6 from its own register rather than
+at edge 5. Any free buffer entry drains, not the oldest, which changes no
+data because the buffer never holds two copies of one half. A drain goes
+before a walk write rather than after it, and the three-cycle booking bounds
+the wait that this adds.
+
+12. Open items
+==============
+
+The items below are open. The figures behind them are in the design
+review, section 2.
+
+* Node rate. The node rate in the bench is about a tenth of the 250 per
+  kcycle target, and streaming misses fall far short of the lookup rate.
+  One sequencer with one slot in flight needs 5 to 8 cycles per slot, and
+  every node takes several slots.
+* Progress. Without M7 and M8 the RTL relies on blocking steps and
+  round-robin choice to make progress, so a livelock under adversarial
+  traffic is possible. None has appeared in the bench runs.
+* Failure count. Without M9, each walk that fetches a failing node counts
+  one failure, so FAIL_COUNT can exceed the number of failing nodes when
+  several leaves under one tampered node are in flight.
+* Model cover. M3, P1 and P4 are met by mechanisms that the Murphi models do
+  not contain. The models pass with their own rules, and the RTL forms rest
+  on the bench runs and, for P4, on an exhaustive search of an abstract
+  model of the write buffer. The rule of P4 as modelled would also be safe,
+  but it would book about 40% of cycles under random hits, far below the
+  lookup rate.
+* Size. The first synthesis gave about 114,000 cells and the trial netlist
+  163,322, against the planned 50,000 and the ceiling of 100,000 in the
+  limits.
