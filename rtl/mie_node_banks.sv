@@ -232,9 +232,16 @@ module mie_node_banks
   assign saturated = counter == COUNTER_MAX;
   assign update    = lookup && s5.write && !saturated;
 
+  // Write the slot through constant selects. Yosys turns a variable-index
+  // write into a shift with a negative offset, which Verilator simulates
+  // wrongly in the netlist that Yosys writes back.
   always_comb begin
-    updated                = source;
-    updated[56*slot +: 56] = counter + 56'd1;
+    updated = source;
+    for (int s = 0; s < 4; s++) begin
+      if (slot == 2'(s)) begin
+        updated[56*s +: 56] = counter + 56'd1;
+      end
+    end
   end
 
   assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);

@@ -397,8 +397,13 @@ module mie_walk
   // Captures from the lookup pipeline
   // --------------------------------------------------------------------------
 
-  logic tags_arrive;
-  logic node_arrive;
+  logic        tags_arrive;
+  logic        node_arrive;
+  logic [55:0] victim_counter;
+
+  // The victim's counter is written back through constant selects, as in
+  // the node banks, to keep a negative shift out of the Yosys netlist.
+  assign victim_counter = counter_step(captured_half[56*victim_node[1:0] +: 56]);
 
   assign tags_arrive = s1.valid && (s1.kind == KIND_WALK) && s1.tag_access;
   assign node_arrive = s5.valid && (s5.kind == KIND_WALK) && s5.bank_read;
@@ -412,7 +417,11 @@ module mie_walk
     if (node_arrive) begin
       captured_half <= node_data[256*capture_half +: 256];
     end else if (phase == EVICT_STEP) begin
-      captured_half[56*victim_node[1:0] +: 56] <= counter_step(captured_half[56*victim_node[1:0] +: 56]);
+      for (int s = 0; s < 4; s++) begin
+        if (victim_node[1:0] == 2'(s)) begin
+          captured_half[56*s +: 56] <= victim_counter;
+        end
+      end
     end
   end
 
