@@ -270,6 +270,8 @@ module mie
   logic [6:0]   way_op_set;
   logic [1:0]   way_op_way;
   logic         way_dirty;
+  logic [6:0]   check_set;
+  logic [1:0]   check_way;
   logic         flag1_set;
   logic [2:0]   flag1_index;
   logic         flag2_set;
@@ -302,6 +304,8 @@ module mie
     .way_op_set         (way_op_set),
     .way_op_way         (way_op_way),
     .way_dirty          (way_dirty),
+    .victim_set         (check_set),
+    .victim_way         (check_way),
     .flag1_set          (flag1_set),
     .flag1_index        (flag1_index),
     .flag2_set          (flag2_set),
@@ -353,8 +357,6 @@ module mie
   );
 
   logic [511:0] node_data;
-  logic [6:0]   check_set;
-  logic [1:0]   check_way;
   logic         check_busy;
   logic         walk_write_valid;
   logic [2:0]   walk_write_bank;
@@ -436,6 +438,7 @@ module mie
   logic [2:0]   buffer_counter_index;
   logic [55:0]  buffer_counter_value;
   logic         buffer_hold;
+  logic [2:0]   buffer_hold_index;
   logic         buffer_read_valid;
   logic [2:0]   buffer_read_index;
   logic         buffer_read_half;
@@ -536,6 +539,7 @@ module mie
     .buffer_counter_index  (buffer_counter_index),
     .buffer_counter_value  (buffer_counter_value),
     .buffer_hold           (buffer_hold),
+    .buffer_hold_index     (buffer_hold_index),
     .buffer_read_valid     (buffer_read_valid),
     .buffer_read_index     (buffer_read_index),
     .buffer_read_half      (buffer_read_half),
@@ -570,6 +574,7 @@ module mie
     .query_found      (buffer_query_found),
     .query_index      (buffer_query_index),
     .hold_valid       (buffer_hold),
+    .hold_index       (buffer_hold_index),
     .read_valid       (buffer_read_valid),
     .read_index       (buffer_read_index),
     .read_half        (buffer_read_half),

@@ -99,38 +99,41 @@ module mie_dram_if (
   // Read beats
   // --------------------------------------------------------------------------
 
+  // The head beat always sits in entry 0, so the walk sees its tag and data
+  // straight from flops and a pop only steers the entry 0 load.
   logic [264:0] beats [2];
-  logic         beat_head;
-  logic         beat_tail;
+  logic [264:0] incoming;
   logic [1:0]   beat_count;
   logic         beat_push;
   logic [1:0]   beat_count_next;
 
+  assign incoming        = {dram_rd_tag, dram_rd_half, dram_rd_data};
   assign beat_push       = dram_rd_valid && dram_rd_ready && link_ok && up_now;
   assign beat_count_next = beat_count + 2'(beat_push) - 2'(beat_pop);
 
   always_ff @(posedge clk) begin
     if (rst || !link_ok) begin
-      beat_head     <= 1'b0;
-      beat_tail     <= 1'b0;
       beat_count    <= '0;
       dram_rd_ready <= 1'b0;
     end else begin
-      beat_head     <= beat_head ^ beat_pop;
-      beat_tail     <= beat_tail ^ beat_push;
       beat_count    <= beat_count_next;
       dram_rd_ready <= up_next && (beat_count_next != 2'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beats[beat_tail] <= {dram_rd_tag, dram_rd_half, dram_rd_data};
+    if (beat_pop) begin
+      beats[0] <= (beat_count == 2'd2) ? beats[1] : incoming;
+    end else if (beat_push && (beat_count == 2'd0)) begin
+      beats[0] <= incoming;
+    end
+    if (beat_push && (beat_count_next == 2'd2)) begin
+      beats[1] <= incoming;
     end
   end
 
   assign beat_valid                       = (beat_count != 2'd0) && link_ok;
-  assign {beat_tag, beat_half, beat_data} = beats[beat_head];
+  assign {beat_tag, beat_half, beat_data} = beats[0];
 
   // --------------------------------------------------------------------------
   // Write beats

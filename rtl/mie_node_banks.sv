@@ -305,7 +305,11 @@ module mie_node_banks
   assign coalesce         = update && (|same_key);
   assign bypass           = update && !drain && !coalesce && (!predicted || (s5.set[2:0] != predicted_bank));
   assign buffer_allocate  = update && !coalesce && !bypass;
-  assign take_walk        = walk_write_valid && !drain && !bypass && (!predicted || (walk_write_bank != predicted_bank));
+
+  // A walk write gives way to every write lookup in stage 5, not only to a
+  // bypass, to keep the counter compare out of the walk's ready.
+  assign take_walk        = walk_write_valid && !drain && !(lookup && s5.write)
+                         && (!predicted || (walk_write_bank != predicted_bank));
   assign walk_write_ready = take_walk;
 
   always_ff @(posedge clk) begin

@@ -34,6 +34,8 @@ module mie_tag_lookup
   input  logic [6:0]   way_op_set,
   input  logic [1:0]   way_op_way,
   output logic         way_dirty,
+  input  logic [6:0]   victim_set,
+  input  logic [1:0]   victim_way,
 
   input  logic         flag1_set,
   input  logic [2:0]   flag1_index,
@@ -130,13 +132,25 @@ module mie_tag_lookup
   logic [3:0]  used [128];
   logic [15:0] count [128];
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      set_status[8*w + WAY_VALID]    = valid[s1.set][w];
-      set_status[8*w + WAY_RESERVED] = reserved[s1.set][w];
-      set_status[8*w + WAY_DIRTY]    = dirty[s1.set][w];
-      set_status[8*w + WAY_USED]     = used[s1.set][w];
-      set_status[8*w +: 4]           = count[s1.set][4*w +: 4];
+  // Register each walk operation and apply it one edge later, to keep the
+  // walk's bank and port logic off the enables of all 128 sets. The status
+  // read for stage 1 takes a pending operation from the forwarding below.
+  logic       op_valid;
+  logic [2:0] op_kind;
+  logic [6:0] op_set;
+  logic [1:0] op_way;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      op_kind  <= WAY_RESERVE;
+      op_set   <= '0;
+      op_way   <= '0;
+    end else begin
+      op_valid <= way_op_valid;
+      op_kind  <= way_op_kind;
+      op_set   <= way_op_set;
+      op_way   <= way_op_way;
     end
   end
 
@@ -144,9 +158,9 @@ module mie_tag_lookup
   logic [3:0] op_count;
   logic [3:0] op_used;
 
-  assign op_count  = count[way_op_set][4*way_op_way +: 4];
-  assign op_used   = used[way_op_set];
-  assign way_dirty = dirty[way_op_set][way_op_way];
+  assign op_count  = count[op_set][4*op_way +: 4];
+  assign op_used   = used[op_set];
+  assign way_dirty = dirty[victim_set][victim_way];
 
   // --------------------------------------------------------------------------
   // Edge 2: compare and elision decode
@@ -248,9 +262,9 @@ module mie_tag_lookup
   assign touch_lookup = lookup && decided.bank_read;
   assign touch_ways   = 4'b0001 << hit_way;
   assign touch_write  = touch_lookup && s1.write;
-  assign op_way_mask  = 4'b0001 << way_op_way;
-  assign op_fill      = way_op_valid && ((way_op_kind == WAY_FILL_CLEAN) || (way_op_kind == WAY_FILL_DIRTY));
-  assign op_same_set  = way_op_set == s1.set;
+  assign op_way_mask  = 4'b0001 << op_way;
+  assign op_fill      = op_valid && ((op_kind == WAY_FILL_CLEAN) || (op_kind == WAY_FILL_DIRTY));
+  assign op_same_set  = op_set == s1.set;
 
   // A set whose ways have all been used keeps only the newest used bit. A
   // fill in the set of the lookup is folded into the lookup's update.
@@ -274,7 +288,7 @@ module mie_tag_lookup
     op_dirty_value    = 1'b0;
     op_sets_count     = 1'b0;
     op_count_value    = 4'd0;
-    case (way_op_kind)
+    case (op_kind)
       WAY_RESERVE: begin
         op_sets_valid     = 1'b1;
         op_sets_reserved  = 1'b1;
@@ -321,6 +335,51 @@ module mie_tag_lookup
     endcase
   end
 
+  // Stage 1 status, pending operation forwarded
+  logic        forward;
+  logic [3:0]  row_valid;
+  logic [3:0]  row_reserved;
+  logic [3:0]  row_dirty;
+  logic [3:0]  row_used;
+  logic [15:0] row_count;
+
+  assign forward = op_valid && (op_set == s1.set);
+
+  always_comb begin
+    row_valid    = valid[s1.set];
+    row_reserved = reserved[s1.set];
+    row_dirty    = dirty[s1.set];
+    row_used     = used[s1.set];
+    row_count    = count[s1.set];
+    if (forward) begin
+      if (op_sets_valid) begin
+        row_valid[op_way] = op_valid_value;
+      end
+      if (op_sets_reserved) begin
+        row_reserved[op_way] = op_reserved_value;
+      end
+      if (op_sets_dirty) begin
+        row_dirty[op_way] = op_dirty_value;
+      end
+      if (op_sets_count) begin
+        row_count[4*op_way +: 4] = op_count_value;
+      end
+      if (op_fill) begin
+        row_used = touch_used(used[s1.set], op_way_mask);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      set_status[8*w + WAY_VALID]    = row_valid[w];
+      set_status[8*w + WAY_RESERVED] = row_reserved[w];
+      set_status[8*w + WAY_DIRTY]    = row_dirty[w];
+      set_status[8*w + WAY_USED]     = row_used[w];
+      set_status[8*w +: 4]           = row_count[4*w +: 4];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 128; s++) begin
@@ -337,7 +396,7 @@ module mie_tag_lookup
         logic [3:0] mask;
 
         lookup_here = touch_lookup && (s1.set == 7'(s));
-        op_here     = way_op_valid && (way_op_set == 7'(s));
+        op_here     = op_valid && (op_set == 7'(s));
         mask        = op_here ? op_way_mask : 4'd0;
 
         if (op_sets_valid) begin

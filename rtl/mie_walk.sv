@@ -108,6 +108,7 @@ module mie_walk
   output logic [2:0]   buffer_counter_index,
   output logic [55:0]  buffer_counter_value,
   output logic         buffer_hold,
+  output logic [2:0]   buffer_hold_index,
   output logic         buffer_read_valid,
   output logic [2:0]   buffer_read_index,
   output logic         buffer_read_half,
@@ -266,6 +267,9 @@ module mie_walk
   logic         capture_victim;
 
   logic         copy_hold;
+  logic         query_victim;
+  logic         copy_read;
+  logic         copy_half;
   logic [1:0]   replay_force;
   logic [1:0]   settle;
   logic         wake;
@@ -352,7 +356,12 @@ module mie_walk
   end
 
   // Ways that are on this line's own path are never victims, which keeps
-  // the parent of the node being placed cached.
+  // the parent of the node being placed cached. The ways are classed from
+  // the captured set in NEXT_CHECK and used from registers in NEXT_DECIDE.
+  logic [3:0] free_now;
+  logic [3:0] evict_now;
+  logic [3:0] descend_now;
+  logic [3:0] old_now;
   logic [3:0] way_free;
   logic [3:0] way_evict;
   logic [3:0] way_descend;
@@ -364,32 +373,43 @@ module mie_walk
       logic [31:0] tag;
       logic        on_path;
 
-      status         = target_status[8*w +: 8];
-      tag            = target_tags[32*w +: 32];
+      status         = captured_status[8*w +: 8];
+      tag            = captured_tags[32*w +: 32];
       on_path        = tag[26:0] == node_of(line, tag[31:28]);
-      way_free[w]    = !status[WAY_VALID] && !status[WAY_RESERVED];
-      way_evict[w]   = status[WAY_VALID] && !status[WAY_RESERVED] && (status[3:0] == 4'd0) && !on_path;
-      way_descend[w] = status[WAY_VALID] && !status[WAY_RESERVED] && (status[3:0] != 4'd0) && !on_path;
-      way_old[w]     = !status[WAY_USED];
+      free_now[w]    = !status[WAY_VALID] && !status[WAY_RESERVED];
+      evict_now[w]   = status[WAY_VALID] && !status[WAY_RESERVED] && (status[3:0] == 4'd0) && !on_path;
+      descend_now[w] = status[WAY_VALID] && !status[WAY_RESERVED] && (status[3:0] != 4'd0) && !on_path;
+      old_now[w]     = !status[WAY_USED];
     end
   end
 
   // A busy way with the deepest node has the smallest subtree to clear.
+  logic [1:0] choice_now;
   logic [1:0] descend_choice;
 
   always_comb begin
     logic [4:0] best;
 
-    best           = '0;
-    descend_choice = '0;
+    best       = '0;
+    choice_now = '0;
     for (int w = 0; w < 4; w++) begin
       logic [4:0] score;
 
-      score = {target_tags[32*w + 28 +: 4], way_old[w]};
-      if (way_descend[w] && (score > best)) begin
-        best           = score;
-        descend_choice = 2'(w);
+      score = {captured_tags[32*w + 28 +: 4], old_now[w]};
+      if (descend_now[w] && (score > best)) begin
+        best       = score;
+        choice_now = 2'(w);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == NEXT_CHECK) begin
+      way_free       <= free_now;
+      way_evict      <= evict_now;
+      way_descend    <= descend_now;
+      way_old        <= old_now;
+      descend_choice <= choice_now;
     end
   end
 
@@ -400,10 +420,18 @@ module mie_walk
   logic        tags_arrive;
   logic        node_arrive;
   logic [55:0] victim_counter;
+  logic [55:0] root_counter;
+
+  // Both counter steps are registered a cycle ahead of their use in
+  // EVICT_STEP and EVICT_PARENT. Neither the victim nor its counter changes
+  // in that cycle, so the registered value is exact.
+  always_ff @(posedge clk) begin
+    victim_counter <= counter_step(captured_half[56*victim_node[1:0] +: 56]);
+    root_counter   <= counter_step(root[victim_node[2:0]]);
+  end
 
   // The victim's counter is written back through constant selects, as in
   // the node banks, to keep a negative shift out of the Yosys netlist.
-  assign victim_counter = counter_step(captured_half[56*victim_node[1:0] +: 56]);
 
   assign tags_arrive = s1.valid && (s1.kind == KIND_WALK) && s1.tag_access;
   assign node_arrive = s5.valid && (s5.kind == KIND_WALK) && s5.bank_read;
@@ -514,8 +542,7 @@ module mie_walk
   logic       walk_hash;
   logic       walk_end;
   logic [3:0] walk_end_index;
-  logic       write_from_step;
-  logic       write_from_beat;
+  logic       step_done;
 
   assign walk_start     = (phase == LOAD) && !active[current];
   assign walk_fetch     = (phase == RESERVE_END) && (mode == MODE_FETCH);
@@ -566,6 +593,9 @@ module mie_walk
       fail_event         <= 1'b0;
       settle             <= '0;
       copy_hold          <= 1'b0;
+      query_victim       <= 1'b0;
+      copy_read          <= 1'b0;
+      copy_half          <= 1'b0;
       for (int r = 0; r < 8; r++) begin
         root[r] <= '0;
       end
@@ -773,6 +803,8 @@ module mie_walk
         end
 
         RESERVE_END: begin
+          copy_read <= mode == MODE_COPY;
+          copy_half <= 1'b0;
           if (mode == MODE_FETCH) begin
             phase <= PICK;
           end else begin
@@ -782,14 +814,16 @@ module mie_walk
 
         // ---- instantiation, or copy from the writeback buffer
         FILL_HALF0: begin
-          if (bank_write_ready) begin
-            phase <= FILL_HALF1;
+          if (step_done) begin
+            copy_half <= 1'b1;
+            phase     <= FILL_HALF1;
           end
         end
 
         FILL_HALF1: begin
-          if (bank_write_ready) begin
-            phase <= FILL_STATUS;
+          if (step_done) begin
+            copy_read <= 1'b0;
+            phase     <= FILL_STATUS;
           end
         end
 
@@ -814,6 +848,7 @@ module mie_walk
         // ---- eviction of a victim
         EVICT_MARK: begin
           victim_address <= node_address(tree_base, victim_level, victim_node);
+          query_victim   <= 1'b1;
           phase          <= EVICT_DRAIN;
         end
 
@@ -842,6 +877,7 @@ module mie_walk
           need_tags = !victim_parent_known && (victim_level != 4'd1);
           victim_dirty <= dirty;
           if (!dirty || (buffer_free_available && !buffer_query_found && !staging_valid)) begin
+            query_victim <= 1'b0;
             if (need_tags || dirty) begin
               phase <= EVICT_SLOT;
             end else begin
@@ -877,7 +913,7 @@ module mie_walk
           if (!victim_dirty) begin
             phase <= EVICT_COUNT;
           end else if (victim_level == 4'd1) begin
-            root[victim_node[2:0]] <= counter_step(root[victim_node[2:0]]);
+            root[victim_node[2:0]] <= root_counter;
             phase                  <= EVICT_COUNT;
           end else begin
             phase <= EVICT_PARENT_SLOT;
@@ -903,7 +939,7 @@ module mie_walk
         end
 
         EVICT_WRITE: begin
-          if (bank_write_ready) begin
+          if (step_done) begin
             phase <= EVICT_COUNT;
           end
         end
@@ -1143,14 +1179,8 @@ module mie_walk
         way_op_set  = victim_set;
         way_op_way  = victim_way;
       end
-      // victim dirty bit read back
-      EVICT_ROOM: begin
-        way_op_valid = 1'b0;
-        way_op_set   = victim_set;
-        way_op_way   = victim_way;
-      end
       EVICT_WRITE: begin
-        way_op_valid = bank_write_ready;
+        way_op_valid = step_done;
         way_op_kind  = WAY_MARK_DIRTY;
         way_op_set   = victim_parent_set;
         way_op_way   = victim_parent_way;
@@ -1183,25 +1213,42 @@ module mie_walk
 
   assign fail_addr = step_address;
 
-  assign buffer_query_addr    = (phase == EVICT_ROOM) ? victim_address : step_address;
+  // The victim is queried from EVICT_MARK until EVICT_ROOM is left, and the
+  // step node otherwise, so the query address mux has a registered select.
+  assign buffer_query_addr    = query_victim ? victim_address : step_address;
   assign buffer_counter_valid = ((phase == EVICT_PARENT) && victim_dirty && (victim_level == 4'd1))
-                             || ((phase == EVICT_WRITE) && bank_write_ready);
+                             || ((phase == EVICT_WRITE) && step_done);
   assign buffer_counter_index = victim_entry;
-  assign buffer_counter_value = (victim_level == 4'd1) ? counter_step(root[victim_node[2:0]])
+  assign buffer_counter_value = (victim_level == 4'd1) ? root_counter
                                                       : captured_half[56*victim_node[1:0] +: 56];
   // The entry being copied back stays allocated until the copy is done,
   // even when both of its beats complete meanwhile.
   assign buffer_hold       = copy_hold || ((phase == NEXT_CHECK) && buffer_query_found);
-  assign buffer_read_index = (phase == NEXT_CHECK) ? buffer_query_index : copy_index;
-  assign buffer_read_half  = phase == FILL_HALF1;
-  assign buffer_read_valid = ((phase == FILL_HALF0) || (phase == FILL_HALF1)) && (mode == MODE_COPY);
+  assign buffer_hold_index = copy_hold ? copy_index : buffer_query_index;
+  assign buffer_read_index = copy_index;
+  // Registered copies of the FILL_HALF0 and FILL_HALF1 decode, because they
+  // steer the buffer's half-node multiplexer.
+  assign buffer_read_half  = copy_half;
+  assign buffer_read_valid = copy_read;
 
   // --------------------------------------------------------------------------
   // Bank writes
   // --------------------------------------------------------------------------
 
-  logic beat_owned;
-  logic [3:0] beat_walk;
+  // Every bank write leaves from a request register, so the banks see no
+  // walk or beat decode in the cycle they accept it. A step sees its write
+  // accepted one edge late through step_done, so each step write costs two
+  // cycles more than a direct request would.
+  logic         request_valid;
+  logic         request_beat;
+  logic [3:0]   request_walk;
+  logic         step_posted;
+  logic         step_accept;
+  logic         step_want;
+  logic         load_step;
+  logic         load_beat;
+  logic         beat_owned;
+  logic [3:0]   beat_walk;
 
   assign beat_walk  = beat_tag[3:0];
   assign beat_owned = (beat_tag < 8'(WALKS))
@@ -1209,32 +1256,61 @@ module mie_walk
                    && (state[beat_walk] == W_FETCH)
                    && read_issued[beat_walk];
 
-  assign write_from_step = (phase == FILL_HALF0) || (phase == FILL_HALF1) || (phase == EVICT_WRITE);
-  assign write_from_beat = !write_from_step && beat_valid && beat_owned;
+  assign step_want    = ((phase == FILL_HALF0) || (phase == FILL_HALF1) || (phase == EVICT_WRITE))
+                     && !step_posted
+                     && !step_done;
 
-  always_comb begin
-    bank_write_valid = write_from_step || write_from_beat;
-    if (write_from_step) begin
-      if (phase == EVICT_WRITE) begin
-        bank_write_bank = victim_parent_set[2:0];
-        bank_write_half = victim_node[2];
-        bank_write_row  = {victim_parent_set[6:3], victim_parent_way};
-        bank_write_data = captured_half;
-      end else begin
-        bank_write_bank = step_node_set[2:0];
-        bank_write_half = phase == FILL_HALF1;
-        bank_write_row  = {step_node_set[6:3], step_node_way};
-        bank_write_data = (mode == MODE_COPY) ? buffer_read_data : 256'd0;
-      end
+  // A write waits for an empty register, which keeps the banks' ready out of
+  // the beat pop and the register load. It halves the beat rate, still above
+  // the fetch rate.
+  assign load_step    = step_want && !request_valid;
+  assign load_beat    = !step_want && beat_valid && beat_owned && !request_valid;
+  assign step_accept  = step_posted && bank_write_ready;
+  assign beat_pop     = beat_valid && (!beat_owned || load_beat);
+
+  assign bank_write_valid = request_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_beat  <= 1'b0;
+      step_posted   <= 1'b0;
+      step_done     <= 1'b0;
     end else begin
-      bank_write_bank = node_set[beat_walk][2:0];
-      bank_write_half = beat_half;
-      bank_write_row  = {node_set[beat_walk][6:3], node_way[beat_walk]};
-      bank_write_data = beat_data;
+      step_done <= step_accept;
+      if (load_step || load_beat) begin
+        request_valid <= 1'b1;
+        request_beat  <= load_beat;
+      end else if (bank_write_ready || (request_beat && !dram_ok)) begin
+        request_valid <= 1'b0;
+      end
+      if (load_step) begin
+        step_posted <= 1'b1;
+      end else if (step_accept) begin
+        step_posted <= 1'b0;
+      end
     end
   end
 
-  assign beat_pop = beat_valid && (!beat_owned || (write_from_beat && bank_write_ready));
+  always_ff @(posedge clk) begin
+    if (load_step && (phase == EVICT_WRITE)) begin
+      bank_write_bank <= victim_parent_set[2:0];
+      bank_write_half <= victim_node[2];
+      bank_write_row  <= {victim_parent_set[6:3], victim_parent_way};
+      bank_write_data <= captured_half;
+    end else if (load_step) begin
+      bank_write_bank <= step_node_set[2:0];
+      bank_write_half <= phase == FILL_HALF1;
+      bank_write_row  <= {step_node_set[6:3], step_node_way};
+      bank_write_data <= (mode == MODE_COPY) ? buffer_read_data : 256'd0;
+    end else if (load_beat) begin
+      bank_write_bank <= node_set[beat_walk][2:0];
+      bank_write_half <= beat_half;
+      bank_write_row  <= {node_set[beat_walk][6:3], node_way[beat_walk]};
+      bank_write_data <= beat_data;
+      request_walk    <= beat_walk;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // DRAM reads
@@ -1280,8 +1356,16 @@ module mie_walk
   end
 
   // One of the eight is kept for the walk whose job waits in staging, which
-  // needs its pad again after the east port has been down.
-  assign pad_room = pads_owed < 5'(WALK_PADS - 1);
+  // needs its pad again after the east port has been down. The room is taken
+  // from the count one cycle old, one lower, because at most one pad leaves
+  // per cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pad_room <= 1'b0;
+    end else begin
+      pad_room <= pads_owed < 5'(WALK_PADS - 2);
+    end
+  end
 
   always_comb begin
     pad_pick = '0;
@@ -1337,8 +1421,8 @@ module mie_walk
         mine = current == 4'(i);
 
         // background progress
-        if (beat_valid && beat_owned && write_from_beat && bank_write_ready && (beat_walk == 4'(i))) begin
-          beats[i][beat_half] <= 1'b1;
+        if (request_beat && bank_write_ready && (request_walk == 4'(i))) begin
+          beats[i][bank_write_half] <= 1'b1;
         end
         if ((state[i] == W_FETCH) && (beats[i] == 2'b11)) begin
           state[i] <= W_READBACK;

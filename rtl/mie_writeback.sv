@@ -25,6 +25,7 @@ module mie_writeback
   output logic         query_found,
   output logic [2:0]   query_index,
   input  logic         hold_valid,
+  input  logic [2:0]   hold_index,
   input  logic         read_valid,
   input  logic [2:0]   read_index,
   input  logic         read_half,
@@ -210,7 +211,7 @@ module mie_writeback
           issued[e]      <= '0;
           done[e]        <= '0;
         end else begin
-          if ((&done_next) && !(hold_valid && (read_index == 3'(e)))) begin
+          if ((&done_next) && !(hold_valid && (hold_index == 3'(e)))) begin
             valid[e] <= 1'b0;
           end
           if (counter_valid && (counter_index == 3'(e))) begin
