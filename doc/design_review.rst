@@ -117,8 +117,8 @@ in section 2.
 
 All twelve bench runs of ``signoff run --only design,bench`` pass on the RTL,
 and the five runs of ``make model`` pass. The workload run
-(``+test=workload``) gives 984 lookups per kcycle, a worst hit latency of 7
-and 22 nodes per kcycle. The stream run (``+test=stream``) gives 76 lookups
+(``+test=workload``) gives 983 lookups per kcycle, a worst hit latency of 7
+and 21 nodes per kcycle. The stream run (``+test=stream``) gives 75 lookups
 and 19 nodes per kcycle. The mutant runs do not pass yet, because the
 workload run fails on the RTL as Yosys reads it, so no mutant is scored. The
 table gives the state of each cover.
@@ -141,12 +141,12 @@ table gives the state of each cover.
      - Passes
    * - R4
      - ``+test=evict``, ``nodes_per_kcycle``
-     - ``+test=evict`` passes. The node rate is open at 22 per kcycle
+     - ``+test=evict`` passes. The node rate is open at 21 per kcycle
        against 250
    * - R5
      - ``hit_latency`` and ``lookups_per_kcycle`` of ``+test=workload``,
        ``mie_pipeline``
-     - Latency 7 (at most 7) and 984 lookups per kcycle (at least 941)
+     - Latency 7 (at most 7) and 983 lookups per kcycle (at least 941)
        pass. The node rate is open as for R4
    * - R6
      - ``+test=tamper``, ``+test=resets``
@@ -170,7 +170,7 @@ table gives the state of each cover.
      - As for R9
    * - S1
      - ``+test=stream``
-     - The run passes its checks. Throughput is open at 76 lookups and 19
+     - The run passes its checks. Throughput is open at 75 lookups and 19
        nodes per kcycle
    * - S2
      - ``+test=evict``, ``mie_messages``

@@ -55,12 +55,12 @@ The RTL has one module per file. The table lists the units and their jobs.
                          register, forwarding, counter update, 4-entry write
                          buffer, bank write register, booking, victim check
    mie_walk              Walk sequencer, victim choice and descent, root
-                         counters, DRAM read and pad request choice, hash
-                         job staging
+                         counters, DRAM read and pad request choice, bank
+                         write request register, hash job staging
    mie_writeback         8-node writeback buffer, signing, DRAM writes until
                          done, copies back into the cache
    mie_dram_if           South port, link pair, read requests, two-beat read
-                         buffer, write beats and completions
+                         queue, write beats and completions
    mie_hash_unit         Key powers, block schedule, lane combine, result
                          queue, pad xor and MAC compare
    mie_hash_lane         One GF(2^64) multiply-accumulate step per cycle
@@ -100,6 +100,12 @@ dirty, a cached-child count of 0 to 8, and a recently-used bit. A way hits only
 when it is valid and its tag matches. The recently-used bit is set by a hit
 or a fill, and when all four bits of a set would be set only the newest is
 kept.
+
+A walk changes the status of at most one way in each cycle. The operation
+(kind, set and way) is registered and applied to the flops at the next edge.
+The status read for the request in stage 1 applies a pending operation to
+its set, so lookups and walk tag reads see every operation from the cycle
+after the walk issues it, as if it had been applied at once.
 
 3.2 Inclusion
 -------------
@@ -214,11 +220,19 @@ in any line, see each other.
 
 One write reaches the banks in each cycle, from the bank write register. It
 is chosen one cycle ahead, never for the bank that the lookup in stage 1
-reads at the next edge, so a write never delays a lookup. The order is a
-buffer drain, then a fresh update, then a walk write. Walk writes are fill
-beats, the zero halves of an instantiated node, halves copied from the
-writeback buffer and the parent half of an eviction. A walk write that has
-waited three cycles books a cycle in every further cycle that it waits.
+reads at the next edge, so a write never delays a lookup. A buffer drain
+goes first and a fresh update second. A walk write goes only in a cycle
+with no drain and no write lookup in stage 5, even when that lookup's update
+enters the buffer. A walk write that has waited three cycles books a cycle
+in every further cycle that it waits.
+
+Walk writes are fill beats, the zero halves of an instantiated node, halves
+copied from the writeback buffer and the parent half of an eviction. Each
+one is offered to the banks from a request register in the walk, which is
+loaded only when it is empty. A step write is loaded ahead of a waiting
+beat. The step sees the acceptance through a register a cycle after it
+happens, so a step write holds the sequencer for at least three cycles, and
+fill beats are written at most once every two cycles.
 
 4.4 Booked cycles and ready
 ---------------------------
@@ -295,9 +309,10 @@ parent node, and then decides:
 3. A written node is fetched. The walk chooses and reserves a way, writes
    its tag, raises the parent's child count, and sends the DRAM read and the
    pad request with its own tag. Both beats are written into the reserved
-   way as they arrive. Once both are in and the pad request has been sent,
-   the node is read back into the hash staging register and checked. A node
-   whose MAC matches becomes valid and clean.
+   way as they arrive, through the request register of section 4.3. Once
+   both are in and the pad request has been sent, the node is read back
+   into the hash staging register and checked. A node whose MAC matches
+   becomes valid and clean.
 4. A node that is not written ends a read's walk. The parked reads of the
    leaf up to the first parked write are answered ELIDED with counter 0, and
    the write then leads its own walk. A write instantiates the node in a
@@ -346,7 +361,8 @@ the node themselves and fail in turn.
 
 While the south port is down, a fetch whose two beats have not both arrived
 is void. The walk keeps its reserved way, its pad and its tag, and sends the
-same DRAM read again once the port is up. The beats are then written again.
+same DRAM read again once the port is up. A beat still waiting in the
+request register is dropped, and the beats are then written again.
 While the east port is down, a pad request without its pad is void, and the
 walk or writeback entry sends it again with the same tag once the port is
 up. No pad request is ever abandoned, so the pad port's drop input is tied
@@ -589,8 +605,12 @@ accumulator runs from its operand register through the 64 x 64 carry-less
 product (at most 64 terms per bit in a balanced xor tree) and the one-layer
 reduction, about a dozen gate levels. The path-table compare is sixteen
 27-bit compares against the registered request, and its result reaches
-``fe_req_ready`` only through registers. The bank-row paths are derived
-below.
+``fe_req_ready`` only through registers. Walk status operations and walk
+bank writes reach the status flops and the bank write register only from
+registers (sections 3.1 and 4.3), and the DRAM read queue shifts so that its
+head beat is always in entry 0. Without these registers a path ran from the
+beat head through the walk's bank write choice into the status flops of all
+512 ways in one cycle. The bank-row paths are derived below.
 
 10.3 Bank row
 -------------
@@ -636,12 +656,14 @@ take pad tags 16 to 23.
 
 The pad buffer has 16 entries and grants 16 response credits. A pad is owed
 from the cycle its request is sent until the hash unit takes it. Walks owe
-at most 8 pads. New walk requests stop at 7 owed, and the eighth is kept for
-the walk whose job waits in staging, which must request its pad again after
-the east port has been down. Writeback entries owe at most 8, one each. At
-most 16 pads are therefore owed at any time, each has a buffer entry, and
-the oldest job in the hash unit always finds its pad, in whatever order the
-cluster returns them.
+at most 8 pads. A new walk request needs fewer than 6 pads owed in the
+previous cycle, and walks send at most one pad request per cycle, so new
+requests stop at 7 owed. The eighth is kept for the walk whose job waits in
+staging, which must request its pad again after the east port has been
+down. Writeback entries owe at most 8, one each. At most 16 pads are
+therefore owed at any time, each has a buffer entry, and the oldest job in
+the hash unit always finds its pad, in whatever order the cluster returns
+them.
 
 10.6 Hash lanes
 ---------------
@@ -776,16 +798,16 @@ sections 5 and 6). The table gives how the RTL meets each one.
      - Walk SRAM accesses use slots, a walk bank write that waits three
        cycles books, and a victim waiting for the buffer takes empty slots
        (4.3, 3.4)
-     - As modelled, drains first
+     - As modelled, drains and write lookups first
 
 Of the model's decisions the RTL keeps the entry write at edge 3 with the
 ahead compares, the writeback order (half 0 first) and the read-out of a
 dirty victim before its way is written. It differs in three. The update of
 the request one ahead is taken at edge 6 from its own register rather than
 at edge 5. Any free buffer entry drains, not the oldest, which changes no
-data because the buffer never holds two copies of one half. A drain goes
-before a walk write rather than after it, and the three-cycle booking bounds
-the wait that this adds.
+data because the buffer never holds two copies of one half. A drain and a
+write lookup in stage 5 both go before a walk write rather than after it,
+and the three-cycle booking bounds the wait that this adds.
 
 12. Open items
 ==============
@@ -793,10 +815,11 @@ the wait that this adds.
 The items below are open. The figures behind them are in the design
 review, section 2.
 
-* Node rate. The node rate in the bench is about a tenth of the 250 per
+* Node rate. The node rate in the bench is under a tenth of the 250 per
   kcycle target, and streaming misses fall far short of the lookup rate.
-  One sequencer with one slot in flight needs 5 to 8 cycles per slot, and
-  every node takes several slots.
+  One sequencer with one slot in flight needs 5 to 8 cycles per slot, every
+  node takes several slots, and each bank write of a step holds the
+  sequencer for at least three cycles.
 * Progress. Without M7 and M8 the RTL relies on blocking steps and
   round-robin choice to make progress, so a livelock under adversarial
   traffic is possible. None has appeared in the bench runs.
