@@ -1,0 +1,286 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macros, pins and tap cells of mie
+# ============================================================================
+
+source flow/load.tcl
+read_db [checkpoint scan]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc to_grid {value pitch {direction down}} {
+    set steps [expr {$value / $pitch}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    return [expr {round($steps * $pitch * 1000) / 1000.0}]
+}
+
+# Instances of one master, in the order of their names, so that bank b
+# gets macros 2b and 2b+1 whatever the hierarchy is called.
+proc macros_of {master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    return [lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline from the scan netlist
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($cell_area + $macro_area) / $target_util}]
+
+# Die of height h and width a*h, with the core inset by the margin m:
+# (a*h - 2m)(h - 2m) = core area, solved for h and rounded to whole rows.
+set a $aspect_ratio
+set m $core_margin
+set b [expr {-2.0 * $m * ($a + 1.0)}]
+set c [expr {4.0 * $m * $m - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set die_height [expr {round($die_height / $row_height) * $row_height}]
+set die_width  [expr {$a * $die_height}]
+set core_lx $m
+set core_ly $m
+set core_ux [expr {$die_width - $m}]
+set core_uy [expr {$die_height - $m}]
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] \
+    -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Data row
+# ----------------------------------------------------------------------------
+
+# Macro origins sit on the M4 track and row grid in y and on the site grid
+# in x, so that every pin is on track in both orientations.
+set y_grid 2.16
+set data_list   [macros_of $data_macro]
+set tag_list    [macros_of $tag_macro]
+set summary_list [macros_of $summary_macro]
+set data_width  [microns [[[lindex $data_list 0] getMaster] getWidth]]
+set data_height [microns [[[lindex $data_list 0] getMaster] getHeight]]
+set tag_width   [microns [[[lindex $tag_list 0] getMaster] getWidth]]
+set tag_height  [microns [[[lindex $tag_list 0] getMaster] getHeight]]
+set summary_width  [microns [[[lindex $summary_list 0] getMaster] getWidth]]
+set summary_height [microns [[[lindex $summary_list 0] getMaster] getHeight]]
+if {[llength $data_list] != 2 * $data_pairs || [llength $tag_list] != 2 || [llength $summary_list] != 2} {
+    error "expected [expr {2 * $data_pairs}] data, 2 tag and 2 summary macros"
+}
+
+set summary_y [to_grid [expr {$core_uy - $summary_height}] $y_grid]
+set data_y [expr {min($core_ly + $south_band, $summary_y - 2 * $macro_halo - $data_height)}]
+set data_y [to_grid $data_y $y_grid]
+set data_top [expr {$data_y + $data_height}]
+if {$data_y - $core_ly < 10.0} {
+    error "north band needs [format %.1f [expr {$summary_height + 2 * $macro_halo}]] um, leaving a south band of [format %.1f [expr {$data_y - $core_ly}]] um"
+}
+
+# Each pair faces its pins into a shared channel. Width beyond the widest
+# pin channel goes to equal gaps between the backs of the pairs, so the row
+# stays flush with both core edges and leaves no sliver rows at its ends.
+set spare [expr {$core_ux - $core_lx - 2 * $data_pairs * $data_width}]
+set pin_channel [expr {min($max_pin_channel, $spare / $data_pairs)}]
+set pair_gap [expr {($spare - $data_pairs * $pin_channel) / ($data_pairs - 1)}]
+if {$pin_channel < $min_pin_channel} {
+    error "pin channels of [format %.2f $pin_channel] um are under $min_pin_channel um"
+}
+set channels {}
+set gaps {}
+for {set pair 0} {$pair < $data_pairs} {incr pair} {
+    set left  [lindex $data_list [expr {2 * $pair}]]
+    set right [lindex $data_list [expr {2 * $pair + 1}]]
+    set x [expr {$core_lx + $pair * (2 * $data_width + $pin_channel + $pair_gap)}]
+    set left_x [to_grid $x $site_width up]
+    set right_x [to_grid [expr {$x + $data_width + $pin_channel}] $site_width down]
+    if {$pair == $data_pairs - 1} {
+        set right_x [to_grid [expr {$core_ux - $data_width}] $site_width down]
+    }
+    place_macro -macro_name [$left getName] -location [list $left_x $data_y] -orientation MY
+    place_macro -macro_name [$right getName] -location [list $right_x $data_y] -orientation R0
+    lappend channels [list [expr {$left_x + $data_width}] $right_x]
+    if {$pair > 0} {
+        lappend gaps [list $pair_end $left_x]
+    }
+    set pair_end [expr {$right_x + $data_width}]
+}
+
+# ----------------------------------------------------------------------------
+# North band
+# ----------------------------------------------------------------------------
+
+# Tags stand either side of the request pipeline with their pins towards it,
+# just above the data row. Summaries stand upright outboard of the tags.
+set centre_x [expr {($core_lx + $core_ux) / 2.0}]
+set tag_y [to_grid [expr {$data_top + 2 * $macro_halo}] $y_grid up]
+if {$tag_y + $tag_height > $core_uy} {
+    error "tag macros do not fit above the data row"
+}
+set tag_west_x [to_grid [expr {$centre_x - $centre_gap / 2.0 - $tag_width}] $site_width]
+set tag_east_x [to_grid [expr {$centre_x + $centre_gap / 2.0}] $site_width up]
+place_macro -macro_name [[lindex $tag_list 0] getName] -location [list $tag_west_x $tag_y] -orientation MY
+place_macro -macro_name [[lindex $tag_list 1] getName] -location [list $tag_east_x $tag_y] -orientation R0
+
+set summary_west_x [to_grid [expr {$tag_west_x - $north_channel - $summary_width}] $site_width]
+set summary_east_x [to_grid [expr {$tag_east_x + $tag_width + $north_channel}] $site_width up]
+place_macro -macro_name [[lindex $summary_list 0] getName] -location [list $summary_west_x $summary_y] -orientation MY
+place_macro -macro_name [[lindex $summary_list 1] getName] -location [list $summary_east_x $summary_y] -orientation R0
+
+foreach inst [concat $data_list $tag_list $summary_list] {
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Logic placed inside the data row pulls bank wires along it, where only M6
+# runs east to west over the macros, and the placer also fills the pin
+# channels, whose mouths then overflow. Soft blockages over every channel
+# and gap of the row keep them for repair and hold buffers.
+foreach channel [concat $channels $gaps] {
+    lassign $channel channel_lx channel_ux
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($channel_lx * $dbu)}] [expr {round($data_y * $dbu)}] \
+        [expr {round($channel_ux * $dbu)}] [expr {round($data_top * $dbu)}]]
+    $blockage setSoft
+}
+
+# Rows within the halo of a macro are cut, which also keeps the taps clear.
+tapcell \
+    -distance $tap_distance \
+    -tapcell_master $tap_cell \
+    -endcap_master $tap_cell \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Each edge carries its port group in name order, evenly spread over the
+# span that faces its logic, so that the neighbours can rely on the order.
+# Top and bottom pins skip the M5 tracks under the supply straps.
+set north_lx $summary_west_x
+set north_ux [expr {$summary_east_x + $summary_width}]
+set band_ly  [expr {$data_top + $macro_halo}]
+set south_uy [expr {$data_y - $macro_halo}]
+set spans [dict create \
+    top    [list $north_lx $north_ux] \
+    bottom [list [expr {$core_lx + 2.0}] [expr {$core_ux - 2.0}]] \
+    right  [list $band_ly [expr {$core_uy - 1.0}]] \
+    left   [list $band_ly [expr {$core_uy - 1.0}]] \
+    scan   [list [expr {$core_ly + 1.0}] $south_uy]]
+
+set track_pitch 0.048
+set track_offset 0.012
+set pin_length 0.192
+lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+set strap_span [expr {2 * $strap_width + $strap_spacing + 2 * $track_pitch}]
+
+proc under_strap {x} {
+    set along [expr {fmod($x - $::core_lx - $::strap_offset + $::track_pitch, $::strap_pitch)}]
+    return [expr {$along < $::strap_span}]
+}
+
+set groups {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$bterm getName]
+    foreach {prefix side} $pin_sides {
+        if {[string match $prefix* $name]} {
+            dict lappend groups [expr {$prefix eq "scan_" ? "scan" : $side}] $name
+        }
+    }
+}
+
+dict for {group names} $groups {
+    set names [lsort -dictionary $names]
+    lassign [dict get $spans $group] from to
+    set step [expr {($to - $from) / [llength $names]}]
+    set position [expr {$from + $step / 2.0}]
+    foreach name $names {
+        set track [expr {$track_offset + round(($position - $track_offset) / $track_pitch) * $track_pitch}]
+        switch -- $group {
+            top {
+                while {[under_strap $track]} {
+                    set track [expr {$track + $track_pitch}]
+                }
+                place_pin -pin_name $name -layer $pin_layer_ver -location [list $track [expr {$die_height - $pin_length / 2}]] \
+                    -pin_size [list 0.024 $pin_length]
+            }
+            bottom {
+                while {[under_strap $track]} {
+                    set track [expr {$track + $track_pitch}]
+                }
+                place_pin -pin_name $name -layer $pin_layer_ver -location [list $track [expr {$pin_length / 2}]] \
+                    -pin_size [list 0.024 $pin_length]
+            }
+            right {
+                place_pin -pin_name $name -layer $pin_layer_hor -location [list [expr {$die_width - $pin_length / 2}] $track] \
+                    -pin_size [list $pin_length 0.024]
+            }
+            default {
+                place_pin -pin_name $name -layer $pin_layer_hor -location [list [expr {$pin_length / 2}] $track] \
+                    -pin_size [list $pin_length 0.024]
+            }
+        }
+        set position [expr {$position + $step}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint and report
+# ----------------------------------------------------------------------------
+
+set channel [open $report_dir/floorplan.rpt w]
+puts $channel "Floorplan of $top_module"
+puts $channel ""
+puts $channel [format "%-26s %10.1f um2" "standard cell area" $cell_area]
+puts $channel [format "%-26s %10.1f um2" "macro area" $macro_area]
+puts $channel [format "%-26s %10.2f" "target utilisation" $target_util]
+puts $channel [format "%-26s %10.1f um2" "core area, target" $core_target]
+puts $channel [format "%-26s %10.1f um2" "core area" $core_area]
+puts $channel [format "%-26s %10.2f %%" "utilisation" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $channel [format "%-26s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $channel [format "%-26s %10.3f x %.3f um" "core" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+puts $channel [format "%-26s %10.2f" "aspect ratio" [expr {$die_width / $die_height}]]
+puts $channel [format "%-26s %10.2f um" "pin channel" $pin_channel]
+puts $channel [format "%-26s %10.2f um" "gap between pairs" $pair_gap]
+puts $channel [format "%-26s %10.2f um" "south band" [expr {$data_y - $core_ly}]]
+puts $channel [format "%-26s %10.2f um" "north band" [expr {$core_uy - $data_top}]]
+puts $channel ""
+puts $channel [format "%-56s %-18s %8s %8s %6s" instance master x y orient]
+foreach inst [concat $data_list $tag_list $summary_list] {
+    set box [$inst getBBox]
+    puts $channel [format "%-56s %-18s %8.3f %8.3f %6s" [$inst getName] [[$inst getMaster] getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+}
+close $channel
+
+# The floorplan check reads the starting cell area back from the database.
+odb::dbDoubleProperty_create $block scan_cell_area $cell_area
+write_db [checkpoint floorplan]

@@ -1,0 +1,199 @@
+# ============================================================================
+# scan_stitch.tcl
+# Stitch the scan chains by placed location
+# ============================================================================
+
+source flow/scan_common.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order through bands of the given height, so that each link of
+# the chain is short.
+proc serpentine {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [location $inst] x y
+        set row [expr {$y / $band}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Registers by clock
+# ----------------------------------------------------------------------------
+
+set core_flops {}
+set apb_flops  {}
+set stray      {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    switch -- [clock_domain [$inst findITerm CLK]] {
+        core_clk { lappend core_flops $inst }
+        apb_clk  { lappend apb_flops $inst }
+        default  { lappend stray [$inst getName] }
+    }
+}
+require_zero [llength $stray] "scan flops on no known clock: [lrange $stray 0 9]"
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# Core registers split into stripes of equal count across the long axis,
+# one chain each. The APB registers make the last chain.
+set band [expr {round(10.0 * $dbu)}]
+set by_x [lmap item [lsort -integer -index 0 [lmap inst $core_flops {
+    list [lindex [location $inst] 0] $inst
+}]] {lindex $item 1}]
+set chains {}
+set total [llength $by_x]
+for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+    set first [expr {$chain * $total / $scan_core_chains}]
+    set last  [expr {($chain + 1) * $total / $scan_core_chains - 1}]
+    lappend chains [list core_clk [serpentine [lrange $by_x $first $last] $band]]
+}
+lappend chains [list apb_clk [serpentine $apb_flops $band]]
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set record {}
+set index 0
+foreach entry $chains {
+    lassign $entry domain order
+    if {![llength $order]} {
+        error "scan chain $index on $domain has no registers"
+    }
+
+    # Move the last register that takes no crossing to the end of the chain.
+    set end [llength $order]
+    while {$end > 0 && [is_crossing_receiver [lindex $order [expr {$end - 1}]] $domain]} {
+        incr end -1
+    }
+    if {$end == 0} {
+        error "scan chain $index has only crossing receivers"
+    }
+    set tail [lindex $order [expr {$end - 1}]]
+    set order [concat [lreplace $order [expr {$end - 1}] [expr {$end - 1}]] [list $tail]]
+
+    set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "$scan_in_port\[$index\]"]
+        $scan_in connect $net
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+
+    # scan_out is tied low in the RTL: move the port onto the last register.
+    set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+    }
+
+    lappend record [list $index $domain $order]
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# One buffer for the loads of a net in each tile, placed at their centre.
+# Repair alone strings the enable's thousands of loads on one long chain.
+proc buffer_by_tile {net tile level} {
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [location [$iterm getInst]] x y
+            dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+        }
+    }
+    set master [[ord::get_db] findMaster $::scan_enable_buffer]
+    set index 0
+    dict for {key loads} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [location [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name "scan_enable_${level}_$index"
+        set buffer [odb::dbInst_create $::block $master $name]
+        set branch [odb::dbNet_create $::block $name]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    return $index
+}
+
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set level 0
+foreach tile $scan_enable_tiles {
+    buffer_by_tile $enable_net [expr {round($tile * $dbu)}] $level
+    incr level
+}
+
+# ----------------------------------------------------------------------------
+# Chain record
+# ----------------------------------------------------------------------------
+
+# Each SDFH stage inverts, so a chain of odd length returns scan_in inverted.
+set channel [open $report_dir/scan_chains.rpt w]
+puts $channel "Scan chains of $top_module, stitched after global placement"
+puts $channel ""
+puts $channel [format "%-6s %-9s %7s %-9s %-50s %-50s" chain clock length inverts first last]
+foreach entry $record {
+    lassign $entry index domain order
+    puts $channel [format "%-6d %-9s %7d %-9s %-50s %-50s" $index $domain [llength $order] \
+        [expr {[llength $order] % 2 ? "yes" : "no"}] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $channel
+
+set channel [open $report_dir/scan_chains.txt w]
+foreach entry $record {
+    lassign $entry index domain order
+    set position 0
+    foreach inst $order {
+        puts $channel "$index $domain $position [$inst getName]"
+        incr position
+    }
+}
+close $channel

@@ -1,0 +1,136 @@
+# ============================================================================
+# settings.tcl
+# Flow settings for the mie block, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set top_module       mie
+set build_dir        build/flow
+set report_dir       $build_dir/reports
+set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir      $platform_dir/lib/NLDM
+set thread_count     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# stage checkpoint, such as build/flow/place/mie_place.odb
+proc checkpoint {stage {extension odb}} {
+    file mkdir $::build_dir/$stage
+    return $::build_dir/$stage/mie_$stage.$extension
+}
+
+# Vt flavours by cell suffix, in the order synthesis prefers them
+set vt_suffix        {LVT L RVT R SLVT SL}
+set vt_mapped        {LVT RVT}
+set vt_repair_only   {SLVT}
+set slvt_share_limit 0.28
+
+# macros, with the kit's views
+set data_macro       fakeram7_64x256
+set tag_macro        fakeram7_128x64
+set summary_macro    fakeram_256x64
+set macro_masters    [list $data_macro $tag_macro $summary_macro]
+
+set tech_lef         $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs        [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs       [lmap name $macro_masters {string cat $platform_dir/lef/$name.lef}]
+set macro_libs       [lmap name $macro_masters {string cat $liberty_dir/$name.lib}]
+
+# slow corner (SS, 0.63 V, 100 C) for synthesis and placement timing
+proc slow_libs {vt} {
+    return [lsort [glob $::liberty_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*]]
+}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Cells that no stage may use. DFFHQx4 and the DFFLQ flops have no scan twin
+# among SDFH, and SDF and ICG are placed only by the scan stage and the RTL.
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN* DFFASRHQN* SDF* ICG*}
+set synth_period_ps  1176
+set keep_module_cost 4000
+set tie_high         {TIEHIx1_ASAP7_75t_L H}
+set tie_low          {TIELOx1_ASAP7_75t_L L}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_swap        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set scan_core_chains 15
+set scan_apb_chain   15
+
+# scan enable tree: buffer and tile edge of each level, leaves first
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_tiles  {8.0 50.0 250.0}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+set target_util      0.53
+set aspect_ratio     5.0
+set core_margin      1.08
+
+# data row: eight facing pairs, flush with the west and east core edges
+set data_pairs       8
+set south_band       27.0
+set min_pin_channel  5.0
+set max_pin_channel  10.0
+set macro_halo       1.0
+
+# north band: tags beside the request pipeline, summaries outboard of them
+set centre_gap       36.0
+set north_channel    10.0
+
+# pin layers and sides
+set pin_layer_hor    M4
+set pin_layer_ver    M5
+set pin_sides        {fe_ top dram_ bottom aes_ right apb_ left core_ left scan_ left}
+
+# tap cells at the kit's distance
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set rail_pitch       0.54
+set strap_m5         {0.12  0.072 5.4  0.300}
+set strap_m6         {0.288 0.096 10.8 0.513}
+set strap_m7         {0.544 0.192 21.6 1.000}
+set strap_m8         {1.6   0.8   21.6 2.000}
+set strap_m9         {1.6   0.8   21.6 2.000}
+
+# drop analysis at SS, with every SRAM counted active
+set supply_voltage   0.63
+set macro_power      0.004
+
+# Give M8 and M9 the extraction rules' resistance, because the kit leaves them
+# at zero and the drop analysis stops on that (PSM-0021).
+set upper_layer_rc   {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_signal_layer M7
+set place_density    0.62
+set layer_adjustment 0.25
+set route_iterations 3
+set report_paths     20

@@ -1,0 +1,81 @@
+# mie: memory integrity engine
+
+The memory integrity engine keeps an 8-ary counter tree with tree elision over
+one DDR5-6400 channel of a confidential-computing server die, and answers one
+counter lookup per cycle at 850 MHz. Each 64-byte tree node holds eight
+56-bit counters and a 64-bit MAC, a keyed GF(2^64) polynomial hash XORed with
+a pad from the chip's AES cluster. Nodes are cached on chip in a 32 KB 4-way
+node cache of 16 SRAM macros, with tags and elision summaries in 4 more. The
+block is hardened once in ASAP7 and placed once per channel. This repository
+holds its RTL, testbench, protocol models, constraints and Yosys/OpenROAD
+flow.
+
+![Placed layout, run P2](runs/images/p2_place.png)
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measured figure, with the run and commit that gave it. Nothing is signed off.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench test=workload, FIGURE_COMMIT |
+| Hit latency | <= 7 cycles | 7 | bench test=workload, FIGURE_COMMIT |
+| Node rate (verified or written back) | >= 250 per kcycle | 22 (open) | bench test=workload, FIGURE_COMMIT |
+| Streaming misses, lookups | informative | 76 per kcycle | bench test=stream, FIGURE_COMMIT |
+| Cells | <= 100,000 planned ceiling | PLACE_CELLS (open) | flow run P2 |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | PLACE_WNS (open) | flow run P2 |
+| Starting utilisation | 53% | FP_UTIL | flow run P2 |
+| SLVT share | <= 28% of instances | PLACE_SLVT | flow run P2 |
+| Coverage, lines and branches | >= 90% | passes | signoff coverage, FIGURE_COMMIT |
+| Mutants | 26 of 30, 14 of 20 | MUTANTS | signoff mutants |
+| Static IR drop | 3% per rail | not run | |
+| Layer RC correlation, post-CTS WNS | 10%, 5%, 40 ps | not run | |
+
+## State
+
+Closed: the interface and design specifications (doc/), two Murphi models
+of the walk, path table, writeback and lookup pipeline that pass, the full
+RTL at size with two hash lanes, a self-checking testbench of twelve runs
+written from the specification that passes on the RTL and on the
+synthesised netlist, coverage above 90%, synthesis with scan flops and 16
+chains, the floorplan, power grid and global placement scripts.
+
+Open, each listed in signoff/pending: the node rate (the walk sequencer is
+serial), the streaming miss rate (review finding S1), the cell count above
+the planned ceiling, placed timing, and everything from clock tree synthesis
+onwards (routing, GDS, the whole sign-off run, hand-off views and the
+correlation figures).
+
+## Use
+
+The test command, which CI runs, is
+
+    signoff run signoff/mie.toml --only lock,design,bench,coverage,mutants
+
+(`make test`). Other targets: `make synth`, `make floorplan`, `make place`
+(each restarts from the stage whose inputs changed), `make flow-ci` (the flow
+through placement with its checks), `make early` (`signoff run --early` on
+the placed database), `make xcheck` (four-state reset check in Icarus),
+`make units` (unit benches), `make model` (Murphi checks, outside CI, about
+7 minutes) and `make signoff` (the whole sign-off).
+
+Tools needed: `signoff` (the sign-off command, which judges everything the
+project builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
+KLayout, and rumur for the models. The ASAP7 platform is read in place from
+$FLOW_HOME/platforms/asap7. The Debian package rumur is used as named.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | top-level testbench, reference model, port models, SRAM models |
+| tests/ | unit benches, four-state check, negative cases |
+| model/ | Murphi models and their make fragment |
+| constraints/ | SDC for modes func and shift |
+| flow/ | one Tcl script per flow stage, and the flow settings |
+| scripts/ | the floorplan and scan check |
+| signoff/ | sign-off configuration, locked limits, pending misses |
+| doc/ | interface and design specifications, models, review table |
+| runs/ | table and records of flow runs, with pictures |
