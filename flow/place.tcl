@@ -47,6 +47,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+file mkdir $build_dir/place
 write_db $build_dir/place/mie_legal.odb
 
 # ----------------------------------------------------------------------------
