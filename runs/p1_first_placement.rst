@@ -36,7 +36,10 @@ summary and the head of the worst path were as follows.
    2990.9 tag_lookup.used[10][0]/D                44 cells
    -1881.1 slack (VIOLATED)
 
-The first 3,000 violating endpoints were all status flops of the tag lookup
+After repair_design and detailed placement the same run reported a WNS of
+-3,992 ps and a TNS of -49,651 ns, with 177,656 gcells of global-route
+overflow of the same kind as in run P2. The first 3,000 violating endpoints
+before repair were all status flops of the tag lookup
 (used 512, count 1,654, reserved 311, valid 306, dirty 188) or pins of the
 node bank macros.
 

@@ -39,3 +39,13 @@ each run that decided something follows the table.
      - not run
      - 22,236
      - p1_first_placement.rst
+   * - P2
+     - 99051cc RTL, 7a93ca7 flow
+     - placement, repaired, global route estimate
+     - -1,146
+     - -960
+     - -7
+     - 187,076 gcells
+     - not run
+     - 24,617
+     - p2_placement.rst

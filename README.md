@@ -19,16 +19,17 @@ measured figure, with the run and commit that gave it. Nothing is signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench test=workload, FIGURE_COMMIT |
-| Hit latency | <= 7 cycles | 7 | bench test=workload, FIGURE_COMMIT |
-| Node rate (verified or written back) | >= 250 per kcycle | 22 (open) | bench test=workload, FIGURE_COMMIT |
-| Streaming misses, lookups | informative | 76 per kcycle | bench test=stream, FIGURE_COMMIT |
-| Cells | <= 100,000 planned ceiling | PLACE_CELLS (open) | flow run P2 |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | PLACE_WNS (open) | flow run P2 |
-| Starting utilisation | 53% | FP_UTIL | flow run P2 |
-| SLVT share | <= 28% of instances | PLACE_SLVT | flow run P2 |
-| Coverage, lines and branches | >= 90% | passes | signoff coverage, FIGURE_COMMIT |
-| Mutants | 26 of 30, 14 of 20 | MUTANTS | signoff mutants |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 983 | bench test=workload, 99051cc |
+| Hit latency | <= 7 cycles | 7 | bench test=workload, 99051cc |
+| Node rate (verified or written back) | >= 250 per kcycle | 21 (open) | bench test=workload, 99051cc |
+| Streaming misses, lookups and nodes | informative | 75 and 19 per kcycle (open, S1) | bench test=stream, 99051cc |
+| Cells, synthesised | 100,000 planned ceiling | 164,146 (open) | flow run P2, 99051cc |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -1,146 ps (open) | flow run P2, 99051cc |
+| Starting utilisation | 53% | 53% (floorplan), 55.3% placed | flow run P2, 99051cc |
+| SLVT share | <= 28% of instances | 0% | flow run P2, 99051cc |
+| Coverage, lines and branches | >= 90% | passes | signoff coverage, 7a93ca7 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open); control passes | signoff mutants, 7a93ca7 |
+| Global-route overflow | none before detailed routing | 187,076 gcells (open) | flow run P2, 99051cc |
 | Static IR drop | 3% per rail | not run | |
 | Layer RC correlation, post-CTS WNS | 10%, 5%, 40 ps | not run | |
 
@@ -43,9 +44,10 @@ chains, the floorplan, power grid and global placement scripts.
 
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
-the planned ceiling, placed timing, and everything from clock tree synthesis
-onwards (routing, GDS, the whole sign-off run, hand-off views and the
-correlation figures).
+the planned ceiling, placed timing and global-route overflow (runs P1 and P2
+in runs/), one mutant short of the bar, and everything from clock tree
+synthesis onwards (routing, GDS, the whole sign-off run, hand-off views and
+the correlation figures). The RTL is not frozen.
 
 ## Use
 
