@@ -6,6 +6,28 @@
 source flow/settings.tcl
 source flow/scan_common.tcl
 
+# Driver behind a net through buffers and inverters, with the number of
+# inversions on the way. Repair puts buffers into long chain links.
+proc logical_driver {net} {
+    set inversions 0
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} {
+            return [list $driver $inversions]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^INV} $master]} {
+            set net [[$inst findITerm A] getNet]
+            incr inversions
+        } else {
+            return [list $driver $inversions]
+        }
+    }
+}
+
 set database [checkpoint place]
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
@@ -271,7 +293,7 @@ if {$stitched == 0} {
     set on_chain {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set expected [expr {$chain == $scan_apb_chain ? "apb_clk" : "core_clk"}]
-        set driver [net_driver [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]]
+        set driver [lindex [logical_driver [[$block findBTerm "$scan_out_port\[$chain\]"] getNet]] 0]
         if {$driver eq "" || [string match *dbBTerm* $driver] || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
             miss "$scan_out_port\[$chain\] is not driven by a scan flop"
             continue
@@ -288,7 +310,7 @@ if {$stitched == 0} {
             if {[clock_domain [$inst findITerm CLK]] ne $expected} {
                 miss "chain $chain ($expected) holds [$inst getName] of another clock"
             }
-            set source [net_driver [[$inst findITerm SI] getNet]]
+            set source [lindex [logical_driver [[$inst findITerm SI] getNet]] 0]
             if {$source eq ""} {
                 miss "chain $chain is open at [$inst getName]"
                 break

@@ -14,7 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set inst [dict get $names [lindex [lsort -dictionary [dict keys $names]] 0]]
 set location [$inst getLocation]
+$inst setPlacementStatus PLACED
 $inst setOrient R0
 $inst setLocation {*}$location
+$inst setPlacementStatus FIRM
 
 write_db $build_dir/tests/rotated_macro.odb
