@@ -30,7 +30,7 @@ measured figure, with the run and commit that gave it. Nothing is signed off.
 | Coverage, lines and branches | >= 90% | passes | signoff coverage, 7a93ca7 |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open); control passes | signoff mutants, 7a93ca7 |
 | Global-route overflow | none before detailed routing | 187,076 gcells (open) | flow run P2, 99051cc |
-| Static IR drop | 3% per rail | not run | |
+| Static IR drop | 3% per rail | 12.4% VDD, 11.3% VSS, flow estimate (open) | make ir on a placement between runs P1 and P2 |
 | Layer RC correlation, post-CTS WNS | 10%, 5%, 40 ps | not run | |
 
 ## State
@@ -38,8 +38,8 @@ measured figure, with the run and commit that gave it. Nothing is signed off.
 Closed: the interface and design specifications (doc/), two Murphi models
 of the walk, path table, writeback and lookup pipeline that pass, the full
 RTL at size with two hash lanes, a self-checking testbench of twelve runs
-written from the specification that passes on the RTL and on the
-synthesised netlist, coverage above 90%, synthesis with scan flops and 16
+written from the specification that passes on the RTL (and, at commit
+13510c9, on the synthesised netlist), coverage above 90%, synthesis with scan flops and 16
 chains, the floorplan, power grid and global placement scripts.
 
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
