@@ -119,8 +119,9 @@ All twelve bench runs of ``signoff run --only design,bench`` pass on the RTL,
 and the five runs of ``make model`` pass. The workload run
 (``+test=workload``) gives 983 lookups per kcycle, a worst hit latency of 7
 and 21 nodes per kcycle. The stream run (``+test=stream``) gives 75 lookups
-and 19 nodes per kcycle. In the mutant runs at commit 7a93ca7 the
-control draw passes and the main draw catches 25 of 30 against a bar of 26. The
+and 19 nodes per kcycle. With the tests added for the survivors, the
+main mutant draw catches 28 of 30 (bar 26) and the control draw 16 of 20
+(bar 14). The
 table gives the state of each cover.
 
 .. list-table:: State of the cover

@@ -31,6 +31,7 @@ module mie_aes_model (
   int  credit_percent   = 60;
   int  credit_limit     = 24;
   int  response_percent = 90;
+  int  burst_hold       = 0;
   bit  starve           = 1'b0;
   bit  peer_enable      = 1'b0;
   bit  checks_on        = 1'b0;
@@ -113,10 +114,10 @@ module mie_aes_model (
       bench_error($sformatf("pad request data %h names no node of the tree", data));
     end else if (parent_counter == '0) begin
       bench_error($sformatf("pad request for node %h with parent counter 0", node));
-    end else if (parent_counter < 56'(count)) begin
+    end else if (parent_counter < parent_counter_after(node, count)) begin
       bench_error($sformatf("pad request for node %h with parent counter %0d after %0d writebacks",
                             node, parent_counter, count));
-    end else if (parent_counter > 56'(count + WRITEBACK_ENTRIES)) begin
+    end else if (parent_counter > parent_counter_after(node, count + WRITEBACK_ENTRIES)) begin
       bench_error($sformatf("pad request for node %h with parent counter %0d, only %0d writebacks",
                             node, parent_counter, count));
     end
@@ -136,6 +137,10 @@ module mie_aes_model (
     int ready_count;
     int choice;
     if (response_credits == 0 || !chance(response_percent)) begin
+      return 1'b0;
+    end
+    // Pads held for burst_hold cycles leave back to back in the next eight.
+    if (burst_hold != 0 && cycle % longint'(burst_hold + 8) >= 8) begin
       return 1'b0;
     end
     ready_count = 0;
@@ -216,6 +221,9 @@ module mie_aes_model (
                         && request_credits + in_flight.size() + 1 <= credit_limit;
       sending = next_response(chosen);
       aes_rsp_valid <= sending;
+      if (sending && verbose) begin
+        $display("[%0d] pad response tag %0d", cycle, chosen.tag);
+      end
       if (sending) begin
         aes_rsp_pad <= chosen.pad;
         aes_rsp_tag <= chosen.tag;

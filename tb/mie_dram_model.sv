@@ -163,6 +163,7 @@ module mie_dram_model (
   function automatic void core_reset_clear();
     writebacks.delete();
     last_writeback.delete();
+    parent_offset.delete();
     last_beat.delete();
     unpaired.delete();
   endfunction
@@ -248,13 +249,15 @@ module mie_dram_model (
   function automatic void pair_node(bit [33:0] node, bit [255:0] low, bit [255:0] high);
     bit [511:0]  image;
     int unsigned count;
+    bit [55:0]   parent_counter;
     bit [63:0]   mac;
     image = {high, low};
     count = writebacks.exists(node) ? writebacks[node] : 0;
-    mac = expected_mac(image, node, 56'(count + 1), hash_key);
+    parent_counter = parent_counter_after(node, count + 1);
+    mac = expected_mac(image, node, parent_counter, hash_key);
     if (node_mac(image) != mac) begin
       bench_error($sformatf("writeback of node %h: MAC %h, expected %h for parent counter %0d",
-                            node, node_mac(image), mac, count + 1));
+                            node, node_mac(image), mac, parent_counter));
     end
     writebacks[node] = count + 1;
     last_writeback[node] = cycle;

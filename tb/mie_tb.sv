@@ -870,14 +870,18 @@ module mie_tb;
   // crossing has had 20 apb_clk cycles to settle. FAIL_COUNT may count failed
   // fetches or failed responses, and an APB reset alone may or may not clear it.
   task automatic fail_registers_expect(bit [33:0] node);
-    bit [31:0]       count;
-    longint unsigned counts [4];
-    longint unsigned low;
-    longint unsigned high;
     repeat (20) @(posedge apb_clk);
     reg_expect(REG_STATUS, 32'h8, 32'h8);
     reg_expect(REG_FAIL_ADDR_LO, node[31:0]);
     reg_expect(REG_FAIL_ADDR_HI, {30'd0, node[33:32]}, 32'h3);
+    fail_count_expect();
+  endtask
+
+  task automatic fail_count_expect();
+    bit [31:0]       count;
+    longint unsigned counts [4];
+    longint unsigned low;
+    longint unsigned high;
     reg_read(REG_FAIL_COUNT, count);
     counts[0] = u_dram.bad_fetches - bad_fetches_at_reset;
     counts[1] = fail_responses;
@@ -1061,6 +1065,42 @@ module mie_tb;
       send_line(line ^ 30'(i * 37), 1'b0);
     end
     wait_quiet();
+
+    phase("every level-5 position of both window halves, read back from DRAM");
+    summary_sweep();
+  endtask
+
+  // One line for each level-5 position (line bits 20:15) under one level-3
+  // node in each half of the window. The leaves share eight cache sets, so
+  // the reads find them off chip and walk down many levels at once.
+  task automatic summary_sweep();
+    bit [29:0] lines [$];
+    bit [7:0]  level3;
+    bit [6:0]  set;
+
+    fast_neighbours();
+    set = 7'($urandom());
+    for (int high = 0; high < 2; high++) begin
+      level3 = 8'($urandom());
+      for (int position = 0; position < 64; position++) begin
+        lines.push_back({high[0], level3, 6'(position), 5'($urandom()), set + 7'(position % 8),
+                         3'($urandom())});
+      end
+    end
+
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b1);
+    end
+    wait_answered();
+
+    // read back, pads returned in bursts
+    u_aes.burst_hold = 48;
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b0);
+    end
+    wait_quiet();
+    u_aes.burst_hold = 0;
+    normal_neighbours();
   endtask
 
   // ==========================================================================
@@ -1180,6 +1220,9 @@ module mie_tb;
     bring_up();
     normal_neighbours();
 
+    phase("sixteen tampered leaves under two parents of one set, all walks at once");
+    tamper_many();
+
     phase("tampered leaf with requests parked on its walk");
     line = random_line();
     leaf = leaf_node(line);
@@ -1271,6 +1314,97 @@ module mie_tb;
     send_line(line, 1'b1);
     send_line(line ^ 30'd3, 1'b0);
     wait_quiet();
+  endtask
+
+  // All eight leaves of two level-8 nodes (P and P + 32) that share a cache
+  // set. Run on an empty cache, P and P + 32 take ways 0 and 1 of their set.
+  // The reads of all sixteen leaves fail together, one walk each, and the
+  // leaves are then written, evicted with their parents and read back.
+  task automatic tamper_many();
+    longint unsigned parent;
+    longint unsigned mark;
+    bit [29:0]       lines [16];
+    bit [33:0]       leaves [16];
+    bit [511:0]      good_images [16];
+    bit [29:0]       line;
+    bit [31:0]       address_low;
+    bit              named;
+    int              other;
+
+    // Level-4 nodes share the sets of level 8, so the one level-4 ancestor of
+    // every node here is kept out of the parents' set.
+    parent = random_below(64'd1 << 24);
+    parent[3:2] = 2'b11;
+    parent[11:5] = 7'($urandom_range(119));
+    while (parent[16:12] == parent[4:0]) begin
+      parent[16:12] = 5'($urandom());
+    end
+
+    mark = cycle;
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = 30'(((parent + 32 * 64'(i / 8)) * 8 + 64'(i % 8)) * 8 + 64'($urandom_range(7)));
+      leaves[i] = leaf_node(lines[i]);
+      send_line(lines[i], 1'b1);
+    end
+    wait_quiet();
+    flush_leaves(parent ^ 64'd16, lines, mark);
+
+    foreach (leaves[i]) begin
+      good_images[i] = u_dram.read_node(leaves[i]);
+      u_dram.tamper_node(leaves[i], $urandom_range(511));
+      failing[leaves[i]] = 1'b1;
+    end
+    for (int i = 15; i > 0; i--) begin
+      other = $urandom_range(i);
+      line = lines[i];
+      lines[i] = lines[other];
+      lines[other] = line;
+    end
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b0);
+    end
+    wait_answered();
+    repeat (20) @(posedge apb_clk);
+    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    reg_read(REG_FAIL_ADDR_LO, address_low);
+    named = 1'b0;
+    foreach (leaves[i]) begin
+      named |= address_low == leaves[i][31:0];
+    end
+    if (!named) begin
+      bench_error($sformatf("FAIL_ADDR_LO %h names none of the failing leaves", address_low));
+    end
+    fail_count_expect();
+
+    foreach (leaves[i]) begin
+      u_dram.write_node(leaves[i], good_images[i]);
+      failing.delete(leaves[i]);
+    end
+    mark = cycle;
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b1);
+    end
+    wait_quiet();
+    flush_leaves((parent ^ 64'd16) + 128, lines, mark);
+    evict_node(LEAF_LEVEL - 1, parent, mark);
+    evict_node(LEAF_LEVEL - 1, parent + 32, mark);
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b0);
+    end
+    wait_quiet();
+  endtask
+
+  // Writes all leaves of four level-8 nodes (first, first + 32, ...) whose
+  // leaves share cache sets with the given lines, then makes sure that every
+  // one of those lines' leaves has been written back and is off chip.
+  task automatic flush_leaves(longint unsigned first, bit [29:0] lines [16], longint unsigned mark);
+    for (int i = 0; i < 32; i++) begin
+      send_line(30'(((first + 32 * 64'(i / 8)) * 8 + 64'(i % 8)) * 8 + 64'($urandom_range(7))), 1'b1);
+    end
+    wait_quiet();
+    foreach (lines[i]) begin
+      evict_node(LEAF_LEVEL, 64'(lines[i] >> 3), mark);
+    end
   endtask
 
   // ==========================================================================
@@ -1520,6 +1654,76 @@ module mie_tb;
     send_line('1, 1'b0);
     send_line('1 - 30'd1, 1'b0);
     wait_quiet();
+
+    phase("large parent counters crafted in a level-8 node, one at its maximum");
+    crafted_parent();
+  endtask
+
+  // Every leaf of a level-8 node is written and taken off chip, and the
+  // node's eight counters are then replaced in DRAM, with the leaves signed
+  // again under them. The two halves hold complements below bit 55, so each
+  // counter slot carries every bit high and low, and counter 7 is at its
+  // maximum, so its leaf's writebacks keep the same parent counter.
+  task automatic crafted_parent();
+    longint unsigned parent;
+    bit [33:0]       parent_node;
+    bit [29:0]       lines [8];
+    bit [33:0]       leaves [8];
+    bit [55:0]       values [8];
+    bit [54:0]       pattern;
+    bit [511:0]      image;
+    longint unsigned mark;
+
+    parent = random_below(64'd1 << 24);
+    parent_node = node_address(LEAF_LEVEL - 1, parent);
+    mark = cycle;
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = 30'((parent * 8 + 64'(k)) * 8 + 64'($urandom_range(7)));
+      leaves[k] = leaf_node(lines[k]);
+      send_line(lines[k], 1'b1);
+    end
+    wait_quiet();
+    evict_family(parent, mark);
+
+    for (int k = 0; k < 4; k++) begin
+      pattern = 55'({$urandom(), $urandom()});
+      values[k] = {1'b0, pattern};
+      values[k + 4] = {1'b0, ~pattern};
+    end
+    values[7] = COUNTER_MAX;
+    image = u_dram.read_node(parent_node);
+    for (int k = 0; k < 8; k++) begin
+      image = set_node_counter(image, k, values[k]);
+    end
+    u_dram.write_node(parent_node, sign_node(image, parent_node,
+                                             parent_counter_after(parent_node, writeback_count(parent_node)),
+                                             hash_key));
+    for (int k = 0; k < 8; k++) begin
+      u_dram.write_node(leaves[k], sign_node(u_dram.read_node(leaves[k]), leaves[k], values[k], hash_key));
+      parent_offset[leaves[k]] = 64'(values[k]) - 64'(writeback_count(leaves[k]));
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      mark = cycle;
+      for (int k = 0; k < 8; k++) begin
+        send_line(lines[k], 1'b0);
+        send_line(lines[k], 1'b1);
+      end
+      wait_quiet();
+      evict_family(parent, mark);
+    end
+    for (int k = 0; k < 8; k++) begin
+      send_line(lines[k], 1'b0);
+    end
+    wait_quiet();
+  endtask
+
+  // Takes the eight leaves of a level-8 node off chip, then the node.
+  task automatic evict_family(longint unsigned parent, longint unsigned mark);
+    for (int k = 0; k < 8; k++) begin
+      evict_node(LEAF_LEVEL, parent * 8 + 64'(k), mark);
+    end
+    evict_node(LEAF_LEVEL - 1, parent, mark);
   endtask
 
   // ==========================================================================
@@ -1724,6 +1928,7 @@ module mie_tb;
   task automatic test_stream();
     bit [29:0]       base;
     int              leaves;
+    int              fetched [4];
     longint unsigned start_accepted;
     longint unsigned start_nodes;
     longint unsigned start_cycle;
@@ -1758,6 +1963,22 @@ module mie_tb;
     $display("FIGURE stream_lookups_per_kcycle %0d", (accepted_total - start_accepted) * 1000 / cycles);
     $display("FIGURE stream_nodes_per_kcycle %0d",
              (u_dram.reads_completed + u_dram.write_beats / 2 - start_nodes) * 1000 / cycles);
+    wait_quiet();
+
+    // Two more leaves in each set leave leaves s, 128 + s, 512 + s and
+    // 640 + s off chip in most sets, so the four fetches of each set then
+    // contend for its ways together.
+    phase("four fetches in every leaf set at once");
+    fetched = '{0, 1, 4, 5};
+    for (int i = leaves; i < leaves + 256; i++) begin
+      send_line(base + 30'(i * 8 + (i % 8)), 1'b1);
+    end
+    wait_quiet();
+    for (int set = 0; set < 128; set++) begin
+      foreach (fetched[k]) begin
+        send_line(base + 30'((128 * fetched[k] + set) * 8 + $urandom_range(7)), 1'b0);
+      end
+    end
     wait_quiet();
   endtask
 

@@ -62,6 +62,10 @@ package mie_tb_pkg;
   // Nodes whose DRAM copy must fail verification and that are off chip.
   bit              failing [bit [33:0]];
 
+  // Nodes whose parent counter a test has changed in DRAM: the new counter
+  // less the writebacks counted before the change.
+  longint unsigned parent_offset [bit [33:0]];
+
   // ==========================================================================
   // Errors
   // ==========================================================================
@@ -98,6 +102,16 @@ package mie_tb_pkg;
 
   function automatic bit [39:0] line_address(bit [29:0] line);
     return {window_base, line, 6'd0};
+  endfunction
+
+  // Counter of a node in its parent after the given number of writebacks
+  function automatic bit [55:0] parent_counter_after(bit [33:0] node, int unsigned count);
+    longint unsigned value;
+    value = 64'(count);
+    if (parent_offset.exists(node)) begin
+      value += parent_offset[node];
+    end
+    return (value > 64'(COUNTER_MAX)) ? COUNTER_MAX : 56'(value);
   endfunction
 
   // Level and index of a node address, level 0 when outside the tree.
