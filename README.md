@@ -28,7 +28,7 @@ measured figure, with the run and commit that gave it. Nothing is signed off.
 | Starting utilisation | 53% | 53% (floorplan), 55.3% placed | flow run P2, 99051cc |
 | SLVT share | <= 28% of instances | 0% | flow run P2, 99051cc |
 | Coverage, lines and branches | >= 90% | passes | signoff coverage, 7a93ca7 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open); control passes | signoff mutants, 7a93ca7 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, 41d03e7 |
 | Global-route overflow | none before detailed routing | 187,076 gcells (open) | flow run P2, 99051cc |
 | Static IR drop | 3% per rail | 12.4% VDD, 11.3% VSS, flow estimate (open) | make ir on a placement between runs P1 and P2 |
 | Layer RC correlation, post-CTS WNS | 10%, 5%, 40 ps | not run | |
@@ -45,7 +45,7 @@ chains, the floorplan, power grid and global placement scripts.
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
 the planned ceiling, placed timing and global-route overflow (runs P1 and P2
-in runs/), one mutant short of the bar, and everything from clock tree
+in runs/), and everything from clock tree
 synthesis onwards (routing, GDS, the whole sign-off run, hand-off views and
 the correlation figures). The RTL is not frozen.
 
