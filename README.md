@@ -45,7 +45,7 @@ chains, the floorplan, power grid and global placement scripts.
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
 the planned ceiling, placed timing and global-route overflow (runs P1 and P2
-in runs/), and everything from clock tree
+in runs/), the static drop estimate, and everything from clock tree
 synthesis onwards (routing, GDS, the whole sign-off run, hand-off views and
 the correlation figures). The RTL is not frozen.
 
