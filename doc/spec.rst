@@ -51,7 +51,7 @@ The RTL has one module per file. The table lists the units and their jobs.
    mie_tag_lookup        Tag and summary SRAMs, valid, reserved, dirty,
                          recently-used and child-count flops, 4-way compare,
                          elision decode, level-1 and level-2 flags
-   mie_node_banks        8 banks of two 64x256 SRAMs, 512-bit gather, centre
+   mie_node_banks        8 banks of two 64x256 SRAMs, gather by half, centre
                          register, forwarding, counter update, 4-entry write
                          buffer, bank write register, booking, victim check
    mie_walk              Walk sequencer, victim choice and descent, root
@@ -87,8 +87,10 @@ The cache has 128 sets of 4 ways. A leaf (level 9) node n is placed in set
 a set: the leaf, and two interior levels whose numbers are equal modulo 4.
 
 Bank b holds the sets with ``set[2:0] = b`` at row ``{set[6:3], way}``, so
-consecutive leaves fall in different banks. Macro 2b holds half 0 and macro
-2b+1 half 1 of each node in bank b.
+consecutive leaves fall in different banks. Macro b holds half 0 and macro
+b+8 half 1 of each node in bank b, so the west eight macros of the row hold
+half 0 and the east eight half 1. A lookup reads one macro in each half of
+the row, and each half gathers only 256 bits for the centre register.
 
 Each way has a 32-bit tag, ``{level[3:0], 1'b0, node[26:0]}``. Tag macro w
 holds ways 2w and 2w+1 of each set in one row and has no write mask, so a
@@ -188,7 +190,7 @@ each edge.
           decision, recently-used bit of a hit and dirty bit of a write hit
    3      The hit bank's two SRAMs capture the row address, driven along the
           row from the centre, and a parked request's entry is written
-   4      Each half-row's gather register takes the bank's 512 bits, and a
+   4      Each half of the row gathers its 256-bit half of the node, and a
           snapshot of the bank write register is taken
    5      Centre register takes the newest copy of each half
    6      Counter selected and incremented for a write, response register
@@ -666,21 +668,23 @@ back what it closed. The table gives each margin and its reason.
 10.4 Bank row
 -------------
 
-The request pipeline and the centre register sit at the middle of the row
-(x = 344 um in the trial floorplan). The row address of edge 3 runs from
-there to the pin channel of the addressed pair, at most about 305 um. Each
-half-row (banks 0 to 3 and banks 4 to 7) has its own gather register at its
-middle, at most about 131 um from its farthest channel, and the centre
-register takes both gather registers from about 174 um away.
+The request pipeline and the centre register sit at the middle of the row,
+north of the tag and summary macros. The row address of edge 3 runs from
+there to the pin channel of the addressed pair, at most about 300 um. The
+west half of the row holds half 0 of every bank and the east half holds
+half 1, so each half of the row gathers 256 bits into a gather register of
+its own, and the centre register takes the two side by side.
 
 With the kit's M6 values (11.9 ohm/um, 0.176 fF/um) an unbuffered 305 um
 wire has an RC delay of about 0.5 r c L^2 = 97 ps, and on M5 about 154 ps.
 Each of the three stages therefore leaves most of its budget to the gather
-and forwarding logic and to repeaters. Track count is the harder limit. The
-gather brings 512 bits from each bank, so up to 1,024 wires cross the middle
-of a half-row, while the row offers 731 M6 tracks (46.8 um at a 0.064 um
-pitch) less the straps. Part of the gather must therefore route in the bands
-beside the row, and global route must show this before any routing run.
+and forwarding logic and to repeaters. Track count is the harder limit.
+Each half of the row carries its 256-bit gather towards the centre and the
+256-bit bank write bus away from it, 512 wires against 731 M6 tracks over
+the row (46.8 um at a 0.064 um pitch) less the straps. With the macros
+arranged by bank, each half-row gathered 512 bits from every bank and up to
+1,024 wires crossed its middle, which global route could not carry (runs P6
+and P7).
 
 10.5 Queues and tables
 ----------------------

@@ -67,9 +67,11 @@ module mie_node_banks
     end
   end
 
+  // The west eight macros hold half 0 and the east eight half 1, so a
+  // lookup reads one macro in each half of the row.
   for (genvar m = 0; m < 16; m++) begin : macro
-    localparam int BANK = m / 2;
-    localparam int HALF = m % 2;
+    localparam int BANK = m % 8;
+    localparam int HALF = m / 8;
 
     logic write_here;
 
@@ -126,25 +128,26 @@ module mie_node_banks
   // Edge 4: gather in each half of the row
   // --------------------------------------------------------------------------
 
-  logic [511:0] gather_low;
-  logic [511:0] gather_high;
-  logic         gather_side;
+  logic [255:0] gather [2];
   logic [1:0]   early_valid;
   logic [255:0] early_data;
 
+  // Accumulate from the outer end of each half towards the centre, so the
+  // bus along the row stays 256 bits wide in placement order.
   always_ff @(posedge clk) begin
-    logic [511:0] low;
-    logic [511:0] high;
+    logic [255:0] west;
+    logic [255:0] east;
 
-    low  = '0;
-    high = '0;
-    for (int b = 0; b < 4; b++) begin
-      low  = low  | ({512{gather_select[b]}}     & {macro_rdata[2*b+1], macro_rdata[2*b]});
-      high = high | ({512{gather_select[b + 4]}} & {macro_rdata[2*b+9], macro_rdata[2*b+8]});
+    west = '0;
+    east = '0;
+    for (int b = 0; b < 8; b++) begin
+      west = west | ({256{gather_select[b]}} & macro_rdata[b]);
     end
-    gather_low  <= low;
-    gather_high <= high;
-    gather_side <= s3.set[2];
+    for (int b = 7; b >= 0; b--) begin
+      east = east | ({256{gather_select[b]}} & macro_rdata[b + 8]);
+    end
+    gather[0] <= west;
+    gather[1] <= east;
   end
 
   // A half that the write register holds at edge 4 reaches the bank after
@@ -181,10 +184,8 @@ module mie_node_banks
         centre[h] <= found[255:0];
       end else if (early_valid[h]) begin
         centre[h] <= early_data;
-      end else if (gather_side) begin
-        centre[h] <= gather_high[256*h +: 256];
       end else begin
-        centre[h] <= gather_low[256*h +: 256];
+        centre[h] <= gather[h];
       end
     end
   end
