@@ -372,8 +372,8 @@ While the south port is down, a fetch whose two beats have not both arrived
 is void. The walk keeps its reserved way, its pad and its tag, and sends the
 same DRAM read again once the port is up. The walk acts on the south link
 state one cycle late, from a register of its own, and so does the
-writeback buffer: its write beats restart one cycle after the link is up
-again. A beat still waiting in the
+writeback buffer: its write beats restart three cycles after the link is
+up again. A beat still waiting in the
 request register is dropped, and the beats are then written again.
 While the east port is down, a pad request without its pad is void, and the
 walk or writeback entry sends it again with the same tag once the port is
@@ -390,6 +390,13 @@ pad with tag 16 plus its index. The hash job in the staging register enters
 the hash unit once that request has been sent, and the MAC returns to the
 entry. The two halves go to DRAM as two beats, half 0 first, each with its
 own 32-byte address.
+
+A beat's entry and half are chosen into a select register, and the half is
+read into a data register in the next cycle, so a beat is offered at most
+every second cycle. Copies back into the cache use the same select and data
+register. A copy asks for half 0 two cycles before it writes it and for
+half 1 as soon as half 0 is written, and takes the select in every cycle
+that it reads.
 
 The entry is freed when ``dram_wr_done`` has been seen for both beats,
 unless a copy back into the cache is in progress, in which case it is freed
@@ -462,12 +469,17 @@ Section 10.8 derives the minimum length of each reset.
 ----------------------
 
 The outline is a 5:1 rectangle with its long edges against the front end
-(north) and the DRAM scheduler (south). Section 10.1 derives its size. The
-16 data macros form one row of eight facing pairs across the full core
-width, south of centre, with banks 0 to 7 from west to east. The left macro
-of each pair is mirrored, so that both face their pins into a shared
-channel, and the remaining width goes to equal gaps between the pairs. The
-table gives the place of every macro.
+(north) and the DRAM scheduler (south). Section 10.1 derives its size. One
+row, 27 um above the south core edge, holds every macro across the full core
+width. The 16 data macros form eight facing pairs, four on each side of the
+centre. The left macro of each pair is mirrored, so that both face their pins
+into a shared channel. The west pairs hold half 0 of banks 0 to 7 from west
+to east, and the east pairs half 1. The tag and summary macros stand
+upright at the centre of the row, between pairs 3 and 4, with their top
+edges level with the row's. The tags face each other, and each summary
+faces the back of its tag. Pin channels take what the macros leave, up to
+10 um for a data pair and 3 um in the centre group, and 2 um separate the
+backs of neighbouring groups. The table gives the place of every macro.
 
 .. table:: Macros
 
@@ -477,15 +489,19 @@ table gives the place of every macro.
    Data, even            fakeram7_64x256       MY      Left of each pair, row 27 um
                                                        above the south core edge
    Data, odd             fakeram7_64x256       R0      Right of each pair, same row
-   Tags, way pair 0      fakeram7_128x64       MY      West of the centre, just
-                                                       above the data row
-   Tags, way pair 1      fakeram7_128x64       R0      East of the centre, 36 um
-                                                       from the west tag macro
-   Summary 0             fakeram_256x64        MY      Against the north core edge,
-                                                       10 um west of the tags
-   Summary 1             fakeram_256x64        R0      Against the north core edge,
-                                                       10 um east of the tags
+   Summary 0             fakeram_256x64        MY      West end of the centre group
+   Tags, way pair 0      fakeram7_128x64       MY      West of the centre channel
+   Tags, way pair 1      fakeram7_128x64       R0      East of the centre channel
+   Summary 1             fakeram_256x64        R0      East end of the centre group
    ====================  ====================  ======  ===============================
+
+In the first floorplan the tags and summaries stood in the north band beside
+the request pipeline. Macros block M1 to M4, so there they took the M4
+tracks of the north band at the centre, where the most east-west nets cross,
+and global route overflowed there (run P6). In the row they block only
+layers that the data macros block already. With the netlist of run P6, the
+move cut the overflow after placement from 90,411 to 19,494 gcells and the
+placed WNS from -622 to -439 ps (run P9).
 
 The placer is given no regions. Regions that held the lookup units, the
 hash units and the walk units in their bands raised the global-route
@@ -508,7 +524,7 @@ span that faces their logic. The table gives the pin sides.
    ============================================  ======  =====  ==========================
    Ports                                         Edge    Layer  Span
    ============================================  ======  =====  ==========================
-   ``fe_``                                       North   M5     Over the four north macros
+   ``fe_``                                       North   M5     124 um at the centre
    ``dram_``                                     South   M5     240 um at the centre
    ``aes_``                                      East    M4     North band
    ``apb_``, ``core_clk``, ``core_rst_n``        West    M4     North band
@@ -634,7 +650,9 @@ head beat is always in entry 0. Without these registers a path ran from the
 beat head through the walk's bank write choice into the status flops of all
 512 ways in one cycle. Walk decisions likewise take the tag compare, the
 answers of the writeback buffer, the node banks' busy check and the tag
-dirty bit from registers. The bank-row paths are derived below.
+dirty bit from registers. The writeback buffer's half-node multiplexer
+takes its select from a register and drives a register that serves both the
+DRAM beats and the copies. The bank-row paths are derived below.
 
 10.3 Flow margins
 -----------------

@@ -584,6 +584,7 @@ module mie_walk
   logic       walk_end;
   logic [3:0] walk_end_index;
   logic       step_done;
+  logic       load_step;
 
   assign walk_start     = (phase == LOAD) && !active[current];
   assign walk_fetch     = (phase == RESERVE_END) && (mode == MODE_FETCH);
@@ -801,8 +802,12 @@ module mie_walk
           end
         end
 
+        // The buffer answers a read two cycles after the request, so the
+        // request goes out here to have the first half ready in FILL_HALF0.
         RESERVE_WAY: begin
-          phase <= RESERVE_PARENT;
+          copy_read <= mode == MODE_COPY;
+          copy_half <= 1'b0;
+          phase     <= RESERVE_PARENT;
         end
 
         RESERVE_PARENT: begin
@@ -810,8 +815,6 @@ module mie_walk
         end
 
         RESERVE_END: begin
-          copy_read <= mode == MODE_COPY;
-          copy_half <= 1'b0;
           if (mode == MODE_FETCH) begin
             phase <= PICK;
           end else begin
@@ -820,17 +823,24 @@ module mie_walk
         end
 
         // ---- instantiation, or copy from the writeback buffer
+        // The second half is asked for as soon as the first is taken. Its two
+        // cycles of buffer latency end just as FILL_HALF1 is reached at the
+        // earliest, so the step write handshake must not get any shorter.
         FILL_HALF0: begin
-          if (step_done) begin
+          if (load_step) begin
             copy_half <= 1'b1;
-            phase     <= FILL_HALF1;
+          end
+          if (step_done) begin
+            phase <= FILL_HALF1;
           end
         end
 
         FILL_HALF1: begin
-          if (step_done) begin
+          if (load_step) begin
             copy_read <= 1'b0;
-            phase     <= FILL_STATUS;
+          end
+          if (step_done) begin
+            phase <= FILL_STATUS;
           end
         end
 
@@ -1400,8 +1410,7 @@ module mie_walk
   assign buffer_hold       = copy_hold || (((phase == NEXT_WAIT) || (phase == NEXT_CHECK)) && buffer_found);
   assign buffer_hold_index = copy_hold ? copy_index : buffer_index;
   assign buffer_read_index = copy_index;
-  // Registered copies of the FILL_HALF0 and FILL_HALF1 decode, because they
-  // steer the buffer's half-node multiplexer.
+  // Copy reads, straight from registers
   assign buffer_read_half  = copy_half;
   assign buffer_read_valid = copy_read;
 
@@ -1419,7 +1428,6 @@ module mie_walk
   logic         step_posted;
   logic         step_accept;
   logic         step_want;
-  logic         load_step;
   logic         load_beat;
   logic         beat_owned;
   logic [3:0]   beat_walk;

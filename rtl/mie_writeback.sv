@@ -133,15 +133,18 @@ module mie_writeback
 
   logic [2*ENTRIES-1:0] beat_want;
   logic [3:0]           beat_index;
-  logic [2:0]           beat_entry;
-  logic                 beat_half;
-  logic [255:0]         beat_node_half;
+  logic                 beat_accept;
   logic                 south_up;
+  logic [2:0]           half_entry;
+  logic                 half_select;
+  logic                 half_beat;
+  logic                 half_fresh;
+  logic                 half_load;
+  logic [255:0]         half_data;
 
   // Take the south link state a cycle late to keep the long wire from the
-  // DRAM port off the beat choice and the half-node multiplexer. The port
-  // ready still carries the live state, so no beat is accepted while the
-  // link is down.
+  // DRAM port off the beat choice. The port ready still carries the live
+  // state, so no beat is accepted while the link is down.
   always_ff @(posedge clk) begin
     if (rst) begin
       south_up <= 1'b0;
@@ -150,11 +153,15 @@ module mie_writeback
     end
   end
 
+  // Beat choice
+  // The beat in the select register is not issued until it is accepted, so
+  // it is masked here to keep it from being chosen a second time.
   always_comb begin
     beat_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       for (int h = 0; h < 2; h++) begin
-        beat_want[2*e + h] = valid[e] && signed_node[e] && !issued[e][h] && south_up;
+        beat_want[2*e + h] = valid[e] && signed_node[e] && !issued[e][h] && south_up
+                          && !(half_beat && (half_entry == 3'(e)) && (half_select == 1'(h)));
       end
     end
     for (int b = 2 * ENTRIES - 1; b >= 0; b--) begin
@@ -164,23 +171,51 @@ module mie_writeback
     end
   end
 
-  assign beat_entry = beat_index[3:1];
-  assign beat_half  = beat_index[0];
+  // Select register
+  // A copy read takes the register in every cycle that it is asserted. A
+  // beat that is still waiting then is dropped and chosen again later.
+  assign beat_accept = write_valid && write_ready;
+  assign half_load   = read_valid || ((!half_beat || beat_accept) && (|beat_want));
 
-  // One half-node multiplexer serves both the DRAM beats and the copies
-  // back into the cache, which take it for their two cycles.
-  logic [2:0] half_entry;
-  logic       half_select;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_beat  <= 1'b0;
+      half_fresh <= 1'b0;
+    end else begin
+      half_fresh <= half_load;
+      if (read_valid || !south_up) begin
+        half_beat <= 1'b0;
+      end else if (!half_beat || beat_accept) begin
+        half_beat <= |beat_want;
+      end
+    end
+  end
 
-  assign half_entry     = read_valid ? read_index : beat_entry;
-  assign half_select    = read_valid ? read_half : beat_half;
-  assign beat_node_half = {mac[half_entry][32*half_select +: 32], counters[half_entry][224*half_select +: 224]};
+  always_ff @(posedge clk) begin
+    if (half_load) begin
+      half_entry  <= read_valid ? read_index : beat_index[3:1];
+      half_select <= read_valid ? read_half : beat_index[0];
+    end
+  end
 
-  assign read_data   = beat_node_half;
-  assign write_valid = (|beat_want) && !read_valid;
-  assign write_label = beat_index;
-  assign write_addr  = {address[beat_entry], beat_half};
-  assign write_data  = beat_node_half;
+  // Half-node register
+  // The one multiplexer serves both the DRAM beats and the copies back into
+  // the cache. A copy read has its data two cycles after the request.
+  always_ff @(posedge clk) begin
+    if (half_fresh) begin
+      half_data <= {mac[half_entry][32*half_select +: 32], counters[half_entry][224*half_select +: 224]};
+    end
+  end
+
+  assign read_data = half_data;
+
+  // Beat to the DRAM interface
+  // The beat is held back while the late link state is low, because an
+  // acceptance in that cycle would be lost to the resend of void beats.
+  assign write_valid = half_beat && !half_fresh && south_up;
+  assign write_label = {half_entry, half_select};
+  assign write_addr  = {address[half_entry], half_select};
+  assign write_data  = half_data;
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -205,8 +240,8 @@ module mie_writeback
         issued_next = issued[e];
         done_next   = done[e];
 
-        if (write_valid && write_ready && (beat_entry == 3'(e))) begin
-          issued_next[beat_half] = 1'b1;
+        if (beat_accept && (half_entry == 3'(e))) begin
+          issued_next[half_select] = 1'b1;
         end
         if (done_valid && (done_label[3:1] == 3'(e))) begin
           done_next[done_label[0]] = 1'b1;
