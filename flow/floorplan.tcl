@@ -81,71 +81,72 @@ set tag_list    [macros_of $tag_macro]
 set summary_list [macros_of $summary_macro]
 set data_width  [microns [[[lindex $data_list 0] getMaster] getWidth]]
 set data_height [microns [[[lindex $data_list 0] getMaster] getHeight]]
-set tag_width   [microns [[[lindex $tag_list 0] getMaster] getWidth]]
-set tag_height  [microns [[[lindex $tag_list 0] getMaster] getHeight]]
-set summary_width  [microns [[[lindex $summary_list 0] getMaster] getWidth]]
-set summary_height [microns [[[lindex $summary_list 0] getMaster] getHeight]]
 if {[llength $data_list] != 2 * $data_pairs || [llength $tag_list] != 2 || [llength $summary_list] != 2} {
     error "expected [expr {2 * $data_pairs}] data, 2 tag and 2 summary macros"
 }
 
-set summary_y [to_grid [expr {$core_uy - $summary_height}] $y_grid]
-set data_y [expr {min($core_ly + $south_band, $summary_y - 2 * $macro_halo - $data_height)}]
-set data_y [to_grid $data_y $y_grid]
+set data_y [to_grid [expr {$core_ly + $south_band}] $y_grid]
 set data_top [expr {$data_y + $data_height}]
-if {$data_y - $core_ly < 10.0} {
-    error "north band needs [format %.1f [expr {$summary_height + 2 * $macro_halo}]] um, leaving a south band of [format %.1f [expr {$data_y - $core_ly}]] um"
+if {$data_top > $core_uy - $north_band} {
+    error "the data row leaves a north band of [format %.1f [expr {$core_uy - $data_top}]] um"
 }
 
-# Each pair faces its pins into a shared channel. Width beyond the widest
-# pin channel goes to equal gaps between the backs of the pairs, so the row
-# stays flush with both core edges and leaves no sliver rows at its ends.
-set spare [expr {$core_ux - $core_lx - 2 * $data_pairs * $data_width}]
-set pin_channel [expr {min($max_pin_channel, $spare / $data_pairs)}]
-set pair_gap [expr {($spare - $data_pairs * $pin_channel) / ($data_pairs - 1)}]
+# West to east: four data pairs, the tag and summary group, four data pairs.
+# Each pair faces its pins into a shared channel. In the group the tags face
+# each other and each summary faces the back of its tag, so the north band
+# keeps every routing layer over the request pipeline.
+set row {}
+for {set pair 0} {$pair < $data_pairs} {incr pair} {
+    if {$pair == $data_pairs / 2} {
+        lappend row [list [lindex $summary_list 0] MY] centre
+        lappend row [list [lindex $tag_list 0] MY] centre
+        lappend row [list [lindex $tag_list 1] R0] centre
+        lappend row [list [lindex $summary_list 1] R0] gap
+    }
+    lappend row [list [lindex $data_list [expr {2 * $pair}]] MY] channel
+    lappend row [list [lindex $data_list [expr {2 * $pair + 1}]] R0] gap
+}
+set row [lrange $row 0 end-1]
+
+set macro_width 0.0
+set gap_count 0
+set centre_count 0
+foreach {item space} [concat $row {{}}] {
+    set macro_width [expr {$macro_width + [microns [[[lindex $item 0] getMaster] getWidth]]}]
+    if {$space eq "gap"} {
+        incr gap_count
+    } elseif {$space eq "centre"} {
+        incr centre_count
+    }
+}
+set spare [expr {$core_ux - $core_lx - $macro_width - $centre_count * $centre_channel}]
+set pin_channel [expr {min($max_pin_channel, ($spare - $gap_count * $min_pair_gap) / $data_pairs)}]
+set pair_gap [expr {($spare - $data_pairs * $pin_channel) / $gap_count}]
 if {$pin_channel < $min_pin_channel} {
     error "pin channels of [format %.2f $pin_channel] um are under $min_pin_channel um"
 }
-set channels {}
-set gaps {}
-for {set pair 0} {$pair < $data_pairs} {incr pair} {
-    set left  [lindex $data_list [expr {2 * $pair}]]
-    set right [lindex $data_list [expr {2 * $pair + 1}]]
-    set x [expr {$core_lx + $pair * (2 * $data_width + $pin_channel + $pair_gap)}]
-    set left_x [to_grid $x $site_width up]
-    set right_x [to_grid [expr {$x + $data_width + $pin_channel}] $site_width down]
-    if {$pair == $data_pairs - 1} {
-        set right_x [to_grid [expr {$core_ux - $data_width}] $site_width down]
+
+# Macros stand on the bottom of the row, and the tags and summaries reach
+# its top edge, nearest the request pipeline. Each origin rounds up to the
+# site grid from its exact place, so rounding never adds up along the row,
+# and the last macro is flush with the east core edge.
+set space_width [dict create channel $pin_channel centre $centre_channel gap $pair_gap {} 0.0]
+set x $core_lx
+foreach {item space} [concat $row {{}}] {
+    lassign $item inst orient
+    set width  [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$height == $data_height ? $data_y : [to_grid [expr {$data_top - $height}] $y_grid]}]
+    set origin [to_grid $x $site_width up]
+    if {$space eq ""} {
+        set origin [to_grid [expr {$core_ux - $width}] $site_width down]
     }
-    place_macro -macro_name [$left getName] -location [list $left_x $data_y] -orientation MY
-    place_macro -macro_name [$right getName] -location [list $right_x $data_y] -orientation R0
-    lappend channels [list [expr {$left_x + $data_width}] $right_x]
-    if {$pair > 0} {
-        lappend gaps [list $pair_end $left_x]
-    }
-    set pair_end [expr {$right_x + $data_width}]
+    place_macro -macro_name [$inst getName] -location [list $origin $y] -orientation $orient
+    set x [expr {$x + $width + [dict get $space_width $space]}]
 }
-
-# ----------------------------------------------------------------------------
-# North band
-# ----------------------------------------------------------------------------
-
-# Tags stand either side of the request pipeline with their pins towards it,
-# just above the data row. Summaries stand upright outboard of the tags.
 set centre_x [expr {($core_lx + $core_ux) / 2.0}]
-set tag_y [to_grid [expr {$data_top + 2 * $macro_halo}] $y_grid up]
-if {$tag_y + $tag_height > $core_uy} {
-    error "tag macros do not fit above the data row"
-}
-set tag_west_x [to_grid [expr {$centre_x - $centre_gap / 2.0 - $tag_width}] $site_width]
-set tag_east_x [to_grid [expr {$centre_x + $centre_gap / 2.0}] $site_width up]
-place_macro -macro_name [[lindex $tag_list 0] getName] -location [list $tag_west_x $tag_y] -orientation MY
-place_macro -macro_name [[lindex $tag_list 1] getName] -location [list $tag_east_x $tag_y] -orientation R0
-
-set summary_west_x [to_grid [expr {$tag_west_x - $north_channel - $summary_width}] $site_width]
-set summary_east_x [to_grid [expr {$tag_east_x + $tag_width + $north_channel}] $site_width up]
-place_macro -macro_name [[lindex $summary_list 0] getName] -location [list $summary_west_x $summary_y] -orientation MY
-place_macro -macro_name [[lindex $summary_list 1] getName] -location [list $summary_east_x $summary_y] -orientation R0
+set north_lx [expr {$centre_x - $north_pin_span / 2.0}]
+set north_ux [expr {$centre_x + $north_pin_span / 2.0}]
 
 foreach inst [concat $data_list $tag_list $summary_list] {
     $inst setPlacementStatus FIRM
@@ -166,8 +167,6 @@ tapcell \
 # Each edge carries its port group in name order, evenly spread over the
 # span that faces its logic, so that the neighbours can rely on the order.
 # Top and bottom pins skip the M5 tracks under the supply straps.
-set north_lx $summary_west_x
-set north_ux [expr {$summary_east_x + $summary_width}]
 set band_ly  [expr {$data_top + $macro_halo}]
 set south_uy [expr {$data_y - $macro_halo}]
 set spans [dict create \

@@ -86,16 +86,19 @@ set target_util      0.53
 set aspect_ratio     5.0
 set core_margin      1.08
 
-# data row: eight facing pairs, flush with the west and east core edges
+# data row: eight facing pairs, flush with the west and east core edges,
+# with the tags and summaries at its centre
 set data_pairs       8
 set south_band       27.0
+set north_band       40.0
 set min_pin_channel  5.0
 set max_pin_channel  10.0
+set centre_channel   3.0
+set min_pair_gap     2.0
 set macro_halo       1.0
 
-# north band: tags beside the request pipeline, summaries outboard of them
-set centre_gap       36.0
-set north_channel    10.0
+# The request pipeline's pins stand over the centre of the row.
+set north_pin_span   124.0
 
 # The DRAM pins face the walk and the writeback buffer, not the whole edge.
 set south_pin_span   240.0

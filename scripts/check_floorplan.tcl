@@ -165,8 +165,8 @@ if {[llength $data_list] != 2 * $data_pairs} {
 
 foreach inst [concat [of_master $tag_macro] [of_master $summary_macro]] {
     set box [$inst getBBox]
-    if {[info exists row_top] && [$box yMin] < $row_top} {
-        miss "[$inst getName] is not in the north band"
+    if {[info exists row_top] && ([$box yMin] < $row_y || [$box yMax] > $row_top)} {
+        miss "[$inst getName] is not in the data row"
     }
     set centre_offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$core xMin] + [$core xMax]) / 2)}]
     if {$centre_offset > [$core dx] / 4} {
