@@ -120,3 +120,13 @@ each run that decided something follows the table.
      - not run
      - 21,671
      - p8_link_registers.rst
+   * - P9
+     - 05d6307 RTL, e547846 floorplan
+     - placement, repaired, global route estimate
+     - -439
+     - -1,333
+     - -7
+     - 19,494 gcells (0 iterations)
+     - not run
+     - 21,288
+     - p9_row_centre.rst
