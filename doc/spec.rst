@@ -108,10 +108,14 @@ row from one computed value, so each set takes two clock gates (one for
 valid, reserved and count, one for dirty and recently-used) and no hold mux.
 
 A walk changes the status of at most one way in each cycle. The operation
-(kind, set and way) is registered and applied to the flops at the next edge.
-The status read for the request in stage 1 applies a pending operation to
-its set, so lookups and walk tag reads see every operation from the cycle
-after the walk issues it, as if it had been applied at once.
+(kind, set and way) is registered, its set also as one select per set, and
+applied to the flops at the next edge. The status read for the request in
+stage 1 applies a pending operation to its set, so lookups and walk tag
+reads see every operation from the cycle after the walk issues it, as if it
+had been applied at once. That status is read at edge 1 from the set in
+stage 0, with the writes of that edge applied, and every status write enable
+comes from a registered select per set. The status flops hold each bit
+inverted, because the kit's flops have only an inverted output.
 
 3.2 Inclusion
 -------------
@@ -184,8 +188,8 @@ each edge.
    =====  ====================================================================
    0      Request, replay or walk slot in the stage-0 register
    1      Window check, tag SRAMs read the leaf set and the summary SRAM the
-          level-3 word, path-table compare against every entry and the two
-          requests ahead
+          level-3 word, way status of the set read into a register,
+          path-table compare against every entry and the two requests ahead
    2      4-way compare, hit way, elision decode of levels 1 to 5, park
           decision, recently-used bit of a hit and dirty bit of a write hit
    3      The hit bank's two SRAMs capture the row address, driven along the

@@ -127,25 +127,35 @@ module mie_tag_lookup
   // 4-bit vector per set, the cached-child counts as 4 bits per way. Dirty
   // and the counts have no reset, because the reserve step writes both
   // before a way can become valid and both are read only under its valid bit.
-  logic [3:0]  valid [128];
-  logic [3:0]  reserved [128];
-  logic [3:0]  dirty [128];
-  logic [3:0]  used [128];
-  logic [15:0] count [128];
+  // Every status flop holds its bit inverted. The kit's flops have only a QN
+  // output, so the read trees take QN as it is and the inversion moves to
+  // the write values shared by all 128 sets, saving an inverter per flop.
+  logic [3:0]  valid_n [128];
+  logic [3:0]  reserved_n [128];
+  logic [3:0]  dirty_n [128];
+  logic [3:0]  used_n [128];
+  logic [15:0] count_n [128];
 
   // Register each walk operation and apply it one edge later, to keep the
-  // walk's bank and port logic off the enables of all 128 sets. The status
-  // read for stage 1 takes a pending operation from the forwarding below.
-  logic       op_valid;
-  logic [2:0] op_kind;
-  logic [6:0] op_set;
-  logic [1:0] op_way;
+  // walk's bank and port logic off the enables of all 128 sets. The set is
+  // also decoded before the edge, so that no write enable decodes a set
+  // number in the cycle that writes.
+  logic         op_valid;
+  logic [2:0]   op_kind;
+  logic [6:0]   op_set;
+  logic [1:0]   op_way;
+  logic [127:0] op_sets;
+  logic         forward;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= 1'b0;
+      op_sets  <= '0;
+      forward  <= 1'b0;
     end else begin
       op_valid <= way_op_valid;
+      op_sets  <= way_op_valid ? (128'd1 << way_op_set) : 128'd0;
+      forward  <= way_op_valid && (way_op_set == s0.set);
     end
   end
 
@@ -155,7 +165,42 @@ module mie_tag_lookup
     op_way  <= way_op_way;
   end
 
-  // Status of the set that the operation writes
+  // Stage 1 set, decoded at edge 1
+  logic [127:0] s1_sets;
+
+  always_ff @(posedge clk) begin
+    s1_sets <= 128'd1 << s0.set;
+  end
+
+  // --------------------------------------------------------------------------
+  // Status reads
+  // --------------------------------------------------------------------------
+
+  // Rows are read as and-or trees under one-hot set selects. Bits 3:0 are
+  // valid, 7:4 reserved, 11:8 dirty, 15:12 used and 31:16 the counts.
+  logic [31:0]  rows [128];
+  logic [127:0] columns [32];
+  logic [127:0] s0_sets;
+  logic [31:0]  s0_row;
+  logic [31:0]  op_row;
+
+  for (genvar s = 0; s < 128; s++) begin : status_rows
+    assign rows[s] = ~{count_n[s], used_n[s], dirty_n[s], reserved_n[s], valid_n[s]};
+    for (genvar b = 0; b < 32; b++) begin : status_bits
+      assign columns[b][s] = rows[s][b];
+    end
+  end
+
+  assign s0_sets = 128'd1 << s0.set;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      s0_row[b] = |(s0_sets & columns[b]);
+      op_row[b] = |(op_sets & columns[b]);
+    end
+  end
+
+  // Operation set
   logic [3:0]  op_row_valid;
   logic [3:0]  op_row_reserved;
   logic [3:0]  op_row_dirty;
@@ -163,13 +208,22 @@ module mie_tag_lookup
   logic [15:0] op_row_count;
   logic [3:0]  op_count;
 
-  assign op_row_valid    = valid[op_set];
-  assign op_row_reserved = reserved[op_set];
-  assign op_row_dirty    = dirty[op_set];
-  assign op_row_used     = used[op_set];
-  assign op_row_count    = count[op_set];
+  assign op_row_valid    = op_row[3:0];
+  assign op_row_reserved = op_row[7:4];
+  assign op_row_dirty    = op_row[11:8];
+  assign op_row_used     = op_row[15:12];
+  assign op_row_count    = op_row[31:16];
   assign op_count        = op_row_count[4*op_way +: 4];
-  assign way_dirty       = dirty[victim_set][victim_way];
+
+  // Victim of the walk
+  assign way_dirty = !dirty_n[victim_set][victim_way];
+
+  // Stage 1 set, as read at edge 1
+  logic [3:0]  stored_valid;
+  logic [3:0]  stored_reserved;
+  logic [3:0]  stored_dirty;
+  logic [3:0]  stored_used;
+  logic [15:0] stored_count;
 
   // --------------------------------------------------------------------------
   // Edge 2: compare and elision decode
@@ -255,7 +309,6 @@ module mie_tag_lookup
   logic       touch_write;
   logic [3:0] op_way_mask;
   logic       op_fill;
-  logic       op_same_set;
   logic [3:0] lookup_used;
   logic [3:0] fill_used;
   logic       op_sets_valid;
@@ -272,7 +325,6 @@ module mie_tag_lookup
   assign touch_write  = touch_lookup && s1.write;
   assign op_way_mask  = 4'b0001 << op_way;
   assign op_fill      = op_valid && ((op_kind == WAY_FILL_CLEAN) || (op_kind == WAY_FILL_DIRTY));
-  assign op_same_set  = op_set == s1.set;
 
   // A set whose ways have all been used keeps only the newest used bit. A
   // fill in the set of the lookup is folded into the lookup's update.
@@ -283,7 +335,7 @@ module mie_tag_lookup
     end
   endfunction
 
-  assign lookup_used = touch_used(used[s1.set], touch_ways | ((op_fill && op_same_set) ? op_way_mask : 4'd0));
+  assign lookup_used = touch_used(stored_used, touch_ways | ((op_fill && forward) ? op_way_mask : 4'd0));
   assign fill_used   = touch_used(op_row_used, op_way_mask);
 
   // New value of each field that the operation writes
@@ -344,21 +396,18 @@ module mie_tag_lookup
   end
 
   // Stage 1 status, pending operation forwarded
-  logic        forward;
   logic [3:0]  row_valid;
   logic [3:0]  row_reserved;
   logic [3:0]  row_dirty;
   logic [3:0]  row_used;
   logic [15:0] row_count;
 
-  assign forward = op_valid && (op_set == s1.set);
-
   always_comb begin
-    row_valid    = valid[s1.set];
-    row_reserved = reserved[s1.set];
-    row_dirty    = dirty[s1.set];
-    row_used     = used[s1.set];
-    row_count    = count[s1.set];
+    row_valid    = stored_valid;
+    row_reserved = stored_reserved;
+    row_dirty    = stored_dirty;
+    row_used     = stored_used;
+    row_count    = stored_count;
     if (forward) begin
       if (op_sets_valid) begin
         row_valid[op_way] = op_valid_value;
@@ -373,7 +422,7 @@ module mie_tag_lookup
         row_count[4*op_way +: 4] = op_count_value;
       end
       if (op_fill) begin
-        row_used = touch_used(used[s1.set], op_way_mask);
+        row_used = touch_used(stored_used, op_way_mask);
       end
     end
   end
@@ -397,7 +446,6 @@ module mie_tag_lookup
   // row changes only the operation's way. The lookup row is the stage 1 row,
   // which already holds a pending operation in the same set, with the hit
   // way touched.
-  logic [127:0] op_sets;
   logic [127:0] lookup_sets;
   logic [3:0]   write_ways;
   logic [3:0]   next_valid;
@@ -407,9 +455,10 @@ module mie_tag_lookup
   logic [3:0]   op_next_used;
   logic [3:0]   lookup_next_dirty;
   logic [3:0]   lookup_next_used;
+  logic [3:0]   s1_next_dirty;
+  logic [3:0]   s1_next_used;
 
-  assign op_sets     = op_valid ? (128'd1 << op_set) : 128'd0;
-  assign lookup_sets = touch_lookup ? (128'd1 << s1.set) : 128'd0;
+  assign lookup_sets = touch_lookup ? s1_sets : 128'd0;
   assign write_ways  = touch_write ? touch_ways : 4'd0;
 
   // Reset loads zero valid, reserved and used bits through the same rows.
@@ -446,18 +495,73 @@ module mie_tag_lookup
     end
   end
 
+  // The stage 1 set takes the lookup row, or the operation row when there is
+  // no lookup, so that the select of each set comes straight from a register.
+  assign s1_next_dirty = touch_lookup ? lookup_next_dirty : op_next_dirty;
+  assign s1_next_used  = touch_lookup ? lookup_next_used : op_next_used;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 128; s++) begin
       if (rst || op_sets[s]) begin
-        valid[s]    <= next_valid;
-        reserved[s] <= next_reserved;
-        count[s]    <= next_count;
+        valid_n[s]    <= ~next_valid;
+        reserved_n[s] <= ~next_reserved;
+        count_n[s]    <= ~next_count;
       end
       if (rst || op_sets[s] || lookup_sets[s]) begin
-        dirty[s] <= lookup_sets[s] ? lookup_next_dirty : op_next_dirty;
-        used[s]  <= lookup_sets[s] ? lookup_next_used : op_next_used;
+        dirty_n[s] <= ~(s1_sets[s] ? s1_next_dirty : op_next_dirty);
+        used_n[s]  <= ~(s1_sets[s] ? s1_next_used : op_next_used);
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1 status read
+  // --------------------------------------------------------------------------
+
+  // The set in stage 0 is read a cycle ahead, so that the compare and the
+  // status writes of stage 1 start from a register. The read takes the
+  // values that edge 1 writes, as the flops will hold them after it.
+  logic        early_op;
+  logic        early_lookup;
+  logic [3:0]  read_valid;
+  logic [3:0]  read_reserved;
+  logic [3:0]  read_dirty;
+  logic [3:0]  read_used;
+  logic [15:0] read_count;
+
+  assign early_op     = op_valid && (op_set == s0.set);
+  assign early_lookup = touch_lookup && (s1.set == s0.set);
+
+  always_comb begin
+    read_valid    = s0_row[3:0];
+    read_reserved = s0_row[7:4];
+    read_dirty    = s0_row[11:8];
+    read_used     = s0_row[15:12];
+    read_count    = s0_row[31:16];
+    if (early_op) begin
+      read_valid    = next_valid;
+      read_reserved = next_reserved;
+      read_count    = next_count;
+      read_dirty    = op_next_dirty;
+      read_used     = op_next_used;
+    end
+    if (early_lookup) begin
+      read_dirty = lookup_next_dirty;
+      read_used  = lookup_next_used;
+    end
+    if (rst) begin
+      read_valid    = '0;
+      read_reserved = '0;
+      read_used     = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_valid    <= read_valid;
+    stored_reserved <= read_reserved;
+    stored_dirty    <= read_dirty;
+    stored_used     <= read_used;
+    stored_count    <= read_count;
   end
 
   // --------------------------------------------------------------------------
