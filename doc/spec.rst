@@ -196,9 +196,11 @@ each edge.
           row from the centre, and a parked request's entry is written
    4      Each half of the row gathers its 256-bit half of the node, and a
           snapshot of the bank write register is taken
-   5      Centre register takes the newest copy of each half
-   6      Counter selected and incremented for a write, response register
-          loaded, updated half to the write buffer or the bank write register
+   5      Centre register takes the newest copy of each half, and the
+          lookup's own half and counter registers take the newest copy of
+          its half, with the update of the lookup just ahead
+   6      Counter incremented for a write, response register loaded,
+          updated half to the write buffer or the bank write register
    7      Response taken by the front end at the latest
    =====  ====================================================================
 
@@ -222,9 +224,9 @@ writes alike. At edge 4 it takes a snapshot of the bank write register. A
 half that is in the write buffer at edge 4 is still in the buffer or in the
 bank write register at edge 5, so the buffer needs no snapshot. At edge 5 it
 takes the buffer and the bank write register, which override the snapshot,
-which overrides the gathered row. At
-edge 6 it takes the update of the lookup just ahead from that lookup's own
-update register. A half that drains between the bank read at edge 3 and
+which overrides the gathered row. At edge 5 the lookup's own half register
+also takes the update that the lookup just ahead makes in the same cycle,
+which the centre register does not see. A half that drains between the bank read at edge 3 and
 edge 5 is therefore still seen, and writes that follow writes to one node,
 in any line, see each other.
 
@@ -449,7 +451,12 @@ and nets and 10% on the three SRAM macros, which have a typical view only.
 Every figure that rests on SRAM timing is therefore an estimate. Each reset
 enters through a two-flop synchroniser in its own domain, which samples the
 raw reset like any other level, because no ASAP7 scan flop has an
-asynchronous reset. Assertion therefore also takes two edges.
+asynchronous reset. Assertion therefore also takes two edges. Each unit,
+and the top level, takes the core reset through a register of its own, so
+that no register's reset crosses the die in one cycle. Every core register
+therefore clears and releases one edge after the synchroniser. The
+link-ups and ``fe_req_ready`` are also cleared from the synchroniser's
+output, so they still fall within 3 cycles.
 
 After a core reset the start-up sequencer waits for the configuration copy,
 loads the key into the hash unit, clears the 512 summary words (256 cycles,
@@ -781,15 +788,16 @@ cover.
      - core_clk cycles
    * - Synchroniser asserts the reset, link-ups and ``fe_req_ready`` fall
      - 3
-   * - Every core register with a reset is cleared
-     - 1
+   * - Every core register with a reset is cleared, through its unit's
+       reset register
+     - 2
    * - APB side sees the core-alive flop fall and clears START, KEY_VALID
        and LOCKED (4 ``apb_clk`` periods)
      - 34
    * - Total
-     - 38
+     - 39
 
-The 64 cycles leave 26 cycles of margin. The summary clearing and the
+The 64 cycles leave 25 cycles of margin. The summary clearing and the
 link-down exchange need no length of their own, because they happen after
 the reset ends, while ``fe_req_ready`` and the link-ups stay low. The APB
 reset needs two ``apb_clk`` edges for its synchroniser and one to clear the
@@ -857,8 +865,9 @@ sections 5 and 6). The table gives how the RTL meets each one.
        until that entry is freed (3.4)
      - As modelled
    * - P1
-     - Forwarding from an edge-4 snapshot, edge 5 and the update register
-       of the lookup ahead, instead of a drained-half history per bank (4.2)
+     - Forwarding from an edge-4 snapshot and at edge 5, where the lookup
+       also takes the update of the lookup ahead, instead of a drained-half
+       history per bank (4.2)
      - Other mechanism, open
    * - P2
      - A write hit sets the dirty flag at edge 2 (4.1)
@@ -879,9 +888,9 @@ sections 5 and 6). The table gives how the RTL meets each one.
 
 Of the model's decisions the RTL keeps the entry write at edge 3 with the
 ahead compares, the writeback order (half 0 first) and the read-out of a
-dirty victim before its way is written. It differs in three. The update of
-the request one ahead is taken at edge 6 from its own register rather than
-at edge 5. Any free buffer entry drains, not the oldest, which changes no
+dirty victim before its way is written, and it takes the update of the
+request one ahead at edge 5, as the model does. It differs in two. Any free
+buffer entry drains, not the oldest, which changes no
 data because the buffer never holds two copies of one half. A drain and a
 write lookup in stage 5 both go before a walk write rather than after it,
 and the three-cycle booking bounds the wait that this adds.

@@ -86,6 +86,17 @@ module mie
     .rst_out  (apb_rst)
   );
 
+  // Every unit registers its own copy of the core reset, so that no single
+  // flop drives the reset of the whole die, and all copies release on the
+  // same edge. This copy serves the start-up logic and the APB core side.
+  // The keep stops synthesis merging the copies into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    rst_q <= rst;
+  end
+
   // The chains are stitched after placement and drive scan_out then.
   assign scan_out = '0;
 
@@ -114,7 +125,7 @@ module mie
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .core_clk        (core_clk),
-    .core_rst        (rst),
+    .core_rst        (rst_q),
     .cfg_request     (cfg_request),
     .cfg_take        (cfg_take),
     .cfg_key         (cfg_key),
@@ -163,7 +174,7 @@ module mie
   assign key_load    = (start == START_CONFIG) && cfg_take;
 
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (rst_q) begin
       start     <= START_CONFIG;
       clear_row <= '0;
       running   <= 1'b0;
@@ -193,8 +204,10 @@ module mie
     end
   end
 
+  // The link-ups and fe_req_ready fall straight from the synchroniser, to
+  // keep their three-cycle fall after the reset input asserts.
   always_ff @(posedge core_clk) begin
-    if (rst) begin
+    if (rst || rst_q) begin
       fe_link_up <= 1'b0;
     end else begin
       fe_link_up <= running;

@@ -49,6 +49,18 @@ module mie_dram_if (
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Link pair
   // --------------------------------------------------------------------------
 
@@ -61,8 +73,10 @@ module mie_dram_if (
   assign up_next = running && dram_peer_up;
   assign up_now  = dram_link_up && dram_peer_up;
 
+  // The link falls straight from the synchroniser, within three cycles of
+  // the reset input.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_q) begin
       dram_link_up <= 1'b0;
       link_ok      <= 1'b0;
     end else begin
@@ -78,7 +92,7 @@ module mie_dram_if (
   assign read_ready = link_ok && (!dram_rd_req_valid || dram_rd_req_ready);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       dram_rd_req_valid <= 1'b0;
     end else if (!up_next) begin
       dram_rd_req_valid <= 1'b0;
@@ -111,7 +125,7 @@ module mie_dram_if (
   assign beat_count_next = beat_count + 2'(beat_push) - 2'(beat_pop);
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       beat_count    <= '0;
       dram_rd_ready <= 1'b0;
     end else begin
@@ -143,7 +157,7 @@ module mie_dram_if (
   assign write_ready = link_ok && (!dram_wr_valid || dram_wr_ready);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       dram_wr_valid <= 1'b0;
     end else if (!up_next) begin
       dram_wr_valid <= 1'b0;
@@ -173,7 +187,7 @@ module mie_dram_if (
   assign accept = dram_wr_valid && dram_wr_ready && link_ok && up_now;
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       accepted_head <= '0;
       accepted_tail <= '0;
       done_seen     <= 1'b0;

@@ -41,6 +41,18 @@ module mie_frontend
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Response credits
   // --------------------------------------------------------------------------
 
@@ -60,7 +72,7 @@ module mie_frontend
   assign credit_leave = fe_rsp_valid && fe_rsp_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       credits <= 4'(CREDITS);
     end else begin
       credits <= credits - 4'(credit_take) + 4'(credit_park) + 4'(credit_leave);
@@ -106,13 +118,21 @@ module mie_frontend
                    && credit_room
                    && room;
 
+  // Ready falls straight from the synchroniser, within three cycles of the
+  // reset input.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_q) begin
       fe_req_ready <= 1'b0;
-      slot_grant   <= 1'b0;
     end else begin
       fe_req_ready <= ready_next;
-      slot_grant   <= grant_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      slot_grant <= 1'b0;
+    end else begin
+      slot_grant <= grant_next;
     end
   end
 
@@ -139,7 +159,7 @@ module mie_frontend
     end else begin
       s0 <= slot_op;
     end
-    if (rst || !((fe_req_valid && fe_req_ready) || slot_grant)) begin
+    if (rst_q || !((fe_req_valid && fe_req_ready) || slot_grant)) begin
       s0.valid <= 1'b0;
     end
   end
@@ -167,7 +187,7 @@ module mie_frontend
   assign push        = result_valid && !(output_free && (queue_count == 4'd0));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
@@ -185,7 +205,7 @@ module mie_frontend
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       fe_rsp_valid <= 1'b0;
     end else if (output_free) begin
       fe_rsp_valid <= from_queue || result_valid;

@@ -35,6 +35,18 @@ module mie_hash_unit #(
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Block schedule
   // --------------------------------------------------------------------------
 
@@ -78,7 +90,7 @@ module mie_hash_unit #(
   logic [63:0] lane_sum [HASH_LANES];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       key_phase_q <= 2'd0;
       key_ready   <= 1'b0;
     end else if (key_load) begin
@@ -127,7 +139,7 @@ module mie_hash_unit #(
   assign job_ready = ~pending_valid_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       pending_valid_q <= 1'b0;
     end else if (job_valid && job_ready) begin
       pending_valid_q <= 1'b1;
@@ -174,7 +186,7 @@ module mie_hash_unit #(
   assign busy = running_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       running_q  <= 1'b0;
       boundary_q <= 1'b1;
       step_q     <= '0;
@@ -323,7 +335,7 @@ module mie_hash_unit #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       combine_q <= 1'b0;
     end else begin
       combine_q <= finish;
@@ -373,7 +385,7 @@ module mie_hash_unit #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_index_q <= '0;
       read_index_q  <= '0;
       queued_q      <= '0;
@@ -401,7 +413,7 @@ module mie_hash_unit #(
   logic [63:0] mac;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       taken_q <= 1'b0;
     end else begin
       taken_q <= pop;
@@ -421,7 +433,7 @@ module mie_hash_unit #(
   assign mac = taken_hash_q ^ taken_pad_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= taken_q;

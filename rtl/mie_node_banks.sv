@@ -34,6 +34,18 @@ module mie_node_banks
   output logic         book_request
 );
 
+  // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   localparam int BUFFER = 4;
 
   stage_t s4;
@@ -92,7 +104,7 @@ module mie_node_banks
   always_ff @(posedge clk) begin
     s3            <= s2;
     gather_select <= read_bank;
-    if (rst) begin
+    if (rst_q) begin
       s3.valid <= 1'b0;
     end
   end
@@ -163,7 +175,7 @@ module mie_node_banks
 
   always_ff @(posedge clk) begin
     s4 <= s3;
-    if (rst) begin
+    if (rst_q) begin
       s4.valid <= 1'b0;
     end
   end
@@ -173,83 +185,85 @@ module mie_node_banks
   // --------------------------------------------------------------------------
 
   logic [255:0] centre [2];
+  logic [255:0] centre_next [2];
+  logic [256:0] found [2];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
-      logic [256:0] found;
-
-      found = newest({s4.set, s4.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
-                     write_valid && write_forward, write_key, write_data);
-      if (found[256]) begin
-        centre[h] <= found[255:0];
+      found[h] = newest({s4.set, s4.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
+                        write_valid && write_forward, write_key, write_data);
+      if (found[h][256]) begin
+        centre_next[h] = found[h][255:0];
       end else if (early_valid[h]) begin
-        centre[h] <= early_data;
+        centre_next[h] = early_data;
       end else begin
-        centre[h] <= gather[h];
+        centre_next[h] = gather[h];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    centre[0] <= centre_next[0];
+    centre[1] <= centre_next[1];
+  end
+
+  always_ff @(posedge clk) begin
     s5 <= s4;
-    if (rst) begin
+    if (rst_q) begin
       s5.valid <= 1'b0;
     end
   end
 
   assign node_data = {centre[1], centre[0]};
 
-  // The half and the match against the update one ahead are decoded at edge
-  // 5 into one-hot registers, to keep the select decode off the 256-bit path
-  // into the bank write register.
-  logic       update;
-  logic [9:0] key;
-  logic       next_match;
-  logic       take_last;
-  logic       take_low;
-  logic       take_high;
-  logic       write_lookup;
+  // --------------------------------------------------------------------------
+  // Edge 5: half and counter of the lookup
+  // --------------------------------------------------------------------------
 
-  assign next_match = update && (key == {s4.set, s4.way, s4.line[2]});
+  // The update of the lookup one ahead reaches the buffer only at this edge,
+  // too late for the centre, so a lookup of the same half takes that updated
+  // half instead. The counter is selected here so that edge 6 only adds.
+  logic         update;
+  logic [9:0]   key;
+  logic         next_match;
+  logic         write_lookup;
+  logic         half;
+  logic [1:0]   slot;
+  logic [255:0] updated;
+  logic [255:0] source;
+  logic [255:0] source_next;
+  logic [55:0]  counter;
+  logic [55:0]  counter_next;
+  logic [55:0]  incremented;
+  logic         saturated;
+
+  assign next_match   = update && (key == {s4.set, s4.way, s4.line[2]});
+  assign source_next  = next_match ? updated : centre_next[s4.line[2]];
+  assign counter_next = source_next[56*s4.line[1:0] +: 56];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      take_last    <= 1'b0;
-      take_low     <= 1'b0;
-      take_high    <= 1'b0;
+    source  <= source_next;
+    counter <= counter_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
       write_lookup <= 1'b0;
     end else begin
-      take_last    <= next_match;
-      take_low     <= !next_match && !s4.line[2];
-      take_high    <= !next_match && s4.line[2];
       write_lookup <= s4.valid && s4.bank_read && s4.write && (s4.kind != KIND_WALK);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Edge 6: counter select and increment
+  // Edge 6: counter increment
   // --------------------------------------------------------------------------
 
-  // The update of the lookup one ahead entered the buffer at edge 5, after
-  // this lookup's centre was loaded, so it is taken from its own register.
-  logic [255:0] last_data;
-
-  logic         half;
-  logic [1:0]   slot;
-  logic [255:0] source;
-  logic [55:0]  counter;
-  logic         saturated;
-  logic [255:0] updated;
-
-  assign half      = s5.line[2];
-  assign slot      = s5.line[1:0];
-  assign key       = {s5.set, s5.way, half};
-  assign source    = ({256{take_last}} & last_data)
-                   | ({256{take_low}} & centre[0])
-                   | ({256{take_high}} & centre[1]);
-  assign counter   = source[56*slot +: 56];
-  assign saturated = counter == COUNTER_MAX;
-  assign update    = write_lookup && !saturated;
+  assign half        = s5.line[2];
+  assign slot        = s5.line[1:0];
+  assign key         = {s5.set, s5.way, half};
+  assign incremented = counter + 56'd1;
+  assign saturated   = counter == COUNTER_MAX;
+  assign update      = write_lookup && !saturated;
 
   // Write the slot through constant selects. Yosys turns a variable-index
   // write into a shift with a negative offset, which Verilator simulates
@@ -258,20 +272,16 @@ module mie_node_banks
     updated = source;
     for (int s = 0; s < 4; s++) begin
       if (slot == 2'(s)) begin
-        updated[56*s +: 56] = counter + 56'd1;
+        updated[56*s +: 56] = incremented;
       end
     end
   end
 
   assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);
   assign result_id      = s5.id;
-  assign result_counter = s5.respond ? 56'd0 : (update ? counter + 56'd1 : counter);
+  assign result_counter = s5.respond ? 56'd0 : (update ? incremented : counter);
   assign result_status  = s5.respond ? s5.status
                         : (s5.write && saturated) ? STATUS_SATURATED : STATUS_VERIFIED;
-
-  always_ff @(posedge clk) begin
-    last_data <= updated;
-  end
 
   // --------------------------------------------------------------------------
   // Buffer drain and write register load
@@ -323,7 +333,7 @@ module mie_node_banks
   assign walk_write_ready = take_walk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       buffer_valid <= '0;
     end else begin
       for (int e = 0; e < BUFFER; e++) begin
@@ -346,7 +356,7 @@ module mie_node_banks
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       write_valid <= 1'b0;
     end else begin
       write_valid <= drain || bypass || take_walk;
@@ -402,7 +412,7 @@ module mie_node_banks
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       walk_wait <= '0;
     end else if (walk_write_valid && !walk_write_ready) begin
       walk_wait <= walk_wait + 2'(walk_wait != 2'd3);

@@ -39,6 +39,18 @@ module mie_pad_port (
   output logic         protocol_error
 );
 
+  // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   localparam int ENTRIES = 16;
 
   // --------------------------------------------------------------------------
@@ -57,8 +69,10 @@ module mie_pad_port (
 
   assign wire_up = aes_link_up & aes_peer_up;
 
+  // The link falls straight from the synchroniser, within three cycles of
+  // the reset input.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || rst_q) begin
       aes_link_up <= 1'b0;
       link_ok     <= 1'b0;
       credit_in_q <= 1'b0;
@@ -89,7 +103,7 @@ module mie_pad_port (
   assign request_fire = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       request_credits_q <= 5'd0;
     end else if (credit_in_q && !request_fire) begin
       if (request_credits_q != 5'd31) begin
@@ -101,7 +115,7 @@ module mie_pad_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       aes_req_valid <= 1'b0;
     end else begin
       aes_req_valid <= request_fire & wire_up;
@@ -216,7 +230,7 @@ module mie_pad_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       free_entry_q <= '0;
     end else if (response_store) begin
       free_entry_q <= next_free;
@@ -226,7 +240,7 @@ module mie_pad_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       entry_valid_q <= '0;
     end else begin
       entry_valid_q <= (entry_valid_q
@@ -248,7 +262,7 @@ module mie_pad_port (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       waiting_q <= '0;
       held_q    <= '0;
       dropped_q <= '0;
@@ -290,7 +304,7 @@ module mie_pad_port (
   assign grant             = link_ok & (grant_count_q != 5'd0);
 
   always_ff @(posedge clk) begin
-    if (rst || !link_ok) begin
+    if (rst_q || !link_ok) begin
       returned_q         <= 2'd0;
       grant_count_q      <= 5'(ENTRIES);
       response_credits_q <= 5'd0;
@@ -308,7 +322,7 @@ module mie_pad_port (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       protocol_error <= 1'b0;
     end else if (link_ok && response_error) begin
       protocol_error <= 1'b1;

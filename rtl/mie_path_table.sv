@@ -33,6 +33,18 @@ module mie_path_table
   output logic [7:0]  query_id
 );
 
+  // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   localparam int ENTRIES = 16;
 
   logic [15:0] valid;
@@ -67,7 +79,7 @@ module mie_path_table
   logic        ahead2_at2;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       match1       <= '0;
       match2       <= '0;
       ahead1_match <= 1'b0;
@@ -123,7 +135,7 @@ module mie_path_table
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       recent1_valid <= 1'b0;
       recent1_index <= '0;
       recent2_valid <= 1'b0;
@@ -137,7 +149,7 @@ module mie_path_table
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       valid <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
         waits_on[i] <= '0;
@@ -156,7 +168,7 @@ module mie_path_table
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       table_free <= 5'(ENTRIES);
     end else begin
       table_free <= table_free - 5'(allocate) + 5'(retire_valid);
@@ -203,14 +215,34 @@ module mie_path_table
   assign read_line   = line[read_index];
   assign read_write  = write[read_index];
 
+  // Each entry is compared as it will be after the edge, and an entry being
+  // written takes the compare of the line in stage 2. The walk holds its
+  // leaf from LOAD until its last replay and queries no earlier than the
+  // third cycle after LOAD, which leaves time for the local copy of the
+  // leaf and for this compare.
+  logic [26:0] leaf;
+  logic        arriving_match;
+  logic [15:0] leaf_match;
+
+  assign arriving_match = s2.line[29:3] == leaf;
+
+  always_ff @(posedge clk) begin
+    leaf <= query_leaf;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (allocate && (free_index == 4'(i))) begin
+        leaf_match[i] <= arriving_match;
+      end else begin
+        leaf_match[i] <= line[i][29:3] == leaf;
+      end
+    end
+  end
+
   logic [15:0] query_hits;
   logic [3:0]  query_first;
 
   always_comb begin
     query_first = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      query_hits[i] = entry_head[i] && (line[i][29:3] == query_leaf);
-    end
+    query_hits  = entry_head & leaf_match;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (query_hits[i]) begin
         query_first = 4'(i);
@@ -219,7 +251,7 @@ module mie_path_table
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       query_found <= 1'b0;
       query_index <= '0;
       query_line  <= '0;

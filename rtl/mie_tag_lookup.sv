@@ -49,6 +49,18 @@ module mie_tag_lookup
 );
 
   // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Edge 1: SRAM access
   // --------------------------------------------------------------------------
 
@@ -112,7 +124,7 @@ module mie_tag_lookup
     s1           <= s0;
     s1.in_window <= s0.valid && ((s0.kind == KIND_REQUEST) ? (s0_window == window_base) : (s0.kind == KIND_REPLAY));
     summary_high <= word[8];
-    if (rst) begin
+    if (rst_q) begin
       s1.valid <= 1'b0;
     end
   end
@@ -148,7 +160,7 @@ module mie_tag_lookup
   logic         forward;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       op_valid <= 1'b0;
       op_sets  <= '0;
       forward  <= 1'b0;
@@ -295,7 +307,7 @@ module mie_tag_lookup
 
   always_ff @(posedge clk) begin
     s2 <= decided;
-    if (rst) begin
+    if (rst_q) begin
       s2.valid <= 1'b0;
     end
   end
@@ -487,7 +499,7 @@ module mie_tag_lookup
     end
     lookup_next_dirty = row_dirty | write_ways;
     lookup_next_used  = lookup_used;
-    if (rst) begin
+    if (rst_q) begin
       next_valid       = '0;
       next_reserved    = '0;
       op_next_used     = '0;
@@ -502,12 +514,12 @@ module mie_tag_lookup
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 128; s++) begin
-      if (rst || op_sets[s]) begin
+      if (rst_q || op_sets[s]) begin
         valid_n[s]    <= ~next_valid;
         reserved_n[s] <= ~next_reserved;
         count_n[s]    <= ~next_count;
       end
-      if (rst || op_sets[s] || lookup_sets[s]) begin
+      if (rst_q || op_sets[s] || lookup_sets[s]) begin
         dirty_n[s] <= ~(s1_sets[s] ? s1_next_dirty : op_next_dirty);
         used_n[s]  <= ~(s1_sets[s] ? s1_next_used : op_next_used);
       end
@@ -549,7 +561,7 @@ module mie_tag_lookup
       read_dirty = lookup_next_dirty;
       read_used  = lookup_next_used;
     end
-    if (rst) begin
+    if (rst_q) begin
       read_valid    = '0;
       read_reserved = '0;
       read_used     = '0;
@@ -569,7 +581,7 @@ module mie_tag_lookup
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       flags1 <= '0;
       flags2 <= '0;
     end else begin

@@ -118,6 +118,18 @@ module mie_walk
   output logic [33:0]  fail_addr
 );
 
+  // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   localparam int WALKS = 16;
 
   // --------------------------------------------------------------------------
@@ -457,7 +469,7 @@ module mie_walk
   // South link state, a cycle late. Reads are sent and beats taken only
   // while it is up, so a fetch is never voided in the cycle that sends it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       south_up <= 1'b0;
     end else begin
       south_up <= dram_ok;
@@ -529,7 +541,7 @@ module mie_walk
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       staging_valid <= 1'b0;
     end else if (staging_load) begin
       staging_valid <= 1'b1;
@@ -639,7 +651,7 @@ module mie_walk
   // A slot state always holds its request until the grant, and the grant
   // never comes in its first cycle, so each slot state sets its own op.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       phase              <= PICK;
       current            <= '0;
       round_robin        <= 4'd15;
@@ -1056,7 +1068,9 @@ module mie_walk
         // ---- replay of the parked requests of this leaf, oldest first
 
         // The answer of the table to the leaf query lags a retire by one
-        // edge, hence the cycle in REPLAY_START.
+        // edge, hence the cycle in REPLAY_START. The table compares a copy
+        // of the leaf two cycles old, so REPLAY_START must never come sooner
+        // than the third cycle after LOAD.
         REPLAY_START: begin
           phase <= REPLAY_CHECK;
         end
@@ -1453,7 +1467,7 @@ module mie_walk
   assign bank_write_valid = request_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       request_valid <= 1'b0;
       request_beat  <= 1'b0;
       step_posted   <= 1'b0;
@@ -1556,7 +1570,7 @@ module mie_walk
   // from the count one cycle old, one lower, because at most one pad leaves
   // per cycle.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       pad_room <= 1'b0;
     end else begin
       pad_room <= pads_owed < 5'(WALK_PADS - 2);
@@ -1592,7 +1606,7 @@ module mie_walk
   assign buffer_pad_ready = !pad_walk && pad_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       pad_turn <= 1'b0;
     end else if (pad_valid && pad_ready) begin
       pad_turn <= pad_walk;
@@ -1660,7 +1674,7 @@ module mie_walk
   // of the cycle in which it is read, and the table, staging and pad terms
   // are a cycle old, which can only delay a choice.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       active      <= '0;
       ready       <= '0;
       upper       <= '0;

@@ -53,6 +53,18 @@ module mie_writeback
   input  logic [3:0]   done_label
 );
 
+  // --------------------------------------------------------------------------
+  // Reset copy
+  // --------------------------------------------------------------------------
+
+  // The keep stops synthesis merging the copies of all units into one flop.
+  logic rst_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   localparam int ENTRIES = 8;
 
   logic [ENTRIES-1:0] valid;
@@ -146,7 +158,7 @@ module mie_writeback
   // DRAM port off the beat choice. The port ready still carries the live
   // state, so no beat is accepted while the link is down.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       south_up <= 1'b0;
     end else begin
       south_up <= dram_ok;
@@ -178,7 +190,7 @@ module mie_writeback
   assign half_load   = read_valid || ((!half_beat || beat_accept) && (|beat_want));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       half_beat  <= 1'b0;
       half_fresh <= 1'b0;
     end else begin
@@ -222,7 +234,7 @@ module mie_writeback
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       valid       <= '0;
       pad_need    <= '0;
       pad_sent    <= '0;
