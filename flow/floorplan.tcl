@@ -132,12 +132,14 @@ if {$pin_channel < $min_pin_channel} {
 # and the last macro is flush with the east core edge.
 set space_width [dict create channel $pin_channel centre $centre_channel gap $pair_gap {} 0.0]
 set x $core_lx
+set taken $core_lx
 foreach {item space} [concat $row {{}}] {
     lassign $item inst orient
     set width  [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
     set y [expr {$height == $data_height ? $data_y : [to_grid [expr {$data_top - $height}] $y_grid]}]
-    set origin [to_grid $x $site_width up]
+    set origin [to_grid [expr {max($x, $taken)}] $site_width up]
+    set taken [expr {$origin + $width}]
     if {$space eq ""} {
         set origin [to_grid [expr {$core_ux - $width}] $site_width down]
     }
