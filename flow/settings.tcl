@@ -94,7 +94,9 @@ set north_band       40.0
 set min_pin_channel  5.0
 set max_pin_channel  10.0
 set centre_channel   3.0
-set min_pair_gap     2.0
+# The backs of the pairs abut, because the pin channels carry every read
+# and write bit of two macros and need the width more.
+set min_pair_gap     0.0
 set macro_halo       1.0
 
 # The request pipeline's pins stand over the centre of the row.
