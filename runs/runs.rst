@@ -130,3 +130,13 @@ each run that decided something follows the table.
      - not run
      - 21,288
      - p9_row_centre.rst
+   * - P10
+     - b616b6e RTL, e547846 floorplan
+     - placement, repaired, global route estimate
+     - -462
+     - -1,333
+     - -7
+     - 25,126 gcells (0 iterations)
+     - not run
+     - 20,886
+     - p10_gather_by_half.rst
