@@ -6,6 +6,7 @@
 source flow/load.tcl
 define_slow_fast
 read_db [checkpoint place]
+set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 read_constraints func
@@ -27,94 +28,154 @@ set_dont_use [concat $banned $slvt_cells]
 # Trees
 # ----------------------------------------------------------------------------
 
-# Take the SRAM clock pins off core_clk while the tree is built. The builder
-# would otherwise give them a macro tree of their own, clocked well ahead of
-# the registers that read them.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set iterm [$inst findITerm clk]
-        lappend sram_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+# Split a list of {pin x y} into local groups, halving across the longer
+# side of the bounding box until each group fits.
+proc local_groups {pins size span} {
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    set xs [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+    set ys [lsort -integer [lmap pin $pins {lindex $pin 2}]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= $size && $width + $height <= $span} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set pins [lsort -integer -index $axis $pins]
+    set half [expr {[llength $pins] / 2}]
+    return [concat [local_groups [lrange $pins 0 [expr {$half - 1}]] $size $span] \
+        [local_groups [lrange $pins $half end] $size $span]]
+}
+
+proc place_at_centre {cell group} {
+    set x 0
+    set y 0
+    foreach pin $group {
+        incr x [lindex $pin 1]
+        incr y [lindex $pin 2]
+    }
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x / [llength $group] - [$master getWidth] / 2}] \
+        [expr {$y / [llength $group] - [$master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+}
+
+# Drive each further group from a copy of the driver cell on a net of its
+# own, numbered from first.
+proc drive_groups {groups master inputs output name first} {
+    set block [ord::get_db_block]
+    set index $first
+    foreach group $groups {
+        set cell [odb::dbInst_create $block $master ${name}_group$index]
+        foreach {pin net} $inputs {
+            [$cell findITerm $pin] connect $net
+        }
+        set net [odb::dbNet_create $block ${name}_group$index]
+        $net setSigType CLOCK
+        [$cell findITerm $output] connect $net
+        foreach pin $group {
+            set iterm [lindex $pin 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_at_centre $cell $group
+        incr index
     }
 }
 
-set gates 0
+proc register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
+            lassign [$iterm getAvgXY] found x y
+            lappend pins [list $iterm $x $y]
+        }
+    }
+    return $pins
+}
+
+# Both corners see the same cells on every register branch: a clock gate
+# for the gated registers and a buffer of the same drive and flavour for
+# the free ones. A gate's registers spread over the whole data row, so the
+# gate is copied once for every further local group of them. The tree
+# builder then takes every gate and buffer as a plain sink
+# (-no_insertion_delay) and builds nothing below them (-clk_nets). By
+# default it puts the gates on a macro tree of their own and gives each
+# gate a subtree, and the gated registers then arrive up to 350 ps late.
+set gate_master   [$db findMaster $clock_gate_split_cell]
+set buffer_master [$db findMaster $register_group_buffer]
+set group_span    [expr {round($register_group_span * $dbu)}]
+
+set gate_list {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        incr gates
+        lappend gate_list $inst
     }
 }
+set gates [llength $gate_list]
 if {$gates == 0} {
     error "no clock gates in the placed database"
 }
 
-set before [llength [$block getInsts]]
-# Without level balancing the gated branches came out about 300 ps after
-# the free ones, which broke hold on thousands of shift paths.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root \
-    -sink_clustering_enable -balance_levels -apply_ndr $clock_ndr
-set tree_buffers [expr {[llength [$block getInsts]] - $before}]
+foreach gate $gate_list {
+    set groups [local_groups [register_pins [[$gate findITerm GCLK] getNet]] \
+        $register_group_size $group_span]
+    set inputs {}
+    foreach pin {CLK ENA SE} {
+        lappend inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    $gate swapMaster $gate_master
+    place_at_centre $gate [lindex $groups 0]
+    drive_groups [lrange $groups 1 end] $gate_master $inputs GCLK [$gate getName] 1
+}
 
-# Hang each SRAM on the nearest leaf buffer of its own clock that feeds
-# registers without a gate in between.
-proc leaf_nets {net} {
-    set leaves {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set leaf 0
+# Each SRAM clock pin is a group of its own, since one pin loads a group
+# buffer about as much as a full group of registers does.
+set root_nets {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        set groups [local_groups [register_pins $net] $register_group_size $group_span]
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$master in [list $::clock_buffer $::clock_root]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-                set leaf 1
+            if {[[$iterm getInst] isBlock]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend groups [list [list $iterm $x $y]]
             }
         }
-        if {$leaf} {
-            lappend leaves $net
-        }
+        drive_groups $groups $buffer_master [list A $net] Y [$net getName]_registers 0
+        lappend root_nets [$net getName]
     }
-    return $leaves
 }
 
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
+set split_gates 0
+set group_buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$master eq $gate_master} {
+        incr split_gates
+    } elseif {$master eq $buffer_master && [string match *_registers_group* [$inst getName]]} {
+        incr group_buffers
     }
-    return {}
 }
 
-set hung {}
-foreach entry $sram_pins {
-    lassign $entry iterm root_name
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    set best_distance {}
-    foreach net [leaf_nets [$block findNet $root_name]] {
-        lassign [driver_location $net] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of $root_name for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    lappend hung [list [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-}
+# The enables now reach every copy of their gate. Repair sees scan_en
+# free, so that the enable tree is mended too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+set before [llength [$block getInsts]]
+repair_design
+set enable_cells [expr {[llength [$block getInsts]] - $before}]
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+
+set before [llength [$block getInsts]]
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -clk_nets $root_nets -no_insertion_delay -apply_ndr $clock_ndr
+set tree_buffers [expr {[llength [$block getInsts]] - $before}]
 
 detailed_placement
 
@@ -127,6 +188,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+# Without an estimate first, the repair stops with EST-0104.
+estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
@@ -141,7 +204,34 @@ proc corner_figures {} {
     }
     return $figures
 }
+
+# earliest and latest clock arrival at the gated and the free registers
+proc register_latency {clock corner} {
+    set figures {}
+    lassign [::clock_arrival::measure $clock] name pins
+    dict for {pin corners} $pins {
+        set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+        set branch free
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set branch gated
+            }
+        }
+        set time [sta::time_sta_ui [dict get $corners $corner]]
+        if {[dict exists $figures $branch]} {
+            lassign [dict get $figures $branch] early late
+            dict set figures $branch [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
+        } else {
+            dict set figures $branch [list $time $time]
+        }
+    }
+    return $figures
+}
 set tree_figures [corner_figures]
+set tree_latency {}
+foreach corner $corners {
+    dict set tree_latency $corner [register_latency core_clk $corner]
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair at both corners
@@ -159,10 +249,18 @@ set_dont_use $slvt_cells
 
 # Hold is repaired with scan_en free, so that the shift paths into SI are
 # repaired along with the functional ones.
+# The kit's hold buffers join for this repair only, because the general ban
+# on fractional-drive cells would leave it plain buffers of about 12 ps at
+# the fast corner.
+set hold_cells [get_lib_cells -quiet */$hold_buffer_cells]
 unset_case_analysis [get_ports $scan_enable_port]
+unset_dont_use $hold_cells
 set before [llength [$block getInsts]]
+set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+set hold_minutes [expr {([clock seconds] - $start) / 60.0}]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 detailed_placement
@@ -198,15 +296,28 @@ set repaired_figures [corner_figures]
 set channel [open $report_dir/cts.rpt w]
 puts $channel "Clock trees of $top_module, mode func, propagated clocks"
 puts $channel ""
-puts $channel [format "%-28s %12d" "clock gates" $gates]
+puts $channel [format "%-28s %12d" "clock gates placed" $gates]
+puts $channel [format "%-28s %12d" "clock gates after split" $split_gates]
+puts $channel [format "%-28s %12d" "group buffers" $group_buffers]
+puts $channel [format "%-28s %12d" "enable repair cells" $enable_cells]
 puts $channel [format "%-28s %12d" "tree buffers" $tree_buffers]
 puts $channel [format "%-28s %12d" "setup repair cells" $setup_cells]
 puts $channel [format "%-28s %12d" "hold repair cells" $hold_buffers]
+puts $channel [format "%-28s %12.1f min" "hold repair run time" $hold_minutes]
 puts $channel [format "%-28s %12d" "standard cells" $cells]
 puts $channel [format "%-28s %12.1f %%" "SLVT share" [expr {100 * $slvt_share}]]
 foreach corner $corners {
     foreach clock {core_clk apb_clk} {
         puts $channel [format "%-28s %12.1f ps" "$clock mean latency $corner" [mean_clock_arrival $clock $corner]]
+    }
+}
+puts $channel ""
+puts $channel "core_clk latency at the registers before repair, in ps."
+puts $channel ""
+puts $channel [format "%-8s %-8s %12s %12s" corner branch earliest latest]
+foreach corner $corners {
+    foreach branch {gated free} {
+        puts $channel [format "%-8s %-8s %12.1f %12.1f" $corner $branch {*}[dict get $tree_latency $corner $branch]]
     }
 }
 puts $channel ""
@@ -219,13 +330,6 @@ foreach corner $corners {
             [dict get $tree_figures $corner $kind wns] [dict get $tree_figures $corner $kind tns] \
             [dict get $repaired_figures $corner $kind wns] [dict get $repaired_figures $corner $kind tns]]
     }
-}
-puts $channel ""
-puts $channel "SRAM clock pins, each on the nearest ungated leaf of the register tree."
-puts $channel ""
-puts $channel [format "%-40s %-32s %10s" macro net "distance"]
-foreach entry $hung {
-    puts $channel [format "%-40s %-32s %7.1f um" {*}$entry]
 }
 close $channel
 

@@ -64,8 +64,11 @@ global_route -start_incremental
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+set hold_cells [get_lib_cells -quiet */$hold_buffer_cells]
 unset_case_analysis [get_ports $scan_enable_port]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 unset_dont_use $slvt_cells

@@ -185,6 +185,16 @@ set clock_wire_layer M5
 set clock_buffer     BUFx12f_ASAP7_75t_L
 set clock_root       BUFx24_ASAP7_75t_L
 
+# Each register group hangs on one of these, whose delay tables nearly match.
+set clock_gate_split_cell  ICGx5_ASAP7_75t_R
+set register_group_buffer  BUFx5_ASAP7_75t_R
+# Group of registers, width plus height in um. 16 and 40 gave 160 ps of skew.
+set register_group_size    24
+set register_group_span    60.0
+# Tree leaf clusters. The builder's own choice of 30 gave 9 ps more skew.
+set clock_cluster_size     10
+set clock_cluster_diameter 30.0
+
 # A non-default rule on the tree can stop the repair after it with ODB-0445,
 # so the tree takes none.
 set clock_ndr        none
@@ -194,8 +204,10 @@ set clock_ndr        none
 set hold_margin      10
 # Hold buffers in percent of the instances. The cap bounds the stage's run
 # time while the tree's skew is far from balanced, and what is left shows
-# in the report.
-set hold_buffer_percent 5
+# in the report. HOLD_BUFFER_PERCENT lowers it for trials.
+set hold_buffer_percent [expr {[info exists ::env(HOLD_BUFFER_PERCENT)] ? $::env(HOLD_BUFFER_PERCENT) : 5}]
+# the kit's hold buffers, free for hold repair only
+set hold_buffer_cells {HB*xp67_ASAP7_75t_*}
 # Setup margin in ps. Routing detours and coupling take back part of the
 # slack that placement wires promise.
 set setup_margin     10
