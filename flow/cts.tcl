@@ -257,7 +257,15 @@ unset_case_analysis [get_ports $scan_enable_port]
 unset_dont_use $hold_cells
 set before [llength [$block getInsts]]
 set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# Repair stops with RSZ-0060 at the buffer cap. What is left then stands in
+# the report, and any other error stops the stage.
+set hold_capped 0
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    set hold_capped 1
+}
 set hold_minutes [expr {([clock seconds] - $start) / 60.0}]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 set_dont_use $hold_cells
@@ -304,6 +312,7 @@ puts $channel [format "%-28s %12d" "tree buffers" $tree_buffers]
 puts $channel [format "%-28s %12d" "setup repair cells" $setup_cells]
 puts $channel [format "%-28s %12d" "hold repair cells" $hold_buffers]
 puts $channel [format "%-28s %12.1f min" "hold repair run time" $hold_minutes]
+puts $channel [format "%-28s %12s" "hold repair at buffer cap" [expr {$hold_capped ? "yes" : "no"}]]
 puts $channel [format "%-28s %12d" "standard cells" $cells]
 puts $channel [format "%-28s %12.1f %%" "SLVT share" [expr {100 * $slvt_share}]]
 foreach corner $corners {
