@@ -55,8 +55,9 @@ The RTL has one module per file. The table lists the units and their jobs.
                          register, forwarding, counter update, 4-entry write
                          buffer, bank write register, booking, victim check
    mie_walk              Walk sequencer, victim choice and descent, root
-                         counters, DRAM read and pad request choice, bank
-                         write request register, hash job staging
+                         counters, DRAM read and pad request choice, pad
+                         request register, bank write request register,
+                         hash job staging
    mie_writeback         8-node writeback buffer, signing, DRAM writes until
                          done, copies back into the cache
    mie_dram_if           South port, link pair, read requests, two-beat read
@@ -90,7 +91,9 @@ Bank b holds the sets with ``set[2:0] = b`` at row ``{set[6:3], way}``, so
 consecutive leaves fall in different banks. Macro b holds half 0 and macro
 b+8 half 1 of each node in bank b, so the west eight macros of the row hold
 half 0 and the east eight half 1. A lookup reads one macro in each half of
-the row, and each half gathers only 256 bits for the centre register.
+the row, and each half gathers only 256 bits for the centre register. Each
+macro registers its own copy of its bank's gather select at edge 3, so that
+the copy can stand beside its pair's gather cells.
 
 Each way has a 32-bit tag, ``{level[3:0], 1'b0, node[26:0]}``. Tag macro w
 holds ways 2w and 2w+1 of each set in one row and has no write mask, so a
@@ -113,7 +116,8 @@ applied to the flops at the next edge. The status read for the request in
 stage 1 applies a pending operation to its set, so lookups and walk tag
 reads see every operation from the cycle after the walk issues it, as if it
 had been applied at once. That status is read at edge 1 from the set in
-stage 0, with the writes of that edge applied, and every status write enable
+stage 0, through a copy of that set held in the tag lookup, with the writes
+of that edge applied, and every status write enable
 comes from a registered select per set. The status flops hold each bit
 inverted, because the kit's flops have only an inverted output.
 
@@ -194,8 +198,10 @@ each edge.
           decision, recently-used bit of a hit and dirty bit of a write hit
    3      The hit bank's two SRAMs capture the row address, driven along the
           row from the centre, and a parked request's entry is written
-   4      Each half of the row gathers its 256-bit half of the node, and a
-          snapshot of the bank write register is taken
+   4      Each half of the row gathers its 256-bit half of the node, a
+          snapshot of the bank write register is taken, and the half, the
+          counter slot and the match with the write lookup one ahead are
+          registered for edge 5
    5      Centre register takes the newest copy of each half, and the
           lookup's own half and counter registers take the newest copy of
           its half, with the update of the lookup just ahead
@@ -423,7 +429,9 @@ such period.
 
 Jobs come from one staging register that holds a node read out of the
 banks. A job enters the hash unit only after its pad request has been sent,
-and a fetched node is read back only then. Results wait in a four-entry
+and a fetched node is read back only then. A pad request counts as sent
+when it enters the walk's pad request register, which passes it to the pad
+port from the next cycle on and is emptied while the east port is down. Results wait in a four-entry
 queue, in order, until the pad of the oldest arrives. The pad is taken from
 the pad buffer by tag and xored, and the MAC is compared for a fetch or
 returned to the writeback entry for a signing. Pad tags 0 to 15 belong to

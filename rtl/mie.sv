@@ -223,6 +223,7 @@ module mie
   stage_t s2;
   stage_t s3;
   stage_t s5;
+  logic [6:0] s0_next_set;
   logic [3:0] s0_window;
 
   logic         dram_ok;
@@ -264,6 +265,7 @@ module mie
     .result_counter (result_counter),
     .result_status  (result_status),
     .s0             (s0),
+    .s0_next_set    (s0_next_set),
     .s0_window      (s0_window)
   );
 
@@ -297,6 +299,7 @@ module mie
     .rst                (rst),
     .window_base        (window_base),
     .s0                 (s0),
+    .s0_next_set        (s0_next_set),
     .s0_window          (s0_window),
     .s1                 (s1),
     .s2                 (s2),

@@ -37,6 +37,7 @@ module mie_frontend
   input  logic [2:0]  result_status,
 
   output stage_t      s0,
+  output logic [6:0]  s0_next_set,
   output logic [3:0]  s0_window
 );
 
@@ -151,6 +152,8 @@ module mie_frontend
     request.line  = fe_req_addr[35:6];
     request.set   = fe_req_addr[15:9];
   end
+
+  assign s0_next_set = (fe_req_valid && fe_req_ready) ? request.set : slot_op.set;
 
   // Only the valid bit of a stage has a reset.
   always_ff @(posedge clk) begin

@@ -72,6 +72,7 @@ module mie_node_banks
 
   logic [255:0] macro_rdata [16];
   logic [7:0]   read_bank;
+  logic         gather_select [16];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -86,6 +87,7 @@ module mie_node_banks
     localparam int HALF = m / 8;
 
     logic write_here;
+    logic select;
 
     assign write_here = write_valid && (write_bank == 3'(BANK)) && (write_half == 1'(HALF));
 
@@ -97,13 +99,19 @@ module mie_node_banks
       .wdata (write_data),
       .rdata (macro_rdata[m])
     );
+
+    // Each macro has its own copy of the gather select, placed beside its
+    // gather cells. The keep stops synthesis merging the two copies of a bank.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= read_bank[BANK];
+    end
+
+    assign gather_select[m] = select;
   end
 
-  logic [7:0] gather_select;
-
   always_ff @(posedge clk) begin
-    s3            <= s2;
-    gather_select <= read_bank;
+    s3 <= s2;
     if (rst_q) begin
       s3.valid <= 1'b0;
     end
@@ -156,7 +164,7 @@ module mie_node_banks
       west = west | ({256{gather_select[b]}} & macro_rdata[b]);
     end
     for (int b = 7; b >= 0; b--) begin
-      east = east | ({256{gather_select[b]}} & macro_rdata[b + 8]);
+      east = east | ({256{gather_select[b + 8]}} & macro_rdata[b + 8]);
     end
     gather[0] <= west;
     gather[1] <= east;
@@ -225,11 +233,15 @@ module mie_node_banks
   // half instead. The counter is selected here so that edge 6 only adds.
   logic         update;
   logic [9:0]   key;
+  logic         match_ahead;
+  logic [1:0]   half_select;
+  logic [3:0]   slot_select;
   logic         next_match;
   logic         write_lookup;
   logic         half;
   logic [1:0]   slot;
   logic [255:0] updated;
+  logic [255:0] centre_half;
   logic [255:0] source;
   logic [255:0] source_next;
   logic [55:0]  counter;
@@ -237,9 +249,40 @@ module mie_node_banks
   logic [55:0]  incremented;
   logic         saturated;
 
-  assign next_match   = update && (key == {s4.set, s4.way, s4.line[2]});
-  assign source_next  = next_match ? updated : centre_next[s4.line[2]];
-  assign counter_next = source_next[56*s4.line[1:0] +: 56];
+  // The selects and the key match with the write lookup one ahead are taken
+  // from stages 3 and 4 at edge 4, to keep the decode of the stage 4 fields
+  // off the counter path.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      match_ahead <= 1'b0;
+    end else begin
+      match_ahead <= s4.valid && s4.bank_read && s4.write && (s4.kind != KIND_WALK)
+                  && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, s3.line[2]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_select[h] <= s3.line[2] == 1'(h);
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_select[s] <= s3.line[1:0] == 2'(s);
+    end
+  end
+
+  assign next_match = match_ahead && !saturated;
+
+  always_comb begin
+    centre_half = '0;
+    for (int h = 0; h < 2; h++) begin
+      centre_half = centre_half | ({256{half_select[h]}} & centre_next[h]);
+    end
+    source_next  = next_match ? updated : centre_half;
+    counter_next = '0;
+    for (int s = 0; s < 4; s++) begin
+      counter_next = counter_next | ({56{slot_select[s]}} & source_next[56*s +: 56]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     source  <= source_next;

@@ -11,6 +11,7 @@ module mie_tag_lookup
   input  logic [3:0]   window_base,
 
   input  stage_t       s0,
+  input  logic [6:0]   s0_next_set,
   input  logic [3:0]   s0_window,
   output stage_t       s1,
   output stage_t       s2,
@@ -58,6 +59,21 @@ module mie_tag_lookup
   (* keep *)
   always_ff @(posedge clk) begin
     rst_q <= rst;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 0 set copy
+  // --------------------------------------------------------------------------
+
+  // The front end loads this copy at the same edge and from the same value
+  // as stage 0. It drives the set decodes and compares from beside the
+  // status flops instead of from the front end. The keep stops synthesis
+  // merging it with the stage 0 register.
+  logic [6:0] s0_set;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    s0_set <= s0_next_set;
   end
 
   // --------------------------------------------------------------------------
@@ -167,7 +183,7 @@ module mie_tag_lookup
     end else begin
       op_valid <= way_op_valid;
       op_sets  <= way_op_valid ? (128'd1 << way_op_set) : 128'd0;
-      forward  <= way_op_valid && (way_op_set == s0.set);
+      forward  <= way_op_valid && (way_op_set == s0_set);
     end
   end
 
@@ -181,7 +197,7 @@ module mie_tag_lookup
   logic [127:0] s1_sets;
 
   always_ff @(posedge clk) begin
-    s1_sets <= 128'd1 << s0.set;
+    s1_sets <= 128'd1 << s0_set;
   end
 
   // --------------------------------------------------------------------------
@@ -203,7 +219,7 @@ module mie_tag_lookup
     end
   end
 
-  assign s0_sets = 128'd1 << s0.set;
+  assign s0_sets = 128'd1 << s0_set;
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
@@ -541,8 +557,8 @@ module mie_tag_lookup
   logic [3:0]  read_used;
   logic [15:0] read_count;
 
-  assign early_op     = op_valid && (op_set == s0.set);
-  assign early_lookup = touch_lookup && (s1.set == s0.set);
+  assign early_op     = op_valid && (op_set == s0_set);
+  assign early_lookup = touch_lookup && (s1.set == s0_set);
 
   always_comb begin
     read_valid    = s0_row[3:0];

@@ -1557,6 +1557,10 @@ module mie_walk
   logic             pad_turn;
   logic [4:0]       pads_owed;
   logic             pad_room;
+  logic             pad_offer;
+  logic             pad_load;
+  logic             pad_from_walk;
+  logic [89:0]      pad_buffer_data;
 
   always_comb begin
     pads_owed = '0;
@@ -1600,18 +1604,44 @@ module mie_walk
 
   // Walk and writeback requests take turns.
   assign pad_walk         = (|pad_want) && (!buffer_pad_valid || !pad_turn);
-  assign pad_valid        = pad_walk || buffer_pad_valid;
-  assign pad_tag          = pad_walk ? 8'(pad_pick) : buffer_pad_tag;
-  assign pad_data         = pad_walk ? {38'd0, address[pad_pick], parent_counter[pad_pick]} : buffer_pad_data;
-  assign buffer_pad_ready = !pad_walk && pad_ready;
+  assign pad_offer        = pad_walk || buffer_pad_valid;
+  assign pad_load         = !pad_valid || pad_ready;
+  assign buffer_pad_ready = !pad_walk && pad_load;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       pad_turn <= 1'b0;
-    end else if (pad_valid && pad_ready) begin
+    end else if (pad_offer && pad_load) begin
       pad_turn <= pad_walk;
     end
   end
+
+  // Request register
+  // A request counts as sent once it is in the register, so the need and
+  // sent flags of walks and writeback entries move as it loads. The register
+  // empties in every cycle that the east port is down, which is when those
+  // flags fall back to need.
+  always_ff @(posedge clk) begin
+    if (rst_q || !aes_ok) begin
+      pad_valid <= 1'b0;
+    end else if (pad_load) begin
+      pad_valid <= pad_offer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pad_load) begin
+      pad_tag         <= pad_walk ? 8'(pad_pick) : buffer_pad_tag;
+      pad_from_walk   <= pad_walk;
+      pad_buffer_data <= buffer_pad_data[89:0];
+    end
+  end
+
+  // The payload is chosen a cycle after the request, from the registered
+  // tag, which keeps the choice and its select fan-out off the 128-bit path.
+  // A walk keeps its address and counter until its pad is taken.
+  assign pad_data = pad_from_walk ? {38'd0, address[pad_tag[3:0]], parent_counter[pad_tag[3:0]]}
+                                  : {38'd0, pad_buffer_data};
 
   // --------------------------------------------------------------------------
   // Per-walk state update
@@ -1708,7 +1738,7 @@ module mie_walk
           read_issued[i] <= 1'b0;
           beats[i]       <= '0;
         end
-        if (pad_grant[i] && pad_walk && pad_ready) begin
+        if (pad_grant[i] && pad_walk && pad_load) begin
           pad_need[i] <= 1'b0;
           pad_sent[i] <= 1'b1;
         end
