@@ -120,9 +120,8 @@ and the five runs of ``make model`` pass. The workload run
 (``+test=workload``) gives 983 lookups per kcycle, a worst hit latency of 7
 and 21 nodes per kcycle. The stream run (``+test=stream``) gives 75 lookups
 and 19 nodes per kcycle. With the tests added for the survivors, the
-main mutant draw catches 28 of 30 (bar 26) and the control draw 16 of 20
-(bar 14). The
-table gives the state of each cover.
+main mutant draw catches 30 of 30 (bar 26) and the control draw 20 of 20
+(bar 14). The table gives the state of each cover.
 
 .. list-table:: State of the cover
    :header-rows: 1
@@ -191,3 +190,51 @@ table gives the state of each cover.
 
 The runs ``+test=backpressure``, ``+test=limits``, ``+test=random +seed=1``
 and ``+test=random +seed=2`` also pass and cover no single finding.
+
+``+test=evict`` also checks the victim order of 111 of the 128 leaf sets
+against the reference model's recently-used state (design specification,
+sections 3.1 and 3.3). The other 17 sets hold ancestors of the run's own
+leaves and are not swept.
+
+The path table compares the walk's leaf from a copy two cycles old and
+bypasses the entry written in the cycle of the compare. No bench run fails
+without that bypass: the only effect seen is a stream run 32 cycles longer,
+because a request that parks as a new head in that cycle then runs as a
+walk of its own, which is still correct.
+
+3. Findings of the layout runs
+==============================
+
+The flow runs of runs/ found the faults below in the plan's floorplan and
+clocking. Each row gives the failing case, the fix now in the
+specification, and the run that shows it.
+
+.. list-table:: Layout findings
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Tags and summaries in the north band take the M4 tracks at the centre, where about 3,300 nets cross, and global route overflows there
+     - major
+     - The four small macros stand at the centre of the data row, which blocks M4 already
+     - Runs P6 and P9 (90,411 to 19,494 gcells)
+   * - L2
+     - With one bank per facing pair, each half-row gathers 512 bits from every bank, and up to 1,024 wires cross its middle over 731 M6 tracks
+     - major
+     - The west eight macros hold half 0 and the east eight half 1, so each half of the row gathers 256 bits
+     - Runs P9 and P10 (horizontal overflow 13,193 to 3,538)
+   * - L3
+     - 5.3 um pin channels carry the read and write bits of two macros and overflow vertically
+     - major
+     - The backs of the pairs abut, and the channels take the gaps
+     - Run P10 and its trials (25,126 to 15,910 gcells)
+   * - L4
+     - The tree builder puts the clock gates on a tree of their own with a subtree behind each, and gated registers arrive up to 355 ps after free ones
+     - major
+     - Each gate is copied for every local group of its registers, free registers hang on matching group buffers, and the tree takes these as plain sinks
+     - Runs P7 and P11 (skew 355 ps to 84 ps on the placement of P6)

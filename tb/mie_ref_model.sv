@@ -13,6 +13,12 @@ package mie_ref_model_pkg;
     bit        leaves [bit [26:0]];
     bit        level5_touched [bit [14:0]];
 
+    // Recently-used state of tracked leaf sets
+    bit        tracked [128];
+    bit [26:0] residents [128][$];
+    bit [26:0] recent [128][$];
+    bit [26:0] victims [128][$];
+
     // ========================================================================
     // State
     // ========================================================================
@@ -21,6 +27,9 @@ package mie_ref_model_pkg;
       counters.delete();
       leaves.delete();
       level5_touched.delete();
+      for (int set = 0; set < 128; set++) begin
+        untrack(7'(set));
+      end
     endfunction
 
     function bit [55:0] counter_of(bit [29:0] line);
@@ -59,6 +68,93 @@ package mie_ref_model_pkg;
     endfunction
 
     // ========================================================================
+    // Victim choice in tracked leaf sets
+    // ========================================================================
+
+    // A tracked set must start empty and hold only leaves, with no request
+    // to it outstanding, because accesses are applied in acceptance order.
+    function void track(bit [6:0] set);
+      untrack(set);
+      tracked[set] = 1'b1;
+    endfunction
+
+    function void untrack(bit [6:0] set);
+      tracked[set] = 1'b0;
+      residents[set].delete();
+      recent[set].delete();
+      victims[set].delete();
+    endfunction
+
+    function bit is_resident(bit [6:0] set, bit [26:0] leaf);
+      foreach (residents[set][i]) begin
+        if (residents[set][i] == leaf) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit is_recent(bit [6:0] set, bit [26:0] leaf);
+      foreach (recent[set][i]) begin
+        if (recent[set][i] == leaf) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // True when exactly one cached leaf of the set has its bit clear
+    function bit sole_clear(bit [6:0] set, output bit [26:0] leaf);
+      int count;
+      count = 0;
+      leaf = '0;
+      foreach (residents[set][i]) begin
+        if (!is_recent(set, residents[set][i])) begin
+          leaf = residents[set][i];
+          count++;
+        end
+      end
+      return count == 1;
+    endfunction
+
+    // A fill into a full set takes the leaf whose bit is clear. Every leaf
+    // has a zero child count, so the bits alone decide, and the set stops
+    // being tracked when they leave the choice open.
+    function void access_leaf(bit [26:0] leaf);
+      bit [6:0]  set;
+      bit [26:0] victim;
+      set = leaf[6:0];
+      if (!tracked[set]) begin
+        return;
+      end
+
+      if (!is_resident(set, leaf)) begin
+        if (residents[set].size() == 4) begin
+          if (!sole_clear(set, victim)) begin
+            untrack(set);
+            return;
+          end
+          foreach (residents[set][i]) begin
+            if (residents[set][i] == victim) begin
+              residents[set].delete(i);
+              break;
+            end
+          end
+          victims[set].push_back(victim);
+        end
+        residents[set].push_back(leaf);
+      end
+
+      // Setting the fourth bit clears the other three.
+      if (!is_recent(set, leaf)) begin
+        if (recent[set].size() == 3) begin
+          recent[set].delete();
+        end
+        recent[set].push_back(leaf);
+      end
+    endfunction
+
+    // ========================================================================
     // Prediction, in acceptance order
     // ========================================================================
 
@@ -82,6 +178,10 @@ package mie_ref_model_pkg;
       if (path_failing(line)) begin
         status = STATUS_INTEGRITY_FAIL;
         return;
+      end
+
+      if (write || leaf_written(line[29:3])) begin
+        access_leaf(line[29:3]);
       end
 
       value = counter_of(line);

@@ -923,61 +923,175 @@ module mie_tb;
   // Victim choice and the writeback buffer
   // ==========================================================================
 
-  localparam bit [6:0] VICTIM_SET = 7'd49;
+  // Leaf j of set s in a sweep region
+  function automatic longint unsigned sweep_leaf(longint unsigned region, bit [6:0] set, int j);
+    return region + 64'(set) + 128 * 64'(j);
+  endfunction
 
-  function automatic void victim_expect(longint unsigned leaves [$], int candidates [4], int victim,
-                                        longint unsigned mark);
-    bit written;
+  // Candidate sets that hold no ancestor of any candidate's leaves
+  function automatic void sweep_sets(longint unsigned region, bit [6:0] candidates [$],
+                                     output bit [6:0] sets [$]);
+    bit              taken [bit [6:0]];
+    longint unsigned leaf;
+    sets.delete();
     foreach (candidates[i]) begin
-      written = written_back_since(node_address(LEAF_LEVEL, leaves[candidates[i]]), mark);
-      if (written && candidates[i] != victim) begin
-        bench_error($sformatf("leaf %0d of set %0d written back, expected only leaf %0d as the victim",
-                              candidates[i], leaves[0] % 128, victim));
-      end else if (!written && candidates[i] == victim) begin
-        bench_error($sformatf("leaf %0d of set %0d not written back as the victim",
-                              victim, leaves[0] % 128));
+      for (int j = 0; j < 6; j++) begin
+        leaf = sweep_leaf(region, candidates[i], j);
+        for (int level = 1; level < LEAF_LEVEL; level++) begin
+          taken[cache_set(level, leaf >> (3 * (LEAF_LEVEL - level)))] = 1'b1;
+        end
+      end
+    end
+    foreach (candidates[i]) begin
+      if (!taken.exists(candidates[i])) begin
+        sets.push_back(candidates[i]);
       end
     end
   endfunction
 
-  // An empty set fills ways 0 to 3 in order, and the fourth fill leaves only
-  // way 3 recently used. Hits on ways 0, 1, 2, 0 and 1 then leave only way 3
-  // clear, and after its replacement only way 3 is set again.
-  task automatic victim_order(longint unsigned region);
-    longint unsigned leaves [$];
-    bit [29:0]       lines [6];
-    int              hits [5];
+  // Of the leaves cached in the set before a fill, exactly the model's last
+  // victim has been written back since the mark.
+  function automatic void victim_expect(bit [6:0] set, bit [26:0] cached [$], longint unsigned mark);
+    bit        named;
+    bit        written;
+    bit [26:0] victim;
+    if (!model.tracked[set]) begin
+      bench_error($sformatf("set %0d left the choice of victim open", set));
+      return;
+    end
+    named = model.victims[set].size() != 0;
+    victim = named ? model.victims[set][$] : '0;
+    foreach (cached[i]) begin
+      written = written_back_since(node_address(LEAF_LEVEL, cached[i]), mark);
+      if (written && !(named && cached[i] == victim)) begin
+        bench_error($sformatf("leaf %h of set %0d written back, expected %s", cached[i], set,
+                              named ? $sformatf("only leaf %h as the victim", victim) : "no victim"));
+      end else if (!written && named && cached[i] == victim) begin
+        bench_error($sformatf("leaf %h of set %0d not written back as the victim", victim, set));
+      end
+    end
+  endfunction
+
+  // Hits, one per set in each round, on leaves with their bit clear other
+  // than the chosen one, until the chosen leaf is the only one clear.
+  task automatic leave_clear(bit [6:0] sets [$], bit [26:0] chosen [128]);
+    bit [26:0] clear;
+    bit [26:0] others [$];
+    bit        busy;
+    for (int round = 0; round < 8; round++) begin
+      busy = 1'b0;
+      foreach (sets[i]) begin
+        if (!(model.sole_clear(sets[i], clear) && clear == chosen[sets[i]])) begin
+          others.delete();
+          foreach (model.residents[sets[i]][k]) begin
+            clear = model.residents[sets[i]][k];
+            if (clear != chosen[sets[i]] && !model.is_recent(sets[i], clear)) begin
+              others.push_back(clear);
+            end
+          end
+          send_line(any_line(64'(others[$urandom_range(others.size() - 1)])), chance(30));
+          busy = 1'b1;
+        end
+      end
+      wait_answered();
+      if (!busy) begin
+        return;
+      end
+    end
+    bench_error("hits left more than the chosen leaf clear");
+  endtask
+
+  // Each set takes four leaves and then two more, all sets at once. Before
+  // each fill into a full set, hits leave one chosen leaf with its bit
+  // clear. The second choice is never the leaf that took the first victim's
+  // way, so the two victims of a set lie in different ways.
+  task automatic victim_sweep(longint unsigned region, bit [6:0] sets [$]);
+    bit [29:0]       lines [128][6];
+    bit [26:0]       cached [128][$];
+    bit [26:0]       chosen [128];
+    bit [26:0]       victims [$];
     longint unsigned mark;
 
-    hits = '{0, 1, 2, 0, 1};
-    for (int j = 0; j < 6; j++) begin
-      leaves.push_back(region + 64'(VICTIM_SET) + 128 * 64'(j));
-      lines[j] = any_line(leaves[j]);
+    foreach (sets[i]) begin
+      model.track(sets[i]);
+      for (int j = 0; j < 6; j++) begin
+        lines[sets[i]][j] = any_line(sweep_leaf(region, sets[i], j));
+      end
     end
 
+    // empty sets
+    mark = cycle;
     for (int j = 0; j < 4; j++) begin
-      send_line(lines[j], 1'b1);
+      foreach (sets[i]) begin
+        send_line(lines[sets[i]][j], 1'b1);
+      end
       wait_answered();
     end
-    foreach (hits[i]) begin
-      send_line(lines[hits[i]], 1'b0);
-      wait_answered();
+    wait_quiet();
+    foreach (sets[i]) begin
+      victim_expect(sets[i], model.residents[sets[i]], mark);
     end
 
-    mark = cycle;
-    send_line(lines[4], 1'b1);
-    wait_quiet();
-    victim_expect(leaves, '{0, 1, 2, 3}, 3, mark);
+    // fills into full sets
+    for (int round = 0; round < 2; round++) begin
+      foreach (sets[i]) begin
+        chosen[sets[i]] = model.residents[sets[i]][$urandom_range(3)];
+        while (round == 1 && chosen[sets[i]] == model.residents[sets[i]][3]) begin
+          chosen[sets[i]] = model.residents[sets[i]][$urandom_range(3)];
+        end
+      end
+      leave_clear(sets, chosen);
+      foreach (sets[i]) begin
+        cached[sets[i]] = model.residents[sets[i]];
+      end
+      mark = cycle;
+      foreach (sets[i]) begin
+        send_line(lines[sets[i]][4 + round], 1'b1);
+      end
+      wait_quiet();
+      foreach (sets[i]) begin
+        victim_expect(sets[i], cached[sets[i]], mark);
+      end
+    end
 
-    mark = cycle;
-    send_line(lines[5], 1'b1);
-    wait_quiet();
-    victim_expect(leaves, '{0, 1, 2, 4}, 0, mark);
-
-    foreach (lines[j]) begin
-      send_line(lines[j], 1'b0);
+    // victims fetched and verified
+    foreach (sets[i]) begin
+      foreach (model.victims[sets[i]][k]) begin
+        victims.push_back(model.victims[sets[i]][k]);
+      end
+      model.untrack(sets[i]);
+    end
+    foreach (victims[i]) begin
+      send_line(any_line(64'(victims[i])), 1'b0);
     end
     wait_quiet();
+  endtask
+
+  // The region starts on a 4096-leaf boundary plus 64 times level7, so
+  // the level-7 ancestors take sets 96 + level7 onwards, and the level-3
+  // ancestor is placed among them. A core reset then empties the cache.
+  task automatic victim_region(int level7, bit [6:0] candidates [$]);
+    longint unsigned region;
+    longint unsigned leaves [$];
+    bit [6:0]        sets [$];
+
+    do begin
+      leaves.delete();
+      region = random_below(64'd1 << 27) & ~64'hFFF;
+      region[10:6] = 5'(level7);
+      region[22:18] = 5'(level7 + $urandom_range(11));
+      sweep_sets(region, candidates, sets);
+      foreach (sets[i]) begin
+        for (int j = 0; j < 6; j++) begin
+          leaves.push_back(sweep_leaf(region, sets[i], j));
+        end
+      end
+    end while (!ancestors_fit(leaves));
+    phase($sformatf("victim order in %0d leaf sets from %0d to %0d", sets.size(), sets[0], sets[$]));
+    victim_sweep(region, sets);
+
+    core_reset();
+    configure(window_base, tree_base, random_key());
   endtask
 
   // Two leaf sets take four leaves each, then three more each while the
@@ -1352,6 +1466,7 @@ module mie_tb;
     longint unsigned regions [$];
     longint unsigned leaves [$];
     bit [6:0]        buffer_sets [2];
+    bit [6:0]        candidates [$];
     longint unsigned set_leaf;
     longint unsigned leaf_p;
     longint unsigned leaf_q;
@@ -1361,27 +1476,37 @@ module mie_tb;
     bring_up();
     normal_neighbours();
 
-    phase("victim order in one set, on an empty cache");
+    // Sets 0 to 31 always hold level-8 ancestors of leaves in other sets,
+    // and sets 96 to 107 the level-7 ancestors of the first region.
+    for (int set = 32; set < 128; set++) begin
+      candidates.push_back(7'(set));
+    end
+    victim_region(0, candidates);
+    candidates.delete();
+    for (int set = 0; set < 32; set++) begin
+      candidates.push_back(7'(set));
+    end
+    for (int set = 96; set < 108; set++) begin
+      candidates.push_back(7'(set));
+    end
+    victim_region(16, candidates);
+
     do begin
       regions.delete();
       leaves.delete();
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 2; r++) begin
         regions.push_back(random_below(64'd1 << 15) << 12);
-      end
-      for (int j = 0; j < 6; j++) begin
-        leaves.push_back(regions[0] + 64'(VICTIM_SET) + 128 * 64'(j));
       end
       foreach (buffer_sets[r]) begin
         for (int j = 0; j < 16; j++) begin
-          leaves.push_back(regions[r + 1] + 64'(buffer_sets[r]) + 8 * 64'(j % 2) + 128 * 64'(j / 2));
+          leaves.push_back(regions[r] + 64'(buffer_sets[r]) + 8 * 64'(j % 2) + 128 * 64'(j / 2));
         end
       end
     end while (!ancestors_fit(leaves));
-    victim_order(regions[0]);
 
     phase("writeback buffer held by the scheduler, read back from it, twice");
     foreach (buffer_sets[r]) begin
-      writeback_round(regions[r + 1], buffer_sets[r]);
+      writeback_round(regions[r], buffer_sets[r]);
     end
 
     phase("hits on the victims of pending fills");
