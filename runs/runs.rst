@@ -140,3 +140,13 @@ each run that decided something follows the table.
      - not run
      - 20,886
      - p10_gather_by_half.rst
+   * - P11
+     - 4143862 RTL, 885c131 floorplan, b85cf26 and 27a5a40 clock tree
+     - placement, clock trees (hold repair at a 3% cap), global route (stopped on overflow)
+     - -191 placed, -136 after the tree
+     - -2.6 placed, -26.1 after the tree
+     - -24 SS, -38 FF after capped repair
+     - 23,855 gcells placed (0 iterations), 1,064 after the tree (5 iterations)
+     - not run
+     - 20,109 placed
+     - p11_integration.rst
