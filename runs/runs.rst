@@ -150,3 +150,13 @@ each run that decided something follows the table.
      - not run
      - 20,109 placed
      - p11_integration.rst
+   * - P12
+     - 50fdacf RTL, 27a5a40 flow
+     - placement, clock trees (hold repair at a 3% cap), global route (stopped on overflow)
+     - -108.5 placed, -239 after the tree
+     - -38.6 placed, -68.5 after the tree
+     - -28 SS, -56 FF after capped repair
+     - 13,765 gcells placed (0 iterations), 431 after the tree (5 iterations)
+     - not run
+     - 20,005 placed
+     - p12_pad_register.rst
