@@ -10,7 +10,7 @@ block is hardened once in ASAP7 and placed once per channel. This repository
 holds its RTL, testbench, protocol models, constraints and Yosys/OpenROAD
 flow.
 
-![Placed layout, run P8](runs/images/p8_place.png)
+![Placed layout, run P12](runs/images/p12_place.png)
 
 ## Targets and results
 
@@ -19,20 +19,20 @@ measured figure, with the run and commit that gave it. Nothing is signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 983 | bench test=workload, 275fadd |
-| Hit latency | <= 7 cycles | 7 | bench test=workload, 275fadd |
-| Node rate (verified or written back) | >= 250 per kcycle | 21 (open) | bench test=workload, 275fadd |
-| Streaming misses, lookups and nodes | informative | 74 and 19 per kcycle (open, S1) | bench test=stream, 275fadd |
-| Cells, synthesised | 100,000 planned ceiling | 130,364 (open) | flow run P8, 275fadd |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -884 ps (open; -622 ps in run P6 on RTL 05d6307) | flow run P8, 275fadd |
-| Starting utilisation | 53% | 52.9% (floorplan), 55.6% placed | flow run P8, 275fadd |
-| SLVT share | <= 28% of instances | 0% placed, 2.1% after the clock tree | flow runs P8 and P7 |
-| Coverage, lines and branches | >= 90% | 98.3%, 97.7% | signoff coverage, 275fadd |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants, 275fadd |
-| Global-route overflow | none before detailed routing | 37,357 gcells after the clock tree, 5 congestion iterations (open) | flow run P7, flow 0909fe9 |
-| Post-CTS WNS, SS and FF, func | | -448 ps and -54 ps setup, -248 ps and -178 ps hold, before hold repair (open) | flow run P7, flow 0909fe9 |
-| core_clk skew at SS | | 355 ps (latency 634 to 989 ps) | flow run P7, flow 0909fe9 |
-| Static IR drop | 3% per rail | 10.8% VDD, 9.5% VSS, flow estimate (open) | make ir on run P6, flow 0909fe9 |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 983 | bench test=workload, 50fdacf |
+| Hit latency | <= 7 cycles | 7 | bench test=workload, 50fdacf |
+| Node rate (verified or written back) | >= 250 per kcycle | 21 (open) | bench test=workload, 50fdacf |
+| Streaming misses, lookups and nodes | informative | 74 and 19 per kcycle (open, S1) | bench test=stream, 50fdacf |
+| Cells, synthesised | 100,000 planned ceiling | 118,665 (open) | flow run P12, 50fdacf |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -108.5 ps (open; -884 ps in run P8) | flow run P12, 50fdacf |
+| Starting utilisation | 53% | 53.1% (floorplan), 54.8% placed | flow run P12, 50fdacf |
+| SLVT share | <= 28% of instances | 0% placed, 1.2% after the clock tree | flow run P12, 50fdacf |
+| Coverage, lines and branches | >= 90% | 98.4%, 97.8% | signoff coverage, f40dd7b |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, f40dd7b |
+| Global-route overflow | none before detailed routing | 431 gcells after the clock tree, 5 congestion iterations (open; 37,357 in run P7) | flow run P12, 50fdacf |
+| Post-CTS WNS, SS and FF, func | | -239 ps and +32 ps setup; -28 ps and -56 ps hold after capped repair (open; -136 ps SS setup in run P11) | flow run P12, 50fdacf |
+| core_clk spread at the registers, SS | | 126 ps (527 to 653 ps; 355 ps in run P7) | flow run P12, 50fdacf |
+| Static IR drop | 3% per rail | 10.8% VDD, 9.5% VSS, flow estimate at SS (open) | make ir on run P6, flow 0909fe9 |
 | Layer RC correlation, post-CTS WNS | 10%, 5%, 40 ps | not run (no routed database) | |
 
 ## State
@@ -43,24 +43,32 @@ RTL at size with two hash lanes, a self-checking testbench of twelve runs
 written from the specification that passes on the RTL (and, at commit
 13510c9, on the synthesised netlist), coverage above 90% and mutants above
 their bars in CI, synthesis with clock gates, scan flops and 16 chains, and
-the floorplan, power grid and placement scripts. The clock tree, routing,
-ECO, final, GDS and hand-off view stages are written (flow/backend.mk), and
-the project's own checks (scan shift, layer RC correlation, post-CTS against
-sign-off WNS, utilisation and SLVT share) are written with negative cases
-(scripts/checks.mk). Of these, only the clock tree (with hold repair left
-out), the global route and the checks that read a placed database have run
-(runs P6 and P7). The
+the floorplan, power grid and placement scripts. The data row holds the
+tags and summaries at its centre and the node data macros by half
+(runs P9 and P10). The clock tree copies each clock gate for every local
+group of its registers and balances gated and free registers alike (run
+P11). The routing, ECO, final, GDS and hand-off view stages are written
+(flow/backend.mk), and the project's own checks (scan shift, layer RC
+correlation, post-CTS against sign-off WNS, utilisation and SLVT share) are
+written with negative cases (scripts/checks.mk). Of these, the clock tree,
+the global route and the checks that read a placed database have run. The
 clock-domain crossings are listed, and signoff's crossings check passes on
-the placed netlist.
+the placed netlist of run P6.
 
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
-the planned ceiling, placed timing and global-route overflow (runs P1 to P8
-in runs/), the static drop estimate, and detailed routing with everything
-after it (GDS, the whole sign-off run, hand-off views and the correlation
-figures), which waits for an overflow-free global route, and the clock
-tree's skew between gated and ungated registers (run P7). The RTL is not
-frozen.
+the planned ceiling, placed timing (-108.5 ps in run P12 against -59 ps,
+in the walk's step decisions), setup after the tree (-239 ps at the
+enables of copied clock gates), the 431 gcells of global-route overflow
+left after the tree (run P12), hold repair after the tree, which stops at
+its buffer cap on the DRAM read data registers, the static drop estimate, and detailed routing with
+everything after it (GDS, the whole sign-off run, hand-off views and the
+correlation figures). The RTL is not frozen.
+
+Known weaknesses: the bench does not fail when the path table's bypass of
+an entry written in the cycle of a leaf query is removed (only a stream run
+grows by 32 cycles), and its victim-order check leaves 17 of the 128 leaf
+sets out (doc/design_review.rst, section 2).
 
 ## Use
 
