@@ -497,8 +497,8 @@ to east, and the east pairs half 1. The tag and summary macros stand
 upright at the centre of the row, between pairs 3 and 4, with their top
 edges level with the row's. The tags face each other, and each summary
 faces the back of its tag. The backs of neighbouring pairs abut, and the
-pin channels take what the macros leave, up to 10 um for a data pair (7.1 um
-in run P11) and 3 um in the centre group. The table gives the place of every macro.
+pin channels take what the macros leave, up to 10 um for a data pair (6.4 um
+in run P12) and 3 um in the centre group. The table gives the place of every macro.
 
 .. table:: Macros
 
