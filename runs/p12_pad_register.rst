@@ -71,6 +71,17 @@ What is left stands where run P11's did: in the row and its south mouth at
 x = 200 to 232 um, under the backs of pairs 2 and 3, and over the tag
 lookup's status array in the north band at x = 200 to 240 um.
 
+Two paths after the tree were read in full at one corner each. The hold
+path into dram_if.beats[0][283] (FF, -57 ps after three hold buffers) is
+captured behind a copy of clock gate cell15746 whose tree leaf
+(clkbuf_leaf_203) takes 225 ps, so that register is clocked 168 ps after
+the register that the port budget is measured from (fe_rsp_valid). The
+path from core_rst_n into the synchroniser's first stage (SS, -343 ps)
+starts at that register's clock arrival (855 ps) plus the 640 ps budget,
+against a max_delay of 1,176 ps: the budget is taken at the mean arrival,
+and -ignore_clock_latency does not remove it, so the reset's bound in the
+constraints cannot hold after the tree wherever the synchroniser stands.
+
 3. Next
 =======
 
@@ -78,4 +89,6 @@ The walk's step decisions need a register between the step level and the
 written flag, and the enables of copied clock gates need either a
 registered enable or copies limited to gates whose enable arrives early.
 The last overflow column must clear before detailed routing. Hold repair
-still stops at its cap on the DRAM read data registers.
+still stops at its cap on the DRAM read data registers, whose late tree
+leaf must be found first. The core_rst_n and apb_rst_n bounds in the
+constraints need a form that holds after the tree.
