@@ -159,8 +159,10 @@ before detailed routing as it must.
    M7           0.25      1521186       121443    7.98%         62
    total                                                      1064
 
-The overflow left stands in one column at x = 208 to 240 um, from the
-south band to the north edge: over the tag lookup's status array in the
+A second global route of the same database with 20 congestion iterations
+(4 threads, about 55 minutes) left 455 gcells (M6 237, M4 102), so further
+iterations alone do not clear it. The overflow left stands in one column at
+x = 208 to 240 um, from the south band to the north edge: over the tag lookup's status array in the
 north band, and in the row where pairs 2 and 3 meet back to back.
 
 6. Next
