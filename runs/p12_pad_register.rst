@@ -67,7 +67,10 @@ detailed routing as it must.
    M7           0.25      1521186       117956    7.75%         47
    total                                                       431
 
-What is left stands where run P11's did: in the row and its south mouth at
+A second global route of the same database with 20 congestion iterations
+(8 threads, 55 minutes) left 91 gcells (M2 3, M3 14, M4 19, M5 20, M6 23,
+M7 12), and the router suggested a layer adjustment of 11% in place of 15%
+(GRT-0704). What is left after five iterations stands where run P11's did: in the row and its south mouth at
 x = 200 to 232 um, under the backs of pairs 2 and 3, and over the tag
 lookup's status array in the north band at x = 200 to 240 um.
 
@@ -88,7 +91,8 @@ constraints cannot hold after the tree wherever the synchroniser stands.
 The walk's step decisions need a register between the step level and the
 written flag, and the enables of copied clock gates need either a
 registered enable or copies limited to gates whose enable arrives early.
-The last overflow column must clear before detailed routing. Hold repair
+The last overflow column must clear before detailed routing: 20
+congestion iterations come within 91 gcells of it. Hold repair
 still stops at its cap on the DRAM read data registers, whose late tree
 leaf must be found first. The core_rst_n and apb_rst_n bounds in the
 constraints need a form that holds after the tree.

@@ -29,7 +29,7 @@ measured figure, with the run and commit that gave it. Nothing is signed off.
 | SLVT share | <= 28% of instances | 0% placed, 1.2% after the clock tree | flow run P12, 50fdacf |
 | Coverage, lines and branches | >= 90% | 98.4%, 97.8% | signoff coverage, f40dd7b |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, f40dd7b |
-| Global-route overflow | none before detailed routing | 431 gcells after the clock tree, 5 congestion iterations (open; 37,357 in run P7) | flow run P12, 50fdacf |
+| Global-route overflow | none before detailed routing | 431 gcells after the clock tree with 5 congestion iterations, 91 with 20 (open; 37,357 in run P7) | flow run P12, 50fdacf |
 | Post-CTS WNS, SS and FF, func | | -239 ps and +32 ps setup; -28 ps and -56 ps hold after capped repair (open; -136 ps SS setup in run P11) | flow run P12, 50fdacf |
 | core_clk spread at the registers, SS | | 126 ps (527 to 653 ps; 355 ps in run P7) | flow run P12, 50fdacf |
 | Static IR drop | 3% per rail | 10.8% VDD, 9.5% VSS, flow estimate at SS (open) | make ir on run P6, flow 0909fe9 |
@@ -60,7 +60,7 @@ serial), the streaming miss rate (review finding S1), the cell count above
 the planned ceiling, placed timing (-108.5 ps in run P12 against -59 ps,
 in the walk's step decisions), setup after the tree (-239 ps at the
 enables of copied clock gates), the 431 gcells of global-route overflow
-left after the tree (run P12), hold repair after the tree, which stops at
+left after the tree (run P12; 91 with 20 congestion iterations), hold repair after the tree, which stops at
 its buffer cap on the DRAM read data registers, the static drop estimate, and detailed routing with
 everything after it (GDS, the whole sign-off run, hand-off views and the
 correlation figures). The RTL is not frozen.
