@@ -570,7 +570,7 @@ on wide registers that load rarely, as the first table lists. Synthesis
 adds one for every further group of 8 or more flops that share a load
 enable (Yosys ``clockgate`` before flop mapping), in place of their hold
 muxes, and the scan stage joins the test enable of each such gate to
-``scan_en``. In the trial netlist synthesis adds 357, for 415 in all. All
+``scan_en``. In the frozen netlist synthesis adds 358, for 416 in all. All
 gates are in the ``core_clk`` domain.
 
 .. table:: Clock gates in the RTL
@@ -596,8 +596,8 @@ the RTL ties ``scan_out`` low. Each core chain covers one stripe of the long
 axis. It starts on the register nearest its ``scan_in`` pin and ends on the
 register nearest its ``scan_out`` pin. The scan ports then meet their
 functional budgets, and the long links out to the stripe run between
-registers, which have a whole cycle. In the trial netlist the 23,849 scan flops give core chains of
-1,577 or 1,578 flops and an APB chain of 180.
+registers, which have a whole cycle. In the frozen netlist the 24,122 scan
+flops give core chains of 1,596 or 1,597 flops and an APB chain of 180.
 
 10. Sizes and margins
 =====================
@@ -610,31 +610,41 @@ is the standard-cell area of the scan netlist plus the macro area, over the
 core area. The die is a 5:1 rectangle with its height rounded to whole
 rows, and the core lies inside a 1.08 um margin. The macros take
 16 x 33.25 x 46.80 + 2 x 16.72 x 21.60 + 2 x 16.72 x 42.00 = 27,024 um2.
-The table gives the estimate made before synthesis and the figures of the
-trial netlist, which are not frozen.
+The RTL is frozen at commit 178d106, and the outline below is that of its
+scan netlist (run P13). A later RTL change needs a reason from a report, a
+review finding or a failing test. The table gives the estimate made before
+synthesis and the figures of the frozen netlist.
 
-.. table:: Outline
+.. table:: Outline at RTL freeze
 
    ==========================  ===============  ==================
-   Quantity                    Estimate         Trial netlist
+   Quantity                    Estimate         Frozen netlist
    ==========================  ===============  ==================
-   Standard cells              about 50,000     129,234
-   Standard-cell area (um2)    about 10,200     19,330
-   Macro area (um2)            27,024           27,024
-   Core area (um2)             about 70,200     87,584
-   Core (um)                   about 593 x 119  666.1 x 131.5
-   Die (um)                                     668.3 x 133.7
-   Pin channel (um)            about 6.5        10.0
-   Gap between pairs (um)                       7.7
-   North band (um)             about 45         57.7
+   Standard cells              about 50,000     118,143
+   Flops                       about 15,000     24,122
+   Standard-cell area (um2)    about 10,200     18,364.5
+   Macro area (um2)            27,024           27,024.4
+   Core area, target (um2)     about 70,200     85,639.3
+   Core area (um2)                              85,806.5
+   Core (um)                   about 593 x 119  659.34 x 130.14
+   Die (um)                                     661.50 x 132.30
+   Die area (um2)                               87,516.5
+   Utilisation                 53%              52.90%
+   Pin channel (um)            about 6.5        6.43
+   Gap between pairs (um)                       0
+   North band (um)             about 45         56.34
    ==========================  ===============  ==================
 
-The trial netlist is that of run P6 (commit 05d6307), with the scan flops
-swapped in.
+The core target is (18,364.5 + 27,024.4) / 0.53 = 85,639.3 um2. The die
+height is then rounded to whole rows of 0.27 um, which gives the core area
+and utilisation above. The standard-cell area is that of the synthesised
+netlist (16,607.0 um2) after the swap to scan flops and the test enables of
+the 358 clock gates.
 
-The data row needs 16 x 33.25 = 532 um of width. At the trial width 134 um
-remain, which give the largest pin channel the floorplan allows (10 um) and
-7.7 um between pairs. The south band is held at 27 um for the DRAM
+The data row needs 16 x 33.25 = 532 um of width. At the frozen core width
+127.3 um remain. The backs of each pair abut, and the rest is shared between
+the eight pin channels (6.43 um each) and the tag and summary macros at the
+centre of the row. The south band is held at 27 um for the DRAM
 interface, walk and writeback logic. The north band takes the rest of the
 height and must hold the 42 um summary macros upright.
 
@@ -940,14 +950,14 @@ review, section 2.
   model of the write buffer. The rule of P4 as modelled would also be safe,
   but it would book about 40% of cycles under random hits, far below the
   lookup rate.
-* Clock tree. The tree builder puts the clock gates on a tree of their own,
-  and the registers behind a gate can spread over 280 um, so gated and
-  ungated registers arrive up to 355 ps apart at the slow corner. Hold
-  repair across that skew was not completed.
-* Routing. Global route after the clock tree still overflows, mostly east
-  to west on M4 and M6 over the data row, so detailed routing, the GDS and
-  the hand-off views have not been made.
-* Size. The first synthesis gave about 114,000 cells and the trial netlist
-  of run P6 129,234 with clock gates and without resets on payload
-  registers, against the planned 50,000 and the ceiling of 100,000 in the
-  limits.
+* Clock gate enables. Each clock gate is copied for every local group of
+  its registers, and the enables of the widest copied gates (the hash
+  unit's pending counters and the DRAM read and write queues) miss setup
+  by up to 120 ps at the slow corner after the tree, because a copy's
+  enable is checked at its clock pin, which is reached earlier than the
+  registers behind it (run P13).
+* Hold. Hold repair after the tree stops at its buffer cap with 34 ps left,
+  mostly on the scan inputs into the first register of each chain.
+* Size. The frozen netlist has 118,143 cells against the planned 50,000 and
+  the ceiling of 100,000 in the limits. The tag status array and the walk
+  are three to five times their planned size.
