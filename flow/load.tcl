@@ -42,6 +42,10 @@ proc read_constraints {mode} {
 
 proc set_parasitics {} {
     source $::platform_dir/setRC.tcl
+    foreach {layer resistance capacitance} $::layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
     foreach {layer resistance} $::upper_layer_rc {
         set_layer_rc -layer $layer -resistance $resistance
     }

@@ -45,6 +45,24 @@ proc slow_libs {vt} {
     return [lsort [glob $::liberty_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*]]
 }
 
+# Signal layer RC per um of global route, resistance in kohm and capacitance
+# in fF, from OpenRCX on the routed database of run P13: each layer's
+# extracted total over its global-route length. Detailed routing puts 29%
+# less wire on M2 than the global route does and up to 8% more on M3 to
+# M7, and the kit's values put M2 43% over the extraction and M3 to M7 5 to
+# 21% under it.
+set layer_rc {
+    M2 2.111e-02 1.294e-01
+    M3 3.257e-02 1.770e-01
+    M4 1.952e-02 2.300e-01
+    M5 1.977e-02 1.799e-01
+    M6 1.210e-02 2.221e-01
+    M7 1.260e-02 1.770e-01
+}
+
+# placement estimate, the mean of M2 to M7 weighted by length
+set signal_wire_rc   {2.116e-02 1.865e-01}
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
