@@ -152,6 +152,6 @@ include model/model.mk
 # which run even when sign-off fails so that every figure is written.
 signoff: gds views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(CHECK_OUT)/mie || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(FLOW_DIR) --out $(CHECK_OUT)/mie || status=1; \
 	$(MAKE) own-checks xcheck || status=1; \
 	exit $$status

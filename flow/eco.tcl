@@ -123,13 +123,29 @@ foreach inst $unchanged {
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# Every net on a changed or moved cell loses its wires and is routed again.
+# The kit's Vt flavours of a cell share one layout, so a Vt swap in place
+# keeps its wires.
+proc footprint {master location} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    return [list $base $location]
+}
+
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again.
 set touched [dict create]
+set vt_swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set moved [expr {![dict exists $original $name] || [dict get $original $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-    if {!$moved} {
-        continue
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $original $name]} {
+        set before [dict get $original $name]
+        if {$before eq $now} {
+            continue
+        }
+        if {[footprint {*}$before] eq [footprint {*}$now]} {
+            incr vt_swaps
+            continue
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -176,6 +192,7 @@ set channel [open $report_dir/eco.rpt w]
 puts $channel "Post-route repair of $top_module on OpenRCX parasitics, mode func"
 puts $channel ""
 puts $channel [format "%-28s %12d" "cells added or resized" [llength $changed]]
+puts $channel [format "%-28s %12d" "Vt swaps in place" $vt_swaps]
 puts $channel [format "%-28s %12d" "nets routed again" [dict size $touched]]
 puts $channel [format "%-28s %12d" "detailed route violations" $violations]
 puts $channel [format "%-28s %12s" "hold repair at buffer cap" [expr {$hold_capped ? "yes" : "no"}]]

@@ -7,10 +7,14 @@ include = "signoff/mie.limits.toml"
 design  = "design.json"
 patience = 4
 
+# the flow's build folder, as FLOW_DIR sets it for make
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mie_synth.v"
-odb   = "build/flow/final/mie_final.odb"
-gds   = "build/flow/final/mie_final.gds"
+synth = "$flow/synth/mie_synth.v"
+odb   = "$flow/final/mie_final.odb"
+gds   = "$flow/final/mie_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
