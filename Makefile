@@ -46,7 +46,7 @@ INPUTS_place     := flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flo
 
 SECTIONS_synth     := Synthesis
 SECTIONS_scan      := Scan
-SECTIONS_floorplan := Floorplan
+SECTIONS_floorplan := Floorplan|Power grid
 SECTIONS_pdn       := Power grid
 SECTIONS_place     := Scan|Placement and routing
 

@@ -138,7 +138,10 @@ set tap_distance     25
 
 set rail_width       0.018
 set rail_pitch       0.54
-set strap_m5         {0.12  0.072 5.4  0.300}
+# M5 at a quarter of the M6 pitch, because the tag macros (16.7 um wide) reach the
+# grid only where M5 crosses their M4 supply pins: at 5.4 um they dropped
+# 3.75% in run P13.
+set strap_m5         {0.12  0.072 2.7  0.300}
 set strap_m6         {0.288 0.096 10.8 0.513}
 set strap_m7         {0.544 0.192 21.6 1.000}
 set strap_m8         {1.6   0.8   21.6 2.000}
