@@ -596,7 +596,11 @@ the RTL ties ``scan_out`` low. Each core chain covers one stripe of the long
 axis. It starts on the register nearest its ``scan_in`` pin and ends on the
 register nearest its ``scan_out`` pin. The scan ports then meet their
 functional budgets, and the long links out to the stripe run between
-registers, which have a whole cycle. In the frozen netlist the 24,122 scan
+registers, which have a whole cycle. Once the clock stage has split each
+register clock net into local groups, every chain is reordered to take the
+registers of one group in a row, with the same registers, head and tail.
+Consecutive registers then share a clock net, and hold repair on the shift
+paths is needed only where a chain passes from one group to the next. In the frozen netlist the 24,122 scan
 flops give core chains of 1,596 or 1,597 flops and an APB chain of 180.
 
 10. Sizes and margins

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/scan_common.tcl
 define_slow_fast
 read_db [checkpoint place]
 set db    [ord::get_db]
@@ -161,6 +162,53 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock group
+# ----------------------------------------------------------------------------
+
+# Stitched by location alone, consecutive chain registers mostly hang on
+# different group nets, whose arrivals differ by up to 140 ps at the slow
+# corner, and hold repair then fills the shift paths with buffers. Each
+# chain is reordered to take the registers of one group in a row, with the
+# same registers, head and tail.
+set chain_count [expr {$scan_core_chains + 1}]
+set record {}
+set scan_registers 0
+set changes_before 0
+set changes_after 0
+set changes_least 0
+set length_before 0.0
+set length_after 0.0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set old_order [chain_order $index]
+    set new_order [group_order $old_order]
+    relink_chain $old_order $new_order
+    if {[chain_order $index] ne $new_order} {
+        error "scan chain $index does not follow its new order"
+    }
+
+    incr scan_registers [llength $new_order]
+    incr changes_before [group_changes $old_order]
+    incr changes_after [group_changes $new_order]
+    incr changes_least [expr {[llength [lsort -unique [lmap inst $new_order {clock_net $inst}]]] - 1}]
+    set length_before [expr {$length_before + [link_length $old_order]}]
+    set length_after [expr {$length_after + [link_length $new_order]}]
+    set domain [expr {$index == $scan_apb_chain ? "apb_clk" : "core_clk"}]
+    lappend record [list $index $domain $new_order]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+require_zero [expr {$scan_flops - $scan_registers}] "scan flops are on no chain"
+write_chain_record $record "reordered by clock group before the clock tree"
+puts [format "scan links across clock groups: %d before, %d after, %d at least" \
+    $changes_before $changes_after $changes_least]
+puts [format "scan link length: %.0f um before, %.0f um after" $length_before $length_after]
+
 # The enables now reach every copy of their gate. Repair sees scan_en
 # free, so that the enable tree is mended too.
 estimate_parasitics -placement
@@ -314,6 +362,10 @@ puts $channel ""
 puts $channel [format "%-28s %12d" "clock gates placed" $gates]
 puts $channel [format "%-28s %12d" "clock gates after split" $split_gates]
 puts $channel [format "%-28s %12d" "group buffers" $group_buffers]
+puts $channel [format "%-28s %12d" "scan group changes before" $changes_before]
+puts $channel [format "%-28s %12d" "scan group changes after" $changes_after]
+puts $channel [format "%-28s %12.0f um" "scan link length before" $length_before]
+puts $channel [format "%-28s %12.0f um" "scan link length after" $length_after]
 puts $channel [format "%-28s %12d" "enable repair cells" $enable_cells]
 puts $channel [format "%-28s %12d" "tree buffers" $tree_buffers]
 puts $channel [format "%-28s %12d" "setup repair cells" $setup_cells]

@@ -8,11 +8,6 @@ source flow/scan_common.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc location {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Serpentine order through bands of the given height, so that each link of
 # the chain is short.
 proc serpentine {insts band} {
@@ -228,26 +223,4 @@ foreach tile $scan_enable_tiles {
 # Chain record
 # ----------------------------------------------------------------------------
 
-# Each SDFH stage inverts, so a chain of odd length returns scan_in inverted.
-set channel [open $report_dir/scan_chains.rpt w]
-puts $channel "Scan chains of $top_module, stitched after global placement"
-puts $channel ""
-puts $channel [format "%-6s %-9s %7s %-9s %-50s %-50s" chain clock length inverts first last]
-foreach entry $record {
-    lassign $entry index domain order
-    puts $channel [format "%-6d %-9s %7d %-9s %-50s %-50s" $index $domain [llength $order] \
-        [expr {[llength $order] % 2 ? "yes" : "no"}] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
-}
-close $channel
-
-set channel [open $report_dir/scan_chains.txt w]
-foreach entry $record {
-    lassign $entry index domain order
-    set position 0
-    foreach inst $order {
-        puts $channel "$index $domain $position [$inst getName]"
-        incr position
-    }
-}
-close $channel
+write_chain_record $record "stitched after global placement"
