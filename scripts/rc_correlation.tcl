@@ -103,13 +103,8 @@ proc path_delay {end} {
 }
 
 # ----------------------------------------------------------------------------
-# Global-route estimate
+# OpenRCX
 # ----------------------------------------------------------------------------
-
-# Estimation from guides read back from a file is refused (GRT-0008), so
-# the global route is run afresh, as the route stage runs it.
-global_route -allow_congestion -congestion_iterations $congestion_iterations
-estimate_parasitics -global_routing
 
 set layer_names {}
 foreach layer [$tech getLayers] {
@@ -117,6 +112,50 @@ foreach layer [$tech getLayers] {
         lappend layer_names [$layer getName]
     }
 }
+
+# Unmerged segments keep one resistor for each wire shape, which gives
+# every capacitance its layer.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules -max_res 0 -no_merge_via_res
+
+set extracted_cap [dict create]
+foreach name $layer_names {
+    dict set extracted_cap $name 0.0
+}
+foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    # Each shape is a new object of the interpreter, so it is freed at once.
+    foreach rseg [$net getRSegs] {
+        set shape [$wire getShape [$rseg getShapeId]]
+        if {[$shape isSegment]} {
+            set name [[$shape getTechLayer] getName]
+            dict set extracted_cap $name [expr {[dict get $extracted_cap $name] + [$rseg getTotalCapacitance 0] * 1e-15}]
+        }
+        $shape -delete
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Global-route estimate
+# ----------------------------------------------------------------------------
+
+# Estimation from guides read back from a file is refused (GRT-0008), so
+# the global route is run afresh, as the route stage runs it. The router
+# takes every existing wire as an obstruction, so the signal wires are
+# removed first, in this session only, to give it the tracks that the
+# route stage had.
+foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -allow_congestion -congestion_iterations $congestion_iterations
+estimate_parasitics -global_routing
+
 set estimate_length [dict create]
 set estimate_cap    [dict create]
 foreach name $layer_names {
@@ -157,33 +196,8 @@ foreach end $ends {
 }
 
 # ----------------------------------------------------------------------------
-# OpenRCX
+# Extracted timing
 # ----------------------------------------------------------------------------
-
-# Unmerged segments keep one resistor for each wire shape, which gives
-# every capacitance its layer.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules -max_res 0 -no_merge_via_res
-
-set extracted_cap [dict create]
-foreach name $layer_names {
-    dict set extracted_cap $name 0.0
-}
-foreach net [signal_nets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    # Each shape is a new object of the interpreter, so it is freed at once.
-    foreach rseg [$net getRSegs] {
-        set shape [$wire getShape [$rseg getShapeId]]
-        if {[$shape isSegment]} {
-            set name [[$shape getTechLayer] getName]
-            dict set extracted_cap $name [expr {[dict get $extracted_cap $name] + [$rseg getTotalCapacitance 0] * 1e-15}]
-        }
-        $shape -delete
-    }
-}
 
 # Timing takes the merged extraction that the final stage wrote beside the
 # database, as sign-off extracts. A second extraction in this session
