@@ -170,3 +170,13 @@ each run that decided something follows the table.
      - 0 after detailed routing
      - 19,917 placed
      - p13_route.rst
+   * - P14
+     - 178d106 RTL, 2a0773d flow (make from a clean checkout); tree stage again with eabe83a
+     - clock trees (stopped in global routing)
+     - +2.7 placed, -200.2 after the tree (-196.0 with chains by clock group)
+     - 0 placed, -6.3 after the tree (-5.9)
+     - -64.9 SS, -71.7 FF at the 5% cap (+12.2 SS, +9.2 FF uncapped with chains by clock group)
+     - 13,865 gcells placed (0 iterations)
+     - not run
+     - 19,884 placed
+     - p14_clean_make.rst
