@@ -83,8 +83,23 @@ gate, after resizing about 1,000 cells to a faster Vt and adding 14
 buffers. The worst endpoints in the stage's report, read after hold
 repair and legalisation, are the DRAM read address registers
 (dram_rd_req_addr[17] at -200.2 ps, then bits 16, 18 and 11), so about
-130 ps were lost between setup repair and the report. Which of hold
-repair and legalisation lost it has not been traced.
+130 ps were lost between setup repair and the report.
+
+The path to dram_rd_req_addr[17] was read on the tree database of run P14
+with placement parasitics (-220.9 ps). Hold repair put three HB4xp67 hold
+buffers on it, and the last one drives a 13.3 fF wire to the register's D
+pin with a 310 ps slew and a 290 ps delay. Legalisation after hold repair
+moved cells by up to 25.9 um, so the buffer no longer stands beside the
+pin it was inserted for. The three buffers add about 500 ps to a path
+from walk.state.
+
+.. code-block:: text
+
+     1    1.0   39.8   92.0 1430.2 ^ hold10983/Y (HB4xp67_ASAP7_75t_R)
+     1    1.3   43.5  116.0 1571.9 v hold10984/Y (HB4xp67_ASAP7_75t_R)
+     1   14.5  185.9   92.0 1664.0 ^ walk.cell28783/Y (OAI22x1_ASAP7_75t_L)
+     1   13.3  309.6  289.9 1953.9 ^ hold10985/Y (HB4xp67_ASAP7_75t_R)
+                            -220.9   slack (VIOLATED)
 
 4. Not run
 ==========
