@@ -52,14 +52,21 @@ foreach pattern $dont_use_cells {
 read_slang --keep-hierarchy --ignore-assertions --top $top_module {*}$rtl_files
 hierarchy -check -top $top_module
 
+# Arrays become flops here, one word per RTL element, and state machines keep
+# their RTL encoding. Yosys would otherwise widen the words, absorb address
+# registers into read ports and recode states, and those flops would lose the
+# names and indices of the RTL registers that the rtl check pairs them with.
+yosys proc
+memory -nowiden -nordff
+
 # Keep the large units as modules while mapping, so that the report counts
 # them. Wrappers and small units are flattened into their parents.
-synth -top $top_module -run :fine
+synth -top $top_module -nofsm -run :fine
 foreach box [tee -q -s result.string select -list-mod =A:blackbox] {
     rtlil::set_attr -mod -uint $box gate_cost_equivalent 1
 }
 keep_hierarchy -min_cost $keep_module_cost
-synth -top $top_module -flatten -run coarse:fine
+synth -top $top_module -flatten -nofsm -run coarse:fine
 
 # ----------------------------------------------------------------------------
 # Mapping
@@ -79,7 +86,7 @@ opt -purge
 # Flops take the name of the register bit they drive, so that later
 # equivalence and scan reports match the RTL.
 splitnets
-yosys rename -wire
+yosys rename -wire t:*DFF*
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
@@ -125,6 +132,11 @@ setattr -mod -unset keep_hierarchy
 flatten
 hierarchy -top $top_module
 opt_clean -purge
+
+# The kit's flops have a QN output only, so an RTL name on that net is the
+# name of an inverted signal (tag_lookup.columns, for one). Names on these
+# nets are hidden, so that every flop is known by its instance name alone.
+yosys rename -hide t:DFF* {%co:+[QN]} t:DFF* %d
 
 # Constants are tied once flat, so that a constant output of a kept unit
 # needs no buffer, and every load gets a tie cell of its own.
