@@ -960,8 +960,10 @@ review, section 2.
   by up to 120 ps at the slow corner after the tree, because a copy's
   enable is checked at its clock pin, which is reached earlier than the
   registers behind it (run P13).
-* Hold. Hold repair after the tree stops at its buffer cap with 34 ps left,
-  mostly on the scan inputs into the first register of each chain.
+* Hold. With the chains reordered by clock group, hold is met after the
+  tree (run P15). The routed database of run P13, which had no ECO stage,
+  misses hold by 79 ps at the slow corner from scan_in[1] into the first
+  register of its chain.
 * Size. The frozen netlist has 118,143 cells against the planned 50,000 and
   the ceiling of 100,000 in the limits. The tag status array and the walk
   are three to five times their planned size.

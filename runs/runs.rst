@@ -180,3 +180,13 @@ each run that decided something follows the table.
      - not run
      - 19,884 placed
      - p14_clean_make.rst
+   * - P15
+     - 178d106 RTL, be5af4f flow (make from a clean checkout), 0fc2f9b from routing
+     - global route (detailed routing stopped for memory, then started again)
+     - -28.6 placed, -130.2 after the tree
+     - -0.49 placed, -9.0 after the tree
+     - +11.0 SS, +7.3 FF after the tree (3,923 buffers, no cap)
+     - 0 after the tree (12 iterations)
+     - not yet
+     - 20,038 placed
+     - p15_make.rst
