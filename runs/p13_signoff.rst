@@ -48,10 +48,14 @@ parasitics. The table gives each check's verdict.
                          clock slew 69.7 ps at TT against 60 ps
    constrained  pass      reset ports timed by set_max_delay alone
    sdc          pass
+   routing      pass
+   goals        open      21 nodes per kcycle against 250
+   record       fail      runs/signoff.csv has no row (run without --record)
    ===========  ========  ==================================================
 
-The routing, levels, goals and record checks had not reported when this
-record was written. Rows marked open are listed in signoff/pending. The structure check passed
+The run took 5 hours 30 minutes at two jobs and ended in SIGNOFF FAIL, with
+21 checks passed. Rows marked open are listed in signoff/pending. Power
+on the workload run is 143.8 mW. The structure check passed
 on the same netlist once the upper 64 pad bits and the six line-offset
 address bits were listed under ``[[allow]]`` with their reasons.
 
@@ -181,5 +185,7 @@ run on such a netlist.
 
 The ECO stage has not completed on any routed database, so the final
 stage, GDS and views of run P13 are from the routed database without it.
+The own post-CTS against sign-off check on run P13 gives -158.6 ps
+(-119.9 ps after the tree, -278.5 ps signed off) against 40 ps.
 The runs/signoff.csv record was not written, since the run was made
 without --record.

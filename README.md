@@ -47,7 +47,7 @@ routing when these figures were written.
 | Static IR drop | 3% per rail | 3.75% on VDD at the tag macros, VSS passes (open) | signoff on run P13, 2a0773d |
 | DRC, LVS | clean | pass on 188 of the 938 windows that the check draws (97,615 markers in 17 rules that stock blocks also break, not judged); LVS pass (metal traced to pins; no ASAP7 deck) | signoff on run P13, 2a0773d |
 | Layer RC correlation | 10% per layer, 5% on 200 paths | layers within 3.4% with the fitted values (fitted on this database); 35 of 200 paths over, worst +21.8% (open) | own check of d70a138 on run P13 |
-| Post-CTS WNS against signed-off WNS | 40 ps | not computed: it needs the sign-off run's report, which had not been written (open) | own check on run P13, 0fc2f9b |
+| Post-CTS WNS against signed-off WNS | 40 ps | -119.9 ps post-CTS against -278.5 ps signed off, -158.6 ps on the same endpoints, with no ECO (open) | own check on run P13, 0fc2f9b |
 | Scan shift, final netlist | 16 of 16 chains | 16 of 16 (and 16 of 16 on the reordered tree database of run P14) | own check on runs P13 and P14 |
 
 ## State
@@ -68,11 +68,11 @@ record: the whole sign-off ran on it in both modes and at both corners.
 It passes lock, size, design, structure (since 1cf9f65), equiv,
 crossings, bench, grid, coverage, power, placement, gatesim, LVS,
 parasitics, corners, macros, DRC, mutants, exceptions, constraints and
-SDC; its routing, levels, goals and record checks had not reported when
-these figures were written. It fails rtl (register matching against the RTL), ir
+SDC and routing (21 checks, power 143.8 mW on the workload). It fails rtl (register matching against the RTL), ir
 (3.75% on VDD), clocks (port skew 69 ps against 59 ps, clock slew 70 ps
 against 60 ps at TT), electrical (slew, with no ECO) and slack (-278.5 ps
-setup, -79.2 ps hold at SS, with no ECO). Every miss stands in
+setup, -79.2 ps hold at SS, with no ECO), goals (node rate) and record
+(no row in runs/signoff.csv yet). Every miss stands in
 signoff/pending with its figure (runs/p13_signoff.rst).
 
 Run P14 was the first `make signoff` from a clean checkout, which ran
