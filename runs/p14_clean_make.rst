@@ -101,6 +101,13 @@ from walk.state.
      1   13.3  309.6  289.9 1953.9 ^ hold10985/Y (HB4xp67_ASAP7_75t_R)
                             -220.9   slack (VIOLATED)
 
+A trial on the tree database of run P14, with the fitted layer RC of
+0abcfb5 and placement parasitics, ran repair_design after the hold
+repair: setup at SS went from -220.9 ps to -137.7 ps (TNS -7.68 ns to
+-6.15 ns), and hold stayed at -70.1 ps. Its following setup repair was
+stopped to free memory for run P15's routing, so the flow does not yet
+contain this step.
+
 4. Not run
 ==========
 

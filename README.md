@@ -32,7 +32,7 @@ routing when these figures were written.
 | Hit latency | <= 7 cycles | 7 | bench test=workload, 178d106 |
 | Node rate (verified or written back) | >= 250 per kcycle | 21 (open) | bench test=workload, 178d106 |
 | Streaming misses, lookups and nodes | informative | 74 and 19 per kcycle (open, S1) | bench test=stream, 178d106 |
-| Cells, synthesised | 100,000 planned ceiling | 118,143 (open) | runs P13 to P15, 178d106 |
+| Cells, synthesised | 100,000 planned ceiling | 118,143 (open); 118,187 with the synthesis that keeps register names | runs P13 to P15, 178d106; CI at 51e43b4 |
 | Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -28.6 ps (+2.7 ps in run P14 with the kit's layer RC) | run P15, be5af4f |
 | Starting utilisation | 53% | 52.9% at the floorplan, 54.8% placed | run P15, be5af4f |
 | SLVT share | <= 28% of instances | 0% placed, 0.8% after the clock tree | run P15, be5af4f |
