@@ -177,8 +177,12 @@ In the netlist of run P13, 6,117 of 24,122 flops had names that are not
 RTL register bits. Synthesis now maps arrays before widening, keeps state
 encodings, names only flops by their register and hides names on QN nets
 (51e43b4): 1,177 flops then carry an alias of the same polarity, and none
-an inverted one, for 44 more cells (118,187). The rtl check has not yet
-run on such a netlist.
+an inverted one, for 44 more cells (118,187). ``signoff run --only rtl``
+on the scan-stage database of that synthesis, with the final database
+taken from it, paired every register and passed all its items; 72 of
+77,528 compare points rest on 20,000 random cycles (dram_rd_req_tag[4]
+and others), and its only failure was the pending row of the P13 miss,
+under which nothing failed. No routed run has been built with it yet.
 
 6. Not run
 ==========

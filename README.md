@@ -89,8 +89,9 @@ half the buffers, runs/p14_clean_make.rst); layer RC of M2 to M7 fitted
 to OpenRCX, M5 supply straps at 2.7 um for the tag macros' drop, the ECO
 route without layer adjustments, the RC check's global route on an
 unrouted copy, and synthesis that keeps the RTL's register names
-(runs/p13_signoff.rst). The last one, the straps and the synthesis change
-have not yet been through a run.
+(runs/p13_signoff.rst). The straps and the synthesis change have not yet
+been through a routed run; the rtl check passes on the scan-stage netlist
+of the new synthesis.
 
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
