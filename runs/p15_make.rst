@@ -69,7 +69,9 @@ in its second pass:
 
 Make was started again in the same checkout and resumed at the routing
 stage, and its detailed routing was held until the sign-off and CI runs
-beside it had ended.
+beside it had ended. The second detailed routing repeated the first
+exactly: 81,610 violations after its first pass, which took 38.5 minutes
+at 12 threads and 26.7 GB.
 
 4. Not run
 ==========
