@@ -71,7 +71,9 @@ Make was started again in the same checkout and resumed at the routing
 stage, and its detailed routing was held until the sign-off and CI runs
 beside it had ended. The second detailed routing repeated the first
 exactly: 81,610 violations after its first pass, which took 38.5 minutes
-at 12 threads and 26.7 GB.
+at 12 threads and 26.7 GB, and 24,046 after the second, about 30 minutes
+later. Its third pass had run for more than 20 minutes when this record
+was last written.
 
 4. Not run
 ==========
