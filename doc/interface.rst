@@ -146,9 +146,12 @@ returns ELIDED with counter 0.
 
 ``fe_req_ready`` is driven from a register and does not depend on
 ``fe_req_valid`` in the same cycle. It is low while the engine is not running
-(``fe_link_up`` low), while either the south or the east port is down, and in
-cycles that the engine books for its own use. The front end may hold a
-request with ``fe_req_valid`` high for any number of cycles.
+(``fe_link_up`` low), from the third cycle in which the south or the east
+port is down until after that port is up again, and in cycles that the engine
+books for its own use. A request accepted in the first two cycles of a port
+drop is served in the normal way, and a miss among them waits until the port
+is up. The front end may hold a request with ``fe_req_valid`` high for any
+number of cycles.
 
 Two requests to one line complete in the order in which they were accepted,
 and the second sees the effect of the first. Responses to different lines may

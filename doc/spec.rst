@@ -261,7 +261,8 @@ fill beats are written at most once every two cycles.
 ``fe_req_ready`` is driven from a register and decides one cycle ahead. It
 is low in the next cycle when any of the conditions below holds:
 
-* the engine is not running, or the south or east port is down,
+* the engine is not running, or the south or east port was down in the
+  cycle before, since the port state comes from the port's own register,
 * the node banks book a cycle,
 * the walk is granted a slot for that cycle,
 * fewer than two response credits would remain free (section 4.5),

@@ -2282,6 +2282,35 @@ module mie_tb;
     end
   endtask
 
+  // Drops the south port for the given cycles. The port state reaches the
+  // ready register through a register of its own, so fe_req_ready is
+  // checked from the third cycle down.
+  task automatic south_drop(int length, bit offered);
+    bit down;
+    int down_cycles;
+
+    // write beat waiting
+    @(negedge core_clk);
+    for (int waited = 0; offered && waited < 2000; waited++) begin
+      if (dram_wr_valid && !dram_wr_ready) begin
+        break;
+      end
+      @(negedge core_clk);
+    end
+
+    u_dram.peer_enable = 1'b0;
+    down_cycles = 0;
+    repeat (length) begin
+      @(negedge core_clk);
+      down = !(dram_link_up && dram_peer_up);
+      down_cycles = down ? down_cycles + 1 : 0;
+      if (down_cycles >= 3 && fe_req_ready) begin
+        bench_error("fe_req_ready high in the third cycle of a south port drop");
+      end
+    end
+    u_dram.peer_enable = 1'b1;
+  endtask
+
   task automatic test_links();
     int port;
     bring_up();
@@ -2316,6 +2345,19 @@ module mie_tb;
       u_dram.peer_enable = 1'b1;
       u_aes.peer_enable = 1'b1;
     end
+
+    // Drops of 1 to 4 cycles, with a write outstanding or a beat waiting
+    for (int round = 0; round < 16; round++) begin
+      u_dram.write_ready_percent = 20 + $urandom_range(60);
+      wait_cycles(100 + $urandom_range(400));
+      if (round / 4 % 2 == 0) begin
+        wait_outstanding(1);
+        south_drop(1 + round % 4, 1'b0);
+      end else begin
+        south_drop(1 + round % 4, 1'b1);
+      end
+    end
+    u_dram.write_ready_percent = 80;
     wait_cycles(1000);
     traffic_on = 1'b0;
     wait_quiet();
