@@ -973,14 +973,17 @@ review, section 2.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port
-  budgets count from. After the tree the worst paths run from fe_rsp_ready
+  budgets count from. After the tree the worst paths ran from fe_rsp_ready
   and dram_wr_ready into the gates of the response queue and the DRAM
-  write register, through hold buffers at the port, and miss by 78 to
-  197 ps at the slow corner (trial T2 and run P17). The response queue's
-  entry enables include the bypass test and so depend on fe_rsp_ready.
-* Hold. Hold is met after the tree (runs P16 and P17). The routed database
-  of run P13, which had no ECO stage, misses hold by 79 ps at the slow
-  corner from scan_in[1] into the first register of its chain.
+  write register, through hold buffers at the port, and missed by 78 to
+  197 ps at the slow corner (trial T2 and run P17). With the response
+  queue change the tree stage of run P20 met setup (+10.7 ps), and the
+  worst routed paths are inside the block (the gather of the bank mux, the
+  writeback counters and the tag lookup's child counts).
+* Hold. Hold is met after the tree (runs P16, P17 and P20). After the ECO
+  stage of run P20 it misses by 26.7 ps at the fast corner on 6
+  endpoints, the five reported all scan inputs (SI pins), and by 7.1 ps
+  at the typical corner on 3.
 * Size. The frozen netlist has 118,143 cells against the planned 50,000 and
   the ceiling of 100,000 in the limits. The tag status array and the walk
   are three to five times their planned size.

@@ -192,7 +192,7 @@ each run that decided something follows the table.
      - p15_make.rst
    * - P16
      - 178d106 RTL, 93b328e flow (make from a clean checkout) to routing, 5eb284c with the ECO scripts of a08a249 and then 8b3b9d5
-     - ECO stage (the second ECO routing diverged and was stopped; the third, which routes the whole design again, was in detailed routing at landing)
+     - ECO stage (the second ECO routing diverged and was stopped; the third, which routes the whole design again, ended with its session at 42,622 violations in its second pass)
      - +1.7 placed, -165.4 after the tree, -215.5 at global route
      - 0 placed, -5.2 after the tree, -43.9 at global route
      - +19.1 SS, +9.7 FF after the tree (4,032 buffers), -58.3 SS, -81.3 FF at global route
@@ -230,3 +230,33 @@ each run that decided something follows the table.
      - not run
      - 20,546 placed
      - p16_make.rst
+   * - P20
+     - d90ab88 RTL, fd93f4b flow (make signoff from a clean checkout, 12 threads)
+     - sign-off (ECO stage completed, every signal net routed again)
+     - -0.4 placed, +10.7 after the tree, -153.9 at global route, -218.1 routed, -206.5 after the ECO stage
+     - -0.0035 placed, 0 after the tree, -9.9 at global route, -60.5 routed, -19.0 after the ECO stage
+     - +16.2 SS, +9.9 FF after the tree (2,886 buffers), +11.9 SS, -26.7 FF after the ECO stage
+     - 0 (10 iterations)
+     - 0 after the route stage (9 passes) and after the ECO stage (12 passes)
+     - 19,894 placed
+     - p20_make.rst
+   * - T3
+     - 7bacf14 with a registered DRAM ready (not committed), 3 threads
+     - clock trees
+     - -1.0 placed, -93.1 after the tree
+     - -1.5 after the tree
+     - +11.1 SS, +10.0 FF after the tree (3,633 buffers)
+     - not run
+     - not run
+     - 19,877 placed
+     - p20_make.rst
+   * - T4
+     - 7bacf14 (RTL of d90ab88), 3 threads
+     - clock trees
+     - +1.0 placed, +2.6 after the tree
+     - 0 after the tree
+     - +12.8 SS, +10.0 FF after the tree (4,310 buffers)
+     - not run
+     - not run
+     - 19,939 placed
+     - p20_make.rst

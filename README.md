@@ -10,7 +10,7 @@ block is hardened once in ASAP7 and placed once per channel. This repository
 holds its RTL, testbench, protocol models, constraints and Yosys/OpenROAD
 flow.
 
-![Routed layout, run P16](runs/images/p16_route.png)
+![Final layout, run P20](runs/images/p20_final.png)
 
 The block is not signed off. The RTL is frozen at commit 178d106, with one
 later change for a timing report (the response queue's entry load enable,
@@ -23,103 +23,91 @@ section 10.1). The floorplan stage keeps that outline.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that gave it. Every run is on
-RTL 178d106. Run P16 is `make signoff` from a clean checkout of 93b328e
-on a new machine (routed, then its ECO stage from 5eb284c with the ECO
-retry of a08a249); runs P17 and P18 went to global route only, and trial
-T2 ran the tree stage alone (runs/p16_make.rst).
+measured figure, with the run and commit that gave it. Run P20 is
+`make signoff THREADS=12 RECORD=1` from a clean checkout of fd93f4b (RTL
+of d90ab88), which built every stage, the ECO stage included, and ran the
+whole sign-off and the project's own checks (runs/p20_make.rst). Bench
+figures are from the RTL of d90ab88, which gives the same figures as
+178d106.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 983 | bench test=workload, 178d106 |
-| Hit latency | <= 7 cycles | 7 | bench test=workload, 178d106 |
-| Node rate (verified or written back) | >= 250 per kcycle | 21 (open) | bench test=workload, 178d106 |
-| Streaming misses, lookups and nodes | informative | 74 and 19 per kcycle (open, S1) | bench test=stream, 178d106 |
-| Cells, synthesised | 100,000 planned ceiling | 118,187 (open) | runs P16 and P17, 93b328e and 8f6431c |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | +1.7 ps (-1.6 ps on the frozen outline, run P17) | run P16, 93b328e |
-| Starting utilisation | 53% | 52.88% on the frozen outline, 54.7% placed | run P17, 8f6431c |
-| SLVT share | <= 28% of instances | 0% placed, 0.6% after the clock tree (1.6% in run P17) | run P16, 93b328e |
-| Coverage, lines and branches | >= 90% | pass (signoff coverage) | signoff on run P13, 2a0773d |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, 178d106 |
-| Hold after the clock tree, SS and FF | | +19.1 ps and +9.7 ps, 4,032 hold buffers, no cap (+13.6 and +9.7 ps in run P17) | run P16, 93b328e |
-| Setup after the clock tree, SS | | -165.4 ps (-78.4 ps in trial T2 and -197.3 ps in run P17 with the second repair round) | run P16, 93b328e; T2 and P17, 29e7283 and 8f6431c |
-| core_clk spread at the registers, SS | | 164 ps (511 to 675 ps); 111 ps in trial T2, 190 ps in run P17 | run P16, 93b328e |
-| Register clock slew at the tree, SS (own reading) | 60 ps at TT in sign-off | 95.6 ps with groups of 24 in 60 um; 70 to 75 ps with groups of 16 in 40 um (trial T2) | run P16, 93b328e; T2, 29e7283 |
-| Global-route overflow | none before detailed routing | none after 13 congestion iterations | runs P16 and P17 |
-| Detailed routing | no violation | 0 violations after 7 passes (45.6 minutes at 12 threads) | run P16, 93b328e |
-| Signed-off WNS, SS, func | >= 0 | -278.5 ps setup, -79.2 ps hold (open; no ECO) | signoff on run P13, 2a0773d |
-| Static IR drop | 3% per rail | 3.75% on VDD at the tag macros, VSS passes (open) | signoff on run P13, 2a0773d |
-| DRC, LVS | clean | pass on 188 of the 938 windows that the check draws (97,615 markers in 17 rules that stock blocks also break, not judged); LVS pass (metal traced to pins; no ASAP7 deck) | signoff on run P13, 2a0773d |
-| Layer RC correlation | 10% per layer, 5% on 200 paths | layers within 3.4% with the fitted values (fitted on this database); 35 of 200 paths over, worst +21.8% (open) | own check of d70a138 on run P13 |
-| Post-CTS WNS against signed-off WNS | 40 ps | -119.9 ps post-CTS against -278.5 ps signed off, -158.6 ps on the same endpoints, with no ECO (open) | own check on run P13, 0fc2f9b |
-| Scan shift, final netlist | 16 of 16 chains | 16 of 16 (and 16 of 16 on the reordered tree database of run P14) | own check on runs P13 and P14 |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 983 | signoff bench, run P20, fd93f4b |
+| Hit latency | <= 7 cycles | 7 | signoff bench, run P20, fd93f4b |
+| Node rate (verified or written back) | >= 250 per kcycle | 21 (open) | signoff bench, run P20, fd93f4b |
+| Streaming misses, lookups and nodes | informative | 74 and 19 per kcycle (open, S1) | signoff bench, run P20, fd93f4b |
+| Cells, synthesised | 100,000 planned ceiling | 118,195 (open) | run P20, fd93f4b |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -0.4 ps | run P20, fd93f4b |
+| Starting utilisation | 53% | 52.88% on the frozen outline, 54.7% placed | run P20, fd93f4b |
+| SLVT share | <= 28% of instances | 0% placed, 1.1% after the tree, 1.8% final (own check; utilisation 56.6% final) | own check on run P20, fd93f4b |
+| Coverage, lines and branches | >= 90% | pass (signoff coverage) | signoff on run P20, fd93f4b |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff on run P20, fd93f4b |
+| Setup and hold after the clock tree, SS (hold also FF) | | +10.7 ps setup, +16.2 and +9.9 ps hold, 2,886 + 1,154 repair cells | run P20, fd93f4b |
+| core_clk spread at the registers, SS | | 78 ps (526 to 604 ps); 104 and 148 ps in trials T3 and T4 at three threads | run P20, fd93f4b |
+| Global-route overflow | none before detailed routing | none after 10 congestion iterations | run P20, fd93f4b |
+| Detailed routing | no violation | 0 after 9 passes in the route stage (47.5 minutes) and 12 in the ECO stage (82 minutes), 12 threads | run P20, fd93f4b |
+| Signed-off WNS, SS, func | >= 0 | -206.5 ps setup (737 endpoints), hold -26.7 ps at FF and -7.1 ps at TT (open) | signoff on run P20, fd93f4b |
+| Slew and capacitance | Liberty limits | 694 slew misses at SS (worst 0.774 ns against 0.32 ns), 1 capacitance miss (open) | signoff on run P20, fd93f4b |
+| Static IR drop | 3% per rail | 3.07% (21.5 mV) on VDD at the tag macros, VSS passes (open) | signoff on run P20, fd93f4b |
+| DRC, LVS | clean | pass on 188 of the 938 windows that the check draws (144,505 markers in 17 rules that stock blocks also break, not judged); LVS pass (metal traced to pins; no ASAP7 deck) | signoff on run P20, fd93f4b |
+| Clock slew and port skew | 60 ps at TT, 5% of the period | not reported when this table was written (the sign-off of run P20 was in its last checks); run P13: port skew 69.4 ps against 58.8 ps, clock slew 69.7 ps at TT against 60 ps | signoff on run P20, fd93f4b |
+| Layer RC correlation | 10% per layer, 5% on 200 paths | M2 to M4 and M6 within 5.8%, M5 -15.3% and M7 -15.6% (open); 18 of 200 paths over 5%, worst 33.5% (open) | own check on run P20, fd93f4b |
+| Post-CTS WNS against signed-off WNS | 40 ps | not run yet on run P20 (the check reads the sign-off's report, which was still being written); run P13 without the ECO stage: -158.6 ps on the same endpoints (open) | own check on run P20, fd93f4b |
+| Scan shift, final netlist | 16 of 16 chains | 16 of 16 chains, 1,850 bits each | own check on run P20, fd93f4b |
 
 ## State
 
 Closed: the interface and design specifications (doc/), two Murphi models
 of the walk, path table, writeback and lookup pipeline that pass, the full
-RTL at size with two hash lanes, frozen at 178d106 with one later change, a self-checking
-testbench of twelve runs written from the specification, coverage above
-90% and mutants above their bars in CI, synthesis with clock gates, scan
-flops and 16 chains, and the floorplan, power grid, placement, clock tree,
-routing, ECO, final, GDS and hand-off view stages driven by make. The
-clock-domain crossings are listed, and the unread inputs (the upper half
-of each pad and the line offset of each request) are allowed with their
-reasons.
+RTL at size with two hash lanes, frozen at 178d106 with one later change,
+a self-checking testbench of twelve runs written from the specification,
+coverage above 90% and mutants above their bars in CI, synthesis with
+clock gates, scan flops and 16 chains, and the floorplan, power grid,
+placement, clock tree, routing, ECO, final, GDS and hand-off view stages
+driven by make. The clock-domain crossings are listed, and the unread
+inputs (the upper half of each pad and the line offset of each request)
+are allowed with their reasons.
 
-Run P13, built by running the stage scripts, is the routed database of
-record: the whole sign-off ran on it in both modes and at both corners.
-It passes lock, size, design, structure (since 1cf9f65), equiv,
-crossings, bench, grid, coverage, power, placement, gatesim, LVS,
-parasitics, corners, macros, DRC, mutants, exceptions, constraints and
-SDC and routing (21 checks, power 143.8 mW on the workload). It fails rtl (register matching against the RTL), ir
-(3.75% on VDD), clocks (port skew 69 ps against 59 ps, clock slew 70 ps
-against 60 ps at TT), electrical (slew, with no ECO) and slack (-278.5 ps
-setup, -79.2 ps hold at SS, with no ECO), goals (node rate) and record
-(no row in runs/signoff.csv yet). Every miss stands in
-signoff/pending with its figure (runs/p13_signoff.rst).
+`make signoff` has built every stage from a clean checkout (run P20,
+fd93f4b, 12 threads): synthesis to placement 14 minutes, the tree
+stage 43, routing 55 (clean after nine passes), the ECO stage 121 (every
+signal net routed again, clean after twelve passes), final, GDS and views
+22, then the whole sign-off in both modes at the three corners and the
+project's own checks. When this was written, the sign-off had passed lock,
+design, size, structure, bench, coverage, equiv, crossings, mutants,
+gatesim, placement, power, LVS, DRC, grid, parasitics and corners, had
+failed ir, electrical and slack, and was still running its last checks
+(clocks, constraints, exceptions, SDC, routing, macros, goals and record),
+so runs/signoff.csv has no row yet. Every miss stands in signoff/pending
+with its figure (runs/p20_make.rst). The rtl check now passes on the
+routed netlist, so its pending row is gone.
 
-Run P14 was the first `make signoff` from a clean checkout, and run P15
-was ended by the end of its session in detailed routing. Run P16 is the
-first run of every stage from a clean checkout on a new machine, at 12
-threads: synthesis, scan, floorplan, power grid and placement took 15
-minutes, the tree stage 12 and routing 65 (45.6 of them detailed routing,
-clean after seven passes, peak 28.7 GB). Its ECO stage repaired setup on
-the route stage's extraction from -232.9 to -44.4 ps and hold at both
-corners, then stopped twice in detailed routing on scan enable pins that
-lost their access points (DRT-1231). With a retry that clears the failing
-pin's net its routing went on, but among the old wires it did not
-converge (194,675, 104,864 and 205,848 violations after its first three
-passes) and was stopped. The ECO stage was started again with the
-whole-design reroute below, whose detailed routing was in its first pass
-and converging like the route stage's when this work landed, so
-`make signoff` has still not been shown to complete and no sign-off ran
-on run P16 (runs/p16_make.rst).
+The tree stage met setup at the slow corner for the first time (+10.7 ps,
+hold +16.2 and +9.9 ps), but the routed design read -218.1 ps on the
+route stage's extraction. The ECO stage repaired that to -10.9 ps in its
+own view, and the extraction of its result reads -206.5 ps, because every
+repair command of the stage had no parasitics for the nets that it split
+or created and used wire load models (EST-0027). The worst paths run
+through the bank mux's gather cells, which drive 40 fF across the macro
+row. Giving the ECO repair global-route parasitics from a fresh global
+route is the next change. Reading the route stage's guide file instead
+gave +100.9 ps against -153.9 ps at the global route, with routes missing
+to over 1,000 pins (EST-0026), and is not usable.
 
-Changes of this round, each with its run record (runs/p16_make.rst): the
-frozen outline is kept by the floorplan stage; register groups of the tree
-are at most 16 within 40 um (clock slew at SS from 95.6 to about 72 ps),
-and a second round of slew, setup and hold repair follows the first hold
-repair (-165.4 to -78.4 ps in trial T2); slack at global route is written
-before detailed routing; the ECO stage repairs hold, setup and hold again,
-clears the nets of pins that lose their access points and of the same
-pins beside new cells, and above 1,000 changed nets routes the whole
-design again on the global routes; `make signoff` passes its thread count
-to sign-off and `RECORD=1` writes runs/signoff.csv; and the response
-queue's tail entry loads on every result, so that fe_rsp_ready no longer
-reaches the entries' load enables (the first RTL change since the freeze,
-with make test and make xcheck passing and the same bench figures). The
-last two ECO changes have not yet completed on a routed database.
+Changes of this round: the bench drops the south port for 1 to 4 cycles
+in test=links, and the interface specification gives the latency of
+fe_req_ready after a port drop (two cycles), which a check from the
+second cycle had shown on 7 of 40 seeds (7bacf14). A registered ready
+for the DRAM write and read request registers was tried (trial T3) and
+not taken, since one tree-stage run at three threads cannot separate it
+from the spread of the tree (runs/p20_make.rst).
 
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
-the planned ceiling, setup after the tree (the worst paths run from
-fe_rsp_ready and dram_wr_ready into clock gate enables of the response
-queue and the DRAM write queue, and the tree reaches the south band near x
-= 350 um late), the ECO stage, which has not yet completed on a routed
-database, IR drop with the new straps, clock slew and port skew at
-sign-off, the RC path correlation, the rtl check on a routed netlist, and
-the record row.
+the planned ceiling, signed-off setup and hold, slew and capacitance
+after the ECO stage, IR drop on VDD (3.07%), clock slew and port skew, the RC
+layer and path correlation, post-CTS against signed-off WNS, the goals
+check and the record row.
 
 Known weaknesses: the bench does not fail when the path table's bypass of
 an entry written in the cycle of a leaf query is removed (only a stream run
