@@ -205,7 +205,9 @@ extraction would touch fewer nets and route them among the old wires.
 The final stage read the ECO database and reported the same slack as the
 ECO stage's extraction (-206.5 ps setup at SS, -26.7 ps hold at FF). The
 final stage, GDS and the hand-off views took 22 minutes. The sign-off ran
-at 12 jobs on the final database and GDS. Its checks went as below.
+at 12 jobs on the final database and GDS and took 3 hours 2 minutes,
+most of it in the timing audits of each mode (43 minutes each, one
+thread). Its checks went as below. Power on the workload is 146.0 mW.
 
 .. code-block:: text
 
@@ -233,7 +235,22 @@ at 12 jobs on the final database and GDS. Its checks went as below.
    corners      pass
    slack        open   setup -206.5 ps SS (737 endpoints), hold -26.7 ps
                        FF (6), -7.1 ps TT (3)
+   exceptions   pass
+   constrained  pass
+   clocks       fail   only the stale pending row (removed): clock slew
+                       and port skew pass
+   sdc          pass
+   macros       pass
+   routing      pass
+   goals        open   21 nodes per kcycle against 250
+   record       fail   only the stale pending row (removed): 18 figures
+                       written to runs/signoff.csv
    antenna      n/a    the kit has no antenna rules
+   levels       n/a
+   faults       n/a
+
+   SIGNOFF FAIL mie (not signed off): 22 passed; failed: rtl, clocks,
+   record; open: ir, slack, electrical, goals
 
 The rtl check matched every register of the routed netlist to the RTL
 (72 of 77,528 compare points rest on 20,000 random cycles), so its only
@@ -244,11 +261,12 @@ ECO repair left driving about 40 fF (section 4).
 
 The project's own checks ran on the final database by hand, with the
 make targets' scripts and a build folder of their own, while the sign-off
-was in its last checks:
+was in its last checks (make ran them again after it):
 
 .. code-block:: text
 
    scan_shift               16 of 16 chains shift          16 of 16         PASS
+   cts_signoff_wns_ps       -171.0 (10.7 against -160.3)   max 40.0         FAIL
    rc_layer_cap_pct         -15.61 (M7)                    max 10.0         FAIL
    rc_path_delay_pct        33.54 (18 of 200 over)         max 5.0          FAIL
    utilisation_pct          56.6                           53 at floorplan  REPORT
@@ -256,8 +274,11 @@ was in its last checks:
 
 Per layer, the global-route estimate is within 6% of OpenRCX on M2, M3,
 M4 and M6, and 15.3% and 15.6% low on M5 and M7, with the layer RC that
-was fitted on run P13. The post-CTS comparison reads the sign-off's
-report and had not run.
+was fitted on run P13. Post-CTS WNS (+10.7 ps) and the signed-off WNS on
+the same 1,000 endpoints (-160.3 ps) are 171.0 ps apart, and 570 of the
+endpoints differ by more than 40 ps. Most of the gap is the loss from the
+tree stage to the routed design (-218.1 ps on the route stage's
+extraction), which the ECO stage did not recover (section 4).
 
 6. Not run or not checked
 =========================

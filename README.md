@@ -50,9 +50,9 @@ figures are from the RTL of d90ab88, which gives the same figures as
 | Slew and capacitance | Liberty limits | 694 slew misses at SS (worst 0.774 ns against 0.32 ns), 1 capacitance miss (open) | signoff on run P20, fd93f4b |
 | Static IR drop | 3% per rail | 3.07% (21.5 mV) on VDD at the tag macros, VSS passes (open) | signoff on run P20, fd93f4b |
 | DRC, LVS | clean | pass on 188 of the 938 windows that the check draws (144,505 markers in 17 rules that stock blocks also break, not judged); LVS pass (metal traced to pins; no ASAP7 deck) | signoff on run P20, fd93f4b |
-| Clock slew and port skew | 60 ps at TT, 5% of the period | not reported when this table was written (the sign-off of run P20 was in its last checks); run P13: port skew 69.4 ps against 58.8 ps, clock slew 69.7 ps at TT against 60 ps | signoff on run P20, fd93f4b |
+| Clock slew and port skew | 60 ps at TT, 5% of the period | pass (signoff clocks, both modes, three corners) | signoff on run P20, fd93f4b |
 | Layer RC correlation | 10% per layer, 5% on 200 paths | M2 to M4 and M6 within 5.8%, M5 -15.3% and M7 -15.6% (open); 18 of 200 paths over 5%, worst 33.5% (open) | own check on run P20, fd93f4b |
-| Post-CTS WNS against signed-off WNS | 40 ps | not run yet on run P20 (the check reads the sign-off's report, which was still being written); run P13 without the ECO stage: -158.6 ps on the same endpoints (open) | own check on run P20, fd93f4b |
+| Post-CTS WNS against signed-off WNS | 40 ps | +10.7 ps post-CTS against -160.3 ps signed off on the same 1,000 endpoints, -171.0 ps (open) | own check on run P20, fd93f4b |
 | Scan shift, final netlist | 16 of 16 chains | 16 of 16 chains, 1,850 bits each | own check on run P20, fd93f4b |
 
 ## State
@@ -68,19 +68,23 @@ driven by make. The clock-domain crossings are listed, and the unread
 inputs (the upper half of each pad and the line offset of each request)
 are allowed with their reasons.
 
-`make signoff` has built every stage from a clean checkout (run P20,
-fd93f4b, 12 threads): synthesis to placement 14 minutes, the tree
-stage 43, routing 55 (clean after nine passes), the ECO stage 121 (every
-signal net routed again, clean after twelve passes), final, GDS and views
-22, then the whole sign-off in both modes at the three corners and the
-project's own checks. When this was written, the sign-off had passed lock,
-design, size, structure, bench, coverage, equiv, crossings, mutants,
-gatesim, placement, power, LVS, DRC, grid, parasitics and corners, had
-failed ir, electrical and slack, and was still running its last checks
-(clocks, constraints, exceptions, SDC, routing, macros, goals and record),
-so runs/signoff.csv has no row yet. Every miss stands in signoff/pending
-with its figure (runs/p20_make.rst). The rtl check now passes on the
-routed netlist, so its pending row is gone.
+`make signoff` has run from a clean checkout through the whole sign-off
+(run P20, fd93f4b, 12 threads, about seven hours): synthesis to placement
+14 minutes, the tree stage 43, routing 55 (clean after nine passes), the
+ECO stage 121 (every signal net routed again, clean after twelve passes),
+final, GDS and views 22, and the whole sign-off in both modes at the three
+corners 3 hours 2 minutes. It ended in SIGNOFF FAIL with 22 checks passed.
+It failed ir (3.07% on VDD), electrical (694 slew misses at SS), slack
+(-206.5 ps setup, -26.7 ps hold) and goals (node rate), each under its
+pending row. The rtl, clocks and record checks failed only on their
+pending rows, which nothing failed under any more: the routed netlist
+matches the RTL, clock slew and port skew pass, and runs/signoff.csv holds
+the run's figures. Those three rows are removed. The project's own checks
+were run on the same final database by hand with the make targets'
+scripts, since make ran them only after this record was written: scan
+shift 16 of 16, SLVT 1.8%, RC correlation over on M5, M7 and 18 of 200
+paths, and post-CTS against sign-off -171.0 ps (runs/p20_make.rst). Power
+on the workload is 146.0 mW.
 
 The tree stage met setup at the slow corner for the first time (+10.7 ps,
 hold +16.2 and +9.9 ps), but the routed design read -218.1 ps on the
@@ -105,9 +109,9 @@ from the spread of the tree (runs/p20_make.rst).
 Open, each listed in signoff/pending: the node rate (the walk sequencer is
 serial), the streaming miss rate (review finding S1), the cell count above
 the planned ceiling, signed-off setup and hold, slew and capacitance
-after the ECO stage, IR drop on VDD (3.07%), clock slew and port skew, the RC
-layer and path correlation, post-CTS against signed-off WNS, the goals
-check and the record row.
+after the ECO stage, IR drop on VDD (3.07%), the RC
+layer and path correlation, post-CTS against signed-off WNS, and the
+goals check.
 
 Known weaknesses: the bench does not fail when the path table's bypass of
 an entry written in the cycle of a leaf query is removed (only a stream run
