@@ -231,7 +231,7 @@ No two outstanding pad requests carry the same tag.
 The tree covers the 64 GiB window, 2^30 lines. Level 0 is the root, eight
 56-bit counters held on chip. Level k (1 to 9) holds 8^k nodes in DRAM, and
 level 9 holds the leaves. Node n of level k covers lines
-``n * 8^(9-k)`` to ``(n+1) * 8^(9-k) * 8 - 1``; its parent is node ``n / 8``
+``n * 8^(10-k)`` to ``(n+1) * 8^(10-k) - 1``; its parent is node ``n / 8``
 of level k-1, in which it has counter ``n mod 8``. The child of line index
 ``L`` at level k is node ``L >> (30 - 3k)``.
 
