@@ -35,9 +35,12 @@ all: place
 # ----------------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs changes, not their dates.
-# Each stage sees the kit section of flow/settings.tcl and its own sections.
-settings_sections = awk -v wanted='^(Design and kit|$(1))$$' \
+# Each stage sees the design section of flow/settings.tcl and its own
+# sections, and every stage reads the technology file and its cell lists.
+settings_sections = awk -v wanted='^(Design|$(1))$$' \
     'rule && /^\# [A-Z]/ { name = substr($$0, 3) } { rule = /^\# -+$$/ } name ~ wanted' flow/settings.tcl
+
+KIT_INPUTS := flow/asap7.tcl $(sort $(wildcard flow/cells/*.txt))
 
 INPUTS_synth     := $(RTL_FILES) flow/synth.tcl
 INPUTS_scan      := flow/scan.tcl flow/load.tcl
@@ -53,7 +56,7 @@ SECTIONS_place     := Scan|Placement and routing
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D) $(LOGS)
-	@{ echo $(INPUTS_$*); cat $(INPUTS_$*); $(call settings_sections,$(SECTIONS_$*)); } | md5sum > $@.new
+	@{ echo $(INPUTS_$*) $(KIT_INPUTS); cat $(INPUTS_$*) $(KIT_INPUTS); $(call settings_sections,$(SECTIONS_$*)); } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------

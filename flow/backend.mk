@@ -54,7 +54,7 @@ final: $(FINAL_DB)
 # GDS
 # ----------------------------------------------------------------------------
 
-# Kit files named in flow/settings.tcl, read in place
+# Kit files named in flow/asap7.tcl, read in place
 kit_files = $(shell echo 'source flow/settings.tcl; puts [concat $(1)]' | tclsh)
 
 # The technology file's LEF paths count from the DEF's folder. Written

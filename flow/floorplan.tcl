@@ -68,7 +68,7 @@ initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy] \
     -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
+source $track_script
 
 # ----------------------------------------------------------------------------
 # Data row
@@ -76,7 +76,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Macro origins sit on the M4 track and row grid in y and on the site grid
 # in x, so that every pin is on track in both orientations.
-set y_grid 2.16
+set y_grid $macro_y_grid
 set data_list   [macros_of $data_macro]
 set tag_list    [macros_of $tag_macro]
 set summary_list [macros_of $summary_macro]
@@ -159,7 +159,7 @@ foreach inst [concat $data_list $tag_list $summary_list] {
 tapcell \
     -distance $tap_distance \
     -tapcell_master $tap_cell \
-    -endcap_master $tap_cell \
+    -endcap_master $endcap_cell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
@@ -179,8 +179,8 @@ set spans [dict create \
     left   [list $band_ly [expr {$core_uy - 1.0}]] \
     scan   [list [expr {$core_ly + 1.0}] $south_uy]]
 
-set track_pitch 0.048
-set track_offset 0.012
+set track_pitch $pin_track_pitch
+set track_offset $pin_track_offset
 set pin_length 0.192
 lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
 set strap_span [expr {2 * $strap_width + $strap_spacing + 2 * $track_pitch}]

@@ -16,7 +16,7 @@ proc restrict_cells {} {
     foreach vt $::vt_repair_only {
         lappend ::slvt_cells {*}[get_lib_cells -quiet */*_ASAP7_75t_[dict get $::vt_suffix $vt]]
     }
-    set ::hold_cells [get_lib_cells -quiet */$::hold_buffer_cells]
+    set ::hold_cells [get_lib_cells -quiet [lmap pattern $::hold_buffer_cells {string cat */ $pattern}]]
     set_dont_use [concat $banned $::slvt_cells $::hold_cells]
 }
 
