@@ -21,7 +21,7 @@ SECTIONS_route := Placement and routing|Clock tree|Routing
 SECTIONS_eco   := Placement and routing|Clock tree|Routing
 SECTIONS_final := Clock tree|Routing|Final
 SECTIONS_gds   := Final
-SECTIONS_views := Clock tree|Final
+SECTIONS_views := Floorplan|Final
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -81,10 +81,32 @@ gds: $(FINAL_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# one session a corner, so that neither model takes the other's arcs
+# the corners of view_corners in flow/settings.tcl
+VIEW_CORNERS := slow typical fast
+VIEW_FILES   := mie.gds mie.lef $(foreach corner,$(VIEW_CORNERS),mie_$(corner).lib) \
+                mie.v mie.spef mie_func.sdc mie_shift.sdc
+
+# one OpenROAD session a view, and one at a time (.NOTPARALLEL below),
+# since each takes a few GB
 $(VIEWS_DIR)/mie_%.lib: $(FINAL_DB) $(STAMPS)/views.hash
-	$(call run_stage,VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views_$*)
+	$(call run_stage,VIEW=$* $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views_$*)
 
-$(VIEWS_DIR)/mie.lef: $(VIEWS_DIR)/mie_slow.lib
+$(VIEWS_DIR)/mie.lef: $(FINAL_DB) $(STAMPS)/views.hash
+	$(call run_stage,VIEW=abstract $(OPENROAD) -no_init -no_splash -exit flow/views.tcl,views_abstract)
 
-views: $(VIEWS_DIR)/mie.lef $(VIEWS_DIR)/mie_slow.lib $(VIEWS_DIR)/mie_fast.lib
+# files of the final stage, under their hand-off names
+$(VIEWS_DIR)/mie.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/mie.v $(VIEWS_DIR)/mie.spef: $(VIEWS_DIR)/mie.%: $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/final/mie_final.$* $@
+
+$(VIEWS_DIR)/mie_func.sdc $(VIEWS_DIR)/mie_shift.sdc: $(VIEWS_DIR)/mie_%.sdc: $(FINAL_DB)
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/final/mie_final_$*.sdc $@
+
+.NOTPARALLEL: views
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
