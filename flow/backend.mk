@@ -3,7 +3,7 @@
 # Clock tree, routing, ECO and hand-off targets of mie
 # ============================================================================
 
-.PHONY: cts route eco final gds views
+.PHONY: cts route eco final gds views pin-table
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -110,3 +110,6 @@ $(VIEWS_DIR)/mie_func.sdc $(VIEWS_DIR)/mie_shift.sdc: $(VIEWS_DIR)/mie_%.sdc: $(
 .NOTPARALLEL: views
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
+# pin and supply tables of doc/integration.rst, read from the final database
+pin-table: $(FINAL_DB)
+	$(OPENROAD) -no_init -no_splash -exit scripts/pin_table.tcl
