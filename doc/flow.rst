@@ -14,8 +14,8 @@ The flow hardens a flat block in ASAP7 with Yosys and OpenROAD. Each stage
 is one Tcl script under ``flow/`` that reads the checkpoint of the stage
 before it and writes its own: synthesis, scan swap, floorplan, power grid,
 placement with scan stitching, clock tree, routing, ECO and final, then the
-GDS and the hand-off views. make drives the stages and reruns a stage when
-the content of its inputs changes, not their dates.
+GDS and the hand-off views. GNU make drives the stages and reruns a stage
+when the content of its inputs changes, not their dates.
 
 The settings come in two parts. ``flow/asap7.tcl`` holds what belongs to
 the kit and is the same for every block of the die: kit files, corners,
@@ -24,9 +24,8 @@ rows and tracks, layers, parasitics, and the cell lists under
 stage and sources the technology file. A new block keeps the technology
 file and the cell lists as they are, and brings its own settings file,
 constraints and floorplan script, whose macro row is this block's. Every
-stage hashes the
-technology file and every cell list among its inputs, so a change to the
-kit reruns the whole flow.
+stage hashes the technology file and every cell list among its inputs, so
+a change to the kit reruns the whole flow.
 
 Every stage after synthesis runs on eight threads. Placement, the tree and
 routing repeat exactly only at one thread count, and the tree stage of one
@@ -84,9 +83,9 @@ temperature that their Liberty states.
    ========  =======  ==========  ===========  =============================================
 
 Each corner takes the five cell libraries (AO, INVBUF, OA, SEQ and SIMPLE)
-of every flavour in the release that the slow corner's glob finds, renamed
-from ``_SS_`` to ``_TT_`` or ``_FF_``, so that all three corners use the
-same releases. The newer FF release of SIMPLE RVT (250407) is therefore
+of every flavour in the releases that the slow corner's file pattern
+finds, renamed from ``_SS_`` to ``_TT_`` or ``_FF_``, so that all three
+corners use the same releases. The newer FF release of SIMPLE RVT (250407) is therefore
 not read. The SRAM macros have a typical view only (0.70 V, 25 C), which
 serves every corner with a derate of 10% in place of 5%, so every figure
 that rests on SRAM timing or power is an estimate.
@@ -132,8 +131,8 @@ hold repair have SLVT barred, and setup repair after the tree, at global
 route and in the ECO stage unbars it for its own passes. The placement,
 tree and ECO stages stop if the share is over the limit, and the
 utilisation check reads it again on the final database. The share was
-1.0% after the tree of trial T5 (commit bbaccfd) and 1.8% on the final
-database of run P20 (fd93f4b, ``runs/p20_make.rst``).
+1.8% on the final database of run P20 (fd93f4b, ``runs/p20_make.rst``,
+section 5).
 
 5. Layer RC
 ===========
@@ -158,8 +157,8 @@ the technology file holds and the kit platform's own values beside them.
 Each capacitance is the layer's OpenRCX total divided by its length in a
 fresh global route of the same placement, both taken by the project's
 correlation check on the final database of run P20 (commit fd93f4b, with
-the 2.7 um M5 straps). The table was refitted in commit bbaccfd. The
-table gives the check's figures.
+the 2.7 um M5 straps). The values were refitted in commit bbaccfd from
+the check's figures below.
 
 .. table:: Capacitance fit on run P20's final database
 
@@ -254,11 +253,11 @@ specification derives them in section 10.3.
    adjustments                 0.10 M4, M6,  tree (GRT-0704, 39% of all tracks in use), M2
                                0.20 others   keeps room for pin access, and the others give
                                              up a fifth less than placement assumes
-   Global route, setup         30 ps, every  The worst path of run P20 read 64 ps worse after
-                               endpoint,     extraction than at global route, and the margin
-                               300 passes,   keeps about half of that after the refit
-                               30 an
-                               endpoint
+   Global route, setup         30 ps         The worst path of run P20 read 64 ps worse after
+                                             extraction than at global route, and the margin
+                                             keeps about half of that after the refit. Repair
+                                             takes every endpoint, 300 passes in all and 30
+                                             on one endpoint
    Global route, hold          10 ps         As for the tree, on global-route wires
    ==========================  ============  ===============================================
 
@@ -286,7 +285,30 @@ estimates. Trial T5 met setup at global route (+11.3 ps) with that flow,
 but its detailed routing was stopped for memory, so no extracted figure
 of the current flow exists yet.
 
-7. Correlation record
+7. Hand-off views
+=================
+
+``make views`` writes the views of the final database into the build's
+``views/`` folder, one OpenROAD session at a time. Each Liberty model is
+written by ``write_timing_model`` in a session of its own with only its
+corner's cell Liberty loaded, from ``constraints/mie_views.sdc``, which
+reads the functional constraints without their driving cells, with
+propagated clocks and no source latency. The GDS, netlist, SPEF and the
+SDC of each mode are those of the final and GDS stages.
+
+The abstract is OpenROAD's ``write_abstract_lef`` with its obstructions
+written again by ``flow/views.tcl``, because the tool covers every used
+layer with one rectangle, pins and supply layers included, and a router
+at the top then reaches no pin (DRT-0073). The detailed router reaches a
+block's pin only by a via onto it and a wire on the next layer inside the
+block's edge. M1 to the top signal layer are therefore covered except a
+strip as deep as the pins along each edge with pins, on the pin layer and
+the layers next to it, wherever the block has no metal of its own with the
+layer's spacing. The M8 and M9 straps become pins, and those layers carry
+no obstruction. The same script stops if a signal pin is off its edge or
+layer.
+
+8. Correlation record
 =====================
 
 The correlation figures are kept in ``runs/``. The table of runs
@@ -299,7 +321,7 @@ themselves are ``scripts/rc_correlation.tcl`` and
 ``scripts/cts_vs_signoff.tcl``, which ``make signoff`` runs after the
 sign-off.
 
-8. What was run
+9. What was run
 ===============
 
 The technology file and the cell lists were compared with the settings

@@ -65,8 +65,8 @@ proc edge_of {name} {
     return ""
 }
 
-# Every signal pin must touch its side's edge on that side's layer, since
-# the neighbours' pins are placed against that order.
+# Every signal pin must touch its side's edge on that side's layer, where
+# the neighbours place their own pins facing it.
 set misplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -139,15 +139,21 @@ write_abstract_lef -bloat_occupied_layers $whole_lef
 
 # The tool covers every used layer with one rectangle, the pins and supply
 # layers too, and a router at the top then finds no access to the pins
-# (DRT-0073). The obstructions are written again: M1 to the top signal
-# layer covered, with a notch one track wider than each signal pin on its
-# side, and nothing on the supply layers but their pins.
+# (DRT-0073). It reaches a pin of a block only by a via onto the pin and a
+# wire on the next layer inside the block's edge. The obstructions are
+# therefore written again. M1 to the top signal layer are covered, except
+# a strip as deep as the pins along each edge with pins, on the pin layer
+# and the layers next to it, where the block has no metal of its own. The
+# supply layers get nothing but their pins.
 set dbu     [$block getDbUnitsPerMicron]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set clear   [expr {round($pin_track_pitch * $dbu)}]
 
-# notches of each layer, {side from to depth} in database units
-set notches [dict create]
+# Strip depth and layers of each side, and the span along its side of
+# every pin, one track wider each way, by net.
+set depth  [dict create]
+set strips [dict create]
+set own    [dict create]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -155,50 +161,140 @@ foreach bterm [$block getBTerms] {
     set side [edge_of [$bterm getName]]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
             if {$side in {top bottom}} {
-                dict lappend notches $layer [list $side [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}] [$box getDY]]
+                set deep [$box getDY]
+                set span [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $clear}]]
             } else {
-                dict lappend notches $layer [list $side [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}] [$box getDX]]
+                set deep [$box getDX]
+                set span [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]]
+            }
+            dict set depth $side [expr {max($deep, [dict exists $depth $side] ? [dict get $depth $side] : 0)}]
+            dict set own [[$bterm getNet] getName] [list $side {*}$span]
+            set level [[$box getTechLayer] getRoutingLevel]
+            foreach step {-1 0 1} {
+                dict set strips $side [[$tech findRoutingLayer [expr {$level + $step}]] getName] 1
             }
         }
     }
 }
 
-# Cover of one layer: the die less a strip along every side with notches,
-# and that strip less its notches.
+# Cells stand in the core, so every strip must lie outside it.
+set core [$block getCoreArea]
+dict for {side deep} $depth {
+    set margin [switch -- $side {
+        left   {expr {[$core xMin] - [$die xMin]}}
+        right  {expr {[$die xMax] - [$core xMax]}}
+        bottom {expr {[$core yMin] - [$die yMin]}}
+        top    {expr {[$die yMax] - [$core yMax]}}
+    }]
+    if {$deep > $margin} {
+        error "pins on the $side edge reach into the core"
+    }
+}
+
+# Spans of each strip, {side layer}, that the block's own metal takes, with
+# the layer's spacing. A wire of a pin's net within that pin's span takes
+# nothing, since the top's wire to that pin is of the same net.
+set taken [dict create]
+proc take {net_name layer x0 y0 x1 y1} {
+    lassign $::die_box die_x0 die_y0 die_x1 die_y1
+    dict for {side deep} $::depth {
+        if {![dict exists $::strips $side $layer]} {
+            continue
+        }
+        switch -- $side {
+            left   {set inside [expr {$x0 < $die_x0 + $deep}]; set from $y0; set to $y1}
+            right  {set inside [expr {$x1 > $die_x1 - $deep}]; set from $y0; set to $y1}
+            bottom {set inside [expr {$y0 < $die_y0 + $deep}]; set from $x0; set to $x1}
+            top    {set inside [expr {$y1 > $die_y1 - $deep}]; set from $x0; set to $x1}
+        }
+        if {!$inside} {
+            continue
+        }
+        if {[dict exists $::own $net_name]} {
+            lassign [dict get $::own $net_name] own_side own_from own_to
+            if {$own_side eq $side && $from >= $own_from && $to <= $own_to} {
+                continue
+            }
+        }
+        set space [[$::tech findLayer $layer] getSpacing]
+        dict lappend ::taken [list $side $layer] [list [expr {$from - $space}] [expr {$to + $space}]]
+    }
+}
+
+# A via takes its box on both of its layers.
+proc via_layers {via} {
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+set path_itr   [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set net_name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set layers [expr {[$shape isVia] ? [via_layers [$shape getTechVia]] : [[$path_shape cget -layer] getName]}]
+                foreach layer $layers {
+                    take $net_name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                set layers [[$sbox getTechLayer] getName]
+            } elseif {[$sbox getTechVia] ne "NULL"} {
+                set layers [via_layers [$sbox getTechVia]]
+            } else {
+                set layers [via_layers [$sbox getBlockVia]]
+            }
+            foreach layer $layers {
+                take $net_name $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+            }
+        }
+    }
+}
+
+# Cover of one layer: the die less its strips, and each strip where it is
+# taken. The corners stay covered.
 proc cover {layer} {
     lassign $::die_box x0 y0 x1 y1
-    set sides [dict create]
-    if {[dict exists $::notches $layer]} {
-        foreach notch [dict get $::notches $layer] {
-            lassign $notch side from to depth
-            dict lappend sides $side [list $from $to]
-            set deepest($side) [expr {max($depth, [info exists deepest($side)] ? $deepest($side) : 0)}]
-        }
-    }
     set inner [list $x0 $y0 $x1 $y1]
+    set rects {}
     foreach {side index sign} {left 0 1 bottom 1 1 right 2 -1 top 3 -1} {
-        if {[dict exists $sides $side]} {
-            lset inner $index [expr {[lindex $inner $index] + $sign * $deepest($side)}]
+        if {![dict exists $::strips $side $layer]} {
+            continue
         }
-    }
-    set rects [list $inner]
-    dict for {side spans} $sides {
+        set deep [dict get $::depth $side]
+        lset inner $index [expr {[lindex $inner $index] + $sign * $deep}]
         set along [expr {$side in {top bottom} ? [list $x0 $x1] : [list $y0 $y1]}]
-        set start [lindex $along 0]
+        lassign $along first last
+        set spans [list [list $first [expr {$first + $deep}]] [list [expr {$last - $deep}] $last]]
+        if {[dict exists $::taken [list $side $layer]]} {
+            lappend spans {*}[dict get $::taken [list $side $layer]]
+        }
+        set merged {}
         foreach span [lsort -integer -index 0 $spans] {
             lassign $span from to
-            if {$from > $start} {
-                lappend rects [strip $side $start $from $deepest($side)]
+            set from [expr {max($from, $first)}]
+            set to   [expr {min($to, $last)}]
+            if {[llength $merged] && $from <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max($to, [lindex $merged end 1])}]
+            } else {
+                lappend merged [list $from $to]
             }
-            set start [expr {max($start, $to)}]
         }
-        if {$start < [lindex $along 1]} {
-            lappend rects [strip $side $start [lindex $along 1] $deepest($side)]
+        foreach span $merged {
+            lappend rects [strip $side {*}$span $deep]
         }
     }
-    return $rects
+    return [linsert $rects 0 $inner]
 }
 
 proc strip {side from to depth} {
