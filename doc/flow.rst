@@ -306,7 +306,10 @@ strip as deep as the pins along each edge with pins, on the pin layer and
 the layers next to it, wherever the block has no metal of its own with the
 layer's spacing. The M8 and M9 straps become pins, and those layers carry
 no obstruction. The same script stops if a signal pin is off its edge or
-layer.
+layer. The route stage sets no routing blockage along the pin edges, so
+the block's own wires can take those strips. On run P20 they did beside
+57 of the 1,124 pins, which the top then cannot reach (integration notes,
+section 2). Blockages along the pin edges in the route stage are open.
 
 8. Correlation record
 =====================
@@ -330,7 +333,9 @@ kept its value, and the synthesis, scan, floorplan and power grid stages
 gave the same cell statistics, instances, placements, pins, power grid
 and connectivity before and after. Only Yosys's internal net names
 differed, as they also do between two runs of one commit. Placement and
-the later stages were not run with the new files. The typical corner is
+the later stages were not run with the new files. ``make views`` ran on a
+copy of run P20's final database. Its slow and fast models equal those
+that P20 wrote, and its GDS equals P20's (strmcmp). The typical corner is
 new in the flow and is used only by the hand-off model so far. No second
 routed run of the current flow exists to judge the layer RC on, and the
 post-CTS figure rests on run P20 alone.
