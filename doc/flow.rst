@@ -30,7 +30,7 @@ a change to the kit reruns the whole flow.
 Every stage after synthesis runs on eight threads. Placement, the tree and
 routing repeat exactly only at one thread count, and the tree stage of one
 netlist moved by up to 100 ps of setup between three and twelve threads
-(runs P20, T3 and T4, ``runs/p20_make.rst``).
+(runs P20, T3 and T4, record of run P20, section 3).
 
 2. Technology set-up
 ====================
@@ -131,7 +131,7 @@ hold repair have SLVT barred, and setup repair after the tree, at global
 route and in the ECO stage unbars it for its own passes. The placement,
 tree and ECO stages stop if the share is over the limit, and the
 utilisation check reads it again on the final database. The share was
-1.8% on the final database of run P20 (fd93f4b, ``runs/p20_make.rst``,
+1.8% on the final database of run P20 (fd93f4b, record of run P20,
 section 5).
 
 5. Layer RC
@@ -175,7 +175,7 @@ the check's figures below.
 
 Each resistance is that of the routed wires of run P13 (commit 631d3f5),
 scaled from routed to global-route length: R = R routed x routed length /
-global length, from the table of ``runs/p13_signoff.rst``, section 3. For
+global length, from the table in the record of run P13, section 3. For
 M2 that is 29.7 x 390,745 / 550,058 = 21.1 ohm/um. Detailed routing puts
 29% less wire on M2 than the global route does, which is why the kit's M2
 value reads 43% high. The correlation does not judge resistance per layer.
@@ -211,7 +211,8 @@ whole design again, and trial R1 (0.212 and 0.179 fF per um of global
 route on M5). A fit over the current grid on one routed run of the current
 flow, judged on a second, is still to be made. Of the 34 paths, 18 are
 gather paths of the bank mux, on which the check's fresh global route
-detours through the macro row (``runs/t5_route_repair.rst``, section 3).
+detours through the macro row (record of trials R1, E1 and T5, section
+3).
 
 6. Stage margins
 ================
@@ -314,15 +315,15 @@ section 2). Blockages along the pin edges in the route stage are open.
 8. Correlation record
 =====================
 
-The correlation figures are kept in ``runs/``. The table of runs
-(``runs/runs.rst``) has a column of post-CTS against extracted WNS. The
-first layer fit and its judgement are in ``runs/p13_signoff.rst``, section
-3, the post-CTS figure of run P20 and its own checks in
-``runs/p20_make.rst``, section 5, and the refit with its judgement on
-trial R1 in ``runs/t5_route_repair.rst``, sections 1 and 3. The checks
-themselves are ``scripts/rc_correlation.tcl`` and
-``scripts/cts_vs_signoff.tcl``, which ``make signoff`` runs after the
-sign-off.
+The correlation figures are kept with the run records under ``runs/``.
+The table of flow runs has a column of post-CTS against extracted WNS.
+The first layer fit and its judgement are in the record of run P13 (whole
+sign-off, ECO trial and correlation), section 3, the post-CTS figure of
+run P20 and its own checks in the record of run P20, section 5, and the
+refit with its judgement on trial R1 in the record of trials R1, E1 and
+T5, sections 1 and 3. The checks themselves are
+``scripts/rc_correlation.tcl`` and ``scripts/cts_vs_signoff.tcl``, which
+``make signoff`` runs after the sign-off.
 
 9. What was run
 ===============
