@@ -280,6 +280,29 @@ endpoints differ by more than 40 ps. Most of the gap is the loss from the
 tree stage to the routed design (-218.1 ps on the route stage's
 extraction), which the ECO stage did not recover (section 4).
 
+The flow datasheet and the integration notes quote the figures below from
+this run's reports. The correlation check's per-layer table gave the
+global-route length and the OpenRCX total of each layer, from which the
+layer RC of bbaccfd was fitted (capacitance per um is the total over the
+length).
+
+.. code-block:: text
+
+   layer  length (um)   OpenRCX (pF)
+   M2     579,056.2     78.455
+   M3     436,097.0     81.904
+   M4     513,295.9    116.286
+   M5     169,899.9     36.089
+   M6     436,569.7     95.488
+   M7      64,672.2     13.564
+
+The clocks check gave the mean core_clk arrival at the 1,394 port
+registers as 582.8, 455.8 and 384.3 ps at SS, TT and FF, with a spread
+of 46.3, 35.6 and 31.0 ps; apb_clk reached its 117 port registers at
+152.8, 112.1 and 90.2 ps with 14.9, 11.5 and 9.7 ps. The scan report gave
+chains of 1,593 or 1,594 bits in the core domain and 180 bits in the APB
+domain. Of the 146.0 mW on the workload, the SRAM macros took 128.4 mW.
+
 6. Not run or not checked
 =========================
 
