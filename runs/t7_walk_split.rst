@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. t7_walk_split.rst
+.. Trial T7, the walk pipeline with its decision split, placed
+.. ===========================================================================
+
+==============================================
+Trial T7: walk pipeline with the decision split
+==============================================
+
+1. Run
+======
+
+Trial T7 synthesised and placed the walk pipeline RTL after the decision
+split (commit 9abd5b2 of the walk work, merged to main as the RTL of this
+record) on the flow of commit 3963b1d, at eight threads, with ``make place
+image`` from a copy of the sources in a build folder of its own. It took
+46 minutes, with a peak of 8.9 GB.
+
+The split moves the walk's choices into a decide stage at edge 6, which
+reads only registers that the copy stage loads at edge 5, and writes the
+walk's tables from registers at edge 7 (design specification, sections
+5.2 and 10.2). On the synthesised netlist at SS, with no wires, the walk's
+worst endpoint rose from -687 ps to +162 ps and the netlist met timing
+(WNS 0, the tag lookup worst at +29 ps).
+
+2. Placement
+============
+
+The table compares T7 with trial T6 (the walk pipeline before the split)
+and trial T5 (the frozen netlist), all in the frozen outline of 661.50 x
+132.30 um.
+
+.. code-block:: text
+
+   figure                          T5 (frozen)     T6 (5936aef)    T7 (split)
+   cells after synthesis           118,195         194,158         198,621
+   starting utilisation            52.9%           64.8%           65.6%
+   cells after placement           125,308         207,900         212,095
+   placed utilisation              54.7%           68.3%           68.9%
+   setup WNS, SS, ideal clocks     -12.9 ps        -1,367.1 ps     -431.2 ps
+   setup TNS                       -0.36 ns        -13,793 ns      -3,758 ns
+   route overflow, estimate        7,856           392,567         412,994
+
+Placement's repair took the slow corner from -1,295.4 ps to -431.2 ps.
+Of the endpoints that still fail, 8,521 are in the tag lookup and 4,407
+in the walk; the frontend (228), hash unit (464), node banks (174), path
+table (51) and top (63) fail by 160 to 330 ps, although each had 170 to
+460 ps to spare at synthesis. The worst path families, read from the
+legalised database with placement parasitics:
+
+.. code-block:: text
+
+   count   worst (ps)  family
+    3,781  -430.8      tag_lookup.op_sets -> tag_lookup.child_n[set][bit]
+    1,637  -387.4      tag_lookup.op_sets -> tag_lookup.count_n[set][bit]
+    2,048  -421.8      tag_lookup.op_sets -> dirty_n, used_n, valid_n, reserved_n
+        1  -431.2      tag_lookup.s0_set -> tag_lookup.summary0.macro/we_in
+      411  -401.4      tag_lookup.tags[*].sram.macro/rd_out -> tag_lookup.count_n
+      384  -423.7      walk.d_node -> walk.node[walk][bit]
+      512  -401.4      walk.d_node -> walk.partner[walk][bit]
+       53  -422.3      walk.pick -> walk.slot_op
+       46  -407.5      node_banks.s3 -> walk.state
+
+The tag lookup's walk operation reads its set's row of status and child
+bits through a 128-way AND-OR tree and writes the new row back into the
+flops of that set in the same cycle, and the worst path from the lookup's
+set number reaches a summary macro's write enable through a 128-way read
+and five wire buffers in series (about 230 ps of wire). The walk's write
+stage fans each decided field out to the 16 walk contexts. Both meet
+timing without wires, and both lose about 400 ps to the distances of a
+placement at 69% in which the design's estimate of global routing
+overflows 50 times more than the frozen netlist's did.
+
+3. Diagnosis
+============
+
+The decision split removed the walk's logic-depth problem: T7 misses by
+431 ps where T6 missed by 1,367 ps, and the walk's failures no longer
+lead. What remains is size. The walk pipeline netlist has 198,621 cells
+against 118,195 for the frozen netlist and the corrected estimate of about
+130,000, with the walk at 56,795 cells (7,516 um2) and the tag lookup at
+49,112 (8,467 um2), and the frozen outline keeps the die of the freeze.
+The overflow estimate is 35,422 in the north band, where the tag lookup,
+the frontend and the hash unit stand, and 15,879 vertically in the data
+row's channels, which the walk in the south band and the tag lookup in
+the north band cross. Placement spreads the logic of every unit over
+longer distances, and paths that had several hundred ps to spare at
+synthesis now fail.
+
+Two changes follow from the record. The tag lookup's read-modify-write
+of its status arrays must be split over two cycles with forwarding, so
+that no cycle both reads through the 128-way tree and writes the 128 sets,
+and its macro enables must come from registers. The size of the walk pipeline and of
+the tag lookup's child bits must come down towards the estimate, which
+is a change to the plan (16 walk contexts, a child bit per cached child
+for the descents' hint) and needs its own review.
+
+4. Not run or not checked
+=========================
+
+T7 stopped after placement. Its placed database was not checked with
+``signoff run --early`` or the floorplan check, and no clock tree or
+routing was run on it. The overflow figures are those of the placement
+stage's global-route estimate with no congestion iterations, not of the
+route stage.
