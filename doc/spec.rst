@@ -62,8 +62,8 @@ The RTL has one module per file. The table lists the units and their jobs.
    mie_walk_descent      Descent of one busy way: child probes, bumps,
                          nested nodes, writeback queries of the children
    mie_walk              Walk contexts, slot choice and issue register,
-                         decision stage, set locks and node owners, victim
-                         choice and descent, root counters, DRAM read and
+                         decide and write stages, set locks and node
+                         owners, victim choice and descent, root counters, DRAM read and
                          pad request choice, pad request register, bank
                          write request register, hash job staging, answers
                          of parked reads
@@ -461,20 +461,62 @@ its slot leaves or it is not ready. The descent goes first in the choice. The wa
    =======  =============================================  ============================================
 
 The walk registers the tags, status and summary word of its slot at edge 2
-and carries them beside the slot, registers the counter that it needs from
-the centre register at edge 6, and decides in the next cycle. One decision
-stage serves all walks. In each cycle it takes the result of the walk slot
-leaving stage 5, or else one walk event (a hash result, the end of a fill,
-or a wake). The event is chosen a cycle ahead from the registered walk
-states and is decided if its walk still waits then, and an event decided
-in one cycle is left out of the next choice. An event that has waited
-eight cycles holds back the next slot, so that a cycle without a slot
-result reaches the decision stage for it. Every change of walk state, every way operation, lock and owner
-is made there, one at a time, so decisions are ordered as a single
-sequencer would order them. A walk can be chosen for its next slot in the
-second cycle after its decision and is loaded into the issue register in
-the third, so one step of one walk takes eleven cycles, and other walks
-fill the cycles between.
+and carries them beside the slot. Each decision is taken in two stages,
+which the table below gives. The decide stage works on the slot while it is
+in stage 5 and registers, at edge 6, everything that follows from the set
+that the slot read and from its walk's own registers. The write stage, in
+the next cycle, combines these with the answers registered at the same edge
+(the parent counter from the centre register, the writeback buffer's answer
+and the owner compare) and with the tables that decisions change, takes the
+decision and writes it at edge 7. One write stage serves all walks. In each
+cycle it takes the result of the walk slot that left stage 5, or else one
+walk event (a hash result, the end of a fill, or a wake), which needs no
+decide stage. The event is chosen a cycle ahead from the registered walk
+states and is decided if its walk still waits then, and an event decided in
+one cycle is left out of the next choice. An event that has waited eight
+cycles holds back the next slot, so that a cycle without a slot result
+reaches the write stage for it. Every change of walk state, every way
+operation, lock and owner is made in the write stage, one at a time, so
+decisions are ordered as a single sequencer would order them. A walk can be
+chosen for its next slot in the second cycle after its write stage and is
+loaded into the issue register in the third, so one step of one walk takes
+eleven cycles, and other walks fill the cycles between.
+
+.. table:: Walk decision stages
+
+   ======  ===========  ======================================================
+   Stage   Edge         Registered result
+   ======  ===========  ======================================================
+   Decide  6            The walk's registers (level, node, request line, mode,
+                        pin, victim). Free ways, victim ways and busy ways of
+                        the set, the victim way with its tag, level and dirty
+                        bit, the way to reserve with its partner tag, the way
+                        to descend with its tag and child bits, whether that
+                        way's subtree meets a running descent or holds the
+                        pin of a descent's walk, and whether the node lies in
+                        a running descent's subtree
+   Write   7            Walk state, way operation, release of the lock,
+                        owner, waiters, start, end or resumption of a
+                        descent, copy and level-5 instantiation, flags,
+                        failure report, writeback counter, fetch and pad
+                        flags, root counters
+   ======  ===========  ======================================================
+
+The decide stage reads the walk's registers one cycle before the write
+stage. A walk has at most one slot in flight, and a walk that waits for an
+event has none, so the walk in the decide stage is never the walk in the
+write stage, and its registers do not change between the two stages. The
+decide stage also reads the descent table (which way each running descent
+empties, its target and the pin of its walk) one cycle early. When the
+write stage of that cycle starts or ends a descent, the decide stage's way
+classes and subtree compares are stale, so a find that would reserve a way,
+evict, start or resume a descent or wait for a way is sent again instead,
+under the lock that it holds. Everything else that decisions change is read
+by the write stage itself. The owner compare is registered at edge 6 and
+the write stage adds the owner set or ended by the decision of the cycle
+before (section 5.3). The waiters of an owner, the copy and level-5 state, the
+level-1 and level-2 flags, the root counters and the state of the walk's
+own descent are read from their registers in the write stage.
 
 A walk first probes upwards from level 8 with find slots that read no
 parent, until one meets its node valid and pins it. It then handles each
@@ -545,7 +587,7 @@ in n - 1 slots, and any other leaf in n slots (review finding S1).
 
 Walks run side by side, so each guarantee that a serial sequencer gave is
 kept by an interlock on the set or node of every step in flight. Each is
-kept in the decision stage, where decisions are made one at a time, or at
+kept in the write stage, where decisions are made one at a time, or at
 edge 2 of a slot, where the pipeline orders slots and lookups. The table
 lists them.
 
@@ -998,35 +1040,43 @@ head beat is always in entry 0. Without these registers a path ran from the
 beat head through the walk's bank write choice into the status flops of all
 512 ways in one cycle.
 
-Every walk decision is taken from registers. The decision stage reads the
-tags, status and summary word registered at edge 2 and carried with the
-slot, the parent counter registered at edge 6, the writeback buffer's answer
-to a query made at edge 5, and the owner compare, the flags and the root
-counters, each from a register. Its results (walk state, way operation,
-locks, owners and the slot to ask for) are registered, the choice of the
-next slot is registered as a candidate, so the issue register loads from a
-registered walk index and a check that the candidate can still go on, and
-the issue register
-feeds the front end's slot register, so no path runs from one slot's result
-into the SRAMs or the status flops of another in the same cycle. The checks
-of find, evict, bump and drop slots at edge 2 use the registered stage-1
-status and the tag compare that every lookup makes at that edge, and their
-status change joins the row write that a lookup makes anyway. The one
-exception is the check of an evict slot in stage 0, which enables the tag
-write at edge 1. It runs from the tag SRAM output of the slot in stage 1
-through that slot's compare to the write enable of the tag macros, about
-240 ps of SRAM output, a 32-bit compare and three gates, which leaves about
-half of the SRAM-to-SRAM cycle. The writeback
-buffer's half-node multiplexer takes its select from a register and drives a
-register that serves both the DRAM beats and the copies, and its signing
-job leaves through a multiplexer on a registered entry select. The bank-row
-paths are derived below.
+Every walk decision is taken from registers, in the two stages of section
+5.2. The decide stage runs from the stage-5 register, the tags, status and
+summary carried from edge 2, the walk's registers and the descent table,
+through the walk multiplexer, the on-path compare, the way classes, the
+victim and descent choices and the subtree compares, to registers at edge
+6. The write stage reads those registers, the parent counter registered at
+edge 6, the writeback buffer's answer to a query made at edge 5, the owner
+compare registered at edge 6, the flags and the root counters, and runs
+through the decision order to the walk registers, the way operation
+register and the descent units. A subtree compare is made for each of the
+four ways against each running descent, so no compare waits for the choice
+of the way to descend. The choice of the next slot is registered as a
+candidate, so the issue register loads from a registered walk index and a
+check that the candidate can still go on, and the issue register feeds the
+front end's slot register, so no path runs from one slot's result into the
+SRAMs or the status flops of another in the same cycle. The checks of find,
+evict, bump and drop slots at edge 2 use the registered stage-1 status and
+the tag compare that every lookup makes at that edge, and their status
+change joins the row write that a lookup makes anyway. The one exception is
+the check of an evict slot in stage 0, which enables the tag write at edge
+1. It runs from the tag SRAM output of the slot in stage 1 through that
+slot's compare to the write enable of the tag macros, about 240 ps of SRAM
+output, a 32-bit compare and three gates, which leaves about half of the
+SRAM-to-SRAM cycle. The writeback buffer's half-node multiplexer takes its
+select from a register and drives a register that serves both the DRAM
+beats and the copies, and its signing job leaves through a multiplexer on a
+registered entry select. The bank-row paths are derived below.
 
-The decision logic itself does not fit one stage yet. In the synthesised
-netlist of commit caeb56d (slow corner, no wires) the decision stage takes
-about 1.8 ns from the slot's registers and from the registered choice of a
-waiting event, against the 1,176 ps period (section 12).
+A descent asks the writeback buffer about the child that it probes next. Every
+level offset of the node address is a multiple of 8, so the address of a
+child is the address of its first sibling with the child number in the low
+three bits, and the adder works only on the registered node of the descent,
+beside the choice of the child.
 
+Every walk path must leave 150 ps of the flop-to-flop budget for wires in
+the synthesised netlist, because placement spreads the walk along the south
+band of the die.
 
 10.3 Flow margins
 -----------------
@@ -1451,11 +1501,9 @@ review, section 2.
   candidate registers (commit 778e603) the worst slack was -1,167 ps on
   4,082 endpoints. Two synthesis runs of nearly the same RTL gave -685 and
   -738 ps, so the figure moves by about 50 ps between runs. Meeting 850 MHz
-  needs the decision split into a decide stage and a write stage, with the
-  walk decided in one cycle kept out of the next and the owner, lock,
-  waiter and descent tables forwarded; this is not built, and the node rate
-  of section 10.9 is a count per cycle at a clock the walk does not yet
-  reach.
+  needs the decision split into a decide stage and a write stage, which
+  section 5.2 now specifies. Until its netlist is measured, the node rate of
+  section 10.9 is a count per cycle at a clock the walk does not yet reach.
 * Size. The synthesised netlist of the walk pipeline has 195,048 cells
   (195,094 at commit caeb56d, walk 53,452, writeback 19,502, tag lookup
   48,626), against 118,143 in the frozen netlist and the corrected estimate
