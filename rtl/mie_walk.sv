@@ -300,7 +300,6 @@ module mie_walk
   // Decision registers
   stage_t       d_slot;
   logic         d_valid;
-  logic [127:0] d_tags;
   logic [31:0]  d_status;
   logic [31:0]  d_children;
   logic [63:0]  d_summary;
@@ -348,7 +347,6 @@ module mie_walk
 
   always_ff @(posedge clk) begin
     d_slot         <= s5;
-    d_tags         <= carry_tags[5];
     d_status       <= carry_status[5];
     d_children     <= carry_children[5];
     d_summary      <= carry_summary[5];
@@ -581,7 +579,8 @@ module mie_walk
   logic        cand_valid;
   logic        cand_keep;
 
-  assign cand_keep = state[pick] == W_DESCEND;
+  assign cand_keep = (desc_active[0] && !desc_finishing[0] && (desc_walk[0] == pick))
+                  || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick));
 
   always_comb begin
     offer = ready;
@@ -996,6 +995,8 @@ module mie_walk
   logic [WALKS-1:0] event_offer;
   logic             event_cand_valid;
   logic             event_go;
+  logic [WALKS-1:0] event_choice_hot;
+  logic [WALKS-1:0] event_hot;
 
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
@@ -1016,6 +1017,9 @@ module mie_walk
         event_choice = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      event_choice_hot[i] = event_choice == 4'(i);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1025,48 +1029,106 @@ module mie_walk
       event_cand_valid <= event_choice_valid;
     end
     event_pick <= event_choice;
+    event_hot  <= event_choice_hot;
   end
 
   assign event_go = event_cand_valid && event_want[event_pick];
 
   logic        dec;
+  logic        walk_dec;
   logic [3:0]  dw;
   logic        slot_result;
 
   assign slot_result = d_valid;
   assign dec         = d_valid || event_go;
+  assign walk_dec    = dec && !(d_valid && (d_slot.id[7:4] != SLOT_WALK));
+
+  // Descent of the deciding walk, and of the walk of a descent slot's result
+  logic dw_own;
+  logic dw_engine;
+  logic result_engine;
+
+  assign dw_own        = (desc_active[0] && (desc_walk[0] == dw)) || (desc_active[1] && (desc_walk[1] == dw));
+  assign dw_engine     = desc_active[1] && (desc_walk[1] == dw);
+  assign result_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
   assign dw          = d_valid ? d_slot.id[3:0] : event_pick;
 
-  // Context of the deciding walk
-  logic [3:0]  c_level;
-  logic [26:0] c_node;
-  logic [29:0] c_line;
-  logic        c_write;
-  logic [1:0]  c_mode;
-  logic        c_pin;
-  logic [6:0]  c_pin_set;
-  logic [1:0]  c_pin_way;
-  logic [6:0]  c_node_set;
-  logic [1:0]  c_node_way;
+  // --------------------------------------------------------------------------
+  // Decide stage
+  // --------------------------------------------------------------------------
 
-  assign c_level    = level[dw];
-  assign c_node     = node[dw];
-  assign c_line     = entry_line[dw];
-  assign c_write    = entry_write[dw];
-  assign c_mode     = mode[dw];
-  assign c_pin      = pin_valid[dw];
-  assign c_pin_set  = pin_set[dw];
-  assign c_pin_way  = pin_way[dw];
-  assign c_node_set = node_set[dw];
-  assign c_node_way = node_way[dw];
+  // Works on the walk slot in stage 5 and registers at edge 6. Its walk has
+  // no other slot in flight, so the walk registers read here still hold in
+  // the write stage. The descent table is read a cycle early, and a find
+  // whose outcome depends on it is sent again when the write stage of this
+  // cycle starts or ends a descent.
+  logic [WALKS-1:0] slot_hot;
 
-  // Way classes of the set read by the slot
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      slot_hot[i] = s5.id[3:0] == 4'(i);
+    end
+  end
+
+  // Walk registers of the slot's walk
+  logic [3:0]  slot_level;
+  logic [26:0] slot_node;
+  logic [29:0] slot_line;
+  logic        slot_write;
+  logic [1:0]  slot_mode;
+  logic        slot_pin;
+  logic [6:0]  slot_pin_set;
+  logic [1:0]  slot_pin_way;
+  logic [6:0]  slot_node_set;
+  logic [1:0]  slot_node_way;
+  logic [3:0]  slot_victim_level;
+  logic [26:0] slot_victim_node;
+  logic        slot_victim_dirty;
+  logic [2:0]  slot_victim_entry;
+
+  always_comb begin
+    slot_level        = '0;
+    slot_node         = '0;
+    slot_line         = '0;
+    slot_write        = 1'b0;
+    slot_mode         = '0;
+    slot_pin          = 1'b0;
+    slot_pin_set      = '0;
+    slot_pin_way      = '0;
+    slot_node_set     = '0;
+    slot_node_way     = '0;
+    slot_victim_level = '0;
+    slot_victim_node  = '0;
+    slot_victim_dirty = 1'b0;
+    slot_victim_entry = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (slot_hot[i]) begin
+        slot_level        = slot_level | level[i];
+        slot_node         = slot_node | node[i];
+        slot_line         = slot_line | entry_line[i];
+        slot_write        = slot_write | entry_write[i];
+        slot_mode         = slot_mode | mode[i];
+        slot_pin          = slot_pin | pin_valid[i];
+        slot_pin_set      = slot_pin_set | pin_set[i];
+        slot_pin_way      = slot_pin_way | pin_way[i];
+        slot_node_set     = slot_node_set | node_set[i];
+        slot_node_way     = slot_node_way | node_way[i];
+        slot_victim_level = slot_victim_level | victim_level[i];
+        slot_victim_node  = slot_victim_node | victim_node[i];
+        slot_victim_dirty = slot_victim_dirty | victim_dirty[i];
+        slot_victim_entry = slot_victim_entry | victim_entry[i];
+      end
+    end
+  end
+
+  // Way classes of the set that the slot read
   logic [3:0] way_free;
   logic [3:0] way_evict;
   logic [3:0] way_descend;
   logic [3:0] way_old;
   logic [1:0] evict_choice;
   logic [1:0] descend_choice;
+  logic [1:0] reserve_choice;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -1075,12 +1137,12 @@ module mie_walk
       logic        on_path;
       logic        emptying;
 
-      st             = d_status[8*w +: 8];
-      tg             = d_tags[32*w +: 32];
-      on_path        = tg[26:0] == node_of(c_line, tg[31:28]);
-      emptying       = 1'b0;
+      st       = carry_status[5][8*w +: 8];
+      tg       = carry_tags[5][32*w +: 32];
+      on_path  = tg[26:0] == node_of(slot_line, tg[31:28]);
+      emptying = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
-        if (desc_active[e] && (top_set[e] == c_node_set) && (top_way[e] == 2'(w)) && (desc_walk[e] != dw)) begin
+        if (desc_active[e] && (top_set[e] == slot_node_set) && (top_way[e] == 2'(w)) && (desc_walk[e] != s5.id[3:0])) begin
           emptying = 1'b1;
         end
       end
@@ -1089,7 +1151,8 @@ module mie_walk
       way_descend[w] = st[WAY_VALID] && (st[3:0] != 4'd0) && (tg[31:28] != 4'd9) && !on_path && !emptying;
       way_old[w]     = !st[WAY_USED];
     end
-    evict_choice = (|(way_evict & way_old)) ? first_way(way_evict & way_old) : first_way(way_evict);
+    evict_choice   = (|(way_evict & way_old)) ? first_way(way_evict & way_old) : first_way(way_evict);
+    reserve_choice = (|way_free) ? first_way(way_free) : evict_choice;
   end
 
   // A busy way with the deepest node has the smallest subtree to clear.
@@ -1100,7 +1163,7 @@ module mie_walk
     descend_choice = '0;
     best           = '0;
     for (int w = 0; w < 4; w++) begin
-      score[w] = {d_tags[32*w + 28 +: 4], way_old[w]};
+      score[w] = {carry_tags[5][32*w + 28 +: 4], way_old[w]};
     end
     for (int w = 3; w >= 0; w--) begin
       if (way_descend[w] && (score[w] >= best)) begin
@@ -1110,31 +1173,216 @@ module mie_walk
     end
   end
 
-  // A new descent must not share a subtree with one that runs.
-  logic        target_taken;
-  logic [3:0]  target_level;
-  logic [26:0] target_node;
+  // A new descent must not share a subtree with one that runs, nor hold the
+  // pin of the walk of a running descent, which would make each descent
+  // wait for the other. Each way is compared, so that no compare waits for
+  // the choice.
+  logic [3:0] way_taken;
 
-  assign target_level = d_tags[32*descend_choice + 28 +: 4];
-  assign target_node  = d_tags[32*descend_choice +: 27];
-
-  // Nor may it hold the pin of the walk of a running descent, which would
-  // make each descent wait for the other.
   always_comb begin
-    target_taken = 1'b0;
-    for (int e = 0; e < DESCENTS; e++) begin
-      logic [3:0]  owner_level;
-      logic [26:0] owner_pin;
+    for (int w = 0; w < 4; w++) begin
+      logic [3:0]  way_level;
+      logic [26:0] way_node;
 
-      owner_level = level[desc_walk[e]] - 4'd1;
-      owner_pin   = 27'(node[desc_walk[e]][26:3]);
-      if (desc_active[e]
-          && (((target_level >= top_level[e]) && (ancestor(target_node, target_level - top_level[e]) == top_node[e]))
-              || ((top_level[e] > target_level) && (ancestor(top_node[e], top_level[e] - target_level) == target_node))
-              || ((owner_level >= target_level) && (ancestor(owner_pin, owner_level - target_level) == target_node)))) begin
-        target_taken = 1'b1;
+      way_level    = carry_tags[5][32*w + 28 +: 4];
+      way_node     = carry_tags[5][32*w +: 27];
+      way_taken[w] = 1'b0;
+      for (int e = 0; e < DESCENTS; e++) begin
+        logic [3:0]  owner_level;
+        logic [26:0] owner_pin;
+
+        owner_level = level[desc_walk[e]] - 4'd1;
+        owner_pin   = 27'(node[desc_walk[e]][26:3]);
+        if (desc_active[e]
+            && (((way_level >= top_level[e]) && (ancestor(way_node, way_level - top_level[e]) == top_node[e]))
+                || ((top_level[e] > way_level) && (ancestor(top_node[e], top_level[e] - way_level) == way_node))
+                || ((owner_level >= way_level) && (ancestor(owner_pin, owner_level - way_level) == way_node)))) begin
+          way_taken[w] = 1'b1;
+        end
       end
     end
+  end
+
+  // A find's own node lies in the subtree of another walk's descent.
+  logic slot_inside;
+
+  always_comb begin
+    slot_inside = 1'b0;
+    for (int e = 0; e < DESCENTS; e++) begin
+      if (desc_active[e] && (desc_walk[e] != s5.id[3:0]) && (s5.level > top_level[e])
+          && (ancestor(s5.line[29:3], s5.level - top_level[e]) == top_node[e])) begin
+        slot_inside = 1'b1;
+      end
+    end
+  end
+
+  // Decide-stage registers
+  logic [3:0]  k_level;
+  logic [26:0] k_node;
+  logic        k_write;
+  logic [1:0]  k_mode;
+  logic        k_pin;
+  logic [6:0]  k_pin_set;
+  logic [1:0]  k_pin_way;
+  logic [6:0]  k_node_set;
+  logic [1:0]  k_node_way;
+  logic [3:0]  k_victim_level;
+  logic [26:0] k_victim_node;
+  logic        k_victim_dirty;
+  logic [2:0]  k_victim_entry;
+  logic [26:0] k_up_node;
+  logic [6:0]  k_up_set;
+  logic [26:0] k_down_node;
+  logic [6:0]  k_down_set;
+  logic        k_free;
+  logic        k_evict;
+  logic [1:0]  k_reserve_way;
+  logic [1:0]  k_evict_way;
+  logic [31:0] k_partner;
+  logic [3:0]  k_old_level;
+  logic [26:0] k_old_node;
+  logic        k_old_dirty;
+  logic        k_descend;
+  logic [1:0]  k_descend_way;
+  logic [3:0]  k_target_level;
+  logic [26:0] k_target_node;
+  logic [7:0]  k_target_hint;
+  logic        k_taken;
+  logic        k_inside;
+
+  always_ff @(posedge clk) begin
+    k_level        <= slot_level;
+    k_node         <= slot_node;
+    k_write        <= slot_write;
+    k_mode         <= slot_mode;
+    k_pin          <= slot_pin;
+    k_pin_set      <= slot_pin_set;
+    k_pin_way      <= slot_pin_way;
+    k_node_set     <= slot_node_set;
+    k_node_way     <= slot_node_way;
+    k_victim_level <= slot_victim_level;
+    k_victim_node  <= slot_victim_node;
+    k_victim_dirty <= slot_victim_dirty;
+    k_victim_entry <= slot_victim_entry;
+    k_up_node      <= node_of(slot_line, slot_level - 4'd1);
+    k_up_set       <= set_of(slot_level - 4'd1, node_of(slot_line, slot_level - 4'd1));
+    k_down_node    <= node_of(slot_line, slot_level + 4'd1);
+    k_down_set     <= set_of(slot_level + 4'd1, node_of(slot_line, slot_level + 4'd1));
+    k_free         <= |way_free;
+    k_evict        <= |way_evict;
+    k_reserve_way  <= reserve_choice;
+    k_evict_way    <= evict_choice;
+    k_partner      <= partner_tag(carry_tags[5], reserve_choice);
+    k_old_level    <= carry_tags[5][32*evict_choice + 28 +: 4];
+    k_old_node     <= carry_tags[5][32*evict_choice +: 27];
+    k_old_dirty    <= carry_status[5][8*evict_choice + WAY_DIRTY];
+    k_descend      <= |way_descend;
+    k_descend_way  <= descend_choice;
+    k_target_level <= carry_tags[5][32*descend_choice + 28 +: 4];
+    k_target_node  <= carry_tags[5][32*descend_choice +: 27];
+    k_target_hint  <= carry_children[5][8*descend_choice +: 8];
+    k_taken        <= way_taken[descend_choice];
+    k_inside       <= slot_inside;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write stage
+  // --------------------------------------------------------------------------
+
+  // Walk registers of the waiting event's walk, read through a one-hot
+  // select registered with the event choice
+  logic [3:0]  event_level;
+  logic [26:0] event_node;
+  logic [29:0] event_line;
+  logic        event_write;
+  logic [1:0]  event_mode;
+  logic        event_pin;
+  logic [6:0]  event_pin_set;
+  logic [1:0]  event_pin_way;
+  logic [6:0]  event_node_set;
+  logic [1:0]  event_node_way;
+  logic [3:0]  event_waiters;
+  logic [6:0]  event_new_pin_set;
+  logic [1:0]  event_new_pin_way;
+  logic [33:0] event_address;
+  walk_state_t event_state;
+
+  always_comb begin
+    event_level       = '0;
+    event_node        = '0;
+    event_line        = '0;
+    event_write       = 1'b0;
+    event_mode        = '0;
+    event_pin         = 1'b0;
+    event_pin_set     = '0;
+    event_pin_way     = '0;
+    event_node_set    = '0;
+    event_node_way    = '0;
+    event_waiters     = '0;
+    event_new_pin_set = '0;
+    event_new_pin_way = '0;
+    event_address     = '0;
+    event_state       = W_IDLE;
+    for (int i = 0; i < WALKS; i++) begin
+      if (event_hot[i]) begin
+        event_level       = event_level | level[i];
+        event_node        = event_node | node[i];
+        event_line        = event_line | entry_line[i];
+        event_write       = event_write | entry_write[i];
+        event_mode        = event_mode | mode[i];
+        event_pin         = event_pin | pin_valid[i];
+        event_pin_set     = event_pin_set | pin_set[i];
+        event_pin_way     = event_pin_way | pin_way[i];
+        event_node_set    = event_node_set | node_set[i];
+        event_node_way    = event_node_way | node_way[i];
+        event_waiters     = event_waiters | waiters[i];
+        event_new_pin_set = event_new_pin_set | new_pin_set[i];
+        event_new_pin_way = event_new_pin_way | new_pin_way[i];
+        event_address     = event_address | address[i];
+        event_state       = walk_state_t'(event_state | state[i]);
+      end
+    end
+  end
+
+  // Context of the deciding walk
+  logic [3:0]  c_level;
+  logic [26:0] c_node;
+  logic        c_write;
+  logic [1:0]  c_mode;
+  logic        c_pin;
+  logic [6:0]  c_pin_set;
+  logic [1:0]  c_pin_way;
+  logic [6:0]  c_node_set;
+  logic [1:0]  c_node_way;
+  logic [26:0] c_down_node;
+  logic [6:0]  c_down_set;
+
+  assign c_level     = d_valid ? k_level : event_level;
+  assign c_node      = d_valid ? k_node : event_node;
+  assign c_write     = d_valid ? k_write : event_write;
+  assign c_mode      = d_valid ? k_mode : event_mode;
+  assign c_pin       = d_valid ? k_pin : event_pin;
+  assign c_pin_set   = d_valid ? k_pin_set : event_pin_set;
+  assign c_pin_way   = d_valid ? k_pin_way : event_pin_way;
+  assign c_node_set  = d_valid ? k_node_set : event_node_set;
+  assign c_node_way  = d_valid ? k_node_way : event_node_way;
+  assign c_down_node = d_valid ? k_down_node : node_of(event_line, event_level + 4'd1);
+  assign c_down_set  = d_valid ? k_down_set : set_of(event_level + 4'd1, node_of(event_line, event_level + 4'd1));
+
+  // The decide stage read the descent table before the write stage of the
+  // cycle before started a descent. A descent that ended there only makes
+  // the decide stage more careful, and its wake is repeated a cycle later
+  // for the walks that wait because of it.
+  logic       desc_started;
+  logic [6:0] desc_started_set;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      desc_started <= 1'b0;
+    end else begin
+      desc_started <= |desc_start_e;
+    end
+    desc_started_set <= c_node_set;
   end
 
   // Written test
@@ -1241,13 +1489,11 @@ module mie_walk
 
   always_comb begin
     logic [3:0]  next_level;
-    logic [26:0] next_node;
     logic        probe;
     logic        finishing;
     logic        restart;
-    logic        pin_inside;
 
-    n_state          = state[dw];
+    n_state          = d_valid ? W_FLIGHT : event_state;
     n_level_set      = 1'b0;
     n_level          = c_level;
     n_node           = c_node;
@@ -1285,7 +1531,7 @@ module mie_walk
     wake             = 1'b0;
     fail_now         = 1'b0;
     counter_now      = 1'b0;
-    counter_index    = victim_entry[dw];
+    counter_index    = k_victim_entry;
     counter_value    = d_counter;
     root_step        = 1'b0;
     copy_start       = 1'b0;
@@ -1301,27 +1547,19 @@ module mie_walk
     desc_resume      = 1'b0;
 
     next_level = c_level + 4'd1;
-    next_node  = node_of(c_line, next_level);
     probe      = !d_slot.write;
-    finishing  = desc_own[dw] && desc_finishing[desc_eng[dw]];
+    finishing  = dw_own && desc_finishing[dw_engine];
     restart    = 1'b0;
-    pin_inside = 1'b0;
-    for (int e = 0; e < DESCENTS; e++) begin
-      if (desc_active[e] && (desc_walk[e] != dw) && (c_level > top_level[e])
-          && (ancestor(c_node, c_level - top_level[e]) == top_node[e])) begin
-        pin_inside = 1'b1;
-      end
-    end
 
     if (slot_result && (d_slot.id[7:4] != SLOT_WALK)) begin
       // ---- results of descent slots, which the descent itself takes
-      op_valid      = desc_down[desc_eng[dw]];
-      op_set        = desc_down_set[desc_eng[dw]];
-      op_way        = desc_down_way[desc_eng[dw]];
+      op_valid      = desc_down[result_engine];
+      op_set        = desc_down_set[result_engine];
+      op_way        = desc_down_way[result_engine];
       op_count      = {1'b1, d_node[2:0]};
-      counter_now   = desc_counter[desc_eng[dw]];
-      counter_index = desc_entry[desc_eng[dw]];
-      wake          = desc_changed[desc_eng[dw]];
+      counter_now   = desc_counter[result_engine];
+      counter_index = desc_entry[result_engine];
+      wake          = desc_changed[result_engine];
     end else if (slot_result) begin
       // ---- results of the walk's own slots
       case (d_slot.op)
@@ -1343,8 +1581,8 @@ module mie_walk
               n_state     = W_STEP;
               n_level_set = 1'b1;
               n_level     = next_level;
-              n_node      = next_node;
-              n_node_set  = set_of(next_level, next_node);
+              n_node      = c_down_node;
+              n_node_set  = c_down_set;
             end
           end else if (d_slot.hit) begin
             // Inside a descent the walk waits without a pin, and at a full
@@ -1366,8 +1604,8 @@ module mie_walk
             n_state     = W_PROBE;
             n_level_set = 1'b1;
             n_level     = d_level - 4'd1;
-            n_node      = node_of(c_line, d_level - 4'd1);
-            n_node_set  = set_of(d_level - 4'd1, node_of(c_line, d_level - 4'd1));
+            n_node      = k_up_node;
+            n_node_set  = k_up_set;
           end else if (owner_found && owner_lingers) begin
             n_state = W_STEP;
           end else if (owner_found) begin
@@ -1392,7 +1630,12 @@ module mie_walk
             desc_end     = finishing;
           end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || (d_epoch != epoch))) begin
             n_state = W_STEP;
-          end else if ((|way_free) || (|way_evict)) begin
+          end else if (desc_started && !k_free
+                       && (!k_evict || (desc_started_set == c_node_set))) begin
+            // The way classes and subtree compares missed the descent that
+            // started at the last edge, so the find goes again.
+            n_state = W_STEP;
+          end else if (k_free || k_evict) begin
             n_owner_set   = 1'b1;
             n_mode_set    = 1'b1;
             n_mode        = d_buffer_found ? MODE_COPY : written ? MODE_FETCH : MODE_INSTANTIATE;
@@ -1400,22 +1643,20 @@ module mie_walk
             n_partner_set = 1'b1;
             copy_start    = d_buffer_found;
             l5_start      = !d_buffer_found && !written && (d_level == 4'd5);
-            if (|way_free) begin
-              n_state   = W_TAG;
-              n_way     = first_way(way_free);
-              n_partner = partner_tag(d_tags, first_way(way_free));
-              desc_end  = finishing;
+            n_way         = k_reserve_way;
+            n_partner     = k_partner;
+            if (k_free) begin
+              n_state  = W_TAG;
+              desc_end = finishing;
             end else begin
               n_state        = W_EVICT;
-              n_way          = evict_choice;
-              n_partner      = partner_tag(d_tags, evict_choice);
               n_victim_set   = 1'b1;
-              n_victim_level = d_tags[32*evict_choice + 28 +: 4];
-              n_victim_node  = d_tags[32*evict_choice +: 27];
-              n_victim_dirty = d_status[8*evict_choice + WAY_DIRTY];
-              desc_end       = finishing && ((c_node_set != top_set[desc_eng[dw]]) || (evict_choice != top_way[desc_eng[dw]]));
+              n_victim_level = k_old_level;
+              n_victim_node  = k_old_node;
+              n_victim_dirty = k_old_dirty;
+              desc_end       = finishing && ((c_node_set != top_set[dw_engine]) || (k_evict_way != top_way[dw_engine]));
             end
-          end else if ((|way_descend) && !desc_own[dw] && desc_free && !target_taken && !pin_inside) begin
+          end else if (k_descend && !dw_own && desc_free && !k_taken && !k_inside) begin
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
             desc_start   = 1'b1;
@@ -1429,7 +1670,7 @@ module mie_walk
             // its pin when it lies in that descent's subtree.
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
-            restart      = pin_inside;
+            restart      = k_inside;
           end
         end
 
@@ -1446,24 +1687,24 @@ module mie_walk
         end
 
         OP_EVICT: begin
-          desc_end = desc_own[dw];
+          desc_end = dw_own;
           if (d_slot.found) begin
             wake           = 1'b1;
             op_valid       = c_pin;
             op_kind        = WAY_CHILD_SET;
             op_count       = {1'b0, c_node[2:0]};
             n_victim_set   = 1'b1;
-            n_victim_level = victim_level[dw];
-            n_victim_node  = victim_node[dw];
+            n_victim_level = k_victim_level;
+            n_victim_node  = k_victim_node;
             n_victim_dirty = d_slot.dirty;
             n_entry_set    = 1'b1;
             n_fetch        = c_mode == MODE_FETCH;
-            if (victim_level[dw] == 4'd1) begin
+            if (k_victim_level == 4'd1) begin
               // the root takes the increment of a level-1 victim
               root_step     = d_slot.dirty;
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
-              counter_value = counter_step(root[victim_node[dw][2:0]]);
+              counter_value = counter_step(root[k_victim_node[2:0]]);
               n_state       = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
             end else begin
               n_state = W_BUMP;
@@ -1475,7 +1716,7 @@ module mie_walk
         end
 
         OP_BUMP: begin
-          counter_now = victim_dirty[dw];
+          counter_now = k_victim_dirty;
           n_state     = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
         end
 
@@ -1485,7 +1726,7 @@ module mie_walk
         end
 
         default: begin
-          n_state = state[dw];
+          n_state = W_FLIGHT;
         end
       endcase
       // An owner whose find again ends in a wait gives its node up, and the
@@ -1507,22 +1748,22 @@ module mie_walk
         if (c_level != 4'd1) begin
           n_level_set = 1'b1;
           n_level     = c_level - 4'd1;
-          n_node      = node_of(c_line, c_level - 4'd1);
-          n_node_set  = set_of(c_level - 4'd1, node_of(c_line, c_level - 4'd1));
+          n_node      = k_up_node;
+          n_node_set  = k_up_set;
         end
       end
     end else if (dec) begin
       // ---- events
-      case (state[dw])
+      case (event_state)
         W_PASS, W_FILLED: begin
           wake          = 1'b1;
           owner_pass    = 1'b1;
           n_owner_clear = 1'b1;
           copy_end      = copy_busy && (copy_walk == dw);
           op_valid      = 1'b1;
-          op_kind       = ((state[dw] == W_FILLED) && (c_mode == MODE_INSTANTIATE)
+          op_kind       = ((event_state == W_FILLED) && (c_mode == MODE_INSTANTIATE)
                            && (c_level != 4'd3) && (c_level != 4'd4)) ? WAY_FILL_DIRTY : WAY_FILL_CLEAN;
-          op_count      = 4'd1 + waiters[dw];
+          op_count      = 4'd1 + event_waiters;
           op_set        = c_node_set;
           op_way        = c_node_way;
           flag1_now     = (c_mode == MODE_INSTANTIATE) && (c_level == 4'd1);
@@ -1534,13 +1775,13 @@ module mie_walk
           if (c_level == 4'd9) begin
             n_force_set = 1'b1;
             n_force     = FORCE_NONE;
-            n_state     = ((state[dw] == W_PASS) && !c_write) ? W_ANSWER : W_REPLAY;
+            n_state     = ((event_state == W_PASS) && !c_write) ? W_ANSWER : W_REPLAY;
           end else begin
             n_state     = W_STEP;
             n_level_set = 1'b1;
             n_level     = next_level;
-            n_node      = next_node;
-            n_node_set  = set_of(next_level, next_node);
+            n_node      = c_down_node;
+            n_node_set  = c_down_set;
           end
         end
         W_FAIL: begin
@@ -1561,8 +1802,8 @@ module mie_walk
           op_valid    = c_pin;
           n_pin_set   = 1'b1;
           n_pin_valid = 1'b1;
-          n_pin_where = new_pin_set[dw];
-          n_pin_way   = new_pin_way[dw];
+          n_pin_where = event_new_pin_set;
+          n_pin_way   = event_new_pin_way;
           if (c_level == 4'd9) begin
             n_state     = W_REPLAY;
             n_force_set = 1'b1;
@@ -1571,8 +1812,8 @@ module mie_walk
             n_state     = W_STEP;
             n_level_set = 1'b1;
             n_level     = next_level;
-            n_node      = next_node;
-            n_node_set  = set_of(next_level, next_node);
+            n_node      = c_down_node;
+            n_node_set  = c_down_set;
           end
         end
         default: begin
@@ -1644,7 +1885,7 @@ module mie_walk
     end
     flag1_index          <= c_node[2:0];
     flag2_index          <= c_node[5:0];
-    fail_addr            <= address[dw];
+    fail_addr            <= event_address;
     buffer_counter_index <= counter_index;
     buffer_counter_value <= counter_value;
   end
@@ -1685,14 +1926,17 @@ module mie_walk
   // Wake of waiting walks, also every 64 cycles
   logic [5:0] wake_timer;
   logic       wake_all;
+  logic       wake_again;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       wake_timer <= '0;
       wake_all   <= 1'b0;
+      wake_again <= 1'b0;
     end else begin
       wake_timer <= wake_timer + 6'd1;
-      wake_all   <= (dec && desc_end) || (wake_timer == 6'd63);
+      wake_again <= dec && desc_end;
+      wake_all   <= (dec && desc_end) || wake_again || (wake_timer == 6'd63);
     end
   end
 
@@ -1738,10 +1982,10 @@ module mie_walk
 
   for (genvar e = 0; e < DESCENTS; e++) begin : descent
     assign desc_start_e[e]  = dec && desc_start && (desc_new == 1'(e));
-    assign desc_finish_e[e] = dec && desc_end && desc_own[dw] && (desc_eng[dw] == 1'(e));
-    assign desc_resume_e[e] = dec && desc_resume && (desc_eng[dw] == 1'(e));
+    assign desc_finish_e[e] = dec && desc_end && dw_own && (dw_engine == 1'(e));
+    assign desc_resume_e[e] = dec && desc_resume && (dw_engine == 1'(e));
     assign desc_issue_e[e]  = load_issue && (state[pick] == W_DESCEND) && (desc_eng[pick] == 1'(e));
-    assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_own[dw] && (desc_eng[dw] == 1'(e));
+    assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
     mie_walk_descent unit (
       .clk               (clk),
@@ -1750,10 +1994,10 @@ module mie_walk
       .start             (desc_start_e[e]),
       .start_walk        (dw),
       .start_set         (c_node_set),
-      .start_way         (descend_choice),
-      .start_level       (d_tags[32*descend_choice + 28 +: 4]),
-      .start_node        (d_tags[32*descend_choice +: 27]),
-      .start_hint        (d_children[8*descend_choice +: 8]),
+      .start_way         (k_descend_way),
+      .start_level       (k_target_level),
+      .start_node        (k_target_node),
+      .start_hint        (k_target_hint),
       .finish            (desc_finish_e[e]),
       .resume            (desc_resume_e[e]),
       .issue             (desc_issue_e[e]),
@@ -2111,13 +2355,13 @@ module mie_walk
       end
     end else begin
       if (dec && root_step) begin
-        root[victim_node[dw][2:0]] <= counter_step(root[victim_node[dw][2:0]]);
+        root[k_victim_node[2:0]] <= counter_step(root[k_victim_node[2:0]]);
       end
 
       for (int i = 0; i < WALKS; i++) begin
         logic mine;
 
-        mine = dec && (dw == 4'(i));
+        mine = walk_dec && (dw == 4'(i));
 
         // background progress
         if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin

@@ -160,13 +160,25 @@ module mie_walk_descent
   assign nesting          = phase == D_NESTED;
   assign child_level      = cur_level + 4'd1;
   assign child_node       = {cur_node[23:0], child};
+  // Level offsets are multiples of 8, so a child's address is its first
+  // sibling's with the child number in the low bits, and the adder does not
+  // wait for the child choice.
+  logic [33:0] sibling_address;
+
+  assign sibling_address  = node_address(tree_base, child_level, {cur_node[23:0], 3'd0});
   assign child_query_addr = nesting ? node_address(tree_base, cur_level, cur_node)
-                                    : node_address(tree_base, child_level, child_node);
-  assign next_query_addr  = node_address(tree_base, child_level, {cur_node[23:0], next_child});
+                                    : {sibling_address[33:3], child};
+  assign next_query_addr  = {sibling_address[33:3], next_child};
   assign bumping          = (phase == D_PROBE) && (bump_mask != 8'd0);
+
+  // The registered query is fresh unless the children to probe changed at
+  // the last edge by more than the probe of the first, so the slot offer
+  // does not wait for the child choice.
+  logic query_fresh;
 
   always_ff @(posedge clk) begin
     query_nested <= nesting;
+    query_fresh  <= !(start || go_phase || ((phase == D_SLEEP) && wake));
     if (issue && !bumping && (phase == D_PROBE)) begin
       child_held  <= next_query_found;
       query_child <= next_child;
@@ -200,7 +212,7 @@ module mie_walk_descent
 
   always_comb begin
     case (phase)
-      D_PROBE:  ready = bumping || (child_any && query_ok && (query_child == child) && !query_nested && buffer_room);
+      D_PROBE:  ready = bumping || (query_ok && query_fresh && !query_nested && buffer_room);
       D_PEEK:   ready = out == 4'd0;
       D_NESTED: ready = query_nested && buffer_room;
       D_PARENT: ready = 1'b1;
