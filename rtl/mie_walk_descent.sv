@@ -138,6 +138,15 @@ module mie_walk_descent
   logic        child_held;
   logic        bumping;
 
+  // Result decode
+  logic     go_phase;
+  descent_t next_phase;
+  logic     go_top;
+  logic     go_nested;
+  logic     go_restart;
+  logic     set_nested;
+  logic     set_bump;
+
   assign remaining = (full ? 8'hff : hint) & ~issued;
 
   always_comb begin
@@ -160,6 +169,7 @@ module mie_walk_descent
   assign nesting          = phase == D_NESTED;
   assign child_level      = cur_level + 4'd1;
   assign child_node       = {cur_node[23:0], child};
+
   // Level offsets are multiples of 8, so a child's address is its first
   // sibling's with the child number in the low bits, and the adder does not
   // wait for the child choice.
@@ -270,14 +280,6 @@ module mie_walk_descent
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
-
-  logic     go_phase;
-  descent_t next_phase;
-  logic     go_top;
-  logic     go_nested;
-  logic     go_restart;
-  logic     set_nested;
-  logic     set_bump;
 
   always_comb begin
     go_phase      = 1'b0;
