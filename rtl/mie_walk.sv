@@ -630,6 +630,21 @@ module mie_walk
 
   assign load_issue = pick_valid && (!issue_valid || slot_take) && !event_hold;
 
+  // Leaves under each descent's target, as a mask and value of the leaf
+  // number
+  logic [26:0] top_mask [DESCENTS];
+  logic [26:0] top_lines [DESCENTS];
+
+  always_comb begin
+    for (int e = 0; e < DESCENTS; e++) begin
+      logic [4:0] shift;
+
+      shift        = 5'(4'd9 - top_level[e]) * 5'd3;
+      top_mask[e]  = 27'h7ffffff << shift;
+      top_lines[e] = top_node[e] << shift;
+    end
+  end
+
   // ---- slot fields of the chosen walk
 
   stage_t      pick_op;
@@ -667,11 +682,12 @@ module mie_walk
     new_tag            = tag_of(lvl, n);
 
     // While a descent runs, no other walk pins a node in its target's
-    // subtree.
+    // subtree. The walk's node lies on the path of its request line, so the
+    // line is compared with the target shifted up to line position.
     pick_op.held = 1'b0;
     for (int e = 0; e < DESCENTS; e++) begin
       if (desc_active[e] && (desc_walk[e] != pick) && (lvl >= top_level[e])
-          && (ancestor(n, lvl - top_level[e]) == top_node[e])) begin
+          && ((line[29:3] & top_mask[e]) == top_lines[e])) begin
         pick_op.held = 1'b1;
       end
     end
@@ -895,10 +911,25 @@ module mie_walk
   logic       drop_pop;
 
   assign answer_load     = (|answer_want) && (!answer_loaded || answer_take);
-  assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !replay_retire;
+  assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
+                        && !replay_retire;
   assign answer_handover = successor_valid
                         && !((force_status[answer_walk] == FORCE_ELIDED) && entry_write[successor_index]);
-  assign drop_push       = answer_take && !answer_handover && pin_valid[answer_walk];
+
+  // The pin drop of an answered walk is registered before it joins the
+  // queue, so that the successor lookup ends at a register.
+  logic [6:0] drop_push_set;
+  logic [1:0] drop_push_way;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      drop_push <= 1'b0;
+    end else begin
+      drop_push <= answer_take && !answer_handover && pin_valid[answer_walk];
+    end
+    drop_push_set <= pin_set[answer_walk];
+    drop_push_way <= pin_way[answer_walk];
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -965,6 +996,30 @@ module mie_walk
   assign retire_pin_set   = replay_retire ? replay_pin_set : pin_set[answer_walk];
   assign retire_pin_way   = replay_retire ? replay_pin_way : pin_way[answer_walk];
   assign retire_force     = replay_retire ? replay_force : force_status[answer_walk];
+
+  // The successor takes the pin a cycle after the entry is freed, from
+  // registers, so that the successor lookup in the path table ends at a
+  // register. It becomes the head of its leaf at the same edge, and the
+  // handover overrides the start of a new walk in that cycle.
+  logic       pass_valid;
+  logic [3:0] pass_walk;
+  logic       pass_pin_valid;
+  logic [6:0] pass_pin_set;
+  logic [1:0] pass_pin_way;
+  logic [1:0] pass_force;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= retire_valid && retire_handover;
+    end
+    pass_walk      <= retire_successor;
+    pass_pin_valid <= retire_pin_valid;
+    pass_pin_set   <= retire_pin_set;
+    pass_pin_way   <= retire_pin_way;
+    pass_force     <= retire_force;
+  end
 
   // ==========================================================================
   // Decision stage
@@ -1058,19 +1113,70 @@ module mie_walk
   // --------------------------------------------------------------------------
 
   // Works on the walk slot in stage 5 and registers at edge 6. Its walk has
-  // no other slot in flight, so the walk registers read here still hold in
-  // the write stage. The descent table is read a cycle early, and a find
-  // whose outcome depends on it is sent again when the write stage of this
-  // cycle starts or ends a descent.
-  logic [WALKS-1:0] slot_hot;
+  // no other slot in flight, so the walk registers, copied at edge 5 from
+  // the slot in stage 4, still hold in the write stage. The descent table is
+  // read a cycle early, and a find whose outcome depends on it is sent again
+  // when the write stage of this cycle starts a descent.
+  logic [WALKS-1:0] ahead_hot;
 
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
-      slot_hot[i] = s5.id[3:0] == 4'(i);
+      ahead_hot[i] = s4.id[3:0] == 4'(i);
     end
   end
 
-  // Walk registers of the slot's walk
+  // Walk registers of the walk of the slot in stage 4
+  logic [3:0]  ahead_level;
+  logic [26:0] ahead_node;
+  logic [29:0] ahead_line;
+  logic        ahead_write;
+  logic [1:0]  ahead_mode;
+  logic        ahead_pin;
+  logic [6:0]  ahead_pin_set;
+  logic [1:0]  ahead_pin_way;
+  logic [6:0]  ahead_node_set;
+  logic [1:0]  ahead_node_way;
+  logic [3:0]  ahead_victim_level;
+  logic [26:0] ahead_victim_node;
+  logic        ahead_victim_dirty;
+  logic [2:0]  ahead_victim_entry;
+
+  always_comb begin
+    ahead_level        = '0;
+    ahead_node         = '0;
+    ahead_line         = '0;
+    ahead_write        = 1'b0;
+    ahead_mode         = '0;
+    ahead_pin          = 1'b0;
+    ahead_pin_set      = '0;
+    ahead_pin_way      = '0;
+    ahead_node_set     = '0;
+    ahead_node_way     = '0;
+    ahead_victim_level = '0;
+    ahead_victim_node  = '0;
+    ahead_victim_dirty = 1'b0;
+    ahead_victim_entry = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (ahead_hot[i]) begin
+        ahead_level        = ahead_level | level[i];
+        ahead_node         = ahead_node | node[i];
+        ahead_line         = ahead_line | entry_line[i];
+        ahead_write        = ahead_write | entry_write[i];
+        ahead_mode         = ahead_mode | mode[i];
+        ahead_pin          = ahead_pin | pin_valid[i];
+        ahead_pin_set      = ahead_pin_set | pin_set[i];
+        ahead_pin_way      = ahead_pin_way | pin_way[i];
+        ahead_node_set     = ahead_node_set | node_set[i];
+        ahead_node_way     = ahead_node_way | node_way[i];
+        ahead_victim_level = ahead_victim_level | victim_level[i];
+        ahead_victim_node  = ahead_victim_node | victim_node[i];
+        ahead_victim_dirty = ahead_victim_dirty | victim_dirty[i];
+        ahead_victim_entry = ahead_victim_entry | victim_entry[i];
+      end
+    end
+  end
+
+  // The same registers for the slot in stage 5
   logic [3:0]  slot_level;
   logic [26:0] slot_node;
   logic [29:0] slot_line;
@@ -1086,39 +1192,21 @@ module mie_walk
   logic        slot_victim_dirty;
   logic [2:0]  slot_victim_entry;
 
-  always_comb begin
-    slot_level        = '0;
-    slot_node         = '0;
-    slot_line         = '0;
-    slot_write        = 1'b0;
-    slot_mode         = '0;
-    slot_pin          = 1'b0;
-    slot_pin_set      = '0;
-    slot_pin_way      = '0;
-    slot_node_set     = '0;
-    slot_node_way     = '0;
-    slot_victim_level = '0;
-    slot_victim_node  = '0;
-    slot_victim_dirty = 1'b0;
-    slot_victim_entry = '0;
-    for (int i = 0; i < WALKS; i++) begin
-      if (slot_hot[i]) begin
-        slot_level        = slot_level | level[i];
-        slot_node         = slot_node | node[i];
-        slot_line         = slot_line | entry_line[i];
-        slot_write        = slot_write | entry_write[i];
-        slot_mode         = slot_mode | mode[i];
-        slot_pin          = slot_pin | pin_valid[i];
-        slot_pin_set      = slot_pin_set | pin_set[i];
-        slot_pin_way      = slot_pin_way | pin_way[i];
-        slot_node_set     = slot_node_set | node_set[i];
-        slot_node_way     = slot_node_way | node_way[i];
-        slot_victim_level = slot_victim_level | victim_level[i];
-        slot_victim_node  = slot_victim_node | victim_node[i];
-        slot_victim_dirty = slot_victim_dirty | victim_dirty[i];
-        slot_victim_entry = slot_victim_entry | victim_entry[i];
-      end
-    end
+  always_ff @(posedge clk) begin
+    slot_level        <= ahead_level;
+    slot_node         <= ahead_node;
+    slot_line         <= ahead_line;
+    slot_write        <= ahead_write;
+    slot_mode         <= ahead_mode;
+    slot_pin          <= ahead_pin;
+    slot_pin_set      <= ahead_pin_set;
+    slot_pin_way      <= ahead_pin_way;
+    slot_node_set     <= ahead_node_set;
+    slot_node_way     <= ahead_node_way;
+    slot_victim_level <= ahead_victim_level;
+    slot_victim_node  <= ahead_victim_node;
+    slot_victim_dirty <= ahead_victim_dirty;
+    slot_victim_entry <= ahead_victim_entry;
   end
 
   // Way classes of the set that the slot read
@@ -1249,6 +1337,7 @@ module mie_walk
   logic [7:0]  k_target_hint;
   logic        k_taken;
   logic        k_inside;
+  logic [55:0] k_root_step;
 
   always_ff @(posedge clk) begin
     k_level        <= slot_level;
@@ -1283,6 +1372,7 @@ module mie_walk
     k_target_hint  <= carry_children[5][8*descend_choice +: 8];
     k_taken        <= way_taken[descend_choice];
     k_inside       <= slot_inside;
+    k_root_step    <= counter_step(root[slot_victim_node[2:0]]);
   end
 
   // --------------------------------------------------------------------------
@@ -1704,7 +1794,7 @@ module mie_walk
               root_step     = d_slot.dirty;
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
-              counter_value = counter_step(root[k_victim_node[2:0]]);
+              counter_value = k_root_step;
               n_state       = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
             end else begin
               n_state = W_BUMP;
@@ -1861,11 +1951,11 @@ module mie_walk
     end
     if (drop_push) begin
       if ((drop_count == 2'd0) || ((drop_count == 2'd1) && drop_pop)) begin
-        drop_set[0] <= pin_set[answer_walk];
-        drop_way[0] <= pin_way[answer_walk];
+        drop_set[0] <= drop_push_set;
+        drop_way[0] <= drop_push_way;
       end else begin
-        drop_set[1] <= pin_set[answer_walk];
-        drop_way[1] <= pin_way[answer_walk];
+        drop_set[1] <= drop_push_set;
+        drop_way[1] <= drop_push_way;
       end
     end
   end
@@ -2322,7 +2412,11 @@ module mie_walk
 
   // The victim of the walk that entered its evict state in the cycle before
   // is looked up in the writeback buffer.
-  assign victim_query_addr = node_address(tree_base, victim_level[victim_query_walk], victim_node[victim_query_walk]);
+  // The address is formed from the decide stage's victim, which is the
+  // victim that the write stage sets for a walk entering its evict state.
+  always_ff @(posedge clk) begin
+    victim_query_addr <= node_address(tree_base, k_old_level, k_old_node);
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -2355,7 +2449,7 @@ module mie_walk
       end
     end else begin
       if (dec && root_step) begin
-        root[k_victim_node[2:0]] <= counter_step(root[k_victim_node[2:0]]);
+        root[k_victim_node[2:0]] <= k_root_step;
       end
 
       for (int i = 0; i < WALKS; i++) begin
@@ -2433,13 +2527,13 @@ module mie_walk
           state[i]     <= W_IDLE;
           pin_valid[i] <= 1'b0;
         end
-        if (retire_valid && retire_handover && (retire_successor == 4'(i))) begin
+        if (pass_valid && (pass_walk == 4'(i))) begin
           state[i]        <= W_REPLAY;
           level[i]        <= 4'd9;
-          pin_valid[i]    <= retire_pin_valid;
-          pin_set[i]      <= retire_pin_set;
-          pin_way[i]      <= retire_pin_way;
-          force_status[i] <= retire_force;
+          pin_valid[i]    <= pass_pin_valid;
+          pin_set[i]      <= pass_pin_set;
+          pin_way[i]      <= pass_pin_way;
+          force_status[i] <= pass_force;
           waiters[i]      <= '0;
         end
 

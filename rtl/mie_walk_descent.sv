@@ -132,7 +132,6 @@ module mie_walk_descent
   logic [3:0]  child_level;
   logic [26:0] child_node;
   logic        nesting;
-  logic [2:0]  query_child;
   logic        query_ok;
   logic        query_nested;
   logic        child_held;
@@ -170,15 +169,15 @@ module mie_walk_descent
   assign child_level      = cur_level + 4'd1;
   assign child_node       = {cur_node[23:0], child};
 
-  // Level offsets are multiples of 8, so a child's address is its first
-  // sibling's with the child number in the low bits, and the adder does not
-  // wait for the child choice.
-  logic [33:0] sibling_address;
+  // Level offsets are multiples of 8, so a child's address is the address
+  // of the first child with the child number in the low bits. That address,
+  // and the address of the node itself, are registered with the node, so no
+  // adder sits in front of the writeback compare.
+  logic [30:0] sibling_base;
+  logic [33:0] cur_address;
 
-  assign sibling_address  = node_address(tree_base, child_level, {cur_node[23:0], 3'd0});
-  assign child_query_addr = nesting ? node_address(tree_base, cur_level, cur_node)
-                                    : {sibling_address[33:3], child};
-  assign next_query_addr  = {sibling_address[33:3], next_child};
+  assign child_query_addr = nesting ? cur_address : {sibling_base, child};
+  assign next_query_addr  = {sibling_base, next_child};
   assign bumping          = (phase == D_PROBE) && (bump_mask != 8'd0);
 
   // The registered query is fresh unless the children to probe changed at
@@ -191,11 +190,9 @@ module mie_walk_descent
     query_fresh  <= !(start || go_phase || ((phase == D_SLEEP) && wake));
     if (issue && !bumping && (phase == D_PROBE)) begin
       child_held  <= next_query_found;
-      query_child <= next_child;
       query_ok    <= next_any;
     end else begin
       child_held  <= child_query_found;
-      query_child <= child;
       query_ok    <= child_any;
     end
   end
@@ -446,6 +443,38 @@ module mie_walk_descent
       end else if (finish) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // Address bits 33:3 of the first child of a node
+  function automatic logic [30:0] first_child(input logic [3:0] lvl, input logic [26:0] n);
+    logic [33:0] address;
+
+    address     = node_address(tree_base, lvl + 4'd1, {n[23:0], 3'd0});
+    first_child = address[33:3];
+  endfunction
+
+  logic [30:0] top_sibling_base;
+  logic [33:0] top_address;
+  logic [30:0] nested_sibling_base;
+  logic [33:0] nested_address;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      top_sibling_base <= first_child(start_level, start_node);
+      top_address      <= node_address(tree_base, start_level, start_node);
+      sibling_base     <= first_child(start_level, start_node);
+      cur_address      <= node_address(tree_base, start_level, start_node);
+    end else if (go_top || ((phase == D_SLEEP) && wake)) begin
+      sibling_base <= top_sibling_base;
+      cur_address  <= top_address;
+    end else if (go_nested) begin
+      sibling_base <= nested_sibling_base;
+      cur_address  <= nested_address;
+    end
+    if (set_nested) begin
+      nested_sibling_base <= first_child(result_level, result_node);
+      nested_address      <= node_address(tree_base, result_level, result_node);
     end
   end
 
