@@ -353,6 +353,7 @@ module mie
   logic [3:0]  successor_of;
   logic        successor_valid;
   logic [3:0]  successor_index;
+  logic        successor_write;
 
   mie_path_table path_table (
     .clk          (core_clk),
@@ -374,7 +375,8 @@ module mie
     .retire_index    (retire_index),
     .successor_of    (successor_of),
     .successor_valid (successor_valid),
-    .successor_index (successor_index)
+    .successor_index (successor_index),
+    .successor_write (successor_write)
   );
 
   logic [511:0] node_data;
@@ -488,6 +490,7 @@ module mie
     .successor_of         (successor_of),
     .successor_valid      (successor_valid),
     .successor_index      (successor_index),
+    .successor_write      (successor_write),
     .slot_request         (slot_request),
     .slot_op              (slot_op),
     .slot_take            (slot_take),

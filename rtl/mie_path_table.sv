@@ -27,7 +27,8 @@ module mie_path_table
   input  logic [3:0]  retire_index,
   input  logic [3:0]  successor_of,
   output logic        successor_valid,
-  output logic [3:0]  successor_index
+  output logic [3:0]  successor_index,
+  output logic        successor_write
 );
 
   // --------------------------------------------------------------------------
@@ -230,5 +231,6 @@ module mie_path_table
   end
 
   assign successor_valid = |successor_hits;
+  assign successor_write = |(successor_hits & entry_write);
 
 endmodule

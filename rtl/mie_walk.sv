@@ -23,6 +23,7 @@ module mie_walk
   output logic [3:0]   successor_of,
   input  logic         successor_valid,
   input  logic [3:0]   successor_index,
+  input  logic         successor_write,
 
   output logic         slot_request,
   output stage_t       slot_op,
@@ -800,8 +801,7 @@ module mie_walk
   // behind an ELIDED read takes the same answer, and a write does not.
   logic handover;
 
-  assign handover = successor_valid
-                 && !((issue_op.force_status == FORCE_ELIDED) && entry_write[successor_index]);
+  assign handover = successor_valid && !((issue_op.force_status == FORCE_ELIDED) && successor_write);
 
   always_comb begin
     slot_op = issue_op;
@@ -913,8 +913,7 @@ module mie_walk
   assign answer_load     = (|answer_want) && (!answer_loaded || answer_take);
   assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
                         && !replay_retire;
-  assign answer_handover = successor_valid
-                        && !((force_status[answer_walk] == FORCE_ELIDED) && entry_write[successor_index]);
+  assign answer_handover = successor_valid && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write);
 
   // The pin drop of an answered walk is registered before it joins the
   // queue, so that the successor lookup ends at a register.
@@ -1338,6 +1337,7 @@ module mie_walk
   logic        k_taken;
   logic        k_inside;
   logic [55:0] k_root_step;
+  logic [33:0] k_address;
 
   always_ff @(posedge clk) begin
     k_level        <= slot_level;
@@ -1373,6 +1373,7 @@ module mie_walk
     k_taken        <= way_taken[descend_choice];
     k_inside       <= slot_inside;
     k_root_step    <= counter_step(root[slot_victim_node[2:0]]);
+    k_address      <= node_address(tree_base, slot_level, slot_node);
   end
 
   // --------------------------------------------------------------------------
@@ -2562,7 +2563,7 @@ module mie_walk
           if (n_owner_set) begin
             owner_valid[i]  <= 1'b1;
             owner_linger[i] <= '0;
-            owner_tag[i]    <= {c_level, c_node};
+            owner_tag[i]    <= {k_level, k_node};
           end
           if (n_owner_clear) begin
             owner_linger[i] <= 3'd7;
@@ -2664,7 +2665,7 @@ module mie_walk
     logic [55:0] counter_q;
 
     always_ff @(posedge gated_clk) begin
-      address_q <= node_address(tree_base, c_level, c_node);
+      address_q <= k_address;
       counter_q <= n_parent_counter;
     end
 

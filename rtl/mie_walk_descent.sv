@@ -133,6 +133,9 @@ module mie_walk_descent
   logic [26:0] child_node;
   logic        nesting;
   logic        query_ok;
+  logic        query_next;
+  logic        query_first;
+  logic        query_after;
   logic        query_nested;
   logic        child_held;
   logic        bumping;
@@ -185,15 +188,20 @@ module mie_walk_descent
   // does not wait for the child choice.
   logic query_fresh;
 
+  // Both answers are registered, and the probe of the last cycle selects
+  // one, so the offer of the slot does not wait for the slot grant.
+  assign query_ok = query_next ? query_after : query_first;
+
   always_ff @(posedge clk) begin
     query_nested <= nesting;
     query_fresh  <= !(start || go_phase || ((phase == D_SLEEP) && wake));
+    query_next  <= issue && !bumping && (phase == D_PROBE);
+    query_first <= child_any;
+    query_after <= next_any;
     if (issue && !bumping && (phase == D_PROBE)) begin
-      child_held  <= next_query_found;
-      query_ok    <= next_any;
+      child_held <= next_query_found;
     end else begin
-      child_held  <= child_query_found;
-      query_ok    <= child_any;
+      child_held <= child_query_found;
     end
   end
 
