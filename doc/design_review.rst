@@ -14,7 +14,8 @@ The plan was reviewed three times against the requirements, by working
 concrete cases through it. The first review gave findings R1 to R11 and the
 second gave S1 to S6. The third, of the walk pipeline that replaced the
 single walk sequencer (design specification, sections 3 to 5), gave W1 to
-W17. Each row below gives the failing case, its severity, the fix
+W17, and the review of the split of the walk decision into a decide and a
+write stage gave W18 to W22. Each row below gives the failing case, its severity, the fix
 now in the specification, and the test or run in this repository that covers
 it. Bench runs are named by their plusargs. The state of each cover is given
 in section 2.
@@ -198,6 +199,31 @@ in section 2.
      - minor
      - A copied leaf replays
      - ``test=evict``
+   * - W18
+     - The split of the decision gives no figure for either stage. By the stage budget less the wire allowance each stage has about 837 ps of logic against about 1.7 ns for the old stage, the event path keeps the 16-way multiplexer of the walk registers in the write stage, and the candidate choice (-98 ps) and the lock flops (-31 ps) are outside the split
+     - major
+     - The write stage reads the event's walk through a one-hot select registered with the event choice, the decide stage compares every way's subtree with every running descent so that no compare waits for the way choice, a descent offers its next probe from a registered fresh-query flag instead of the child choice, and a child's writeback query address takes the child number in its low bits. Stage figures are those of the synthesised netlist (design specification, section 12)
+     - ``make synth`` and static timing of the netlist at the slow corner
+   * - W19
+     - An M7 find decided in the cycle after the end of the descent that it waits for starts its wait after the end's wake, and sleeps until the 64-cycle wake
+     - minor
+     - The wake that a descent's end gives every waiting walk is repeated in the next cycle
+     - ``test=descent``, ``test=workload``, ``FIGURE nodes_per_kcycle``
+   * - W20
+     - The decide stage's copy of a walk's registers is stale for the second of a descent's back-to-back slots, and a replay whose entry is reused by a new walk would decide for the new walk
+     - minor
+     - The copy serves only walk slots that carry a result. A descent slot's write stage reads the descent unit and the walk's registers directly and writes none of the copied registers, and a replay carries no result into either stage
+     - All twelve bench runs. No bench case holds a replay followed three cycles later by a miss that takes the freed entry
+   * - W21
+     - The text counts one walk step as eleven cycles, but its steps read as twelve
+     - minor
+     - The step is stated by edge: write stage at edge 7, candidate at 8, issue register at 9, slot register at 10, stage 0 at 11
+     - ``FIGURE nodes_per_kcycle``
+   * - W22
+     - The 150 ps wire allowance of the walk paths is not derived
+     - minor
+     - Derived from the walk's area against the south band and the M6 RC of the bank row (design specification, section 10.2)
+     - None. Placement of the split netlist was not run
 
 2. State of the cover
 =====================

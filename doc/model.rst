@@ -215,18 +215,20 @@ seconds on a quieter machine).
    ======================  ===========  =============  =========
    Run                     States       Rules fired    Time (s)
    ======================  ===========  =============  =========
-   Message model           1,235,880    6,157,054      80
-   Writeback run           1,022,201    5,874,577      32
+   Message model           1,235,880    6,157,054      89
+   Writeback run           1,022,201    5,874,577      30
    Message walks run       3,677,976    19,450,630     108
-   Pipeline model          2,029,259    3,521,785      14
-   Walk run                4,017,450    7,747,506      34
-   Descent run             6,164,718    11,138,944     51
+   Pipeline model          2,032,453    3,525,947      13
+   Walk run                4,037,239    7,776,756      34
+   Descent run             6,179,879    11,160,208     47
    Write stream            307,309      563,687        3
-   Read stream             5,065,776    10,426,054     48
+   Read stream             5,190,681    10,638,892     42
    ======================  ===========  =============  =========
 
-The whole target took 8 minutes 29 seconds from a clean build directory,
-with compilation, and each run takes less than 5 minutes.
+The pipeline runs are those of the model in which the next request of a
+leaf takes the handed-over pin one edge later (section 7). The whole target
+took about ten minutes from a clean build directory, with compilation, and
+each run takes less than 5 minutes.
 
 5. Counterexamples of the message model
 =======================================
@@ -397,6 +399,11 @@ them otherwise.
 * The hash unit takes the oldest staged node at any time after its
   read-back. A walk event that has waited eight cycles for the decision
   stage holds back the next grant.
+* The next request of a leaf takes the pin of a walk that ends one edge
+  after the walk hands it over, as the RTL's successor takes it from
+  registers. The model hands the pin over at the decision of the replay or
+  at the answer, later than the RTL, which hands it over as the replay
+  enters stage 0.
 
 8. Rules for the RTL
 ====================
@@ -488,6 +495,13 @@ tampering, and neither run has the liveness check. With tampering the
 writeback run took about 180 seconds, too close to five minutes on a shared
 machine. Saturation at 2^56 - 1 is not reached, because the counters never
 pass the number of writes.
+
+The pipeline model takes each decision in one step, with the descent read
+at the decision. The RTL splits it into a decide and a write stage (design
+specification, section 5.2). The model's descent is not started by a walk,
+so the RTL's resend of a find after a descent has started has no
+counterpart, and a wait decided after a descent has ended is woken at
+once, which the RTL's repeated wake at a descent's end also gives.
 
 The pipeline model has walks of leaves only, below a parent that is always
 cached, so it has no probes, no drop slots, no owners of interior nodes, no

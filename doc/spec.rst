@@ -184,8 +184,8 @@ pin of the other descent's walk in its own, and a walk whose pin lies in a
 running descent's subtree does not start one, so that no two descents wait
 for each other. The walk releases its set lock when its descent starts. While a
 descent runs, no other walk's find pins the target or any node in its
-subtree, which the walk tells when it chooses the slot, from the node number
-shifted to the target's level (rules M7 and W6). A descent's slots go ahead
+subtree, which the walk tells when it chooses the slot, from its request's
+leaf number masked to the target's level (rules M7 and W6). A descent's slots go ahead
 of every other walk's in the slot choice. It sends an evict slot for each of
 the children of the node being emptied in consecutive cycles, without waiting
 for the results, so it has up to eight slots in flight beside the one slot
@@ -477,24 +477,29 @@ one cycle is left out of the next choice. An event that has waited eight
 cycles holds back the next slot, so that a cycle without a slot result
 reaches the write stage for it. Every change of walk state, every way
 operation, lock and owner is made in the write stage, one at a time, so
-decisions are ordered as a single sequencer would order them. A walk can be
-chosen for its next slot in the second cycle after its write stage and is
-loaded into the issue register in the third, so one step of one walk takes
-eleven cycles, and other walks fill the cycles between.
+decisions are ordered as a single sequencer would order them. For a slot
+that entered stage 0 at edge 0, the write stage writes at edge 7, the
+walk's next slot is chosen from the new state and registered as the
+candidate at edge 8, loaded into the issue register at edge 9, granted into
+the front end's slot register at edge 10, and enters stage 0 at edge 11. One
+step of one walk therefore takes eleven cycles, and other walks fill the
+cycles between.
 
 .. table:: Walk decision stages
 
    ======  ===========  ======================================================
    Stage   Edge         Registered result
    ======  ===========  ======================================================
-   Decide  6            The walk's registers (level, node, request line, mode,
-                        pin, victim). Free ways, victim ways and busy ways of
-                        the set, the victim way with its tag, level and dirty
-                        bit, the way to reserve with its partner tag, the way
-                        to descend with its tag and child bits, whether that
-                        way's subtree meets a running descent or holds the
-                        pin of a descent's walk, and whether the node lies in
-                        a running descent's subtree
+   Copy    5            The walk's registers (level, node, request line, mode,
+                        pin, victim) for the slot in stage 4
+   Decide  6            Free ways, victim ways and busy ways of the set, the
+                        victim way with its tag, level and dirty bit, the way
+                        to reserve with its partner tag, the way to descend
+                        with its tag and child bits, whether that way's
+                        subtree meets a running descent or holds the pin of a
+                        descent's walk, whether the node lies in a running
+                        descent's subtree, the node's fetch address and the
+                        stepped root counter of a level-1 victim
    Write   7            Walk state, way operation, release of the lock,
                         owner, waiters, start, end or resumption of a
                         descent, copy and level-5 instantiation, flags,
@@ -502,17 +507,31 @@ eleven cycles, and other walks fill the cycles between.
                         flags, root counters
    ======  ===========  ======================================================
 
-The decide stage reads the walk's registers one cycle before the write
-stage. A walk has at most one slot in flight, and a walk that waits for an
-event has none, so the walk in the decide stage is never the walk in the
-write stage, and its registers do not change between the two stages. The
-decide stage also reads the descent table (which way each running descent
-empties, its target and the pin of its walk) one cycle early. When the
-write stage of that cycle starts or ends a descent, the decide stage's way
-classes and subtree compares are stale, so a find that would reserve a way,
-evict, start or resume a descent or wait for a way is sent again instead,
-under the lock that it holds. Everything else that decisions change is read
-by the write stage itself. The owner compare is registered at edge 6 and
+The walk's registers are copied two cycles before the write stage, and only
+for the walk slots of section 5.2 that carry a result. A walk has at most
+one such slot in flight, and a walk that waits for an event has none, so
+the walk of the copy is never the walk in the write stage, and its
+registers do not change between the copy and the write stage. The root
+counter stepped in the decide stage is not stale either, because two
+evictions of one level-1 node are at least a walk step apart. The
+slots of a descent, up to eight in flight for one walk, use no decide-stage
+value. Their write stage reads the descent unit and the walk's registers
+directly, and no descent slot result writes the walk's copied registers. A
+replay slot carries no result into either stage, because its walk ends when
+the replay enters stage 0 (section 5.1).
+
+The decide stage also reads the descent table (which way each running
+descent empties, its target and the pin of its walk) one cycle early. When
+the write stage of that cycle starts a descent, a find that would evict a
+way in the set of the new descent's target, or that finds no free or
+evictable way and would start or resume a descent or wait, is sent again
+under the lock that it holds, so its next decision sees the new descent.
+When the write stage of that cycle ends a descent, the stale table only
+keeps a way counted as being emptied or a subtree counted as taken, which
+makes the find wait. The wake that a descent's end gives every waiting walk
+is therefore repeated in the next cycle, so that a walk whose write stage
+follows the end and puts it into a wait, an M7 wait included, is woken too.
+Everything else that decisions change is read by the write stage itself. The owner compare is registered at edge 6 and
 the write stage adds the owner set or ended by the decision of the cycle
 before (section 5.3). The waiters of an owner, the copy and level-5 state, the
 level-1 and level-2 flags, the root counters and the state of the walk's
@@ -574,8 +593,9 @@ a read of a leaf copied back from the writeback buffer replay in a replay
 slot. The walk frees its entry with the
 answer or the replay. When another request of the leaf is parked behind it
 (its order mask holds only this entry), that request's walk starts in the
-cycle in which this entry is freed, in the replay state and with the pin,
-so each later request of the leaf costs one replay slot. A read parked
+replay state with the pin, at the edge after the one that frees this entry
+and from registers, so that the path table's successor lookup ends at a
+register. Each later request of the leaf therefore costs one replay slot. A read parked
 behind an ELIDED read is answered ELIDED the same way, and one behind a
 failure INTEGRITY_FAIL.
 Otherwise the walk drops its pin once its replay has passed its tag compare,
@@ -1041,17 +1061,22 @@ beat head through the walk's bank write choice into the status flops of all
 512 ways in one cycle.
 
 Every walk decision is taken from registers, in the two stages of section
-5.2. The decide stage runs from the stage-5 register, the tags, status and
-summary carried from edge 2, the walk's registers and the descent table,
-through the walk multiplexer, the on-path compare, the way classes, the
-victim and descent choices and the subtree compares, to registers at edge
-6. The write stage reads those registers, the parent counter registered at
+5.2. The walk's registers are copied at edge 5 through a multiplexer on the
+stage-4 walk index. The decide stage runs from the stage-5 register, the
+tags, status and summary carried from edge 2, that copy and the descent
+table, through the on-path compare, the way classes, the victim and descent
+choices and the subtree compares, to registers at edge 6. The write stage reads those registers, the parent counter registered at
 edge 6, the writeback buffer's answer to a query made at edge 5, the owner
 compare registered at edge 6, the flags and the root counters, and runs
 through the decision order to the walk registers, the way operation
 register and the descent units. A subtree compare is made for each of the
 four ways against each running descent, so no compare waits for the choice
-of the way to descend. The choice of the next slot is registered as a
+of the way to descend. An event's walk is read through a one-hot select
+registered with the event choice. The writeback query of a victim takes its
+address from the decide stage through a register, and the successor of a
+freed path-table entry takes its pin a cycle later from registers (section
+5.2), with the path table reporting whether the successor writes, so no
+adder or successor lookup sits in front of the walk registers. The choice of the next slot is registered as a
 candidate, so the issue register loads from a registered walk index and a
 check that the candidate can still go on, and the issue register feeds the
 front end's slot register, so no path runs from one slot's result into the
@@ -1075,8 +1100,12 @@ three bits, and the adder works only on the registered node of the descent,
 beside the choice of the child.
 
 Every walk path must leave 150 ps of the flop-to-flop budget for wires in
-the synthesised netlist, because placement spreads the walk along the south
-band of the die.
+the synthesised netlist. The walk and the writeback buffer need about 22,300
+um2 at the placement density, more than the 17,800 um2 of the south band,
+so the walk spreads into the pin channels and a walk path can run about 400
+um, half the band and one crossing of the macro row. On M6 such a wire has
+an unbuffered RC delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110
+ps with one repeater at its middle, which the allowance covers.
 
 10.3 Flow margins
 -----------------

@@ -123,7 +123,7 @@ type
 
   HalfState  : enum { HALF_NONE, HALF_ARRIVED, HALF_LOADED, HALF_WRITTEN };
   WalkPhase  : enum { WALK_IDLE, WALK_FIND, WALK_RESERVE, WALK_FILL, WALK_READ, WALK_HASH,
-                      WALK_WAIT, WALK_REPLAY, WALK_ANSWER };
+                      WALK_WAIT, WALK_REPLAY, WALK_ANSWER, WALK_PASS };
   Walk       : record
     phase    : WalkPhase;
     leaf     : NodeId;
@@ -604,15 +604,16 @@ begin
   endif;
 end;
 
--- the pin on the leaf goes to the next parked request of the leaf, if any
+-- The pin on the leaf goes to the next parked request of the leaf, if any.
+-- The next request's walk takes it at the next edge, from registers.
 procedure Done(w : WalkId);
 var s : SetId;
 begin
   if InTable(walk[w].leaf) then
     cover "walk hands its pin to the next request of the leaf" true;
-    walk[w].phase := WALK_REPLAY;
+    walk[w].phase := WALK_PASS;
+    walk[w].asks := false;
     undefine walk[w].data;
-    Ask(w);
   else
     s := SetOf(walk[w].leaf);
     assert valid[s][walk[w].way] & count[s][walk[w].way] > 0 "pin dropped on a way without one";
@@ -835,6 +836,14 @@ var old      : array [StageId] of Stage;
     choice   : Owner;
     oldNb    : array [NbId] of NbEntry;
 begin
+  -- a pin handed over at the edge before reaches the next request's walk
+  for w : WalkId do
+    if walk[w].phase = WALK_PASS then
+      walk[w].phase := WALK_REPLAY;
+      Ask(w);
+    endif;
+  end;
+
   old := stage;
   oldWb := wb;
   oldCount := wb_count;

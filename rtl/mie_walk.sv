@@ -1435,6 +1435,17 @@ module mie_walk
     end
   end
 
+  // The copy of a slot's walk registers must still hold in its write stage.
+  always_ff @(posedge clk) begin
+    if (!rst_q && d_valid && (d_slot.id[7:4] == SLOT_WALK)) begin
+      assert ((k_level == level[dw]) && (k_node == node[dw]) && (k_mode == mode[dw])
+              && (k_pin == pin_valid[dw]) && (k_pin_set == pin_set[dw]) && (k_pin_way == pin_way[dw])
+              && (k_node_set == node_set[dw]) && (k_node_way == node_way[dw])
+              && (k_victim_level == victim_level[dw]) && (k_victim_node == victim_node[dw])
+              && (k_victim_dirty == victim_dirty[dw]) && (k_victim_entry == victim_entry[dw]));
+    end
+  end
+
   // Context of the deciding walk
   logic [3:0]  c_level;
   logic [26:0] c_node;
