@@ -430,13 +430,19 @@ module mie_walk
     end
   end
 
+  // Pad test of each entry, ahead of the head select
+  logic [1:0] staging_pad;
+
+  assign staging_pad[0] = pad_sent[staging_walk[0]];
+  assign staging_pad[1] = pad_sent[staging_walk[1]];
+
   // A job enters the hash unit only once its pad has been requested. With
   // at most eight walk pads and eight writeback pads outstanding, every pad
   // that is owed fits in the 16-entry pad buffer, so the oldest job in the
   // hash unit always gets its pad.
   assign staging_head      = staging_walk[staging_out];
   assign staging_head_data = staging_data[staging_out];
-  assign job_valid         = staging_valid[staging_out] && pad_sent[staging_head];
+  assign job_valid         = staging_valid[staging_out] && staging_pad[staging_out];
   assign job_tag           = 8'(staging_head);
   assign job_counters      = {staging_head_data[479:256], staging_head_data[223:0]};
   assign job_mac           = {staging_head_data[511:480], staging_head_data[255:224]};
@@ -1055,7 +1061,8 @@ module mie_walk
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
       event_want[i] = (state[i] == W_PASS) || (state[i] == W_FAIL) || (state[i] == W_FILLED)
-                   || (state[i] == W_WOKEN) || (state[i] == W_FAILED);
+                   || (state[i] == W_WOKEN) || (state[i] == W_FAILED)
+                   || ((state[i] == W_EVICT) && (mode[i] == MODE_COPY) && !buffer_room);
     end
   end
 
@@ -1917,6 +1924,13 @@ module mie_walk
             n_node      = c_down_node;
             n_node_set  = c_down_set;
           end
+        end
+        W_EVICT: begin
+          // A copy whose evict slot waits for a writeback entry gives up
+          // its hold and finds again, or the held entry could be the one
+          // that it waits for (rule M12).
+          copy_end = copy_busy && (copy_walk == dw);
+          n_state  = W_STEP;
         end
         default: begin
           // W_FAILED: the owner's node failed
