@@ -213,7 +213,7 @@ in section 2.
      - The decide stage's copy of a walk's registers is stale for the second of a descent's back-to-back slots, and a replay whose entry is reused by a new walk would decide for the new walk
      - minor
      - The copy serves only walk slots that carry a result. A descent slot's write stage reads the descent unit and the walk's registers directly and writes none of the copied registers, and a replay carries no result into either stage
-     - All twelve bench runs. No bench case holds a replay followed three cycles later by a miss that takes the freed entry
+     - All twelve bench runs, and an assertion in the walk that a slot's copied registers still hold in its write stage. No bench case holds a replay followed three cycles later by a miss that takes the freed entry
    * - W21
      - The text counts one walk step as eleven cycles, but its steps read as twelve
      - minor
@@ -247,9 +247,16 @@ part-selects, and passes since they became constant selects (commit
 2197b64). The eight runs
 of ``make model`` pass on the models of the walk pipeline. Beyond the
 twelve runs, ten of them passed with seeds 13 to 40 on the last four RTL
-commits of the walk pipeline. The synthesised netlist misses setup in the
-walk by up to 738 ps at the slow corner before wires, and placement of
-commit 5936aef left -1,367 ps (design specification, section 12). The
+commits of the walk pipeline. With the decision split into a decide and a
+write stage (commit a983c26) the twelve runs pass with 153 nodes per kcycle,
+984 lookups per kcycle and a worst hit latency of 7, the same ten runs pass
+with seeds 13 to 40 (280 runs, with the walk's assertions compiled in),
+and the eight runs of ``make model`` pass. The synthesised netlist of that
+commit meets setup at the slow corner before wires, with at least +198 ps
+on every walk endpoint, where commit 1567971 missed by 687 ps. Placement of
+commit 5936aef left -1,367 ps, and the split netlist has not been placed
+(design specification, section 12). Coverage and the mutant draw were not
+run on the split RTL. The
 table gives the state of each cover.
 
 .. list-table:: State of the cover
@@ -333,10 +340,24 @@ table gives the state of each cover.
      - Open at 148 per kcycle against 250
    * - W13
      - ``make model``
-     - Not done
+     - Passes (eight runs)
    * - W14 to W17
      - ``+test=elision``, ``+test=evict``, ``+test=workload``
      - Passes
+   * - W18
+     - Synthesis and static timing at the slow corner
+     - Met before wires: every walk endpoint at +198 ps or more at commit
+       a983c26 (design specification, sections 10.2 and 12)
+   * - W19
+     - ``+test=descent``, ``+test=workload``
+     - Passes
+   * - W20
+     - Bench runs with the copy assertion
+     - Passes in the twelve runs and in seeds 13 to 40 of ten runs with
+       assertions compiled in. The replay case has no directed test
+   * - W21, W22
+     - ``nodes_per_kcycle``; placement
+     - The rate passes. Placement of the split netlist was not run
 
 The runs ``+test=backpressure``, ``+test=random +seed=1`` and
 ``+test=random +seed=2`` also pass and cover no single finding, and so does

@@ -408,10 +408,9 @@ them otherwise.
 8. Rules for the RTL
 ====================
 
-The rules below were added to the specification, except the rule of M12,
-which is in the models only. Each rule comes with the directed test that
-shows it on the RTL. The design specification, section 11, gives how the RTL
-meets each rule and which are still open. The rules found on the walk
+The rules below were added to the specification. Each rule comes with the
+directed test that shows it on the RTL. The design specification, section
+11, gives how the RTL meets each rule and which are still open. The rules found on the walk
 pipeline are constants of the models (``FIND_AGAIN``, ``COPY_YIELD``,
 ``STAGING_CREDIT``, ``EVICT_RELOCK``), and setting one to 0 gives its
 counterexample back.

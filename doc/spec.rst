@@ -671,6 +671,10 @@ lists them.
    * - No walk waits forever on a failing fetch (M9)
      - When the owner's node fails verification, every walk counted on it
        fails with it (section 5.4).
+   * - No copy holds the writeback entry that it waits for (M12)
+     - A copy whose evict slot finds no writeback entry free is a walk
+       event. Its write stage ends the copy, which releases the held entry,
+       and the walk finds its node again under its lock.
 
 A waiting walk keeps its entry, and its pin unless the rule above drops it,
 and asks for no slot. A walk counted on an owner goes on when the owner's
@@ -1107,6 +1111,26 @@ um, half the band and one crossing of the macro row. On M6 such a wire has
 an unbuffered RC delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110
 ps with one repeater at its middle, which the allowance covers.
 
+The table gives the worst setup slack of each group of walk registers in
+the synthesised netlist of commit a983c26 (slow corner, no wires, functional
+mode). Every walk endpoint keeps the allowance, and the block meets setup
+with no failing endpoint. At commit 1567971, before the split, the worst
+walk path had -687 ps and 3,327 walk endpoints failed.
+
+.. table:: Walk slack after the split, commit a983c26
+
+   ======================================================  ==========
+   Registers                                               Slack (ps)
+   ======================================================  ==========
+   Walk registers copied at edge 5                         +540
+   Decide stage                                            +201
+   Write stage (walk registers, way operation, flags)      +205
+   Lock flops                                              +249
+   Slot choice and issue register                          +291
+   Event choice                                            +310
+   Descent units                                           +198
+   ======================================================  ==========
+
 10.3 Flow margins
 -----------------
 
@@ -1277,7 +1301,7 @@ the frozen core, against the 53% that set it, and 68.3% once placed.
    ================================  ========  ===========
 
 Most of the walk's cells are the 16 walk contexts, their lock and owner
-compares, the issue choice and the decision stage. The child bits (4,096
+compares, the issue choice and the decide and write stages. The child bits (4,096
 flops and their read trees) add about 22,000 cells to the tag lookup, for
 about a fifth more nodes per kcycle.
 
@@ -1359,7 +1383,8 @@ holds for about ten cycles, is the commonest stall, and the descents are
 busy in 83% of the cycles. The rate is 155 nodes per kcycle. With the
 choice of the next slot registered a cycle ahead (commit 5936aef, section
 4.4) it is 150, and with the waiting event also chosen a cycle ahead
-(commit 2896c00) 148.
+(commit 2896c00) 148. With the decision split into a decide and a write
+stage (commit a983c26), which adds no cycle to a walk step, it is 153.
 
 The rate also holds only for the bench's short DRAM latency. A pad is owed
 from its request until the hash unit takes it, at least R + 20 cycles for a
@@ -1448,9 +1473,9 @@ sections 5 and 6). The table gives how the RTL meets each one.
        cycle before, is sent again (5.3)
      - As modelled, with owner entries kept seven cycles
    * - M12
-     - None. A walk whose copy holds the only free writeback entry and needs
-       a dirty victim waits while it holds the entry
-     - Open; the models give the copy up and find again
+     - A copy whose evict slot finds no writeback entry free gives up its
+       hold, as a walk event, and finds its node again (5.3)
+     - As modelled
    * - P6
      - The slot that reserves a way writes its tag row, with the partner
        tag from the row that its own find read (5.2)
@@ -1485,16 +1510,18 @@ three-cycle booking bounds the wait that this adds.
 The items below are open. The figures behind them are in the design
 review, section 2.
 
-* Node rate. The walk pipeline reaches 148 nodes per kcycle on the
-  workload's miss phase (155 before the slot and event choices were
-  registered), against 21 with the single sequencer and the target of 250.
+* Node rate. The walk pipeline reaches 153 nodes per kcycle on the
+  workload's miss phase (commit a983c26), against 21 with the single
+  sequencer and the target of 250.
   Section 10.9 gives where the cycles go. The fixes that the third design
   review proposed for the slot count (W8), the decision stage (W9), the pad
   count (W10) and the fill-beat path (W11) are not built.
 * Model cover. The pipeline model has several walks, but leaf walks only
   under a parent that is always cached, so nested descents, two descents
   waiting for each other and a walk pinned inside a descent's target (W4)
-  rest on the bench runs alone. The rule of M12 is not in the RTL. P1 and P4
+  rest on the bench runs alone. No bench run has the directed test of M12,
+  though the rule's event is taken in seeded runs of the backpressure,
+  links, random and directed runs, which all pass. P1 and P4
   are met by mechanisms that the Murphi models do not contain. The rule of
   P4 as modelled would also be safe, but it would book about 40% of cycles
   under random hits, far below the lookup rate.
@@ -1514,29 +1541,25 @@ review, section 2.
   stage of run P20 it misses by 26.7 ps at the fast corner on 6
   endpoints, the five reported all scan inputs (SI pins), and by 7.1 ps
   at the typical corner on 3.
-* Walk timing. The synthesised netlist of commit caeb56d misses setup in
-  the walk at the slow corner before any wire is added: worst slack -738
-  ps, 2,859 endpoints (1,276 of them by more than 400 ps), all of them in
-  the walk and nearly all written by the decision stage. The decision
-  stage is one stage of about 1.8 ns from the slot's registers and the
-  registered event choice, through the 16-way multiplexers of the walk
-  context (from the tags alone about 1.75 ns, through the way classes, the
-  choice of a way to descend and the compare of its subtree with the
-  running descents), and it writes every context field (node, root,
-  partner, victim, address, locks, owners, waiters) and the descent units'
-  registers. The choice of the next slot, registered as a candidate, still
-  misses by 98 ps and the lock flops by 31 ps. The writeback buffer meets
-  setup since the node address of its compare is registered. Without the
-  candidate registers (commit 778e603) the worst slack was -1,167 ps on
-  4,082 endpoints. Two synthesis runs of nearly the same RTL gave -685 and
-  -738 ps, so the figure moves by about 50 ps between runs. Meeting 850 MHz
-  needs the decision split into a decide stage and a write stage, which
-  section 5.2 now specifies. Until its netlist is measured, the node rate of
-  section 10.9 is a count per cycle at a clock the walk does not yet reach.
-* Size. The synthesised netlist of the walk pipeline has 195,048 cells
-  (195,094 at commit caeb56d, walk 53,452, writeback 19,502, tag lookup
-  48,626), against 118,143 in the frozen netlist and the corrected estimate
-  of about 130,000. Trial T6 placed the netlist of commit 5936aef (194,158
+* Walk timing. The decision split of section 5.2 meets the synthesised
+  target. In the netlist of commit a983c26 (slow corner, no wires) every walk
+  endpoint has at least +198 ps, against the 150 ps kept for wires (section
+  10.2), and the block has no failing endpoint. Before the split (commit
+  1567971) the walk missed by 687 ps on 3,327 endpoints, nearly all written
+  by the single decision stage of about 1.8 ns. Placement of the split
+  netlist has not been run, so the wire allowance is not yet checked on a
+  placed walk. Two units whose RTL did not change moved between runs: the
+  writeback buffer's worst path, from the dram_wr_ready port through six
+  gates, has +318 ps against +342 ps at commit 1567971 (+328 ps in two other
+  runs of this change), and the hash unit's worst path, from the walk's
+  staging register, has +487 ps against +480 ps (+442 ps in one run before
+  its pad test was formed ahead of the head select). Synthesis of unchanged
+  logic moves by up to about 50 ps between runs.
+* Size. The synthesised netlist of the walk pipeline has 199,066 cells at
+  commit a983c26 (walk 56,944, writeback 19,466, tag lookup 49,112, 34,721
+  flops, 26,756 um2), against 195,138 before the decision split (walk
+  53,010), 118,143 in the frozen netlist and the corrected estimate of about
+  130,000. Trial T6 placed the netlist of commit 5936aef (194,158
   cells): it starts at 64.8% of the frozen core, against 52.9% for the
   frozen netlist, and placement's repair left setup at -1,367 ps with 16,073
   endpoints failing, nearly all in the walk's decision stage.
