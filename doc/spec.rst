@@ -63,10 +63,10 @@ The RTL has one module per file. The table lists the units and their jobs.
                          nested nodes, writeback queries of the children
    mie_walk              Walk contexts, slot choice and issue register,
                          decide and write stages, set locks and node
-                         owners, victim choice and descent, root counters, DRAM read and
-                         pad request choice, pad request register, bank
-                         write request register, hash job staging, answers
-                         of parked reads
+                         owners, victim choice and descent, root
+                         counters, DRAM read and pad request choice, pad
+                         request register, bank write request register,
+                         hash job staging, answers of parked reads
    mie_writeback         8-node writeback buffer, victim query, signing
                          jobs, DRAM writes until done, copies back into the
                          cache
@@ -185,8 +185,8 @@ running descent's subtree does not start one, so that no two descents wait
 for each other. The walk releases its set lock when its descent starts. While a
 descent runs, no other walk's find pins the target or any node in its
 subtree, which the walk tells when it chooses the slot, from its request's
-leaf number masked to the target's level (rules M7 and W6). A descent's slots go ahead
-of every other walk's in the slot choice. It sends an evict slot for each of
+leaf number masked to the target's level (rules M7 and W6). A descent's
+slots go ahead of every other walk's in the slot choice. It sends an evict slot for each of
 the children of the node being emptied in consecutive cycles, without waiting
 for the results, so it has up to eight slots in flight beside the one slot
 of each other walk. It probes the children whose child bits are set. A
@@ -509,16 +509,16 @@ cycles between.
 
 The walk's registers are copied two cycles before the write stage, and only
 for the walk slots of section 5.2 that carry a result. A walk has at most
-one such slot in flight, and a walk that waits for an event has none, so
-the walk of the copy is never the walk in the write stage, and its
-registers do not change between the copy and the write stage. The root
-counter stepped in the decide stage is not stale either, because two
-evictions of one level-1 node are at least a walk step apart. The
-slots of a descent, up to eight in flight for one walk, use no decide-stage
-value. Their write stage reads the descent unit and the walk's registers
-directly, and no descent slot result writes the walk's copied registers. A
-replay slot carries no result into either stage, because its walk ends when
-the replay enters stage 0 (section 5.1).
+one such slot in flight, and a walk that waits for an event has none, so the
+walk of the copy is never the walk in the write stage, and its registers do
+not change between the copy and the write stage. The root counter stepped in
+the decide stage is not stale either, because two evictions of one level-1
+node are at least a walk step apart. The slots of a descent, up to eight in
+flight for one walk, use no decide-stage value. Their write stage reads the
+descent unit and the walk's registers directly, and no descent slot result
+writes the walk's copied registers. A replay slot carries no result into
+either stage, because its walk ends when the replay enters stage 0 (section
+5.1).
 
 The decide stage also reads the descent table (which way each running
 descent empties, its target and the pin of its walk) one cycle early. When
@@ -531,11 +531,12 @@ keeps a way counted as being emptied or a subtree counted as taken, which
 makes the find wait. The wake that a descent's end gives every waiting walk
 is therefore repeated in the next cycle, so that a walk whose write stage
 follows the end and puts it into a wait, an M7 wait included, is woken too.
-Everything else that decisions change is read by the write stage itself. The owner compare is registered at edge 6 and
-the write stage adds the owner set or ended by the decision of the cycle
-before (section 5.3). The waiters of an owner, the copy and level-5 state, the
-level-1 and level-2 flags, the root counters and the state of the walk's
-own descent are read from their registers in the write stage.
+Everything else that decisions change is read by the write stage itself. The
+owner compare is registered at edge 6 and the write stage adds the owner set
+or ended by the decision of the cycle before (section 5.3). The waiters of
+an owner, the copy and level-5 state, the level-1 and level-2 flags, the
+root counters and the state of the walk's own descent are read from their
+registers in the write stage.
 
 A walk first probes upwards from level 8 with find slots that read no
 parent, until one meets its node valid and pins it. It then handles each
@@ -595,9 +596,9 @@ answer or the replay. When another request of the leaf is parked behind it
 (its order mask holds only this entry), that request's walk starts in the
 replay state with the pin, at the edge after the one that frees this entry
 and from registers, so that the path table's successor lookup ends at a
-register. Each later request of the leaf therefore costs one replay slot. A read parked
-behind an ELIDED read is answered ELIDED the same way, and one behind a
-failure INTEGRITY_FAIL.
+register. Each later request of the leaf therefore costs one replay slot.
+A read parked behind an ELIDED read is answered ELIDED the same way, and
+one behind a failure INTEGRITY_FAIL.
 Otherwise the walk drops its pin once its replay has passed its tag compare,
 and ends. A leaf fetched for a read therefore answers its n parked requests
 in n - 1 slots, and any other leaf in n slots (review finding S1).
@@ -1069,39 +1070,41 @@ Every walk decision is taken from registers, in the two stages of section
 stage-4 walk index. The decide stage runs from the stage-5 register, the
 tags, status and summary carried from edge 2, that copy and the descent
 table, through the on-path compare, the way classes, the victim and descent
-choices and the subtree compares, to registers at edge 6. The write stage reads those registers, the parent counter registered at
-edge 6, the writeback buffer's answer to a query made at edge 5, the owner
-compare registered at edge 6, the flags and the root counters, and runs
-through the decision order to the walk registers, the way operation
-register and the descent units. A subtree compare is made for each of the
-four ways against each running descent, so no compare waits for the choice
-of the way to descend. An event's walk is read through a one-hot select
-registered with the event choice. The writeback query of a victim takes its
-address from the decide stage through a register, and the successor of a
-freed path-table entry takes its pin a cycle later from registers (section
-5.2), with the path table reporting whether the successor writes, so no
-adder or successor lookup sits in front of the walk registers. The choice of the next slot is registered as a
-candidate, so the issue register loads from a registered walk index and a
-check that the candidate can still go on, and the issue register feeds the
-front end's slot register, so no path runs from one slot's result into the
-SRAMs or the status flops of another in the same cycle. The checks of find,
-evict, bump and drop slots at edge 2 use the registered stage-1 status and
-the tag compare that every lookup makes at that edge, and their status
-change joins the row write that a lookup makes anyway. The one exception is
-the check of an evict slot in stage 0, which enables the tag write at edge
-1. It runs from the tag SRAM output of the slot in stage 1 through that
-slot's compare to the write enable of the tag macros, about 240 ps of SRAM
-output, a 32-bit compare and three gates, which leaves about half of the
-SRAM-to-SRAM cycle. The writeback buffer's half-node multiplexer takes its
-select from a register and drives a register that serves both the DRAM
-beats and the copies, and its signing job leaves through a multiplexer on a
-registered entry select. The bank-row paths are derived below.
+choices and the subtree compares, to registers at edge 6. The write stage
+reads those registers, the parent counter registered at edge 6, the
+writeback buffer's answer to a query made at edge 5, the owner compare
+registered at edge 6, the flags and the root counters, and runs through the
+decision order to the walk registers, the way operation register and the
+descent units. A subtree compare is made for each of the four ways against
+each running descent, so no compare waits for the choice of the way to
+descend. An event's walk is read through a one-hot select registered with
+the event choice. The writeback query of a victim takes its address from the
+decide stage through a register, and the successor of a freed path-table
+entry takes its pin a cycle later from registers (section 5.2), with the
+path table reporting whether the successor writes, so no adder or successor
+lookup sits in front of the walk registers. The choice of the next slot is
+registered as a candidate, so the issue register loads from a registered
+walk index and a check that the candidate can still go on, and the issue
+register feeds the front end's slot register, so no path runs from one
+slot's result into the SRAMs or the status flops of another in the same
+cycle. The checks of find, evict, bump and drop slots at edge 2 use the
+registered stage-1 status and the tag compare that every lookup makes at
+that edge, and their status change joins the row write that a lookup makes
+anyway. The one exception is the check of an evict slot in stage 0, which
+enables the tag write at edge 1. It runs from the tag SRAM output of the
+slot in stage 1 through that slot's compare to the write enable of the tag
+macros, about 240 ps of SRAM output, a 32-bit compare and three gates, which
+leaves about half of the SRAM-to-SRAM cycle. The writeback buffer's
+half-node multiplexer takes its select from a register and drives a register
+that serves both the DRAM beats and the copies, and its signing job leaves
+through a multiplexer on a registered entry select. The bank-row paths are
+derived below.
 
-A descent asks the writeback buffer about the child that it probes next. Every
-level offset of the node address is a multiple of 8, so the address of a
-child is the address of its first sibling with the child number in the low
-three bits, and the adder works only on the registered node of the descent,
-beside the choice of the child.
+A descent asks the writeback buffer about the child that it probes next.
+Every level offset of the node address is a multiple of 8, so the address of
+a child is the address of its first sibling with the child number in the low
+three bits. That address and the address of the node itself are registered
+with the node, so no adder sits in front of the writeback compare.
 
 Every walk path must leave 150 ps of the flop-to-flop budget for wires in
 the synthesised netlist. The walk and the writeback buffer need about 22,300
