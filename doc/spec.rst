@@ -1528,6 +1528,24 @@ review, section 2.
   are met by mechanisms that the Murphi models do not contain. The rule of
   P4 as modelled would also be safe, but it would book about 40% of cycles
   under random hits, far below the lookup rate.
+* Walk progress. Beyond the seeds 13 to 40 that pass, seeds 41 to 80 of
+  the same ten bench runs fail in 1 of 400 runs at commit a983c26
+  (``+test=evict +seed=49``, three requests unanswered for 20,000 cycles)
+  and in 3 of 400 at commit 1567971 (``+test=links +seed=62`` hangs the
+  same way, and two runs of ``+test=evict`` and
+  ``+test=descent,meet,fail_once`` find a node that their eviction phase
+  expected written back still cached). The evict run is a livelock of two
+  walks whose level-7 nodes share set 117 with its other ways busy. Walk A
+  fetches its level-7 node and pins it, walk B starts a descent on that
+  node for a way of its own, A's next finds lie in the descent's subtree
+  (rule M7), so A drops its pins and probes again from above, B evicts A's
+  node, and A then starts a descent on an ancestor of B's path for the way
+  that it needs, which sends B back up in the same way. The cycle repeats
+  about every 450 cycles. The descent rules keep two descents from waiting
+  for each other but give neither walk priority, so a rule that lets the
+  older walk keep its path (for example, no descent on a node that another
+  walk pins below its own level) is needed, with a model of two walks and
+  a descent over three levels.
 * Answer under hits. No bench run holds a walk answer behind back-to-back
   hits, so the four-cycle rule of section 4.5 has no directed test yet.
 * Clock gate enables. Each clock gate is copied for every local group of
