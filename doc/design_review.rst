@@ -382,25 +382,28 @@ states none. The table gives the result of each on the RTL.
        3,000 cycles while writes of the 32 leaves under the set's four
        level-8 nodes follow each other, with the writeback buffer held full
        for 500 cycles
-     - Fails in the bench run and in 4 of seeds 1 to 12, where the read is
-       answered after 3,180 to 5,418 cycles once the stream has stopped;
-       answered after 2,023 to 2,767 cycles in the other eight
+     - Single sequencer: fails in the bench run and in 4 of seeds 1 to 12,
+       where the read is answered after 3,180 to 5,418 cycles once the
+       stream has stopped. Commit a983c26: passes in the bench run (1,548
+       cycles) and in seeds 13 to 40 (1,097 to 1,998 cycles)
    * - M8
      - ``meet``
      - A read that meets another walk's fetch of its level-8 parent is
        answered within 3,000 cycles while reads of a never-written sibling
        and of a leaf that competes for the parent's way follow each other
-     - Passes in seeds 1 to 12 and in the bench run, answered after at
-       most 607 cycles
+     - Single sequencer: passes in seeds 1 to 12 and in the bench run,
+       answered after at most 607 cycles. Commit a983c26: passes in the
+       bench run (488 cycles) and in seeds 13 to 40 (441 to 492 cycles)
    * - M9
      - ``fail_once``
      - Reads and a write of two leaves under one tampered level-8 node are
        all answered INTEGRITY_FAIL after one fetch of the node, FAIL_COUNT
        is 1, and a read that waits on the fetches of a stream of reads is
        answered within 1,000 cycles
-     - Fails in seeds 1 to 12 and in the bench run with two fetches and
-       FAIL_COUNT 2. The read that waits is answered after 407 to 510
-       cycles
+     - Single sequencer: fails in seeds 1 to 12 and in the bench run with
+       two fetches and FAIL_COUNT 2. Commit a983c26: passes in the bench
+       run and in seeds 13 to 40, and the read that waits is answered after
+       214 to 281 cycles
 
 ``+test=evict`` also checks the victim order of all 128 leaf sets against
 the reference model's recently-used state (design specification, sections
