@@ -1280,10 +1280,11 @@ the requirements allow, which leaves a quarter of the hash unit's cycles for
 the gaps between jobs.
 
 The table gives the synthesis of the walk pipeline with three lanes (``make
-synth`` at commit 778e603, flattened counts by instance, at the slow
-corner). It has 195,048 cells and 33,945 flops in 26,169 um2, against
-118,195 cells for the single sequencer with two lanes, and stays under the
-cells limit of 260,000. Trial T6 placed the netlist of commit 5936aef
+synth`` at commit a983c26, with the decision split, flattened counts by
+instance, at the slow corner). It has 199,066 cells and 34,721 flops in
+26,756 um2, against 118,195 cells for the single sequencer with two lanes,
+and stays under the cells limit of 260,000. The split added about 3,900
+cells to the walk (53,010 at commit 1567971). Trial T6 placed the netlist of commit 5936aef
 (194,158 cells) on the frozen outline: its scan netlist starts at 64.8% of
 the frozen core, against the 53% that set it, and 68.3% once placed.
 
@@ -1292,21 +1293,21 @@ the frozen core, against the 53% that set it, and 68.3% once placed.
    ================================  ========  ===========
    Instance                          Cells     Area (um2)
    ================================  ========  ===========
-   walk (two descents included)      53,288    6,990.1
-   tag_lookup                        49,110    8,446.4
-   node_banks (16 macros included)   21,247    26,956.8
-   writeback                         19,149    3,026.2
+   walk (two descents included)      56,944    7,548.1
+   tag_lookup                        49,112    8,467.1
+   node_banks (16 macros included)   21,364    26,969.9
+   writeback                         19,466    3,049.9
    hash lanes (3)                    29,694    3,811.8
    hash_unit                         6,666     1,010.6
    mie (top level)                   6,145     924.6
-   pad_port                          5,219     754.5
-   path_table                        4,158     588.5
+   pad_port                          5,111     751.8
+   path_table                        4,188     590.7
    ================================  ========  ===========
 
 Most of the walk's cells are the 16 walk contexts, their lock and owner
-compares, the issue choice and the decide and write stages. The child bits (4,096
-flops and their read trees) add about 22,000 cells to the tag lookup, for
-about a fifth more nodes per kcycle.
+compares, the issue choice and the decide and write stages. The child bits
+(4,096 flops and their read trees) add about 22,000 cells to the tag
+lookup, for about a fifth more nodes per kcycle.
 
 10.8 Resets and start-up
 ------------------------
