@@ -919,7 +919,8 @@ module mie_walk
   assign answer_load     = (|answer_want) && (!answer_loaded || answer_take);
   assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
                         && !replay_retire;
-  assign answer_handover = successor_valid && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write);
+  assign answer_handover = successor_valid
+                        && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write);
 
   // The pin drop of an answered walk is registered before it joins the
   // queue, so that the successor lookup ends at a register.
@@ -1236,7 +1237,8 @@ module mie_walk
       on_path  = tg[26:0] == node_of(slot_line, tg[31:28]);
       emptying = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
-        if (desc_active[e] && (top_set[e] == slot_node_set) && (top_way[e] == 2'(w)) && (desc_walk[e] != s5.id[3:0])) begin
+        if (desc_active[e] && (top_set[e] == slot_node_set) && (top_way[e] == 2'(w))
+            && (desc_walk[e] != s5.id[3:0])) begin
           emptying = 1'b1;
         end
       end
@@ -1311,76 +1313,76 @@ module mie_walk
   end
 
   // Decide-stage registers
-  logic [3:0]  k_level;
-  logic [26:0] k_node;
-  logic        k_write;
-  logic [1:0]  k_mode;
-  logic        k_pin;
-  logic [6:0]  k_pin_set;
-  logic [1:0]  k_pin_way;
-  logic [6:0]  k_node_set;
-  logic [1:0]  k_node_way;
-  logic [3:0]  k_victim_level;
-  logic [26:0] k_victim_node;
-  logic        k_victim_dirty;
-  logic [2:0]  k_victim_entry;
-  logic [26:0] k_up_node;
-  logic [6:0]  k_up_set;
-  logic [26:0] k_down_node;
-  logic [6:0]  k_down_set;
-  logic        k_free;
-  logic        k_evict;
-  logic [1:0]  k_reserve_way;
-  logic [1:0]  k_evict_way;
-  logic [31:0] k_partner;
-  logic [3:0]  k_old_level;
-  logic [26:0] k_old_node;
-  logic        k_old_dirty;
-  logic        k_descend;
-  logic [1:0]  k_descend_way;
-  logic [3:0]  k_target_level;
-  logic [26:0] k_target_node;
-  logic [7:0]  k_target_hint;
-  logic        k_taken;
-  logic        k_inside;
-  logic [55:0] k_root_step;
-  logic [33:0] k_address;
+  logic [3:0]  decided_level;
+  logic [26:0] decided_node;
+  logic        decided_write;
+  logic [1:0]  decided_mode;
+  logic        decided_pin;
+  logic [6:0]  decided_pin_set;
+  logic [1:0]  decided_pin_way;
+  logic [6:0]  decided_node_set;
+  logic [1:0]  decided_node_way;
+  logic [3:0]  decided_victim_level;
+  logic [26:0] decided_victim_node;
+  logic        decided_victim_dirty;
+  logic [2:0]  decided_victim_entry;
+  logic [26:0] decided_up_node;
+  logic [6:0]  decided_up_set;
+  logic [26:0] decided_down_node;
+  logic [6:0]  decided_down_set;
+  logic        decided_free;
+  logic        decided_evict;
+  logic [1:0]  decided_reserve_way;
+  logic [1:0]  decided_evict_way;
+  logic [31:0] decided_partner;
+  logic [3:0]  decided_old_level;
+  logic [26:0] decided_old_node;
+  logic        decided_old_dirty;
+  logic        decided_descend;
+  logic [1:0]  decided_descend_way;
+  logic [3:0]  decided_target_level;
+  logic [26:0] decided_target_node;
+  logic [7:0]  decided_target_hint;
+  logic        decided_taken;
+  logic        decided_inside;
+  logic [55:0] decided_root_step;
+  logic [33:0] decided_address;
 
   always_ff @(posedge clk) begin
-    k_level        <= slot_level;
-    k_node         <= slot_node;
-    k_write        <= slot_write;
-    k_mode         <= slot_mode;
-    k_pin          <= slot_pin;
-    k_pin_set      <= slot_pin_set;
-    k_pin_way      <= slot_pin_way;
-    k_node_set     <= slot_node_set;
-    k_node_way     <= slot_node_way;
-    k_victim_level <= slot_victim_level;
-    k_victim_node  <= slot_victim_node;
-    k_victim_dirty <= slot_victim_dirty;
-    k_victim_entry <= slot_victim_entry;
-    k_up_node      <= node_of(slot_line, slot_level - 4'd1);
-    k_up_set       <= set_of(slot_level - 4'd1, node_of(slot_line, slot_level - 4'd1));
-    k_down_node    <= node_of(slot_line, slot_level + 4'd1);
-    k_down_set     <= set_of(slot_level + 4'd1, node_of(slot_line, slot_level + 4'd1));
-    k_free         <= |way_free;
-    k_evict        <= |way_evict;
-    k_reserve_way  <= reserve_choice;
-    k_evict_way    <= evict_choice;
-    k_partner      <= partner_tag(carry_tags[5], reserve_choice);
-    k_old_level    <= carry_tags[5][32*evict_choice + 28 +: 4];
-    k_old_node     <= carry_tags[5][32*evict_choice +: 27];
-    k_old_dirty    <= carry_status[5][8*evict_choice + WAY_DIRTY];
-    k_descend      <= |way_descend;
-    k_descend_way  <= descend_choice;
-    k_target_level <= carry_tags[5][32*descend_choice + 28 +: 4];
-    k_target_node  <= carry_tags[5][32*descend_choice +: 27];
-    k_target_hint  <= carry_children[5][8*descend_choice +: 8];
-    k_taken        <= way_taken[descend_choice];
-    k_inside       <= slot_inside;
-    k_root_step    <= counter_step(root[slot_victim_node[2:0]]);
-    k_address      <= node_address(tree_base, slot_level, slot_node);
+    decided_level        <= slot_level;
+    decided_node         <= slot_node;
+    decided_write        <= slot_write;
+    decided_mode         <= slot_mode;
+    decided_pin          <= slot_pin;
+    decided_pin_set      <= slot_pin_set;
+    decided_pin_way      <= slot_pin_way;
+    decided_node_set     <= slot_node_set;
+    decided_node_way     <= slot_node_way;
+    decided_victim_level <= slot_victim_level;
+    decided_victim_node  <= slot_victim_node;
+    decided_victim_dirty <= slot_victim_dirty;
+    decided_victim_entry <= slot_victim_entry;
+    decided_up_node      <= node_of(slot_line, slot_level - 4'd1);
+    decided_up_set       <= set_of(slot_level - 4'd1, node_of(slot_line, slot_level - 4'd1));
+    decided_down_node    <= node_of(slot_line, slot_level + 4'd1);
+    decided_down_set     <= set_of(slot_level + 4'd1, node_of(slot_line, slot_level + 4'd1));
+    decided_free         <= |way_free;
+    decided_evict        <= |way_evict;
+    decided_reserve_way  <= reserve_choice;
+    decided_evict_way    <= evict_choice;
+    decided_partner      <= partner_tag(carry_tags[5], reserve_choice);
+    decided_old_level    <= carry_tags[5][32*evict_choice + 28 +: 4];
+    decided_old_node     <= carry_tags[5][32*evict_choice +: 27];
+    decided_old_dirty    <= carry_status[5][8*evict_choice + WAY_DIRTY];
+    decided_descend      <= |way_descend;
+    decided_descend_way  <= descend_choice;
+    decided_target_level <= carry_tags[5][32*descend_choice + 28 +: 4];
+    decided_target_node  <= carry_tags[5][32*descend_choice +: 27];
+    decided_target_hint  <= carry_children[5][8*descend_choice +: 8];
+    decided_taken        <= way_taken[descend_choice];
+    decided_inside       <= slot_inside;
+    decided_root_step    <= counter_step(root[slot_victim_node[2:0]]);
+    decided_address      <= node_address(tree_base, slot_level, slot_node);
   end
 
   // --------------------------------------------------------------------------
@@ -1445,11 +1447,12 @@ module mie_walk
   // The copy of a slot's walk registers must still hold in its write stage.
   always_ff @(posedge clk) begin
     if (!rst_q && d_valid && (d_slot.id[7:4] == SLOT_WALK)) begin
-      assert ((k_level == level[dw]) && (k_node == node[dw]) && (k_mode == mode[dw])
-              && (k_pin == pin_valid[dw]) && (k_pin_set == pin_set[dw]) && (k_pin_way == pin_way[dw])
-              && (k_node_set == node_set[dw]) && (k_node_way == node_way[dw])
-              && (k_victim_level == victim_level[dw]) && (k_victim_node == victim_node[dw])
-              && (k_victim_dirty == victim_dirty[dw]) && (k_victim_entry == victim_entry[dw]));
+      assert ((decided_level == level[dw]) && (decided_node == node[dw]) && (decided_mode == mode[dw])
+              && (decided_pin == pin_valid[dw]) && (decided_pin_set == pin_set[dw])
+              && (decided_pin_way == pin_way[dw])
+              && (decided_node_set == node_set[dw]) && (decided_node_way == node_way[dw])
+              && (decided_victim_level == victim_level[dw]) && (decided_victim_node == victim_node[dw])
+              && (decided_victim_dirty == victim_dirty[dw]) && (decided_victim_entry == victim_entry[dw]));
     end
   end
 
@@ -1466,17 +1469,18 @@ module mie_walk
   logic [26:0] c_down_node;
   logic [6:0]  c_down_set;
 
-  assign c_level     = d_valid ? k_level : event_level;
-  assign c_node      = d_valid ? k_node : event_node;
-  assign c_write     = d_valid ? k_write : event_write;
-  assign c_mode      = d_valid ? k_mode : event_mode;
-  assign c_pin       = d_valid ? k_pin : event_pin;
-  assign c_pin_set   = d_valid ? k_pin_set : event_pin_set;
-  assign c_pin_way   = d_valid ? k_pin_way : event_pin_way;
-  assign c_node_set  = d_valid ? k_node_set : event_node_set;
-  assign c_node_way  = d_valid ? k_node_way : event_node_way;
-  assign c_down_node = d_valid ? k_down_node : node_of(event_line, event_level + 4'd1);
-  assign c_down_set  = d_valid ? k_down_set : set_of(event_level + 4'd1, node_of(event_line, event_level + 4'd1));
+  assign c_level     = d_valid ? decided_level : event_level;
+  assign c_node      = d_valid ? decided_node : event_node;
+  assign c_write     = d_valid ? decided_write : event_write;
+  assign c_mode      = d_valid ? decided_mode : event_mode;
+  assign c_pin       = d_valid ? decided_pin : event_pin;
+  assign c_pin_set   = d_valid ? decided_pin_set : event_pin_set;
+  assign c_pin_way   = d_valid ? decided_pin_way : event_pin_way;
+  assign c_node_set  = d_valid ? decided_node_set : event_node_set;
+  assign c_node_way  = d_valid ? decided_node_way : event_node_way;
+  assign c_down_node = d_valid ? decided_down_node : node_of(event_line, event_level + 4'd1);
+  assign c_down_set  = d_valid ? decided_down_set
+                               : set_of(event_level + 4'd1, node_of(event_line, event_level + 4'd1));
 
   // The decide stage read the descent table before the write stage of the
   // cycle before started a descent. A descent that ended there only makes
@@ -1640,7 +1644,7 @@ module mie_walk
     wake             = 1'b0;
     fail_now         = 1'b0;
     counter_now      = 1'b0;
-    counter_index    = k_victim_entry;
+    counter_index    = decided_victim_entry;
     counter_value    = d_counter;
     root_step        = 1'b0;
     copy_start       = 1'b0;
@@ -1713,8 +1717,8 @@ module mie_walk
             n_state     = W_PROBE;
             n_level_set = 1'b1;
             n_level     = d_level - 4'd1;
-            n_node      = k_up_node;
-            n_node_set  = k_up_set;
+            n_node      = decided_up_node;
+            n_node_set  = decided_up_set;
           end else if (owner_found && owner_lingers) begin
             n_state = W_STEP;
           end else if (owner_found) begin
@@ -1739,12 +1743,12 @@ module mie_walk
             desc_end     = finishing;
           end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || (d_epoch != epoch))) begin
             n_state = W_STEP;
-          end else if (desc_started && !k_free
-                       && (!k_evict || (desc_started_set == c_node_set))) begin
+          end else if (desc_started && !decided_free
+                       && (!decided_evict || (desc_started_set == c_node_set))) begin
             // The way classes and subtree compares missed the descent that
             // started at the last edge, so the find goes again.
             n_state = W_STEP;
-          end else if (k_free || k_evict) begin
+          end else if (decided_free || decided_evict) begin
             n_owner_set   = 1'b1;
             n_mode_set    = 1'b1;
             n_mode        = d_buffer_found ? MODE_COPY : written ? MODE_FETCH : MODE_INSTANTIATE;
@@ -1752,20 +1756,21 @@ module mie_walk
             n_partner_set = 1'b1;
             copy_start    = d_buffer_found;
             l5_start      = !d_buffer_found && !written && (d_level == 4'd5);
-            n_way         = k_reserve_way;
-            n_partner     = k_partner;
-            if (k_free) begin
+            n_way         = decided_reserve_way;
+            n_partner     = decided_partner;
+            if (decided_free) begin
               n_state  = W_TAG;
               desc_end = finishing;
             end else begin
               n_state        = W_EVICT;
               n_victim_set   = 1'b1;
-              n_victim_level = k_old_level;
-              n_victim_node  = k_old_node;
-              n_victim_dirty = k_old_dirty;
-              desc_end       = finishing && ((c_node_set != top_set[dw_engine]) || (k_evict_way != top_way[dw_engine]));
+              n_victim_level = decided_old_level;
+              n_victim_node  = decided_old_node;
+              n_victim_dirty = decided_old_dirty;
+              desc_end       = finishing && ((c_node_set != top_set[dw_engine])
+                                             || (decided_evict_way != top_way[dw_engine]));
             end
-          end else if (k_descend && !dw_own && desc_free && !k_taken && !k_inside) begin
+          end else if (decided_descend && !dw_own && desc_free && !decided_taken && !decided_inside) begin
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
             desc_start   = 1'b1;
@@ -1779,7 +1784,7 @@ module mie_walk
             // its pin when it lies in that descent's subtree.
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
-            restart      = k_inside;
+            restart      = decided_inside;
           end
         end
 
@@ -1803,17 +1808,17 @@ module mie_walk
             op_kind        = WAY_CHILD_SET;
             op_count       = {1'b0, c_node[2:0]};
             n_victim_set   = 1'b1;
-            n_victim_level = k_victim_level;
-            n_victim_node  = k_victim_node;
+            n_victim_level = decided_victim_level;
+            n_victim_node  = decided_victim_node;
             n_victim_dirty = d_slot.dirty;
             n_entry_set    = 1'b1;
             n_fetch        = c_mode == MODE_FETCH;
-            if (k_victim_level == 4'd1) begin
+            if (decided_victim_level == 4'd1) begin
               // the root takes the increment of a level-1 victim
               root_step     = d_slot.dirty;
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
-              counter_value = k_root_step;
+              counter_value = decided_root_step;
               n_state       = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
             end else begin
               n_state = W_BUMP;
@@ -1825,7 +1830,7 @@ module mie_walk
         end
 
         OP_BUMP: begin
-          counter_now = k_victim_dirty;
+          counter_now = decided_victim_dirty;
           n_state     = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
         end
 
@@ -1857,8 +1862,8 @@ module mie_walk
         if (c_level != 4'd1) begin
           n_level_set = 1'b1;
           n_level     = c_level - 4'd1;
-          n_node      = k_up_node;
-          n_node_set  = k_up_set;
+          n_node      = decided_up_node;
+          n_node_set  = decided_up_set;
         end
       end
     end else if (dec) begin
@@ -2110,10 +2115,10 @@ module mie_walk
       .start             (desc_start_e[e]),
       .start_walk        (dw),
       .start_set         (c_node_set),
-      .start_way         (k_descend_way),
-      .start_level       (k_target_level),
-      .start_node        (k_target_node),
-      .start_hint        (k_target_hint),
+      .start_way         (decided_descend_way),
+      .start_level       (decided_target_level),
+      .start_node        (decided_target_node),
+      .start_hint        (decided_target_hint),
       .finish            (desc_finish_e[e]),
       .resume            (desc_resume_e[e]),
       .issue             (desc_issue_e[e]),
@@ -2441,7 +2446,7 @@ module mie_walk
   // The address is formed from the decide stage's victim, which is the
   // victim that the write stage sets for a walk entering its evict state.
   always_ff @(posedge clk) begin
-    victim_query_addr <= node_address(tree_base, k_old_level, k_old_node);
+    victim_query_addr <= node_address(tree_base, decided_old_level, decided_old_node);
   end
 
   always_ff @(posedge clk) begin
@@ -2475,7 +2480,7 @@ module mie_walk
       end
     end else begin
       if (dec && root_step) begin
-        root[k_victim_node[2:0]] <= k_root_step;
+        root[decided_victim_node[2:0]] <= decided_root_step;
       end
 
       for (int i = 0; i < WALKS; i++) begin
@@ -2588,7 +2593,7 @@ module mie_walk
           if (n_owner_set) begin
             owner_valid[i]  <= 1'b1;
             owner_linger[i] <= '0;
-            owner_tag[i]    <= {k_level, k_node};
+            owner_tag[i]    <= {decided_level, decided_node};
           end
           if (n_owner_clear) begin
             owner_linger[i] <= 3'd7;
@@ -2690,7 +2695,7 @@ module mie_walk
     logic [55:0] counter_q;
 
     always_ff @(posedge gated_clk) begin
-      address_q <= k_address;
+      address_q <= decided_address;
       counter_q <= n_parent_counter;
     end
 
