@@ -167,7 +167,7 @@ in section 2.
    * - W11
      - Fill beats written at most every second cycle cap the fill path at 250 per kcycle, and write hits make each beat book cycles
      - major
-     - None yet
+     - None yet. A spare register behind the walk's bank write request register, so that fill beats can be written in consecutive cycles, lowered the workload's node rate from 153 to 144 per kcycle (any write) and to 145 (the second beat of a fetch only), and was not kept
      - ``FIGURE nodes_per_kcycle``, ``test=stream``
    * - W12
      - A south-port drop discards a beat taken from the port after both beats arrived, and the fetch is not sent again
