@@ -14,7 +14,8 @@ The plan was reviewed three times against the requirements, by working
 concrete cases through it. The first review gave findings R1 to R11 and the
 second gave S1 to S6. The third, of the walk pipeline that replaced the
 single walk sequencer (design specification, sections 3 to 5), gave W1 to
-W17. Each row below gives the failing case, its severity, the fix
+W17, and the review of the split of the walk decision into a decide and a
+write stage gave W18 to W22. Each row below gives the failing case, its severity, the fix
 now in the specification, and the test or run in this repository that covers
 it. Bench runs are named by their plusargs. The state of each cover is given
 in section 2.
@@ -166,7 +167,7 @@ in section 2.
    * - W11
      - Fill beats written at most every second cycle cap the fill path at 250 per kcycle, and write hits make each beat book cycles
      - major
-     - None yet
+     - None yet. A spare register behind the walk's bank write request register, so that fill beats can be written in consecutive cycles, lowered the workload's node rate from 153 to 144 per kcycle (any write) and to 145 (the second beat of a fetch only), and was not kept
      - ``FIGURE nodes_per_kcycle``, ``test=stream``
    * - W12
      - A south-port drop discards a beat taken from the port after both beats arrived, and the fetch is not sent again
@@ -198,6 +199,31 @@ in section 2.
      - minor
      - A copied leaf replays
      - ``test=evict``
+   * - W18
+     - The split of the decision gives no figure for either stage. By the stage budget less the wire allowance each stage has about 837 ps of logic against about 1.7 ns for the old stage, the event path keeps the 16-way multiplexer of the walk registers in the write stage, and the candidate choice (-98 ps) and the lock flops (-31 ps) are outside the split
+     - major
+     - The write stage reads the event's walk through a one-hot select registered with the event choice, the decide stage compares every way's subtree with every running descent so that no compare waits for the way choice, a descent offers its next probe from a registered fresh-query flag instead of the child choice, and a child's writeback query address takes the child number in its low bits. Stage figures are those of the synthesised netlist (design specification, section 12)
+     - ``make synth`` and static timing of the netlist at the slow corner
+   * - W19
+     - An M7 find decided in the cycle after the end of the descent that it waits for starts its wait after the end's wake, and sleeps until the 64-cycle wake
+     - minor
+     - The wake that a descent's end gives every waiting walk is repeated in the next cycle
+     - ``test=descent``, ``test=workload``, ``FIGURE nodes_per_kcycle``
+   * - W20
+     - The decide stage's copy of a walk's registers is stale for the second of a descent's back-to-back slots, and a replay whose entry is reused by a new walk would decide for the new walk
+     - minor
+     - The copy serves only walk slots that carry a result. A descent slot's write stage reads the descent unit and the walk's registers directly and writes none of the copied registers, and a replay carries no result into either stage
+     - All twelve bench runs, and an assertion in the walk that a slot's copied registers still hold in its write stage. No bench case holds a replay followed three cycles later by a miss that takes the freed entry
+   * - W21
+     - The text counts one walk step as eleven cycles, but its steps read as twelve
+     - minor
+     - The step is stated by edge: write stage at edge 7, candidate at 8, issue register at 9, slot register at 10, stage 0 at 11
+     - ``FIGURE nodes_per_kcycle``
+   * - W22
+     - The 150 ps wire allowance of the walk paths is not derived
+     - minor
+     - Derived from the walk's area against the south band and the M6 RC of the bank row (design specification, section 10.2)
+     - None. Placement of the split netlist was not run
 
 2. State of the cover
 =====================
@@ -221,9 +247,16 @@ part-selects, and passes since they became constant selects (commit
 2197b64). The eight runs
 of ``make model`` pass on the models of the walk pipeline. Beyond the
 twelve runs, ten of them passed with seeds 13 to 40 on the last four RTL
-commits of the walk pipeline. The synthesised netlist misses setup in the
-walk by up to 738 ps at the slow corner before wires, and placement of
-commit 5936aef left -1,367 ps (design specification, section 12). The
+commits of the walk pipeline. With the decision split into a decide and a
+write stage (commit a983c26) the twelve runs pass with 153 nodes per kcycle,
+984 lookups per kcycle and a worst hit latency of 7, the same ten runs pass
+with seeds 13 to 40 (280 runs, with the walk's assertions compiled in),
+and the eight runs of ``make model`` pass. The synthesised netlist of that
+commit meets setup at the slow corner before wires, with at least +198 ps
+on every walk endpoint, where commit 1567971 missed by 687 ps. Placement of
+commit 5936aef left -1,367 ps, and the split netlist has not been placed
+(design specification, section 12). Coverage and the mutant draw were not
+run on the split RTL. The
 table gives the state of each cover.
 
 .. list-table:: State of the cover
@@ -307,10 +340,24 @@ table gives the state of each cover.
      - Open at 148 per kcycle against 250
    * - W13
      - ``make model``
-     - Not done
+     - Passes (eight runs)
    * - W14 to W17
      - ``+test=elision``, ``+test=evict``, ``+test=workload``
      - Passes
+   * - W18
+     - Synthesis and static timing at the slow corner
+     - Met before wires: every walk endpoint at +198 ps or more at commit
+       a983c26 (design specification, sections 10.2 and 12)
+   * - W19
+     - ``+test=descent``, ``+test=workload``
+     - Passes
+   * - W20
+     - Bench runs with the copy assertion
+     - Passes in the twelve runs and in seeds 13 to 40 of ten runs with
+       assertions compiled in. The replay case has no directed test
+   * - W21, W22
+     - ``nodes_per_kcycle``; placement
+     - The rate passes. Placement of the split netlist was not run
 
 The runs ``+test=backpressure``, ``+test=random +seed=1`` and
 ``+test=random +seed=2`` also pass and cover no single finding, and so does
@@ -335,25 +382,28 @@ states none. The table gives the result of each on the RTL.
        3,000 cycles while writes of the 32 leaves under the set's four
        level-8 nodes follow each other, with the writeback buffer held full
        for 500 cycles
-     - Fails in the bench run and in 4 of seeds 1 to 12, where the read is
-       answered after 3,180 to 5,418 cycles once the stream has stopped;
-       answered after 2,023 to 2,767 cycles in the other eight
+     - Single sequencer: fails in the bench run and in 4 of seeds 1 to 12,
+       where the read is answered after 3,180 to 5,418 cycles once the
+       stream has stopped. Commit a983c26: passes in the bench run (1,548
+       cycles) and in seeds 13 to 40 (1,097 to 1,998 cycles)
    * - M8
      - ``meet``
      - A read that meets another walk's fetch of its level-8 parent is
        answered within 3,000 cycles while reads of a never-written sibling
        and of a leaf that competes for the parent's way follow each other
-     - Passes in seeds 1 to 12 and in the bench run, answered after at
-       most 607 cycles
+     - Single sequencer: passes in seeds 1 to 12 and in the bench run,
+       answered after at most 607 cycles. Commit a983c26: passes in the
+       bench run (488 cycles) and in seeds 13 to 40 (441 to 492 cycles)
    * - M9
      - ``fail_once``
      - Reads and a write of two leaves under one tampered level-8 node are
        all answered INTEGRITY_FAIL after one fetch of the node, FAIL_COUNT
        is 1, and a read that waits on the fetches of a stream of reads is
        answered within 1,000 cycles
-     - Fails in seeds 1 to 12 and in the bench run with two fetches and
-       FAIL_COUNT 2. The read that waits is answered after 407 to 510
-       cycles
+     - Single sequencer: fails in seeds 1 to 12 and in the bench run with
+       two fetches and FAIL_COUNT 2. Commit a983c26: passes in the bench
+       run and in seeds 13 to 40, and the read that waits is answered after
+       214 to 281 cycles
 
 ``+test=evict`` also checks the victim order of all 128 leaf sets against
 the reference model's recently-used state (design specification, sections

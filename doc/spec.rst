@@ -62,11 +62,11 @@ The RTL has one module per file. The table lists the units and their jobs.
    mie_walk_descent      Descent of one busy way: child probes, bumps,
                          nested nodes, writeback queries of the children
    mie_walk              Walk contexts, slot choice and issue register,
-                         decision stage, set locks and node owners, victim
-                         choice and descent, root counters, DRAM read and
-                         pad request choice, pad request register, bank
-                         write request register, hash job staging, answers
-                         of parked reads
+                         decide and write stages, set locks and node
+                         owners, victim choice and descent, root
+                         counters, DRAM read and pad request choice, pad
+                         request register, bank write request register,
+                         hash job staging, answers of parked reads
    mie_writeback         8-node writeback buffer, victim query, signing
                          jobs, DRAM writes until done, copies back into the
                          cache
@@ -184,9 +184,9 @@ pin of the other descent's walk in its own, and a walk whose pin lies in a
 running descent's subtree does not start one, so that no two descents wait
 for each other. The walk releases its set lock when its descent starts. While a
 descent runs, no other walk's find pins the target or any node in its
-subtree, which the walk tells when it chooses the slot, from the node number
-shifted to the target's level (rules M7 and W6). A descent's slots go ahead
-of every other walk's in the slot choice. It sends an evict slot for each of
+subtree, which the walk tells when it chooses the slot, from its request's
+leaf number masked to the target's level (rules M7 and W6). A descent's
+slots go ahead of every other walk's in the slot choice. It sends an evict slot for each of
 the children of the node being emptied in consecutive cycles, without waiting
 for the results, so it has up to eight slots in flight beside the one slot
 of each other walk. It probes the children whose child bits are set. A
@@ -461,20 +461,82 @@ its slot leaves or it is not ready. The descent goes first in the choice. The wa
    =======  =============================================  ============================================
 
 The walk registers the tags, status and summary word of its slot at edge 2
-and carries them beside the slot, registers the counter that it needs from
-the centre register at edge 6, and decides in the next cycle. One decision
-stage serves all walks. In each cycle it takes the result of the walk slot
-leaving stage 5, or else one walk event (a hash result, the end of a fill,
-or a wake). The event is chosen a cycle ahead from the registered walk
-states and is decided if its walk still waits then, and an event decided
-in one cycle is left out of the next choice. An event that has waited
-eight cycles holds back the next slot, so that a cycle without a slot
-result reaches the decision stage for it. Every change of walk state, every way operation, lock and owner
-is made there, one at a time, so decisions are ordered as a single
-sequencer would order them. A walk can be chosen for its next slot in the
-second cycle after its decision and is loaded into the issue register in
-the third, so one step of one walk takes eleven cycles, and other walks
-fill the cycles between.
+and carries them beside the slot. Each decision is taken in two stages,
+which the table below gives. The decide stage works on the slot while it is
+in stage 5 and registers, at edge 6, everything that follows from the set
+that the slot read and from its walk's own registers. The write stage, in
+the next cycle, combines these with the answers registered at the same edge
+(the parent counter from the centre register, the writeback buffer's answer
+and the owner compare) and with the tables that decisions change, takes the
+decision and writes it at edge 7. One write stage serves all walks. In each
+cycle it takes the result of the walk slot that left stage 5, or else one
+walk event (a hash result, the end of a fill, or a wake), which needs no
+decide stage. The event is chosen a cycle ahead from the registered walk
+states and is decided if its walk still waits then, and an event decided in
+one cycle is left out of the next choice. An event that has waited eight
+cycles holds back the next slot, so that a cycle without a slot result
+reaches the write stage for it. Every change of walk state, every way
+operation, lock and owner is made in the write stage, one at a time, so
+decisions are ordered as a single sequencer would order them. For a slot
+that entered stage 0 at edge 0, the write stage writes at edge 7, the
+walk's next slot is chosen from the new state and registered as the
+candidate at edge 8, loaded into the issue register at edge 9, granted into
+the front end's slot register at edge 10, and enters stage 0 at edge 11. One
+step of one walk therefore takes eleven cycles, and other walks fill the
+cycles between.
+
+.. table:: Walk decision stages
+
+   ======  ===========  ======================================================
+   Stage   Edge         Registered result
+   ======  ===========  ======================================================
+   Copy    5            The walk's registers (level, node, request line, mode,
+                        pin, victim) for the slot in stage 4
+   Decide  6            Free ways, victim ways and busy ways of the set, the
+                        victim way with its tag, level and dirty bit, the way
+                        to reserve with its partner tag, the way to descend
+                        with its tag and child bits, whether that way's
+                        subtree meets a running descent or holds the pin of a
+                        descent's walk, whether the node lies in a running
+                        descent's subtree, the node's fetch address and the
+                        stepped root counter of a level-1 victim
+   Write   7            Walk state, way operation, release of the lock,
+                        owner, waiters, start, end or resumption of a
+                        descent, copy and level-5 instantiation, flags,
+                        failure report, writeback counter, fetch and pad
+                        flags, root counters
+   ======  ===========  ======================================================
+
+The walk's registers are copied two cycles before the write stage, and only
+for the walk slots of section 5.2 that carry a result. A walk has at most
+one such slot in flight, and a walk that waits for an event has none, so the
+walk of the copy is never the walk in the write stage, and its registers do
+not change between the copy and the write stage. The root counter stepped in
+the decide stage is not stale either, because two evictions of one level-1
+node are at least a walk step apart. The slots of a descent, up to eight in
+flight for one walk, use no decide-stage value. Their write stage reads the
+descent unit and the walk's registers directly, and no descent slot result
+writes the walk's copied registers. A replay slot carries no result into
+either stage, because its walk ends when the replay enters stage 0 (section
+5.1).
+
+The decide stage also reads the descent table (which way each running
+descent empties, its target and the pin of its walk) one cycle early. When
+the write stage of that cycle starts a descent, a find that would evict a
+way in the set of the new descent's target, or that finds no free or
+evictable way and would start or resume a descent or wait, is sent again
+under the lock that it holds, so its next decision sees the new descent.
+When the write stage of that cycle ends a descent, the stale table only
+keeps a way counted as being emptied or a subtree counted as taken, which
+makes the find wait. The wake that a descent's end gives every waiting walk
+is therefore repeated in the next cycle, so that a walk whose write stage
+follows the end and puts it into a wait, an M7 wait included, is woken too.
+Everything else that decisions change is read by the write stage itself. The
+owner compare is registered at edge 6 and the write stage adds the owner set
+or ended by the decision of the cycle before (section 5.3). The waiters of
+an owner, the copy and level-5 state, the level-1 and level-2 flags, the
+root counters and the state of the walk's own descent are read from their
+registers in the write stage.
 
 A walk first probes upwards from level 8 with find slots that read no
 parent, until one meets its node valid and pins it. It then handles each
@@ -532,10 +594,11 @@ a read of a leaf copied back from the writeback buffer replay in a replay
 slot. The walk frees its entry with the
 answer or the replay. When another request of the leaf is parked behind it
 (its order mask holds only this entry), that request's walk starts in the
-cycle in which this entry is freed, in the replay state and with the pin,
-so each later request of the leaf costs one replay slot. A read parked
-behind an ELIDED read is answered ELIDED the same way, and one behind a
-failure INTEGRITY_FAIL.
+replay state with the pin, at the edge after the one that frees this entry
+and from registers, so that the path table's successor lookup ends at a
+register. Each later request of the leaf therefore costs one replay slot.
+A read parked behind an ELIDED read is answered ELIDED the same way, and
+one behind a failure INTEGRITY_FAIL.
 Otherwise the walk drops its pin once its replay has passed its tag compare,
 and ends. A leaf fetched for a read therefore answers its n parked requests
 in n - 1 slots, and any other leaf in n slots (review finding S1).
@@ -545,7 +608,7 @@ in n - 1 slots, and any other leaf in n slots (review finding S1).
 
 Walks run side by side, so each guarantee that a serial sequencer gave is
 kept by an interlock on the set or node of every step in flight. Each is
-kept in the decision stage, where decisions are made one at a time, or at
+kept in the write stage, where decisions are made one at a time, or at
 edge 2 of a slot, where the pipeline orders slots and lookups. The table
 lists them.
 
@@ -609,6 +672,10 @@ lists them.
    * - No walk waits forever on a failing fetch (M9)
      - When the owner's node fails verification, every walk counted on it
        fails with it (section 5.4).
+   * - No copy holds the writeback entry that it waits for (M12)
+     - A copy whose evict slot finds no writeback entry free is a walk
+       event. Its write stage ends the copy, which releases the held entry,
+       and the walk finds its node again under its lock.
 
 A waiting walk keeps its entry, and its pin unless the rule above drops it,
 and asks for no slot. A walk counted on an owner goes on when the owner's
@@ -998,35 +1065,74 @@ head beat is always in entry 0. Without these registers a path ran from the
 beat head through the walk's bank write choice into the status flops of all
 512 ways in one cycle.
 
-Every walk decision is taken from registers. The decision stage reads the
-tags, status and summary word registered at edge 2 and carried with the
-slot, the parent counter registered at edge 6, the writeback buffer's answer
-to a query made at edge 5, and the owner compare, the flags and the root
-counters, each from a register. Its results (walk state, way operation,
-locks, owners and the slot to ask for) are registered, the choice of the
-next slot is registered as a candidate, so the issue register loads from a
-registered walk index and a check that the candidate can still go on, and
-the issue register
-feeds the front end's slot register, so no path runs from one slot's result
-into the SRAMs or the status flops of another in the same cycle. The checks
-of find, evict, bump and drop slots at edge 2 use the registered stage-1
-status and the tag compare that every lookup makes at that edge, and their
-status change joins the row write that a lookup makes anyway. The one
-exception is the check of an evict slot in stage 0, which enables the tag
-write at edge 1. It runs from the tag SRAM output of the slot in stage 1
-through that slot's compare to the write enable of the tag macros, about
-240 ps of SRAM output, a 32-bit compare and three gates, which leaves about
-half of the SRAM-to-SRAM cycle. The writeback
-buffer's half-node multiplexer takes its select from a register and drives a
-register that serves both the DRAM beats and the copies, and its signing
-job leaves through a multiplexer on a registered entry select. The bank-row
-paths are derived below.
+Every walk decision is taken from registers, in the two stages of section
+5.2. The walk's registers are copied at edge 5 through a multiplexer on the
+stage-4 walk index. The decide stage runs from the stage-5 register, the
+tags, status and summary carried from edge 2, that copy and the descent
+table, through the on-path compare, the way classes, the victim and descent
+choices and the subtree compares, to registers at edge 6. The write stage
+reads those registers, the parent counter registered at edge 6, the
+writeback buffer's answer to a query made at edge 5, the owner compare
+registered at edge 6, the flags and the root counters, and runs through the
+decision order to the walk registers, the way operation register and the
+descent units. A subtree compare is made for each of the four ways against
+each running descent, so no compare waits for the choice of the way to
+descend. An event's walk is read through a one-hot select registered with
+the event choice. The writeback query of a victim takes its address from the
+decide stage through a register, and the successor of a freed path-table
+entry takes its pin a cycle later from registers (section 5.2), with the
+path table reporting whether the successor writes, so no adder or successor
+lookup sits in front of the walk registers. The choice of the next slot is
+registered as a candidate, so the issue register loads from a registered
+walk index and a check that the candidate can still go on, and the issue
+register feeds the front end's slot register, so no path runs from one
+slot's result into the SRAMs or the status flops of another in the same
+cycle. The checks of find, evict, bump and drop slots at edge 2 use the
+registered stage-1 status and the tag compare that every lookup makes at
+that edge, and their status change joins the row write that a lookup makes
+anyway. The one exception is the check of an evict slot in stage 0, which
+enables the tag write at edge 1. It runs from the tag SRAM output of the
+slot in stage 1 through that slot's compare to the write enable of the tag
+macros, about 240 ps of SRAM output, a 32-bit compare and three gates, which
+leaves about half of the SRAM-to-SRAM cycle. The writeback buffer's
+half-node multiplexer takes its select from a register and drives a register
+that serves both the DRAM beats and the copies, and its signing job leaves
+through a multiplexer on a registered entry select. The bank-row paths are
+derived below.
 
-The decision logic itself does not fit one stage yet. In the synthesised
-netlist of commit caeb56d (slow corner, no wires) the decision stage takes
-about 1.8 ns from the slot's registers and from the registered choice of a
-waiting event, against the 1,176 ps period (section 12).
+A descent asks the writeback buffer about the child that it probes next.
+Every level offset of the node address is a multiple of 8, so the address of
+a child is the address of its first sibling with the child number in the low
+three bits. That address and the address of the node itself are registered
+with the node, so no adder sits in front of the writeback compare.
 
+Every walk path must leave 150 ps of the flop-to-flop budget for wires in
+the synthesised netlist. The walk and the writeback buffer need about 22,300
+um2 at the placement density, more than the 17,800 um2 of the south band,
+so the walk spreads into the pin channels and a walk path can run about 400
+um, half the band and one crossing of the macro row. On M6 such a wire has
+an unbuffered RC delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110
+ps with one repeater at its middle, which the allowance covers.
+
+The table gives the worst setup slack of each group of walk registers in
+the synthesised netlist of commit a983c26 (slow corner, no wires, functional
+mode). Every walk endpoint keeps the allowance, and the block meets setup
+with no failing endpoint. At commit 1567971, before the split, the worst
+walk path had -687 ps and 3,327 walk endpoints failed.
+
+.. table:: Walk slack after the split, commit a983c26
+
+   ======================================================  ==========
+   Registers                                               Slack (ps)
+   ======================================================  ==========
+   Walk registers copied at edge 5                         +540
+   Decide stage                                            +201
+   Write stage (walk registers, way operation, flags)      +205
+   Lock flops                                              +249
+   Slot choice and issue register                          +291
+   Event choice                                            +310
+   Descent units                                           +198
+   ======================================================  ==========
 
 10.3 Flow margins
 -----------------
@@ -1174,10 +1280,11 @@ the requirements allow, which leaves a quarter of the hash unit's cycles for
 the gaps between jobs.
 
 The table gives the synthesis of the walk pipeline with three lanes (``make
-synth`` at commit 778e603, flattened counts by instance, at the slow
-corner). It has 195,048 cells and 33,945 flops in 26,169 um2, against
-118,195 cells for the single sequencer with two lanes, and stays under the
-cells limit of 260,000. Trial T6 placed the netlist of commit 5936aef
+synth`` at commit a983c26, with the decision split, flattened counts by
+instance, at the slow corner). It has 199,066 cells and 34,721 flops in
+26,756 um2, against 118,195 cells for the single sequencer with two lanes,
+and stays under the cells limit of 260,000. The split added about 3,900
+cells to the walk (53,010 at commit 1567971). Trial T6 placed the netlist of commit 5936aef
 (194,158 cells) on the frozen outline: its scan netlist starts at 64.8% of
 the frozen core, against the 53% that set it, and 68.3% once placed.
 
@@ -1186,21 +1293,21 @@ the frozen core, against the 53% that set it, and 68.3% once placed.
    ================================  ========  ===========
    Instance                          Cells     Area (um2)
    ================================  ========  ===========
-   walk (two descents included)      53,288    6,990.1
-   tag_lookup                        49,110    8,446.4
-   node_banks (16 macros included)   21,247    26,956.8
-   writeback                         19,149    3,026.2
+   walk (two descents included)      56,944    7,548.1
+   tag_lookup                        49,112    8,467.1
+   node_banks (16 macros included)   21,364    26,969.9
+   writeback                         19,466    3,049.9
    hash lanes (3)                    29,694    3,811.8
    hash_unit                         6,666     1,010.6
    mie (top level)                   6,145     924.6
-   pad_port                          5,219     754.5
-   path_table                        4,158     588.5
+   pad_port                          5,111     751.8
+   path_table                        4,188     590.7
    ================================  ========  ===========
 
 Most of the walk's cells are the 16 walk contexts, their lock and owner
-compares, the issue choice and the decision stage. The child bits (4,096
-flops and their read trees) add about 22,000 cells to the tag lookup, for
-about a fifth more nodes per kcycle.
+compares, the issue choice and the decide and write stages. The child bits
+(4,096 flops and their read trees) add about 22,000 cells to the tag
+lookup, for about a fifth more nodes per kcycle.
 
 10.8 Resets and start-up
 ------------------------
@@ -1280,7 +1387,8 @@ holds for about ten cycles, is the commonest stall, and the descents are
 busy in 83% of the cycles. The rate is 155 nodes per kcycle. With the
 choice of the next slot registered a cycle ahead (commit 5936aef, section
 4.4) it is 150, and with the waiting event also chosen a cycle ahead
-(commit 2896c00) 148.
+(commit 2896c00) 148. With the decision split into a decide and a write
+stage (commit a983c26), which adds no cycle to a walk step, it is 153.
 
 The rate also holds only for the bench's short DRAM latency. A pad is owed
 from its request until the hash unit takes it, at least R + 20 cycles for a
@@ -1369,9 +1477,9 @@ sections 5 and 6). The table gives how the RTL meets each one.
        cycle before, is sent again (5.3)
      - As modelled, with owner entries kept seven cycles
    * - M12
-     - None. A walk whose copy holds the only free writeback entry and needs
-       a dirty victim waits while it holds the entry
-     - Open; the models give the copy up and find again
+     - A copy whose evict slot finds no writeback entry free gives up its
+       hold, as a walk event, and finds its node again (5.3)
+     - As modelled
    * - P6
      - The slot that reserves a way writes its tag row, with the partner
        tag from the row that its own find read (5.2)
@@ -1406,19 +1514,39 @@ three-cycle booking bounds the wait that this adds.
 The items below are open. The figures behind them are in the design
 review, section 2.
 
-* Node rate. The walk pipeline reaches 148 nodes per kcycle on the
-  workload's miss phase (155 before the slot and event choices were
-  registered), against 21 with the single sequencer and the target of 250.
+* Node rate. The walk pipeline reaches 153 nodes per kcycle on the
+  workload's miss phase (commit a983c26), against 21 with the single
+  sequencer and the target of 250.
   Section 10.9 gives where the cycles go. The fixes that the third design
   review proposed for the slot count (W8), the decision stage (W9), the pad
   count (W10) and the fill-beat path (W11) are not built.
 * Model cover. The pipeline model has several walks, but leaf walks only
   under a parent that is always cached, so nested descents, two descents
   waiting for each other and a walk pinned inside a descent's target (W4)
-  rest on the bench runs alone. The rule of M12 is not in the RTL. P1 and P4
+  rest on the bench runs alone. No bench run has the directed test of M12,
+  though the rule's event is taken in seeded runs of the backpressure,
+  links, random and directed runs, which all pass. P1 and P4
   are met by mechanisms that the Murphi models do not contain. The rule of
   P4 as modelled would also be safe, but it would book about 40% of cycles
   under random hits, far below the lookup rate.
+* Walk progress. Beyond the seeds 13 to 40 that pass, seeds 41 to 80 of
+  the same ten bench runs fail in 1 of 400 runs at commit a983c26
+  (``+test=evict +seed=49``, three requests unanswered for 20,000 cycles)
+  and in 3 of 400 at commit 1567971 (``+test=links +seed=62`` hangs the
+  same way, and two runs of ``+test=evict`` and
+  ``+test=descent,meet,fail_once`` find a node that their eviction phase
+  expected written back still cached). The evict run is a livelock of two
+  walks whose level-7 nodes share set 117 with its other ways busy. Walk A
+  fetches its level-7 node and pins it, walk B starts a descent on that
+  node for a way of its own, A's next finds lie in the descent's subtree
+  (rule M7), so A drops its pins and probes again from above, B evicts A's
+  node, and A then starts a descent on an ancestor of B's path for the way
+  that it needs, which sends B back up in the same way. The cycle repeats
+  about every 450 cycles. The descent rules keep two descents from waiting
+  for each other but give neither walk priority, so a rule that lets the
+  older walk keep its path (for example, no descent on a node that another
+  walk pins below its own level) is needed, with a model of two walks and
+  a descent over three levels.
 * Answer under hits. No bench run holds a walk answer behind back-to-back
   hits, so the four-cycle rule of section 4.5 has no directed test yet.
 * Clock gate enables. Each clock gate is copied for every local group of
@@ -1435,31 +1563,25 @@ review, section 2.
   stage of run P20 it misses by 26.7 ps at the fast corner on 6
   endpoints, the five reported all scan inputs (SI pins), and by 7.1 ps
   at the typical corner on 3.
-* Walk timing. The synthesised netlist of commit caeb56d misses setup in
-  the walk at the slow corner before any wire is added: worst slack -738
-  ps, 2,859 endpoints (1,276 of them by more than 400 ps), all of them in
-  the walk and nearly all written by the decision stage. The decision
-  stage is one stage of about 1.8 ns from the slot's registers and the
-  registered event choice, through the 16-way multiplexers of the walk
-  context (from the tags alone about 1.75 ns, through the way classes, the
-  choice of a way to descend and the compare of its subtree with the
-  running descents), and it writes every context field (node, root,
-  partner, victim, address, locks, owners, waiters) and the descent units'
-  registers. The choice of the next slot, registered as a candidate, still
-  misses by 98 ps and the lock flops by 31 ps. The writeback buffer meets
-  setup since the node address of its compare is registered. Without the
-  candidate registers (commit 778e603) the worst slack was -1,167 ps on
-  4,082 endpoints. Two synthesis runs of nearly the same RTL gave -685 and
-  -738 ps, so the figure moves by about 50 ps between runs. Meeting 850 MHz
-  needs the decision split into a decide stage and a write stage, with the
-  walk decided in one cycle kept out of the next and the owner, lock,
-  waiter and descent tables forwarded; this is not built, and the node rate
-  of section 10.9 is a count per cycle at a clock the walk does not yet
-  reach.
-* Size. The synthesised netlist of the walk pipeline has 195,048 cells
-  (195,094 at commit caeb56d, walk 53,452, writeback 19,502, tag lookup
-  48,626), against 118,143 in the frozen netlist and the corrected estimate
-  of about 130,000. Trial T6 placed the netlist of commit 5936aef (194,158
+* Walk timing. The decision split of section 5.2 meets the synthesised
+  target. In the netlist of commit a983c26 (slow corner, no wires) every walk
+  endpoint has at least +198 ps, against the 150 ps kept for wires (section
+  10.2), and the block has no failing endpoint. Before the split (commit
+  1567971) the walk missed by 687 ps on 3,327 endpoints, nearly all written
+  by the single decision stage of about 1.8 ns. Placement of the split
+  netlist has not been run, so the wire allowance is not yet checked on a
+  placed walk. Two units whose RTL did not change moved between runs: the
+  writeback buffer's worst path, from the dram_wr_ready port through six
+  gates, has +318 ps against +342 ps at commit 1567971 (+328 ps in two other
+  runs of this change), and the hash unit's worst path, from the walk's
+  staging register, has +487 ps against +480 ps (+442 ps in one run before
+  its pad test was formed ahead of the head select). Synthesis of unchanged
+  logic moves by up to about 50 ps between runs.
+* Size. The synthesised netlist of the walk pipeline has 199,066 cells at
+  commit a983c26 (walk 56,944, writeback 19,466, tag lookup 49,112, 34,721
+  flops, 26,756 um2), against 195,138 before the decision split (walk
+  53,010), 118,143 in the frozen netlist and the corrected estimate of about
+  130,000. Trial T6 placed the netlist of commit 5936aef (194,158
   cells): it starts at 64.8% of the frozen core, against 52.9% for the
   frozen netlist, and placement's repair left setup at -1,367 ps with 16,073
   endpoints failing, nearly all in the walk's decision stage.

@@ -23,6 +23,7 @@ module mie_walk
   output logic [3:0]   successor_of,
   input  logic         successor_valid,
   input  logic [3:0]   successor_index,
+  input  logic         successor_write,
 
   output logic         slot_request,
   output stage_t       slot_op,
@@ -300,7 +301,6 @@ module mie_walk
   // Decision registers
   stage_t       d_slot;
   logic         d_valid;
-  logic [127:0] d_tags;
   logic [31:0]  d_status;
   logic [31:0]  d_children;
   logic [63:0]  d_summary;
@@ -348,7 +348,6 @@ module mie_walk
 
   always_ff @(posedge clk) begin
     d_slot         <= s5;
-    d_tags         <= carry_tags[5];
     d_status       <= carry_status[5];
     d_children     <= carry_children[5];
     d_summary      <= carry_summary[5];
@@ -431,13 +430,19 @@ module mie_walk
     end
   end
 
+  // Pad test of each entry, ahead of the head select
+  logic [1:0] staging_pad;
+
+  assign staging_pad[0] = pad_sent[staging_walk[0]];
+  assign staging_pad[1] = pad_sent[staging_walk[1]];
+
   // A job enters the hash unit only once its pad has been requested. With
   // at most eight walk pads and eight writeback pads outstanding, every pad
   // that is owed fits in the 16-entry pad buffer, so the oldest job in the
   // hash unit always gets its pad.
   assign staging_head      = staging_walk[staging_out];
   assign staging_head_data = staging_data[staging_out];
-  assign job_valid         = staging_valid[staging_out] && pad_sent[staging_head];
+  assign job_valid         = staging_valid[staging_out] && staging_pad[staging_out];
   assign job_tag           = 8'(staging_head);
   assign job_counters      = {staging_head_data[479:256], staging_head_data[223:0]};
   assign job_mac           = {staging_head_data[511:480], staging_head_data[255:224]};
@@ -581,7 +586,8 @@ module mie_walk
   logic        cand_valid;
   logic        cand_keep;
 
-  assign cand_keep = state[pick] == W_DESCEND;
+  assign cand_keep = (desc_active[0] && !desc_finishing[0] && (desc_walk[0] == pick))
+                  || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick));
 
   always_comb begin
     offer = ready;
@@ -631,6 +637,21 @@ module mie_walk
 
   assign load_issue = pick_valid && (!issue_valid || slot_take) && !event_hold;
 
+  // Leaves under each descent's target, as a mask and value of the leaf
+  // number
+  logic [26:0] top_mask [DESCENTS];
+  logic [26:0] top_lines [DESCENTS];
+
+  always_comb begin
+    for (int e = 0; e < DESCENTS; e++) begin
+      logic [4:0] shift;
+
+      shift        = 5'(4'd9 - top_level[e]) * 5'd3;
+      top_mask[e]  = 27'h7ffffff << shift;
+      top_lines[e] = top_node[e] << shift;
+    end
+  end
+
   // ---- slot fields of the chosen walk
 
   stage_t      pick_op;
@@ -668,11 +689,12 @@ module mie_walk
     new_tag            = tag_of(lvl, n);
 
     // While a descent runs, no other walk pins a node in its target's
-    // subtree.
+    // subtree. The walk's node lies on the path of its request line, so the
+    // line is compared with the target shifted up to line position.
     pick_op.held = 1'b0;
     for (int e = 0; e < DESCENTS; e++) begin
       if (desc_active[e] && (desc_walk[e] != pick) && (lvl >= top_level[e])
-          && (ancestor(n, lvl - top_level[e]) == top_node[e])) begin
+          && ((line[29:3] & top_mask[e]) == top_lines[e])) begin
         pick_op.held = 1'b1;
       end
     end
@@ -785,8 +807,7 @@ module mie_walk
   // behind an ELIDED read takes the same answer, and a write does not.
   logic handover;
 
-  assign handover = successor_valid
-                 && !((issue_op.force_status == FORCE_ELIDED) && entry_write[successor_index]);
+  assign handover = successor_valid && !((issue_op.force_status == FORCE_ELIDED) && successor_write);
 
   always_comb begin
     slot_op = issue_op;
@@ -896,10 +917,25 @@ module mie_walk
   logic       drop_pop;
 
   assign answer_load     = (|answer_want) && (!answer_loaded || answer_take);
-  assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !replay_retire;
+  assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
+                        && !replay_retire;
   assign answer_handover = successor_valid
-                        && !((force_status[answer_walk] == FORCE_ELIDED) && entry_write[successor_index]);
-  assign drop_push       = answer_take && !answer_handover && pin_valid[answer_walk];
+                        && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write);
+
+  // The pin drop of an answered walk is registered before it joins the
+  // queue, so that the successor lookup ends at a register.
+  logic [6:0] drop_push_set;
+  logic [1:0] drop_push_way;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      drop_push <= 1'b0;
+    end else begin
+      drop_push <= answer_take && !answer_handover && pin_valid[answer_walk];
+    end
+    drop_push_set <= pin_set[answer_walk];
+    drop_push_way <= pin_way[answer_walk];
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -967,6 +1003,30 @@ module mie_walk
   assign retire_pin_way   = replay_retire ? replay_pin_way : pin_way[answer_walk];
   assign retire_force     = replay_retire ? replay_force : force_status[answer_walk];
 
+  // The successor takes the pin a cycle after the entry is freed, from
+  // registers, so that the successor lookup in the path table ends at a
+  // register. It becomes the head of its leaf at the same edge, and the
+  // handover overrides the start of a new walk in that cycle.
+  logic       pass_valid;
+  logic [3:0] pass_walk;
+  logic       pass_pin_valid;
+  logic [6:0] pass_pin_set;
+  logic [1:0] pass_pin_way;
+  logic [1:0] pass_force;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pass_valid <= 1'b0;
+    end else begin
+      pass_valid <= retire_valid && retire_handover;
+    end
+    pass_walk      <= retire_successor;
+    pass_pin_valid <= retire_pin_valid;
+    pass_pin_set   <= retire_pin_set;
+    pass_pin_way   <= retire_pin_way;
+    pass_force     <= retire_force;
+  end
+
   // ==========================================================================
   // Decision stage
   // ==========================================================================
@@ -996,11 +1056,14 @@ module mie_walk
   logic [WALKS-1:0] event_offer;
   logic             event_cand_valid;
   logic             event_go;
+  logic [WALKS-1:0] event_choice_hot;
+  logic [WALKS-1:0] event_hot;
 
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
       event_want[i] = (state[i] == W_PASS) || (state[i] == W_FAIL) || (state[i] == W_FILLED)
-                   || (state[i] == W_WOKEN) || (state[i] == W_FAILED);
+                   || (state[i] == W_WOKEN) || (state[i] == W_FAILED)
+                   || ((state[i] == W_EVICT) && (mode[i] == MODE_COPY) && !buffer_room);
     end
   end
 
@@ -1016,6 +1079,9 @@ module mie_walk
         event_choice = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      event_choice_hot[i] = event_choice == 4'(i);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1025,48 +1091,139 @@ module mie_walk
       event_cand_valid <= event_choice_valid;
     end
     event_pick <= event_choice;
+    event_hot  <= event_choice_hot;
   end
 
   assign event_go = event_cand_valid && event_want[event_pick];
 
   logic        dec;
+  logic        walk_dec;
   logic [3:0]  dw;
   logic        slot_result;
 
   assign slot_result = d_valid;
   assign dec         = d_valid || event_go;
+  assign walk_dec    = dec && !(d_valid && (d_slot.id[7:4] != SLOT_WALK));
+
+  // Descent of the deciding walk, and of the walk of a descent slot's result
+  logic dw_own;
+  logic dw_engine;
+  logic result_engine;
+
+  assign dw_own        = (desc_active[0] && (desc_walk[0] == dw)) || (desc_active[1] && (desc_walk[1] == dw));
+  assign dw_engine     = desc_active[1] && (desc_walk[1] == dw);
+  assign result_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
   assign dw          = d_valid ? d_slot.id[3:0] : event_pick;
 
-  // Context of the deciding walk
-  logic [3:0]  c_level;
-  logic [26:0] c_node;
-  logic [29:0] c_line;
-  logic        c_write;
-  logic [1:0]  c_mode;
-  logic        c_pin;
-  logic [6:0]  c_pin_set;
-  logic [1:0]  c_pin_way;
-  logic [6:0]  c_node_set;
-  logic [1:0]  c_node_way;
+  // --------------------------------------------------------------------------
+  // Decide stage
+  // --------------------------------------------------------------------------
 
-  assign c_level    = level[dw];
-  assign c_node     = node[dw];
-  assign c_line     = entry_line[dw];
-  assign c_write    = entry_write[dw];
-  assign c_mode     = mode[dw];
-  assign c_pin      = pin_valid[dw];
-  assign c_pin_set  = pin_set[dw];
-  assign c_pin_way  = pin_way[dw];
-  assign c_node_set = node_set[dw];
-  assign c_node_way = node_way[dw];
+  // Works on the walk slot in stage 5 and registers at edge 6. Its walk has
+  // no other slot in flight, so the walk registers, copied at edge 5 from
+  // the slot in stage 4, still hold in the write stage. The descent table is
+  // read a cycle early, and a find whose outcome depends on it is sent again
+  // when the write stage of this cycle starts a descent.
+  logic [WALKS-1:0] ahead_hot;
 
-  // Way classes of the set read by the slot
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      ahead_hot[i] = s4.id[3:0] == 4'(i);
+    end
+  end
+
+  // Walk registers of the walk of the slot in stage 4
+  logic [3:0]  ahead_level;
+  logic [26:0] ahead_node;
+  logic [29:0] ahead_line;
+  logic        ahead_write;
+  logic [1:0]  ahead_mode;
+  logic        ahead_pin;
+  logic [6:0]  ahead_pin_set;
+  logic [1:0]  ahead_pin_way;
+  logic [6:0]  ahead_node_set;
+  logic [1:0]  ahead_node_way;
+  logic [3:0]  ahead_victim_level;
+  logic [26:0] ahead_victim_node;
+  logic        ahead_victim_dirty;
+  logic [2:0]  ahead_victim_entry;
+
+  always_comb begin
+    ahead_level        = '0;
+    ahead_node         = '0;
+    ahead_line         = '0;
+    ahead_write        = 1'b0;
+    ahead_mode         = '0;
+    ahead_pin          = 1'b0;
+    ahead_pin_set      = '0;
+    ahead_pin_way      = '0;
+    ahead_node_set     = '0;
+    ahead_node_way     = '0;
+    ahead_victim_level = '0;
+    ahead_victim_node  = '0;
+    ahead_victim_dirty = 1'b0;
+    ahead_victim_entry = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (ahead_hot[i]) begin
+        ahead_level        = ahead_level | level[i];
+        ahead_node         = ahead_node | node[i];
+        ahead_line         = ahead_line | entry_line[i];
+        ahead_write        = ahead_write | entry_write[i];
+        ahead_mode         = ahead_mode | mode[i];
+        ahead_pin          = ahead_pin | pin_valid[i];
+        ahead_pin_set      = ahead_pin_set | pin_set[i];
+        ahead_pin_way      = ahead_pin_way | pin_way[i];
+        ahead_node_set     = ahead_node_set | node_set[i];
+        ahead_node_way     = ahead_node_way | node_way[i];
+        ahead_victim_level = ahead_victim_level | victim_level[i];
+        ahead_victim_node  = ahead_victim_node | victim_node[i];
+        ahead_victim_dirty = ahead_victim_dirty | victim_dirty[i];
+        ahead_victim_entry = ahead_victim_entry | victim_entry[i];
+      end
+    end
+  end
+
+  // The same registers for the slot in stage 5
+  logic [3:0]  slot_level;
+  logic [26:0] slot_node;
+  logic [29:0] slot_line;
+  logic        slot_write;
+  logic [1:0]  slot_mode;
+  logic        slot_pin;
+  logic [6:0]  slot_pin_set;
+  logic [1:0]  slot_pin_way;
+  logic [6:0]  slot_node_set;
+  logic [1:0]  slot_node_way;
+  logic [3:0]  slot_victim_level;
+  logic [26:0] slot_victim_node;
+  logic        slot_victim_dirty;
+  logic [2:0]  slot_victim_entry;
+
+  always_ff @(posedge clk) begin
+    slot_level        <= ahead_level;
+    slot_node         <= ahead_node;
+    slot_line         <= ahead_line;
+    slot_write        <= ahead_write;
+    slot_mode         <= ahead_mode;
+    slot_pin          <= ahead_pin;
+    slot_pin_set      <= ahead_pin_set;
+    slot_pin_way      <= ahead_pin_way;
+    slot_node_set     <= ahead_node_set;
+    slot_node_way     <= ahead_node_way;
+    slot_victim_level <= ahead_victim_level;
+    slot_victim_node  <= ahead_victim_node;
+    slot_victim_dirty <= ahead_victim_dirty;
+    slot_victim_entry <= ahead_victim_entry;
+  end
+
+  // Way classes of the set that the slot read
   logic [3:0] way_free;
   logic [3:0] way_evict;
   logic [3:0] way_descend;
   logic [3:0] way_old;
   logic [1:0] evict_choice;
   logic [1:0] descend_choice;
+  logic [1:0] reserve_choice;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -1075,12 +1232,13 @@ module mie_walk
       logic        on_path;
       logic        emptying;
 
-      st             = d_status[8*w +: 8];
-      tg             = d_tags[32*w +: 32];
-      on_path        = tg[26:0] == node_of(c_line, tg[31:28]);
-      emptying       = 1'b0;
+      st       = carry_status[5][8*w +: 8];
+      tg       = carry_tags[5][32*w +: 32];
+      on_path  = tg[26:0] == node_of(slot_line, tg[31:28]);
+      emptying = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
-        if (desc_active[e] && (top_set[e] == c_node_set) && (top_way[e] == 2'(w)) && (desc_walk[e] != dw)) begin
+        if (desc_active[e] && (top_set[e] == slot_node_set) && (top_way[e] == 2'(w))
+            && (desc_walk[e] != s5.id[3:0])) begin
           emptying = 1'b1;
         end
       end
@@ -1089,7 +1247,8 @@ module mie_walk
       way_descend[w] = st[WAY_VALID] && (st[3:0] != 4'd0) && (tg[31:28] != 4'd9) && !on_path && !emptying;
       way_old[w]     = !st[WAY_USED];
     end
-    evict_choice = (|(way_evict & way_old)) ? first_way(way_evict & way_old) : first_way(way_evict);
+    evict_choice   = (|(way_evict & way_old)) ? first_way(way_evict & way_old) : first_way(way_evict);
+    reserve_choice = (|way_free) ? first_way(way_free) : evict_choice;
   end
 
   // A busy way with the deepest node has the smallest subtree to clear.
@@ -1100,7 +1259,7 @@ module mie_walk
     descend_choice = '0;
     best           = '0;
     for (int w = 0; w < 4; w++) begin
-      score[w] = {d_tags[32*w + 28 +: 4], way_old[w]};
+      score[w] = {carry_tags[5][32*w + 28 +: 4], way_old[w]};
     end
     for (int w = 3; w >= 0; w--) begin
       if (way_descend[w] && (score[w] >= best)) begin
@@ -1110,31 +1269,233 @@ module mie_walk
     end
   end
 
-  // A new descent must not share a subtree with one that runs.
-  logic        target_taken;
-  logic [3:0]  target_level;
-  logic [26:0] target_node;
+  // A new descent must not share a subtree with one that runs, nor hold the
+  // pin of the walk of a running descent, which would make each descent
+  // wait for the other. Each way is compared, so that no compare waits for
+  // the choice.
+  logic [3:0] way_taken;
 
-  assign target_level = d_tags[32*descend_choice + 28 +: 4];
-  assign target_node  = d_tags[32*descend_choice +: 27];
-
-  // Nor may it hold the pin of the walk of a running descent, which would
-  // make each descent wait for the other.
   always_comb begin
-    target_taken = 1'b0;
-    for (int e = 0; e < DESCENTS; e++) begin
-      logic [3:0]  owner_level;
-      logic [26:0] owner_pin;
+    for (int w = 0; w < 4; w++) begin
+      logic [3:0]  way_level;
+      logic [26:0] way_node;
 
-      owner_level = level[desc_walk[e]] - 4'd1;
-      owner_pin   = 27'(node[desc_walk[e]][26:3]);
-      if (desc_active[e]
-          && (((target_level >= top_level[e]) && (ancestor(target_node, target_level - top_level[e]) == top_node[e]))
-              || ((top_level[e] > target_level) && (ancestor(top_node[e], top_level[e] - target_level) == target_node))
-              || ((owner_level >= target_level) && (ancestor(owner_pin, owner_level - target_level) == target_node)))) begin
-        target_taken = 1'b1;
+      way_level    = carry_tags[5][32*w + 28 +: 4];
+      way_node     = carry_tags[5][32*w +: 27];
+      way_taken[w] = 1'b0;
+      for (int e = 0; e < DESCENTS; e++) begin
+        logic [3:0]  owner_level;
+        logic [26:0] owner_pin;
+
+        owner_level = level[desc_walk[e]] - 4'd1;
+        owner_pin   = 27'(node[desc_walk[e]][26:3]);
+        if (desc_active[e]
+            && (((way_level >= top_level[e]) && (ancestor(way_node, way_level - top_level[e]) == top_node[e]))
+                || ((top_level[e] > way_level) && (ancestor(top_node[e], top_level[e] - way_level) == way_node))
+                || ((owner_level >= way_level) && (ancestor(owner_pin, owner_level - way_level) == way_node)))) begin
+          way_taken[w] = 1'b1;
+        end
       end
     end
+  end
+
+  // A find's own node lies in the subtree of another walk's descent.
+  logic slot_inside;
+
+  always_comb begin
+    slot_inside = 1'b0;
+    for (int e = 0; e < DESCENTS; e++) begin
+      if (desc_active[e] && (desc_walk[e] != s5.id[3:0]) && (s5.level > top_level[e])
+          && (ancestor(s5.line[29:3], s5.level - top_level[e]) == top_node[e])) begin
+        slot_inside = 1'b1;
+      end
+    end
+  end
+
+  // Decide-stage registers
+  logic [3:0]  decided_level;
+  logic [26:0] decided_node;
+  logic        decided_write;
+  logic [1:0]  decided_mode;
+  logic        decided_pin;
+  logic [6:0]  decided_pin_set;
+  logic [1:0]  decided_pin_way;
+  logic [6:0]  decided_node_set;
+  logic [1:0]  decided_node_way;
+  logic [3:0]  decided_victim_level;
+  logic [26:0] decided_victim_node;
+  logic        decided_victim_dirty;
+  logic [2:0]  decided_victim_entry;
+  logic [26:0] decided_up_node;
+  logic [6:0]  decided_up_set;
+  logic [26:0] decided_down_node;
+  logic [6:0]  decided_down_set;
+  logic        decided_free;
+  logic        decided_evict;
+  logic [1:0]  decided_reserve_way;
+  logic [1:0]  decided_evict_way;
+  logic [31:0] decided_partner;
+  logic [3:0]  decided_old_level;
+  logic [26:0] decided_old_node;
+  logic        decided_old_dirty;
+  logic        decided_descend;
+  logic [1:0]  decided_descend_way;
+  logic [3:0]  decided_target_level;
+  logic [26:0] decided_target_node;
+  logic [7:0]  decided_target_hint;
+  logic        decided_taken;
+  logic        decided_inside;
+  logic [55:0] decided_root_step;
+  logic [33:0] decided_address;
+
+  always_ff @(posedge clk) begin
+    decided_level        <= slot_level;
+    decided_node         <= slot_node;
+    decided_write        <= slot_write;
+    decided_mode         <= slot_mode;
+    decided_pin          <= slot_pin;
+    decided_pin_set      <= slot_pin_set;
+    decided_pin_way      <= slot_pin_way;
+    decided_node_set     <= slot_node_set;
+    decided_node_way     <= slot_node_way;
+    decided_victim_level <= slot_victim_level;
+    decided_victim_node  <= slot_victim_node;
+    decided_victim_dirty <= slot_victim_dirty;
+    decided_victim_entry <= slot_victim_entry;
+    decided_up_node      <= node_of(slot_line, slot_level - 4'd1);
+    decided_up_set       <= set_of(slot_level - 4'd1, node_of(slot_line, slot_level - 4'd1));
+    decided_down_node    <= node_of(slot_line, slot_level + 4'd1);
+    decided_down_set     <= set_of(slot_level + 4'd1, node_of(slot_line, slot_level + 4'd1));
+    decided_free         <= |way_free;
+    decided_evict        <= |way_evict;
+    decided_reserve_way  <= reserve_choice;
+    decided_evict_way    <= evict_choice;
+    decided_partner      <= partner_tag(carry_tags[5], reserve_choice);
+    decided_old_level    <= carry_tags[5][32*evict_choice + 28 +: 4];
+    decided_old_node     <= carry_tags[5][32*evict_choice +: 27];
+    decided_old_dirty    <= carry_status[5][8*evict_choice + WAY_DIRTY];
+    decided_descend      <= |way_descend;
+    decided_descend_way  <= descend_choice;
+    decided_target_level <= carry_tags[5][32*descend_choice + 28 +: 4];
+    decided_target_node  <= carry_tags[5][32*descend_choice +: 27];
+    decided_target_hint  <= carry_children[5][8*descend_choice +: 8];
+    decided_taken        <= way_taken[descend_choice];
+    decided_inside       <= slot_inside;
+    decided_root_step    <= counter_step(root[slot_victim_node[2:0]]);
+    decided_address      <= node_address(tree_base, slot_level, slot_node);
+  end
+
+  // --------------------------------------------------------------------------
+  // Write stage
+  // --------------------------------------------------------------------------
+
+  // Walk registers of the waiting event's walk, read through a one-hot
+  // select registered with the event choice
+  logic [3:0]  event_level;
+  logic [26:0] event_node;
+  logic [29:0] event_line;
+  logic        event_write;
+  logic [1:0]  event_mode;
+  logic        event_pin;
+  logic [6:0]  event_pin_set;
+  logic [1:0]  event_pin_way;
+  logic [6:0]  event_node_set;
+  logic [1:0]  event_node_way;
+  logic [3:0]  event_waiters;
+  logic [6:0]  event_new_pin_set;
+  logic [1:0]  event_new_pin_way;
+  logic [33:0] event_address;
+  walk_state_t event_state;
+
+  always_comb begin
+    event_level       = '0;
+    event_node        = '0;
+    event_line        = '0;
+    event_write       = 1'b0;
+    event_mode        = '0;
+    event_pin         = 1'b0;
+    event_pin_set     = '0;
+    event_pin_way     = '0;
+    event_node_set    = '0;
+    event_node_way    = '0;
+    event_waiters     = '0;
+    event_new_pin_set = '0;
+    event_new_pin_way = '0;
+    event_address     = '0;
+    event_state       = W_IDLE;
+    for (int i = 0; i < WALKS; i++) begin
+      if (event_hot[i]) begin
+        event_level       = event_level | level[i];
+        event_node        = event_node | node[i];
+        event_line        = event_line | entry_line[i];
+        event_write       = event_write | entry_write[i];
+        event_mode        = event_mode | mode[i];
+        event_pin         = event_pin | pin_valid[i];
+        event_pin_set     = event_pin_set | pin_set[i];
+        event_pin_way     = event_pin_way | pin_way[i];
+        event_node_set    = event_node_set | node_set[i];
+        event_node_way    = event_node_way | node_way[i];
+        event_waiters     = event_waiters | waiters[i];
+        event_new_pin_set = event_new_pin_set | new_pin_set[i];
+        event_new_pin_way = event_new_pin_way | new_pin_way[i];
+        event_address     = event_address | address[i];
+        event_state       = walk_state_t'(event_state | state[i]);
+      end
+    end
+  end
+
+  // The copy of a slot's walk registers must still hold in its write stage.
+  always_ff @(posedge clk) begin
+    if (!rst_q && d_valid && (d_slot.id[7:4] == SLOT_WALK)) begin
+      assert ((decided_level == level[dw]) && (decided_node == node[dw]) && (decided_mode == mode[dw])
+              && (decided_pin == pin_valid[dw]) && (decided_pin_set == pin_set[dw])
+              && (decided_pin_way == pin_way[dw])
+              && (decided_node_set == node_set[dw]) && (decided_node_way == node_way[dw])
+              && (decided_victim_level == victim_level[dw]) && (decided_victim_node == victim_node[dw])
+              && (decided_victim_dirty == victim_dirty[dw]) && (decided_victim_entry == victim_entry[dw]));
+    end
+  end
+
+  // Context of the deciding walk
+  logic [3:0]  c_level;
+  logic [26:0] c_node;
+  logic        c_write;
+  logic [1:0]  c_mode;
+  logic        c_pin;
+  logic [6:0]  c_pin_set;
+  logic [1:0]  c_pin_way;
+  logic [6:0]  c_node_set;
+  logic [1:0]  c_node_way;
+  logic [26:0] c_down_node;
+  logic [6:0]  c_down_set;
+
+  assign c_level     = d_valid ? decided_level : event_level;
+  assign c_node      = d_valid ? decided_node : event_node;
+  assign c_write     = d_valid ? decided_write : event_write;
+  assign c_mode      = d_valid ? decided_mode : event_mode;
+  assign c_pin       = d_valid ? decided_pin : event_pin;
+  assign c_pin_set   = d_valid ? decided_pin_set : event_pin_set;
+  assign c_pin_way   = d_valid ? decided_pin_way : event_pin_way;
+  assign c_node_set  = d_valid ? decided_node_set : event_node_set;
+  assign c_node_way  = d_valid ? decided_node_way : event_node_way;
+  assign c_down_node = d_valid ? decided_down_node : node_of(event_line, event_level + 4'd1);
+  assign c_down_set  = d_valid ? decided_down_set
+                               : set_of(event_level + 4'd1, node_of(event_line, event_level + 4'd1));
+
+  // The decide stage read the descent table before the write stage of the
+  // cycle before started a descent. A descent that ended there only makes
+  // the decide stage more careful, and its wake is repeated a cycle later
+  // for the walks that wait because of it.
+  logic       desc_started;
+  logic [6:0] desc_started_set;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      desc_started <= 1'b0;
+    end else begin
+      desc_started <= |desc_start_e;
+    end
+    desc_started_set <= c_node_set;
   end
 
   // Written test
@@ -1241,13 +1602,11 @@ module mie_walk
 
   always_comb begin
     logic [3:0]  next_level;
-    logic [26:0] next_node;
     logic        probe;
     logic        finishing;
     logic        restart;
-    logic        pin_inside;
 
-    n_state          = state[dw];
+    n_state          = d_valid ? W_FLIGHT : event_state;
     n_level_set      = 1'b0;
     n_level          = c_level;
     n_node           = c_node;
@@ -1285,7 +1644,7 @@ module mie_walk
     wake             = 1'b0;
     fail_now         = 1'b0;
     counter_now      = 1'b0;
-    counter_index    = victim_entry[dw];
+    counter_index    = decided_victim_entry;
     counter_value    = d_counter;
     root_step        = 1'b0;
     copy_start       = 1'b0;
@@ -1301,27 +1660,19 @@ module mie_walk
     desc_resume      = 1'b0;
 
     next_level = c_level + 4'd1;
-    next_node  = node_of(c_line, next_level);
     probe      = !d_slot.write;
-    finishing  = desc_own[dw] && desc_finishing[desc_eng[dw]];
+    finishing  = dw_own && desc_finishing[dw_engine];
     restart    = 1'b0;
-    pin_inside = 1'b0;
-    for (int e = 0; e < DESCENTS; e++) begin
-      if (desc_active[e] && (desc_walk[e] != dw) && (c_level > top_level[e])
-          && (ancestor(c_node, c_level - top_level[e]) == top_node[e])) begin
-        pin_inside = 1'b1;
-      end
-    end
 
     if (slot_result && (d_slot.id[7:4] != SLOT_WALK)) begin
       // ---- results of descent slots, which the descent itself takes
-      op_valid      = desc_down[desc_eng[dw]];
-      op_set        = desc_down_set[desc_eng[dw]];
-      op_way        = desc_down_way[desc_eng[dw]];
+      op_valid      = desc_down[result_engine];
+      op_set        = desc_down_set[result_engine];
+      op_way        = desc_down_way[result_engine];
       op_count      = {1'b1, d_node[2:0]};
-      counter_now   = desc_counter[desc_eng[dw]];
-      counter_index = desc_entry[desc_eng[dw]];
-      wake          = desc_changed[desc_eng[dw]];
+      counter_now   = desc_counter[result_engine];
+      counter_index = desc_entry[result_engine];
+      wake          = desc_changed[result_engine];
     end else if (slot_result) begin
       // ---- results of the walk's own slots
       case (d_slot.op)
@@ -1343,8 +1694,8 @@ module mie_walk
               n_state     = W_STEP;
               n_level_set = 1'b1;
               n_level     = next_level;
-              n_node      = next_node;
-              n_node_set  = set_of(next_level, next_node);
+              n_node      = c_down_node;
+              n_node_set  = c_down_set;
             end
           end else if (d_slot.hit) begin
             // Inside a descent the walk waits without a pin, and at a full
@@ -1366,8 +1717,8 @@ module mie_walk
             n_state     = W_PROBE;
             n_level_set = 1'b1;
             n_level     = d_level - 4'd1;
-            n_node      = node_of(c_line, d_level - 4'd1);
-            n_node_set  = set_of(d_level - 4'd1, node_of(c_line, d_level - 4'd1));
+            n_node      = decided_up_node;
+            n_node_set  = decided_up_set;
           end else if (owner_found && owner_lingers) begin
             n_state = W_STEP;
           end else if (owner_found) begin
@@ -1392,7 +1743,12 @@ module mie_walk
             desc_end     = finishing;
           end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || (d_epoch != epoch))) begin
             n_state = W_STEP;
-          end else if ((|way_free) || (|way_evict)) begin
+          end else if (desc_started && !decided_free
+                       && (!decided_evict || (desc_started_set == c_node_set))) begin
+            // The way classes and subtree compares missed the descent that
+            // started at the last edge, so the find goes again.
+            n_state = W_STEP;
+          end else if (decided_free || decided_evict) begin
             n_owner_set   = 1'b1;
             n_mode_set    = 1'b1;
             n_mode        = d_buffer_found ? MODE_COPY : written ? MODE_FETCH : MODE_INSTANTIATE;
@@ -1400,22 +1756,21 @@ module mie_walk
             n_partner_set = 1'b1;
             copy_start    = d_buffer_found;
             l5_start      = !d_buffer_found && !written && (d_level == 4'd5);
-            if (|way_free) begin
-              n_state   = W_TAG;
-              n_way     = first_way(way_free);
-              n_partner = partner_tag(d_tags, first_way(way_free));
-              desc_end  = finishing;
+            n_way         = decided_reserve_way;
+            n_partner     = decided_partner;
+            if (decided_free) begin
+              n_state  = W_TAG;
+              desc_end = finishing;
             end else begin
               n_state        = W_EVICT;
-              n_way          = evict_choice;
-              n_partner      = partner_tag(d_tags, evict_choice);
               n_victim_set   = 1'b1;
-              n_victim_level = d_tags[32*evict_choice + 28 +: 4];
-              n_victim_node  = d_tags[32*evict_choice +: 27];
-              n_victim_dirty = d_status[8*evict_choice + WAY_DIRTY];
-              desc_end       = finishing && ((c_node_set != top_set[desc_eng[dw]]) || (evict_choice != top_way[desc_eng[dw]]));
+              n_victim_level = decided_old_level;
+              n_victim_node  = decided_old_node;
+              n_victim_dirty = decided_old_dirty;
+              desc_end       = finishing && ((c_node_set != top_set[dw_engine])
+                                             || (decided_evict_way != top_way[dw_engine]));
             end
-          end else if ((|way_descend) && !desc_own[dw] && desc_free && !target_taken && !pin_inside) begin
+          end else if (decided_descend && !dw_own && desc_free && !decided_taken && !decided_inside) begin
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
             desc_start   = 1'b1;
@@ -1429,7 +1784,7 @@ module mie_walk
             // its pin when it lies in that descent's subtree.
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
-            restart      = pin_inside;
+            restart      = decided_inside;
           end
         end
 
@@ -1446,24 +1801,24 @@ module mie_walk
         end
 
         OP_EVICT: begin
-          desc_end = desc_own[dw];
+          desc_end = dw_own;
           if (d_slot.found) begin
             wake           = 1'b1;
             op_valid       = c_pin;
             op_kind        = WAY_CHILD_SET;
             op_count       = {1'b0, c_node[2:0]};
             n_victim_set   = 1'b1;
-            n_victim_level = victim_level[dw];
-            n_victim_node  = victim_node[dw];
+            n_victim_level = decided_victim_level;
+            n_victim_node  = decided_victim_node;
             n_victim_dirty = d_slot.dirty;
             n_entry_set    = 1'b1;
             n_fetch        = c_mode == MODE_FETCH;
-            if (victim_level[dw] == 4'd1) begin
+            if (decided_victim_level == 4'd1) begin
               // the root takes the increment of a level-1 victim
               root_step     = d_slot.dirty;
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
-              counter_value = counter_step(root[victim_node[dw][2:0]]);
+              counter_value = decided_root_step;
               n_state       = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
             end else begin
               n_state = W_BUMP;
@@ -1475,7 +1830,7 @@ module mie_walk
         end
 
         OP_BUMP: begin
-          counter_now = victim_dirty[dw];
+          counter_now = decided_victim_dirty;
           n_state     = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
         end
 
@@ -1485,7 +1840,7 @@ module mie_walk
         end
 
         default: begin
-          n_state = state[dw];
+          n_state = W_FLIGHT;
         end
       endcase
       // An owner whose find again ends in a wait gives its node up, and the
@@ -1507,22 +1862,22 @@ module mie_walk
         if (c_level != 4'd1) begin
           n_level_set = 1'b1;
           n_level     = c_level - 4'd1;
-          n_node      = node_of(c_line, c_level - 4'd1);
-          n_node_set  = set_of(c_level - 4'd1, node_of(c_line, c_level - 4'd1));
+          n_node      = decided_up_node;
+          n_node_set  = decided_up_set;
         end
       end
     end else if (dec) begin
       // ---- events
-      case (state[dw])
+      case (event_state)
         W_PASS, W_FILLED: begin
           wake          = 1'b1;
           owner_pass    = 1'b1;
           n_owner_clear = 1'b1;
           copy_end      = copy_busy && (copy_walk == dw);
           op_valid      = 1'b1;
-          op_kind       = ((state[dw] == W_FILLED) && (c_mode == MODE_INSTANTIATE)
+          op_kind       = ((event_state == W_FILLED) && (c_mode == MODE_INSTANTIATE)
                            && (c_level != 4'd3) && (c_level != 4'd4)) ? WAY_FILL_DIRTY : WAY_FILL_CLEAN;
-          op_count      = 4'd1 + waiters[dw];
+          op_count      = 4'd1 + event_waiters;
           op_set        = c_node_set;
           op_way        = c_node_way;
           flag1_now     = (c_mode == MODE_INSTANTIATE) && (c_level == 4'd1);
@@ -1534,13 +1889,13 @@ module mie_walk
           if (c_level == 4'd9) begin
             n_force_set = 1'b1;
             n_force     = FORCE_NONE;
-            n_state     = ((state[dw] == W_PASS) && !c_write) ? W_ANSWER : W_REPLAY;
+            n_state     = ((event_state == W_PASS) && !c_write) ? W_ANSWER : W_REPLAY;
           end else begin
             n_state     = W_STEP;
             n_level_set = 1'b1;
             n_level     = next_level;
-            n_node      = next_node;
-            n_node_set  = set_of(next_level, next_node);
+            n_node      = c_down_node;
+            n_node_set  = c_down_set;
           end
         end
         W_FAIL: begin
@@ -1561,8 +1916,8 @@ module mie_walk
           op_valid    = c_pin;
           n_pin_set   = 1'b1;
           n_pin_valid = 1'b1;
-          n_pin_where = new_pin_set[dw];
-          n_pin_way   = new_pin_way[dw];
+          n_pin_where = event_new_pin_set;
+          n_pin_way   = event_new_pin_way;
           if (c_level == 4'd9) begin
             n_state     = W_REPLAY;
             n_force_set = 1'b1;
@@ -1571,9 +1926,16 @@ module mie_walk
             n_state     = W_STEP;
             n_level_set = 1'b1;
             n_level     = next_level;
-            n_node      = next_node;
-            n_node_set  = set_of(next_level, next_node);
+            n_node      = c_down_node;
+            n_node_set  = c_down_set;
           end
+        end
+        W_EVICT: begin
+          // A copy whose evict slot waits for a writeback entry gives up
+          // its hold and finds again, or the held entry could be the one
+          // that it waits for (rule M12).
+          copy_end = copy_busy && (copy_walk == dw);
+          n_state  = W_STEP;
         end
         default: begin
           // W_FAILED: the owner's node failed
@@ -1620,11 +1982,11 @@ module mie_walk
     end
     if (drop_push) begin
       if ((drop_count == 2'd0) || ((drop_count == 2'd1) && drop_pop)) begin
-        drop_set[0] <= pin_set[answer_walk];
-        drop_way[0] <= pin_way[answer_walk];
+        drop_set[0] <= drop_push_set;
+        drop_way[0] <= drop_push_way;
       end else begin
-        drop_set[1] <= pin_set[answer_walk];
-        drop_way[1] <= pin_way[answer_walk];
+        drop_set[1] <= drop_push_set;
+        drop_way[1] <= drop_push_way;
       end
     end
   end
@@ -1644,7 +2006,7 @@ module mie_walk
     end
     flag1_index          <= c_node[2:0];
     flag2_index          <= c_node[5:0];
-    fail_addr            <= address[dw];
+    fail_addr            <= event_address;
     buffer_counter_index <= counter_index;
     buffer_counter_value <= counter_value;
   end
@@ -1685,14 +2047,17 @@ module mie_walk
   // Wake of waiting walks, also every 64 cycles
   logic [5:0] wake_timer;
   logic       wake_all;
+  logic       wake_again;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       wake_timer <= '0;
       wake_all   <= 1'b0;
+      wake_again <= 1'b0;
     end else begin
       wake_timer <= wake_timer + 6'd1;
-      wake_all   <= (dec && desc_end) || (wake_timer == 6'd63);
+      wake_again <= dec && desc_end;
+      wake_all   <= (dec && desc_end) || wake_again || (wake_timer == 6'd63);
     end
   end
 
@@ -1738,10 +2103,10 @@ module mie_walk
 
   for (genvar e = 0; e < DESCENTS; e++) begin : descent
     assign desc_start_e[e]  = dec && desc_start && (desc_new == 1'(e));
-    assign desc_finish_e[e] = dec && desc_end && desc_own[dw] && (desc_eng[dw] == 1'(e));
-    assign desc_resume_e[e] = dec && desc_resume && (desc_eng[dw] == 1'(e));
+    assign desc_finish_e[e] = dec && desc_end && dw_own && (dw_engine == 1'(e));
+    assign desc_resume_e[e] = dec && desc_resume && (dw_engine == 1'(e));
     assign desc_issue_e[e]  = load_issue && (state[pick] == W_DESCEND) && (desc_eng[pick] == 1'(e));
-    assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_own[dw] && (desc_eng[dw] == 1'(e));
+    assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
     mie_walk_descent unit (
       .clk               (clk),
@@ -1750,10 +2115,10 @@ module mie_walk
       .start             (desc_start_e[e]),
       .start_walk        (dw),
       .start_set         (c_node_set),
-      .start_way         (descend_choice),
-      .start_level       (d_tags[32*descend_choice + 28 +: 4]),
-      .start_node        (d_tags[32*descend_choice +: 27]),
-      .start_hint        (d_children[8*descend_choice +: 8]),
+      .start_way         (decided_descend_way),
+      .start_level       (decided_target_level),
+      .start_node        (decided_target_node),
+      .start_hint        (decided_target_hint),
       .finish            (desc_finish_e[e]),
       .resume            (desc_resume_e[e]),
       .issue             (desc_issue_e[e]),
@@ -2078,7 +2443,11 @@ module mie_walk
 
   // The victim of the walk that entered its evict state in the cycle before
   // is looked up in the writeback buffer.
-  assign victim_query_addr = node_address(tree_base, victim_level[victim_query_walk], victim_node[victim_query_walk]);
+  // The address is formed from the decide stage's victim, which is the
+  // victim that the write stage sets for a walk entering its evict state.
+  always_ff @(posedge clk) begin
+    victim_query_addr <= node_address(tree_base, decided_old_level, decided_old_node);
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -2111,13 +2480,13 @@ module mie_walk
       end
     end else begin
       if (dec && root_step) begin
-        root[victim_node[dw][2:0]] <= counter_step(root[victim_node[dw][2:0]]);
+        root[decided_victim_node[2:0]] <= decided_root_step;
       end
 
       for (int i = 0; i < WALKS; i++) begin
         logic mine;
 
-        mine = dec && (dw == 4'(i));
+        mine = walk_dec && (dw == 4'(i));
 
         // background progress
         if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
@@ -2189,13 +2558,13 @@ module mie_walk
           state[i]     <= W_IDLE;
           pin_valid[i] <= 1'b0;
         end
-        if (retire_valid && retire_handover && (retire_successor == 4'(i))) begin
+        if (pass_valid && (pass_walk == 4'(i))) begin
           state[i]        <= W_REPLAY;
           level[i]        <= 4'd9;
-          pin_valid[i]    <= retire_pin_valid;
-          pin_set[i]      <= retire_pin_set;
-          pin_way[i]      <= retire_pin_way;
-          force_status[i] <= retire_force;
+          pin_valid[i]    <= pass_pin_valid;
+          pin_set[i]      <= pass_pin_set;
+          pin_way[i]      <= pass_pin_way;
+          force_status[i] <= pass_force;
           waiters[i]      <= '0;
         end
 
@@ -2224,7 +2593,7 @@ module mie_walk
           if (n_owner_set) begin
             owner_valid[i]  <= 1'b1;
             owner_linger[i] <= '0;
-            owner_tag[i]    <= {c_level, c_node};
+            owner_tag[i]    <= {decided_level, decided_node};
           end
           if (n_owner_clear) begin
             owner_linger[i] <= 3'd7;
@@ -2326,7 +2695,7 @@ module mie_walk
     logic [55:0] counter_q;
 
     always_ff @(posedge gated_clk) begin
-      address_q <= node_address(tree_base, c_level, c_node);
+      address_q <= decided_address;
       counter_q <= n_parent_counter;
     end
 

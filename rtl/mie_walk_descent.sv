@@ -132,11 +132,22 @@ module mie_walk_descent
   logic [3:0]  child_level;
   logic [26:0] child_node;
   logic        nesting;
-  logic [2:0]  query_child;
   logic        query_ok;
+  logic        query_next;
+  logic        query_first;
+  logic        query_after;
   logic        query_nested;
   logic        child_held;
   logic        bumping;
+
+  // Result decode
+  logic     go_phase;
+  descent_t next_phase;
+  logic     go_top;
+  logic     go_nested;
+  logic     go_restart;
+  logic     set_nested;
+  logic     set_bump;
 
   assign remaining = (full ? 8'hff : hint) & ~issued;
 
@@ -160,21 +171,37 @@ module mie_walk_descent
   assign nesting          = phase == D_NESTED;
   assign child_level      = cur_level + 4'd1;
   assign child_node       = {cur_node[23:0], child};
-  assign child_query_addr = nesting ? node_address(tree_base, cur_level, cur_node)
-                                    : node_address(tree_base, child_level, child_node);
-  assign next_query_addr  = node_address(tree_base, child_level, {cur_node[23:0], next_child});
+
+  // Level offsets are multiples of 8, so a child's address is the address
+  // of the first child with the child number in the low bits. That address,
+  // and the address of the node itself, are registered with the node, so no
+  // adder sits in front of the writeback compare.
+  logic [30:0] sibling_base;
+  logic [33:0] cur_address;
+
+  assign child_query_addr = nesting ? cur_address : {sibling_base, child};
+  assign next_query_addr  = {sibling_base, next_child};
   assign bumping          = (phase == D_PROBE) && (bump_mask != 8'd0);
+
+  // The registered query is fresh unless the children to probe changed at
+  // the last edge by more than the probe of the first, so the slot offer
+  // does not wait for the child choice.
+  logic query_fresh;
+
+  // Both answers are registered, and the probe of the last cycle selects
+  // one, so the offer of the slot does not wait for the slot grant.
+  assign query_ok = query_next ? query_after : query_first;
 
   always_ff @(posedge clk) begin
     query_nested <= nesting;
+    query_fresh  <= !(start || go_phase || ((phase == D_SLEEP) && wake));
+    query_next  <= issue && !bumping && (phase == D_PROBE);
+    query_first <= child_any;
+    query_after <= next_any;
     if (issue && !bumping && (phase == D_PROBE)) begin
-      child_held  <= next_query_found;
-      query_child <= next_child;
-      query_ok    <= next_any;
+      child_held <= next_query_found;
     end else begin
-      child_held  <= child_query_found;
-      query_child <= child;
-      query_ok    <= child_any;
+      child_held <= child_query_found;
     end
   end
 
@@ -200,7 +227,7 @@ module mie_walk_descent
 
   always_comb begin
     case (phase)
-      D_PROBE:  ready = bumping || (child_any && query_ok && (query_child == child) && !query_nested && buffer_room);
+      D_PROBE:  ready = bumping || (query_ok && query_fresh && !query_nested && buffer_room);
       D_PEEK:   ready = out == 4'd0;
       D_NESTED: ready = query_nested && buffer_room;
       D_PARENT: ready = 1'b1;
@@ -258,14 +285,6 @@ module mie_walk_descent
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
-
-  logic     go_phase;
-  descent_t next_phase;
-  logic     go_top;
-  logic     go_nested;
-  logic     go_restart;
-  logic     set_nested;
-  logic     set_bump;
 
   always_comb begin
     go_phase      = 1'b0;
@@ -432,6 +451,38 @@ module mie_walk_descent
       end else if (finish) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  // Address bits 33:3 of the first child of a node
+  function automatic logic [30:0] first_child(input logic [3:0] lvl, input logic [26:0] n);
+    logic [33:0] address;
+
+    address     = node_address(tree_base, lvl + 4'd1, {n[23:0], 3'd0});
+    first_child = address[33:3];
+  endfunction
+
+  logic [30:0] top_sibling_base;
+  logic [33:0] top_address;
+  logic [30:0] nested_sibling_base;
+  logic [33:0] nested_address;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      top_sibling_base <= first_child(start_level, start_node);
+      top_address      <= node_address(tree_base, start_level, start_node);
+      sibling_base     <= first_child(start_level, start_node);
+      cur_address      <= node_address(tree_base, start_level, start_node);
+    end else if (go_top || ((phase == D_SLEEP) && wake)) begin
+      sibling_base <= top_sibling_base;
+      cur_address  <= top_address;
+    end else if (go_nested) begin
+      sibling_base <= nested_sibling_base;
+      cur_address  <= nested_address;
+    end
+    if (set_nested) begin
+      nested_sibling_base <= first_child(result_level, result_node);
+      nested_address      <= node_address(tree_base, result_level, result_node);
     end
   end
 
