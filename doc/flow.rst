@@ -146,31 +146,31 @@ the technology file holds and the kit platform's own values beside them.
    =====  ================  ================  =================  =================
    Layer  R, flow (ohm/um)  R, kit (ohm/um)   C, flow (fF/um)    C, kit (fF/um)
    =====  ================  ================  =================  =================
-   M2     21.11             46.23             0.1355             0.1845
-   M3     32.57             36.33             0.1878             0.1540
-   M4     19.52             20.31             0.2265             0.1894
-   M5     19.77             19.30             0.2124             0.1716
-   M6     12.10             11.86             0.2187             0.1761
-   M7     12.60             12.53             0.2097             0.1470
+   M2     21.11             46.23             0.1292             0.1845
+   M3     32.57             36.33             0.1829             0.1540
+   M4     19.52             20.31             0.2260             0.1894
+   M5     19.77             19.30             0.1772             0.1716
+   M6     12.10             11.86             0.2289             0.1761
+   M7     12.60             12.53             0.1773             0.1470
    =====  ================  ================  =================  =================
 
 Each capacitance is the layer's OpenRCX total divided by its length in a
 fresh global route of the same placement, both taken by the project's
-correlation check on the final database of run P20 (commit fd93f4b, with
-the 2.7 um M5 straps). The values were refitted in commit bbaccfd from
-the check's figures below.
+correlation check on the routed database of trial T5 (run P20's netlist
+through the route stage of commit bbaccfd, with the M7 straps at 10.8 um,
+the first routed run of the current grid).
 
-.. table:: Capacitance fit on run P20's final database
+.. table:: Capacitance fit on trial T5
 
    =====  ====================  ==================  =============
    Layer  Global route (um)     OpenRCX (pF)        C (fF/um)
    =====  ====================  ==================  =============
-   M2     579,056.2             78.455              0.1355
-   M3     436,097.0             81.904              0.1878
-   M4     513,295.9             116.286             0.2265
-   M5     169,899.9             36.089              0.2124
-   M6     436,569.7             95.488              0.2187
-   M7     64,672.2              13.564              0.2097
+   M2     588,826.9             76.089              0.1292
+   M3     443,099.9             81.035              0.1829
+   M4     520,558.9             117.626             0.2260
+   M5     165,743.7             29.377              0.1772
+   M6     429,634.6             98.332              0.2289
+   M7     67,683.5              11.998              0.1773
    =====  ====================  ==================  =============
 
 Each resistance is that of the routed wires of run P13 (commit 631d3f5),
@@ -180,39 +180,41 @@ M2 that is 29.7 x 390,745 / 550,058 = 21.1 ohm/um. Detailed routing puts
 29% less wire on M2 than the global route does, which is why the kit's M2
 value reads 43% high. The correlation does not judge resistance per layer.
 The placement estimate for wires of no known layer is the mean of M2 to M7
-weighted by the lengths of the fit, 20.87 ohm/um and 0.1918 fF/um. M8 and
+weighted by the lengths of the fit, 20.92 ohm/um and 0.1871 fF/um. M8 and
 M9 take the resistances of the extraction rules (8.4e-3 and 8.9e-3 in
 ``set_layer_rc``), because the kit leaves them at zero and the drop
 analysis stops on that (PSM-0021).
 
 The specification asks for the global-route estimate within 10% of OpenRCX
 on each of M2 to M7 and within 5% in delay on the 200 worst paths. The
-table was judged on trial R1, the route stage of commit bbaccfd on run
-P20's tree database, whose routing is not the one that it was fitted on.
+table was judged on trial R1, another routing of the route stage on run
+P20's tree database, whose grid has the M7 straps at 21.6 um.
 
 .. table:: Layer RC judged on trial R1 (estimate against OpenRCX)
 
    =====================  ==========  =========
    Figure                 Measured    Limit
    =====================  ==========  =========
-   M2                     +5.1%       10%
-   M3                     +2.2%       10%
-   M4                     +0.4%       10%
-   M5                     +18.7%      10%, open
-   M6                     -3.8%       10%
-   M7                     +16.3%      10%, open
-   Paths over 5%          34 of 200   none, open
-   Worst path             +26.2%      5%, open
+   M2                     +0.32%      10%
+   M3                     -0.30%      10%
+   M4                     +0.37%      10%
+   M5                     -0.60%      10%
+   M6                     +0.39%      10%
+   M7                     -0.40%      10%
+   Paths over 5%          33 of 200   none, open
+   Worst path             -20.2%      5%, open
    =====================  ==========  =========
 
-M5 and M7 miss because the detailed router's share of those layers
-differed by nearly a fifth between run P20, whose ECO stage routed the
-whole design again, and trial R1 (0.212 and 0.179 fF per um of global
-route on M5). A fit over the current grid on one routed run of the current
-flow, judged on a second, is still to be made. Of the 34 paths, 18 are
-gather paths of the bank mux, on which the check's fresh global route
-detours through the macro row (record of trials R1, E1 and T5, section
-3).
+An earlier table, fitted on run P20's final database, put M5 and M7 about
+18% over OpenRCX on both R1 and T5, because P20's ECO stage had routed
+every net again from an incremental global route and used those layers
+less than a route stage does. Of the 33 paths, 11 are gather paths of the
+bank mux and 6 end in the walk's pad buffer, on which the check's fresh
+global route takes another course than the detailed router did, and the
+worst are the enables of one clock gate, whose clock arrival differs
+between the two views (record of trials R1, E1 and T5, sections 7 and 8).
+A judgement on a routed run of the current grid with the walk pipeline's
+netlist is still to be made.
 
 6. Stage margins
 ================
@@ -282,9 +284,11 @@ Most of the gap in run P20 arose between the tree and the routed design
 run did not recover, because its repair judged the nets that it changed
 on wire load models. The route stage now repairs on global-route
 parasitics before detailed routing, and the ECO stage on placement
-estimates. Trial T5 met setup at global route (+11.3 ps) with that flow,
-but its detailed routing was stopped for memory, so no extracted figure
-of the current flow exists yet.
+estimates. Trial T5 ran that flow on P20's netlist: it met setup at global
+route (+11.3 ps), and its route stage's extraction read -42.1 ps at SS
+against -41.0 ps after the tree, 1.1 ps apart on the whole design (record
+of trials R1, E1 and T5, section 7). The project's check, endpoint by
+endpoint against the sign-off's timing, was not run on T5.
 
 7. Hand-off views
 =================

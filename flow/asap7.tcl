@@ -163,21 +163,23 @@ set rcx_rules        $platform_dir/rcx_patterns.rules
 
 # Signal layer RC per um of global route, resistance in kohm and capacitance
 # in fF. Each capacitance is the layer's OpenRCX total over its length in a
-# fresh global route, on the final database of run P20 with the 2.7 um M5
-# straps. The resistances are those of run P13, which the correlation does
-# not judge per layer. The table of run P13 put M5 and M7 15% under the
-# extraction once the M5 straps had moved closer.
+# fresh global route, on the routed database of trial T5 (route stage, M7
+# straps at 10.8 um). On trial R1's routing every layer then lies within
+# 1.8% of OpenRCX. The resistances are those of run P13, which the
+# correlation does not judge per layer. A fit on run P20's final database,
+# whose ECO stage had rerouted every net, put M5 and M7 18% over the route
+# stage's extraction.
 set layer_rc {
-    M2 2.111e-02 1.355e-01
-    M3 3.257e-02 1.878e-01
-    M4 1.952e-02 2.265e-01
-    M5 1.977e-02 2.124e-01
-    M6 1.210e-02 2.187e-01
-    M7 1.260e-02 2.097e-01
+    M2 2.111e-02 1.292e-01
+    M3 3.257e-02 1.829e-01
+    M4 1.952e-02 2.260e-01
+    M5 1.977e-02 1.772e-01
+    M6 1.210e-02 2.289e-01
+    M7 1.260e-02 1.773e-01
 }
 
-# placement estimate, the mean of M2 to M7 weighted by the lengths of run P20
-set signal_wire_rc   {2.087e-02 1.918e-01}
+# placement estimate, the mean of M2 to M7 weighted by the lengths of trial T5
+set signal_wire_rc   {2.092e-02 1.871e-01}
 
 # Give M8 and M9 the extraction rules' resistance, because the kit leaves them
 # at zero and the drop analysis stops on that (PSM-0021).

@@ -308,13 +308,13 @@ each run that decided something follows the table.
      - t5_route_repair.rst
    * - T5
      - d90ab88 RTL, bbaccfd flow (make route), 8 threads
-     - global route repaired in two rounds; detailed routing stopped by the out-of-memory killer
-     - -12.9 placed, -41.0 after the tree, -124.4 at global route, +11.3 after two repair rounds at global route
-     - -0.36 placed, -0.18 after the tree, 0 after repair at global route
-     - +13.5 SS, +10.0 FF after the tree; +18.3 SS, +8.4 FF after repair at global route
+     - routing, extracted (detailed routing resumed from the repaired global route after the out-of-memory killer stopped the first attempt)
+     - -12.9 placed, -41.0 after the tree, -124.4 at global route, +11.3 after two repair rounds at global route, -42.1 extracted
+     - -0.36 placed, -0.18 after the tree, 0 after repair at global route, -1.48 extracted
+     - +13.5 SS, +10.0 FF after the tree; +18.3 SS, +8.4 FF after repair at global route; -4.0 SS, -16.2 FF extracted
      - 0
-     - not completed
-     - not measured
+     - 0 after 9 passes (82 minutes, 25.6 GB)
+     - -41.0 against -42.1 on the whole design (own session; the endpoint check needs sign-off timing, not run)
      - 19,953 placed, 2,694 cells added at global route
      - t5_route_repair.rst
    * - T6
@@ -328,3 +328,14 @@ each run that decided something follows the table.
      - not measured
      - 31,557 placed (starting utilisation 64.8%)
      - t5_route_repair.rst
+   * - T7
+     - walk pipeline with the decision split (9abd5b2 RTL), 3963b1d flow, 8 threads
+     - placement
+     - -431.2 placed (13,975 failing endpoints; tag lookup 8,521, walk 4,407)
+     - -3,758 placed
+     - -7.3 placed
+     - 412,994 gcells (placement estimate)
+     - not run
+     - not measured
+     - 32,114 placed (starting utilisation 65.6%)
+     - t7_walk_split.rst

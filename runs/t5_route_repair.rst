@@ -244,21 +244,118 @@ and reports the utilisation. With the frozen height set to 130.00 um and
 the limit to 60% it reported both misses on T6, and it passes T6 with
 the real settings. T6's placed database passed ``signoff run --early``.
 
-7. Open
+7. Trial T5 routed
+==================
+
+T5's detailed routing was run again from the repaired global route
+(``route/mie_route.repaired.odb`` and its guides) with nothing of that size
+beside it, at eight threads. It took 82 minutes with a peak of 25.6 GB and
+ended with no violation after nine passes (63,091 after the first) and no
+antenna violation. The route stage's extraction with OpenRCX gave:
+
+.. code-block:: text
+
+   corner   check     WNS (ps)   TNS (ps)
+   slow     setup        -42.1    -1482.7
+   slow     hold          -4.0       -4.0
+   fast     setup       +142.7        0.0
+   fast     hold         -16.2     -337.5
+
+The table compares the route stage of T5 with that of run P20 on the same
+netlist.
+
+.. code-block:: text
+
+   figure, SS setup unless named       P20 (fd93f4b)    T5 (bbaccfd)
+   after the tree                      +10.7 ps         -41.0 ps
+   global route, before repair         -153.9 ps        -124.4 ps
+   global route, after repair          no repair        +11.3 ps
+   extracted, after detailed routing   -218.1 ps        -42.1 ps
+   hold, FF, extracted                 not recorded     -16.2 ps
+
+The route stage now starts detailed routing from a design that meets
+timing at global route, and the extraction misses by 42.1 ps where P20's
+missed by 218.1 ps. The global route with the table fitted on P20 was
+53 ps optimistic against the extraction on the worst path. Post-CTS WNS
+(-41.0 ps) and the extracted WNS (-42.1 ps) are 1.1 ps apart on the whole
+design, in a session of this trial; this is not the project's check,
+which compares endpoint by endpoint with the sign-off's timing, and that
+was not run on T5. The ECO stage, the final stage and the sign-off were
+not run on T5, because the walk pipeline replaces this netlist.
+
+8. Layer RC fitted on T5, judged on R1
+======================================
+
+The correlation check ran on T5's routed database with the table of
+bbaccfd (fitted on P20's final database) and repeated what R1 had shown:
+
+.. code-block:: text
+
+   layer   length (um)   estimate (pF)   OpenRCX (pF)   diff (%)
+   M2        588,826.9          79.786         76.089       4.86
+   M3        443,099.9          83.214         81.035       2.69
+   M4        520,558.9         117.907        117.626       0.24
+   M5        165,743.7          35.204         29.377      19.83
+   M6        429,634.6          93.961         98.332      -4.45
+   M7         67,683.5          14.193         11.998      18.30
+
+   paths over 5.0 %                 70 of 200 (63 with the estimate slower)
+   largest difference               -15.73 %  rank 142, cell8840/ENA
+
+R1 (M5 +18.7%, M7 +16.3%) and T5 (+19.8%, +18.3%) are two route-stage
+routings and agree with each other, and P20's final database, whose ECO
+stage had rerouted every net from an incremental global route, was the
+odd one. The table is therefore fitted on T5, the first routed run of the
+current grid (M7 at 10.8 um): each capacitance is T5's OpenRCX total of
+the layer over its length in the check's fresh global route. The
+placement estimate is the mean over M2 to M7 weighted by T5's lengths.
+
+.. code-block:: text
+
+   layer   T5 length (um)   T5 OpenRCX (pF)   fit (fF/um)   was (P20)
+   M2          588,826.9           76.089       0.1292        0.1355
+   M3          443,099.9           81.035       0.1829        0.1878
+   M4          520,558.9          117.626       0.2260        0.2265
+   M5          165,743.7           29.377       0.1772        0.2124
+   M6          429,634.6           98.332       0.2289        0.2187
+   M7           67,683.5           11.998       0.1773        0.2097
+   mean                                         0.1871        0.1918
+
+The check was then run on R1's routed database with T5's table (the
+commit of this record). Every layer lies within 0.6% of OpenRCX:
+
+.. code-block:: text
+
+   layer   length (um)   estimate (pF)   OpenRCX (pF)   diff (%)
+   M2        580,175.6          74.959         74.720       0.32
+   M3        438,750.7          80.247         80.492      -0.30
+   M4        516,561.4         116.743        116.311       0.37
+   M5        169,152.8          29.974         30.154      -0.60
+   M6        432,446.5          98.987         98.607       0.39
+   M7         64,030.4          11.353         11.399      -0.40
+
+   paths over 5.0 %                 33 of 200 (22 slower, 11 faster)
+   largest difference               -20.24 %  rank 102, cell8840/ENA
+
+The path figure barely moved (34 of 200 with P20's table): the median
+path is now 0.9% from its extraction, but 11 gather paths of the bank mux
+and 6 paths into the walk's pad buffer lie over 5%, where the check's
+fresh global route takes another course than the detailed router did,
+and the worst are the enables of one clock gate (``cell8840``), whose
+clock arrival differs between the two views. R1 has the M7 straps of P20
+(21.6 um), so a judgement on a routed run of the current grid with another
+netlist is still to come.
+
+9. Open
 =======
 
-* Trial T5's detailed routing and its extraction, stopped by the
-  out-of-memory killer; the extracted slack of a route stage that meets
-  timing at global route is not measured yet.
-* The ECO stage's repair still changes more than 1,000 nets after a route
-  stage with one repair round (E1), and so routes the whole design again.
-  A second round on a fresh extraction, touching only the nets that still
-  fail, is not built.
-* The layer RC table: a table from one routing misses another by up to
-  18.7% on M5 and M7, so a fit over the current grid (M7 at 10.8 um) on
-  one routed run of the current flow, judged on a second, is still to be
-  done. The 200-path figure is dominated by gather paths on which the
-  fresh global route of the check detours.
+* The ECO stage, final stage and sign-off on T5: not run, since the walk
+  pipeline replaces this netlist. The route stage's extraction misses
+  setup by 42.1 ps at SS and hold by 16.2 ps at FF.
+* The ECO stage's second round on a fresh extraction, touching only the
+  nets that still fail, is not built.
+* The layer RC table of T5 is judged on R1, whose grid is P20's; the path
+  figure (33 of 200 over 5%) stays open, led by gather paths on which the
+  check's fresh global route detours and by one clock gate's enables.
 * The drop on VDD at the current grid needs a sign-off run; the 2.03% is a
   probe on P20's database.
-* The walk pipeline's timing (T6) comes before any layout run of it.
