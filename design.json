@@ -49,15 +49,15 @@
       "+test=workload",
       "+test=elision,query",
       "+test=evict",
-      "+test=tamper",
+      "+test=tamper,fail_count",
       "+test=apb,limits",
-      "+test=backpressure",
+      "+test=backpressure,stall,hold",
       "+test=resets",
       "+test=links",
       "+test=stream",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=descent,meet,fail_once"
+      "+test=descent,meet,fail_once,held"
     ]
   },
   "spec": "doc/spec.rst",

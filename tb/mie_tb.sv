@@ -207,6 +207,7 @@ module mie_tb;
     int unsigned     order;
     bit              fast;
     bit              timed;
+    bit              hot;
   } pending_t;
 
   request_t        request_queue [$];
@@ -231,6 +232,13 @@ module mie_tb;
   int              response_ready_percent = 100;
   bit              response_hold          = 1'b0;
   bit              latency_window         = 1'b0;
+
+  // Bursts of requests with one idle cycle after each, and leaves whose
+  // reads must hit at the fixed latency
+  int              burst_length           = 0;
+  int              burst_count            = 0;
+  bit              hot_leaf [longint unsigned];
+  bit              hot_check              = 1'b0;
 
   // statistics
   longint unsigned accepted_total         = 0;
@@ -315,7 +323,9 @@ module mie_tb;
       fe_req_valid = 1'b0;
       fe_rsp_ready = 1'b0;
     end else begin
-      if (!presenting && request_queue.size() != 0 && !chance(request_gap_percent)) begin
+      if (!presenting && burst_length != 0 && burst_count >= burst_length) begin
+        burst_count = 0;
+      end else if (!presenting && request_queue.size() != 0 && !chance(request_gap_percent)) begin
         if (allocate_id(presented_id)) begin
           presented = request_queue.pop_front();
           presenting = 1'b1;
@@ -344,6 +354,8 @@ module mie_tb;
     entry.timed    = latency_window;
     entry.fast     = model.summary_elided(presented.address, presented.write)
                      && cycle - last_ready_low > 64;
+    entry.hot      = hot_check && !presented.write && presented.address[39:36] == window_base
+                     && hot_leaf.exists(64'(presented.address[35:9]));
     model.predict(presented.address, presented.write, entry.status, entry.counter);
     line_key = presented.address[39:6];
     entry.order = line_accepted.exists(line_key) ? line_accepted[line_key] : 0;
@@ -356,6 +368,7 @@ module mie_tb;
     pending_valid[presented_id] = 1'b1;
     pending_count++;
     accepted_total++;
+    burst_count++;
     presenting = 1'b0;
     if (pending_count > most_pending) begin
       most_pending = pending_count;
@@ -402,6 +415,9 @@ module mie_tb;
 
     if (entry.timed && latency > worst_timed_latency) begin
       worst_timed_latency = latency;
+    end
+    if (entry.hot && latency != HIT_LATENCY) begin
+      bench_error($sformatf("ID %0d: read of a cached leaf answered after %0d cycles", fe_rsp_id, latency));
     end
     if (entry.fast && last_ready_low < entry.accepted) begin
       fast_checked++;
@@ -3069,6 +3085,516 @@ module mie_tb;
     wait_quiet();
   endtask
 
+
+
+  // ==========================================================================
+  // Test: fail_count
+  // ==========================================================================
+
+  localparam int FAIL_COUNT_BITS = 12;
+
+  // Every register read in full while the failure count is known
+  task automatic registers_expect(longint unsigned count, bit [33:0] nodes [16]);
+    bit [31:0] address_low;
+    bit        named;
+    repeat (20) @(posedge apb_clk);
+    reg_expect(REG_FAIL_COUNT, 32'(count));
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'hF);
+    reg_expect(REG_KEY_LO, 32'h0);
+    reg_expect(REG_KEY_HI, 32'h0);
+    reg_expect(REG_WINDOW_BASE, {28'd0, window_base});
+    reg_expect(REG_TREE_BASE, {26'd0, tree_base});
+    reg_expect(REG_FAIL_ADDR_HI, {30'd0, nodes[0][33:32]});
+    reg_read(REG_FAIL_ADDR_LO, address_low);
+    named = 1'b0;
+    foreach (nodes[i]) begin
+      named |= address_low == nodes[i][31:0];
+    end
+    if (!named) begin
+      bench_error($sformatf("FAIL_ADDR_LO %h names none of the failing leaves", address_low));
+    end
+  endtask
+
+  // Sixteen tampered leaves off chip are read again and again, at most one
+  // read of each at a time, so that each read is one failing fetch. The
+  // count is read, with every other register, each time it reaches 2^k - 1.
+  task automatic test_fail_count();
+    longint unsigned parent;
+    longint unsigned mark;
+    longint unsigned failures;
+    longint unsigned target;
+    bit [29:0]       lines [16];
+    bit [33:0]       leaves [16];
+    int              next;
+    int              batch;
+
+    bring_up();
+    fast_neighbours();
+    parent = random_below(64'd1 << 24);
+    parent[3:2] = 2'b11;
+    parent[11:5] = 7'($urandom_range(119));
+    while (parent[16:12] == parent[4:0]) begin
+      parent[16:12] = 5'($urandom());
+    end
+    mark = cycle;
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = 30'(((parent + 32 * 64'(i / 8)) * 8 + 64'(i % 8)) * 8 + 64'($urandom_range(7)));
+      leaves[i] = leaf_node(lines[i]);
+      send_line(lines[i], 1'b1);
+    end
+    wait_quiet();
+    flush_leaves(parent ^ 64'd16, lines, mark);
+    foreach (leaves[i]) begin
+      u_dram.tamper_node(leaves[i], $urandom_range(511));
+      failing[leaves[i]] = 1'b1;
+    end
+
+    phase($sformatf("failure count taken to %0d", (1 << FAIL_COUNT_BITS) - 1));
+    next = 0;
+    for (int k = 1; k <= FAIL_COUNT_BITS; k++) begin
+      target = (64'd1 << k) - 1;
+      failures = u_dram.bad_fetches - bad_fetches_at_reset;
+      while (failures < target) begin
+        batch = (target - failures > 16) ? 16 : int'(target - failures);
+        for (int i = 0; i < batch; i++) begin
+          send_line(lines[next], 1'b0);
+          next = (next + 1) % 16;
+        end
+        wait_answered();
+        failures = u_dram.bad_fetches - bad_fetches_at_reset;
+      end
+      if (failures != target) begin
+        bench_error($sformatf("%0d failing fetches for %0d reads of tampered leaves", failures, target));
+      end
+      registers_expect(failures, leaves);
+    end
+
+    foreach (leaves[i]) begin
+      failing.delete(leaves[i]);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: held (rule M10 in a descent)
+  // ==========================================================================
+
+  typedef struct {
+    int              level;
+    longint unsigned index;
+  } tree_node_t;
+
+  // Distinct nodes on the paths of the given leaves, levels 1 to 9
+  function automatic void path_nodes(longint unsigned leaves [$], output tree_node_t nodes [$]);
+    tree_node_t node;
+    bit         seen [string];
+    string      key;
+    nodes.delete();
+    foreach (leaves[i]) begin
+      for (int level = 1; level <= LEAF_LEVEL; level++) begin
+        node.level = level;
+        node.index = leaves[i] >> (3 * (LEAF_LEVEL - level));
+        key = $sformatf("%0d/%0d", level, node.index);
+        if (!seen.exists(key)) begin
+          seen[key] = 1'b1;
+          nodes.push_back(node);
+        end
+      end
+    end
+  endfunction
+
+  // Level-8 node P shares set S with three level-4 nodes, A above P and B
+  // and C beside it, each with a cached subtree. P has one cached dirty
+  // child H, or two, F and then H, when the held child is to be probed
+  // second. H was evicted while DRAM held back the completions of its
+  // writes, and written again once copied back from the writeback buffer, so
+  // the buffer still holds its older copy. A read of leaf Y under Q, a
+  // level-8 node under A that is off chip and tampered, needs a way in S,
+  // and A is on its own path, so P is emptied by descent. H may not leave
+  // the cache while its older copy waits in the buffer (rule M10), and its
+  // reads must return its newest counter meanwhile. The fetch of Q fails and
+  // frees its way, so that a read of H can bring P back at once if the
+  // descent has evicted it.
+  typedef struct {
+    bit              held_second;
+    bit [6:0]        set;
+    longint unsigned parent;
+    longint unsigned leaf_f;
+    longint unsigned leaf_h;
+    longint unsigned leaf_y;
+    longint unsigned leaf_b;
+    longint unsigned leaf_c;
+    longint unsigned fillers [4];
+    bit [33:0]       node_q;
+    bit [511:0]      image_q;
+    bit [29:0]       line_h;
+  } held_t;
+
+  function automatic held_t held_draw(bit held_second);
+    held_t           draw;
+    longint unsigned node_a;
+    longint unsigned other;
+    longint unsigned base;
+    int              f;
+    int              h;
+
+    draw.held_second = held_second;
+    node_a = random_below(4096 - 64);
+    draw.set = cache_set(4, node_a);
+    draw.parent = node_a * 4096 + 64'(draw.set[4:0]) + 32 * random_below(128);
+    do begin
+      other = node_a * 4096 + 64'(draw.set[4:0]) + 32 * random_below(128);
+    end while (other == draw.parent);
+    f = $urandom_range(6);
+    h = held_second ? $urandom_range(f + 1, 7) : f;
+    draw.leaf_f = draw.parent * 8 + 64'(f);
+    draw.leaf_h = draw.parent * 8 + 64'(h);
+    draw.leaf_y = other * 8 + 64'($urandom_range(7));
+    do begin
+      other = (node_a + 32) * 4096 + random_below(4096);
+    end while (cache_set(8, other) == draw.set);
+    draw.leaf_b = other * 8 + 64'($urandom_range(7));
+    do begin
+      other = (node_a + 64) * 4096 + random_below(4096);
+    end while (cache_set(8, other) == draw.set);
+    draw.leaf_c = other * 8 + 64'($urandom_range(7));
+    base = random_below(64'd1 << 24);
+    base[3:0] = draw.parent[3:0];
+    base[4] = !draw.parent[4];
+    for (int m = 0; m < 4; m++) begin
+      draw.fillers[m] = (base + 32 * 64'(m)) * 8 + 64'(h);
+    end
+    draw.node_q = node_address(LEAF_LEVEL - 1, draw.leaf_y >> 3);
+    draw.line_h = any_line(draw.leaf_h);
+    return draw;
+  endfunction
+
+  function automatic void held_leaves(held_t draw, ref longint unsigned leaves [$]);
+    leaves.push_back(draw.leaf_h);
+    leaves.push_back(draw.leaf_y);
+    leaves.push_back(draw.leaf_b);
+    leaves.push_back(draw.leaf_c);
+    if (draw.held_second) begin
+      leaves.push_back(draw.leaf_f);
+    end
+    foreach (draw.fillers[m]) begin
+      leaves.push_back(draw.fillers[m]);
+    end
+  endfunction
+
+  // Each child is evicted by the fourth filler of its leaf set. The first
+  // two fillers are read after the third is written, so that the child is
+  // the only way of the set with its recently-used bit clear.
+  task automatic held_evict(held_t draw, longint unsigned mark);
+    longint unsigned start;
+    for (int m = 0; m < 3; m++) begin
+      send_line(any_line(draw.fillers[m]), 1'b1);
+      wait_answered();
+    end
+    send_line(any_line(draw.fillers[0]), 1'b0);
+    wait_answered();
+    send_line(any_line(draw.fillers[1]), 1'b0);
+    wait_answered();
+    send_line(any_line(draw.fillers[3]), 1'b1);
+    wait_answered();
+    start = cycle;
+    while (!written_back_since(node_address(LEAF_LEVEL, draw.leaf_h), mark) && cycle - start < 1000) begin
+      @(posedge core_clk);
+    end
+    if (!written_back_since(node_address(LEAF_LEVEL, draw.leaf_h), mark)) begin
+      bench_error("setup: a held child was not evicted by the fillers of its leaf set");
+    end
+  endtask
+
+  // Two such nodes in two sets, emptied by the two descents at once. The
+  // first read takes the first descent, so its node's held child is probed
+  // first when first_second is clear.
+  task automatic held_pair(bit first_second);
+    held_t           draws [2];
+    longint unsigned leaves [$];
+    longint unsigned mark;
+    tree_node_t      nodes [$];
+    int              in_set [bit [6:0]];
+    bit [6:0]        special [bit [6:0]];
+    string           order;
+    bit              ok;
+
+    do begin
+      draws[0] = held_draw(first_second);
+      draws[1] = held_draw(!first_second);
+      leaves.delete();
+      held_leaves(draws[0], leaves);
+      held_leaves(draws[1], leaves);
+
+      // Each S holds A, B, C, P and Q, each held child's leaf set holds it
+      // and its four fillers, and every other set four nodes at most.
+      path_nodes(leaves, nodes);
+      in_set.delete();
+      special.delete();
+      foreach (draws[d]) begin
+        special[draws[d].set] = 1'b1;
+        special[7'(draws[d].leaf_h)] = 1'b1;
+      end
+      foreach (nodes[i]) begin
+        in_set[cache_set(nodes[i].level, nodes[i].index)]++;
+      end
+      ok = special.size() == 4;
+      foreach (in_set[s]) begin
+        ok &= special.exists(s) ? in_set[s] == 5 : in_set[s] <= 4;
+      end
+    end while (!ok);
+    foreach (draws[d]) begin
+      order = draws[d].held_second ? "second" : "first";
+      phase($sformatf("set %0d: node %h, whose %s child's older copy waits in the buffer",
+                      draws[d].set, node_address(LEAF_LEVEL - 1, draws[d].parent), order));
+    end
+
+    // Y, Q and the subtrees under A, B and C, then the children of P, whose
+    // way in S is taken from Q by descent
+    mark = cycle;
+    foreach (draws[d]) begin
+      send_line(any_line(draws[d].leaf_y), 1'b1);
+      send_line(any_line(draws[d].leaf_b), 1'b1);
+      send_line(any_line(draws[d].leaf_c), 1'b1);
+    end
+    wait_quiet();
+    foreach (draws[d]) begin
+      if (draws[d].held_second) begin
+        send_line(any_line(draws[d].leaf_f), 1'b1);
+      end
+      send_line(any_line(draws[d].leaf_h), 1'b1);
+    end
+    wait_quiet();
+    foreach (draws[d]) begin
+      if (!written_back_since(draws[d].node_q, mark)
+          || !written_back_since(node_address(LEAF_LEVEL, draws[d].leaf_y), mark)) begin
+        bench_error("setup: Q and Y were not written back when P took their way");
+        return;
+      end
+      draws[d].image_q = u_dram.read_node(draws[d].node_q);
+      u_dram.tamper_node(draws[d].node_q, $urandom_range(511));
+      failing[draws[d].node_q] = 1'b1;
+    end
+
+    u_dram.done_delay_min = 2500;
+    u_dram.done_delay_max = 2500;
+    mark = cycle;
+    foreach (draws[d]) begin
+      held_evict(draws[d], mark);
+    end
+    foreach (draws[d]) begin
+      send_line(draws[d].line_h, 1'b1);
+      if (draws[d].held_second) begin
+        send_line(any_line(draws[d].leaf_f), 1'b1);
+      end
+    end
+    wait_answered();
+
+    phase("reads under both Q, while the held children are read");
+    send_line(any_line(draws[0].leaf_y), 1'b0);
+    send_line(any_line(draws[1].leaf_y), 1'b0);
+    stream_on = 1'b1;
+    fork
+      request_stream('{draws[0].line_h, draws[1].line_h}, 1'b0);
+      begin
+        wait_cycles(1500);
+        stream_on = 1'b0;
+      end
+    join
+    u_dram.done_delay_min = 2;
+    u_dram.done_delay_max = 8;
+    wait_quiet();
+    foreach (draws[d]) begin
+      u_dram.write_node(draws[d].node_q, draws[d].image_q);
+      failing.delete(draws[d].node_q);
+      send_line(any_line(draws[d].leaf_h), 1'b0);
+      send_line(any_line(draws[d].leaf_y), 1'b0);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_held();
+    bring_up();
+    fast_neighbours();
+    held_pair(1'b0);
+    core_reset();
+    configure(window_base, tree_base, random_key());
+    held_pair(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Walk answers under hits (review finding W7)
+  // ==========================================================================
+
+  localparam int ANSWER_LIMIT = 100;
+
+  longint unsigned walk_pad_cycle = 0;
+  longint unsigned ready_low_count = 0;
+
+  // Pads that return to walks (tags 0 to 15), and cycles without ready
+  always @(posedge core_clk) begin
+    if (aes_rsp_valid && aes_link_up && aes_peer_up && aes_rsp_tag < 8'd16) begin
+      walk_pad_cycle = cycle;
+    end
+    if (frontend_enable && !fe_req_ready) begin
+      ready_low_count++;
+    end
+  end
+
+  longint unsigned answer_hot_first;
+
+  // Sixteen cached leaves in sixteen leaf sets, whose reads must all hit,
+  // and fast DRAM beside slow pads, so that the pad of a fetched leaf is the
+  // last thing that its answer waits for.
+  task automatic answer_setup();
+    bring_up();
+    dram_profile(4, 12, 100, 100, 100);
+    u_dram.done_delay_min = 2;
+    u_dram.done_delay_max = 8;
+    aes_profile(60, 80, 100, 100);
+    u_aes.credit_limit = 32;
+    answer_hot_first = random_below((64'd1 << 27) - 16) & ~64'hF;
+    for (int i = 0; i < 16; i++) begin
+      send_line(any_line(answer_hot_first + 64'(i)), 1'b1);
+      hot_leaf[answer_hot_first + 64'(i)] = 1'b1;
+    end
+    wait_quiet();
+  endtask
+
+  // A leaf whose own path nodes keep out of every set that holds a node of
+  // the hot leaves' paths, so that its walk and eviction leave them cached
+  function automatic longint unsigned answer_cold_leaf();
+    longint unsigned leaf;
+    longint unsigned index;
+    bit              hot_node [string];
+    bit              hot_set [bit [6:0]];
+    bit              ok;
+    for (int k = 0; k < 16; k++) begin
+      for (int level = 1; level <= LEAF_LEVEL; level++) begin
+        index = (answer_hot_first + 64'(k)) >> (3 * (LEAF_LEVEL - level));
+        hot_node[$sformatf("%0d/%0d", level, index)] = 1'b1;
+        hot_set[cache_set(level, index)] = 1'b1;
+      end
+    end
+    for (int tries = 0; tries < 100000; tries++) begin
+      leaf = random_below(64'd1 << 27);
+      ok = 1'b1;
+      for (int level = 1; level <= LEAF_LEVEL; level++) begin
+        index = leaf >> (3 * (LEAF_LEVEL - level));
+        if (!hot_node.exists($sformatf("%0d/%0d", level, index)) && hot_set.exists(cache_set(level, index))) begin
+          ok = 1'b0;
+        end
+      end
+      if (ok) begin
+        return leaf;
+      end
+    end
+    bench_error("no leaf found whose path keeps out of the hot leaves' sets");
+    return leaf;
+  endfunction
+
+  // Reads of the hot leaves keep the front end busy while one read of a
+  // leaf off chip is fetched, verified and answered by its walk. Returns the
+  // cycles from the last walk pad to the answer, and counts the cycles
+  // without ready in that time.
+  task automatic answer_trial(int burst, output int delay, output longint unsigned ready_lost);
+    longint unsigned leaf;
+    longint unsigned start;
+    longint unsigned pad_seen;
+    longint unsigned lost_before;
+    bit [29:0]       line;
+    int unsigned     earlier;
+
+    leaf = answer_cold_leaf();
+    line = any_line(leaf);
+    write_and_evict('{line});
+    for (int i = 0; i < 16; i++) begin
+      send_line(any_line(answer_hot_first + 64'(i)), 1'b0);
+    end
+    wait_quiet();
+
+    burst_length = burst;
+    burst_count = 0;
+    hot_check = 1'b1;
+    traffic_base = 30'(answer_hot_first * 8);
+    traffic_span = 128;
+    traffic_write = 0;
+    traffic_depth = 4;
+    traffic_on = 1'b1;
+    wait_cycles(40);
+
+    earlier = answered_count(line);
+    send_line(line, 1'b0);
+    start = cycle;
+    walk_pad_cycle = 0;
+    pad_seen = 0;
+    lost_before = 0;
+    while (answered_count(line) == earlier && cycle - start < 3000) begin
+      @(posedge core_clk);
+      if (walk_pad_cycle != pad_seen) begin
+        pad_seen = walk_pad_cycle;
+        lost_before = ready_low_count;
+      end
+    end
+    traffic_on = 1'b0;
+    delay = int'(cycle - pad_seen);
+    ready_lost = ready_low_count - lost_before;
+    if (answered_count(line) == earlier) begin
+      bench_error($sformatf("read of leaf %h not answered within 3000 cycles under a stream of hits", leaf));
+      delay = -1;
+    end else if (pad_seen == 0) begin
+      bench_error($sformatf("read of leaf %h answered without a walk pad", leaf));
+      delay = -1;
+    end
+    wait_quiet();
+    hot_check = 1'b0;
+    burst_length = 0;
+  endtask
+
+  // An answer waits for a cycle in which stage 5 carries no lookup result,
+  // and holds ready low once it has waited four cycles. Back-to-back hits
+  // leave no such cycle until it does.
+  task automatic test_stall();
+    int              delay;
+    longint unsigned lost;
+
+    answer_setup();
+    phase("answers of fetched reads under back-to-back hits");
+    for (int trial = 0; trial < 4; trial++) begin
+      answer_trial(0, delay, lost);
+      phase($sformatf("answered %0d cycles after the pad, %0d cycles without ready", delay, lost));
+      if (delay > ANSWER_LIMIT) begin
+        bench_error($sformatf("answer taken %0d cycles after its pad under back-to-back hits", delay));
+      end
+      if (delay >= 0 && lost == 0) begin
+        bench_error("answer taken under back-to-back hits without a cycle of ready low");
+      end
+    end
+  endtask
+
+  // Behind two hits and a free cycle, an answer never waits four cycles, so
+  // it takes the free cycle and costs the front end nothing.
+  task automatic test_hold();
+    int              delay;
+    longint unsigned lost;
+
+    answer_setup();
+    phase("answers of fetched reads behind two hits in every three cycles");
+    for (int trial = 0; trial < 4; trial++) begin
+      answer_trial(2, delay, lost);
+      phase($sformatf("answered %0d cycles after the pad, %0d cycles without ready", delay, lost));
+      if (delay > ANSWER_LIMIT) begin
+        bench_error($sformatf("answer taken %0d cycles after its pad behind short bursts of hits", delay));
+      end
+      if (lost != 0) begin
+        bench_error($sformatf("%0d cycles without ready while an answer waited behind short bursts of hits",
+                              lost));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Test: random
   // ==========================================================================
@@ -3316,6 +3842,9 @@ module mie_tb;
     response_ready_percent = 100;
     response_hold = 1'b0;
     latency_window = 1'b0;
+    burst_length = 0;
+    hot_check = 1'b0;
+    hot_leaf.delete();
     normal_neighbours();
     u_aes.burst_hold = 0;
     u_aes.starve = 1'b0;
@@ -3344,6 +3873,10 @@ module mie_tb;
       "descent":      test_descent();
       "meet":         test_meet();
       "fail_once":    test_fail_once();
+      "stall":        test_stall();
+      "fail_count":   test_fail_count();
+      "held":         test_held();
+      "hold":         test_hold();
       "random":       test_random();
       default:        bench_error($sformatf("unknown test %s", name));
     endcase

@@ -71,9 +71,11 @@ built; two Murphi models of the walk pipeline, path table, writeback and
 lookup pipeline, whose eight runs pass, each under five minutes; the full
 RTL at size with three hash lanes; a self-checking testbench of twelve
 runs written from the specification, with directed tests of the model
-rules M7, M8 and M9, of the path table's leaf-query bypass and of the
-victim order in all 128 leaf sets; coverage and mutants above their bars
-in CI; synthesis with clock gates, scan flops and 16 chains; and the
+rules M7 to M10, of the path table's leaf-query bypass, of the victim
+order in all 128 leaf sets, of walk answers under back-to-back hits
+(review finding W7) and of the failure count read over APB up to 4,095
+failures; coverage and mutants above their bars in CI; synthesis with
+clock gates, scan flops and 16 chains; and the
 floorplan, power grid, placement, clock tree, routing, ECO, final, GDS and
 hand-off view stages driven by make. The clock-domain crossings are
 listed, and the unread inputs (the upper half of each pad and the line
@@ -120,10 +122,9 @@ Yosys writes does not simulate as the RTL does. They are now written
 through constant selects (2197b64), and the mutant check's run with no
 mutant on passes.
 
-Known weaknesses: no bench run holds a walk answer behind back-to-back
-hits (review finding W7), and the node rate holds only for the bench's
-short DRAM latency; with the walk's cap on owed pads a DDR5 round trip
-would limit it to about 70 to 90 per kcycle (W10). The pipeline model has
+Known weaknesses: the node rate holds only for the bench's short DRAM
+latency; with the walk's cap on owed pads a DDR5 round trip would limit
+it to about 70 to 90 per kcycle (W10). The pipeline model has
 leaf walks only, so nested and mutually waiting descents rest on the bench
 runs.
 
