@@ -3575,7 +3575,10 @@ module mie_tb;
   endtask
 
   // Behind two hits and a free cycle, an answer never waits four cycles, so
-  // it takes the free cycle and costs the front end nothing.
+  // it takes the free cycle and costs the front end nothing. Under
+  // back-to-back hits it holds ready low only until it is taken, which is
+  // one cycle for the registered ready and five for the empty stage to reach
+  // stage 5, with some in hand.
   task automatic test_hold();
     int              delay;
     longint unsigned lost;
@@ -3591,6 +3594,18 @@ module mie_tb;
       if (lost != 0) begin
         bench_error($sformatf("%0d cycles without ready while an answer waited behind short bursts of hits",
                               lost));
+      end
+    end
+
+    phase("answers of fetched reads held behind back-to-back hits");
+    for (int trial = 0; trial < 2; trial++) begin
+      answer_trial(0, delay, lost);
+      phase($sformatf("answered %0d cycles after the pad, %0d cycles without ready", delay, lost));
+      if (delay > ANSWER_LIMIT) begin
+        bench_error($sformatf("answer taken %0d cycles after its pad under back-to-back hits", delay));
+      end
+      if (lost > 12) begin
+        bench_error($sformatf("%0d cycles without ready for one answer under back-to-back hits", lost));
       end
     end
   endtask
