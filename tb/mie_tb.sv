@@ -3085,8 +3085,6 @@ module mie_tb;
     wait_quiet();
   endtask
 
-
-
   // ==========================================================================
   // Test: fail_count
   // ==========================================================================
@@ -3132,6 +3130,8 @@ module mie_tb;
 
     bring_up();
     fast_neighbours();
+
+    // the leaves of two level-8 nodes of one set, placed as in tamper_many
     parent = random_below(64'd1 << 24);
     parent[3:2] = 2'b11;
     parent[11:5] = 7'($urandom_range(119));
@@ -3308,16 +3308,18 @@ module mie_tb;
     end
   endtask
 
-  // Two such nodes in two sets, emptied by the two descents at once. The
-  // first read takes the first descent, so its node's held child is probed
-  // first when first_second is clear.
+  // Two such nodes in two sets, emptied by both descents at once, one whose
+  // held child is probed first and one whose held child is probed second.
+  // The first read goes to the first kind when first_second is clear, and
+  // the two calls of test_held swap them, so that each descent can meet
+  // both.
   task automatic held_pair(bit first_second);
     held_t           draws [2];
     longint unsigned leaves [$];
     longint unsigned mark;
     tree_node_t      nodes [$];
     int              in_set [bit [6:0]];
-    bit [6:0]        special [bit [6:0]];
+    bit              special [bit [6:0]];
     string           order;
     bit              ok;
 
