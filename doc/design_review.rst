@@ -148,7 +148,7 @@ in section 2.
      - A walk answer waits forever for a free stage-5 cycle under back-to-back hits
      - major
      - An answer that has waited four cycles holds ``fe_req_ready`` low until it is taken
-     - No run holds back-to-back hits over a walk answer; a directed test is needed (open)
+     - ``+test=stall`` and ``+test=hold`` in the run ``+test=backpressure,stall,hold``
    * - W8
      - About five slots per fetched node cap the node rate at 200 per kcycle, or 133 while requests wait
      - major
@@ -333,8 +333,8 @@ table gives the state of each cover.
      - ``+test=workload``, ``+test=evict``
      - Passes. Both runs hung before the fixes
    * - W7
-     - Directed test of an answer under back-to-back hits
-     - Not written. No bench run shows the case
+     - ``+test=stall`` (answer within 100 cycles of its pad under back-to-back hits, at least one ready cycle lost) and ``+test=hold`` (no ready cycle lost with a free cycle in three, at most 12 under back-to-back hits)
+     - Passes. Each fails on a copy of the RTL without the stall, and ``hold`` also on copies whose stall starts at once or fires whenever an answer waits
    * - W8 to W11
      - ``nodes_per_kcycle``
      - Open at 148 per kcycle against 250

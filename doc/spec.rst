@@ -1004,7 +1004,8 @@ the serial walk for its step registers and interlocks. The corrected total
 is about 130,000 cells, and the cells limit of the specification is twice
 that, 260,000. The walk pipeline as built came to about 195,000 cells
 (section 10.7), mostly in the walk's contexts and the tag lookup's child
-bits, and starts at 64.8% of the frozen core.
+bits, and starts at 65.6% of the frozen core (199,066 cells after the
+decision split, trial T7).
 
 .. table:: Cells by unit
 
@@ -1284,9 +1285,11 @@ synth`` at commit a983c26, with the decision split, flattened counts by
 instance, at the slow corner). It has 199,066 cells and 34,721 flops in
 26,756 um2, against 118,195 cells for the single sequencer with two lanes,
 and stays under the cells limit of 260,000. The split added about 3,900
-cells to the walk (53,010 at commit 1567971). Trial T6 placed the netlist of commit 5936aef
-(194,158 cells) on the frozen outline: its scan netlist starts at 64.8% of
-the frozen core, against the 53% that set it, and 68.3% once placed.
+cells to the walk (53,010 at commit 1567971). Trial T7 placed the netlist
+of commit 9abd5b2 (198,621 cells, the split without rule M12) on the
+frozen outline: its scan netlist starts at 65.6% of the frozen core,
+against the 53% that set it, and 68.9% once placed (64.8% and 68.3% for
+trial T6 before the split).
 
 .. table:: Cells by unit, walk pipeline and three lanes
 
@@ -1547,8 +1550,6 @@ review, section 2.
   older walk keep its path (for example, no descent on a node that another
   walk pins below its own level) is needed, with a model of two walks and
   a descent over three levels.
-* Answer under hits. No bench run holds a walk answer behind back-to-back
-  hits, so the four-cycle rule of section 4.5 has no directed test yet.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port
@@ -1568,9 +1569,15 @@ review, section 2.
   endpoint has at least +198 ps, against the 150 ps kept for wires (section
   10.2), and the block has no failing endpoint. Before the split (commit
   1567971) the walk missed by 687 ps on 3,327 endpoints, nearly all written
-  by the single decision stage of about 1.8 ns. Placement of the split
-  netlist has not been run, so the wire allowance is not yet checked on a
-  placed walk. Two units whose RTL did not change moved between runs: the
+  by the single decision stage of about 1.8 ns. Placed in the frozen
+  outline (trial T7, commit 9abd5b2), the split netlist misses by 431 ps on
+  13,975 endpoints, against 1,367 ps before the split (trial T6). The
+  allowance of 150 ps is not enough at this size: the tag lookup (8,521
+  endpoints, its walk operation's read of a set's row through the 128-way
+  tree and write-back to the 128 sets in one cycle) and the walk's write
+  stage (4,407, each decided field fanned out to the 16 walk contexts) both
+  lose about 400 ps to wire, and units with 170 to 460 ps to spare at
+  synthesis fail by 160 to 330 ps. Two units whose RTL did not change moved between runs: the
   writeback buffer's worst path, from the dram_wr_ready port through six
   gates, has +318 ps against +342 ps at commit 1567971 (+328 ps in two other
   runs of this change), and the hash unit's worst path, from the walk's
@@ -1581,7 +1588,11 @@ review, section 2.
   commit a983c26 (walk 56,944, writeback 19,466, tag lookup 49,112, 34,721
   flops, 26,756 um2), against 195,138 before the decision split (walk
   53,010), 118,143 in the frozen netlist and the corrected estimate of about
-  130,000. Trial T6 placed the netlist of commit 5936aef (194,158
-  cells): it starts at 64.8% of the frozen core, against 52.9% for the
-  frozen netlist, and placement's repair left setup at -1,367 ps with 16,073
-  endpoints failing, nearly all in the walk's decision stage.
+  130,000. It starts at 65.6% of the frozen core (trial T7), against
+  52.9% for the frozen netlist, and the placement's estimate of global
+  routing overflows in 412,994 gcells, against 7,856 for the frozen
+  netlist. Meeting 850 MHz in the frozen outline needs the walk and the tag
+  lookup's status and child arrays brought down towards the estimate, or
+  restructured so that no cycle crosses their area twice. Either is a
+  change to the plan (16 walk contexts, a child bit per cached child) and
+  needs its own review.

@@ -17,69 +17,77 @@ changes followed: the response queue's entry load enable, for a timing
 report (doc/spec.rst sections 4.5 and 10.1), and the walk pipeline with
 three hash lanes, because the node rate was under a tenth of its target
 (doc/spec.rst sections 5 and 10.9). The walk pipeline meets the hit path's
-targets and raises the node rate from 21 to 148 per kcycle, against 250,
-but its decision stage does not yet run at 850 MHz: the synthesised
-netlist misses by 738 ps before wires, and placement leaves -1,367 ps
-(trial T6). The outline is the one frozen at RTL freeze from 53% starting
-utilisation, a die of 661.50 x 132.30 um (87,516.5 um2); the walk pipeline
-netlist starts at 64.8% in it (doc/spec.rst, section 10.1).
+targets and raises the node rate from 21 to 153 per kcycle, against 250.
+Its decision is now split into a decide and a write stage, so the whole
+netlist meets setup at synthesis, but it has 199,066 cells against the
+corrected estimate of about 130,000, starts at 65.6% in the outline frozen
+at RTL freeze (a die of 661.50 x 132.30 um, 87,516.5 um2, set from 53%),
+and misses by 431 ps after placement (trial T7), led by the tag lookup's
+status arrays and the walk's write stage (runs/t7_walk_split.rst).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Bench figures are
-from `make test` on commits b4b6bc2 and 2197b64 (the walk pipeline, the
-same figures on both). Layout figures
-come from two netlists. Run P20 is `make signoff THREADS=12 RECORD=1` from
-a clean checkout of fd93f4b on the frozen RTL (with the queue change),
-which built every stage and ran the whole sign-off (runs/p20_make.rst).
-Trials R1, E1 and T5 ran the current flow (bbaccfd) on that netlist, and
-trial T6 placed the walk pipeline (runs/t5_route_repair.rst). No run of
-`make signoff` has been made on the walk pipeline.
+from `signoff run --only lock,design,bench,coverage` on commit 7105279,
+the walk pipeline with its decision split and the bench's latest tests.
+Layout figures come from two netlists. Run P20 is `make signoff THREADS=12
+RECORD=1` from a clean checkout of fd93f4b on the frozen RTL (with the
+queue change), which built every stage and ran the whole sign-off
+(runs/p20_make.rst). Trials R1, E1 and T5 ran the flow of bbaccfd on that
+netlist (runs/t5_route_repair.rst), and trial T7 placed the walk pipeline
+(runs/t7_walk_split.rst). No run of `make signoff` has been made on the
+walk pipeline.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | make test, b4b6bc2 |
-| Hit latency | <= 7 cycles | 7 | make test, b4b6bc2 |
-| Node rate (verified or written back) | >= 250 per kcycle | 148 (open); hash unit busy 44.4% of the window | make test, b4b6bc2 |
-| Streaming misses, lookups and nodes | informative | 158 lookups and 40 nodes per kcycle (S1) | make test, b4b6bc2 |
-| Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 195,094 (walk 53,452, tag lookup 48,626) | synthesis of caeb56d |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -1,367 ps, 16,073 endpoints (open); frozen netlist -12.9 ps in T5 | trial T6 (5936aef), trial T5 (bbaccfd) |
-| Starting utilisation | set at 53% at RTL freeze | 64.8% in the frozen outline (52.9% for the frozen netlist), 68.3% placed | trial T6 (5936aef) |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, 7105279 |
+| Hit latency | <= 7 cycles | 7 | bench, 7105279 |
+| Node rate (verified or written back) | >= 250 per kcycle | 153 (open) | bench, 7105279 |
+| Streaming misses, lookups and nodes | informative | 156 lookups and 40 nodes per kcycle (S1) | bench, 7105279 |
+| Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 199,066 (walk 56,944, tag lookup 49,112) | synthesis of a983c26 |
+| Setup at synthesis, SS, no wires | | met (walk +198 ps, tag lookup +29 ps) | synthesis of a983c26 |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -431.2 ps, 13,975 endpoints (open); -1,367 ps before the decision split (T6); frozen netlist -12.9 ps (T5) | trial T7 (9abd5b2), trials T6 and T5 |
+| Starting utilisation | set at 53% at RTL freeze | 65.6% in the frozen outline (52.9% for the frozen netlist), 68.9% placed | trial T7 (9abd5b2) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
-| Coverage, lines and branches | >= 90% | 99.4% of lines, 98.9% of branches | make test, b4b6bc2 |
-| Mutants | at least 85% of 30, and the control draw | 24 of 30 (80%, open; survivors in the walk, its descent unit, the APB read and a tag macro enable); the control draw passes | make test, 2197b64 |
+| Coverage, lines and branches | >= 90% | 99.3% of lines, 98.9% of branches | bench, 7105279 |
+| Mutants | at least 85% of 30, and 70% of 20 in control logic | 25 of 30 (83.3%, open; two survivors change no output but the proof that would set them aside was stopped for memory, three change only the walk's speed); control draw 14 of 20 (70%, pass) | make test, 7105279 |
 | Setup and hold after the clock tree, SS (hold also FF) | | -41.0 ps setup, +13.5 and +10.0 ps hold (T5); +10.7, +16.2, +9.9 ps (P20) | trial T5, run P20 |
 | core_clk spread at the registers, SS | | 86 ps (568 to 653 ps, T5, 8 threads); 78 ps (P20, 12 threads) | trial T5, run P20 |
 | Setup and hold at global route, before detailed routing | | +11.3 ps setup, +18.3 and +8.4 ps hold, after two repair rounds (T5); -153.9 ps with no repair (P20) | trial T5, run P20 |
-| Global-route overflow | none before detailed routing | none, before and after repair | trials R1, T5 |
-| Detailed routing | no violation | 0 after 9 passes (R1, 99 minutes at 8 threads); T5's routing was stopped by the out-of-memory killer | trials R1, T5 |
+| Global-route overflow | none before detailed routing | none, before and after repair (R1, T5); the walk pipeline's placement estimate overflows in 412,994 gcells (T7) | trials R1, T5, T7 |
+| Detailed routing | no violation | 0 after 9 passes (T5, 82 minutes, 25.6 GB at 8 threads; R1 the same) | trials T5, R1 |
+| Routed setup and hold, route stage's extraction | | -42.1 ps setup at SS, -4.0 ps hold at SS, -16.2 ps at FF (T5); -218.1 ps setup (P20) | trial T5, run P20 |
 | Signed-off WNS, SS, func | >= 0 | -206.5 ps setup (737 endpoints), hold -26.7 ps at FF and -7.1 ps at TT (open) | signoff on run P20, fd93f4b |
 | Slew and capacitance | Liberty limits | 694 slew misses at SS, 1 capacitance miss after the ECO stage of P20 (open); E1's ECO repair had 559 slew misses to fix, against 1,793 in P20's | signoff on run P20; trial E1 |
 | Static IR drop | 3% per rail | 3.07% (21.5 mV) on VDD at the tag macros (open); 2.03% on P20's database with the grid rebuilt at the current M7 pitch (probe, not sign-off) | signoff on run P20 |
 | DRC, LVS | clean | pass on 188 of the 938 windows that the check draws (144,505 markers in 17 rules that stock blocks also break, not judged); LVS pass (metal traced to pins; no ASAP7 deck) | signoff on run P20, fd93f4b |
 | Clock slew and port skew | 60 ps at TT, 5% of the period | pass (signoff clocks, both modes, three corners) | signoff on run P20, fd93f4b |
-| Layer RC correlation | 10% per layer, 5% on 200 paths | table fitted on P20's final database, judged on R1's routed database: M2 +5.1%, M3 +2.2%, M4 +0.4%, M6 -3.8%, M5 +18.7% and M7 +16.3% (open); 34 of 200 paths over 5%, worst 26.2% (open) | own check on trial R1 |
-| Post-CTS WNS against signed-off WNS | 40 ps | -171.0 ps (+10.7 post-CTS, -160.3 signed off on the same 1,000 endpoints, open) | own check on run P20 |
-| Scan shift, final netlist | 16 of 16 chains | 16 of 16 chains, 1,850 bits each | own check on run P20, fd93f4b |
+| Layer RC correlation | 10% per layer, 5% on 200 paths | table fitted on T5's routed database, judged on R1's: every layer of M2 to M7 within 0.6%; 33 of 200 paths over 5%, worst -20.2% (open) | own check on trial R1 with c71d7c0's table |
+| Post-CTS WNS against signed-off WNS | 40 ps | -171.0 ps (+10.7 post-CTS, -160.3 signed off on the same 1,000 endpoints, open); T5: -41.0 after the tree, -42.1 ps extracted on the whole design (not the endpoint check) | own check on run P20; trial T5 |
+| Scan shift, final netlist | 16 of 16 chains | 16 of 16 chains (15 of 1,593 or 1,594 bits and one of 180), 1,850 bits compared through each | own check on run P20, fd93f4b |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built by `make views` on a copy of P20's final database; not yet from a signed-off run | make views, 3963b1d |
 
 ## State
 
 Closed: the interface and design specifications (doc/), with the walk
-pipeline planned, reviewed (findings W1 to W17, doc/design_review.rst) and
-built; two Murphi models of the walk pipeline, path table, writeback and
-lookup pipeline, whose eight runs pass, each under five minutes; the full
-RTL at size with three hash lanes; a self-checking testbench of twelve
-runs written from the specification, with directed tests of the model
-rules M7 to M10, of the path table's leaf-query bypass, of the victim
-order in all 128 leaf sets, of walk answers under back-to-back hits
-(review finding W7) and of the failure count read over APB up to 4,095
-failures; coverage and mutants above their bars in CI; synthesis with
-clock gates, scan flops and 16 chains; and the
+pipeline and its decision split planned, reviewed (findings W1 to W22,
+doc/design_review.rst) and built; two Murphi models of the walk pipeline,
+path table, writeback and lookup pipeline, whose eight runs pass, each
+under five minutes; the full RTL at size with three hash lanes and the
+model rules M7 to M12; a self-checking testbench of twelve runs written
+from the specification, with directed tests of the rules M7 to M10, of
+the path table's leaf-query bypass, of the victim order in all 128 leaf
+sets, of walk answers under back-to-back hits (review finding W7) and of
+the failure count read over APB up to 4,095 failures; coverage above its
+bar; synthesis with clock gates, scan flops and 16 chains; and the
 floorplan, power grid, placement, clock tree, routing, ECO, final, GDS and
-hand-off view stages driven by make. The clock-domain crossings are
-listed, and the unread inputs (the upper half of each pad and the line
-offset of each request) are allowed with their reasons.
+hand-off view stages driven by make, with the kit's set-up apart from the
+block's settings (flow/asap7.tcl, flow/cells/) and datasheets of the flow
+(doc/flow.rst) and of the block for integration (doc/integration.rst).
+The clock-domain crossings are listed, and the unread inputs (the upper
+half of each pad and the line offset of each request) are allowed with
+their reasons.
 
 `make signoff` has run once from a clean checkout through the whole
 sign-off, on the frozen RTL (run P20, fd93f4b, 12 threads, about seven
@@ -88,45 +96,47 @@ VDD), electrical (694 slew misses at SS), slack (-206.5 ps setup, -26.7
 ps hold) and goals (node rate) failed (runs/p20_make.rst).
 
 The flow changed after P20 at the causes that its record names
-(runs/t5_route_repair.rst). The route stage now repairs slew, setup and
-hold on global-route parasitics in two rounds before detailed routing,
-and on P20's netlist (trial T5) it started detailed routing at +11.3 ps
-setup and +18.3 and +8.4 ps hold, where P20 had started at -153.9 ps. The
-layer RC table was refitted on P20's final database, which brought the
-global route from -153.9 ps to -217.1 ps on P20's tree, in line with
-P20's extraction (-218.1 ps); judged on trial R1's routing it is still
-18.7% high on M5 and 16.3% on M7. The ECO stage judges every net that it
-changes on placement estimates and stops on EST-0027. The M7 straps are at
-10.8 um, which gave 2.03% on P20's database in a probe. Every stage after
-synthesis runs on eight threads. T5's detailed routing was stopped by
-the out-of-memory killer when another 24 GB job started beside it, so the
-extracted slack of a route stage that meets timing at global route is
-still to be measured.
+(runs/t5_route_repair.rst). The route stage repairs slew, setup and hold
+on global-route parasitics in two rounds before detailed routing; on
+P20's netlist (trial T5) it started detailed routing at +11.3 ps and its
+extraction read -42.1 ps at SS, where P20's had read -218.1 ps. The
+layer RC table is fitted on T5's routed database, the first of the
+current grid, and every layer lies within 0.6% of OpenRCX on trial R1's
+routing. The ECO stage judges every net that it changes on placement
+estimates and stops on EST-0027. The M7 straps are at 10.8 um, which gave
+2.03% on P20's database in a probe. Every stage after synthesis runs on
+eight threads.
 
-Open, each listed in signoff/pending: the mutant score of the walk
-pipeline (24 of 30 against 85%), the walk's timing at 850 MHz
-(placed -1,367 ps, trial T6), the node rate (148 per kcycle against 250,
-with the review's slot, decision, pad and fill-beat fixes W8 to W11 not
-built), the streaming miss rate (review finding S1), rule M12 of the
-models (a walk whose copy holds the only free writeback entry can wait
-for ever), signed-off setup, hold, slew and capacitance, IR drop on VDD,
-the RC layer and path correlation, post-CTS against signed-off WNS, the
-tree's spread at the pinned thread count, and the goals check. No
-`make signoff` has run on the walk pipeline, so the figures of its layout
-are those of placement.
+Open, each listed in signoff/pending: the placed timing of the walk
+pipeline (-431 ps, trial T7), whose cause is the netlist's size in the
+frozen outline, so that the tag lookup's status arrays and the walk must
+come down in size or be restructured for distance; the node rate (153
+per kcycle against 250, with the review's fixes W8 to W11 not built; the
+fill-beat fix W11 lowered the rate in two trials); the streaming miss
+rate (review finding S1); the mutant score; signed-off setup, hold, slew
+and capacitance, IR drop on VDD, the path correlation, post-CTS against
+signed-off WNS and the tree's spread at the pinned thread count, which
+wait for a routed run of the walk pipeline; and the goals check. No
+`make signoff` has run on the walk pipeline.
 
-The RTL of the walk pipeline first failed every bench run as Yosys reads
-it, because the tag lookup wrote the way of a forwarded operation and a
-dropped child bit through variable part-selects, which the netlist that
-Yosys writes does not simulate as the RTL does. They are now written
-through constant selects (2197b64), and the mutant check's run with no
-mutant on passes.
-
-Known weaknesses: the node rate holds only for the bench's short DRAM
-latency; with the walk's cap on owed pads a DDR5 round trip would limit
-it to about 70 to 90 per kcycle (W10). The pipeline model has
-leaf walks only, so nested and mutually waiting descents rest on the bench
-runs.
+Known weaknesses: beyond the seeds of the bench's own runs, the walk can
+livelock when two walks' descents evict each other's paths over one set
+(1 of 400 seeded runs, `+test=evict +seed=49`; doc/spec.rst section 12).
+The node rate holds only for the bench's short DRAM latency; with the
+walk's cap on owed pads a DDR5 round trip would limit it to about 70 to
+90 per kcycle (W10). The pipeline model has leaf walks only, so nested
+and mutually waiting descents rest on the bench runs. The bench has no
+directed test of rule M12. Three mutant survivors in the walk (its event
+offer, the second wake after a descent ends and the decided parent of a
+leaf walk) change only how fast walks finish, which no port test bounds.
+The mutant check runs its two Yosys proofs of this netlist side by side,
+about 24 GB each, so on the 47 GB machine the second is stopped by the
+out-of-memory killer and survivors that change no output stay survivors.
+With `-j 1` the proofs were seen to run one after the other, but such a
+run was not completed. The block's abstract leaves 57 of 1,124 pins of
+P20's layout without access from a top, because the block's own wires run
+beside them (doc/flow.rst, section 7). The block's IR-drop limit is the
+whole 3%; the die's share of it is not yet set.
 
 ## Use
 
