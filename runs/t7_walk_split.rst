@@ -98,8 +98,8 @@ for the descents' hint) and needs its own review.
 4. Not run or not checked
 =========================
 
-T7 stopped after placement. Its placed database was not checked with
-``signoff run --early`` or the floorplan check, and no clock tree or
-routing was run on it. The overflow figures are those of the placement
-stage's global-route estimate with no congestion iterations, not of the
-route stage.
+T7 stopped after placement. Its placed database passed the floorplan and
+scan check (16 chains) and ``signoff run --early`` (placement, exceptions,
+constrained and sdc). No clock tree or routing was run on it. The overflow
+figures are those of the placement stage's global-route estimate with no
+congestion iterations, not of the route stage.
