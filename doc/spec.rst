@@ -125,18 +125,44 @@ no hold mux.
 
 The walk changes the status in two ways. A way operation (kind, set and
 way) is registered, its set also as one select per set, and applied to the
-flops at the next edge. At most one is issued in each cycle. The status
-read for stage 1 applies a pending operation to its set, so lookups and
-walk slots see every operation from the cycle after the walk issues it, as
-if it had been applied at once. A walk slot that pins, evicts or bumps a
-node (section 5.2) instead changes the status of its own set at edge 2, in
-the same row write as the recently-used and dirty bits of a lookup, and the
-way operation of that edge is folded into the same row. The status for
-stage 1 is read at edge 1 from the set in stage 0, through a copy of that
-set held in the tag lookup, with both kinds of write of that edge applied,
-and every status write enable comes from a registered select per set. The
-status flops hold each bit inverted, because the kit's flops have only an
-inverted output.
+flops at the next edge. At most one is issued in each cycle. A walk slot
+that pins, evicts or bumps a node (section 5.2) instead changes the status
+of its own set at edge 2, in the same row as the recently-used and dirty
+bits of a lookup, and the way operation of that edge is folded into that
+row. Lookups and walk slots see every change from the edge at which it is
+made, as if the flops held it from then on.
+
+No cycle both reads a row through a 128-way tree and writes a row to the
+flops, and every written row and write select comes from a register. The
+new row of stage 1 is held in a row register at edge 2 and written to the
+flops of its set at edge 3. It is not written when the way operation
+applied at edge 3 is in the same set, because that operation's row already
+holds it and is newer. The status is read through three trees, each of
+which ends in a register. Every read takes the newest row of its set, in
+this order: the row of stage 1 made at the coming edge, the row of the way
+operation made at the coming edge, the held row of stage 1, and the flops.
+The table lists the reads.
+
+.. table:: Status reads
+
+   ==============  ================================  ==============  ============================
+   Read            Set                               Registered at   Used by
+   ==============  ================================  ==============  ============================
+   Stage 1 row     Copy of the stage 0 set in the    Edge 1          Tag compare, status change
+                   tag lookup                                        and ``set_status`` of stage 1
+   Operation row   Set of the walk's way operation   The edge that   New row of the way operation
+                   register                          registers the
+                                                     operation
+   Slot ways       Set in the front end's slot       Edge 0          Evict check in stage 0
+                   register
+   ==============  ================================  ==============  ============================
+
+The operation row is read in the cycle in which the walk's way operation
+register holds the operation, and registered at the edge that registers
+the operation. The slot ways are the idle bits (valid with a zero count) and
+the dirty bits of the four ways, read in the cycle before a walk slot
+enters stage 0. The status flops hold each bit inverted, because the kit's
+flops have only an inverted output.
 
 3.2 Inclusion
 -------------
@@ -218,9 +244,9 @@ nothing waits for the next change.
 
 A victim is evicted by an evict slot. The slot of a walk's own victim
 carries the victim's way and the tag row of the walk's new node. In stage 0
-it checks, on the status that edge 1 reads for it, that the way is still
-valid with a zero count and, for a dirty way, that no writeback entry still
-holds the node (rule M10). That status already holds the change made at the
+it checks, on the slot ways of its set (section 3.1) with the rows of edge
+1 applied, that the way is still valid with a zero count and, for a dirty
+way, that no writeback entry still holds the node (rule M10). That status already holds the change made at the
 same edge by the slot ahead, so a pin that lands on the victim is seen. The
 check enables the tag write at edge 1, and at edge 2 the way is invalidated
 and reserved for the walk in the same row write. A descent evicts a child
@@ -270,14 +296,18 @@ each edge.
    =====  ====================================================================
    Edge   Registered result
    =====  ====================================================================
-   0      Request, replay or walk slot in the stage-0 register
+   0      Request, replay or walk slot in the stage-0 register, and for a
+          walk slot the slot ways of its set
    1      Window check, tag SRAMs read the leaf set and the summary SRAM the
           level-3 word, way status of the set read into a register,
           path-table compare against every entry and the two requests ahead
    2      4-way compare, hit way, elision decode of levels 1 to 5, park
-          decision, recently-used bit of a hit and dirty bit of a write hit
+          decision, new status row of the set (recently-used bit of a hit,
+          dirty bit of a write hit, change of a walk slot) held in the row
+          register
    3      The hit bank's two SRAMs capture the row address, driven along the
-          row from the centre, and a parked request's entry is written
+          row from the centre, a parked request's entry is written, and the
+          held status row is written to the flops of its set
    4      Each half of the row gathers its 256-bit half of the node, a
           snapshot of the bank write register is taken, and the half, the
           counter slot and the match with the write lookup one ahead are
