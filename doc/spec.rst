@@ -137,18 +137,21 @@ flops, and every written row and write select comes from a register. The
 new row of stage 1 is held in a row register at edge 2 and written to the
 flops of its set at edge 3. It is not written when the way operation
 applied at edge 3 is in the same set, because that operation's row already
-holds it and is newer. The status is read through three trees, each of
-which ends in a register. Every read takes the newest row of its set, in
-this order: the row of stage 1 made at the coming edge, the row of the way
-operation made at the coming edge, the held row of stage 1, and the flops.
-The table lists the reads.
+holds it and is newer. The child bits that a change clears are held as a
+mask beside the old bits. The status is read through three trees, each of
+which ends in a register. A read takes the row of the way operation made at
+the coming edge, else the held row of stage 1, else the flops. When stage 1
+is in the same set, its new row replaces the read a cycle later, from the
+held row, so that no read waits for the tag compare. The set compare alone
+selects it, because the row of stage 1 is the newest row of its set whether
+or not stage 1 changes it. The table lists the reads.
 
 .. table:: Status reads
 
    ==============  ================================  ==============  ============================
    Read            Set                               Registered at   Used by
    ==============  ================================  ==============  ============================
-   Stage 1 row     Copy of the stage 0 set in the    Edge 1          Tag compare, status change
+   Stage 0 row     Copy of the stage 0 set in the    Edge 1          Tag compare, status change
                    tag lookup                                        and ``set_status`` of stage 1
    Operation row   Set of the walk's way operation   The edge that   New row of the way operation
                    register                          registers the
@@ -244,9 +247,11 @@ nothing waits for the next change.
 
 A victim is evicted by an evict slot. The slot of a walk's own victim
 carries the victim's way and the tag row of the walk's new node. In stage 0
-it checks, on the slot ways of its set (section 3.1) with the rows of edge
-1 applied, that the way is still valid with a zero count and, for a dirty
-way, that no writeback entry still holds the node (rule M10). That status already holds the change made at the
+it checks, on the slot ways of its set (section 3.1) with the changes of
+edge 1 applied, that the way is still valid with a zero count and, for a
+dirty way, that no writeback entry still holds the node (rule M10). The
+change of stage 1 is applied from its flags (pin, drop, dirty, reserve or
+free, and the way), not from its new counts. That status already holds the change made at the
 same edge by the slot ahead, so a pin that lands on the victim is seen. The
 check enables the tag write at edge 1, and at edge 2 the way is invalidated
 and reserved for the walk in the same row write. A descent evicts a child
