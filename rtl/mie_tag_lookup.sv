@@ -886,27 +886,58 @@ module mie_tag_lookup
 
   assign slot_idle = slot_from_stage1 ? idle_of(held_row) : slot_read;
 
-  // Idle and dirty ways of the stage 1 set after its change at edge 1,
-  // taken from the flags of the change and not from the new counts, to
-  // keep the adders off the tag write enable
+  // Idle ways of the stage 1 set after its change at edge 1, formed from
+  // the hit of each way and the slot's own fields rather than from the new
+  // counts, to keep the hit-way multiplexers and the adders off the tag
+  // write enable. A find that hits a way leaves it busy whether it pins or
+  // meets a count of 15. The dirty bits are exact only where the way stays
+  // idle, which is all that the check reads.
+  logic [3:0] hit_one;
+  logic       write_hit_ok;
+
+  // One-hot hit way, as hit_way encodes it
+  assign hit_one[0] = hit_ways[0] && !hit_ways[1] && !hit_ways[2] && !hit_ways[3];
+  assign hit_one[1] = hit_ways[1] && !hit_ways[2] && !hit_ways[3];
+  assign hit_one[2] = hit_ways[2] && !hit_ways[1] && !hit_ways[3];
+  assign hit_one[3] = hit_ways[3] || (hit_ways[2] && hit_ways[1]);
+
+  // A write lookup that reads its bank if it hits
+  assign write_hit_ok = lookup && s1.write && !replay_forced && s1.in_window
+                     && !(blocked && (s1.kind == KIND_REQUEST));
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       stage1_idle[w]  = row_valid[w] && (row_count[4*w +: 4] == 4'd0);
-      stage1_dirty[w] = row_dirty[w] || write_ways[w];
-      if (touch_way == 2'(w)) begin
-        if (change_pin) begin
-          stage1_idle[w] = row_valid[w] && (row_count[4*w +: 4] == 4'd15);
+      stage1_dirty[w] = row_dirty[w] || (write_hit_ok && hit_one[w]);
+      if (walk_s1 && hit_one[w]) begin
+        case (s1.op)
+          OP_FIND: begin
+            if (!s1.held) begin
+              stage1_idle[w] = 1'b0;
+            end
+          end
+          OP_EVICT: begin
+            if (!s1.write && !(row_dirty[w] && s1.held)) begin
+              stage1_idle[w] = 1'b0;
+            end
+          end
+          OP_BUMP: begin
+            stage1_idle[w] = row_valid[w] && (row_count[4*w +: 4] == 4'd1);
+            if (s1.write) begin
+              stage1_dirty[w] = 1'b1;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (walk_s1 && (s1.way == 2'(w)) && s1.write) begin
+        if (((s1.op == OP_EVICT) && s1.found) || (s1.op == OP_TAG)) begin
+          stage1_idle[w] = 1'b0;
         end
-        if (change_down) begin
-          stage1_idle[w] = row_valid[w] && (row_count[4*w +: 4] == 4'd1);
-        end
-        if (change_dirty) begin
-          stage1_dirty[w] = 1'b1;
-        end
-        if (change_reserve || change_free) begin
-          stage1_idle[w]  = 1'b0;
-          stage1_dirty[w] = 1'b0;
-        end
+      end
+      if (s1.valid && (s1.kind == KIND_REPLAY) && s1.held && (s1.way == 2'(w))) begin
+        stage1_idle[w] = row_valid[w] && (row_count[4*w +: 4] == 4'd1);
       end
     end
   end
