@@ -1118,12 +1118,14 @@ front end's slot register, so no path runs from one slot's result into the
 SRAMs or the status flops of another in the same cycle. The checks of find,
 evict, bump and drop slots at edge 2 use the registered stage-1 status and
 the tag compare that every lookup makes at that edge, and their status
-change joins the row write that a lookup makes anyway. The one exception is
-the check of an evict slot in stage 0, which enables the tag write at edge
-1. It runs from the tag SRAM output of the slot in stage 1 through that
-slot's compare to the write enable of the tag macros, about 240 ps of SRAM
-output, a 32-bit compare and three gates, which leaves about half of the
-SRAM-to-SRAM cycle. The writeback buffer's half-node multiplexer takes its
+change joins the row that a lookup makes anyway, which is held a cycle
+before it reaches the flops (section 3.1). The one exception is the check
+of an evict slot in stage 0, which enables the tag and summary writes at
+edge 1. Its set's ways are read a cycle ahead from the front end's slot
+register, so in stage 0 it runs from the tag SRAM output of the slot in
+stage 1 through that slot's per-way compare and its own fields to the
+write enables, about 240 ps of SRAM output, a 32-bit compare and about
+twelve gates. The writeback buffer's half-node multiplexer takes its
 select from a register and drives a register that serves both the DRAM
 beats and the copies, and its signing job leaves through a multiplexer on a
 registered entry select. The bank-row paths are derived below.
@@ -1141,6 +1143,18 @@ so the walk spreads into the pin channels and a walk path can run about 400
 um, half the band and one crossing of the macro row. On M6 such a wire has
 an unbuffered RC delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110
 ps with one repeater at its middle, which the allowance covers.
+
+The status flops of the tag lookup (128 sets of 64 bits) spread over much
+of the north band, so a net that reaches every set, and a read tree that
+gathers from every set, carries long wires. Placement of commit 9abd5b2 in
+the frozen outline (trial T7) added 400 ps and more to such paths, so every
+tag lookup path must leave 300 ps of the flop-to-flop budget in the
+synthesised netlist. Each read tree therefore ends in a register, and
+every status write comes from registers (section 3.1). A read is a decode
+of a registered set number (two gate levels and its fan-out buffers), an
+and-or of 128 rows (five gate levels) and the multiplexer of the newer
+rows (two gate levels), fourteen cells from register to register in the
+synthesised netlist of commit a95c7e5.
 
 10.3 Flow margins
 -----------------
@@ -1575,3 +1589,43 @@ review, section 2.
   cells): it starts at 64.8% of the frozen core, against 52.9% for the
   frozen netlist, and placement's repair left setup at -1,367 ps with 16,073
   endpoints failing, nearly all in the walk's decision stage.
+* Placed timing of the tag lookup. Placed in the frozen outline (661.5 x
+  132.3 um, 65.6% starting utilisation, 212,095 cells after repair, trial
+  T7), the netlist of commit 9abd5b2 missed setup by up to 431 ps on about
+  14,000 endpoints, 8,521 of them in the tag lookup. Its status flops took
+  a row read through a 128-way tree, its new value and the fan-out to all
+  128 sets in one cycle, a 128-way read drove the tag and summary write
+  enables, and the tag SRAM output reached the counts of every set.
+  Commit a95c7e5 builds the structure of section 3.1, and in its
+  synthesised netlist every tag lookup endpoint has at least 344 ps of
+  slack (9,611 endpoints, none below 300 ps), against 29 ps and 8,517
+  endpoints below 300 ps before. The unit grows from 49,066 to 51,262
+  cells. The change has not been placed, so it is not yet known whether
+  300 ps covers the placed wires. The walk's own paths of trial T7 are
+  not addressed here.
+
+The table gives the worst setup slack of each unit in the synthesised
+netlists of commits 9abd5b2 and a95c7e5 (``make synth``, slow corner, no
+wires). Node banks, the DRAM interface and the path table lost 2 to 17 ps
+on paths whose RTL did not change (the node banks' write-data register
+into the counter adder, and ``dram_peer_up`` into the DRAM interface's
+accepted flags), within the variation of about 50 ps between synthesis
+runs that the walk item above records.
+
+.. table:: Worst setup slack by unit, synthesised netlist
+
+   ================  ===========  ===========
+   Unit              9abd5b2      a95c7e5
+   ================  ===========  ===========
+   tag_lookup        +29 ps       +344 ps
+   walk              +162 ps      +164 ps
+   node_banks        +173 ps      +156 ps
+   writeback         +328 ps      +335 ps
+   dram_if           +335 ps      +322 ps
+   mie (top level)   +359 ps      +373 ps
+   pad_port          +384 ps      +384 ps
+   frontend          +407 ps      +409 ps
+   hash_unit         +442 ps      +485 ps
+   path_table        +462 ps      +460 ps
+   registers         +744 ps      +743 ps
+   ================  ===========  ===========
