@@ -165,7 +165,10 @@ register holds the operation, and registered at the edge that registers
 the operation. The slot ways are the idle bits (valid with a zero count) and
 the dirty bits of the four ways, read in the cycle before a walk slot
 enters stage 0. The status flops hold each bit inverted, because the kit's
-flops have only an inverted output.
+flops have only an inverted output. The pipeline model (Walk and Pipeline
+Models) keeps the status as one table written at edge 2, and the held row
+with the reads that take it is an implementation of that table, so the
+model has no state for it.
 
 3.2 Inclusion
 -------------

@@ -279,8 +279,9 @@ module mie_tag_lookup
   // --------------------------------------------------------------------------
 
   // The row of the operation's set is read in the cycle in which the walk
-  // offers the operation, with the writes of the coming edge applied, so
-  // the new row is formed from a register in the cycle that writes it.
+  // offers the operation, with the writes of the coming edge applied (that
+  // of stage 1 a cycle later, from the held row), so the new row is formed
+  // from registers in the cycle that writes it.
   logic [63:0] op_row;
   logic [3:0]  op_row_valid;
   logic [3:0]  op_row_reserved;
