@@ -253,19 +253,19 @@ carries the victim's way and the tag row of the walk's new node. In stage 0
 it checks, on the slot ways of its set (section 3.1) with the changes of
 edge 1 applied, that the way is still valid with a zero count and, for a
 dirty way, that no writeback entry still holds the node (rule M10). The
-change of stage 1 is applied from its flags (pin, drop, dirty, reserve or
-free, and the way), not from its new counts. That status already holds the change made at the
-same edge by the slot ahead, so a pin that lands on the victim is seen. The
+change of stage 1 is applied from its per-way hits and its own fields, not
+from its new counts. That status already holds the change made at the same
+edge by the slot ahead, so a pin that lands on the victim is seen. The
 check enables the tag write at edge 1, and at edge 2 the way is invalidated
 and reserved for the walk in the same row write. A descent evicts a child
 by its tag instead. The slot compares the tag at edge 2 and, when a valid
 way holds it with a zero count and passes the same writeback test, frees
 the way. Either slot reads the victim at edge 3 as a lookup reads its node,
-so the read-out holds every update of the lookups ahead of it (section 4.2),
-and no lookup behind the slot can hit the way. A dirty victim enters the
-writeback buffer at edge 6 with its address and data, and a clean one is
-dropped. An evict slot is offered only while the writeback buffer has more
-free entries than evict slots in flight. The buffer's free count is
+so the read-out holds every update of the lookups ahead of it (section
+4.2), and no lookup behind the slot can hit the way. A dirty victim enters
+the writeback buffer at edge 6 with its address and data, and a clean one
+is dropped. An evict slot is offered only while the writeback buffer has
+more free entries than evict slots in flight. The buffer's free count is
 registered, less an entry taken at the same edge, so it may count an entry
 freed in the last cycle as taken but never the reverse. A slot whose check
 fails changes nothing, and the walk decides again.
