@@ -447,4 +447,4 @@ specification, and the run that shows it.
      - Placed in the frozen outline, the netlist of commit 9abd5b2 misses setup by up to 431 ps on about 14,000 endpoints, 8,521 in the tag lookup: a set's row is read through the 128-way tree, changed and written to all 128 sets in one cycle, a 128-way read drives the tag and summary write enables, and the tag SRAM output reaches the counts of every set
      - critical
      - Every status read tree ends in a register and every status write comes from registers: the operation row is read when the walk offers the operation, the row of stage 1 is held a cycle and written at edge 3, and the evict check reads its slot's ways a cycle ahead (design specification, sections 3.1 and 10.2)
-     - Trial T7; synthesis of commit a95c7e5: tag lookup worst slack +344 ps, none of 9,611 endpoints below +300 ps (was +29 ps, 8,517 below); twelve bench runs and seeds 13 to 40 of ten runs pass. Not placed yet
+     - Trial T7; synthesis of commit a95c7e5: tag lookup worst slack +344 ps, none of 9,611 endpoints below +300 ps (was +29 ps, 8,517 below); twelve bench runs and seeds 13 to 40 of ten runs pass, and their logs match those of commit 9abd5b2 cycle for cycle. Not placed yet

@@ -1603,7 +1603,9 @@ review, section 2.
   synthesised netlist every tag lookup endpoint has at least 344 ps of
   slack (9,611 endpoints, none below 300 ps), against 29 ps and 8,517
   endpoints below 300 ps before. The unit grows from 49,066 to 51,262
-  cells. The change has not been placed, so it is not yet known whether
+  cells. The twelve bench runs and seeds 13 to 40 of ten of them give logs
+  identical to those of commit 9abd5b2 apart from wall time, so the
+  change moves no event by a cycle. The change has not been placed, so it is not yet known whether
   300 ps covers the placed wires. The walk's own paths of trial T7 are
   not addressed here.
 
@@ -1611,9 +1613,11 @@ The table gives the worst setup slack of each unit in the synthesised
 netlists of commits 9abd5b2 and a95c7e5 (``make synth``, slow corner, no
 wires). Node banks, the DRAM interface and the path table lost 2 to 17 ps
 on paths whose RTL did not change (the node banks' write-data register
-into the counter adder, and ``dram_peer_up`` into the DRAM interface's
-accepted flags), within the variation of about 50 ps between synthesis
-runs that the walk item above records.
+into the counter adder, and ``dram_peer_up`` through the top level into
+the DRAM interface's accepted flags). The node banks' netlist itself came
+out 473 cells smaller from the same RTL, so these figures show the
+variation of about 50 ps between synthesis runs that the walk item above
+records.
 
 .. table:: Worst setup slack by unit, synthesised netlist
 
