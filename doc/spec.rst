@@ -1605,7 +1605,7 @@ review, section 2.
   endpoints below 300 ps before. The unit grows from 49,066 to 51,262
   cells. The twelve bench runs and seeds 13 to 40 of ten of them give logs
   identical to those of commit 9abd5b2 apart from wall time, so the
-  change moves no event by a cycle. The change has not been placed, so it is not yet known whether
+  change moves no event that the testbench records. The change has not been placed, so it is not yet known whether
   300 ps covers the placed wires. The walk's own paths of trial T7 are
   not addressed here.
 
