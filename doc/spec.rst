@@ -999,8 +999,11 @@ scan netlist (run P13). A later RTL change needs a reason from a report, a
 review finding or a failing test. Since the freeze the response queue's
 tail entry loads on every result (section 4.5), because the worst setup
 paths after the tree ran from ``fe_rsp_ready`` into the load enables of
-all eight entries (runs P16 to P18). The table gives the estimate made before
-synthesis and the figures of the frozen netlist.
+all eight entries (runs P16 to P18). The tag lookup's status reads end in
+registers and its status writes come from registers (section 3.1), because
+trial T7 missed setup by up to 431 ps on the paths through them (section
+12). The table gives the estimate made before synthesis and the figures of
+the frozen netlist.
 
 .. table:: Outline at RTL freeze
 
