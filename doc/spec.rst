@@ -125,18 +125,50 @@ no hold mux.
 
 The walk changes the status in two ways. A way operation (kind, set and
 way) is registered, its set also as one select per set, and applied to the
-flops at the next edge. At most one is issued in each cycle. The status
-read for stage 1 applies a pending operation to its set, so lookups and
-walk slots see every operation from the cycle after the walk issues it, as
-if it had been applied at once. A walk slot that pins, evicts or bumps a
-node (section 5.2) instead changes the status of its own set at edge 2, in
-the same row write as the recently-used and dirty bits of a lookup, and the
-way operation of that edge is folded into the same row. The status for
-stage 1 is read at edge 1 from the set in stage 0, through a copy of that
-set held in the tag lookup, with both kinds of write of that edge applied,
-and every status write enable comes from a registered select per set. The
-status flops hold each bit inverted, because the kit's flops have only an
-inverted output.
+flops at the next edge. At most one is issued in each cycle. A walk slot
+that pins, evicts or bumps a node (section 5.2) instead changes the status
+of its own set at edge 2, in the same row as the recently-used and dirty
+bits of a lookup, and the way operation of that edge is folded into that
+row. Lookups and walk slots see every change from the edge at which it is
+made, as if the flops held it from then on.
+
+No cycle both reads a row through a 128-way tree and writes a row to the
+flops, and every written row and write select comes from a register. The
+new row of stage 1 is held in a row register at edge 2 and written to the
+flops of its set at edge 3. It is not written when the way operation
+applied at edge 3 is in the same set, because that operation's row already
+holds it and is newer. The child bits that a change clears are held as a
+mask beside the old bits. The status is read through three trees, each of
+which ends in a register. A read takes the row of the way operation made at
+the coming edge, else the held row of stage 1, else the flops. When stage 1
+is in the same set, its new row replaces the read a cycle later, from the
+held row, so that no read waits for the tag compare. The set compare alone
+selects it, because the row of stage 1 is the newest row of its set whether
+or not stage 1 changes it. The table lists the reads.
+
+.. table:: Status reads
+
+   ==============  ================================  ==============  ============================
+   Read            Set                               Registered at   Used by
+   ==============  ================================  ==============  ============================
+   Stage 0 row     Copy of the stage 0 set in the    Edge 1          Tag compare, status change
+                   tag lookup                                        and ``set_status`` of stage 1
+   Operation row   Set of the walk's way operation   The edge that   New row of the way operation
+                   register                          registers the
+                                                     operation
+   Slot ways       Set in the front end's slot       Edge 0          Evict check in stage 0
+                   register
+   ==============  ================================  ==============  ============================
+
+The operation row is read in the cycle in which the walk's way operation
+register holds the operation, and registered at the edge that registers
+the operation. The slot ways are the idle bits (valid with a zero count) and
+the dirty bits of the four ways, read in the cycle before a walk slot
+enters stage 0. The status flops hold each bit inverted, because the kit's
+flops have only an inverted output. The pipeline model (Walk and Pipeline
+Models) keeps the status as one table written at edge 2, and the held row
+with the reads that take it is an implementation of that table, so the
+model has no state for it.
 
 3.2 Inclusion
 -------------
@@ -218,20 +250,22 @@ nothing waits for the next change.
 
 A victim is evicted by an evict slot. The slot of a walk's own victim
 carries the victim's way and the tag row of the walk's new node. In stage 0
-it checks, on the status that edge 1 reads for it, that the way is still
-valid with a zero count and, for a dirty way, that no writeback entry still
-holds the node (rule M10). That status already holds the change made at the
-same edge by the slot ahead, so a pin that lands on the victim is seen. The
+it checks, on the slot ways of its set (section 3.1) with the changes of
+edge 1 applied, that the way is still valid with a zero count and, for a
+dirty way, that no writeback entry still holds the node (rule M10). The
+change of stage 1 is applied from its per-way hits and its own fields, not
+from its new counts. That status already holds the change made at the same
+edge by the slot ahead, so a pin that lands on the victim is seen. The
 check enables the tag write at edge 1, and at edge 2 the way is invalidated
 and reserved for the walk in the same row write. A descent evicts a child
 by its tag instead. The slot compares the tag at edge 2 and, when a valid
 way holds it with a zero count and passes the same writeback test, frees
 the way. Either slot reads the victim at edge 3 as a lookup reads its node,
-so the read-out holds every update of the lookups ahead of it (section 4.2),
-and no lookup behind the slot can hit the way. A dirty victim enters the
-writeback buffer at edge 6 with its address and data, and a clean one is
-dropped. An evict slot is offered only while the writeback buffer has more
-free entries than evict slots in flight. The buffer's free count is
+so the read-out holds every update of the lookups ahead of it (section
+4.2), and no lookup behind the slot can hit the way. A dirty victim enters
+the writeback buffer at edge 6 with its address and data, and a clean one
+is dropped. An evict slot is offered only while the writeback buffer has
+more free entries than evict slots in flight. The buffer's free count is
 registered, less an entry taken at the same edge, so it may count an entry
 freed in the last cycle as taken but never the reverse. A slot whose check
 fails changes nothing, and the walk decides again.
@@ -270,14 +304,18 @@ each edge.
    =====  ====================================================================
    Edge   Registered result
    =====  ====================================================================
-   0      Request, replay or walk slot in the stage-0 register
+   0      Request, replay or walk slot in the stage-0 register, and for a
+          walk slot the slot ways of its set
    1      Window check, tag SRAMs read the leaf set and the summary SRAM the
           level-3 word, way status of the set read into a register,
           path-table compare against every entry and the two requests ahead
    2      4-way compare, hit way, elision decode of levels 1 to 5, park
-          decision, recently-used bit of a hit and dirty bit of a write hit
+          decision, new status row of the set (recently-used bit of a hit,
+          dirty bit of a write hit, change of a walk slot) held in the row
+          register
    3      The hit bank's two SRAMs capture the row address, driven along the
-          row from the centre, and a parked request's entry is written
+          row from the centre, a parked request's entry is written, and the
+          held status row is written to the flops of its set
    4      Each half of the row gathers its 256-bit half of the node, a
           snapshot of the bank write register is taken, and the half, the
           counter slot and the match with the write lookup one ahead are
@@ -966,8 +1004,11 @@ scan netlist (run P13). A later RTL change needs a reason from a report, a
 review finding or a failing test. Since the freeze the response queue's
 tail entry loads on every result (section 4.5), because the worst setup
 paths after the tree ran from ``fe_rsp_ready`` into the load enables of
-all eight entries (runs P16 to P18). The table gives the estimate made before
-synthesis and the figures of the frozen netlist.
+all eight entries (runs P16 to P18). The tag lookup's status reads end in
+registers and its status writes come from registers (section 3.1), because
+trial T7 missed setup by up to 431 ps on the paths through them (section
+12). The table gives the estimate made before synthesis and the figures of
+the frozen netlist.
 
 .. table:: Outline at RTL freeze
 
@@ -1071,35 +1112,35 @@ Every walk decision is taken from registers, in the two stages of section
 stage-4 walk index. The decide stage runs from the stage-5 register, the
 tags, status and summary carried from edge 2, that copy and the descent
 table, through the on-path compare, the way classes, the victim and descent
-choices and the subtree compares, to registers at edge 6. The write stage
-reads those registers, the parent counter registered at edge 6, the
-writeback buffer's answer to a query made at edge 5, the owner compare
-registered at edge 6, the flags and the root counters, and runs through the
-decision order to the walk registers, the way operation register and the
-descent units. A subtree compare is made for each of the four ways against
-each running descent, so no compare waits for the choice of the way to
-descend. An event's walk is read through a one-hot select registered with
-the event choice. The writeback query of a victim takes its address from the
-decide stage through a register, and the successor of a freed path-table
-entry takes its pin a cycle later from registers (section 5.2), with the
-path table reporting whether the successor writes, so no adder or successor
-lookup sits in front of the walk registers. The choice of the next slot is
-registered as a candidate, so the issue register loads from a registered
-walk index and a check that the candidate can still go on, and the issue
-register feeds the front end's slot register, so no path runs from one
-slot's result into the SRAMs or the status flops of another in the same
-cycle. The checks of find, evict, bump and drop slots at edge 2 use the
-registered stage-1 status and the tag compare that every lookup makes at
-that edge, and their status change joins the row write that a lookup makes
-anyway. The one exception is the check of an evict slot in stage 0, which
-enables the tag write at edge 1. It runs from the tag SRAM output of the
-slot in stage 1 through that slot's compare to the write enable of the tag
-macros, about 240 ps of SRAM output, a 32-bit compare and three gates, which
-leaves about half of the SRAM-to-SRAM cycle. The writeback buffer's
-half-node multiplexer takes its select from a register and drives a register
-that serves both the DRAM beats and the copies, and its signing job leaves
-through a multiplexer on a registered entry select. The bank-row paths are
-derived below.
+choices and the subtree compares, to registers at edge 6. The write stage reads those registers, the parent counter registered at
+edge 6, the writeback buffer's answer to a query made at edge 5, the owner
+compare registered at edge 6, the flags and the root counters, and runs
+through the decision order to the walk registers, the way operation
+register and the descent units. A subtree compare is made for each of the
+four ways against each running descent, so no compare waits for the choice
+of the way to descend. An event's walk is read through a one-hot select
+registered with the event choice. The writeback query of a victim takes its
+address from the decide stage through a register, and the successor of a
+freed path-table entry takes its pin a cycle later from registers (section
+5.2), with the path table reporting whether the successor writes, so no
+adder or successor lookup sits in front of the walk registers. The choice of the next slot is registered as a
+candidate, so the issue register loads from a registered walk index and a
+check that the candidate can still go on, and the issue register feeds the
+front end's slot register, so no path runs from one slot's result into the
+SRAMs or the status flops of another in the same cycle. The checks of find,
+evict, bump and drop slots at edge 2 use the registered stage-1 status and
+the tag compare that every lookup makes at that edge, and their status
+change joins the row that a lookup makes anyway, which is held a cycle
+before it reaches the flops (section 3.1). The one exception is the check
+of an evict slot in stage 0, which enables the tag and summary writes at
+edge 1. Its set's ways are read a cycle ahead from the front end's slot
+register, so in stage 0 it runs from the tag SRAM output of the slot in
+stage 1 through that slot's per-way compare and its own fields to the
+write enables, about 240 ps of SRAM output, a 32-bit compare and about
+twelve gates. The writeback buffer's half-node multiplexer takes its
+select from a register and drives a register that serves both the DRAM
+beats and the copies, and its signing job leaves through a multiplexer on a
+registered entry select. The bank-row paths are derived below.
 
 A descent asks the writeback buffer about the child that it probes next.
 Every level offset of the node address is a multiple of 8, so the address of
@@ -1123,7 +1164,7 @@ walk path had -687 ps and 3,327 walk endpoints failed.
 
 .. table:: Walk slack after the split, commit a983c26
 
-   ======================================================  ==========
+   ======================================================  ===
    Registers                                               Slack (ps)
    ======================================================  ==========
    Walk registers copied at edge 5                         +540
@@ -1134,6 +1175,18 @@ walk path had -687 ps and 3,327 walk endpoints failed.
    Event choice                                            +310
    Descent units                                           +198
    ======================================================  ==========
+=======
+The status flops of the tag lookup (128 sets of 64 bits) spread over much
+of the north band, so a net that reaches every set, and a read tree that
+gathers from every set, carries long wires. Placement of commit 9abd5b2 in
+the frozen outline (trial T7) added 400 ps and more to such paths, so every
+tag lookup path must leave 300 ps of the flop-to-flop budget in the
+synthesised netlist. Each read tree therefore ends in a register, and
+every status write comes from registers (section 3.1). A read is a decode
+of a registered set number (two gate levels and its fan-out buffers), an
+and-or of 128 rows (five gate levels) and the multiplexer of the newer
+rows (two gate levels), fourteen cells from register to register in the
+synthesised netlist of commit a95c7e5.
 
 10.3 Flow margins
 -----------------
@@ -1596,3 +1649,47 @@ review, section 2.
   restructured so that no cycle crosses their area twice. Either is a
   change to the plan (16 walk contexts, a child bit per cached child) and
   needs its own review.
+* Placed timing of the tag lookup. Placed in the frozen outline (661.5 x
+  132.3 um, 65.6% starting utilisation, 212,095 cells after repair, trial
+  T7), the netlist of commit 9abd5b2 missed setup by up to 431 ps on about
+  14,000 endpoints, 8,521 of them in the tag lookup. Its status flops took
+  a row read through a 128-way tree, its new value and the fan-out to all
+  128 sets in one cycle, a 128-way read drove the tag and summary write
+  enables, and the tag SRAM output reached the counts of every set.
+  Commit a95c7e5 builds the structure of section 3.1, and in its
+  synthesised netlist every tag lookup endpoint has at least 344 ps of
+  slack (9,611 endpoints, none below 300 ps), against 29 ps and 8,517
+  endpoints below 300 ps before. The unit grows from 49,066 to 51,262
+  cells. The twelve bench runs and seeds 13 to 40 of ten of them give logs
+  identical to those of commit 9abd5b2 apart from wall time, so the
+  change moves no event that the testbench records. The change has not been placed, so it is not yet known whether
+  300 ps covers the placed wires. The walk's own paths of trial T7 are
+  not addressed here.
+
+The table gives the worst setup slack of each unit in the synthesised
+netlists of commits 9abd5b2 and a95c7e5 (``make synth``, slow corner, no
+wires). Node banks, the DRAM interface and the path table lost 2 to 17 ps
+on paths whose RTL did not change (the node banks' write-data register
+into the counter adder, and ``dram_peer_up`` through the top level into
+the DRAM interface's accepted flags). The node banks' netlist itself came
+out 473 cells smaller from the same RTL, so these figures show the
+variation of about 50 ps between synthesis runs that the walk item above
+records.
+
+.. table:: Worst setup slack by unit, synthesised netlist
+
+   ================  ===========  ===========
+   Unit              9abd5b2      a95c7e5
+   ================  ===========  ===========
+   tag_lookup        +29 ps       +344 ps
+   walk              +162 ps      +164 ps
+   node_banks        +173 ps      +156 ps
+   writeback         +328 ps      +335 ps
+   dram_if           +335 ps      +322 ps
+   mie (top level)   +359 ps      +373 ps
+   pad_port          +384 ps      +384 ps
+   frontend          +407 ps      +409 ps
+   hash_unit         +442 ps      +485 ps
+   path_table        +462 ps      +460 ps
+   registers         +744 ps      +743 ps
+   ================  ===========  ===========
