@@ -51,7 +51,7 @@ walk pipeline.
 | Starting utilisation | set at 53% at RTL freeze | 65.6% in the frozen outline (52.9% for the frozen netlist), 68.9% placed | trial T7 (9abd5b2) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
 | Coverage, lines and branches | >= 90% | 99.3% of lines, 98.9% of branches | bench, 7105279 |
-| Mutants | at least 85% of 30, and 70% of 20 in control logic | 25 of 30 (83.3%, open; two survivors change no output but the proof that would set them aside was stopped for memory, three change only the walk's speed); control draw 14 of 20 (70%, pass) | make test, 7105279 |
+| Mutants | at least 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%, two more proved equivalent and one set aside) and 17 of 20 (85%) | make test, 9385d63 RTL and bench |
 | Setup and hold after the clock tree, SS (hold also FF) | | -41.0 ps setup, +13.5 and +10.0 ps hold (T5); +10.7, +16.2, +9.9 ps (P20) | trial T5, run P20 |
 | core_clk spread at the registers, SS | | 86 ps (568 to 653 ps, T5, 8 threads); 78 ps (P20, 12 threads) | trial T5, run P20 |
 | Setup and hold at global route, before detailed routing | | +11.3 ps setup, +18.3 and +8.4 ps hold, after two repair rounds (T5); -153.9 ps with no repair (P20) | trial T5, run P20 |
@@ -79,8 +79,8 @@ model rules M7 to M12; a self-checking testbench of twelve runs written
 from the specification, with directed tests of the rules M7 to M10, of
 the path table's leaf-query bypass, of the victim order in all 128 leaf
 sets, of walk answers under back-to-back hits (review finding W7) and of
-the failure count read over APB up to 4,095 failures; coverage above its
-bar; synthesis with clock gates, scan flops and 16 chains; and the
+the failure count read over APB up to 4,095 failures; coverage and mutants above their
+bars; synthesis with clock gates, scan flops and 16 chains; and the
 floorplan, power grid, placement, clock tree, routing, ECO, final, GDS and
 hand-off view stages driven by make, with the kit's set-up apart from the
 block's settings (flow/asap7.tcl, flow/cells/) and datasheets of the flow
@@ -113,7 +113,7 @@ frozen outline, so that the tag lookup's status arrays and the walk must
 come down in size or be restructured for distance; the node rate (153
 per kcycle against 250, with the review's fixes W8 to W11 not built; the
 fill-beat fix W11 lowered the rate in two trials); the streaming miss
-rate (review finding S1); the mutant score; signed-off setup, hold, slew
+rate (review finding S1); signed-off setup, hold, slew
 and capacitance, IR drop on VDD, the path correlation, post-CTS against
 signed-off WNS and the tree's spread at the pinned thread count, which
 wait for a routed run of the walk pipeline; and the goals check. No
@@ -129,11 +129,14 @@ and mutually waiting descents rest on the bench runs. The bench has no
 directed test of rule M12. Three mutant survivors in the walk (its event
 offer, the second wake after a descent ends and the decided parent of a
 leaf walk) change only how fast walks finish, which no port test bounds.
-The mutant check runs its two Yosys proofs of this netlist side by side,
-about 24 GB each, so on the 47 GB machine the second is stopped by the
-out-of-memory killer and survivors that change no output stay survivors.
-With `-j 1` the proofs were seen to run one after the other, but such a
-run was not completed. The block's abstract leaves 57 of 1,124 pins of
+The mutant check runs two Yosys proofs of this netlist side by side, about
+24 GB each. On the 47 GB machine without swap the out-of-memory killer
+stops one of them, and the verdict then depends on which: 25 of 30 when
+the search for survivors that no output uses was stopped, 26 of 30 when
+the equivalence proof was. With a 32 GB swap file both complete in 17
+minutes and the check passes, so the machine that runs `make test` needs
+about 50 GB of memory and swap together.
+The block's abstract leaves 57 of 1,124 pins of
 P20's layout without access from a top, because the block's own wires run
 beside them (doc/flow.rst, section 7). The block's IR-drop limit is the
 whole 3%; the die's share of it is not yet set.
@@ -160,6 +163,8 @@ Tools needed: `signoff` (the sign-off command, which judges everything the
 project builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
 KLayout, and rumur for the models. The ASAP7 platform is read in place from
 $FLOW_HOME/platforms/asap7. The Debian package rumur is used as named.
+`make test` needs about 50 GB of memory and swap together for the mutant
+check's two proofs, and detailed routing about 26 GB at eight threads.
 
 ## Layout of the repository
 
