@@ -182,10 +182,11 @@ Walks are ordered by age. A walk becomes the youngest in the cycle in which
 it starts, at the head of its leaf or as the successor that takes a pin, and
 walks that start in one cycle are ordered by entry index, the lower first.
 A node is kept for an older walk when the older walk's request line lies in
-the node's subtree and the older walk has reached the node's level (its
-current level is the node's level or deeper). Such a node is never the
-target of a descent (rule M13), so the third class above leaves it out. A
-walk whose only busy ways are kept for older walks waits as for a full set.
+the node's subtree and the older walk has passed the node's level (its
+current level is deeper), so that its pin can lie in the subtree. Such a
+node is never the target of a descent (rule M13), so the third class above
+leaves it out. A walk whose only busy ways are kept for older walks waits as
+for a full set.
 
 Two descents can run at once, each for the walk that chose its target. A
 new target must not lie in the subtree of a running one, nor hold one or the
@@ -669,7 +670,8 @@ lists them.
        sent without a pin or a lock, and the walk waits until the descent
        ends whether the node is there or not. A walk that waits while
        another walk's descent runs, with its pin in that descent's subtree,
-       drops the pin and later probes again from its parent's level. The
+       drops the pin and later probes again from its parent's level. A walk
+       whose own node is the target keeps its pin on the parent. The
        find with which a descent's walk takes its way goes ahead of other
        walks in the slot choice.
    * - No walk waits forever on a fetch (M8)
@@ -698,12 +700,18 @@ that found its node, or a replay that drops a pin there). Every waiting walk
 also finds its node again when a descent ends, and every 64 cycles.
 
 Rule M13 gives every walk progress. Take the oldest walk that runs. Every
-descent that runs started after it, and none took a node of its path at or
-below its level. The rule of M7 keeps it from pinning a node under a running
-descent's target, so none of its pins lies in a running descent's subtree,
-it never drops a pin under rule M7, and a node that it pins has a nonzero
-count and is no victim. Each of its steps therefore ends one level lower,
-after waits of four kinds, and each of them ends:
+descent that runs started after it, and none took a node of its path above
+its current level. The rule of M7 keeps it from pinning a node under a
+running descent's target, so none of its pins lies in a running descent's
+subtree, it never drops a pin under rule M7, and a node that it pins has a
+nonzero count and is no victim. A descent can still take the node at its
+current level, which it has not pinned yet. It then waits with its pin on
+the parent, and finds the node missing or valid once the descent ends. A
+node that it reserves has it as owner and takes no descent before it is
+valid and pinned, so each node of its path is lost in this way at most
+once for each descent that was running when the walk reached its level.
+Each of its steps therefore ends one level lower, after waits of four
+kinds, and each of them ends:
 
 * for an owner, whose fetch ends in a valid node or a failure (M8, M9),
 * for a descent, which ends because no walk pins a new node in its subtree

@@ -502,6 +502,9 @@ module mie_walk
     end
   end
 
+  // Walks older than each walk
+  logic [WALKS-1:0] older [WALKS];
+
   // ==========================================================================
   // Slot choice
   // ==========================================================================
@@ -1216,6 +1219,44 @@ module mie_walk
     slot_victim_entry <= ahead_victim_entry;
   end
 
+  // A way whose subtree holds the path of an older walk that has reached the
+  // way's level is kept for that walk and never emptied by descent. The
+  // compare is made in stage 4 and registered for the decide stage. A walk
+  // that moves down in between is at least a walk step from pinning below.
+  logic [WALKS-1:0] ahead_older;
+  logic [3:0]       ahead_kept;
+  logic [3:0]       slot_kept;
+
+  always_comb begin
+    ahead_older = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (ahead_hot[i]) begin
+        ahead_older = ahead_older | older[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic [3:0]  way_level;
+      logic [26:0] way_node;
+
+      way_level     = carry_tags[4][32*w + 28 +: 4];
+      way_node      = carry_tags[4][32*w +: 27];
+      ahead_kept[w] = 1'b0;
+      for (int i = 0; i < WALKS; i++) begin
+        if (ahead_older[i] && (state[i] != W_IDLE) && (level[i] > way_level)
+            && (node_of(entry_line[i], way_level) == way_node)) begin
+          ahead_kept[w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_kept <= ahead_kept;
+  end
+
   // Way classes of the set that the slot read
   logic [3:0] way_free;
   logic [3:0] way_evict;
@@ -1244,7 +1285,8 @@ module mie_walk
       end
       way_free[w]    = !st[WAY_VALID] && !st[WAY_RESERVED];
       way_evict[w]   = st[WAY_VALID] && (st[3:0] == 4'd0) && !emptying;
-      way_descend[w] = st[WAY_VALID] && (st[3:0] != 4'd0) && (tg[31:28] != 4'd9) && !on_path && !emptying;
+      way_descend[w] = st[WAY_VALID] && (st[3:0] != 4'd0) && (tg[31:28] != 4'd9) && !on_path && !emptying
+                    && !slot_kept[w];
       way_old[w]     = !st[WAY_USED];
     end
     evict_choice   = (|(way_evict & way_old)) ? first_way(way_evict & way_old) : first_way(way_evict);
@@ -1706,11 +1748,13 @@ module mie_walk
             desc_end     = finishing;
             restart      = |desc_active;
           end else if (d_slot.held) begin
-            // a node under a running descent, which the walk leaves alone
+            // A node under a running descent, which the walk leaves alone.
+            // A pin above the target is kept, so that an older walk is never
+            // sent back by a younger walk's descent.
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
             n_wait_probe = probe;
-            restart      = 1'b1;
+            restart      = decided_inside;
           end else if (probe && (d_level == 4'd1)) begin
             n_state = W_STEP;
           end else if (probe) begin
@@ -2456,6 +2500,38 @@ module mie_walk
       victim_query_walk_valid <= dec && n_victim_set && (n_state == W_EVICT);
     end
     victim_query_walk <= dw;
+  end
+
+  // ---- age order
+
+  logic [WALKS-1:0] walk_start;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      walk_start[i] = ((state[i] == W_IDLE) && entry_valid[i] && entry_head[i]
+                       && !(retire_valid && (retire_index == 4'(i))))
+                   || (pass_valid && (pass_walk == 4'(i)));
+    end
+  end
+
+  // A starting walk is younger than every walk that runs, and walks that
+  // start together are ordered by index.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      for (int i = 0; i < WALKS; i++) begin
+        older[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < WALKS; i++) begin
+        for (int j = 0; j < WALKS; j++) begin
+          if (walk_start[i]) begin
+            older[i][j] <= (j < i) ? ((state[j] != W_IDLE) || walk_start[j]) : ((j != i) && (state[j] != W_IDLE));
+          end else if (walk_start[j]) begin
+            older[i][j] <= 1'b0;
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
