@@ -1748,13 +1748,11 @@ module mie_walk
             desc_end     = finishing;
             restart      = |desc_active;
           end else if (d_slot.held) begin
-            // A node under a running descent, which the walk leaves alone.
-            // A pin above the target is kept, so that an older walk is never
-            // sent back by a younger walk's descent.
+            // a node under a running descent, which the walk leaves alone
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
             n_wait_probe = probe;
-            restart      = decided_inside;
+            restart      = 1'b1;
           end else if (probe && (d_level == 4'd1)) begin
             n_state = W_STEP;
           end else if (probe) begin
