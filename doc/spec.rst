@@ -670,8 +670,7 @@ lists them.
        sent without a pin or a lock, and the walk waits until the descent
        ends whether the node is there or not. A walk that waits while
        another walk's descent runs, with its pin in that descent's subtree,
-       drops the pin and later probes again from its parent's level. A walk
-       whose own node is the target keeps its pin on the parent. The
+       drops the pin and later probes again from its parent's level. The
        find with which a descent's walk takes its way goes ahead of other
        walks in the slot choice.
    * - No walk waits forever on a fetch (M8)
@@ -703,15 +702,15 @@ Rule M13 gives every walk progress. Take the oldest walk that runs. Every
 descent that runs started after it, and none took a node of its path above
 its current level. The rule of M7 keeps it from pinning a node under a
 running descent's target, so none of its pins lies in a running descent's
-subtree, it never drops a pin under rule M7, and a node that it pins has a
-nonzero count and is no victim. A descent can still take the node at its
-current level, which it has not pinned yet. It then waits with its pin on
-the parent, and finds the node missing or valid once the descent ends. A
-node that it reserves has it as owner and takes no descent before it is
-valid and pinned, so each node of its path is lost in this way at most
-once for each descent that was running when the walk reached its level.
-Each of its steps therefore ends one level lower, after waits of four
-kinds, and each of them ends:
+subtree, and a node that it pins has a nonzero count and is no victim. A
+descent can still take the node at its current level, which it has not
+pinned. Its find of that node then waits, drops the pin on the parent and
+probes again, and the probe pins the deepest valid node of its path, whose
+child is missing. A node that it then reserves has it as owner and takes
+no descent before it is valid and pinned. Each of its steps therefore ends
+one level lower, unless a younger walk starts a descent on its next node
+in the few cycles between its pin and its find, and every wait of the step
+ends:
 
 * for an owner, whose fetch ends in a valid node or a failure (M8, M9),
 * for a descent, which ends because no walk pins a new node in its subtree
@@ -724,12 +723,13 @@ kinds, and each of them ends:
   at least two ways become free, evictable or open to its own descent.
 
 The oldest walk therefore ends. A walk that starts later is younger, so
-every walk becomes the oldest in turn and ends. The argument bounds the
-steps of the oldest walk but not how often a younger walk takes a freed way
-or a descent unit first. That needs a stream of new walks that each take
-the same way or unit in the cycle before the oldest walk's decision, which
-the round-robin slot choice does not hold up for long, and the rule does
-not exclude it.
+every walk becomes the oldest in turn and ends. Two walks can no longer
+send each other back in turn, because the younger never takes a node that
+the older has passed. The argument does not bound how often younger walks
+take a freed way or a descent unit, or start a descent on the oldest walk's
+next node, ahead of it. Each of these needs a younger walk that wins the
+same race against it again, which the round-robin slot choice does not
+keep up, but which the rule does not exclude.
 
 5.4 Failure
 -----------

@@ -1833,21 +1833,17 @@ ruleset w : PWalkId do
     n := PNode(w, k);
     o := 1 - w;
     if PHeld(w, n) then
-      -- Under M7 the walk waits, and drops a pin that lies in the subtree.
-      -- Without M13 it also drops a pin above the target.
-      pwalk[w].phase := P_WAIT;
-      pwalk[w].probe := false;
-      if PLevelOf(n) > PLevelOf(pdesc_top) | AGE_ORDER = 0 then
-        if pwalk[w].pin > 0 then
-          cover "progress: descent sends a walk back" true;
-          if pwalk[w].back < 2 then
-            pwalk[w].back := pwalk[w].back + 1;
-          endif;
+      -- Under M7 the walk waits without its pin and probes again.
+      if pwalk[w].pin > 0 then
+        cover "progress: descent sends a walk back" true;
+        if pwalk[w].back < 2 then
+          pwalk[w].back := pwalk[w].back + 1;
         endif;
-        pwalk[w].pin := 0;
-        pwalk[w].probe := true;
-        pwalk[w].level := k - 1;
       endif;
+      pwalk[w].phase := P_WAIT;
+      pwalk[w].probe := true;
+      pwalk[w].pin := 0;
+      pwalk[w].level := k - 1;
     elsif pnode[n] = P_VALID then
       PPinned(w, k);
     elsif k > 1 | pnode[o] = P_ABSENT then

@@ -517,6 +517,7 @@ module mie_walk
   logic [63:0] issue_tag_data;
   logic [8:0] issue_word;
   logic       issue_summary;
+  logic       issue_yield;
 
   // Lock and writeback-room state
   logic [WALKS-1:0] locked_other;
@@ -654,6 +655,21 @@ module mie_walk
       top_lines[e] = top_node[e] << shift;
     end
   end
+
+  // A leaf under a running descent, or in a set that a walk waits on, is not
+  // handed to the next request of the leaf, so that a stream of requests to
+  // one leaf cannot keep it pinned. The successor then starts at the probe.
+  function automatic logic leaf_yields(input logic [29:0] line, input logic [1:0] force_now);
+    logic yield;
+
+    yield = 1'b0;
+    for (int e = 0; e < DESCENTS; e++) begin
+      if (desc_active[e] && ((line[29:3] & top_mask[e]) == top_lines[e])) begin
+        yield = 1'b1;
+      end
+    end
+    return yield && (force_now == FORCE_NONE);
+  endfunction
 
   // ---- slot fields of the chosen walk
 
@@ -800,6 +816,7 @@ module mie_walk
       issue_tag_data  <= pick_tag_data;
       issue_word      <= pick_word;
       issue_summary   <= pick_summary;
+      issue_yield     <= leaf_yields(entry_line[pick], force_status[pick]);
     end
     last_pick     <= pick;
     last_lock_set <= node_set[pick];
@@ -810,7 +827,7 @@ module mie_walk
   // behind an ELIDED read takes the same answer, and a write does not.
   logic handover;
 
-  assign handover = successor_valid && !((issue_op.force_status == FORCE_ELIDED) && successor_write);
+  assign handover = successor_valid && !((issue_op.force_status == FORCE_ELIDED) && successor_write) && !issue_yield;
 
   always_comb begin
     slot_op = issue_op;
@@ -916,6 +933,7 @@ module mie_walk
   logic [1:0] drop_way [2];
   logic       answer_load;
   logic       answer_handover;
+  logic       answer_yield;
   logic       drop_push;
   logic       drop_pop;
 
@@ -923,7 +941,8 @@ module mie_walk
   assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
                         && !replay_retire;
   assign answer_handover = successor_valid
-                        && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write);
+                        && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write)
+                        && !answer_yield;
 
   // The pin drop of an answered walk is registered before it joins the
   // queue, so that the successor lookup ends at a register.
@@ -953,6 +972,7 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (answer_load) begin
       answer_walk    <= answer_pick;
+      answer_yield   <= leaf_yields(entry_line[answer_pick], force_status[answer_pick]);
       answer_id      <= entry_id[answer_pick];
       answer_counter <= (force_status[answer_pick] == FORCE_NONE) ? answer_value[answer_pick] : 56'd0;
       answer_status  <= (force_status[answer_pick] == FORCE_FAIL) ? STATUS_INTEGRITY_FAIL
@@ -1746,7 +1766,7 @@ module mie_walk
             n_state      = W_WAIT;
             n_wait_probe = probe;
             desc_end     = finishing;
-            restart      = |desc_active;
+            restart      = decided_inside;
           end else if (d_slot.held) begin
             // a node under a running descent, which the walk leaves alone
             n_lock_clear = 1'b1;
