@@ -656,9 +656,9 @@ module mie_walk
     end
   end
 
-  // A leaf under a running descent, or in a set that a walk waits on, is not
-  // handed to the next request of the leaf, so that a stream of requests to
-  // one leaf cannot keep it pinned. The successor then starts at the probe.
+  // A leaf under a running descent is not handed to the next request of the
+  // leaf, so that a stream of requests to one leaf cannot keep the descent
+  // from ending. The next request then starts its own walk at the probe.
   function automatic logic leaf_yields(input logic [29:0] line, input logic [1:0] force_now);
     logic yield;
 
@@ -1766,7 +1766,7 @@ module mie_walk
             n_state      = W_WAIT;
             n_wait_probe = probe;
             desc_end     = finishing;
-            restart      = decided_inside;
+            restart      = |desc_active;
           end else if (d_slot.held) begin
             // a node under a running descent, which the walk leaves alone
             n_lock_clear = 1'b1;
