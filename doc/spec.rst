@@ -178,15 +178,21 @@ nonzero count, because the walk pins its deepest cached node and every
 cached ancestor has a cached child. When no way qualifies, or both descents
 are in use, the walk waits (section 5.3).
 
-Walks are ordered by age. A walk becomes the youngest in the cycle in which
-it starts, at the head of its leaf or as the successor that takes a pin, and
-walks that start in one cycle are ordered by entry index, the lower first.
-A node is kept for an older walk when the older walk's request line lies in
-the node's subtree and the older walk has passed the node's level (its
-current level is deeper), so that its pin can lie in the subtree. Such a
-node is never the target of a descent (rule M13), so the third class above
-leaves it out. A walk whose only busy ways are kept for older walks waits as
-for a full set.
+Walks are ordered by age, in a 16 by 16 matrix of flops that holds for
+each walk the walks older than it. A walk becomes the youngest in the cycle
+in which it starts, at the head of its leaf or as the successor that takes
+a pin, and of walks that start in one cycle the lower entry index is the
+older. A failed evict check, a probe after rule M7 or M12 and a void fetch
+keep the walk's age. A node is kept for an older walk when the older walk's
+request line lies in the node's subtree and the older walk's level register
+is deeper than the node. The level register holds the level being probed
+during the probe and 9 in the replay state, so both keep conservatively.
+
+No descent starts on a node kept for an older walk (rule M13), so the third
+class above leaves it out, and a walk whose only busy ways are kept waits
+as for a full set. A descent that runs goes on to its end even when an
+older walk reaches its target's level later. That walk's find of the
+target or of a node below it waits under rule M7 until the descent ends.
 
 Two descents can run at once, each for the walk that chose its target. A
 new target must not lie in the subtree of a running one, nor hold one or the
@@ -531,6 +537,14 @@ writes the walk's copied registers. A replay slot carries no result into
 either stage, because its walk ends when the replay enters stage 0 (section
 5.1).
 
+The ways kept for older walks (section 3.3) are compared in stage 4, from
+the tags that the slot carries and the level and request line of every
+walk, and registered at edge 5 for the decide stage. The compare can
+therefore be two cycles stale. A walk that moved down a level in between
+has not pinned a node at its new level yet, so a descent on that node is
+the race of section 5.3, and a walk that started in between is younger and
+keeps nothing.
+
 The decide stage also reads the descent table (which way each running
 descent empties, its target and the pin of its walk) one cycle early. When
 the write stage of that cycle starts a descent, a find that would evict a
@@ -608,6 +622,12 @@ answer or the replay. When another request of the leaf is parked behind it
 replay state with the pin, at the edge after the one that frees this entry
 and from registers, so that the path table's successor lookup ends at a
 register. Each later request of the leaf therefore costs one replay slot.
+A replay or answer of a leaf under a running descent's target, tested when
+the replay is loaded into the issue register or the answer is chosen, does
+not hand its pin on. It drops the pin, and the next request starts its own
+walk at the probe, which waits under rule M7, so that a stream of requests
+to one leaf cannot keep a descent from ending. This does not apply to a
+forced ELIDED or INTEGRITY_FAIL answer.
 A read parked behind an ELIDED read is answered ELIDED the same way, and
 one behind a failure INTEGRITY_FAIL.
 Otherwise the walk drops its pin once its replay has passed its tag compare,
@@ -668,9 +688,12 @@ lists them.
    * - No walk waits forever on a descent (M7)
      - A find of the way being emptied, or of a node in its subtree, is
        sent without a pin or a lock, and the walk waits until the descent
-       ends whether the node is there or not. A walk that waits while
-       another walk's descent runs, with its pin in that descent's subtree,
-       drops the pin and later probes again from its parent's level. The
+       ends whether the node is there or not. A find that ends in a wait
+       while another walk's descent runs, with its walk's pin in that
+       descent's subtree, drops the pin, and the walk later probes again
+       from its parent's level. A held find drops its pin in every case.
+       Walks counted on an owner and owners waiting for their fill decide
+       no find and keep their pins. The
        find with which a descent's walk takes its way goes ahead of other
        walks in the slot choice.
    * - No walk waits forever on a fetch (M8)
@@ -699,37 +722,50 @@ that found its node, or a replay that drops a pin there). Every waiting walk
 also finds its node again when a descent ends, and every 64 cycles.
 
 Rule M13 gives every walk progress. Take the oldest walk that runs. Every
-descent that runs started after it, and none took a node of its path above
-its current level. The rule of M7 keeps it from pinning a node under a
-running descent's target, so none of its pins lies in a running descent's
-subtree, and a node that it pins has a nonzero count and is no victim. A
-descent can still take the node at its current level, which it has not
-pinned. Its find of that node then waits, drops the pin on the parent and
-probes again, and the probe pins the deepest valid node of its path, whose
-child is missing. A node that it then reserves has it as owner and takes
-no descent before it is valid and pinned. Each of its steps therefore ends
-one level lower, unless a younger walk starts a descent on its next node
-in the few cycles between its pin and its find, and every wait of the step
+descent that runs started after it, on a node off its path or not above
+its level at the start. The rule of M7 keeps it from pinning a node under
+a running descent's target, so none of its pins lies in a running
+descent's subtree, and a node that it pins has a nonzero count and is no
+victim. The pins that it holds are therefore dropped only by a find that
+meets a count of 15 while a descent runs (section 3.2). A descent can
+still take the node at its current level, which it has not pinned. Its
+find of that node then waits, drops the pin on the parent and probes
+again, and the probe pins the deepest valid node of its path, whose child
+is missing. A node that it then reserves has it as owner and takes no
+descent before it is valid and pinned. Each of its steps therefore ends one
+level lower, unless a younger walk starts a descent on its next node in
+the few cycles between its pin and its find, and every wait of the step
 ends:
 
 * for an owner, whose fetch ends in a valid node or a failure (M8, M9),
-* for a descent, which ends because no walk pins a new node in its subtree
-  and the walks pinned there are younger, so they drop their pins when
-  they wait under M7, and a replay drops its pin on its leaf when it ends,
+* for a descent, which ends because no walk pins a new node in its subtree.
+  The walks with finds that wait inside it are younger and drop their
+  pins under M7, fills and owner events inside it end (M8, M9), and a
+  replay or answer of a leaf inside it drops its pin instead of handing it
+  to the next request of the leaf (section 5.2),
 * for a count below 15, which falls as those walks move on,
 * for a way, because a way is then reserved (a fill that ends), pinned as a
-  leaf by a replay (which ends), being emptied (a descent that ends) or on
-  its own path. At most two ways of a set hold other nodes of one path, so
-  at least two ways become free, evictable or open to its own descent.
+  leaf by a replay, being emptied (a descent that ends) or on its own path.
+  At most two ways of a set hold other nodes of one path, so at least two
+  ways become free, evictable or open to its own descent.
 
 The oldest walk therefore ends. A walk that starts later is younger, so
 every walk becomes the oldest in turn and ends. Two walks can no longer
 send each other back in turn, because the younger never takes a node that
-the older has passed. The argument does not bound how often younger walks
-take a freed way or a descent unit, or start a descent on the oldest walk's
-next node, ahead of it. Each of these needs a younger walk that wins the
-same race against it again, which the round-robin slot choice does not
-keep up, but which the rule does not exclude.
+the older has passed. The argument leaves three races open, in which a
+younger walk takes what the oldest walk waits for:
+
+* a way freed in a set, or a descent unit freed by the end of a descent,
+  which younger walks whose finds are already in flight can take in the
+  eleven cycles before the oldest walk's woken find is decided,
+* a descent on the oldest walk's next node before it pins that node,
+* a leaf way pinned by a chain of replays of one leaf that hand the pin on
+  for as long as requests to that leaf arrive.
+
+Each of them needs a younger walk or a stream of requests that wins the
+same race again and again, and no bench run has shown one. The rule does
+not exclude them, so the argument bounds the steps of the oldest walk and
+not its waits.
 
 5.4 Failure
 -----------
@@ -1435,7 +1471,8 @@ busy in 83% of the cycles. The rate is 155 nodes per kcycle. With the
 choice of the next slot registered a cycle ahead (commit 5936aef, section
 4.4) it is 150, and with the waiting event also chosen a cycle ahead
 (commit 2896c00) 148. With the decision split into a decide and a write
-stage (commit a983c26), which adds no cycle to a walk step, it is 153.
+stage (commit a983c26), which adds no cycle to a walk step, it is 153, and
+with rule M13 (commit 4d6e42e) 158.
 
 The rate also holds only for the bench's short DRAM latency. A pad is owed
 from its request until the hash unit takes it, at least R + 20 cycles for a
@@ -1565,16 +1602,18 @@ three-cycle booking bounds the wait that this adds.
 The items below are open. The figures behind them are in the design
 review, section 2.
 
-* Node rate. The walk pipeline reaches 153 nodes per kcycle on the
-  workload's miss phase (commit a983c26), against 21 with the single
+* Node rate. The walk pipeline reaches 158 nodes per kcycle on the
+  workload's miss phase (commit 4d6e42e), against 21 with the single
   sequencer and the target of 250.
   Section 10.9 gives where the cycles go. The fixes that the third design
   review proposed for the slot count (W8), the decision stage (W9), the pad
   count (W10) and the fill-beat path (W11) are not built.
 * Model cover. The pipeline model has several walks, but leaf walks only
-  under a parent that is always cached, so nested descents, two descents
-  waiting for each other and a walk pinned inside a descent's target (W4)
-  rest on the bench runs alone. No bench run has the directed test of M12,
+  under a parent that is always cached, so nested descents and two
+  descents waiting for each other rest on the bench runs alone. Its
+  progress run has two walks and a descent over three levels, with a walk
+  pinned inside the descent's target (W4), in walk steps and not in cycles
+  (Walk and Pipeline Models, section 9). No bench run has the directed test of M12,
   though the rule's event is taken in seeded runs of the backpressure,
   links, random and directed runs, which all pass. P1 and P4
   are met by mechanisms that the Murphi models do not contain. The rule of
@@ -1595,9 +1634,18 @@ review, section 2.
   that it needs, which sends B back up in the same way. The cycle repeats
   about every 450 cycles. The descent rules keep two descents from waiting
   for each other but give neither walk priority. Rule M13 (sections 3.3 and
-  5.3) lets the older walk keep its path. Its RTL, the model of two walks
-  and a descent over three levels, and the runs of seeds 13 to 80 are not
-  done yet.
+  5.3) lets the older walk keep its path. At commit 4d6e42e both runs pass,
+  the twelve bench runs pass with 984 lookups and 158 nodes per kcycle and
+  a worst hit latency of 7, and seeds 13 to 80 of the ten runs pass in 679
+  of 680. The miss is ``+test=evict +seed=21``, whose phase of write hits to
+  two ways of one set expects both leaves cached and dirty at its mark. The
+  leaf was evicted and written back at cycle 31,518, before the mark at
+  31,583, as section 3.3 allows, so the bench reports it not written back.
+  Commits 4df2677 and a9d638f missed in the same phase with seeds 23, and
+  21 and 70. The progress run of the pipeline model passes with the rule
+  and finds the livelock without it. The three races that section 5.3
+  leaves open are not excluded, and no bench run has a directed test of the
+  livelock case.
 * Answer under hits. No bench run holds a walk answer behind back-to-back
   hits, so the four-cycle rule of section 4.5 has no directed test yet.
 * Clock gate enables. Each clock gate is copied for every local group of
@@ -1617,7 +1665,11 @@ review, section 2.
 * Walk timing. The decision split of section 5.2 meets the synthesised
   target. In the netlist of commit a983c26 (slow corner, no wires) every walk
   endpoint has at least +198 ps, against the 150 ps kept for wires (section
-  10.2), and the block has no failing endpoint. Before the split (commit
+  10.2), and the block has no failing endpoint. With rule M13 (commit
+  4d6e42e) the walk's worst endpoint, a clock gate enable reached from the
+  walk state, has +186 ps, and the registered compare of the kept ways has
+  +395 ps or more. A trial that also limited the count-15 pin drop to a descent's
+  subtree (commit 4df2677) left +103 ps on the write stage and was taken out. Before the split (commit
   1567971) the walk missed by 687 ps on 3,327 endpoints, nearly all written
   by the single decision stage of about 1.8 ns. Placement of the split
   netlist has not been run, so the wire allowance is not yet checked on a
@@ -1628,7 +1680,10 @@ review, section 2.
   staging register, has +487 ps against +480 ps (+442 ps in one run before
   its pad test was formed ahead of the head select). Synthesis of unchanged
   logic moves by up to about 50 ps between runs.
-* Size. The synthesised netlist of the walk pipeline has 199,066 cells at
+* Size. The synthesised netlist of the walk pipeline has 213,096 cells at
+  commit 4d6e42e (walk 70,974, 34,967 flops, 28,283 um2), of which rule
+  M13's age matrix and the compare of four ways with the paths of 16 walks
+  add about 14,000 cells to the walk. It had 199,066 cells at
   commit a983c26 (walk 56,944, writeback 19,466, tag lookup 49,112, 34,721
   flops, 26,756 um2), against 195,138 before the decision split (walk
   53,010), 118,143 in the frozen netlist and the corrected estimate of about
