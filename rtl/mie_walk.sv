@@ -1239,8 +1239,8 @@ module mie_walk
     slot_victim_entry <= ahead_victim_entry;
   end
 
-  // A way whose subtree holds the path of an older walk that has reached the
-  // way's level is kept for that walk and never emptied by descent. The
+  // A way whose subtree holds the path of an older walk that has passed the
+  // way's level is kept for that walk, and no descent starts on it. The
   // compare is made in stage 4 and registered for the decide stage. A walk
   // that moves down in between is at least a walk step from pinning below.
   logic [WALKS-1:0] ahead_older;
@@ -2543,7 +2543,8 @@ module mie_walk
       for (int i = 0; i < WALKS; i++) begin
         for (int j = 0; j < WALKS; j++) begin
           if (walk_start[i]) begin
-            older[i][j] <= (j < i) ? ((state[j] != W_IDLE) || walk_start[j]) : ((j != i) && (state[j] != W_IDLE));
+            older[i][j] <= (j < i) ? ((state[j] != W_IDLE) || walk_start[j])
+                                   : ((j != i) && (state[j] != W_IDLE));
           end else if (walk_start[j]) begin
             older[i][j] <= 1'b0;
           end
