@@ -241,21 +241,24 @@ seconds on a quieter machine).
    ======================  ===========  =============  =========
    Run                     States       Rules fired    Time (s)
    ======================  ===========  =============  =========
-   Message model           1,235,880    6,157,054      89
-   Writeback run           1,022,201    5,874,577      30
+   Message model           1,235,880    6,157,054      95
+   Writeback run           1,022,201    5,874,577      31
    Message walks run       3,677,976    19,450,630     108
-   Pipeline model          2,032,453    3,525,947      13
-   Walk run                4,037,239    7,776,756      34
-   Descent run             6,179,879    11,160,208     47
-   Write stream            307,309      563,687        3
-   Read stream             5,190,681    10,638,892     42
+   Pipeline model          2,032,453    3,525,947      14
+   Walk run                4,037,239    7,776,756      35
+   Descent run             6,179,879    11,160,208     48
+   Write stream            307,309      563,687        2
+   Read stream             5,190,681    10,638,892     46
    Progress run            1,591        2,854          0
-   Livelock run            325          497            0
+   Livelock run            447          669            0
    ======================  ===========  =============  =========
 
 The livelock run is the progress run with rule M13 removed
 (``AGE_ORDER`` 0). It must fail on the bound of walks sent back, and the
-target fails if it passes.
+target fails if it passes. It stops at the first error, so its counts vary
+with the order in which the threads explore. The figures are those of the
+run at commit 98e46ef, and the state counts of the other runs are those of
+the runs before the progress run was added.
 
 The pipeline runs are those of the model in which the next request of a
 leaf takes the handed-over pin one edge later (section 7). The whole target

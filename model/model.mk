@@ -41,25 +41,25 @@ $(MODEL_OUT)/mie_messages_walks.m: model/mie_messages.m
 # for a way need three walks, and a failed evict check needs a descent.
 $(MODEL_OUT)/mie_pipeline.m: model/mie_pipeline.m
 	mkdir -p $(MODEL_OUT)
-	sed -e '/^liveness/,$$d' -e '/cover "\(walk waits\|find waits\|descent\|evict slot fails\|cycle booked\)/d' $< > $@
+	sed -e '/^liveness/,$$d' -e '/cover "progress/d' -e '/cover "\(walk waits\|find waits\|descent\|evict slot fails\|cycle booked\)/d' $< > $@
 
 $(MODEL_OUT)/mie_pipeline_walks.m: model/mie_pipeline.m
 	mkdir -p $(MODEL_OUT)
-	sed -e '/^liveness/,$$d' -e 's/^\(  REQUESTS *\): 3;/\1: 4;/' -e 's/^\(  WALKS *\): 2;/\1: 3;/' -e 's/^\(  STREAM *\): 0;/\1: 3;/' \
+	sed -e '/^liveness/,$$d' -e '/cover "progress/d' -e 's/^\(  REQUESTS *\): 3;/\1: 4;/' -e 's/^\(  WALKS *\): 2;/\1: 3;/' -e 's/^\(  STREAM *\): 0;/\1: 3;/' \
 	    -e '/cover "\(find waits\|descent\|evict slot fails\)/d' $< > $@
 
 $(MODEL_OUT)/mie_pipeline_descent.m: model/mie_pipeline.m
 	mkdir -p $(MODEL_OUT)
-	sed -e '/^liveness/,$$d' -e 's/^\(  WALKS *\): 2;/\1: 3;/' -e 's/^\(  DESCENTS *\): 0;/\1: 1;/' -e 's/^\(  STREAM *\): 0;/\1: 3;/' \
+	sed -e '/^liveness/,$$d' -e '/cover "progress/d' -e 's/^\(  WALKS *\): 2;/\1: 3;/' -e 's/^\(  DESCENTS *\): 0;/\1: 1;/' -e 's/^\(  STREAM *\): 0;/\1: 3;/' \
 	    -e '/cover "cycle booked/d' $< > $@
 
 $(MODEL_OUT)/mie_pipeline_writes.m: model/mie_pipeline.m
 	mkdir -p $(MODEL_OUT)
-	sed -e '/^liveness/,$$d' -e 's/^\(  REQUESTS *\): 3;/\1: 10;/' -e 's/^\(  STREAM *\): 0;/\1: 1;/' -e '/cover "/d' $< > $@
+	sed -e '/^liveness/,$$d' -e '/cover "progress/d' -e 's/^\(  REQUESTS *\): 3;/\1: 10;/' -e 's/^\(  STREAM *\): 0;/\1: 1;/' -e '/cover "/d' $< > $@
 
 $(MODEL_OUT)/mie_pipeline_reads.m: model/mie_pipeline.m
 	mkdir -p $(MODEL_OUT)
-	sed -e '/^liveness/,$$d' -e 's/^\(  REQUESTS *\): 3;/\1: 6;/' -e 's/^\(  STREAM *\): 0;/\1: 2;/' -e '/cover "/d' $< > $@
+	sed -e '/^liveness/,$$d' -e '/cover "progress/d' -e 's/^\(  REQUESTS *\): 3;/\1: 6;/' -e 's/^\(  STREAM *\): 0;/\1: 2;/' -e '/cover "/d' $< > $@
 
 # The progress runs take walk steps of two walks over three levels in place
 # of the cycles. With rule M13 removed the livelock run must fail on the
