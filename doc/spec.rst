@@ -1550,6 +1550,13 @@ review, section 2.
   older walk keep its path (for example, no descent on a node that another
   walk pins below its own level) is needed, with a model of two walks and
   a descent over three levels.
+  Rule M13, an age order between walks so that no descent starts on a
+  node that an older walk has passed, was specified, reviewed (findings
+  W23 to W30 of that change) and built in commit d262d2c, where both
+  runs pass and 679 of 680 seeded runs pass. It adds about 14,000 cells
+  to the walk, and with the tag lookup's two-cycle update (commit
+  6842418) the netlist stops placement at its utilisation limit (trial
+  T9), so neither is in the RTL of this specification.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port

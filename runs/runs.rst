@@ -339,3 +339,14 @@ each run that decided something follows the table.
      - not measured
      - 32,114 placed (starting utilisation 65.6%)
      - t7_walk_split.rst
+   * - T9
+     - tag lookup two-cycle update and rule M13 (2c58a2e RTL, history only), 5d8a4ef flow, 8 threads
+     - placement, stopped by RSZ-0025 (placement limit 70%) in setup repair
+     - -471.8 placed (5,691 failing endpoints, worst tag_lookup.op_read)
+     - -556 placed
+     - not reported
+     - not run
+     - not run
+     - not measured
+     - starting utilisation 67.7% (214,368 cells)
+     - t7_walk_split.rst

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. t7_walk_split.rst
-.. Trial T7, the walk pipeline with its decision split, placed
+.. Trials T7 and T9, the walk pipeline after its decision split, placed
 .. ===========================================================================
 
-==============================================
-Trial T7: walk pipeline with the decision split
-==============================================
+=====================================================
+Trials T7 and T9: the walk pipeline after the split
+=====================================================
 
 1. Run
 ======
@@ -95,7 +95,53 @@ the tag lookup's child bits must come down towards the estimate, which
 is a change to the plan (16 walk contexts, a child bit per cached child
 for the descents' hint) and needs its own review.
 
-4. Not run or not checked
+4. Trial T9: the tag lookup's two-cycle update and rule M13
+=========================================================
+
+Two changes followed from T7 and from a livelock found in seeded bench
+runs. The tag lookup reads a walk operation's row a cycle ahead and writes
+the 128 sets from registers, and its macro enables no longer wait for a
+128-way read (commit 6842418; every tag lookup endpoint +344 ps at
+synthesis, against +29 ps). Rule M13 orders walks by age, so that no
+descent starts on a node that an older walk has passed, which ends the
+livelock of two walks whose descents evict each other's paths over one set
+(commit d262d2c, reviewed as findings W23 to W30; ``+test=evict +seed=49``
+and ``+test=links +seed=62`` pass, 679 of 680 runs of seeds 13 to 80, 158
+nodes per kcycle). Trial T9 placed the two together (commit 2c58a2e) on
+the flow of 5d8a4ef.
+
+.. code-block:: text
+
+   figure                          T7 (9abd5b2)    T9 (2c58a2e)
+   cells after synthesis           198,621         214,368
+   walk, tag lookup cells          56,795, 49,112  70,896, 51,312
+   starting utilisation            65.6%           67.7%
+   setup WNS before repair         -1,295.4 ps     -970.2 ps
+   setup WNS after repair          -431.2 ps       -471.8 ps
+   setup TNS after repair          -3,758 ns       -556 ns
+   failing endpoints after repair  13,975          5,691
+   worst endpoint                  tag_lookup.     tag_lookup.
+                                   child_n         op_read
+
+The tag lookup's change cut the failing endpoints to less than half and
+the negative slack summed over endpoints to a seventh, but the worst path
+moved to the new read register (``op_read``), still a 128-way read across
+the status flops' area. Placement's repair then stopped on the placement
+limit:
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [ERROR RSZ-0025] max utilization reached.
+   Error: place.tcl, 56 RSZ-0025
+
+Rule M13 added 14,000 cells to the walk, and the netlist starts 2.1 points
+closer to the 70% limit. Neither change is in the RTL of main, because the
+CI flow would stop on this error; both stay in the history (merged without
+their files in d287b66), and the livelock stays a known weakness. The
+size of the walk and of the tag lookup is the first item, ahead of either.
+
+5. Not run or not checked
 =========================
 
 T7 stopped after placement. Its placed database passed the floorplan and
@@ -103,3 +149,4 @@ scan check (16 chains) and ``signoff run --early`` (placement, exceptions,
 constrained and sdc). No clock tree or routing was run on it. The overflow
 figures are those of the placement stage's global-route estimate with no
 congestion iterations, not of the route stage.
+T9 stopped in placement's setup repair, so it wrote no placed database.

@@ -47,7 +47,7 @@ walk pipeline.
 | Streaming misses, lookups and nodes | informative | 156 lookups and 40 nodes per kcycle (S1) | bench, 7105279 |
 | Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 199,066 (walk 56,944, tag lookup 49,112) | synthesis of a983c26 |
 | Setup at synthesis, SS, no wires | | met (walk +198 ps, tag lookup +29 ps) | synthesis of a983c26 |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -431.2 ps, 13,975 endpoints (open); -1,367 ps before the decision split (T6); frozen netlist -12.9 ps (T5) | trial T7 (9abd5b2), trials T6 and T5 |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -431.2 ps, 13,975 endpoints (open); -1,367 ps before the decision split (T6); frozen netlist -12.9 ps (T5); with the tag lookup's two-cycle update and rule M13, -471.8 ps on 5,691 endpoints when repair stopped at the 70% limit (T9, history only) | trial T7 (9abd5b2), trials T6, T5 and T9 (2c58a2e) |
 | Starting utilisation | set at 53% at RTL freeze | 65.6% in the frozen outline (52.9% for the frozen netlist), 68.9% placed | trial T7 (9abd5b2) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
 | Coverage, lines and branches | >= 90% | 99.3% of lines, 98.9% of branches | bench, 7105279 |
@@ -122,6 +122,10 @@ wait for a routed run of the walk pipeline; and the goals check. No
 Known weaknesses: beyond the seeds of the bench's own runs, the walk can
 livelock when two walks' descents evict each other's paths over one set
 (1 of 400 seeded runs, `+test=evict +seed=49`; doc/spec.rst section 12).
+Rule M13, an age order between walks (commit d262d2c, reviewed as W23 to
+W30), ends it, but with the tag lookup's two-cycle update (6842418) its
+netlist of 214,368 cells stops placement at the 70% limit (trial T9), so
+both are kept in the history without their RTL (d287b66).
 The node rate holds only for the bench's short DRAM latency; with the
 walk's cap on owed pads a DDR5 round trip would limit it to about 70 to
 90 per kcycle (W10). The pipeline model has leaf walks only, so nested
