@@ -96,7 +96,7 @@ is a change to the plan (16 walk contexts, a child bit per cached child
 for the descents' hint) and needs its own review.
 
 4. Trial T9: the tag lookup's two-cycle update and rule M13
-=========================================================
+===========================================================
 
 Two changes followed from T7 and from a livelock found in seeded bench
 runs. The tag lookup reads a walk operation's row a cycle ahead and writes
