@@ -47,11 +47,66 @@ set place_density [expr {$movable_area / ($core_area - $fixed_area) + $place_den
 puts [format "placement density %.3f, cells %.3f of the free core" $place_density \
     [expr {$movable_area / ($core_area - $fixed_area)}]]
 
+# Initial placement pulls every cell to the middle of the row. Each large
+# unit then starts from its own part of a band, with its cells in the order
+# that initial placement gave them, so that units that exchange wide buses
+# start side by side. Left to itself, the placer had put the tag lookup 300
+# um west of the walk and the hash unit 460 um from the pad port.
+global_placement -skip_nesterov_place -density $place_density
+
+set row_bottom [$core yMax]
+set row_top    [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+        set row_top    [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+}
+set band_edges [dict create \
+    north [list [expr {$row_top + round($macro_halo * $dbu)}] [$core yMax]] \
+    south [list [$core yMin] [expr {$row_bottom - round($macro_halo * $dbu)}]]]
+
+set seeded_units {}
+foreach {unit band west east} $unit_seeds {
+    lappend seeded_units $unit
+}
+set unit_members [dict create]
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit in $seeded_units && ![$inst isFixed]} {
+        dict lappend unit_members $unit $inst
+    }
+}
+
+# The 5th and 95th percentiles of each unit map to the edges of its area.
+foreach {unit band west east} $unit_seeds {
+    set members [dict get $unit_members $unit]
+    set count   [llength $members]
+    set xs [lsort -integer [lmap inst $members {lindex [$inst getLocation] 0}]]
+    set ys [lsort -integer [lmap inst $members {lindex [$inst getLocation] 1}]]
+    set x_from [lindex $xs [expr {$count / 20}]]
+    set x_to   [lindex $xs [expr {$count - 1 - $count / 20}]]
+    set y_from [lindex $ys [expr {$count / 20}]]
+    set y_to   [lindex $ys [expr {$count - 1 - $count / 20}]]
+    lassign [dict get $band_edges $band] band_low band_high
+    set seed_west [expr {max([$core xMin], round($west * $dbu))}]
+    set seed_east [expr {min([$core xMax] - round(2.0 * $dbu), round($east * $dbu))}]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set u [expr {max(0.0, min(1.0, double($x - $x_from) / max(1, $x_to - $x_from)))}]
+        set v [expr {max(0.0, min(1.0, double($y - $y_from) / max(1, $y_to - $y_from)))}]
+        set top [expr {$band_high - [[$inst getMaster] getHeight]}]
+        $inst setLocation [expr {round($seed_west + $u * ($seed_east - $seed_west))}] \
+            [expr {round($band_low + $v * ($top - $band_low))}]
+    }
+    puts [format "seeded %-12s %6d cells in the %s band from %.0f to %.0f um" $unit $count $band $west $east]
+}
+
 # Cells spread a margin above their own density and inflate where global
 # routing sees the east-west layers crowd, which cut overflow to a third.
 # The timing-driven mode took over 20 minutes and stalled on the synthesis
 # buffers, so setup is repaired after legalisation instead.
-global_placement -density $place_density -routability_driven
+global_placement -skip_initial_place -density $place_density -routability_driven
 
 source flow/scan_stitch.tcl
 

@@ -124,6 +124,21 @@ set clock_layers     M4-M7
 # own 0.33. A fixed density below a larger netlist's own share is raised by
 # the placer to a uniform spread over the whole core.
 set place_density_margin  0.12
+# Starting area of each large unit: band, and west and east edges in um.
+# The request pipeline stands under the fe_ pins, the tag lookup west of
+# it, the walk between the tag lookup and the hash unit, and the pad port
+# at the aes_ pins. The DRAM interface and the writeback buffer face the
+# dram_ pins.
+set unit_seeds {
+    tag_lookup  north   60  270
+    frontend    north  270  400
+    path_table  north  270  400
+    walk        north  250  500
+    hash_unit   north  480  661
+    pad_port    north  600  661
+    writeback   south  200  460
+    dram_if     south  210  450
+}
 set place_setup_margin    0
 set place_repair_tns      100
 set place_max_utilization 70
