@@ -394,3 +394,47 @@ each run that decided something follows the table.
      - not measured
      - 30,148 placed (starting utilisation 63.0%)
      - t10_size.rst
+   * - T14
+     - T13's RTL and flow, ABC delay target 882 ps
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 24,322 synthesised (walk unchanged)
+     - t14_seeds.rst
+   * - T15
+     - T13's RTL and flow, timing-driven global placement, 8 threads
+     - global placement, stopped after 53 minutes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - not measured
+     - t14_seeds.rst
+   * - T16
+     - T13's RTL, unit seeds (c275b4a flow), 8 threads
+     - placement
+     - -164.6 placed (2,270 failing endpoints)
+     - -99 placed
+     - -9.3 placed
+     - 214,908 gcells (placement estimate)
+     - not run
+     - not measured
+     - 29,428 placed
+     - t14_seeds.rst
+   * - T17
+     - unit seeds, RTL of 9387e72 and da1d77a merged, 8 threads
+     - placement
+     - -93.3 placed (464 failing endpoints)
+     - -11.4 placed
+     - -7.3 placed
+     - 64,947 gcells (placement estimate)
+     - not run
+     - not measured
+     - 28,669 placed (181,353 cells synthesised)
+     - t14_seeds.rst
