@@ -973,8 +973,30 @@ the east-west layers crowd. A fixed 0.45 lay below the walk pipeline's own
 share of 0.47, and the placer then spread every unit evenly over the whole
 core (trial T10, runs/t10_size.rst). The pins are placed so that the request
 pipeline and the tag logic gather under the ``fe_`` pins, the hash lanes
-and the pad port near the ``aes_`` pins, and the DRAM interface, the walk
-and the writeback buffer under the ``dram_`` pins.
+and the pad port near the ``aes_`` pins, and the DRAM interface and the
+writeback buffer under the ``dram_`` pins.
+
+Each large unit starts Nesterov placement from an area of its own instead,
+as the table gives, with its cells in the order of the initial placement.
+Without these seeds the placer set the tag lookup 300 um west of the walk
+and the hash unit 460 um from the pad port (trial T13). The placer keeps the
+order of the units along the band but not the edges of their areas, and
+with the seeds the placed WNS of one netlist rose from -231.4 to -164.6 ps
+(trial T16, runs/t14_seeds.rst).
+
+.. table:: Starting areas of the large units
+
+   ===========================  ======  ===============
+   Units                        Band    West to east
+   ===========================  ======  ===============
+   Tag lookup                   North   60 to 270 um
+   Front end, path table        North   270 to 400 um
+   Walk                         North   250 to 500 um
+   Hash unit with its lanes     North   480 to 661 um
+   Pad port                     North   600 to 661 um
+   Writeback buffer             South   200 to 460 um
+   DRAM interface               South   210 to 450 um
+   ===========================  ======  ===============
 
 9.2 Pins
 --------
