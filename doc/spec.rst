@@ -142,15 +142,19 @@ the coming edge, else the held row of stage 1, else the flops. When stage 1
 is in the same set, its new row replaces the read a cycle later, from the
 held row, so that no read waits for the tag compare. The set compare alone
 selects it, because the row of stage 1 is the newest row of its set whether
-or not stage 1 changes it. The table lists the reads.
+or not stage 1 changes it. The stage 0 read takes its select from a flop of
+each set, which is decoded before edge 0 from the set that the front end
+loads into stage 0, and stage 1's write select is that flop delayed by a
+cycle. The table lists the reads.
 
 .. table:: Status reads
 
    ==============  ================================  ==============  ============================
    Read            Set                               Registered at   Used by
    ==============  ================================  ==============  ============================
-   Stage 0 row     Copy of the stage 0 set in the    Edge 1          Tag compare, status change
-                   tag lookup                                        and ``set_status`` of stage 1
+   Stage 0 row     One select flop per set, loaded   Edge 1          Tag compare, status change
+                   at edge 0 from the front end's                    and ``set_status`` of stage 1
+                   next stage 0 set
    Operation row   Set of the walk's way operation   The edge that   New row of the way operation
                    register                          registers the
                                                      operation

@@ -65,14 +65,23 @@ module mie_tag_lookup
   // --------------------------------------------------------------------------
 
   // The front end loads this copy at the same edge and from the same value
-  // as stage 0. It drives the set decodes and compares from beside the
-  // status flops instead of from the front end. The keep stops synthesis
-  // merging it with the stage 0 register.
+  // as stage 0. It drives the set compares from beside the status flops
+  // instead of from the front end. The keep stops synthesis merging it with
+  // the stage 0 register.
   logic [6:0] s0_set;
 
   (* keep *)
   always_ff @(posedge clk) begin
     s0_set <= s0_next_set;
+  end
+
+  // The set is also decoded before the edge, so that each set's read select
+  // is a flop of its own and no set number crosses the status array in the
+  // cycle that reads it.
+  logic [127:0] s0_sets;
+
+  always_ff @(posedge clk) begin
+    s0_sets <= 128'd1 << s0_next_set;
   end
 
   // --------------------------------------------------------------------------
@@ -201,11 +210,11 @@ module mie_tag_lookup
     op_count_new <= way_op_count;
   end
 
-  // Stage 1 set, decoded at edge 1
+  // Stage 1 set
   logic [127:0] s1_sets;
 
   always_ff @(posedge clk) begin
-    s1_sets <= 128'd1 << s0_set;
+    s1_sets <= s0_sets;
   end
 
   // --------------------------------------------------------------------------
@@ -218,7 +227,6 @@ module mie_tag_lookup
   // SRAM enable in the cycle of the read.
   logic [31:0]  rows [128];
   logic [127:0] columns [32];
-  logic [127:0] s0_sets;
   logic [127:0] way_op_sets;
   logic [31:0]  s0_row;
   logic [31:0]  way_op_row;
@@ -230,7 +238,6 @@ module mie_tag_lookup
     end
   end
 
-  assign s0_sets     = 128'd1 << s0_set;
   assign way_op_sets = 128'd1 << way_op_set;
 
   always_comb begin
