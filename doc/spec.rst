@@ -378,6 +378,12 @@ For a walk slot the centre register also takes that update for the half
 that it changes, so that an evict slot reads out, and a find slot reads, the
 same data that a lookup would see.
 
+A write to a saturated counter steps it to its own value, so the updated
+half is then the half that the lookup ahead read. Both selects of that
+update are therefore the match registered at edge 4, and the saturation
+compare reaches only the 56 bits of the step, not the 512 bits of the
+centre register.
+
 4.3 Bank writes
 ---------------
 

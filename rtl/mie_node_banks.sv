@@ -48,7 +48,6 @@ module mie_node_banks
   localparam int BUFFER = 4;
 
   logic [255:0] updated;
-  logic         saturated;
 
   // Write lookups and bump slots update a counter through the same path.
   function automatic logic updates(input stage_t stage);
@@ -204,12 +203,14 @@ module mie_node_banks
   logic [1:0]   ahead_half;
 
   // The update of the lookup one ahead also reaches the centre, for the
-  // walk slots that read it out or read a counter from it.
+  // walk slots that read it out or read a counter from it. A saturated
+  // counter leaves the updated half equal to the half that the lookup ahead
+  // read, so the registered match alone selects it.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       found[h] = newest({s4.set, s4.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
                         write_valid && write_forward, write_key, write_data);
-      if (ahead_half[h] && !saturated) begin
+      if (ahead_half[h]) begin
         centre_next[h] = updated;
       end else if (found[h][256]) begin
         centre_next[h] = found[h][255:0];
@@ -247,7 +248,6 @@ module mie_node_banks
   logic         match_ahead;
   logic [1:0]   half_select;
   logic [3:0]   slot_select;
-  logic         next_match;
   logic         write_lookup;
   logic         half;
   logic [1:0]   slot;
@@ -257,6 +257,8 @@ module mie_node_banks
   logic [55:0]  counter;
   logic [55:0]  counter_next;
   logic [55:0]  incremented;
+  logic         saturated;
+  logic [55:0]  stepped;
 
   // The selects and the key match with the write lookup one ahead are taken
   // from stages 3 and 4 at edge 4, to keep the decode of the stage 4 fields
@@ -282,14 +284,12 @@ module mie_node_banks
     end
   end
 
-  assign next_match = match_ahead && !saturated;
-
   always_comb begin
     centre_half = '0;
     for (int h = 0; h < 2; h++) begin
       centre_half = centre_half | ({256{half_select[h]}} & centre_next[h]);
     end
-    source_next  = next_match ? updated : centre_half;
+    source_next  = match_ahead ? updated : centre_half;
     counter_next = '0;
     for (int s = 0; s < 4; s++) begin
       counter_next = counter_next | ({56{slot_select[s]}} & source_next[56*s +: 56]);
@@ -320,6 +320,11 @@ module mie_node_banks
   assign saturated   = counter == COUNTER_MAX;
   assign update      = write_lookup && !saturated;
 
+  // The step holds a saturated counter, so that the selects of the updated
+  // half and of the result come from registers and saturation reaches only
+  // the 56 bits of the step.
+  assign stepped = saturated ? counter : incremented;
+
   // Write the slot through constant selects. Yosys turns a variable-index
   // write into a shift with a negative offset, which Verilator simulates
   // wrongly in the netlist that Yosys writes back.
@@ -327,15 +332,15 @@ module mie_node_banks
     updated = source;
     for (int s = 0; s < 4; s++) begin
       if (slot == 2'(s)) begin
-        updated[56*s +: 56] = incremented;
+        updated[56*s +: 56] = stepped;
       end
     end
   end
 
   assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);
-  assign walk_counter   = update ? incremented : counter;
+  assign walk_counter   = write_lookup ? stepped : counter;
   assign result_id      = s5.id;
-  assign result_counter = s5.respond ? 56'd0 : (update ? incremented : counter);
+  assign result_counter = s5.respond ? 56'd0 : (write_lookup ? stepped : counter);
   assign result_status  = s5.respond ? s5.status
                         : (s5.write && saturated) ? STATUS_SATURATED : STATUS_VERIFIED;
 
