@@ -123,54 +123,76 @@ valid, reserved and count, one for dirty and recently-used) and
 no hold mux.
 
 The walk changes the status in two ways. A way operation (kind, set and
-way) is registered, its set also as one select per set, and applied to the
-flops at the next edge. At most one is issued in each cycle. A walk slot
-that pins, evicts or bumps a node (section 5.2) instead changes the status
-of its own set at edge 2, in the same row as the recently-used and dirty
-bits of a lookup, and the way operation of that edge is folded into that
-row. Lookups and walk slots see every change from the edge at which it is
-made, as if the flops held it from then on.
+way) is registered in the tag lookup, its set also as one select per set,
+and takes effect at the next edge, from which every lookup and walk slot
+sees it. At most one is issued in each cycle. A walk slot that pins, evicts
+or bumps a node (section 5.2) instead changes the status of its own set at
+edge 2, in the same row as the recently-used and dirty bits of a lookup,
+and the way operation that takes effect at that edge is folded into that
+row. Lookups and walk slots see every change from the edge at which it
+takes effect, as if the flops held it from then on.
 
 No cycle both reads a row through a 128-way tree and writes a row to the
-flops, and every written row and write select comes from a register. The
-new row of stage 1 is held in a row register at edge 2 and written to the
-flops of its set at edge 3. It is not written when the way operation
-applied at edge 3 is in the same set, because that operation's row already
-holds it and is newer. The status is read through three trees, each of
-which ends in a register. A read takes the row of the way operation made at
-the coming edge, else the held row of stage 1, else the flops. When stage 1
-is in the same set, its new row replaces the read a cycle later, from the
-held row, so that no read waits for the tag compare. The set compare alone
-selects it, because the row of stage 1 is the newest row of its set whether
-or not stage 1 changes it. The stage 0 read takes its select from a flop of
-each set, which is decoded before edge 0 from the set that the front end
-loads into stage 0, and stage 1's write select is that flop delayed by a
-cycle. The table lists the reads.
+flops, no read decodes a set number, and every written row and write select
+comes from a register. A way operation spends two cycles in the tag lookup.
+In its read cycle, which ends at the edge at which it takes effect, its row
+is read under its registered selects and registered. In its write cycle its
+new row is formed from that register and written to the flops of its set at
+the end of the cycle, one edge after it took effect. The new row of stage 1
+is held in a row register at edge 2 and written to the flops of its set at
+edge 3. A held row and an operation in its write cycle can select one set
+at the same edge only when stage 1 folded that operation into its row, so
+the held row then holds it and is written in its place. The held row and
+the operation's read row are copied four times, and each copy gives the
+write data of 32 sets.
+
+The status is read through three trees, each of which ends in a register.
+A read takes the held row of stage 1, else the new row of the operation in
+its write cycle, else the flops. Two changes that take effect at the edge
+that ends the read are not known yet: the row of stage 1 and the operation
+in its read cycle. When either is in the same set, the read records it, and
+a cycle later stage 1's held row, or else the operation's new row in its
+write cycle, replaces what was read. Stage 1's row wins, because it is the
+newest row of its set whether or not stage 1 changes it, and it holds the
+operation. Stage 1 folds the operation in its read cycle from the
+operation's own fields, taking a count step down from its own row's count,
+which is the row that the operation reads. The operation's own read takes
+neither change, because stage 1 folds the operation and so comes after it.
+The evict check of stage 0 (section 3.4) applies the operation in its read
+cycle to the slot ways in the same way as stage 1.
+
+Every read takes its select from a flop of each set. The stage 0 read's
+select is decoded before edge 0 from the set that the front end loads into
+stage 0, and stage 1's write select is that flop delayed by a cycle. The
+operation's select is decoded from the walk's way operation register at
+the edge that registers the operation, and its write select is that flop
+delayed by a cycle. The table lists the reads.
 
 .. table:: Status reads
 
    ==============  ================================  ==============  ============================
-   Read            Set                               Registered at   Used by
+   Read            Select                            Registered at   Used by
    ==============  ================================  ==============  ============================
-   Stage 0 row     One select flop per set, loaded   Edge 1          Tag compare, status change
-                   at edge 0 from the front end's                    and ``set_status`` of stage 1
+   Stage 0 row     One flop per set, loaded at       Edge 1          Tag compare, status change
+                   edge 0 from the front end's                       and ``set_status`` of stage 1
                    next stage 0 set
-   Operation row   Set of the walk's way operation   The edge that   New row of the way operation
-                   register                          registers the
-                                                     operation
+   Operation row   One flop per set, loaded from     The edge at     New row of the way operation
+                   the walk's way operation          which the       in its write cycle
+                   register                          operation
+                                                     takes effect
    Slot ways       Set in the front end's slot       Edge 0          Evict check in stage 0
                    register
    ==============  ================================  ==============  ============================
 
-The operation row is read in the cycle in which the walk's way operation
-register holds the operation, and registered at the edge that registers
-the operation. The slot ways are the idle bits (valid with a zero count) and
-the dirty bits of the four ways, read in the cycle before a walk slot
-enters stage 0. The status flops hold each bit inverted, because the kit's
-flops have only an inverted output. The pipeline model (Walk and Pipeline
-Models) keeps the status as one table written at edge 2, and the held row
-with the reads that take it is an implementation of that table, so the
-model has no state for it.
+The slot ways are the idle bits (valid with a zero count), the dirty bits
+and the bits of a valid way with a count of one, for the four ways, read
+in the cycle before a walk slot enters stage 0. The bits of a count of one
+give the evict check the effect of a count step down in its own cycle. The
+status flops hold each bit inverted, because the kit's flops have only an
+inverted output. The pipeline model (Walk and Pipeline Models) keeps the
+status as one table written at edge 2, and the held row, the operation's
+write cycle and the reads that take them are an implementation of that
+table, so the model has no state for them.
 
 3.2 Inclusion
 -------------
@@ -1274,11 +1296,16 @@ gathers from every set, carries long wires. Placement of commit 9abd5b2 in
 the frozen outline (trial T7) added 400 ps and more to such paths, so every
 tag lookup path must leave 300 ps of the flop-to-flop budget in the
 synthesised netlist. Each read tree therefore ends in a register, and
-every status write comes from registers (section 3.1). A read is a decode
-of a registered set number (two gate levels and its fan-out buffers), an
-and-or of 128 rows (five gate levels) and the multiplexer of the newer
-rows (two gate levels), fourteen cells from register to register in the
-synthesised netlist of commit a95c7e5.
+every status write comes from registers (section 3.1). A read is an and-or
+of 128 rows under select flops that stand with their sets (five gate
+levels) and the multiplexer of the newer rows (two gate levels). No read
+decodes a set number in its own cycle, because on the placed trial T13 the
+decode and its broadcast over the array took about 300 ps after the set
+arrived. The walk's way operation therefore reaches only the select flops
+in the cycle of its offer (the walk's register, a decode and the broadcast
+to 128 flops), reads its row in the next cycle and writes it in the cycle
+after. Each copy of the write data drives the status flops of 32 sets, a
+quarter of the array.
 
 10.3 Flow margins
 -----------------
