@@ -178,36 +178,60 @@ module mie_tag_lookup
   logic [3:0]  used_n [128];
   logic [15:0] count_n [128];
 
-  // Register each walk operation and apply it one edge later, to keep the
-  // walk's bank and port logic off the enables of all 128 sets. The set is
-  // also decoded before the edge, so that no write enable decodes a set
-  // number in the cycle that writes.
+  // Way operation, read cycle. The operation takes effect at the end of
+  // this cycle, while its row is read under select flops decoded at the
+  // edge that registers it, so the walk's set number reaches no read tree.
+  logic         pending_valid;
+  logic [2:0]   pending_kind;
+  logic [6:0]   pending_set;
+  logic [1:0]   pending_way;
+  logic [3:0]   pending_count;
+  logic [127:0] pending_sets;
+  logic         forward;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      pending_valid <= 1'b0;
+      pending_sets  <= '0;
+      forward       <= 1'b0;
+    end else begin
+      pending_valid <= way_op_valid;
+      pending_sets  <= way_op_valid ? (128'd1 << way_op_set) : 128'd0;
+      forward       <= way_op_valid && (way_op_set == s0_set);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_kind  <= way_op_kind;
+    pending_set   <= way_op_set;
+    pending_way   <= way_op_way;
+    pending_count <= way_op_count;
+  end
+
+  // Way operation, write cycle. Its new row is formed from the registered
+  // read and written at the end of the cycle, one edge after it took effect.
   logic         op_valid;
   logic [2:0]   op_kind;
   logic [6:0]   op_set;
   logic [1:0]   op_way;
+  logic [3:0]   op_count_new;
   logic [127:0] op_sets;
-  logic         forward;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       op_valid <= 1'b0;
       op_sets  <= '0;
-      forward  <= 1'b0;
     end else begin
-      op_valid <= way_op_valid;
-      op_sets  <= way_op_valid ? (128'd1 << way_op_set) : 128'd0;
-      forward  <= way_op_valid && (way_op_set == s0_set);
+      op_valid <= pending_valid;
+      op_sets  <= pending_sets;
     end
   end
 
-  logic [3:0] op_count_new;
-
   always_ff @(posedge clk) begin
-    op_kind      <= way_op_kind;
-    op_set       <= way_op_set;
-    op_way       <= way_op_way;
-    op_count_new <= way_op_count;
+    op_kind      <= pending_kind;
+    op_set       <= pending_set;
+    op_way       <= pending_way;
+    op_count_new <= pending_count;
   end
 
   // Stage 1 set
@@ -227,9 +251,8 @@ module mie_tag_lookup
   // SRAM enable in the cycle of the read.
   logic [31:0]  rows [128];
   logic [127:0] columns [32];
-  logic [127:0] way_op_sets;
   logic [31:0]  s0_row;
-  logic [31:0]  way_op_row;
+  logic [31:0]  pending_row;
 
   for (genvar s = 0; s < 128; s++) begin : status_rows
     assign rows[s] = ~{count_n[s], used_n[s], dirty_n[s], reserved_n[s], valid_n[s]};
@@ -238,28 +261,27 @@ module mie_tag_lookup
     end
   end
 
-  assign way_op_sets = 128'd1 << way_op_set;
-
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      s0_row[b]     = |(s0_sets & columns[b]);
-      way_op_row[b] = |(way_op_sets & columns[b]);
+      s0_row[b]      = |(s0_sets & columns[b]);
+      pending_row[b] = |(pending_sets & columns[b]);
     end
   end
 
-  // Idle ways (valid with a zero count) and dirty bits of the walk slot
-  // that enters stage 0 at the next edge
-  logic [7:0]   idle_rows [128];
-  logic [127:0] idle_columns [8];
+  // Idle ways (valid with a zero count), dirty bits and ways valid with a
+  // count of one, of the walk slot that enters stage 0 at the next edge
+  logic [11:0]  idle_rows [128];
+  logic [127:0] idle_columns [12];
   logic [127:0] slot_sets;
-  logic [7:0]   slot_row;
+  logic [11:0]  slot_row;
 
   for (genvar s = 0; s < 128; s++) begin : idle_rows_of_sets
     for (genvar w = 0; w < 4; w++) begin : idle_ways
       assign idle_rows[s][w]     = !valid_n[s][w] && (&count_n[s][4*w +: 4]);
       assign idle_rows[s][4 + w] = !dirty_n[s][w];
+      assign idle_rows[s][8 + w] = !valid_n[s][w] && (count_n[s][4*w +: 4] == 4'b1110);
     end
-    for (genvar b = 0; b < 8; b++) begin : idle_bits
+    for (genvar b = 0; b < 12; b++) begin : idle_bits
       assign idle_columns[b][s] = idle_rows[s][b];
     end
   end
@@ -267,42 +289,22 @@ module mie_tag_lookup
   assign slot_sets = 128'd1 << slot_set;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < 12; b++) begin
       slot_row[b] = |(slot_sets & idle_columns[b]);
     end
   end
 
-  function automatic logic [7:0] idle_of(input logic [31:0] row);
+  function automatic logic [11:0] idle_of(input logic [31:0] row);
     for (int w = 0; w < 4; w++) begin
       idle_of[w]     = row[w] && (row[16 + 4*w +: 4] == 4'd0);
       idle_of[4 + w] = row[8 + w];
+      idle_of[8 + w] = row[w] && (row[16 + 4*w +: 4] == 4'd1);
     end
   endfunction
 
-  // --------------------------------------------------------------------------
-  // Operation row
-  // --------------------------------------------------------------------------
-
-  // The row of the operation's set is read in the cycle in which the walk
-  // offers the operation, with the writes of the coming edge applied (that
-  // of stage 1 a cycle later, from the held row), so the new row is formed
-  // from registers in the cycle that writes it.
-  logic [31:0] op_row;
-  logic [3:0]  op_row_valid;
-  logic [3:0]  op_row_reserved;
-  logic [3:0]  op_row_dirty;
-  logic [3:0]  op_row_used;
-  logic [15:0] op_row_count;
-  logic [3:0]  op_count;
-
-  assign op_row_valid    = op_row[3:0];
-  assign op_row_reserved = op_row[7:4];
-  assign op_row_dirty    = op_row[11:8];
-  assign op_row_used     = op_row[15:12];
-  assign op_row_count    = op_row[31:16];
-  assign op_count        = op_row_count[4*op_way +: 4];
-
-  // Stage 1 set, as read at edge 1 with the held row of stage 1 applied
+  // Stage 1 set, as read at edge 1 with the held row of stage 1 and the
+  // operation of that edge applied
+  logic [31:0] stored_row;
   logic [3:0]  stored_valid;
   logic [3:0]  stored_reserved;
   logic [3:0]  stored_dirty;
@@ -472,24 +474,15 @@ module mie_tag_lookup
   logic       touch_lookup;
   logic [3:0] touch_ways;
   logic       touch_write;
-  logic [3:0] op_way_mask;
-  logic       op_fill;
+  logic [3:0] pending_way_mask;
+  logic       pending_fill;
   logic [3:0] lookup_used;
-  logic [3:0] fill_used;
-  logic       op_sets_valid;
-  logic       op_valid_value;
-  logic       op_sets_reserved;
-  logic       op_reserved_value;
-  logic       op_sets_dirty;
-  logic       op_dirty_value;
-  logic       op_sets_count;
-  logic [3:0] op_count_value;
 
-  assign touch_lookup = lookup && decided.bank_read;
-  assign touch_ways   = 4'b0001 << hit_way;
-  assign touch_write  = touch_lookup && s1.write;
-  assign op_way_mask  = 4'b0001 << op_way;
-  assign op_fill      = op_valid && ((op_kind == WAY_FILL_CLEAN) || (op_kind == WAY_FILL_DIRTY));
+  assign touch_lookup     = lookup && decided.bank_read;
+  assign touch_ways       = 4'b0001 << hit_way;
+  assign touch_write      = touch_lookup && s1.write;
+  assign pending_way_mask = 4'b0001 << pending_way;
+  assign pending_fill     = (pending_kind == WAY_FILL_CLEAN) || (pending_kind == WAY_FILL_DIRTY);
 
   // A set whose ways have all been used keeps only the newest used bit. A
   // fill in the set of the lookup is folded into the lookup's update.
@@ -500,85 +493,56 @@ module mie_tag_lookup
     end
   endfunction
 
-  assign lookup_used = touch_used(stored_used, touch_ways | ((op_fill && forward) ? op_way_mask : 4'd0));
-  assign fill_used   = touch_used(op_row_used, op_way_mask);
+  assign lookup_used = touch_used(stored_used, touch_ways | ((forward && pending_fill) ? pending_way_mask : 4'd0));
 
-  // New value of each field that the operation writes
-  always_comb begin
-    op_sets_valid     = 1'b0;
-    op_valid_value    = 1'b0;
-    op_sets_reserved  = 1'b0;
-    op_reserved_value = 1'b0;
-    op_sets_dirty     = 1'b0;
-    op_dirty_value    = 1'b0;
-    op_sets_count     = 1'b0;
-    op_count_value    = 4'd0;
-    case (op_kind)
-      WAY_FILL_CLEAN: begin
-        op_sets_valid    = 1'b1;
-        op_valid_value   = 1'b1;
-        op_sets_reserved = 1'b1;
-        op_sets_dirty    = 1'b1;
-        op_sets_count    = 1'b1;
-        op_count_value   = op_count_new;
+  // Valid, reserved, dirty and count bits of a row after a way operation.
+  // The way is written through constant selects, because Yosys turns a
+  // variable-index write into a shift that Verilator simulates wrongly in
+  // the netlist that Yosys writes back.
+  function automatic logic [31:0] operated(input logic [31:0] row,
+                                           input logic [2:0]  kind,
+                                           input logic [1:0]  way,
+                                           input logic [3:0]  count);
+    operated = row;
+    for (int w = 0; w < 4; w++) begin
+      if (way == 2'(w)) begin
+        case (kind)
+          WAY_FILL_CLEAN, WAY_FILL_DIRTY: begin
+            operated[w]             = 1'b1;
+            operated[4 + w]         = 1'b0;
+            operated[8 + w]         = kind == WAY_FILL_DIRTY;
+            operated[16 + 4*w +: 4] = count;
+          end
+          WAY_FREE: begin
+            operated[w]             = 1'b0;
+            operated[4 + w]         = 1'b0;
+            operated[8 + w]         = 1'b0;
+            operated[16 + 4*w +: 4] = 4'd0;
+          end
+          default: begin
+            operated[16 + 4*w +: 4] = row[16 + 4*w +: 4] - 4'd1;
+          end
+        endcase
       end
-      WAY_FILL_DIRTY: begin
-        op_sets_valid    = 1'b1;
-        op_valid_value   = 1'b1;
-        op_sets_reserved = 1'b1;
-        op_sets_dirty    = 1'b1;
-        op_dirty_value   = 1'b1;
-        op_sets_count    = 1'b1;
-        op_count_value   = op_count_new;
-      end
-      WAY_FREE: begin
-        op_sets_valid    = 1'b1;
-        op_sets_reserved = 1'b1;
-        op_sets_dirty    = 1'b1;
-        op_sets_count    = 1'b1;
-      end
-      default: begin
-        op_sets_count  = 1'b1;
-        op_count_value = op_count - 4'd1;
-      end
-    endcase
-  end
+    end
+  endfunction
 
-  // Stage 1 status, pending operation forwarded
+  // Stage 1 status with the operation in its read cycle folded in. Its row
+  // is not read yet, so a count step down is taken from stage 1's own row,
+  // which is the row that the operation reads.
+  logic [31:0] folded;
   logic [3:0]  row_valid;
   logic [3:0]  row_reserved;
   logic [3:0]  row_dirty;
   logic [3:0]  row_used;
   logic [15:0] row_count;
 
-  always_comb begin
-    row_valid    = stored_valid;
-    row_reserved = stored_reserved;
-    row_dirty    = stored_dirty;
-    row_used     = stored_used;
-    row_count    = stored_count;
-    for (int w = 0; w < 4; w++) begin
-      if (forward && (op_way == 2'(w))) begin
-        if (op_sets_valid) begin
-          row_valid[w] = op_valid_value;
-        end
-        if (op_sets_reserved) begin
-          row_reserved[w] = op_reserved_value;
-        end
-        if (op_sets_dirty) begin
-          row_dirty[w] = op_dirty_value;
-        end
-        if (op_sets_count) begin
-          row_count[4*w +: 4] = op_count_value;
-        end
-      end
-    end
-    if (forward) begin
-      if (op_fill) begin
-        row_used = touch_used(stored_used, op_way_mask);
-      end
-    end
-  end
+  assign folded       = operated(stored_row, pending_kind, pending_way, pending_count);
+  assign row_valid    = forward ? folded[3:0] : stored_valid;
+  assign row_reserved = forward ? folded[7:4] : stored_reserved;
+  assign row_dirty    = forward ? folded[11:8] : stored_dirty;
+  assign row_used     = (forward && pending_fill) ? touch_used(stored_used, pending_way_mask) : stored_used;
+  assign row_count    = forward ? folded[31:16] : stored_count;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -595,48 +559,40 @@ module mie_tag_lookup
   // --------------------------------------------------------------------------
 
   // The operation row changes only the operation's way. The stage 1 row
-  // already holds a pending operation in the same set, with the lookup's
-  // hit way touched and the change of a walk slot applied.
+  // already holds the operation in its read cycle when it is in the same
+  // set, with the lookup's hit way touched and the change of a walk slot
+  // applied.
   logic [3:0]   write_ways;
-  logic [3:0]   next_valid;
-  logic [3:0]   next_reserved;
-  logic [15:0]  next_count;
-  logic [3:0]   op_next_dirty;
-  logic [3:0]   op_next_used;
   logic [3:0]   s1_next_valid;
   logic [3:0]   s1_next_reserved;
   logic [15:0]  s1_next_count;
   logic [3:0]   s1_next_dirty;
   logic [3:0]   s1_next_used;
+  logic [31:0]  op_read;
   logic [31:0]  op_next;
   logic [31:0]  s1_next;
 
   assign write_ways = touch_write ? touch_ways : 4'd0;
 
   // Reset loads zero valid, reserved and used bits through the same rows.
-  // The operation's way is written through constant selects, because Yosys
-  // turns a variable-index write into a shift that Verilator simulates
-  // wrongly in the netlist that Yosys writes back.
-  always_comb begin
-    next_valid    = op_row_valid;
-    next_reserved = op_row_reserved;
-    next_count    = op_row_count;
-    op_next_dirty = op_row_dirty;
-    op_next_used  = op_fill ? fill_used : op_row_used;
-    for (int w = 0; w < 4; w++) begin
-      if (op_way == 2'(w)) begin
-        if (op_sets_valid) begin
-          next_valid[w]    = op_valid_value;
-          next_reserved[w] = op_reserved_value;
-        end
-        if (op_sets_count) begin
-          next_count[4*w +: 4] = op_count_value;
-        end
-        if (op_sets_dirty) begin
-          op_next_dirty[w] = op_dirty_value;
-        end
-      end
+  function automatic logic [31:0] op_written(input logic [31:0] row,
+                                             input logic [2:0]  kind,
+                                             input logic [1:0]  way,
+                                             input logic [3:0]  count,
+                                             input logic        clear);
+    op_written = operated(row, kind, way, count);
+    if ((kind == WAY_FILL_CLEAN) || (kind == WAY_FILL_DIRTY)) begin
+      op_written[15:12] = touch_used(row[15:12], 4'b0001 << way);
     end
+    if (clear) begin
+      op_written[7:0]   = '0;
+      op_written[15:12] = '0;
+    end
+  endfunction
+
+  assign op_next = op_written(op_read, op_kind, op_way, op_count_new, rst_q);
+
+  always_comb begin
     s1_next_valid    = row_valid;
     s1_next_reserved = row_reserved;
     s1_next_count    = row_count;
@@ -662,16 +618,12 @@ module mie_tag_lookup
       end
     end
     if (rst_q) begin
-      next_valid       = '0;
-      next_reserved    = '0;
-      op_next_used     = '0;
       s1_next_valid    = '0;
       s1_next_reserved = '0;
       s1_next_used     = '0;
     end
   end
 
-  assign op_next = {next_count, op_next_used, op_next_dirty, next_reserved, next_valid};
   assign s1_next = {s1_next_count, s1_next_used, s1_next_dirty, s1_next_reserved, s1_next_valid};
 
   // --------------------------------------------------------------------------
@@ -680,25 +632,20 @@ module mie_tag_lookup
 
   // The new row of stage 1 is held for a cycle and written to the flops at
   // edge 3, so that the path from the tag compare ends here and not at the
-  // flops of all 128 sets. The row is not written when the next operation is
-  // in the same set, because the operation's row already holds it and is
-  // newer.
-  logic         op_follows;
+  // flops of all 128 sets.
   logic         write_change;
   logic         write_touch;
   logic [6:0]   write_set;
   logic [127:0] write_sets;
   logic [31:0]  held_row;
 
-  assign op_follows = way_op_valid && (way_op_set == s1.set);
-
   always_ff @(posedge clk) begin
     if (rst_q) begin
       write_change <= 1'b0;
       write_touch  <= 1'b0;
     end else begin
-      write_change <= walk_touch && !op_follows;
-      write_touch  <= (touch_lookup || walk_touch) && !op_follows;
+      write_change <= walk_touch;
+      write_touch  <= touch_lookup || walk_touch;
     end
   end
 
@@ -709,46 +656,22 @@ module mie_tag_lookup
   end
 
   // --------------------------------------------------------------------------
-  // Status writes
-  // --------------------------------------------------------------------------
-
-  // Each set is rewritten whole from one of two rows, so that a set needs
-  // one clock gate per group of fields and no hold multiplexer. Both rows
-  // and every select come from registers. A held row and an operation never
-  // select one set at the same edge.
-  logic [127:0] change_sets;
-  logic [127:0] touch_sets;
-
-  assign change_sets = write_change ? write_sets : 128'd0;
-  assign touch_sets  = write_touch ? write_sets : 128'd0;
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 128; s++) begin
-      if (rst_q || op_sets[s] || change_sets[s]) begin
-        valid_n[s]    <= ~(change_sets[s] ? held_row[3:0] : next_valid);
-        reserved_n[s] <= ~(change_sets[s] ? held_row[7:4] : next_reserved);
-        count_n[s]    <= ~(change_sets[s] ? held_row[31:16] : next_count);
-      end
-      if (rst_q || op_sets[s] || touch_sets[s]) begin
-        dirty_n[s] <= ~(touch_sets[s] ? held_row[11:8] : op_next_dirty);
-        used_n[s]  <= ~(touch_sets[s] ? held_row[15:12] : op_next_used);
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Newest rows
   // --------------------------------------------------------------------------
 
   // A row read from the flops is replaced by a newer one in flight: the
-  // held row of stage 1, then the operation's row of the coming edge. The
-  // row that stage 1 makes at the coming edge replaces the read a cycle
-  // later, from the held row, so that no read waits for the tag compare.
-  // Stage 1 holds the newest row of its set whether or not it changes it,
-  // so the set compare alone selects it.
+  // operation in its write cycle, then the held row of stage 1. Both meet
+  // in one set only when stage 1 folded that operation, so the held row is
+  // the newer. The row that stage 1 makes at the coming edge, and the
+  // operation in its read cycle, replace the read a cycle later, from the
+  // held row or the operation's new row, so that no read waits for the tag
+  // compare or for the operation's own read. Stage 1 holds the newest row
+  // of its set whether or not it changes it, so the set compare alone
+  // selects it.
   logic early_op;
   logic early_write;
   logic early_stage1;
+  logic early_pending;
   logic op_early_op;
   logic op_early_write;
   logic slot_early_op;
@@ -757,35 +680,76 @@ module mie_tag_lookup
   assign early_op         = op_valid && (op_set == s0_set);
   assign early_write      = write_touch && (write_set == s0_set);
   assign early_stage1     = s1.set == s0_set;
-  assign op_early_op      = op_valid && (op_set == way_op_set);
-  assign op_early_write   = write_touch && (write_set == way_op_set);
+  assign early_pending    = pending_valid && (pending_set == s0_set);
+  assign op_early_op      = op_valid && (op_set == pending_set);
+  assign op_early_write   = write_touch && (write_set == pending_set);
   assign slot_early_op    = op_valid && (op_set == slot_set);
   assign slot_early_write = write_touch && (write_set == slot_set);
 
   function automatic logic [31:0] newest(input logic [31:0] flops,
-                                         input logic        held,
-                                         input logic [31:0] held_value,
                                          input logic        operation,
-                                         input logic [31:0] operation_value);
+                                         input logic [31:0] operation_value,
+                                         input logic        held,
+                                         input logic [31:0] held_value);
     newest = flops;
-    if (held) begin
-      newest = held_value;
-    end
     if (operation) begin
       newest = operation_value;
     end
+    if (held) begin
+      newest = held_value;
+    end
   endfunction
 
-  // Operation row for the next edge
-  logic [31:0] op_read;
-  logic        op_from_stage1;
-
+  // The row of the operation's set is read in its read cycle, with the
+  // held row and the operation ahead applied, and registered, so that its
+  // new row is formed from registers in the write cycle.
   always_ff @(posedge clk) begin
-    op_read        <= newest(way_op_row, op_early_write, held_row, op_early_op, op_next);
-    op_from_stage1 <= s1.set == way_op_set;
+    op_read <= newest(pending_row, op_early_op, op_next, op_early_write, held_row);
   end
 
-  assign op_row = op_from_stage1 ? held_row : op_read;
+  // --------------------------------------------------------------------------
+  // Status writes
+  // --------------------------------------------------------------------------
+
+  // Each set is rewritten whole from one of two rows, so that a set needs
+  // one clock gate per group of fields and no hold multiplexer. Both rows
+  // and every select come from registers. A held row and an operation that
+  // select one set at the same edge hold the same fields except those that
+  // the held row writes. Each quarter of the sets takes its write data from
+  // its own copy of the held row and of the operation's read, placed among
+  // its sets, and the keep stops synthesis merging the copies.
+  logic [31:0]  quarter_held [4];
+  logic [31:0]  quarter_read [4];
+  logic [31:0]  quarter_next [4];
+  logic [127:0] change_sets;
+  logic [127:0] touch_sets;
+
+  for (genvar q = 0; q < 4; q++) begin : quarters
+    (* keep *)
+    always_ff @(posedge clk) begin
+      quarter_held[q] <= s1_next;
+      quarter_read[q] <= newest(pending_row, op_early_op, op_next, op_early_write, held_row);
+    end
+
+    assign quarter_next[q] = op_written(quarter_read[q], op_kind, op_way, op_count_new, rst_q);
+  end
+
+  assign change_sets = write_change ? write_sets : 128'd0;
+  assign touch_sets  = write_touch ? write_sets : 128'd0;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 128; s++) begin
+      if (rst_q || op_sets[s] || change_sets[s]) begin
+        valid_n[s]    <= ~(change_sets[s] ? quarter_held[s / 32][3:0] : quarter_next[s / 32][3:0]);
+        reserved_n[s] <= ~(change_sets[s] ? quarter_held[s / 32][7:4] : quarter_next[s / 32][7:4]);
+        count_n[s]    <= ~(change_sets[s] ? quarter_held[s / 32][31:16] : quarter_next[s / 32][31:16]);
+      end
+      if (rst_q || op_sets[s] || touch_sets[s]) begin
+        dirty_n[s] <= ~(touch_sets[s] ? quarter_held[s / 32][11:8] : quarter_next[s / 32][11:8]);
+        used_n[s]  <= ~(touch_sets[s] ? quarter_held[s / 32][15:12] : quarter_next[s / 32][15:12]);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1 status read
@@ -796,10 +760,10 @@ module mie_tag_lookup
   logic [31:0] read_row;
   logic [31:0] stored_read;
   logic        stored_from_stage1;
-  logic [31:0] stored_row;
+  logic        stored_from_pending;
 
   always_comb begin
-    read_row = newest(s0_row, early_write, held_row, early_op, op_next);
+    read_row = newest(s0_row, early_op, op_next, early_write, held_row);
     if (rst_q) begin
       read_row[7:0]   = '0;
       read_row[15:12] = '0;
@@ -807,11 +771,14 @@ module mie_tag_lookup
   end
 
   always_ff @(posedge clk) begin
-    stored_read        <= read_row;
-    stored_from_stage1 <= early_stage1;
+    stored_read         <= read_row;
+    stored_from_stage1  <= early_stage1;
+    stored_from_pending <= early_pending;
   end
 
-  assign stored_row      = stored_from_stage1 ? held_row : stored_read;
+  assign stored_row      = stored_from_stage1  ? held_row
+                         : stored_from_pending ? op_next
+                         :                       stored_read;
   assign stored_valid    = stored_row[3:0];
   assign stored_reserved = stored_row[7:4];
   assign stored_dirty    = stored_row[11:8];
@@ -824,26 +791,32 @@ module mie_tag_lookup
 
   // The ways of a walk slot are read from the front end's slot register a
   // cycle before it enters stage 0, as they stand after edge 0. In stage 0
-  // only the rows that edge 1 writes are applied, so the tag write enable
-  // depends on no set read in its own cycle. The slot ahead can still pin
-  // or evict the way at edge 1, and that change is seen.
-  logic [7:0] slot_read;
-  logic       slot_from_stage1;
-  logic [7:0] slot_idle;
-  logic [3:0] stage1_idle;
-  logic [3:0] stage1_dirty;
-  logic [7:0] check_idle;
-  logic [3:0] check_ways;
-  logic [3:0] check_dirty;
+  // only the changes of edge 1 are applied, so the tag write enable depends
+  // on no set read in its own cycle. The slot ahead can still pin or evict
+  // the way at edge 1, and that change is seen, and so is the operation in
+  // its read cycle, from its own fields.
+  logic [11:0] slot_read;
+  logic        slot_from_stage1;
+  logic        slot_from_pending;
+  logic [11:0] slot_idle;
+  logic [3:0]  stage1_idle;
+  logic [3:0]  stage1_dirty;
+  logic [7:0]  pending_idle;
+  logic [7:0]  check_idle;
+  logic [3:0]  check_ways;
+  logic [3:0]  check_dirty;
 
   always_ff @(posedge clk) begin
-    slot_read        <= slot_early_op    ? idle_of(op_next)
-                      : slot_early_write ? idle_of(held_row)
-                      :                    slot_row;
-    slot_from_stage1 <= s1.set == slot_set;
+    slot_read         <= slot_early_write ? idle_of(held_row)
+                       : slot_early_op    ? idle_of(op_next)
+                       :                    slot_row;
+    slot_from_stage1  <= s1.set == slot_set;
+    slot_from_pending <= pending_valid && (pending_set == slot_set);
   end
 
-  assign slot_idle = slot_from_stage1 ? idle_of(held_row) : slot_read;
+  assign slot_idle = slot_from_stage1  ? idle_of(held_row)
+                   : slot_from_pending ? idle_of(op_next)
+                   :                     slot_read;
 
   // Idle ways of the stage 1 set after its change at edge 1, formed from
   // the hit of each way and the slot's own fields rather than from the new
@@ -901,9 +874,32 @@ module mie_tag_lookup
     end
   end
 
-  assign check_idle = early_stage1 ? {stage1_dirty, stage1_idle}
-                    : early_op     ? idle_of(op_next)
-                    :                slot_idle;
+  // Slot ways after the operation in its read cycle. A count step down
+  // leaves a way idle when its count was one.
+  always_comb begin
+    pending_idle = slot_idle[7:0];
+    for (int w = 0; w < 4; w++) begin
+      if (pending_way == 2'(w)) begin
+        case (pending_kind)
+          WAY_FILL_CLEAN, WAY_FILL_DIRTY: begin
+            pending_idle[w]     = pending_count == 4'd0;
+            pending_idle[4 + w] = pending_kind == WAY_FILL_DIRTY;
+          end
+          WAY_FREE: begin
+            pending_idle[w]     = 1'b0;
+            pending_idle[4 + w] = 1'b0;
+          end
+          default: begin
+            pending_idle[w] = slot_idle[8 + w];
+          end
+        endcase
+      end
+    end
+  end
+
+  assign check_idle = early_stage1  ? {stage1_dirty, stage1_idle}
+                    : early_pending ? pending_idle
+                    :                 slot_idle[7:0];
 
   assign check_ways  = check_idle[3:0];
   assign check_dirty = check_idle[7:4];
