@@ -390,7 +390,9 @@ writes alike. At edge 4 it takes a snapshot of the bank write register. A
 half that is in the write buffer at edge 4 is still in the buffer or in the
 bank write register at edge 5, so the buffer needs no snapshot. At edge 5 it
 takes the buffer and the bank write register, which override the snapshot,
-which overrides the gathered row. At edge 5 the lookup's own half register
+which overrides the gathered row. The entries and the write register that
+will hold each half after edge 4 are matched at edge 4 from their next
+state, so every select of the 512 centre bits comes from a register. At edge 5 the lookup's own half register
 also takes the update that the lookup just ahead makes in the same cycle,
 which the centre register does not see. A half that drains between the bank read at edge 3 and
 edge 5 is therefore still seen, and writes that follow writes to one node,

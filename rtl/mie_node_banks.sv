@@ -130,20 +130,24 @@ module mie_node_banks
   logic [9:0]        buffer_key [BUFFER];
   logic [255:0]      buffer_data [BUFFER];
 
-  // Newest copy of one half from the buffer and the write register
-  function automatic logic [256:0] newest(input logic [9:0] key,
-                                          input logic [BUFFER-1:0] valid,
-                                          input logic [9:0] keys [BUFFER],
+  // Buffer and write register as they stand after the coming edge
+  logic [BUFFER-1:0] valid_next;
+  logic [9:0]        key_next [BUFFER];
+  logic              forward_next;
+  logic [9:0]        write_key_next;
+
+  // Newest copy of one half from the buffer and the write register, under
+  // matches registered a cycle ahead
+  function automatic logic [256:0] newest(input logic [BUFFER-1:0] selects,
                                           input logic [255:0] data [BUFFER],
                                           input logic held,
-                                          input logic [9:0] held_key,
                                           input logic [255:0] held_data);
     newest = '0;
-    if (held && (held_key == key)) begin
+    if (held) begin
       newest = {1'b1, held_data};
     end
     for (int e = 0; e < BUFFER; e++) begin
-      if (valid[e] && (keys[e] == key)) begin
+      if (selects[e]) begin
         newest = {1'b1, data[e]};
       end
     end
@@ -186,6 +190,27 @@ module mie_node_banks
     early_data <= write_data;
   end
 
+  // The buffer entries and the write register that hold each half at edge
+  // 5 are matched at edge 4 from their next state, so that the selects of
+  // the 512 centre bits come from registers.
+  logic [BUFFER-1:0] entry_match [2];
+  logic [1:0]        write_match;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      entry_match[0] <= '0;
+      entry_match[1] <= '0;
+      write_match    <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        for (int e = 0; e < BUFFER; e++) begin
+          entry_match[h][e] <= valid_next[e] && (key_next[e] == {s3.set, s3.way, 1'(h)});
+        end
+        write_match[h] <= forward_next && (write_key_next == {s3.set, s3.way, 1'(h)});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     s4 <= s3;
     if (rst_q) begin
@@ -208,8 +233,7 @@ module mie_node_banks
   // read, so the registered match alone selects it.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      found[h] = newest({s4.set, s4.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
-                        write_valid && write_forward, write_key, write_data);
+      found[h] = newest(entry_match[h], buffer_data, write_match[h], write_data);
       if (ahead_half[h]) begin
         centre_next[h] = updated;
       end else if (found[h][256]) begin
@@ -422,23 +446,32 @@ module mie_node_banks
                          && (!predicted || (walk_write_bank != predicted_bank));
   assign walk_write_ready = take_walk;
 
+  // An entry that is loaded at the edge stays valid even when it drains.
+  logic [BUFFER-1:0] entry_load;
+
+  always_comb begin
+    for (int e = 0; e < BUFFER; e++) begin
+      entry_load[e] = (coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)));
+      valid_next[e] = entry_load[e] || (buffer_valid[e] && !(drain && (drain_index == 2'(e))));
+      key_next[e]   = entry_load[e] ? key : buffer_key[e];
+    end
+  end
+
+  // The write register forwards a drained half or a bypass.
+  assign forward_next   = drain || bypass;
+  assign write_key_next = drain ? buffer_key[drain_index] : key;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       buffer_valid <= '0;
     end else begin
-      for (int e = 0; e < BUFFER; e++) begin
-        if ((coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)))) begin
-          buffer_valid[e] <= 1'b1;
-        end else if (drain && (drain_index == 2'(e))) begin
-          buffer_valid[e] <= 1'b0;
-        end
-      end
+      buffer_valid <= valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < BUFFER; e++) begin
-      if ((coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)))) begin
+      if (entry_load[e]) begin
         buffer_key[e]  <= key;
         buffer_data[e] <= updated;
       end
