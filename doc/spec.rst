@@ -166,7 +166,8 @@ select is decoded before edge 0 from the set that the front end loads into
 stage 0, and stage 1's write select is that flop delayed by a cycle. The
 operation's select is decoded from the walk's way operation register at
 the edge that registers the operation, and its write select is that flop
-delayed by a cycle. The table lists the reads.
+delayed by a cycle. The slot ways' select is decoded from the walk's
+offered slot at the grant that loads the front end's slot register. The table lists the reads.
 
 .. table:: Status reads
 
@@ -180,8 +181,9 @@ delayed by a cycle. The table lists the reads.
                    the walk's way operation          which the       in its write cycle
                    register                          operation
                                                      takes effect
-   Slot ways       Set in the front end's slot       Edge 0          Evict check in stage 0
-                   register
+   Slot ways       One flop per set, loaded with     Edge 0          Evict check in stage 0
+                   the front end's slot register
+                   at its grant
    ==============  ================================  ==============  ============================
 
 The slot ways are the idle bits (valid with a zero count), the dirty bits

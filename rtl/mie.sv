@@ -315,6 +315,8 @@ module mie
     .s0_next_set        (s0_next_set),
     .s0_window          (s0_window),
     .slot_set           (slot_set),
+    .slot_take          (slot_take),
+    .slot_op_set        (slot_op.set),
     .s1                 (s1),
     .s2                 (s2),
     .table_match        (table_match),

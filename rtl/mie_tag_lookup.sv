@@ -14,6 +14,8 @@ module mie_tag_lookup
   input  logic [6:0]   s0_next_set,
   input  logic [3:0]   s0_window,
   input  logic [6:0]   slot_set,
+  input  logic         slot_take,
+  input  logic [6:0]   slot_op_set,
   output stage_t       s1,
   output stage_t       s2,
 
@@ -275,6 +277,13 @@ module mie_tag_lookup
   logic [127:0] slot_sets;
   logic [11:0]  slot_row;
 
+  // Decoded copy of the front end's slot register, loaded at its grant
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      slot_sets <= 128'd1 << slot_op_set;
+    end
+  end
+
   for (genvar s = 0; s < 128; s++) begin : idle_rows_of_sets
     for (genvar w = 0; w < 4; w++) begin : idle_ways
       assign idle_rows[s][w]     = !valid_n[s][w] && (&count_n[s][4*w +: 4]);
@@ -285,8 +294,6 @@ module mie_tag_lookup
       assign idle_columns[b][s] = idle_rows[s][b];
     end
   end
-
-  assign slot_sets = 128'd1 << slot_set;
 
   always_comb begin
     for (int b = 0; b < 12; b++) begin
