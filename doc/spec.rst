@@ -142,9 +142,10 @@ the end of the cycle, one edge after it took effect. The new row of stage 1
 is held in a row register at edge 2 and written to the flops of its set at
 edge 3. A held row and an operation in its write cycle can select one set
 at the same edge only when stage 1 folded that operation into its row, so
-the held row then holds it and is written in its place. The held row and
-the operation's read row are copied four times, and each copy gives the
-write data of 32 sets.
+the held row then holds it and is written in its place. The operation's
+read row is copied four times, and each copy forms the operation's new row
+for 32 sets. The held row is the write data of every set itself, because
+only the write multiplexer lies between it and the flops.
 
 The status is read through three trees, each of which ends in a register.
 A read takes the held row of stage 1, else the new row of the operation in
@@ -162,8 +163,9 @@ The evict check of stage 0 (section 3.4) applies the operation in its read
 cycle to the slot ways in the same way as stage 1.
 
 Every read takes its select from a flop of each set. The stage 0 read's
-select is decoded before edge 0 from the set that the front end loads into
-stage 0, and stage 1's write select is that flop delayed by a cycle. The
+select is loaded at edge 0 with the accepted request's set, decoded from
+the port, or else with the slot ways' select, and stage 1's write select is
+that flop delayed by a cycle. The
 operation's select is decoded from the walk's way operation register at
 the edge that registers the operation, and its write select is that flop
 delayed by a cycle. The slot ways' select is decoded from the walk's
@@ -175,8 +177,8 @@ offered slot at the grant that loads the front end's slot register. The table li
    Read            Select                            Registered at   Used by
    ==============  ================================  ==============  ============================
    Stage 0 row     One flop per set, loaded at       Edge 1          Tag compare, status change
-                   edge 0 from the front end's                       and ``set_status`` of stage 1
-                   next stage 0 set
+                   edge 0 from the request's set                     and ``set_status`` of stage 1
+                   or the slot ways' select
    Operation row   One flop per set, loaded from     The edge at     New row of the way operation
                    the walk's way operation          which the       in its write cycle
                    register                          operation
@@ -1308,8 +1310,10 @@ decode and its broadcast over the array took about 300 ps after the set
 arrived. The walk's way operation therefore reaches only the select flops
 in the cycle of its offer (the walk's register, a decode and the broadcast
 to 128 flops), reads its row in the next cycle and writes it in the cycle
-after. Each copy of the write data drives the status flops of 32 sets, a
-quarter of the array.
+after. Each copy of the operation's read forms the write data of 32 sets, a
+quarter of the array. After the input delay of the front end's port, only
+the accept reaches the 128 select flops of the stage 0 read, because the
+request's set is decoded beside them and the slot's set comes decoded.
 
 10.3 Flow margins
 -----------------

@@ -313,6 +313,8 @@ module mie
     .window_base        (window_base),
     .s0                 (s0),
     .s0_next_set        (s0_next_set),
+    .request_accept     (fe_req_valid && fe_req_ready),
+    .request_set        (fe_req_addr[15:9]),
     .s0_window          (s0_window),
     .slot_set           (slot_set),
     .slot_take          (slot_take),

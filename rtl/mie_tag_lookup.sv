@@ -12,6 +12,8 @@ module mie_tag_lookup
 
   input  stage_t       s0,
   input  logic [6:0]   s0_next_set,
+  input  logic         request_accept,
+  input  logic [6:0]   request_set,
   input  logic [3:0]   s0_window,
   input  logic [6:0]   slot_set,
   input  logic         slot_take,
@@ -77,13 +79,24 @@ module mie_tag_lookup
     s0_set <= s0_next_set;
   end
 
+  // Decoded copy of the front end's slot register, loaded at its grant
+  logic [127:0] slot_sets;
+
+  always_ff @(posedge clk) begin
+    if (slot_take) begin
+      slot_sets <= 128'd1 << slot_op_set;
+    end
+  end
+
   // The set is also decoded before the edge, so that each set's read select
   // is a flop of its own and no set number crosses the status array in the
-  // cycle that reads it.
+  // cycle that reads it. A request's set is decoded from the port and a
+  // slot's comes decoded from the slot copy, so that after the port's input
+  // delay only the accept reaches all 128 flops.
   logic [127:0] s0_sets;
 
   always_ff @(posedge clk) begin
-    s0_sets <= 128'd1 << s0_next_set;
+    s0_sets <= request_accept ? (128'd1 << request_set) : slot_sets;
   end
 
   // --------------------------------------------------------------------------
@@ -274,15 +287,7 @@ module mie_tag_lookup
   // count of one, of the walk slot that enters stage 0 at the next edge
   logic [11:0]  idle_rows [128];
   logic [127:0] idle_columns [12];
-  logic [127:0] slot_sets;
   logic [11:0]  slot_row;
-
-  // Decoded copy of the front end's slot register, loaded at its grant
-  always_ff @(posedge clk) begin
-    if (slot_take) begin
-      slot_sets <= 128'd1 << slot_op_set;
-    end
-  end
 
   for (genvar s = 0; s < 128; s++) begin : idle_rows_of_sets
     for (genvar w = 0; w < 4; w++) begin : idle_ways
@@ -722,10 +727,9 @@ module mie_tag_lookup
   // one clock gate per group of fields and no hold multiplexer. Both rows
   // and every select come from registers. A held row and an operation that
   // select one set at the same edge hold the same fields except those that
-  // the held row writes. Each quarter of the sets takes its write data from
-  // its own copy of the held row and of the operation's read, placed among
-  // its sets, and the keep stops synthesis merging the copies.
-  logic [31:0]  quarter_held [4];
+  // the held row writes. Each quarter of the sets forms the operation's
+  // new row from its own copy of the operation's read, placed among its
+  // sets, and the keep stops synthesis merging the copies.
   logic [31:0]  quarter_read [4];
   logic [31:0]  quarter_next [4];
   logic [127:0] change_sets;
@@ -734,7 +738,6 @@ module mie_tag_lookup
   for (genvar q = 0; q < 4; q++) begin : quarters
     (* keep *)
     always_ff @(posedge clk) begin
-      quarter_held[q] <= s1_next;
       quarter_read[q] <= newest(pending_row, op_early_op, op_next, op_early_write, held_row);
     end
 
@@ -747,13 +750,13 @@ module mie_tag_lookup
   always_ff @(posedge clk) begin
     for (int s = 0; s < 128; s++) begin
       if (rst_q || op_sets[s] || change_sets[s]) begin
-        valid_n[s]    <= ~(change_sets[s] ? quarter_held[s / 32][3:0] : quarter_next[s / 32][3:0]);
-        reserved_n[s] <= ~(change_sets[s] ? quarter_held[s / 32][7:4] : quarter_next[s / 32][7:4]);
-        count_n[s]    <= ~(change_sets[s] ? quarter_held[s / 32][31:16] : quarter_next[s / 32][31:16]);
+        valid_n[s]    <= ~(change_sets[s] ? held_row[3:0] : quarter_next[s / 32][3:0]);
+        reserved_n[s] <= ~(change_sets[s] ? held_row[7:4] : quarter_next[s / 32][7:4]);
+        count_n[s]    <= ~(change_sets[s] ? held_row[31:16] : quarter_next[s / 32][31:16]);
       end
       if (rst_q || op_sets[s] || touch_sets[s]) begin
-        dirty_n[s] <= ~(touch_sets[s] ? quarter_held[s / 32][11:8] : quarter_next[s / 32][11:8]);
-        used_n[s]  <= ~(touch_sets[s] ? quarter_held[s / 32][15:12] : quarter_next[s / 32][15:12]);
+        dirty_n[s] <= ~(touch_sets[s] ? held_row[11:8] : quarter_next[s / 32][11:8]);
+        used_n[s]  <= ~(touch_sets[s] ? held_row[15:12] : quarter_next[s / 32][15:12]);
       end
     end
   end
