@@ -137,19 +137,14 @@ module mie_node_banks
   logic [9:0]        write_key_next;
 
   // Newest copy of one half from the buffer and the write register, under
-  // matches registered a cycle ahead
+  // one-hot selects registered a cycle ahead
   function automatic logic [256:0] newest(input logic [BUFFER-1:0] selects,
                                           input logic [255:0] data [BUFFER],
                                           input logic held,
                                           input logic [255:0] held_data);
-    newest = '0;
-    if (held) begin
-      newest = {1'b1, held_data};
-    end
+    newest = {held, {256{held}} & held_data};
     for (int e = 0; e < BUFFER; e++) begin
-      if (selects[e]) begin
-        newest = {1'b1, data[e]};
-      end
+      newest = newest | {selects[e], {256{selects[e]}} & data[e]};
     end
   endfunction
 
@@ -192,11 +187,16 @@ module mie_node_banks
 
   // The buffer entries and the write register that hold each half at edge
   // 5 are matched at edge 4 from their next state, so that the selects of
-  // the 512 centre bits come from registers.
+  // the 512 centre bits come from registers. An entry that takes an update
+  // while it drains leaves its older copy in the write register, so the
+  // newest match alone is kept.
   logic [BUFFER-1:0] entry_match [2];
   logic [1:0]        write_match;
 
   always_ff @(posedge clk) begin
+    logic [BUFFER-1:0] hits;
+    logic              newer;
+
     if (rst_q) begin
       entry_match[0] <= '0;
       entry_match[1] <= '0;
@@ -204,9 +204,14 @@ module mie_node_banks
     end else begin
       for (int h = 0; h < 2; h++) begin
         for (int e = 0; e < BUFFER; e++) begin
-          entry_match[h][e] <= valid_next[e] && (key_next[e] == {s3.set, s3.way, 1'(h)});
+          hits[e] = valid_next[e] && (key_next[e] == {s3.set, s3.way, 1'(h)});
         end
-        write_match[h] <= forward_next && (write_key_next == {s3.set, s3.way, 1'(h)});
+        newer = 1'b0;
+        for (int e = BUFFER - 1; e >= 0; e--) begin
+          entry_match[h][e] <= hits[e] && !newer;
+          newer = newer || hits[e];
+        end
+        write_match[h] <= forward_next && (write_key_next == {s3.set, s3.way, 1'(h)}) && !newer;
       end
     end
   end
