@@ -285,7 +285,6 @@ module mie_node_banks
   logic [255:0] source_next;
   logic [55:0]  counter;
   logic [55:0]  counter_next;
-  logic [55:0]  incremented;
   logic         saturated;
   logic [55:0]  stepped;
 
@@ -355,14 +354,25 @@ module mie_node_banks
   assign half        = s5.line[2];
   assign slot        = s5.line[1:0];
   assign key         = {s5.set, s5.way, half};
-  assign incremented = counter + 56'd1;
   assign saturated   = counter == COUNTER_MAX;
   assign update      = write_lookup && !saturated;
 
-  // The step holds a saturated counter, so that the selects of the updated
-  // half and of the result come from registers and saturation reaches only
-  // the 56 bits of the step.
-  assign stepped = saturated ? counter : incremented;
+  // Counter plus one, held at its maximum. A bit that the carry reaches
+  // flips unless every bit above it is one too, so that no saturation
+  // compare fans out to the 56 bits and the selects of the updated half
+  // and of the result come from registers.
+  function automatic logic [55:0] step(input logic [55:0] value);
+    for (int i = 0; i < 56; i++) begin
+      logic carry;
+      logic upper;
+
+      carry   = &(value | ~((56'd1 << i) - 56'd1));
+      upper   = &(value | ((56'd2 << i) - 56'd1));
+      step[i] = carry ? (!value[i] || upper) : value[i];
+    end
+  endfunction
+
+  assign stepped = step(counter);
 
   // Write the slot through constant selects. Yosys turns a variable-index
   // write into a shift with a negative offset, which Verilator simulates
@@ -381,7 +391,7 @@ module mie_node_banks
   logic [55:0] response_stepped;
 
   assign response_saturated = response_counter == COUNTER_MAX;
-  assign response_stepped   = response_saturated ? response_counter : response_counter + 56'd1;
+  assign response_stepped   = step(response_counter);
 
   assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);
   assign walk_counter   = write_lookup ? stepped : counter;
