@@ -326,11 +326,16 @@ module mie_node_banks
 
   // The front end's result takes its own copy of the counter, so that the
   // step towards the north port and the step of the updated half each
-  // drive half the load. The keep stops synthesis merging the copies.
+  // drive half the load. Both copies carry the keep, because synthesis
+  // merges a register without one into an equal register that has it.
   logic [55:0] response_counter;
 
   always_ff @(posedge clk) begin
-    source  <= source_next;
+    source <= source_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     counter <= counter_next;
   end
 

@@ -715,6 +715,7 @@ module mie_tag_lookup
   // The row of the operation's set is read in its read cycle, with the
   // held row and the operation ahead applied, and registered, so that its
   // new row is formed from registers in the write cycle.
+  (* keep *)
   always_ff @(posedge clk) begin
     op_read <= newest(pending_row, op_early_op, op_next, op_early_write, held_row);
   end
@@ -729,19 +730,22 @@ module mie_tag_lookup
   // select one set at the same edge hold the same fields except those that
   // the held row writes. Each quarter of the sets forms the operation's
   // new row from its own copy of the operation's read, placed among its
-  // sets, and the keep stops synthesis merging the copies.
-  logic [31:0]  quarter_read [4];
+  // sets. The copies and the operation's own read register all carry the
+  // keep, because synthesis merges a register without one into an equal
+  // register that has it.
   logic [31:0]  quarter_next [4];
   logic [127:0] change_sets;
   logic [127:0] touch_sets;
 
   for (genvar q = 0; q < 4; q++) begin : quarters
+    logic [31:0] op_copy;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      quarter_read[q] <= newest(pending_row, op_early_op, op_next, op_early_write, held_row);
+      op_copy <= newest(pending_row, op_early_op, op_next, op_early_write, held_row);
     end
 
-    assign quarter_next[q] = op_written(quarter_read[q], op_kind, op_way, op_count_new, rst_q);
+    assign quarter_next[q] = op_written(op_copy, op_kind, op_way, op_count_new, rst_q);
   end
 
   assign change_sets = write_change ? write_sets : 128'd0;
