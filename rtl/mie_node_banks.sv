@@ -362,19 +362,11 @@ module mie_node_banks
   assign saturated   = counter == COUNTER_MAX;
   assign update      = write_lookup && !saturated;
 
-  // Counter plus one, held at its maximum. A bit that the carry reaches
-  // flips unless every bit above it is one too, so that no saturation
-  // compare fans out to the 56 bits and the selects of the updated half
-  // and of the result come from registers.
+  // Counter plus one, held at its maximum, so that the selects of the
+  // updated half and of the result come from registers and saturation
+  // reaches only the 56 bits of the step.
   function automatic logic [55:0] step(input logic [55:0] value);
-    for (int i = 0; i < 56; i++) begin
-      logic carry;
-      logic upper;
-
-      carry   = &(value | ~((56'd1 << i) - 56'd1));
-      upper   = &(value | ((56'd2 << i) - 56'd1));
-      step[i] = carry ? (!value[i] || upper) : value[i];
-    end
+    step = (value == COUNTER_MAX) ? value : value + 56'd1;
   endfunction
 
   assign stepped = step(counter);
