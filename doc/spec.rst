@@ -359,7 +359,8 @@ each edge.
           held status row is written to the flops of its set
    4      Each half of the row gathers its 256-bit half of the node, a
           snapshot of the bank write register is taken, and the half, the
-          counter slot and the match with the write lookup one ahead are
+          counter slot, the match with the write lookup one ahead and the
+          buffer entry or write register that will hold each half are
           registered for edge 5
    5      Centre register takes the newest copy of each half, and the
           lookup's own half and counter registers take the newest copy of
@@ -396,7 +397,10 @@ bank write register at edge 5, so the buffer needs no snapshot. At edge 5 it
 takes the buffer and the bank write register, which override the snapshot,
 which overrides the gathered row. The entries and the write register that
 will hold each half after edge 4 are matched at edge 4 from their next
-state, so every select of the 512 centre bits comes from a register. At edge 5 the lookup's own half register
+state, so every select of the 512 centre bits comes from a register. The
+lookup's own half and its counter slot take exactly one source (the update
+ahead, a buffer entry, the write register, the snapshot or the gather),
+under one-hot selects registered at edge 4 from the same next state. At edge 5 the lookup's own half register
 also takes the update that the lookup just ahead makes in the same cycle,
 which the centre register does not see. A half that drains between the bank read at edge 3 and
 edge 5 is therefore still seen, and writes that follow writes to one node,

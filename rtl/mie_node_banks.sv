@@ -178,11 +178,17 @@ module mie_node_banks
   // the read, and is gone from the register by edge 5. A half in the buffer
   // at edge 4 is still in the buffer or in the write register at edge 5, so
   // the snapshot takes the write register alone.
-  always_ff @(posedge clk) begin
+  logic [1:0] early_next;
+
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
-      early_valid[h] <= write_valid && write_forward && (write_key == {s3.set, s3.way, 1'(h)});
+      early_next[h] = write_valid && write_forward && (write_key == {s3.set, s3.way, 1'(h)});
     end
-    early_data <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    early_valid <= early_next;
+    early_data  <= write_data;
   end
 
   // The buffer entries and the write register that hold each half at edge
@@ -192,28 +198,32 @@ module mie_node_banks
   // newest match alone is kept.
   logic [BUFFER-1:0] entry_match [2];
   logic [1:0]        write_match;
+  logic [BUFFER-1:0] entry_next [2];
+  logic [1:0]        write_next;
+  logic [1:0]        found_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic [BUFFER-1:0] hits;
     logic              newer;
 
-    if (rst_q) begin
-      entry_match[0] <= '0;
-      entry_match[1] <= '0;
-      write_match    <= '0;
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        for (int e = 0; e < BUFFER; e++) begin
-          hits[e] = valid_next[e] && (key_next[e] == {s3.set, s3.way, 1'(h)});
-        end
-        newer = 1'b0;
-        for (int e = BUFFER - 1; e >= 0; e--) begin
-          entry_match[h][e] <= hits[e] && !newer;
-          newer = newer || hits[e];
-        end
-        write_match[h] <= forward_next && (write_key_next == {s3.set, s3.way, 1'(h)}) && !newer;
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < BUFFER; e++) begin
+        hits[e] = valid_next[e] && (key_next[e] == {s3.set, s3.way, 1'(h)});
       end
+      newer = rst_q;
+      for (int e = BUFFER - 1; e >= 0; e--) begin
+        entry_next[h][e] = hits[e] && !newer;
+        newer            = newer || hits[e];
+      end
+      write_next[h] = forward_next && (write_key_next == {s3.set, s3.way, 1'(h)}) && !newer;
+      found_next[h] = (|entry_next[h]) || write_next[h];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_match[0] <= entry_next[0];
+    entry_match[1] <= entry_next[1];
+    write_match    <= write_next;
   end
 
   always_ff @(posedge clk) begin
@@ -275,12 +285,10 @@ module mie_node_banks
   logic         update;
   logic [9:0]   key;
   logic         match_ahead;
-  logic [1:0]   half_select;
   logic [3:0]   slot_select;
   logic         write_lookup;
   logic         half;
   logic [1:0]   slot;
-  logic [255:0] centre_half;
   logic [255:0] source;
   logic [255:0] source_next;
   logic [55:0]  counter;
@@ -291,33 +299,57 @@ module mie_node_banks
   // The selects and the key match with the write lookup one ahead are taken
   // from stages 3 and 4 at edge 4, to keep the decode of the stage 4 fields
   // off the counter path.
+  logic match_next;
+
+  assign match_next = !rst_q && updates(s4) && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, s3.line[2]});
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      match_ahead <= 1'b0;
-      ahead_half  <= '0;
+      ahead_half <= '0;
     end else begin
-      match_ahead <= updates(s4) && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, s3.line[2]});
       for (int h = 0; h < 2; h++) begin
         ahead_half[h] <= updates(s4) && (s3.kind == KIND_WALK) && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, 1'(h)});
       end
     end
+    match_ahead <= match_next;
+  end
+
+  // The lookup's own half takes exactly one source: the update ahead, a
+  // buffer entry, the write register, the snapshot or its gather. The
+  // selects are registered at edge 4 from the same next state as the
+  // centre's, so that the half and the counter take one and-or.
+  logic [BUFFER-1:0] own_entry;
+  logic              own_write;
+  logic              own_early;
+  logic [1:0]        own_gather;
+
+  always_ff @(posedge clk) begin
+    logic own;
+
+    own       = s3.line[2];
+    own_entry <= match_next ? '0 : entry_next[own];
+    own_write <= !match_next && write_next[own];
+    own_early <= !match_next && !found_next[own] && early_next[own];
+    for (int h = 0; h < 2; h++) begin
+      own_gather[h] <= !match_next && !found_next[h] && !early_next[h] && (own == 1'(h));
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      half_select[h] <= s3.line[2] == 1'(h);
-    end
     for (int s = 0; s < 4; s++) begin
       slot_select[s] <= s3.line[1:0] == 2'(s);
     end
   end
 
   always_comb begin
-    centre_half = '0;
-    for (int h = 0; h < 2; h++) begin
-      centre_half = centre_half | ({256{half_select[h]}} & centre_next[h]);
+    source_next = ({256{match_ahead}} & updated)
+                | ({256{own_write}} & write_data)
+                | ({256{own_early}} & early_data)
+                | ({256{own_gather[0]}} & gather[0])
+                | ({256{own_gather[1]}} & gather[1]);
+    for (int e = 0; e < BUFFER; e++) begin
+      source_next = source_next | ({256{own_entry[e]}} & buffer_data[e]);
     end
-    source_next  = match_ahead ? updated : centre_half;
     counter_next = '0;
     for (int s = 0; s < 4; s++) begin
       counter_next = counter_next | ({56{slot_select[s]}} & source_next[56*s +: 56]);
