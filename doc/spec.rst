@@ -414,9 +414,7 @@ A write to a saturated counter steps it to its own value, so the updated
 half is then the half that the lookup ahead read. Both selects of that
 update are therefore the match registered at edge 4, and the saturation
 compare reaches only the 56 bits of the step, not the 512 bits of the
-centre register. The result for the front end is stepped from a copy of
-the counter register of its own, so that the path to the north port and
-the updated half each start from a register with half the load.
+centre register.
 
 4.3 Bank writes
 ---------------

@@ -356,24 +356,9 @@ module mie_node_banks
     end
   end
 
-  // The front end's result takes its own copy of the counter, so that the
-  // step towards the north port and the step of the updated half each
-  // drive half the load. Both copies carry the keep, because synthesis
-  // merges a register without one into an equal register that has it.
-  logic [55:0] response_counter;
-
   always_ff @(posedge clk) begin
-    source <= source_next;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
+    source  <= source_next;
     counter <= counter_next;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    response_counter <= counter_next;
   end
 
   always_ff @(posedge clk) begin
@@ -415,19 +400,12 @@ module mie_node_banks
     end
   end
 
-  // Result of the front end
-  logic        response_saturated;
-  logic [55:0] response_stepped;
-
-  assign response_saturated = response_counter == COUNTER_MAX;
-  assign response_stepped   = step(response_counter);
-
   assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);
   assign walk_counter   = write_lookup ? stepped : counter;
   assign result_id      = s5.id;
-  assign result_counter = s5.respond ? 56'd0 : (write_lookup ? response_stepped : response_counter);
+  assign result_counter = s5.respond ? 56'd0 : (write_lookup ? stepped : counter);
   assign result_status  = s5.respond ? s5.status
-                        : (s5.write && response_saturated) ? STATUS_SATURATED : STATUS_VERIFIED;
+                        : (s5.write && saturated) ? STATUS_SATURATED : STATUS_VERIFIED;
 
   // --------------------------------------------------------------------------
   // Buffer drain and write register load
