@@ -376,17 +376,30 @@ module mie_node_banks
   assign half        = s5.line[2];
   assign slot        = s5.line[1:0];
   assign key         = {s5.set, s5.way, half};
-  assign saturated   = counter == COUNTER_MAX;
   assign update      = write_lookup && !saturated;
 
   // Counter plus one, held at its maximum, so that the selects of the
-  // updated half and of the result come from registers and saturation
-  // reaches only the 56 bits of the step.
-  function automatic logic [55:0] step(input logic [55:0] value);
-    step = (value == COUNTER_MAX) ? value : value + 56'd1;
-  endfunction
+  // updated half and of the result come from registers. The carry into
+  // each byte is formed from flags of whole bytes, kept as nets of their
+  // own, because ABC otherwise spends the path's slack on one chain of AND
+  // gates over all 56 bits.
+  (* keep *) logic [6:0] byte_ones;
+  (* keep *) logic [6:0] byte_carry;
 
-  assign stepped = step(counter);
+  for (genvar k = 0; k < 7; k++) begin : bytes
+    assign byte_ones[k] = &counter[8*k +: 8];
+
+    if (k == 0) begin : first
+      assign byte_carry[k] = 1'b1;
+    end else begin : later
+      assign byte_carry[k] = &byte_ones[k-1:0];
+    end
+
+    assign stepped[8*k +: 8] = (byte_carry[k] && !saturated) ? counter[8*k +: 8] + 8'd1
+                                                             : counter[8*k +: 8];
+  end
+
+  assign saturated = &byte_ones;
 
   // Write the slot through constant selects. Yosys turns a variable-index
   // write into a shift with a negative offset, which Verilator simulates
