@@ -1319,6 +1319,72 @@ quarter of the array. After the input delay of the front end's port, only
 the accept reaches the 128 select flops of the stage 0 read, because the
 request's set is decoded beside them and the slot's set comes decoded.
 
+The node banks take every select of the centre register, and of the
+lookup's own half and counter, from registers at edge 4 (section 4.2). A
+saturated counter steps to its own value, so saturation no longer selects
+512 bits. The carry of the step is formed from whole-byte flags kept as
+nets of their own, because ABC spends the slack of a path on area, and on
+commit a4dfdb6 it built the carry as one chain of AND gates over 56 bits.
+
+Placement is judged in a trial of its own. The changes were checked at
+synthesis, with ``make synth`` and OpenSTA on its netlist (slow corner, no
+wires, functional mode). Synthesis slack does not rank these paths, because
+trial T13 read +531.8 ps at synthesis and -231.4 ps placed for the
+operation read, so the table also gives the cells on each path. It compares
+the leading families of trial T13 on the RTL of commit 1aeb9aa with the
+same reads on commit bddfa7d.
+
+.. table:: Synthesis slack of the trial T13 families
+
+   ========================================  ===============  =================================  ===============
+   Family in trial T13 (1aeb9aa)             Slack, cells     Path on bddfa7d                    Slack, cells
+   ========================================  ===============  =================================  ===============
+   walk.way_op_set to op_read                +531.8 ps, 16    Operation selects to op_read       +653.6 ps, 11
+   s0_set to stored_read                     +556.7 ps, 14    Stage 0 selects to stored_read     +688.2 ps, 11
+   Slot register to slot_read                +588.8 ps, 15    Slot selects to slot_read          +706.6 ps, 10
+   held_row to count_n                       +674.9 ps, 13    held_row to count_n                +907.2 ps, 4
+                                                              Operation copy to count_n          +742.5 ps, 9
+   counter to node_data                      +583.2 ps, 15    counter to node_data               +574.1 ps, 17
+   buffer_valid and s4 to node_data          +593.5 ps, 15    No path (matches of edge 4)
+   counter to fe_rsp_counter                 +522.6 ps, 17    counter to fe_rsp_counter          +490.3 ps, 19
+   ========================================  ===============  =================================  ===============
+
+The walk's way operation now ends at the 128 operation selects (+780.9 ps
+at the worst select), and the front end's port at the 128 stage 0 selects
+(+297.3 ps after the 470 ps input delay). The tag compare into the held
+row reads +370.1 ps against +390.5 ps, and the node banks' worst endpoint,
+the counter slot from the bank write register, +120.9 ps against +173.5
+ps. That path starts with an inverter of fanout 19 from the register that
+also drives the 16 data macros, which placement buffers.
+
+The table gives the cells and area of the two units at synthesis on both
+commits.
+
+.. table:: Tag lookup and node banks at synthesis
+
+   ================================  =================  =================
+   Instance                          1aeb9aa            bddfa7d
+   ================================  =================  =================
+   tag_lookup                        29,017, 5,778.2    31,324, 6,105.6
+                                     um2                um2
+   node_banks (16 macros included)   21,364, 26,969.8   19,338, 26,778.0
+                                     um2                um2
+   Whole block                       186,665, 24,812.5  187,024, 24,923.3
+                                     um2                um2
+   ================================  =================  =================
+
+The tag lookup grows by 5.7% in area: 384 select flops (operation, stage 0
+and slot), the four copies of the operation's read with their new rows,
+and the count-of-one bits of the slot ways. The node banks lose 2,000 cells
+of key compares and priority multiplexers.
+
+On commit bddfa7d every run of the testbench passes and prints the same
+log as on commit df6f3d6, whose RTL is that of 1aeb9aa (984 lookups per
+kcycle, a hit latency of 7 cycles and 127 nodes per kcycle), so no change
+is seen at the ports in those runs. Coverage reads 99.3% of lines and 98.9%
+of branches, and the four-state check passes. No placement trial and no
+mutant draw has run on these changes.
+
 10.3 Flow margins
 -----------------
 

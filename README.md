@@ -116,9 +116,12 @@ Open, each listed in signoff/pending: the main mutant draw (22 of 30
 against 26); the placed timing of the walk
 pipeline (-231.4 ps, trial T13), whose leading paths cross the tag
 lookup's 128 sets in one cycle, fan a write-stage decision out to the 16
-walks or gather a node across the centre, and which needs a write stage
-that applies its decision a cycle later and status reads over two cycles,
-both plan changes; the node rate (127 per kcycle against 250, with the
+walks or gather a node across the centre, and which still needs a write
+stage that applies its decision a cycle later (the tag lookup's status
+reads and way operations and the node banks' centre selects were
+restructured after T13 and wait for a placement trial, design
+specification, sections 3.1, 4.2 and 10.2); the node rate (127 per kcycle
+against 250, with the
 review's fixes W8 to W11 and the descent mask of C1 not built; the
 fill-beat fix W11 lowered the rate in two trials); the streaming miss
 rate (review finding S1); signed-off setup, hold, slew
