@@ -65,7 +65,7 @@ module mie_tag_lookup
   end
 
   // --------------------------------------------------------------------------
-  // Stage 0 set copy
+  // Stage 0 and slot selects
   // --------------------------------------------------------------------------
 
   // The front end loads this copy at the same edge and from the same value
