@@ -123,50 +123,80 @@ valid, reserved and count, one for dirty and recently-used) and
 no hold mux.
 
 The walk changes the status in two ways. A way operation (kind, set and
-way) is registered, its set also as one select per set, and applied to the
-flops at the next edge. At most one is issued in each cycle. A walk slot
-that pins, evicts or bumps a node (section 5.2) instead changes the status
-of its own set at edge 2, in the same row as the recently-used and dirty
-bits of a lookup, and the way operation of that edge is folded into that
-row. Lookups and walk slots see every change from the edge at which it is
-made, as if the flops held it from then on.
+way) is registered in the tag lookup, its set also as one select per set,
+and takes effect at the next edge, from which every lookup and walk slot
+sees it. At most one is issued in each cycle. A walk slot that pins, evicts
+or bumps a node (section 5.2) instead changes the status of its own set at
+edge 2, in the same row as the recently-used and dirty bits of a lookup,
+and the way operation that takes effect at that edge is folded into that
+row. Lookups and walk slots see every change from the edge at which it
+takes effect, as if the flops held it from then on.
 
 No cycle both reads a row through a 128-way tree and writes a row to the
-flops, and every written row and write select comes from a register. The
-new row of stage 1 is held in a row register at edge 2 and written to the
-flops of its set at edge 3. It is not written when the way operation
-applied at edge 3 is in the same set, because that operation's row already
-holds it and is newer. The status is read through three trees, each of
-which ends in a register. A read takes the row of the way operation made at
-the coming edge, else the held row of stage 1, else the flops. When stage 1
-is in the same set, its new row replaces the read a cycle later, from the
-held row, so that no read waits for the tag compare. The set compare alone
-selects it, because the row of stage 1 is the newest row of its set whether
-or not stage 1 changes it. The table lists the reads.
+flops, no read decodes a set number, and every written row and write select
+comes from a register. A way operation spends two cycles in the tag lookup.
+In its read cycle, which ends at the edge at which it takes effect, its row
+is read under its registered selects and registered. In its write cycle its
+new row is formed from that register and written to the flops of its set at
+the end of the cycle, one edge after it took effect. The new row of stage 1
+is held in a row register at edge 2 and written to the flops of its set at
+edge 3. A held row and an operation in its write cycle can select one set
+at the same edge only when stage 1 folded that operation into its row, so
+the held row then holds it and is written in its place. The operation's
+read row is copied four times, and each copy forms the operation's new row
+for 32 sets. The held row is the write data of every set itself, because
+only the write multiplexer lies between it and the flops.
+
+The status is read through three trees, each of which ends in a register.
+A read takes the held row of stage 1, else the new row of the operation in
+its write cycle, else the flops. Two changes that take effect at the edge
+that ends the read are not known yet: the row of stage 1 and the operation
+in its read cycle. When either is in the same set, the read records it, and
+a cycle later stage 1's held row, or else the operation's new row in its
+write cycle, replaces what was read. Stage 1's row wins, because it is the
+newest row of its set whether or not stage 1 changes it, and it holds the
+operation. Stage 1 folds the operation in its read cycle from the
+operation's own fields, taking a count step down from its own row's count,
+which is the row that the operation reads. The operation's own read takes
+neither change, because stage 1 folds the operation and so comes after it.
+The evict check of stage 0 (section 3.4) applies the operation in its read
+cycle to the slot ways in the same way as stage 1.
+
+Every read takes its select from a flop of each set. The stage 0 read's
+select is loaded at edge 0 with the accepted request's set, decoded from
+the port, or else with the slot ways' select, and stage 1's write select is
+that flop delayed by a cycle. The
+operation's select is decoded from the walk's way operation register at
+the edge that registers the operation, and its write select is that flop
+delayed by a cycle. The slot ways' select is decoded from the walk's
+offered slot at the grant that loads the front end's slot register. The table lists the reads.
 
 .. table:: Status reads
 
    ==============  ================================  ==============  ============================
-   Read            Set                               Registered at   Used by
+   Read            Select                            Registered at   Used by
    ==============  ================================  ==============  ============================
-   Stage 0 row     Copy of the stage 0 set in the    Edge 1          Tag compare, status change
-                   tag lookup                                        and ``set_status`` of stage 1
-   Operation row   Set of the walk's way operation   The edge that   New row of the way operation
-                   register                          registers the
-                                                     operation
-   Slot ways       Set in the front end's slot       Edge 0          Evict check in stage 0
-                   register
+   Stage 0 row     One flop per set, loaded at       Edge 1          Tag compare, status change
+                   edge 0 from the request's set                     and ``set_status`` of stage 1
+                   or the slot ways' select
+   Operation row   One flop per set, loaded from     The edge at     New row of the way operation
+                   the walk's way operation          which the       in its write cycle
+                   register                          operation
+                                                     takes effect
+   Slot ways       One flop per set, loaded with     Edge 0          Evict check in stage 0
+                   the front end's slot register
+                   at its grant
    ==============  ================================  ==============  ============================
 
-The operation row is read in the cycle in which the walk's way operation
-register holds the operation, and registered at the edge that registers
-the operation. The slot ways are the idle bits (valid with a zero count) and
-the dirty bits of the four ways, read in the cycle before a walk slot
-enters stage 0. The status flops hold each bit inverted, because the kit's
-flops have only an inverted output. The pipeline model (Walk and Pipeline
-Models) keeps the status as one table written at edge 2, and the held row
-with the reads that take it is an implementation of that table, so the
-model has no state for it.
+The slot ways are the idle bits (valid with a zero count), the dirty bits
+and the bits of a valid way with a count of one, for the four ways, read
+in the cycle before a walk slot enters stage 0. The bits of a count of one
+give the evict check the effect of a count step down in its own cycle. The
+status flops hold each bit inverted, because the kit's flops have only an
+inverted output. The pipeline model (Walk and Pipeline Models) keeps the
+status as one table written at edge 2, and the held row, the operation's
+write cycle and the reads that take them are an implementation of that
+table, so the model has no state for them.
 
 3.2 Inclusion
 -------------
@@ -329,7 +359,8 @@ each edge.
           held status row is written to the flops of its set
    4      Each half of the row gathers its 256-bit half of the node, a
           snapshot of the bank write register is taken, and the half, the
-          counter slot and the match with the write lookup one ahead are
+          counter slot, the match with the write lookup one ahead and the
+          buffer entry or write register that will hold each half are
           registered for edge 5
    5      Centre register takes the newest copy of each half, and the
           lookup's own half and counter registers take the newest copy of
@@ -364,7 +395,12 @@ writes alike. At edge 4 it takes a snapshot of the bank write register. A
 half that is in the write buffer at edge 4 is still in the buffer or in the
 bank write register at edge 5, so the buffer needs no snapshot. At edge 5 it
 takes the buffer and the bank write register, which override the snapshot,
-which overrides the gathered row. At edge 5 the lookup's own half register
+which overrides the gathered row. The entries and the write register that
+will hold each half after edge 4 are matched at edge 4 from their next
+state, so every select of the 512 centre bits comes from a register. The
+lookup's own half and its counter slot take exactly one source (the update
+ahead, a buffer entry, the write register, the snapshot or the gather),
+under one-hot selects registered at edge 4 from the same next state. At edge 5 the lookup's own half register
 also takes the update that the lookup just ahead makes in the same cycle,
 which the centre register does not see. A half that drains between the bank read at edge 3 and
 edge 5 is therefore still seen, and writes that follow writes to one node,
@@ -373,6 +409,12 @@ in any line, see each other.
 For a walk slot the centre register also takes that update for the half
 that it changes, so that an evict slot reads out, and a find slot reads, the
 same data that a lookup would see.
+
+A write to a saturated counter steps it to its own value, so the updated
+half is then the half that the lookup ahead read. Both selects of that
+update are therefore the match registered at edge 4, and the saturation
+compare reaches only the 56 bits of the step, not the 512 bits of the
+centre register.
 
 4.3 Bank writes
 ---------------
@@ -1286,11 +1328,84 @@ gathers from every set, carries long wires. Placement of commit 9abd5b2 in
 the frozen outline (trial T7) added 400 ps and more to such paths, so every
 tag lookup path must leave 300 ps of the flop-to-flop budget in the
 synthesised netlist. Each read tree therefore ends in a register, and
-every status write comes from registers (section 3.1). A read is a decode
-of a registered set number (two gate levels and its fan-out buffers), an
-and-or of 128 rows (five gate levels) and the multiplexer of the newer
-rows (two gate levels), fourteen cells from register to register in the
-synthesised netlist of commit a95c7e5.
+every status write comes from registers (section 3.1). A read is an and-or
+of 128 rows under select flops that stand with their sets (five gate
+levels) and the multiplexer of the newer rows (two gate levels). No read
+decodes a set number in its own cycle, because on the placed trial T13 the
+decode and its broadcast over the array took about 300 ps after the set
+arrived. The walk's way operation therefore reaches only the select flops
+in the cycle of its offer (the walk's register, a decode and the broadcast
+to 128 flops), reads its row in the next cycle and writes it in the cycle
+after. Each copy of the operation's read forms the write data of 32 sets, a
+quarter of the array. After the input delay of the front end's port, only
+the accept reaches the 128 select flops of the stage 0 read, because the
+request's set is decoded beside them and the slot's set comes decoded.
+
+The node banks take every select of the centre register, and of the
+lookup's own half and counter, from registers at edge 4 (section 4.2). A
+saturated counter steps to its own value, so saturation no longer selects
+512 bits. The carry of the step is formed from whole-byte flags kept as
+nets of their own, because ABC spends the slack of a path on area, and on
+commit a4dfdb6 it built the carry as one chain of AND gates over 56 bits.
+
+Placement is judged in a trial of its own. The changes were checked at
+synthesis, with ``make synth`` and OpenSTA on its netlist (slow corner, no
+wires, functional mode). Synthesis slack does not rank these paths, because
+trial T13 read +531.8 ps at synthesis and -231.4 ps placed for the
+operation read, so the table also gives the cells on each path. It compares
+the leading families of trial T13 on the RTL of commit 1aeb9aa with the
+same reads on commit bddfa7d.
+
+.. table:: Synthesis slack of the trial T13 families
+
+   ========================================  ===============  =================================  ===============
+   Family in trial T13 (1aeb9aa)             Slack, cells     Path on bddfa7d                    Slack, cells
+   ========================================  ===============  =================================  ===============
+   walk.way_op_set to op_read                +531.8 ps, 16    Operation selects to op_read       +653.6 ps, 11
+   s0_set to stored_read                     +556.7 ps, 14    Stage 0 selects to stored_read     +688.2 ps, 11
+   Slot register to slot_read                +588.8 ps, 15    Slot selects to slot_read          +706.6 ps, 10
+   held_row to count_n                       +674.9 ps, 13    held_row to count_n                +907.2 ps, 4
+                                                              Operation copy to count_n          +742.5 ps, 9
+   counter to node_data                      +583.2 ps, 15    counter to node_data               +574.1 ps, 17
+   buffer_valid and s4 to node_data          +593.5 ps, 15    No path (matches of edge 4)
+   counter to fe_rsp_counter                 +522.6 ps, 17    counter to fe_rsp_counter          +490.3 ps, 19
+   ========================================  ===============  =================================  ===============
+
+The walk's way operation now ends at the 128 operation selects (+780.9 ps
+at the worst select), and the front end's port at the 128 stage 0 selects
+(+297.3 ps after the 470 ps input delay). The tag compare into the held
+row reads +370.1 ps against +390.5 ps, and the node banks' worst endpoint,
+the counter slot from the bank write register, +120.9 ps against +173.5
+ps. That path starts with an inverter of fanout 19 from the register that
+also drives the 16 data macros, which placement buffers.
+
+The table gives the cells and area of the two units at synthesis on both
+commits.
+
+.. table:: Tag lookup and node banks at synthesis
+
+   ================================  =================  =================
+   Instance                          1aeb9aa            bddfa7d
+   ================================  =================  =================
+   tag_lookup                        29,017, 5,778.2    31,324, 6,105.6
+                                     um2                um2
+   node_banks (16 macros included)   21,364, 26,969.8   19,338, 26,778.0
+                                     um2                um2
+   Whole block                       186,665, 24,812.5  187,024, 24,923.3
+                                     um2                um2
+   ================================  =================  =================
+
+The tag lookup grows by 5.7% in area: 384 select flops (operation, stage 0
+and slot), the four copies of the operation's read with their new rows,
+and the count-of-one bits of the slot ways. The node banks lose 2,000 cells
+of key compares and priority multiplexers.
+
+On commit bddfa7d every run of the testbench passes and prints the same
+log as on commit df6f3d6, whose RTL is that of 1aeb9aa (984 lookups per
+kcycle, a hit latency of 7 cycles and 127 nodes per kcycle), so no change
+is seen at the ports in those runs. Coverage reads 99.3% of lines and 98.9%
+of branches, and the four-state check passes. No placement trial and no
+mutant draw has run on these changes.
 
 10.3 Flow margins
 -----------------

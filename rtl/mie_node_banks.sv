@@ -48,7 +48,6 @@ module mie_node_banks
   localparam int BUFFER = 4;
 
   logic [255:0] updated;
-  logic         saturated;
 
   // Write lookups and bump slots update a counter through the same path.
   function automatic logic updates(input stage_t stage);
@@ -131,22 +130,21 @@ module mie_node_banks
   logic [9:0]        buffer_key [BUFFER];
   logic [255:0]      buffer_data [BUFFER];
 
-  // Newest copy of one half from the buffer and the write register
-  function automatic logic [256:0] newest(input logic [9:0] key,
-                                          input logic [BUFFER-1:0] valid,
-                                          input logic [9:0] keys [BUFFER],
+  // Buffer and write register as they stand after the coming edge
+  logic [BUFFER-1:0] valid_next;
+  logic [9:0]        key_next [BUFFER];
+  logic              forward_next;
+  logic [9:0]        write_key_next;
+
+  // Newest copy of one half from the buffer and the write register, under
+  // one-hot selects registered a cycle ahead
+  function automatic logic [256:0] newest(input logic [BUFFER-1:0] selects,
                                           input logic [255:0] data [BUFFER],
                                           input logic held,
-                                          input logic [9:0] held_key,
                                           input logic [255:0] held_data);
-    newest = '0;
-    if (held && (held_key == key)) begin
-      newest = {1'b1, held_data};
-    end
+    newest = {held, {256{held}} & held_data};
     for (int e = 0; e < BUFFER; e++) begin
-      if (valid[e] && (keys[e] == key)) begin
-        newest = {1'b1, data[e]};
-      end
+      newest = newest | {selects[e], {256{selects[e]}} & data[e]};
     end
   endfunction
 
@@ -180,11 +178,52 @@ module mie_node_banks
   // the read, and is gone from the register by edge 5. A half in the buffer
   // at edge 4 is still in the buffer or in the write register at edge 5, so
   // the snapshot takes the write register alone.
-  always_ff @(posedge clk) begin
+  logic [1:0] early_next;
+
+  always_comb begin
     for (int h = 0; h < 2; h++) begin
-      early_valid[h] <= write_valid && write_forward && (write_key == {s3.set, s3.way, 1'(h)});
+      early_next[h] = write_valid && write_forward && (write_key == {s3.set, s3.way, 1'(h)});
     end
-    early_data <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    early_valid <= early_next;
+    early_data  <= write_data;
+  end
+
+  // The buffer entries and the write register that hold each half at edge
+  // 5 are matched at edge 4 from their next state, so that the selects of
+  // the 512 centre bits come from registers. An entry that takes an update
+  // while it drains leaves its older copy in the write register, so the
+  // newest match alone is kept.
+  logic [BUFFER-1:0] entry_match [2];
+  logic [1:0]        write_match;
+  logic [BUFFER-1:0] entry_next [2];
+  logic [1:0]        write_next;
+  logic [1:0]        found_next;
+
+  always_comb begin
+    logic [BUFFER-1:0] hits;
+    logic              newer;
+
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < BUFFER; e++) begin
+        hits[e] = valid_next[e] && (key_next[e] == {s3.set, s3.way, 1'(h)});
+      end
+      newer = rst_q;
+      for (int e = BUFFER - 1; e >= 0; e--) begin
+        entry_next[h][e] = hits[e] && !newer;
+        newer            = newer || hits[e];
+      end
+      write_next[h] = forward_next && (write_key_next == {s3.set, s3.way, 1'(h)}) && !newer;
+      found_next[h] = (|entry_next[h]) || write_next[h];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_match[0] <= entry_next[0];
+    entry_match[1] <= entry_next[1];
+    write_match    <= write_next;
   end
 
   always_ff @(posedge clk) begin
@@ -204,12 +243,13 @@ module mie_node_banks
   logic [1:0]   ahead_half;
 
   // The update of the lookup one ahead also reaches the centre, for the
-  // walk slots that read it out or read a counter from it.
+  // walk slots that read it out or read a counter from it. A saturated
+  // counter leaves the updated half equal to the half that the lookup ahead
+  // read, so the registered match alone selects it.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      found[h] = newest({s4.set, s4.way, 1'(h)}, buffer_valid, buffer_key, buffer_data,
-                        write_valid && write_forward, write_key, write_data);
-      if (ahead_half[h] && !saturated) begin
+      found[h] = newest(entry_match[h], buffer_data, write_match[h], write_data);
+      if (ahead_half[h]) begin
         centre_next[h] = updated;
       end else if (found[h][256]) begin
         centre_next[h] = found[h][255:0];
@@ -245,51 +285,71 @@ module mie_node_banks
   logic         update;
   logic [9:0]   key;
   logic         match_ahead;
-  logic [1:0]   half_select;
   logic [3:0]   slot_select;
-  logic         next_match;
   logic         write_lookup;
   logic         half;
   logic [1:0]   slot;
-  logic [255:0] centre_half;
   logic [255:0] source;
   logic [255:0] source_next;
   logic [55:0]  counter;
   logic [55:0]  counter_next;
-  logic [55:0]  incremented;
+  logic         saturated;
+  logic [55:0]  stepped;
 
   // The selects and the key match with the write lookup one ahead are taken
   // from stages 3 and 4 at edge 4, to keep the decode of the stage 4 fields
   // off the counter path.
+  logic match_next;
+
+  assign match_next = !rst_q && updates(s4) && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, s3.line[2]});
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      match_ahead <= 1'b0;
-      ahead_half  <= '0;
+      ahead_half <= '0;
     end else begin
-      match_ahead <= updates(s4) && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, s3.line[2]});
       for (int h = 0; h < 2; h++) begin
         ahead_half[h] <= updates(s4) && (s3.kind == KIND_WALK) && ({s4.set, s4.way, s4.line[2]} == {s3.set, s3.way, 1'(h)});
       end
     end
+    match_ahead <= match_next;
+  end
+
+  // The lookup's own half takes exactly one source: the update ahead, a
+  // buffer entry, the write register, the snapshot or its gather. The
+  // selects are registered at edge 4 from the same next state as the
+  // centre's, so that the half and the counter take one and-or.
+  logic [BUFFER-1:0] own_entry;
+  logic              own_write;
+  logic              own_early;
+  logic [1:0]        own_gather;
+
+  always_ff @(posedge clk) begin
+    logic own;
+
+    own       = s3.line[2];
+    own_entry <= match_next ? '0 : entry_next[own];
+    own_write <= !match_next && write_next[own];
+    own_early <= !match_next && !found_next[own] && early_next[own];
+    for (int h = 0; h < 2; h++) begin
+      own_gather[h] <= !match_next && !found_next[h] && !early_next[h] && (own == 1'(h));
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      half_select[h] <= s3.line[2] == 1'(h);
-    end
     for (int s = 0; s < 4; s++) begin
       slot_select[s] <= s3.line[1:0] == 2'(s);
     end
   end
 
-  assign next_match = match_ahead && !saturated;
-
   always_comb begin
-    centre_half = '0;
-    for (int h = 0; h < 2; h++) begin
-      centre_half = centre_half | ({256{half_select[h]}} & centre_next[h]);
+    source_next = ({256{match_ahead}} & updated)
+                | ({256{own_write}} & write_data)
+                | ({256{own_early}} & early_data)
+                | ({256{own_gather[0]}} & gather[0])
+                | ({256{own_gather[1]}} & gather[1]);
+    for (int e = 0; e < BUFFER; e++) begin
+      source_next = source_next | ({256{own_entry[e]}} & buffer_data[e]);
     end
-    source_next  = next_match ? updated : centre_half;
     counter_next = '0;
     for (int s = 0; s < 4; s++) begin
       counter_next = counter_next | ({56{slot_select[s]}} & source_next[56*s +: 56]);
@@ -316,9 +376,30 @@ module mie_node_banks
   assign half        = s5.line[2];
   assign slot        = s5.line[1:0];
   assign key         = {s5.set, s5.way, half};
-  assign incremented = counter + 56'd1;
-  assign saturated   = counter == COUNTER_MAX;
   assign update      = write_lookup && !saturated;
+
+  // Counter plus one, held at its maximum, so that the selects of the
+  // updated half and of the result come from registers. The carry into
+  // each byte is formed from flags of whole bytes, kept as nets of their
+  // own, because ABC otherwise spends the path's slack on one chain of AND
+  // gates over all 56 bits.
+  (* keep *) logic [6:0] byte_ones;
+  (* keep *) logic [6:0] byte_carry;
+
+  for (genvar k = 0; k < 7; k++) begin : bytes
+    assign byte_ones[k] = &counter[8*k +: 8];
+
+    if (k == 0) begin : first
+      assign byte_carry[k] = 1'b1;
+    end else begin : later
+      assign byte_carry[k] = &byte_ones[k-1:0];
+    end
+
+    assign stepped[8*k +: 8] = (byte_carry[k] && !saturated) ? counter[8*k +: 8] + 8'd1
+                                                             : counter[8*k +: 8];
+  end
+
+  assign saturated = &byte_ones;
 
   // Write the slot through constant selects. Yosys turns a variable-index
   // write into a shift with a negative offset, which Verilator simulates
@@ -327,15 +408,15 @@ module mie_node_banks
     updated = source;
     for (int s = 0; s < 4; s++) begin
       if (slot == 2'(s)) begin
-        updated[56*s +: 56] = incremented;
+        updated[56*s +: 56] = stepped;
       end
     end
   end
 
   assign result_valid   = s5.valid && (s5.kind != KIND_WALK) && (s5.respond || s5.bank_read);
-  assign walk_counter   = update ? incremented : counter;
+  assign walk_counter   = write_lookup ? stepped : counter;
   assign result_id      = s5.id;
-  assign result_counter = s5.respond ? 56'd0 : (update ? incremented : counter);
+  assign result_counter = s5.respond ? 56'd0 : (write_lookup ? stepped : counter);
   assign result_status  = s5.respond ? s5.status
                         : (s5.write && saturated) ? STATUS_SATURATED : STATUS_VERIFIED;
 
@@ -417,23 +498,32 @@ module mie_node_banks
                          && (!predicted || (walk_write_bank != predicted_bank));
   assign walk_write_ready = take_walk;
 
+  // An entry that is loaded at the edge stays valid even when it drains.
+  logic [BUFFER-1:0] entry_load;
+
+  always_comb begin
+    for (int e = 0; e < BUFFER; e++) begin
+      entry_load[e] = (coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)));
+      valid_next[e] = entry_load[e] || (buffer_valid[e] && !(drain && (drain_index == 2'(e))));
+      key_next[e]   = entry_load[e] ? key : buffer_key[e];
+    end
+  end
+
+  // The write register forwards a drained half or a bypass.
+  assign forward_next   = drain || bypass;
+  assign write_key_next = drain ? buffer_key[drain_index] : key;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       buffer_valid <= '0;
     end else begin
-      for (int e = 0; e < BUFFER; e++) begin
-        if ((coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)))) begin
-          buffer_valid[e] <= 1'b1;
-        end else if (drain && (drain_index == 2'(e))) begin
-          buffer_valid[e] <= 1'b0;
-        end
-      end
+      buffer_valid <= valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < BUFFER; e++) begin
-      if ((coalesce && same_key[e]) || (buffer_allocate && (allocate_index == 2'(e)))) begin
+      if (entry_load[e]) begin
         buffer_key[e]  <= key;
         buffer_data[e] <= updated;
       end
