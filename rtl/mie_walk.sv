@@ -299,13 +299,16 @@ module mie_walk
   logic         d_valid;
   logic [31:0]  d_status;
   logic [63:0]  d_summary;
-  logic [3:0]   d_epoch;
+  logic         d_epoch_moved;
   logic [55:0]  d_counter;
   logic         d_buffer_found;
   logic [2:0]   d_buffer_index;
   logic         d_owner_hit;
   logic         d_owner_linger;
   logic [3:0]   d_owner_index;
+  logic [15:0]  d_owner_hot;
+  logic [15:0]  d_hot;
+  logic         d_written;
   logic [2:0]   d_entry;
 
   logic        s5_walk;
@@ -313,6 +316,9 @@ module mie_walk
   logic [15:0] owner_hits;
   logic [15:0] linger_hits;
   logic [3:0]  owner_first;
+  logic [15:0] owner_first_hot;
+  logic [26:0] s5_node;
+  logic        s5_written;
 
   assign s5_walk = s5.valid && (s5.kind == KIND_WALK);
   assign s5_tag  = {s5.level, s5.line[29:3]};
@@ -339,19 +345,41 @@ module mie_walk
         owner_first = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      owner_first_hot[i] = owner_hits[i] && ((owner_hits & ((16'd1 << i) - 16'd1)) == 16'd0);
+    end
+  end
+
+  // Written test of the find in stage 5. A flag set by the decision of the
+  // cycle before is still in the walk's own register, so it is taken from
+  // there.
+  assign s5_node = s5.line[29:3];
+
+  always_comb begin
+    case (s5.level)
+      4'd1:    s5_written = flags1[s5_node[2:0]] || (flag1_set && (flag1_index == s5_node[2:0]));
+      4'd2:    s5_written = flags2[s5_node[5:0]] || (flag2_set && (flag2_index == s5_node[5:0]));
+      4'd3:    s5_written = |carry_summary[5];
+      4'd4:    s5_written = |carry_summary[5][8*s5_node[2:0] +: 8];
+      4'd5:    s5_written = carry_summary[5][s5_node[5:0]];
+      default: s5_written = walk_counter != 56'd0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     d_slot         <= s5;
     d_status       <= carry_status[5];
     d_summary      <= carry_summary[5];
-    d_epoch        <= carry_epoch[5];
+    d_epoch_moved  <= carry_epoch[5] != (summary_write ? epoch + 4'd1 : epoch);
     d_counter      <= walk_counter;
     d_buffer_found <= buffer_query_found;
     d_buffer_index <= buffer_query_index;
     d_owner_hit    <= |owner_hits;
     d_owner_linger <= |linger_hits;
     d_owner_index  <= owner_first;
+    d_owner_hot    <= owner_first_hot;
+    d_hot          <= 16'd1 << s5.id[3:0];
+    d_written      <= s5_written;
     d_entry        <= buffer_free_index;
     if (rst_q) begin
       d_valid <= 1'b0;
@@ -580,6 +608,7 @@ module mie_walk
   logic [WALKS-1:0] offer;
   logic [WALKS-1:0] above;
   logic [3:0]  pick;
+  logic [WALKS-1:0] pick_hot;
   logic        pick_valid;
   logic        cand_valid;
   logic        cand_keep;
@@ -590,7 +619,7 @@ module mie_walk
   always_comb begin
     offer = ready;
     if (cand_valid && !cand_keep) begin
-      offer[pick] = 1'b0;
+      offer = offer & ~pick_hot;
     end
   end
 
@@ -625,10 +654,80 @@ module mie_walk
     end else begin
       cand_valid <= choice_valid;
     end
-    pick <= choice;
+    pick     <= choice;
+    pick_hot <= 16'd1 << choice;
   end
 
-  assign pick_valid = cand_valid && ready[pick];
+  // Walk registers of the candidate, read through its one-hot
+  walk_state_t picked_state;
+  logic        picked_ready;
+  logic [3:0]  picked_level;
+  logic [26:0] picked_node;
+  logic [29:0] picked_line;
+  logic [6:0]  picked_node_set;
+  logic [1:0]  picked_node_way;
+  logic        picked_pin;
+  logic [6:0]  picked_pin_set;
+  logic [1:0]  picked_pin_way;
+  logic [31:0] picked_partner;
+  logic [1:0]  picked_mode;
+  logic        picked_victim_held;
+  logic [3:0]  picked_victim_level;
+  logic [26:0] picked_victim_node;
+  logic        picked_victim_dirty;
+  logic [7:0]  picked_id;
+  logic        picked_write;
+  logic [1:0]  picked_force;
+  logic        picked_engine;
+
+  always_comb begin
+    picked_state        = W_IDLE;
+    picked_ready        = 1'b0;
+    picked_level        = '0;
+    picked_node         = '0;
+    picked_line         = '0;
+    picked_node_set     = '0;
+    picked_node_way     = '0;
+    picked_pin          = 1'b0;
+    picked_pin_set      = '0;
+    picked_pin_way      = '0;
+    picked_partner      = '0;
+    picked_mode         = '0;
+    picked_victim_held  = 1'b0;
+    picked_victim_level = '0;
+    picked_victim_node  = '0;
+    picked_victim_dirty = 1'b0;
+    picked_id           = '0;
+    picked_write        = 1'b0;
+    picked_force        = '0;
+    picked_engine       = 1'b0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (pick_hot[i]) begin
+        picked_state        = walk_state_t'(picked_state | state[i]);
+        picked_ready        = picked_ready | ready[i];
+        picked_level        = picked_level | level[i];
+        picked_node         = picked_node | node[i];
+        picked_line         = picked_line | entry_line[i];
+        picked_node_set     = picked_node_set | node_set[i];
+        picked_node_way     = picked_node_way | node_way[i];
+        picked_pin          = picked_pin | pin_valid[i];
+        picked_pin_set      = picked_pin_set | pin_set[i];
+        picked_pin_way      = picked_pin_way | pin_way[i];
+        picked_partner      = picked_partner | partner[i];
+        picked_mode         = picked_mode | mode[i];
+        picked_victim_held  = picked_victim_held | victim_held[i];
+        picked_victim_level = picked_victim_level | victim_level[i];
+        picked_victim_node  = picked_victim_node | victim_node[i];
+        picked_victim_dirty = picked_victim_dirty | victim_dirty[i];
+        picked_id           = picked_id | entry_id[i];
+        picked_write        = picked_write | entry_write[i];
+        picked_force        = picked_force | force_status[i];
+        picked_engine       = picked_engine | desc_eng[i];
+      end
+    end
+  end
+
+  assign pick_valid = cand_valid && picked_ready;
 
   logic load_issue;
   logic event_hold;
@@ -681,18 +780,18 @@ module mie_walk
     logic [31:0] new_tag;
     logic [29:0] line;
 
-    lvl  = level[pick];
-    n    = node[pick];
-    line = entry_line[pick];
+    lvl  = picked_level;
+    n    = picked_node;
+    line = picked_line;
 
     pick_op            = STAGE_EMPTY;
     pick_op.valid      = 1'b1;
     pick_op.kind       = KIND_WALK;
     pick_op.level      = lvl;
     pick_op.line       = {n, 3'd0};
-    pick_op.set        = node_set[pick];
+    pick_op.set        = picked_node_set;
     pick_op.tag_access = 1'b1;
-    pick_op.way        = node_way[pick];
+    pick_op.way        = picked_node_way;
     pick_tag_write     = '0;
     pick_tag_data      = '0;
     pick_word          = word_of(lvl, n);
@@ -712,16 +811,16 @@ module mie_walk
       end
     end
 
-    case (state[pick])
+    case (picked_state)
       W_PROBE: begin
         pick_op.op = OP_FIND;
       end
       W_STEP: begin
         pick_op.op        = OP_FIND;
         pick_op.write     = 1'b1;
-        pick_op.node_read = pin_valid[pick];
-        pick_op.read_set  = pin_set[pick];
-        pick_op.way       = pin_way[pick];
+        pick_op.node_read = picked_pin;
+        pick_op.read_set  = picked_pin_set;
+        pick_op.way       = picked_pin_way;
         pick_op.line      = {n, n[2:0]};
         pick_lock         = !pick_op.held;
       end
@@ -729,56 +828,56 @@ module mie_walk
         pick_op.held   = 1'b0;
         pick_op.op     = OP_TAG;
         pick_op.write  = 1'b1;
-        pick_tag_write = node_way[pick][1] ? 2'b10 : 2'b01;
-        pick_tag_data  = node_way[pick][0] ? {new_tag, partner[pick]} : {partner[pick], new_tag};
-        pick_summary   = (mode[pick] == MODE_INSTANTIATE) && (lvl == 4'd5);
+        pick_tag_write = picked_node_way[1] ? 2'b10 : 2'b01;
+        pick_tag_data  = picked_node_way[0] ? {new_tag, picked_partner} : {picked_partner, new_tag};
+        pick_summary   = (picked_mode == MODE_INSTANTIATE) && (lvl == 4'd5);
       end
       W_EVICT: begin
         pick_op.op     = OP_EVICT;
         pick_op.write  = 1'b1;
-        pick_op.held   = victim_held[pick];
-        pick_op.level  = victim_level[pick];
-        pick_op.line   = {victim_node[pick], 3'd0};
-        pick_tag_write = node_way[pick][1] ? 2'b10 : 2'b01;
-        pick_tag_data  = node_way[pick][0] ? {new_tag, partner[pick]} : {partner[pick], new_tag};
-        pick_summary   = (mode[pick] == MODE_INSTANTIATE) && (lvl == 4'd5);
+        pick_op.held   = picked_victim_held;
+        pick_op.level  = picked_victim_level;
+        pick_op.line   = {picked_victim_node, 3'd0};
+        pick_tag_write = picked_node_way[1] ? 2'b10 : 2'b01;
+        pick_tag_data  = picked_node_way[0] ? {new_tag, picked_partner} : {picked_partner, new_tag};
+        pick_summary   = (picked_mode == MODE_INSTANTIATE) && (lvl == 4'd5);
       end
       W_BUMP: begin
         pick_op.op    = OP_BUMP;
-        pick_op.write = victim_dirty[pick];
-        pick_op.level = victim_level[pick] - 4'd1;
-        pick_op.line  = {3'd0, victim_node[pick][26:3], victim_node[pick][2:0]};
-        pick_op.set   = set_of(victim_level[pick] - 4'd1, {3'd0, victim_node[pick][26:3]});
+        pick_op.write = picked_victim_dirty;
+        pick_op.level = picked_victim_level - 4'd1;
+        pick_op.line  = {3'd0, picked_victim_node[26:3], picked_victim_node[2:0]};
+        pick_op.set   = set_of(picked_victim_level - 4'd1, {3'd0, picked_victim_node[26:3]});
       end
       W_READ: begin
         pick_op.op         = OP_READ;
         pick_op.tag_access = 1'b0;
         pick_op.node_read  = 1'b1;
-        pick_op.read_set   = node_set[pick];
+        pick_op.read_set   = picked_node_set;
         pick_op.line       = {n, line[2:0]};
       end
       W_REPLAY: begin
         pick_op.kind         = KIND_REPLAY;
         pick_op.op           = OP_FIND;
         pick_op.level        = 4'd9;
-        pick_op.id           = entry_id[pick];
-        pick_op.write        = entry_write[pick];
+        pick_op.id           = picked_id;
+        pick_op.write        = picked_write;
         pick_op.line         = line;
-        pick_op.force_status = force_status[pick];
-        pick_op.held         = pin_valid[pick];
+        pick_op.force_status = picked_force;
+        pick_op.held         = picked_pin;
         pick_op.tag_access   = 1'b0;
-        pick_op.set          = (force_status[pick] == FORCE_NONE) ? line[9:3] : pin_set[pick];
-        pick_op.way          = pin_way[pick];
+        pick_op.set          = (picked_force == FORCE_NONE) ? line[9:3] : picked_pin_set;
+        pick_op.way          = picked_pin_way;
       end
       default: begin
         // slots of the walk's descent
-        pick_op.op    = desc_op[desc_eng[pick]];
-        pick_op.write = desc_write[desc_eng[pick]];
-        pick_op.held  = desc_held[desc_eng[pick]];
-        pick_op.level = desc_level[desc_eng[pick]];
-        pick_op.line  = desc_line[desc_eng[pick]];
-        pick_op.set   = desc_set[desc_eng[pick]];
-        pick_slot     = desc_kind[desc_eng[pick]];
+        pick_op.op    = desc_op[picked_engine];
+        pick_op.write = desc_write[picked_engine];
+        pick_op.held  = desc_held[picked_engine];
+        pick_op.level = desc_level[picked_engine];
+        pick_op.line  = desc_line[picked_engine];
+        pick_op.set   = desc_set[picked_engine];
+        pick_slot     = desc_kind[picked_engine];
       end
     endcase
     if (pick_op.kind == KIND_WALK) begin
@@ -810,10 +909,10 @@ module mie_walk
       issue_tag_data  <= pick_tag_data;
       issue_word      <= pick_word;
       issue_summary   <= pick_summary;
-      issue_yield     <= leaf_yields(entry_line[pick], force_status[pick]);
+      issue_yield     <= leaf_yields(picked_line, picked_force);
     end
     last_pick     <= pick;
-    last_lock_set <= node_set[pick];
+    last_lock_set <= picked_node_set;
   end
 
   // A replay hands its pin to the next request of its leaf when one is
@@ -894,7 +993,7 @@ module mie_walk
       reads_pending  <= '0;
     end else begin
       evicts_pending <= evicts_pending + 4'(issue_evict) - 4'(leave_evict);
-      reads_pending <= reads_pending + 2'(load_issue && (state[pick] == W_READ)) - 2'(staging_load);
+      reads_pending <= reads_pending + 2'(load_issue && (picked_state == W_READ)) - 2'(staging_load);
     end
   end
 
@@ -1116,6 +1215,7 @@ module mie_walk
   logic        dec;
   logic        walk_dec;
   logic [3:0]  dw;
+  logic [WALKS-1:0] dw_hot;
   logic        slot_result;
 
   assign slot_result = d_valid;
@@ -1131,6 +1231,7 @@ module mie_walk
   assign dw_engine     = desc_active[1] && (desc_walk[1] == dw);
   assign result_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
   assign dw          = d_valid ? d_slot.id[3:0] : event_pick;
+  assign dw_hot      = d_valid ? d_hot : event_hot;
 
   // --------------------------------------------------------------------------
   // Decide stage
@@ -1547,8 +1648,8 @@ module mie_walk
   // cycle before started a descent. A descent that ended there only makes
   // the decide stage more careful, and its wake is repeated a cycle later
   // for the walks that wait because of it.
-  logic       desc_started;
-  logic [6:0] desc_started_set;
+  logic desc_started;
+  logic desc_started_same;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -1556,42 +1657,48 @@ module mie_walk
     end else begin
       desc_started <= |desc_start_e;
     end
-    desc_started_set <= c_node_set;
+    desc_started_same <= c_node_set == slot_node_set;
   end
 
-  // Written test
+  // Written test, registered with the slot
   logic [26:0] d_node;
   logic [3:0]  d_level;
   logic        written;
 
   assign d_node  = d_slot.line[29:3];
   assign d_level = d_slot.level;
-
-  always_comb begin
-    case (d_level)
-      4'd1:    written = flags1[d_node[2:0]];
-      4'd2:    written = flags2[d_node[5:0]];
-      4'd3:    written = |d_summary;
-      4'd4:    written = |d_summary[8*d_node[2:0] +: 8];
-      4'd5:    written = d_summary[d_node[5:0]];
-      default: written = d_counter != 56'd0;
-    endcase
-  end
+  assign written = d_written;
 
   // Owner of the node, with the one made by the decision a cycle before
-  logic        last_owner_valid;
-  logic [30:0] last_owner_tag;
-  logic [3:0]  last_owner_walk;
-  logic        owner_found;
-  logic        owner_lingers;
-  logic        last_clear_valid;
-  logic [3:0]  last_clear_walk;
-  logic [3:0]  owner_index;
+  logic             last_owner_valid;
+  logic             last_owner_match;
+  logic [3:0]       last_owner_walk;
+  logic [WALKS-1:0] last_owner_hot;
+  logic             owner_found;
+  logic             owner_lingers;
+  logic             last_clear_valid;
+  logic             last_clear_match;
+  logic [3:0]       owner_index;
+  logic [WALKS-1:0] owner_hot;
+  logic [WALKS-1:0] owners_full;
+  logic             owner_full;
+  logic [WALKS-1:0] owners_idle;
+  logic             own_idle;
 
-  assign owner_found   = d_owner_hit
-                      || (last_owner_valid && (last_owner_tag == {d_level, d_node}) && (last_owner_walk != dw));
-  assign owner_lingers = d_owner_hit && (d_owner_linger || (last_clear_valid && (last_clear_walk == d_owner_index)));
+  assign owner_found   = d_owner_hit || (last_owner_valid && last_owner_match);
+  assign owner_lingers = d_owner_hit && (d_owner_linger || (last_clear_valid && last_clear_match));
   assign owner_index   = d_owner_hit ? d_owner_index : last_owner_walk;
+  assign owner_hot     = d_owner_hit ? d_owner_hot : last_owner_hot;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      owners_full[i] = waiters[i] == 4'd14;
+      owners_idle[i] = owner_valid[i] && (owner_linger[i] == 3'd0);
+    end
+  end
+
+  assign owner_full = |(owners_full & owner_hot);
+  assign own_idle   = |(owners_idle & dw_hot);
 
   // ---- decision outputs
 
@@ -1778,7 +1885,7 @@ module mie_walk
           end else if (owner_found) begin
             n_lock_clear = 1'b1;
             desc_end     = finishing;
-            if (waiters[owner_index] != 4'd14) begin
+            if (!owner_full) begin
               n_state      = W_OWNED;
               n_wait_owner = 1'b1;
             end else begin
@@ -1795,10 +1902,9 @@ module mie_walk
             n_force_set  = 1'b1;
             n_force      = FORCE_ELIDED;
             desc_end     = finishing;
-          end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || (d_epoch != epoch))) begin
+          end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || d_epoch_moved)) begin
             n_state = W_STEP;
-          end else if (desc_started && !decided_free
-                       && (!decided_evict || (desc_started_set == c_node_set))) begin
+          end else if (desc_started && !decided_free && (!decided_evict || desc_started_same)) begin
             // The way classes and subtree compares missed the descent that
             // started at the last edge, so the find goes again.
             n_state = W_STEP;
@@ -1885,7 +1991,7 @@ module mie_walk
       endcase
       // An owner whose find again ends in a wait gives its node up, and the
       // walks counted on it find the node again.
-      if ((d_slot.op == OP_FIND) && owner_valid[dw] && (owner_linger[dw] == 3'd0)
+      if ((d_slot.op == OP_FIND) && own_idle
           && ((n_state == W_WAIT) || (n_state == W_ANSWER) || (n_state == W_OWNED))) begin
         n_owner_clear = 1'b1;
         owner_drop    = 1'b1;
@@ -2049,9 +2155,10 @@ module mie_walk
       last_owner_valid <= dec && n_owner_set;
       last_clear_valid <= dec && n_owner_clear;
     end
-    last_owner_tag  <= {c_level, c_node};
-    last_owner_walk <= dw;
-    last_clear_walk <= dw;
+    last_owner_match <= ({c_level, c_node} == s5_tag) && (dw != s5.id[3:0]);
+    last_owner_walk  <= dw;
+    last_owner_hot   <= dw_hot;
+    last_clear_match <= dw == owner_first;
   end
 
   // A level-5 instantiation writes the word that its find read.
@@ -2070,7 +2177,7 @@ module mie_walk
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALKS; i++) begin
-      set_changed[i] <= dec && (dw == 4'(i)) && n_level_set;
+      set_changed[i] <= dec && dw_hot[i] && n_level_set;
     end
   end
 
@@ -2135,7 +2242,7 @@ module mie_walk
     assign desc_start_e[e]  = dec && desc_start && (desc_new == 1'(e));
     assign desc_finish_e[e] = dec && desc_end && dw_own && (dw_engine == 1'(e));
     assign desc_resume_e[e] = dec && desc_resume && (dw_engine == 1'(e));
-    assign desc_issue_e[e]  = load_issue && (state[pick] == W_DESCEND) && (desc_eng[pick] == 1'(e));
+    assign desc_issue_e[e]  = load_issue && (picked_state == W_DESCEND) && (picked_engine == 1'(e));
     assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
     mie_walk_descent unit (
@@ -2488,13 +2595,22 @@ module mie_walk
 
   // ---- age order
 
+  logic [WALKS-1:0] walk_begin;
   logic [WALKS-1:0] walk_start;
 
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
-      walk_start[i] = ((state[i] == W_IDLE) && entry_valid[i] && entry_head[i]
-                       && !(retire_valid && (retire_index == 4'(i))))
-                   || (pass_valid && (pass_walk == 4'(i)));
+      walk_begin[i] = (state[i] == W_IDLE) && entry_valid[i] && entry_head[i];
+      walk_start[i] = walk_begin[i] || (pass_valid && (pass_walk == 4'(i)));
+    end
+  end
+
+  // A walk frees its entry from its answer or replay state, never while
+  // idle, so a start needs no test of the retire in the same cycle. The
+  // retire reaches the walk late, through the front end and the path table.
+  always_ff @(posedge clk) begin
+    if (!rst_q && retire_valid) begin
+      assert (state[retire_index] != W_IDLE);
     end
   end
 
@@ -2547,7 +2663,7 @@ module mie_walk
       for (int i = 0; i < WALKS; i++) begin
         logic mine;
 
-        mine = walk_dec && (dw == 4'(i));
+        mine = walk_dec && dw_hot[i];
 
         // background progress
         if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
@@ -2590,8 +2706,7 @@ module mie_walk
         end
 
         // start of a walk at the head of its leaf
-        if ((state[i] == W_IDLE) && entry_valid[i] && entry_head[i]
-            && !(retire_valid && (retire_index == 4'(i)))) begin
+        if (walk_begin[i]) begin
           state[i]     <= W_PROBE;
           level[i]     <= 4'd8;
           node[i]      <= node_of(entry_line[i], 4'd8);
@@ -2601,7 +2716,7 @@ module mie_walk
         end
 
         // slot loaded into the issue register
-        if (load_issue && (pick == 4'(i)) && (state[i] != W_DESCEND)) begin
+        if (load_issue && pick_hot[i] && (state[i] != W_DESCEND)) begin
           state[i] <= W_FLIGHT;
           if (pick_lock) begin
             lock_valid[i] <= 1'b1;
@@ -2683,7 +2798,7 @@ module mie_walk
             answer_value[i] <= d_counter;
           end
         end
-        if (dec && n_wait_owner && (owner_index == 4'(i))) begin
+        if (dec && n_wait_owner && owner_hot[i]) begin
           waiters[i] <= waiters[i] + 4'd1;
         end
         if (victim_query_walk_valid && (victim_query_walk == 4'(i))) begin
@@ -2743,7 +2858,7 @@ module mie_walk
     logic gated_clk;
     logic load;
 
-    assign load = dec && (dw == 4'(i)) && n_owner_set;
+    assign load = dec && dw_hot[i] && n_owner_set;
 
     mie_clock_gate gate (
       .clk         (clk),
