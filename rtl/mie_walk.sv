@@ -735,19 +735,10 @@ module mie_walk
   assign load_issue = pick_valid && (!issue_valid || slot_take) && !event_hold;
 
   // Leaves under each descent's target, as a mask and value of the leaf
-  // number
-  logic [26:0] top_mask [DESCENTS];
-  logic [26:0] top_lines [DESCENTS];
-
-  always_comb begin
-    for (int e = 0; e < DESCENTS; e++) begin
-      logic [4:0] shift;
-
-      shift        = 5'(4'd9 - top_level[e]) * 5'd3;
-      top_mask[e]  = 27'h7ffffff << shift;
-      top_lines[e] = top_node[e] << shift;
-    end
-  end
+  // number, and the walk of each descent
+  logic [26:0]      top_mask [DESCENTS];
+  logic [26:0]      top_lines [DESCENTS];
+  logic [WALKS-1:0] desc_walk_hot [DESCENTS];
 
   // A leaf under a running descent is not handed to the next request of the
   // leaf, so that a stream of requests to one leaf cannot keep the descent
@@ -1004,17 +995,58 @@ module mie_walk
   logic       answer_loaded;
   logic       replay_retire;
   logic [3:0] answer_walk;
+  logic [WALKS-1:0] answer_hot;
   logic [WALKS-1:0] answer_want;
   logic [3:0] answer_pick;
+  logic [WALKS-1:0] answer_pick_hot;
 
   always_comb begin
     answer_pick = '0;
     for (int i = 0; i < WALKS; i++) begin
-      answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && (answer_walk == 4'(i)));
+      answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && answer_hot[i]);
     end
     for (int i = WALKS - 1; i >= 0; i--) begin
       if (answer_want[i]) begin
         answer_pick = 4'(i);
+      end
+    end
+    for (int i = 0; i < WALKS; i++) begin
+      answer_pick_hot[i] = answer_want[i] && ((answer_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+    end
+  end
+
+  // Registers of the walk to answer, and of the walk answered, read through
+  // one-hot selects
+  logic [29:0] answer_pick_line;
+  logic [1:0]  answer_pick_force;
+  logic [7:0]  answer_pick_id;
+  logic [55:0] answer_pick_value;
+  logic [1:0]  answer_force;
+  logic        answer_pin_valid;
+  logic [6:0]  answer_pin_set;
+  logic [1:0]  answer_pin_way;
+
+  always_comb begin
+    answer_pick_line  = '0;
+    answer_pick_force = '0;
+    answer_pick_id    = '0;
+    answer_pick_value = '0;
+    answer_force      = '0;
+    answer_pin_valid  = 1'b0;
+    answer_pin_set    = '0;
+    answer_pin_way    = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (answer_pick_hot[i]) begin
+        answer_pick_line  = answer_pick_line | entry_line[i];
+        answer_pick_force = answer_pick_force | force_status[i];
+        answer_pick_id    = answer_pick_id | entry_id[i];
+        answer_pick_value = answer_pick_value | answer_value[i];
+      end
+      if (answer_hot[i]) begin
+        answer_force     = answer_force | force_status[i];
+        answer_pin_valid = answer_pin_valid | pin_valid[i];
+        answer_pin_set   = answer_pin_set | pin_set[i];
+        answer_pin_way   = answer_pin_way | pin_way[i];
       end
     end
   end
@@ -1034,7 +1066,7 @@ module mie_walk
   assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
                         && !replay_retire;
   assign answer_handover = successor_valid
-                        && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write)
+                        && !((answer_force == FORCE_ELIDED) && successor_write)
                         && !answer_yield;
 
   // The pin drop of an answered walk is registered before it joins the
@@ -1046,10 +1078,10 @@ module mie_walk
     if (rst_q) begin
       drop_push <= 1'b0;
     end else begin
-      drop_push <= answer_take && !answer_handover && pin_valid[answer_walk];
+      drop_push <= answer_take && !answer_handover && answer_pin_valid;
     end
-    drop_push_set <= pin_set[answer_walk];
-    drop_push_way <= pin_way[answer_walk];
+    drop_push_set <= answer_pin_set;
+    drop_push_way <= answer_pin_way;
   end
 
   always_ff @(posedge clk) begin
@@ -1065,11 +1097,12 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (answer_load) begin
       answer_walk    <= answer_pick;
-      answer_yield   <= leaf_yields(entry_line[answer_pick], force_status[answer_pick]);
-      answer_id      <= entry_id[answer_pick];
-      answer_counter <= (force_status[answer_pick] == FORCE_NONE) ? answer_value[answer_pick] : 56'd0;
-      answer_status  <= (force_status[answer_pick] == FORCE_FAIL) ? STATUS_INTEGRITY_FAIL
-                      : (force_status[answer_pick] == FORCE_ELIDED) ? STATUS_ELIDED : STATUS_VERIFIED;
+      answer_hot     <= answer_pick_hot;
+      answer_yield   <= leaf_yields(answer_pick_line, answer_pick_force);
+      answer_id      <= answer_pick_id;
+      answer_counter <= (answer_pick_force == FORCE_NONE) ? answer_pick_value : 56'd0;
+      answer_status  <= (answer_pick_force == FORCE_FAIL) ? STATUS_INTEGRITY_FAIL
+                      : (answer_pick_force == FORCE_ELIDED) ? STATUS_ELIDED : STATUS_VERIFIED;
     end
   end
 
@@ -1114,10 +1147,10 @@ module mie_walk
   assign retire_index     = replay_retire ? replay_walk : answer_walk;
   assign retire_handover  = replay_retire ? replay_handover : answer_handover;
   assign retire_successor = replay_retire ? replay_successor : successor_index;
-  assign retire_pin_valid = replay_retire ? replay_pin_valid : pin_valid[answer_walk];
-  assign retire_pin_set   = replay_retire ? replay_pin_set : pin_set[answer_walk];
-  assign retire_pin_way   = replay_retire ? replay_pin_way : pin_way[answer_walk];
-  assign retire_force     = replay_retire ? replay_force : force_status[answer_walk];
+  assign retire_pin_valid = replay_retire ? replay_pin_valid : answer_pin_valid;
+  assign retire_pin_set   = replay_retire ? replay_pin_set : answer_pin_set;
+  assign retire_pin_way   = replay_retire ? replay_pin_way : answer_pin_way;
+  assign retire_force     = replay_retire ? replay_force : answer_force;
 
   // The successor takes the pin a cycle after the entry is freed, from
   // registers, so that the successor lookup in the path table ends at a
@@ -1375,8 +1408,19 @@ module mie_walk
     end
   end
 
+  // The compare of each way's node with the slot's path is made here too.
+  logic [3:0] ahead_on_path;
+  logic [3:0] slot_on_path;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      ahead_on_path[w] = carry_tags[4][32*w +: 27] == node_of(ahead_line, carry_tags[4][32*w + 28 +: 4]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    slot_kept <= ahead_kept;
+    slot_kept    <= ahead_kept;
+    slot_on_path <= ahead_on_path;
   end
 
   // Way classes of the set that the slot read
@@ -1397,7 +1441,7 @@ module mie_walk
 
       st       = carry_status[5][8*w +: 8];
       tg       = carry_tags[5][32*w +: 32];
-      on_path  = tg[26:0] == node_of(slot_line, tg[31:28]);
+      on_path  = slot_on_path[w];
       emptying = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
         if (desc_active[e] && (top_set[e] == slot_node_set) && (top_way[e] == 2'(w))
@@ -1415,48 +1459,78 @@ module mie_walk
     reserve_choice = (|way_free) ? first_way(way_free) : evict_choice;
   end
 
-  // A busy way with the deepest node has the smallest subtree to clear.
+  // A busy way with the deepest node has the smallest subtree to clear, and
+  // the lowest way wins a tie. Every pair is compared at once, so the choice
+  // is one-hot after a single compare.
+  logic [3:0] descend_hot;
+
   always_comb begin
     logic [4:0] score [4];
-    logic [4:0] best;
 
-    descend_choice = '0;
-    best           = '0;
     for (int w = 0; w < 4; w++) begin
       score[w] = {carry_tags[5][32*w + 28 +: 4], way_old[w]};
     end
-    for (int w = 3; w >= 0; w--) begin
-      if (way_descend[w] && (score[w] >= best)) begin
-        best           = score[w];
-        descend_choice = 2'(w);
+    for (int w = 0; w < 4; w++) begin
+      descend_hot[w] = way_descend[w];
+      for (int v = 0; v < 4; v++) begin
+        if ((v < w) && way_descend[v] && (score[v] >= score[w])) begin
+          descend_hot[w] = 1'b0;
+        end
+        if ((v > w) && way_descend[v] && (score[v] > score[w])) begin
+          descend_hot[w] = 1'b0;
+        end
       end
     end
+    descend_hot[0] = descend_hot[0] || (way_descend == 4'd0);
+    descend_choice = {descend_hot[3] || descend_hot[2], descend_hot[3] || descend_hot[1]};
   end
 
   // A new descent must not share a subtree with one that runs, nor hold the
   // pin of the walk of a running descent, which would make each descent
   // wait for the other. Each way is compared, so that no compare waits for
-  // the choice.
-  logic [3:0] way_taken;
+  // the choice. Nodes are compared in leaf position, where an ancestor is a
+  // masked compare, because a valid tag's node is below 8^level.
+  logic [3:0]  way_taken;
+  logic [3:0]  owner_level [DESCENTS];
+  logic [26:0] owner_leaves [DESCENTS];
+
+  always_comb begin
+    for (int e = 0; e < DESCENTS; e++) begin
+      logic [3:0]  walk_level;
+      logic [26:0] walk_node;
+      logic [4:0]  shift;
+
+      walk_level = '0;
+      walk_node  = '0;
+      for (int i = 0; i < WALKS; i++) begin
+        if (desc_walk_hot[e][i]) begin
+          walk_level = walk_level | level[i];
+          walk_node  = walk_node | node[i];
+        end
+      end
+      owner_level[e]  = walk_level - 4'd1;
+      shift           = 5'(4'd9 - owner_level[e]) * 5'd3;
+      owner_leaves[e] = 27'(walk_node[26:3]) << shift;
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       logic [3:0]  way_level;
-      logic [26:0] way_node;
+      logic [4:0]  shift;
+      logic [26:0] way_mask;
+      logic [26:0] way_leaves;
 
       way_level    = carry_tags[5][32*w + 28 +: 4];
-      way_node     = carry_tags[5][32*w +: 27];
+      shift        = 5'(4'd9 - way_level) * 5'd3;
+      way_mask     = 27'h7ffffff << shift;
+      way_leaves   = carry_tags[5][32*w +: 27] << shift;
       way_taken[w] = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
-        logic [3:0]  owner_level;
-        logic [26:0] owner_pin;
-
-        owner_level = level[desc_walk[e]] - 4'd1;
-        owner_pin   = 27'(node[desc_walk[e]][26:3]);
         if (desc_active[e]
-            && (((way_level >= top_level[e]) && (ancestor(way_node, way_level - top_level[e]) == top_node[e]))
-                || ((top_level[e] > way_level) && (ancestor(top_node[e], top_level[e] - way_level) == way_node))
-                || ((owner_level >= way_level) && (ancestor(owner_pin, owner_level - way_level) == way_node)))) begin
+            && (((way_level >= top_level[e]) && ((way_leaves & top_mask[e]) == top_lines[e]))
+                || ((top_level[e] > way_level) && ((top_lines[e] & way_mask) == way_leaves))
+                || ((owner_level[e] >= way_level) && ((owner_leaves[e] & way_mask) == way_leaves)))) begin
           way_taken[w] = 1'b1;
         end
       end
@@ -1472,6 +1546,21 @@ module mie_walk
       if (desc_active[e] && (desc_walk[e] != s5.id[3:0]) && (s5.level > top_level[e])
           && (ancestor(s5.line[29:3], s5.level - top_level[e]) == top_node[e])) begin
         slot_inside = 1'b1;
+      end
+    end
+  end
+
+  // Tag of the way to descend
+  logic [3:0]  target_level;
+  logic [26:0] target_node;
+
+  always_comb begin
+    target_level = '0;
+    target_node  = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (descend_hot[w]) begin
+        target_level = target_level | carry_tags[5][32*w + 28 +: 4];
+        target_node  = target_node | carry_tags[5][32*w +: 27];
       end
     end
   end
@@ -1539,12 +1628,36 @@ module mie_walk
     decided_old_dirty    <= carry_status[5][8*evict_choice + WAY_DIRTY];
     decided_descend      <= |way_descend;
     decided_descend_way  <= descend_choice;
-    decided_target_level <= carry_tags[5][32*descend_choice + 28 +: 4];
-    decided_target_node  <= carry_tags[5][32*descend_choice +: 27];
-    decided_taken        <= way_taken[descend_choice];
+    decided_target_level <= target_level;
+    decided_target_node  <= target_node;
+    decided_taken        <= |(way_taken & descend_hot);
     decided_inside       <= slot_inside;
     decided_root_step    <= counter_step(root[slot_victim_node[2:0]]);
     decided_address      <= node_address(tree_base, slot_level, slot_node);
+  end
+
+  // Leaves under each descent's target, formed from the decide-stage target
+  // and registered with the descent's start, so that no shifter sits in
+  // front of their compares
+  logic [26:0]      target_mask;
+  logic [26:0]      target_lines;
+
+  always_comb begin
+    logic [4:0] shift;
+
+    shift        = 5'(4'd9 - decided_target_level) * 5'd3;
+    target_mask  = 27'h7ffffff << shift;
+    target_lines = decided_target_node << shift;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DESCENTS; e++) begin
+      if (desc_start_e[e]) begin
+        top_mask[e]      <= target_mask;
+        top_lines[e]     <= target_lines;
+        desc_walk_hot[e] <= dw_hot;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
