@@ -1243,6 +1243,15 @@ module mie_walk
     event_hot  <= event_choice_hot;
   end
 
+  // A copy of the select gathers the failure address, so that the select's
+  // load is shared. The keep stops synthesis merging the two copies.
+  logic [WALKS-1:0] event_fail_hot;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    event_fail_hot <= event_choice_hot;
+  end
+
   assign event_go = event_cand_valid && event_want[event_pick];
 
   logic        dec;
@@ -1598,6 +1607,7 @@ module mie_walk
   logic        decided_taken;
   logic        decided_inside;
   logic [55:0] decided_root_step;
+  logic [7:0]  decided_root_load;
   logic [33:0] decided_address;
 
   always_ff @(posedge clk) begin
@@ -1633,6 +1643,10 @@ module mie_walk
     decided_taken        <= |(way_taken & descend_hot);
     decided_inside       <= slot_inside;
     decided_root_step    <= counter_step(root[slot_victim_node[2:0]]);
+    for (int r = 0; r < 8; r++) begin
+      decided_root_load[r] <= !rst_q && s5_walk && (s5.id[7:4] == SLOT_WALK) && (s5.op == OP_EVICT) && s5.found && s5.dirty
+                           && (slot_victim_level == 4'd1) && (slot_victim_node[2:0] == 3'(r));
+    end
     decided_address      <= node_address(tree_base, slot_level, slot_node);
   end
 
@@ -1679,42 +1693,44 @@ module mie_walk
   logic [3:0]  event_waiters;
   logic [6:0]  event_new_pin_set;
   logic [1:0]  event_new_pin_way;
-  logic [33:0] event_address;
+  logic [33:0] event_fail_address;
   walk_state_t event_state;
 
   always_comb begin
-    event_level       = '0;
-    event_node        = '0;
-    event_line        = '0;
-    event_write       = 1'b0;
-    event_mode        = '0;
-    event_pin         = 1'b0;
-    event_pin_set     = '0;
-    event_pin_way     = '0;
-    event_node_set    = '0;
-    event_node_way    = '0;
-    event_waiters     = '0;
-    event_new_pin_set = '0;
-    event_new_pin_way = '0;
-    event_address     = '0;
-    event_state       = W_IDLE;
+    event_level        = '0;
+    event_node         = '0;
+    event_line         = '0;
+    event_write        = 1'b0;
+    event_mode         = '0;
+    event_pin          = 1'b0;
+    event_pin_set      = '0;
+    event_pin_way      = '0;
+    event_node_set     = '0;
+    event_node_way     = '0;
+    event_waiters      = '0;
+    event_new_pin_set  = '0;
+    event_new_pin_way  = '0;
+    event_fail_address = '0;
+    event_state        = W_IDLE;
     for (int i = 0; i < WALKS; i++) begin
       if (event_hot[i]) begin
-        event_level       = event_level | level[i];
-        event_node        = event_node | node[i];
-        event_line        = event_line | entry_line[i];
-        event_write       = event_write | entry_write[i];
-        event_mode        = event_mode | mode[i];
-        event_pin         = event_pin | pin_valid[i];
-        event_pin_set     = event_pin_set | pin_set[i];
-        event_pin_way     = event_pin_way | pin_way[i];
-        event_node_set    = event_node_set | node_set[i];
-        event_node_way    = event_node_way | node_way[i];
-        event_waiters     = event_waiters | waiters[i];
-        event_new_pin_set = event_new_pin_set | new_pin_set[i];
-        event_new_pin_way = event_new_pin_way | new_pin_way[i];
-        event_address     = event_address | address[i];
-        event_state       = walk_state_t'(event_state | state[i]);
+        event_level        = event_level | level[i];
+        event_node         = event_node | node[i];
+        event_line         = event_line | entry_line[i];
+        event_write        = event_write | entry_write[i];
+        event_mode         = event_mode | mode[i];
+        event_pin          = event_pin | pin_valid[i];
+        event_pin_set      = event_pin_set | pin_set[i];
+        event_pin_way      = event_pin_way | pin_way[i];
+        event_node_set     = event_node_set | node_set[i];
+        event_node_way     = event_node_way | node_way[i];
+        event_waiters      = event_waiters | waiters[i];
+        event_new_pin_set  = event_new_pin_set | new_pin_set[i];
+        event_new_pin_way  = event_new_pin_way | new_pin_way[i];
+        event_state        = walk_state_t'(event_state | state[i]);
+      end
+      if (event_fail_hot[i]) begin
+        event_fail_address = event_fail_address | address[i];
       end
     end
   end
@@ -1856,7 +1872,6 @@ module mie_walk
   logic        counter_now;
   logic [2:0]  counter_index;
   logic [55:0] counter_value;
-  logic        root_step;
   logic        copy_start;
   logic        copy_end;
   logic        l5_start;
@@ -1927,7 +1942,6 @@ module mie_walk
     counter_now      = 1'b0;
     counter_index    = decided_victim_entry;
     counter_value    = d_counter;
-    root_step        = 1'b0;
     copy_start       = 1'b0;
     copy_end         = 1'b0;
     l5_start         = 1'b0;
@@ -2074,7 +2088,6 @@ module mie_walk
             n_fetch        = c_mode == MODE_FETCH;
             if (decided_victim_level == 4'd1) begin
               // the root takes the increment of a level-1 victim
-              root_step     = d_slot.dirty;
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
               counter_value = decided_root_step;
@@ -2255,7 +2268,7 @@ module mie_walk
     end
     flag1_index          <= c_node[2:0];
     flag2_index          <= c_node[5:0];
-    fail_addr            <= event_address;
+    fail_addr            <= event_fail_address;
     buffer_counter_index <= counter_index;
     buffer_counter_value <= counter_value;
   end
@@ -2567,24 +2580,27 @@ module mie_walk
   // The grant is one-hot, so each walk sees its own send without a decode
   // of read_pick.
   always_comb begin
-    logic taken;
-
-    taken     = !south_up;
     read_pick = '0;
+    read_addr = '0;
     for (int i = 0; i < WALKS; i++) begin
-      read_want[i]  = fetching[i] && read_need[i];
-      read_grant[i] = read_want[i] && !taken;
-      taken         = taken || read_want[i];
+      read_want[i] = fetching[i] && read_need[i];
     end
     for (int i = WALKS - 1; i >= 0; i--) begin
       if (read_want[i]) begin
         read_pick = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      read_grant[i] = read_want[i] && south_up && ((read_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+      if (read_grant[i]) begin
+        read_addr = read_addr | address[i];
+      end
+    end
   end
 
+  // The address is only taken with a grant, so it is gathered through the
+  // grant.
   assign read_valid = |read_grant;
-  assign read_addr  = address[read_pick];
   assign read_tag   = 8'(read_pick);
 
   // ==========================================================================
@@ -2769,8 +2785,12 @@ module mie_walk
         root[r] <= '0;
       end
     end else begin
-      if (dec && root_step) begin
-        root[decided_victim_node[2:0]] <= decided_root_step;
+      // A dirty level-1 victim steps its root counter. Its write enable is
+      // formed in the decide stage, so it waits for no decision.
+      for (int r = 0; r < 8; r++) begin
+        if (decided_root_load[r]) begin
+          root[r] <= decided_root_step;
+        end
       end
 
       for (int i = 0; i < WALKS; i++) begin
