@@ -246,6 +246,14 @@ module mie_walk
     endcase
   endfunction
 
+  // Address bits 33:3 of the first child of a node
+  function automatic logic [30:0] child_base(input logic [3:0] lvl, input logic [26:0] n);
+    logic [33:0] first;
+
+    first      = node_address(tree_base, lvl + 4'd1, {n[23:0], 3'd0});
+    child_base = first[33:3];
+  endfunction
+
   // Summary word of a node of levels 3 to 5
   function automatic logic [8:0] word_of(input logic [3:0] lvl, input logic [26:0] n);
     case (lvl)
@@ -309,6 +317,8 @@ module mie_walk
   logic [15:0]  d_owner_hot;
   logic [15:0]  d_hot;
   logic         d_written;
+  logic [30:0]  d_child_base;
+  logic [33:0]  d_address;
   logic [2:0]   d_entry;
 
   logic        s5_walk;
@@ -380,6 +390,8 @@ module mie_walk
     d_owner_hot    <= owner_first_hot;
     d_hot          <= 16'd1 << s5.id[3:0];
     d_written      <= s5_written;
+    d_child_base   <= child_base(s5.level, s5_node);
+    d_address      <= s5_address;
     d_entry        <= buffer_free_index;
     if (rst_q) begin
       d_valid <= 1'b0;
@@ -1650,9 +1662,10 @@ module mie_walk
     decided_address      <= node_address(tree_base, slot_level, slot_node);
   end
 
-  // Leaves under each descent's target, formed from the decide-stage target
-  // and registered with the descent's start, so that no shifter sits in
-  // front of their compares
+  // Leaves under each descent's target, formed from the decide-stage target.
+  // Like the descent's own registers they load in every cycle that it is
+  // idle, so that no shifter sits in front of their compares and the start
+  // enables only the active flag.
   logic [26:0]      target_mask;
   logic [26:0]      target_lines;
 
@@ -1666,7 +1679,7 @@ module mie_walk
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DESCENTS; e++) begin
-      if (desc_start_e[e]) begin
+      if (!desc_active[e]) begin
         top_mask[e]      <= target_mask;
         top_lines[e]     <= target_lines;
         desc_walk_hot[e] <= dw_hot;
@@ -1747,6 +1760,26 @@ module mie_walk
     end
   end
 
+  // An event's walk holds the node of its level on its request's path, so
+  // the node below takes only the next three bits of the leaf number.
+  logic [26:0] event_down_node;
+  logic [2:0]  event_down_child;
+
+  always_comb begin
+    case (event_level)
+      4'd0:    event_down_child = event_line[29:27];
+      4'd1:    event_down_child = event_line[26:24];
+      4'd2:    event_down_child = event_line[23:21];
+      4'd3:    event_down_child = event_line[20:18];
+      4'd4:    event_down_child = event_line[17:15];
+      4'd5:    event_down_child = event_line[14:12];
+      4'd6:    event_down_child = event_line[11:9];
+      4'd7:    event_down_child = event_line[8:6];
+      default: event_down_child = event_line[5:3];
+    endcase
+    event_down_node = {event_node[23:0], event_down_child};
+  end
+
   // Context of the deciding walk
   logic [3:0]  c_level;
   logic [26:0] c_node;
@@ -1769,9 +1802,14 @@ module mie_walk
   assign c_pin_way   = d_valid ? decided_pin_way : event_pin_way;
   assign c_node_set  = d_valid ? decided_node_set : event_node_set;
   assign c_node_way  = d_valid ? decided_node_way : event_node_way;
-  assign c_down_node = d_valid ? decided_down_node : node_of(event_line, event_level + 4'd1);
-  assign c_down_set  = d_valid ? decided_down_set
-                               : set_of(event_level + 4'd1, node_of(event_line, event_level + 4'd1));
+  assign c_down_node = d_valid ? decided_down_node : event_down_node;
+  assign c_down_set  = d_valid ? decided_down_set : set_of(event_level + 4'd1, event_down_node);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q && event_go && !d_valid && (event_level < 4'd9)) begin
+      assert (event_down_node == node_of(event_line, event_level + 4'd1));
+    end
+  end
 
   // The decide stage read the descent table before the write stage of the
   // cycle before started a descent. A descent that ended there only makes
@@ -2397,6 +2435,8 @@ module mie_walk
       .result_way        (hit_way),
       .result_child      (d_slot.line[2:0]),
       .result_entry      (d_entry),
+      .result_child_base (d_child_base),
+      .result_address    (d_address),
       .child_query_addr  (child_query_addr[e]),
       .child_query_found (child_query_found[e]),
       .next_query_addr   (next_query_addr[e]),

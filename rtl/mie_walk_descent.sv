@@ -33,6 +33,8 @@ module mie_walk_descent
   input  logic [1:0]   result_way,
   input  logic [2:0]   result_child,
   input  logic [2:0]   result_entry,
+  input  logic [30:0]  result_child_base,
+  input  logic [33:0]  result_address,
 
   output logic [33:0]  child_query_addr,
   input  logic         child_query_found,
@@ -454,8 +456,11 @@ module mie_walk_descent
   logic [30:0] nested_sibling_base;
   logic [33:0] nested_address;
 
+  // An idle descent loads the target offered to it in every cycle, so that
+  // its start sets only the active flag and the phase. Whatever they hold
+  // while the descent is idle is never used.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!active) begin
       top_sibling_base <= first_child(start_level, start_node);
       top_address      <= node_address(tree_base, start_level, start_node);
       sibling_base     <= first_child(start_level, start_node);
@@ -468,20 +473,20 @@ module mie_walk_descent
       cur_address  <= nested_address;
     end
     if (set_nested) begin
-      nested_sibling_base <= first_child(result_level, result_node);
-      nested_address      <= node_address(tree_base, result_level, result_node);
+      nested_sibling_base <= result_child_base;
+      nested_address      <= result_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!active) begin
       walk      <= start_walk;
       top_set   <= start_set;
       top_way   <= start_way;
       top_level <= start_level;
       top_node  <= start_node;
     end
-    if (start) begin
+    if (!active) begin
       cur_top   <= 1'b1;
       cur_set   <= start_set;
       cur_way   <= start_way;
