@@ -305,6 +305,9 @@ module mie_walk
   // Decision registers
   stage_t       d_slot;
   logic         d_valid;
+  logic         d_context;
+  logic         d_descent;
+  logic [WALKS-1:0] d_walk_hot;
   logic [31:0]  d_status;
   logic [63:0]  d_summary;
   logic         d_epoch_moved;
@@ -394,9 +397,24 @@ module mie_walk
     d_address      <= s5_address;
     d_entry        <= buffer_free_index;
     if (rst_q) begin
-      d_valid <= 1'b0;
+      d_valid    <= 1'b0;
+      d_descent  <= 1'b0;
+      d_walk_hot <= '0;
     end else begin
-      d_valid <= s5_walk;
+      d_valid    <= s5_walk;
+      d_descent  <= s5_walk && (s5.id[7:4] != SLOT_WALK);
+      d_walk_hot <= (s5_walk && (s5.id[7:4] == SLOT_WALK)) ? 16'd1 << s5.id[3:0] : 16'd0;
+    end
+  end
+
+  // A copy of d_valid selects the deciding walk's registers, so that the
+  // decision keeps its own copy. The keep stops synthesis merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      d_context <= 1'b0;
+    end else begin
+      d_context <= s5_walk;
     end
   end
 
@@ -1264,17 +1282,15 @@ module mie_walk
     event_fail_hot <= event_choice_hot;
   end
 
-  assign event_go = event_cand_valid && event_want[event_pick];
+  assign event_go = event_cand_valid && |(event_want & event_hot);
 
   logic        dec;
-  logic        walk_dec;
   logic [3:0]  dw;
   logic [WALKS-1:0] dw_hot;
   logic        slot_result;
 
   assign slot_result = d_valid;
   assign dec         = d_valid || event_go;
-  assign walk_dec    = dec && !(d_valid && (d_slot.id[7:4] != SLOT_WALK));
 
   // Descent of the deciding walk, and of the walk of a descent slot's result
   logic dw_own;
@@ -1793,17 +1809,17 @@ module mie_walk
   logic [26:0] c_down_node;
   logic [6:0]  c_down_set;
 
-  assign c_level     = d_valid ? decided_level : event_level;
-  assign c_node      = d_valid ? decided_node : event_node;
-  assign c_write     = d_valid ? decided_write : event_write;
-  assign c_mode      = d_valid ? decided_mode : event_mode;
-  assign c_pin       = d_valid ? decided_pin : event_pin;
-  assign c_pin_set   = d_valid ? decided_pin_set : event_pin_set;
-  assign c_pin_way   = d_valid ? decided_pin_way : event_pin_way;
-  assign c_node_set  = d_valid ? decided_node_set : event_node_set;
-  assign c_node_way  = d_valid ? decided_node_way : event_node_way;
-  assign c_down_node = d_valid ? decided_down_node : event_down_node;
-  assign c_down_set  = d_valid ? decided_down_set : set_of(event_level + 4'd1, event_down_node);
+  assign c_level     = d_context ? decided_level : event_level;
+  assign c_node      = d_context ? decided_node : event_node;
+  assign c_write     = d_context ? decided_write : event_write;
+  assign c_mode      = d_context ? decided_mode : event_mode;
+  assign c_pin       = d_context ? decided_pin : event_pin;
+  assign c_pin_set   = d_context ? decided_pin_set : event_pin_set;
+  assign c_pin_way   = d_context ? decided_pin_way : event_pin_way;
+  assign c_node_set  = d_context ? decided_node_set : event_node_set;
+  assign c_node_way  = d_context ? decided_node_way : event_node_way;
+  assign c_down_node = d_context ? decided_down_node : event_down_node;
+  assign c_down_set  = d_context ? decided_down_set : set_of(event_level + 4'd1, event_down_node);
 
   always_ff @(posedge clk) begin
     if (!rst_q && event_go && !d_valid && (event_level < 4'd9)) begin
@@ -1997,7 +2013,7 @@ module mie_walk
     finishing  = dw_own && desc_finishing[dw_engine];
     restart    = 1'b0;
 
-    if (slot_result && (d_slot.id[7:4] != SLOT_WALK)) begin
+    if (slot_result && d_descent) begin
       // ---- results of descent slots, which the descent itself takes
       op_valid      = desc_down[result_engine];
       op_set        = desc_down_set[result_engine];
@@ -2510,11 +2526,15 @@ module mie_walk
   // walk or beat decode in the cycle they accept it.
   logic         request_valid;
   logic         request_beat;
-  logic [3:0]   request_walk;
+  logic [WALKS-1:0] request_hot;
   logic         request_half;
   logic [WALKS-1:0] write_want;
   logic [3:0]   write_pick;
+  logic [WALKS-1:0] write_pick_hot;
   logic         write_half;
+  logic         write_copy;
+  logic [6:0]   write_set;
+  logic [1:0]   write_way;
   logic         step_want;
   logic         load_step;
   logic         load_beat;
@@ -2528,9 +2548,13 @@ module mie_walk
 
   always_comb begin
     write_pick = '0;
+    write_half = 1'b0;
+    write_copy = 1'b0;
+    write_set  = '0;
+    write_way  = '0;
     for (int i = 0; i < WALKS; i++) begin
       write_want[i] = (state[i] == W_WRITE) && (beats[i] != 2'b11)
-                   && !(request_valid && !request_beat && (request_walk == 4'(i)))
+                   && !(request_valid && !request_beat && request_hot[i])
                    && ((mode[i] == MODE_INSTANTIATE) || (copy_ready && (copy_walk == 4'(i))));
     end
     for (int i = WALKS - 1; i >= 0; i--) begin
@@ -2538,10 +2562,18 @@ module mie_walk
         write_pick = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      write_pick_hot[i] = write_want[i] && ((write_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+      if (write_pick_hot[i]) begin
+        write_half = write_half | beats[i][0];
+        write_copy = write_copy | (mode[i] == MODE_COPY);
+        write_set  = write_set | node_set[i];
+        write_way  = write_way | node_way[i];
+      end
+    end
   end
 
-  assign write_half = beats[write_pick][0];
-  assign step_want  = |write_want;
+  assign step_want = |write_want;
 
   assign beat_walk  = beat_tag[3:0];
   assign beat_owned = (beat_tag < 8'(WALKS)) && fetching[beat_walk] && read_issued[beat_walk];
@@ -2571,18 +2603,18 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (!request_valid && (step_want || beat_owned)) begin
       if (step_want) begin
-        bank_write_bank <= node_set[write_pick][2:0];
+        bank_write_bank <= write_set[2:0];
         bank_write_half <= write_half;
-        bank_write_row  <= {node_set[write_pick][6:3], node_way[write_pick]};
-        bank_write_data <= (mode[write_pick] == MODE_COPY) ? buffer_read_data : 256'd0;
-        request_walk    <= write_pick;
+        bank_write_row  <= {write_set[6:3], write_way};
+        bank_write_data <= write_copy ? buffer_read_data : 256'd0;
+        request_hot     <= write_pick_hot;
         request_half    <= write_half;
       end else begin
         bank_write_bank <= node_set[beat_walk][2:0];
         bank_write_half <= beat_half;
         bank_write_row  <= {node_set[beat_walk][6:3], node_way[beat_walk]};
         bank_write_data <= beat_data;
-        request_walk    <= beat_walk;
+        request_hot     <= 16'd1 << beat_walk;
         request_half    <= beat_half;
       end
     end
@@ -2836,7 +2868,7 @@ module mie_walk
       for (int i = 0; i < WALKS; i++) begin
         logic mine;
 
-        mine = walk_dec && dw_hot[i];
+        mine = d_walk_hot[i] || (event_go && !d_valid && event_hot[i]);
 
         // background progress
         if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
@@ -2979,7 +3011,7 @@ module mie_walk
         end
 
         // fetch flags
-        if (request_valid && bank_write_ready && (request_walk == 4'(i))) begin
+        if (request_valid && bank_write_ready && request_hot[i]) begin
           beats[i][request_half] <= 1'b1;
         end
         if (read_grant[i] && read_ready) begin
