@@ -1008,13 +1008,21 @@ module mie_walk
   assign issue_evict = load_issue && (pick_op.kind == KIND_WALK) && (pick_op.op == OP_EVICT);
   assign leave_evict = s5_walk && (s5.op == OP_EVICT);
 
+  // The issue load arrives late with the grant, so it only chooses between
+  // two counts formed without it.
+  logic [3:0] evicts_left;
+  logic [1:0] reads_left;
+
+  assign evicts_left = evicts_pending - 4'(leave_evict);
+  assign reads_left  = reads_pending - 2'(staging_load);
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       evicts_pending <= '0;
       reads_pending  <= '0;
     end else begin
-      evicts_pending <= evicts_pending + 4'(issue_evict) - 4'(leave_evict);
-      reads_pending <= reads_pending + 2'(load_issue && (picked_state == W_READ)) - 2'(staging_load);
+      evicts_pending <= issue_evict ? evicts_left + 4'd1 : evicts_left;
+      reads_pending  <= (load_issue && (picked_state == W_READ)) ? reads_left + 2'd1 : reads_left;
     end
   end
 
@@ -2920,14 +2928,6 @@ module mie_walk
           waiters[i]   <= '0;
         end
 
-        // slot loaded into the issue register
-        if (load_issue && pick_hot[i] && (state[i] != W_DESCEND)) begin
-          state[i] <= W_FLIGHT;
-          if (pick_lock) begin
-            lock_valid[i] <= 1'b1;
-          end
-        end
-
         // grant of a reserving slot releases the lock
         if (slot_take && (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
             && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write))) begin
@@ -3053,6 +3053,17 @@ module mie_walk
           pad_sent[i]    <= 1'b0;
           pad_taken[i]   <= 1'b0;
           pad_again[i]   <= 1'b0;
+        end
+
+        // Slot loaded into the issue register. Only a ready walk loads, and
+        // no other change of state or lock meets a ready walk, so the load
+        // is written last, nearest the flops, because the grant that it
+        // waits for arrives late from the front end.
+        if (load_issue && pick_hot[i] && (state[i] != W_DESCEND)) begin
+          state[i] <= W_FLIGHT;
+          if (pick_lock) begin
+            lock_valid[i] <= 1'b1;
+          end
         end
       end
     end

@@ -374,6 +374,12 @@ module mie_walk_descent
   // State
   // --------------------------------------------------------------------------
 
+  // The issue arrives late with the grant, so it only chooses between two
+  // counts of slots out.
+  logic [3:0] out_left;
+
+  assign out_left = out - 4'(result);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active    <= 1'b0;
@@ -392,17 +398,7 @@ module mie_walk_descent
         mask[result_node[2:0]] = 1'b1;
       end
       bump_mask <= mask;
-      out       <= out + 4'(issue) - 4'(result);
-
-      if (issue && !bumping) begin
-        case (phase)
-          D_PROBE:  issued[child] <= 1'b1;
-          D_PEEK:   phase <= D_PEEKING;
-          D_NESTED: phase <= D_NESTING;
-          D_PARENT: phase <= D_PARENTING;
-          default:  phase <= phase;
-        endcase
-      end
+      out       <= issue ? out_left + 4'd1 : out_left;
 
       if (changed) begin
         progress <= 1'b1;
@@ -439,6 +435,20 @@ module mie_walk_descent
         nested_valid <= 1'b0;
       end else if (finish) begin
         active <= 1'b0;
+      end
+
+      // A slot is issued only in a phase that offers one, where no other
+      // change of phase or issued children can happen, so the issue is
+      // written last, nearest the flops, because it arrives late with the
+      // grant.
+      if (issue && !bumping) begin
+        case (phase)
+          D_PROBE:  issued[child] <= 1'b1;
+          D_PEEK:   phase <= D_PEEKING;
+          D_NESTED: phase <= D_NESTING;
+          D_PARENT: phase <= D_PARENTING;
+          default:  phase <= phase;
+        endcase
       end
     end
   end
