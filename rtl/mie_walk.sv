@@ -1412,6 +1412,20 @@ module mie_walk
     slot_victim_entry <= ahead_victim_entry;
   end
 
+  // Root counter of a level-1 victim, with the step that the decision of
+  // this cycle writes
+  logic [55:0] slot_root;
+  logic [55:0] decided_root_step;
+  logic [7:0]  decided_root_load;
+
+  always_ff @(posedge clk) begin
+    if (decided_root_load[ahead_victim_node[2:0]]) begin
+      slot_root <= decided_root_step;
+    end else begin
+      slot_root <= root[ahead_victim_node[2:0]];
+    end
+  end
+
   // A way whose subtree holds the path of an older walk that has passed the
   // way's level is kept for that walk, and no descent starts on it. The
   // compare is made in stage 4 and registered for the decide stage. A walk
@@ -1642,8 +1656,6 @@ module mie_walk
   logic [26:0] decided_target_node;
   logic        decided_taken;
   logic        decided_inside;
-  logic [55:0] decided_root_step;
-  logic [7:0]  decided_root_load;
   logic [33:0] decided_address;
 
   always_ff @(posedge clk) begin
@@ -1678,7 +1690,7 @@ module mie_walk
     decided_target_node  <= target_node;
     decided_taken        <= |(way_taken & descend_hot);
     decided_inside       <= slot_inside;
-    decided_root_step    <= counter_step(root[slot_victim_node[2:0]]);
+    decided_root_step    <= counter_step(slot_root);
     for (int r = 0; r < 8; r++) begin
       decided_root_load[r] <= !rst_q && s5_walk && (s5.id[7:4] == SLOT_WALK) && (s5.op == OP_EVICT) && s5.found && s5.dirty
                            && (slot_victim_level == 4'd1) && (slot_victim_node[2:0] == 3'(r));
