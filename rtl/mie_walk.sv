@@ -1300,14 +1300,14 @@ module mie_walk
   assign slot_result = d_valid;
   assign dec         = d_valid || event_go;
 
-  // Descent of the deciding walk, and of the walk of a descent slot's result
-  logic dw_own;
-  logic dw_engine;
-  logic result_engine;
+  // Descent of the slot's walk. Only slot results start, end or resume a
+  // descent, and a descent slot's result goes to its walk's descent.
+  logic slot_own;
+  logic slot_engine;
 
-  assign dw_own        = (desc_active[0] && (desc_walk[0] == dw)) || (desc_active[1] && (desc_walk[1] == dw));
-  assign dw_engine     = desc_active[1] && (desc_walk[1] == dw);
-  assign result_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
+  assign slot_own    = (desc_active[0] && (desc_walk[0] == d_slot.id[3:0]))
+                    || (desc_active[1] && (desc_walk[1] == d_slot.id[3:0]));
+  assign slot_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
   assign dw          = d_valid ? d_slot.id[3:0] : event_pick;
   assign dw_hot      = d_valid ? d_hot : event_hot;
 
@@ -1886,7 +1886,7 @@ module mie_walk
   logic [WALKS-1:0] owners_full;
   logic             owner_full;
   logic [WALKS-1:0] owners_idle;
-  logic             own_idle;
+  logic             slot_own_idle;
 
   assign owner_found   = d_owner_hit || (last_owner_valid && last_owner_match);
   assign owner_lingers = d_owner_hit && (d_owner_linger || (last_clear_valid && last_clear_match));
@@ -1901,7 +1901,7 @@ module mie_walk
   end
 
   assign owner_full = |(owners_full & owner_hot);
-  assign own_idle   = |(owners_idle & dw_hot);
+  assign slot_own_idle = |(owners_idle & d_hot);
 
   // ---- decision outputs
 
@@ -1971,9 +1971,10 @@ module mie_walk
   assign hit_count = d_status[8*hit_way +: 4];
 
   always_comb begin
-    logic [3:0]  next_level;
+    logic [3:0]  slot_next_level;
+    logic [3:0]  event_next_level;
     logic        probe;
-    logic        finishing;
+    logic        slot_finishing;
     logic        restart;
 
     n_state          = d_valid ? W_FLIGHT : event_state;
@@ -2028,19 +2029,20 @@ module mie_walk
     desc_end         = 1'b0;
     desc_resume      = 1'b0;
 
-    next_level = c_level + 4'd1;
-    probe      = !d_slot.write;
-    finishing  = dw_own && desc_finishing[dw_engine];
-    restart    = 1'b0;
+    slot_next_level  = decided_level + 4'd1;
+    event_next_level = event_level + 4'd1;
+    probe            = !d_slot.write;
+    slot_finishing   = slot_own && desc_finishing[slot_engine];
+    restart          = 1'b0;
 
     if (slot_result && d_descent) begin
       // ---- results of descent slots, which the descent itself takes
-      op_valid      = desc_down[result_engine];
-      op_set        = desc_down_set[result_engine];
-      op_way        = desc_down_way[result_engine];
-      counter_now   = desc_counter[result_engine];
-      counter_index = desc_entry[result_engine];
-      wake          = desc_changed[result_engine];
+      op_valid      = desc_down[slot_engine];
+      op_set        = desc_down_set[slot_engine];
+      op_way        = desc_down_way[slot_engine];
+      counter_now   = desc_counter[slot_engine];
+      counter_index = desc_entry[slot_engine];
+      wake          = desc_changed[slot_engine];
     end else if (slot_result) begin
       // ---- results of the walk's own slots
       case (d_slot.op)
@@ -2048,10 +2050,10 @@ module mie_walk
           if (d_slot.found) begin
             // The node is pinned, and the pin on the parent is dropped.
             n_lock_clear = 1'b1;
-            op_valid     = c_pin;
+            op_valid     = decided_pin;
             n_pin_set    = 1'b1;
             n_pin_valid  = 1'b1;
-            desc_end     = finishing;
+            desc_end     = slot_finishing;
             if (d_level == 4'd9) begin
               n_state     = W_REPLAY;
               n_force_set = 1'b1;
@@ -2059,7 +2061,7 @@ module mie_walk
             end else begin
               n_state     = W_STEP;
               n_level_set = 1'b1;
-              n_level     = next_level;
+              n_level     = slot_next_level;
             end
           end else if (d_slot.hit) begin
             // Inside a descent the walk waits without a pin, and at a full
@@ -2067,7 +2069,7 @@ module mie_walk
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
             n_wait_probe = probe;
-            desc_end     = finishing;
+            desc_end     = slot_finishing;
             restart      = |desc_active;
           end else if (d_slot.held) begin
             // a node under a running descent, which the walk leaves alone
@@ -2085,7 +2087,7 @@ module mie_walk
             n_state = W_STEP;
           end else if (owner_found) begin
             n_lock_clear = 1'b1;
-            desc_end     = finishing;
+            desc_end     = slot_finishing;
             if (!owner_full) begin
               n_state      = W_OWNED;
               n_wait_owner = 1'b1;
@@ -2095,14 +2097,14 @@ module mie_walk
           end else if (d_buffer_found && copy_busy) begin
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
-            desc_end     = finishing;
-          end else if (!d_buffer_found && !written && !c_write) begin
+            desc_end     = slot_finishing;
+          end else if (!d_buffer_found && !written && !decided_write) begin
             // not written: a read ends here with ELIDED
             n_lock_clear = 1'b1;
             n_state      = W_ANSWER;
             n_force_set  = 1'b1;
             n_force      = FORCE_ELIDED;
-            desc_end     = finishing;
+            desc_end     = slot_finishing;
           end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || d_epoch_moved)) begin
             n_state = W_STEP;
           end else if (desc_started && !decided_free && (!decided_evict || desc_started_same)) begin
@@ -2119,18 +2121,18 @@ module mie_walk
             l5_start      = !d_buffer_found && !written && (d_level == 4'd5);
             if (decided_free) begin
               n_state  = W_TAG;
-              desc_end = finishing;
+              desc_end = slot_finishing;
             end else begin
               n_state        = W_EVICT;
               n_victim_set   = 1'b1;
-              desc_end       = finishing && ((c_node_set != top_set[dw_engine])
-                                             || (decided_evict_way != top_way[dw_engine]));
+              desc_end       = slot_finishing && ((decided_node_set != top_set[slot_engine])
+                                             || (decided_evict_way != top_way[slot_engine]));
             end
-          end else if (decided_descend && !dw_own && desc_free && !decided_taken && !decided_inside) begin
+          end else if (decided_descend && !slot_own && desc_free && !decided_taken && !decided_inside) begin
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
             desc_start   = 1'b1;
-          end else if (finishing) begin
+          end else if (slot_finishing) begin
             // The target is still busy, so the descent goes on.
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
@@ -2145,7 +2147,7 @@ module mie_walk
         end
 
         OP_TAG: begin
-          if (c_mode == MODE_FETCH) begin
+          if (decided_mode == MODE_FETCH) begin
             n_state = W_FETCH;
             n_fetch = 1'b1;
           end else begin
@@ -2154,30 +2156,30 @@ module mie_walk
         end
 
         OP_EVICT: begin
-          desc_end = dw_own;
+          desc_end = slot_own;
           if (d_slot.found) begin
             wake           = 1'b1;
             n_victim_set   = 1'b1;
             n_entry_set    = 1'b1;
-            n_fetch        = c_mode == MODE_FETCH;
+            n_fetch        = decided_mode == MODE_FETCH;
             if (decided_victim_level == 4'd1) begin
               // the root takes the increment of a level-1 victim
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
               counter_value = decided_root_step;
-              n_state       = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
+              n_state       = (decided_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
             end else begin
               n_state = W_BUMP;
             end
           end else begin
             n_state  = W_STEP;
-            copy_end = copy_busy && (copy_walk == dw);
+            copy_end = copy_busy && (copy_walk == d_slot.id[3:0]);
           end
         end
 
         OP_BUMP: begin
           counter_now = decided_victim_dirty;
-          n_state     = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
+          n_state     = (decided_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
         end
 
         OP_READ: begin
@@ -2191,7 +2193,7 @@ module mie_walk
       endcase
       // An owner whose find again ends in a wait gives its node up, and the
       // walks counted on it find the node again.
-      if ((d_slot.op == OP_FIND) && own_idle
+      if ((d_slot.op == OP_FIND) && slot_own_idle
           && ((n_state == W_WAIT) || (n_state == W_ANSWER) || (n_state == W_OWNED))) begin
         n_owner_clear = 1'b1;
         owner_drop    = 1'b1;
@@ -2201,13 +2203,13 @@ module mie_walk
       // the pin and later probes again from its parent's level, so that no
       // descent waits for a walk that waits for the descent.
       if (restart) begin
-        op_valid     = c_pin;
+        op_valid     = decided_pin;
         n_pin_set    = 1'b1;
         n_pin_valid  = 1'b0;
         n_wait_probe = 1'b1;
-        if (c_level != 4'd1) begin
+        if (decided_level != 4'd1) begin
           n_level_set = 1'b1;
-          n_level     = c_level - 4'd1;
+          n_level     = decided_level - 4'd1;
         end
       end
     end else if (dec) begin
@@ -2217,25 +2219,25 @@ module mie_walk
           wake          = 1'b1;
           owner_pass    = 1'b1;
           n_owner_clear = 1'b1;
-          copy_end      = copy_busy && (copy_walk == dw);
+          copy_end      = copy_busy && (copy_walk == event_pick);
           op_valid      = 1'b1;
-          op_kind       = ((event_state == W_FILLED) && (c_mode == MODE_INSTANTIATE)
-                           && (c_level != 4'd3) && (c_level != 4'd4)) ? WAY_FILL_DIRTY : WAY_FILL_CLEAN;
+          op_kind       = ((event_state == W_FILLED) && (event_mode == MODE_INSTANTIATE)
+                           && (event_level != 4'd3) && (event_level != 4'd4)) ? WAY_FILL_DIRTY : WAY_FILL_CLEAN;
           op_count      = 4'd1 + event_waiters;
-          op_set        = c_node_set;
-          op_way        = c_node_way;
-          flag1_now     = (c_mode == MODE_INSTANTIATE) && (c_level == 4'd1);
-          flag2_now     = (c_mode == MODE_INSTANTIATE) && (c_level == 4'd2);
+          op_set        = event_node_set;
+          op_way        = event_node_way;
+          flag1_now     = (event_mode == MODE_INSTANTIATE) && (event_level == 4'd1);
+          flag2_now     = (event_mode == MODE_INSTANTIATE) && (event_level == 4'd2);
           n_pin_set     = 1'b1;
           n_pin_valid   = 1'b1;
-          if (c_level == 4'd9) begin
+          if (event_level == 4'd9) begin
             n_force_set = 1'b1;
             n_force     = FORCE_NONE;
-            n_state     = ((event_state == W_PASS) && !c_write) ? W_ANSWER : W_REPLAY;
+            n_state     = ((event_state == W_PASS) && !event_write) ? W_ANSWER : W_REPLAY;
           end else begin
             n_state     = W_STEP;
             n_level_set = 1'b1;
-            n_level     = next_level;
+            n_level     = event_next_level;
           end
         end
         W_FAIL: begin
@@ -2245,32 +2247,32 @@ module mie_walk
           n_owner_clear = 1'b1;
           op_valid      = 1'b1;
           op_kind       = WAY_FREE;
-          op_set        = c_node_set;
-          op_way        = c_node_way;
+          op_set        = event_node_set;
+          op_way        = event_node_way;
           n_state       = W_ANSWER;
           n_force_set   = 1'b1;
           n_force       = FORCE_FAIL;
         end
         W_WOKEN: begin
           // pinned on the owner's node, below which the walk goes on
-          op_valid    = c_pin;
+          op_valid    = event_pin;
           n_pin_set   = 1'b1;
           n_pin_valid = 1'b1;
-          if (c_level == 4'd9) begin
+          if (event_level == 4'd9) begin
             n_state     = W_REPLAY;
             n_force_set = 1'b1;
             n_force     = FORCE_NONE;
           end else begin
             n_state     = W_STEP;
             n_level_set = 1'b1;
-            n_level     = next_level;
+            n_level     = event_next_level;
           end
         end
         W_EVICT: begin
           // A copy whose evict slot waits for a writeback entry gives up
           // its hold and finds again, or the held entry could be the one
           // that it waits for (rule M12).
-          copy_end = copy_busy && (copy_walk == dw);
+          copy_end = copy_busy && (copy_walk == event_pick);
           n_state  = W_STEP;
         end
         default: begin
@@ -2440,8 +2442,8 @@ module mie_walk
 
   for (genvar e = 0; e < DESCENTS; e++) begin : descent
     assign desc_start_e[e]  = dec && desc_start && (desc_new == 1'(e));
-    assign desc_finish_e[e] = dec && desc_end && dw_own && (dw_engine == 1'(e));
-    assign desc_resume_e[e] = dec && desc_resume && (dw_engine == 1'(e));
+    assign desc_finish_e[e] = dec && desc_end && slot_own && (slot_engine == 1'(e));
+    assign desc_resume_e[e] = dec && desc_resume && (slot_engine == 1'(e));
     assign desc_issue_e[e]  = load_issue && (picked_state == W_DESCEND) && (picked_engine == 1'(e));
     assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
