@@ -397,18 +397,25 @@ module mie_walk
     d_address      <= s5_address;
     d_entry        <= buffer_free_index;
     if (rst_q) begin
-      d_valid    <= 1'b0;
       d_descent  <= 1'b0;
       d_walk_hot <= '0;
     end else begin
-      d_valid    <= s5_walk;
       d_descent  <= s5_walk && (s5.id[7:4] != SLOT_WALK);
       d_walk_hot <= (s5_walk && (s5.id[7:4] == SLOT_WALK)) ? 16'd1 << s5.id[3:0] : 16'd0;
     end
   end
 
   // A copy of d_valid selects the deciding walk's registers, so that the
-  // decision keeps its own copy. The keep stops synthesis merging the two.
+  // decision keeps its own copy. The keeps stop synthesis merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= s5_walk;
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -1278,12 +1285,16 @@ module mie_walk
       event_cand_valid <= event_choice_valid;
     end
     event_pick <= event_choice;
-    event_hot  <= event_choice_hot;
   end
 
   // A copy of the select gathers the failure address, so that the select's
-  // load is shared. The keep stops synthesis merging the two copies.
+  // load is shared. The keeps stop synthesis merging the two copies.
   logic [WALKS-1:0] event_fail_hot;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    event_hot <= event_choice_hot;
+  end
 
   (* keep *)
   always_ff @(posedge clk) begin
