@@ -1303,13 +1303,11 @@ module mie_walk
 
   assign event_go = event_cand_valid && |(event_want & event_hot);
 
-  logic        dec;
   logic [3:0]  dw;
   logic [WALKS-1:0] dw_hot;
   logic        slot_result;
 
   assign slot_result = d_valid;
-  assign dec         = d_valid || event_go;
 
   // Descent of the slot's walk. Only slot results start, end or resume a
   // descent, and a descent slot's result goes to its walk's descent.
@@ -2223,7 +2221,7 @@ module mie_walk
           n_level     = decided_level - 4'd1;
         end
       end
-    end else if (dec) begin
+    end else if (event_go) begin
       // ---- events
       case (event_state)
         W_PASS, W_FILLED: begin
@@ -2298,15 +2296,15 @@ module mie_walk
 
   // Way operation register: the decision's operation, or else a dropped pin
   // of an answered walk.
-  assign drop_pop = !(dec && op_valid) && (drop_count != 2'd0);
+  assign drop_pop = !op_valid && (drop_count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       way_op_valid <= 1'b0;
     end else begin
-      way_op_valid <= (dec && op_valid) || (drop_count != 2'd0);
+      way_op_valid <= op_valid || (drop_count != 2'd0);
     end
-    if (dec && op_valid) begin
+    if (op_valid) begin
       way_op_kind  <= op_kind;
       way_op_set   <= op_set;
       way_op_way   <= op_way;
@@ -2348,10 +2346,10 @@ module mie_walk
       fail_event <= 1'b0;
       buffer_counter_valid <= 1'b0;
     end else begin
-      flag1_set  <= dec && flag1_now;
-      flag2_set  <= dec && flag2_now;
-      fail_event <= dec && fail_now;
-      buffer_counter_valid <= dec && counter_now;
+      flag1_set  <= flag1_now;
+      flag2_set  <= flag2_now;
+      fail_event <= fail_now;
+      buffer_counter_valid <= counter_now;
     end
     flag1_index          <= c_node[2:0];
     flag2_index          <= c_node[5:0];
@@ -2365,8 +2363,8 @@ module mie_walk
       last_owner_valid <= 1'b0;
       last_clear_valid <= 1'b0;
     end else begin
-      last_owner_valid <= dec && n_owner_set;
-      last_clear_valid <= dec && n_owner_clear;
+      last_owner_valid <= n_owner_set;
+      last_clear_valid <= n_owner_clear;
     end
     last_owner_match <= ({c_level, c_node} == s5_tag) && (dw != s5.id[3:0]);
     last_owner_walk  <= dw;
@@ -2378,19 +2376,19 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (rst_q) begin
       l5_busy <= 1'b0;
-    end else if (dec && l5_start) begin
+    end else if (l5_start) begin
       l5_busy <= 1'b1;
     end else if (summary_write) begin
       l5_busy <= 1'b0;
     end
-    if (dec && l5_start) begin
+    if (l5_start) begin
       summary_data <= d_summary | (64'd1 << d_node[5:0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALKS; i++) begin
-      set_changed[i] <= dec && dw_hot[i] && n_level_set;
+      set_changed[i] <= dw_hot[i] && n_level_set;
     end
   end
 
@@ -2406,8 +2404,8 @@ module mie_walk
       wake_again <= 1'b0;
     end else begin
       wake_timer <= wake_timer + 6'd1;
-      wake_again <= dec && desc_end;
-      wake_all   <= (dec && desc_end) || wake_again || (wake_timer == 6'd63);
+      wake_again <= desc_end;
+      wake_all   <= (desc_end) || wake_again || (wake_timer == 6'd63);
     end
   end
 
@@ -2452,9 +2450,9 @@ module mie_walk
   end
 
   for (genvar e = 0; e < DESCENTS; e++) begin : descent
-    assign desc_start_e[e]  = dec && desc_start && (desc_new == 1'(e));
-    assign desc_finish_e[e] = dec && desc_end && slot_own && (slot_engine == 1'(e));
-    assign desc_resume_e[e] = dec && desc_resume && (slot_engine == 1'(e));
+    assign desc_start_e[e]  = desc_start && (desc_new == 1'(e));
+    assign desc_finish_e[e] = desc_end && slot_own && (slot_engine == 1'(e));
+    assign desc_resume_e[e] = desc_resume && (slot_engine == 1'(e));
     assign desc_issue_e[e]  = load_issue && (picked_state == W_DESCEND) && (picked_engine == 1'(e));
     assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
@@ -2527,12 +2525,12 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (rst_q) begin
       copy_busy <= 1'b0;
-    end else if (dec && copy_start) begin
+    end else if (copy_start) begin
       copy_busy <= 1'b1;
-    end else if (dec && copy_end) begin
+    end else if (copy_end) begin
       copy_busy <= 1'b0;
     end
-    if (dec && copy_start) begin
+    if (copy_start) begin
       copy_entry <= d_buffer_index;
       copy_walk  <= dw;
     end
@@ -2822,7 +2820,7 @@ module mie_walk
     if (rst_q) begin
       victim_query_walk_valid <= 1'b0;
     end else begin
-      victim_query_walk_valid <= dec && n_victim_set && (n_state == W_EVICT);
+      victim_query_walk_valid <= n_victim_set && (n_state == W_EVICT);
     end
     victim_query_walk <= dw;
   end
@@ -2920,12 +2918,12 @@ module mie_walk
         if ((state[i] == W_WRITE) && (beats[i] == 2'b11)) begin
           state[i] <= W_FILLED;
         end
-        if ((state[i] == W_OWNED) && dec && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
+        if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
           state[i]       <= owner_pass ? W_WOKEN : W_FAILED;
           new_pin_set[i] <= c_node_set;
           new_pin_way[i] <= c_node_way;
         end
-        if ((state[i] == W_OWNED) && dec && (dw == wait_owner[i]) && owner_drop) begin
+        if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && owner_drop) begin
           state[i] <= W_STEP;
         end
         if (owner_linger[i] != 3'd0) begin
@@ -3028,7 +3026,7 @@ module mie_walk
             answer_value[i] <= d_counter;
           end
         end
-        if (dec && n_wait_owner && owner_hot[i]) begin
+        if (n_wait_owner && owner_hot[i]) begin
           waiters[i] <= waiters[i] + 4'd1;
         end
         if (victim_query_walk_valid && (victim_query_walk == 4'(i))) begin
@@ -3099,7 +3097,7 @@ module mie_walk
     logic gated_clk;
     logic load;
 
-    assign load = dec && dw_hot[i] && n_owner_set;
+    assign load = dw_hot[i] && n_owner_set;
 
     mie_clock_gate gate (
       .clk         (clk),
