@@ -144,23 +144,28 @@ module mie_walk_descent
 
   assign remaining = ~issued;
 
+  // The children after the first are found from the remaining mask alone,
+  // so that the two choices are made side by side.
+  logic [7:0] later;
+
   always_comb begin
     child      = '0;
     next_child = '0;
+    for (int c = 0; c < 8; c++) begin
+      later[c] = remaining[c] && ((remaining & ((8'd1 << c) - 8'd1)) != 8'd0);
+    end
     for (int c = 7; c >= 0; c--) begin
       if (remaining[c]) begin
         child = 3'(c);
       end
-    end
-    for (int c = 7; c >= 0; c--) begin
-      if (remaining[c] && (3'(c) != child)) begin
+      if (later[c]) begin
         next_child = 3'(c);
       end
     end
   end
 
   assign child_any        = remaining != 8'd0;
-  assign next_any         = (remaining & ~(8'd1 << child)) != 8'd0;
+  assign next_any         = later != 8'd0;
   assign nesting          = phase == D_NESTED;
   assign child_level      = cur_level + 4'd1;
   assign child_node       = {cur_node[23:0], child};
