@@ -515,20 +515,20 @@ which the table below gives. The decide stage works on the slot while it is
 in stage 5 and registers, at edge 6, everything that follows from the set
 that the slot read and from its walk's own registers. The write stage, in
 the next cycle, combines these with the answers registered at the same edge
-(the parent counter from the centre register, the writeback buffer's answer
-and the owner compare) and with the tables that decisions change, takes the
-decision and writes it at edge 7. One write stage serves all walks. In each
-cycle it takes the result of the walk slot that left stage 5, or else one
-walk event (a hash result, the end of a fill, or a wake), which needs no
-decide stage. The event is chosen a cycle ahead from the registered walk
-states and is decided if its walk still waits then, and an event decided in
-one cycle is left out of the next choice. An event that has waited eight
-cycles holds back the next slot, so that a cycle without a slot result
-reaches the write stage for it. Every change of walk state, every way
-operation, lock and owner is made in the write stage, one at a time, so
-decisions are ordered as a single sequencer would order them. For a slot
-that entered stage 0 at edge 0, the write stage writes at edge 7, the
-walk's next slot is chosen from the new state and registered as the
+(the parent counter from the centre register with its written test, the
+writeback buffer's answer and the owner compare) and with the tables that
+decisions change, takes the decision and writes it at edge 7. One write
+stage serves all walks. In each cycle it takes the result of the walk slot
+that left stage 5, or else one walk event (a hash result, the end of a fill,
+or a wake), which needs no decide stage. The event is chosen a cycle ahead
+from the registered walk states and is decided if its walk still waits then,
+and an event decided in one cycle is left out of the next choice. An event
+that has waited eight cycles holds back the next slot, so that a cycle
+without a slot result reaches the write stage for it. Every change of walk
+state, every way operation, lock and owner is made in the write stage, one
+at a time, so decisions are ordered as a single sequencer would order them.
+For a slot that entered stage 0 at edge 0, the write stage writes at edge 7,
+the walk's next slot is chosen from the new state and registered as the
 candidate at edge 8, loaded into the issue register at edge 9, granted into
 the front end's slot register at edge 10, and enters stage 0 at edge 11. One
 step of one walk therefore takes eleven cycles, and other walks fill the
@@ -540,7 +540,8 @@ cycles between.
    Stage   Edge         Registered result
    ======  ===========  ======================================================
    Copy    5            The walk's registers (level, node, request line, mode,
-                        pin, victim) for the slot in stage 4
+                        pin, victim) for the slot in stage 4, and which ways
+                        of its set hold a node on its path
    Decide  6            Free ways, victim ways and busy ways of the set (less
                         the ways kept for older walks, section 3.3), the
                         victim way with its tag, level and dirty bit, the way
@@ -549,7 +550,10 @@ cycles between.
                         subtree meets a running descent or holds the pin of a
                         descent's walk, whether the node lies in a running
                         descent's subtree, the node's fetch address and the
-                        stepped root counter of a level-1 victim
+                        stepped root counter of a level-1 victim with its
+                        write enable, whether the node is written, and
+                        whether the owner made or the descent started by the
+                        decision of the cycle before concerns the node
    Write   7            Walk state, way operation, release of the lock,
                         owner, waiters, start, end or resumption of a
                         descent, copy and level-5 instantiation, flags,
@@ -590,11 +594,12 @@ makes the find wait. The wake that a descent's end gives every waiting walk
 is therefore repeated in the next cycle, so that a walk whose write stage
 follows the end and puts it into a wait, an M7 wait included, is woken too.
 Everything else that decisions change is read by the write stage itself. The
-owner compare is registered at edge 6 and the write stage adds the owner set
-or ended by the decision of the cycle before (section 5.3). The waiters of
-an owner, the copy and level-5 state, the level-1 and level-2 flags, the
-root counters and the state of the walk's own descent are read from their
-registers in the write stage.
+owner compare is registered at edge 6. The owner set or ended by the
+decision of the cycle before is compared with the node at the same edge,
+from the write stage's own context, and the write stage adds it (section
+5.3). The waiters of an owner, the copy and level-5 state, the root counters
+and the state of the walk's own descent are read from their registers in
+the write stage.
 
 A walk first probes upwards from level 8 with find slots that read no
 parent, until one meets its node valid and pins it. It then handles each
@@ -633,11 +638,14 @@ takes the counter from the root flops and reads no parent.
 The written test takes the flops for levels 1 and 2 and the summary word for
 levels 3 to 5. Level 3 is written when any bit of its word is set, level 4
 when any bit of its byte is set and level 5 when its own bit is set. Levels
-6 to 9 are written when their counter in the parent is nonzero. The summary
-word written for a level-5 node is the word that its find slot read, with
-the node's bit set. At most one level-5 instantiation is in flight, and a
-find whose word was read before the last summary write is sent again before
-it instantiates a level-5 node, so no bit is lost.
+6 to 9 are written when their counter in the parent is nonzero. The test is
+made as the slot leaves stage 5 and registered with it. A level-1 or level-2
+flag set by the decision of the cycle before is still in the walk's flag
+register then, so the test takes it from there. The summary word written for
+a level-5 node is the word that its find slot read, with the node's bit set.
+At most one level-5 instantiation is in flight, and a find whose word was
+read before the last summary write is sent again before it instantiates a
+level-5 node, so no bit is lost.
 
 Instantiated nodes are dirty, except at levels 3 and 4, which start clean.
 Their written state comes from level-5 bits that are not set yet, so one
@@ -1191,38 +1199,59 @@ beat head through the walk's bank write choice into the status flops of all
 
 Every walk decision is taken from registers, in the two stages of section
 5.2. The walk's registers are copied at edge 5 through a multiplexer on the
-stage-4 walk index. The decide stage runs from the stage-5 register, the
-tags, status and summary carried from edge 2, that copy and the descent
-table, through the on-path compare, the way classes, the victim and descent
-choices and the subtree compares, to registers at edge 6. The write stage reads those registers, the parent counter registered at
-edge 6, the writeback buffer's answer to a query made at edge 5, the owner
-compare registered at edge 6, the flags and the root counters, and runs
-through the decision order to the walk registers, the way operation
-register and the descent units. A subtree compare is made for each of the
-four ways against each running descent, so no compare waits for the choice
-of the way to descend. An event's walk is read through a one-hot select
-registered with the event choice. The writeback query of a victim takes its
-address from the decide stage through a register, and the successor of a
-freed path-table entry takes its pin a cycle later from registers (section
-5.2), with the path table reporting whether the successor writes, so no
-adder or successor lookup sits in front of the walk registers. The choice of the next slot is registered as a
+stage-4 walk index, and each way's node is compared with the slot's path in
+stage 4 as well. The decide stage runs from the stage-5 register, the tags,
+status and summary carried from edge 2, that copy and the descent table,
+through the way classes, the victim and descent choices and the subtree
+compares, to registers at edge 6. The way to descend is chosen by comparing
+every pair of ways at once. A subtree compare is made for each of the four
+ways against each running descent, so no compare waits for the choice of the
+way to descend, and it is made in leaf position, where an ancestor is a
+masked compare, against a mask and value registered with the descent. Every
+term of the decision that needs no answer of edge 6 is registered at edge 6:
+the written test, the compares of the node with the owner and of the set
+with the descent that the decision of the cycle before made, the epoch
+compare, one-hot selects of the slot's walk and of its owner, and the root
+counter's write enable. The write stage reads those registers, the writeback
+buffer's answer to a query made at edge 5, the owner compare registered at
+edge 6, the waiters and the root counters, and runs through the decision
+order to the walk registers, the way operation register and the descent
+units. An idle descent loads the target offered to it in every cycle, so the
+start of a descent enables only its active flag and phase. The 16-way reads
+of the candidate, the event's walk, a descent's walk, the walk to answer,
+the bank writer and the DRAM read go through one-hot selects, registered
+with the choice where it is made ahead (the candidate, the event and the
+descent) and otherwise formed as one-hot priorities. The failure address and
+the deciding walk's registers take their selects from kept copies of the
+event select and of the slot's valid flag, so that the decision's own copies
+drive fewer loads. The writeback query of a victim takes its address from
+the decide stage through a register, and the successor of a freed path-table
+entry takes its pin a cycle later from registers (section 5.2), with the
+path table reporting whether the successor writes, so no adder or successor
+lookup sits in front of the walk registers. A walk starts, and takes its
+place in the age order of rule M13, without a test of the retire of the same
+cycle, which never frees an idle walk and reaches the walk late through the
+front end and the path table. The choice of the next slot is registered as a
 candidate, so the issue register loads from a registered walk index and a
 check that the candidate can still go on, and the issue register feeds the
 front end's slot register, so no path runs from one slot's result into the
-SRAMs or the status flops of another in the same cycle. The checks of find,
-evict, bump and drop slots at edge 2 use the registered stage-1 status and
-the tag compare that every lookup makes at that edge, and their status
-change joins the row that a lookup makes anyway, which is held a cycle
-before it reaches the flops (section 3.1). The one exception is the check
-of an evict slot in stage 0, which enables the tag and summary writes at
-edge 1. Its set's ways are read a cycle ahead from the front end's slot
-register, so in stage 0 it runs from the tag SRAM output of the slot in
-stage 1 through that slot's per-way compare and its own fields to the
-write enables, about 240 ps of SRAM output, a 32-bit compare and about
-twelve gates. The writeback buffer's half-node multiplexer takes its
-select from a register and drives a register that serves both the DRAM
-beats and the copies, and its signing job leaves through a multiplexer on a
-registered entry select. The bank-row paths are derived below.
+SRAMs or the status flops of another in the same cycle. The grant that
+empties the issue register arrives late from the front end, so the walk's
+state and lock, the counts of slots in flight and the descent's phase take
+the load as their last select. The checks of find, evict, bump and drop
+slots at edge 2 use the registered stage-1 status and the tag compare that
+every lookup makes at that edge, and their status change joins the row that
+a lookup makes anyway, which is held a cycle before it reaches the flops
+(section 3.1). The one exception is the check of an evict slot in stage 0,
+which enables the tag and summary writes at edge 1. Its set's ways are read
+a cycle ahead from the front end's slot register, so in stage 0 it runs from
+the tag SRAM output of the slot in stage 1 through that slot's per-way
+compare and its own fields to the write enables, about 240 ps of SRAM
+output, a 32-bit compare and about twelve gates. The writeback buffer's
+half-node multiplexer takes its select from a register and drives a register
+that serves both the DRAM beats and the copies, and its signing job leaves
+through a multiplexer on a registered entry select. The bank-row paths are
+derived below.
 
 A descent asks the writeback buffer about the child that it probes next.
 Every level offset of the node address is a multiple of 8, so the address of
@@ -1238,25 +1267,47 @@ um, half the band and one crossing of the macro row. On M6 such a wire has
 an unbuffered RC delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110
 ps with one repeater at its middle, which the allowance covers.
 
-The table gives the worst setup slack of each group of walk registers in
-the synthesised netlist of commit a983c26 (slow corner, no wires, functional
-mode). Every walk endpoint keeps the allowance, and the block meets setup
-with no failing endpoint. At commit 1567971, before the split, the worst
-walk path had -687 ps and 3,327 walk endpoints failed.
+Placement of commit 1aeb9aa in the frozen outline (trial T13) took about
+400 ps from the walk's deepest paths, which ran 25 to 30 gates deep with
+small gates driving 6 to 10 loads at 150 to 300 ps of slew, far more than
+the wire allowance above. Every path that stays in the walk must therefore
+leave 380 ps of the flop-to-flop budget in the synthesised netlist. The
+paths that leave the walk and come back are named below.
 
-.. table:: Walk slack after the split, commit a983c26
+The table gives the worst setup slack of each group of walk registers over
+the paths that stay in the walk, in the synthesised netlist of commit
+1aeb9aa, which trial T13 placed, and of commit 836c160, whose walk keeps
+the same decisions at the same edges (``make synth``, timed by OpenSTA at
+the slow corner with no wires, functional mode). Both netlists meet setup
+with no failing endpoint. At commit 1567971, before the decision split, the
+worst walk path had -687 ps and 3,327 walk endpoints failed.
 
-   ======================================================  ==========
-   Registers                                               Slack (ps)
-   ======================================================  ==========
-   Walk registers copied at edge 5                         +540
-   Decide stage                                            +201
-   Write stage (walk registers, way operation, flags)      +205
-   Lock flops                                              +249
-   Slot choice and issue register                          +291
-   Event choice                                            +310
-   Descent units                                           +198
-   ======================================================  ==========
+.. table:: Walk slack in the synthesised netlist
+
+   ======================================================  =========  =========
+   Registers                                               1aeb9aa    836c160
+   ======================================================  =========  =========
+   Walk registers copied at edge 5                         +283 ps    +410 ps
+   Decide stage                                            +206 ps    +384 ps
+   Write stage (walk registers, way operation, flags)      +219 ps    +399 ps
+   Lock flops                                              +281 ps    +697 ps
+   Slot choice and issue register                          +263 ps    +421 ps
+   Event choice                                            +281 ps    +443 ps
+   Answers                                                 +270 ps    +415 ps
+   Bank write register                                     +290 ps    +432 ps
+   Descent units                                           +264 ps    +410 ps
+   ======================================================  =========  =========
+
+Two kinds of walk path pass through other units. The grant that empties the
+issue register starts at the node banks' stage-3 register and runs through
+the front end's slot booking into the walk's state, lock and descent
+registers, at +193 ps at commit 1aeb9aa and +218 ps at commit 836c160, of
+which about ten gates lie in the walk. A replay's handover and the answer's
+successor run from the issue register through the path table's successor
+lookup and back, at +344 ps (``change_c``) and +363 ps (``pass_valid``) at
+commit 1aeb9aa and at +334 ps and +368 ps at commit 836c160. The walk has
+60,981 cells and 7,918 um2 at commit 836c160, against 64,968 cells and
+8,287 um2 at commit 1aeb9aa.
 
 The status flops of the tag lookup (128 sets of 32 bits) spread over much
 of the north band, so a net that reaches every set, and a read tree that
@@ -1750,7 +1801,15 @@ review, section 2.
   runs of this change), and the hash unit's worst path, from the walk's
   staging register, has +487 ps against +480 ps (+442 ps in one run before
   its pad test was formed ahead of the head select). Synthesis of unchanged
-  logic moves by up to about 50 ps between runs.
+  logic moves by up to about 50 ps between runs. Trial T13 (commit 1aeb9aa)
+  missed by 231.4 ps, led by the write stage's enables of the 16 walks, the
+  decide stage's choice of the way to descend, the age order and the
+  16-way reads of one walk. Commits b446456 to 836c160 restructure these
+  without moving any decision to another edge (section 10.2), and in the
+  synthesised netlist of commit 836c160 every path that stays in the walk
+  has at least +384 ps, against +206 ps at commit 1aeb9aa. They have not
+  been placed. The grant from the front end's slot booking, at +218 ps, is
+  now the walk's worst path.
 * Size. The synthesised netlist has 186,665 cells at commit 1aeb9aa
   (walk 64,968, tag lookup 29,017, 30,738 flops, 24,813 um2), against
   118,143 in the frozen netlist and the corrected estimate of about
