@@ -1016,20 +1016,28 @@ module mie_walk
   assign leave_evict = s5_walk && (s5.op == OP_EVICT);
 
   // The issue load arrives late with the grant, so it only chooses between
-  // two counts formed without it.
+  // two counts formed without it and kept as nets.
+  (* keep *)
   logic [3:0] evicts_left;
+  (* keep *)
+  logic [3:0] evicts_more;
+  (* keep *)
   logic [1:0] reads_left;
+  (* keep *)
+  logic [1:0] reads_more;
 
   assign evicts_left = evicts_pending - 4'(leave_evict);
+  assign evicts_more = evicts_left + 4'd1;
   assign reads_left  = reads_pending - 2'(staging_load);
+  assign reads_more  = reads_left + 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       evicts_pending <= '0;
       reads_pending  <= '0;
     end else begin
-      evicts_pending <= issue_evict ? evicts_left + 4'd1 : evicts_left;
-      reads_pending  <= (load_issue && (picked_state == W_READ)) ? reads_left + 2'd1 : reads_left;
+      evicts_pending <= issue_evict ? evicts_more : evicts_left;
+      reads_pending  <= (load_issue && (picked_state == W_READ)) ? reads_more : reads_left;
     end
   end
 
@@ -2870,12 +2878,10 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (rst_q) begin
       for (int i = 0; i < WALKS; i++) begin
-        state[i]        <= W_IDLE;
         owner_linger[i] <= '0;
         waiters[i]      <= '0;
       end
       pin_valid   <= '0;
-      lock_valid  <= '0;
       owner_valid <= '0;
       fetching    <= '0;
       read_need   <= '0;
@@ -2901,30 +2907,9 @@ module mie_walk
 
         mine = d_walk_hot[i] || (event_go && !d_valid && event_hot[i]);
 
-        // background progress
-        if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
-          state[i] <= result_pass ? W_PASS : W_FAIL;
-        end
-        if ((state[i] == W_WAIT)
-            && (wake_all
-                || (change_a && (change_a_set == wait_set[i]))
-                || (change_b && (change_b_set == wait_set[i]))
-                || (change_c && (change_c_set == wait_set[i])))) begin
-          state[i] <= wait_probe[i] ? W_PROBE : W_STEP;
-        end
-        if ((state[i] == W_FETCH) && (beats[i] == 2'b11)) begin
-          state[i] <= W_READ;
-        end
-        if ((state[i] == W_WRITE) && (beats[i] == 2'b11)) begin
-          state[i] <= W_FILLED;
-        end
         if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
-          state[i]       <= owner_pass ? W_WOKEN : W_FAILED;
           new_pin_set[i] <= c_node_set;
           new_pin_way[i] <= c_node_way;
-        end
-        if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && owner_drop) begin
-          state[i] <= W_STEP;
         end
         if (owner_linger[i] != 3'd0) begin
           owner_linger[i] <= owner_linger[i] - 3'd1;
@@ -2933,17 +2918,8 @@ module mie_walk
           end
         end
 
-        // the target is empty as far as the pass can tell, so the walk finds
-        // its node again and evicts the target under its lock
-        for (int e = 0; e < DESCENTS; e++) begin
-          if (desc_pass_end[e] && (desc_walk[e] == 4'(i))) begin
-            state[i] <= W_STEP;
-          end
-        end
-
         // start of a walk at the head of its leaf
         if (walk_begin[i]) begin
-          state[i]     <= W_PROBE;
           level[i]     <= 4'd8;
           node[i]      <= node_of(entry_line[i], 4'd8);
           node_set[i]  <= set_of(4'd8, node_of(entry_line[i], 4'd8));
@@ -2951,19 +2927,11 @@ module mie_walk
           waiters[i]   <= '0;
         end
 
-        // grant of a reserving slot releases the lock
-        if (slot_take && (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
-            && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write))) begin
-          lock_valid[i] <= 1'b0;
-        end
-
         // entry freed: the walk ends, and its successor takes the pin
         if (retire_valid && (retire_index == 4'(i))) begin
-          state[i]     <= W_IDLE;
           pin_valid[i] <= 1'b0;
         end
         if (pass_valid && (pass_walk == 4'(i))) begin
-          state[i]        <= W_REPLAY;
           level[i]        <= 4'd9;
           pin_valid[i]    <= pass_pin_valid;
           pin_set[i]      <= pass_pin_set;
@@ -2974,7 +2942,6 @@ module mie_walk
 
         // decision
         if (mine) begin
-          state[i] <= n_state;
           if (n_level_set) begin
             level[i]    <= n_level;
             node[i]     <= n_node;
@@ -2987,9 +2954,6 @@ module mie_walk
             pin_valid[i] <= n_pin_valid;
             pin_set[i]   <= n_pin_where;
             pin_way[i]   <= n_pin_way;
-          end
-          if (n_lock_clear) begin
-            lock_valid[i] <= 1'b0;
           end
           if (n_mode_set) begin
             mode[i] <= n_mode;
@@ -3077,16 +3041,116 @@ module mie_walk
           pad_taken[i]   <= 1'b0;
           pad_again[i]   <= 1'b0;
         end
+      end
+    end
+  end
 
-        // Slot loaded into the issue register. Only a ready walk loads, and
-        // no other change of state or lock meets a ready walk, so the load
-        // is written last, nearest the flops, because the grant that it
-        // waits for arrives late from the front end.
-        if (load_issue && pick_hot[i] && (state[i] != W_DESCEND)) begin
+  // ---- walk state and lock
+
+  // The issue load and the retire arrive late through the front end, so
+  // each walk's next state and lock are formed without them, and kept as
+  // nets, so that the two late signals only choose at the flops. Neither
+  // meets any other change of the walk's state or lock (asserted): only a
+  // ready walk loads, and only an answering or replaying walk retires.
+  logic [WALKS-1:0] decided_hot;
+  logic [WALKS-1:0] load_hot;
+  logic [WALKS-1:0] retire_hot;
+  logic [WALKS-1:0] release_hot;
+
+  (* keep *)
+  logic [WALKS-1:0][4:0] state_rest;
+  (* keep *)
+  logic [WALKS-1:0]      lock_rest;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      decided_hot[i] = d_walk_hot[i] || (event_go && !d_valid && event_hot[i]);
+      load_hot[i]    = load_issue && pick_hot[i] && (state[i] != W_DESCEND);
+      retire_hot[i]  = retire_valid && (retire_index == 4'(i));
+      release_hot[i] = slot_take && (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
+                    && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      walk_state_t next;
+
+      next = state[i];
+
+      // background progress
+      if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
+        next = result_pass ? W_PASS : W_FAIL;
+      end
+      if ((state[i] == W_WAIT)
+          && (wake_all
+              || (change_a && (change_a_set == wait_set[i]))
+              || (change_b && (change_b_set == wait_set[i]))
+              || (change_c && (change_c_set == wait_set[i])))) begin
+        next = wait_probe[i] ? W_PROBE : W_STEP;
+      end
+      if ((state[i] == W_FETCH) && (beats[i] == 2'b11)) begin
+        next = W_READ;
+      end
+      if ((state[i] == W_WRITE) && (beats[i] == 2'b11)) begin
+        next = W_FILLED;
+      end
+      if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
+        next = owner_pass ? W_WOKEN : W_FAILED;
+      end
+      if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && owner_drop) begin
+        next = W_STEP;
+      end
+
+      // the target is empty as far as the pass can tell, so the walk finds
+      // its node again and evicts the target under its lock
+      for (int e = 0; e < DESCENTS; e++) begin
+        if (desc_pass_end[e] && (desc_walk[e] == 4'(i))) begin
+          next = W_STEP;
+        end
+      end
+
+      if (walk_begin[i]) begin
+        next = W_PROBE;
+      end
+      if (pass_valid && (pass_walk == 4'(i))) begin
+        next = W_REPLAY;
+      end
+      if (decided_hot[i]) begin
+        next = n_state;
+      end
+      state_rest[i] = next;
+      lock_rest[i]  = lock_valid[i] && !(decided_hot[i] && n_lock_clear);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WALKS; i++) begin
+      if (rst_q) begin
+        state[i]      <= W_IDLE;
+        lock_valid[i] <= 1'b0;
+      end else begin
+        if (load_hot[i]) begin
           state[i] <= W_FLIGHT;
-          if (pick_lock) begin
-            lock_valid[i] <= 1'b1;
-          end
+        end else if (retire_hot[i]) begin
+          state[i] <= W_IDLE;
+        end else begin
+          state[i] <= walk_state_t'(state_rest[i]);
+        end
+        lock_valid[i] <= (load_hot[i] && pick_lock) || (lock_rest[i] && !release_hot[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if (load_hot[i]) begin
+          assert ((state_rest[i] == state[i]) && !retire_hot[i] && (lock_rest[i] == lock_valid[i])
+                  && !release_hot[i]);
+        end
+        if (retire_hot[i]) begin
+          assert (state_rest[i] == state[i]);
         end
       end
     end

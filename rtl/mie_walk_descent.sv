@@ -379,11 +379,57 @@ module mie_walk_descent
   // State
   // --------------------------------------------------------------------------
 
-  // The issue arrives late with the grant, so it only chooses between two
-  // counts of slots out.
+  // The issue arrives late with the grant, so the next phase, children,
+  // count and bump mask are formed without it, and kept as nets, so that
+  // the issue only chooses at the flops. A slot is issued only in a phase
+  // that offers one, where no other change of phase or children happens
+  // (asserted).
+  (* keep *)
+  descent_t   phase_rest;
+  (* keep *)
+  logic [7:0] issued_rest;
+  (* keep *)
   logic [3:0] out_left;
+  (* keep *)
+  logic [3:0] out_more;
+  (* keep *)
+  logic [7:0] bump_set;
+  logic       issue_child;
+  logic       issue_phase;
 
-  assign out_left = out - 4'(result);
+  assign out_left    = out - 4'(result);
+  assign out_more    = out_left + 4'd1;
+  assign issue_child = issue && !bumping && (phase == D_PROBE);
+  assign issue_phase = issue && !bumping && ((phase == D_PEEK) || (phase == D_NESTED) || (phase == D_PARENT));
+
+  always_comb begin
+    phase_rest  = phase;
+    issued_rest = issued;
+    bump_set    = '0;
+    if (set_bump) begin
+      bump_set[result_node[2:0]] = 1'b1;
+    end
+
+    // After a pass over the target the walk finds its own node again, and
+    // a nested node is read again by a peek.
+    if (pass_done) begin
+      phase_rest = cur_top ? D_FINAL : D_PEEK;
+    end
+    if ((phase == D_SLEEP) && wake) begin
+      phase_rest  = D_PROBE;
+      issued_rest = '0;
+    end
+    if (go_phase) begin
+      phase_rest = next_phase;
+      if (go_restart) begin
+        issued_rest = '0;
+      end
+    end
+    if (start) begin
+      phase_rest  = D_PROBE;
+      issued_rest = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -393,17 +439,21 @@ module mie_walk_descent
       out       <= '0;
       bump_mask <= '0;
     end else begin
-      logic [7:0] mask;
+      for (int c = 0; c < 8; c++) begin
+        bump_mask[c] <= bump_set[c] || (bump_mask[c] && !(issue && bumping && (bump_next == 3'(c))));
+        issued[c]    <= issued_rest[c] || (issue_child && (child == 3'(c)));
+      end
+      out <= issue ? out_more : out_left;
 
-      mask = bump_mask;
-      if (issue && bumping) begin
-        mask[bump_next] = 1'b0;
+      if (issue_phase) begin
+        case (phase)
+          D_PEEK:   phase <= D_PEEKING;
+          D_NESTED: phase <= D_NESTING;
+          default:  phase <= D_PARENTING;
+        endcase
+      end else begin
+        phase <= phase_rest;
       end
-      if (set_bump) begin
-        mask[result_node[2:0]] = 1'b1;
-      end
-      bump_mask <= mask;
-      out       <= issue ? out_left + 4'd1 : out_left;
 
       if (changed) begin
         progress <= 1'b1;
@@ -411,50 +461,22 @@ module mie_walk_descent
       if (set_nested) begin
         nested_valid <= 1'b1;
       end
-
-      // After a pass over the target the walk finds its own node again, and
-      // a nested node is read again by a peek.
-      if (pass_done) begin
-        phase <= cur_top ? D_FINAL : D_PEEK;
-      end
-      if ((phase == D_SLEEP) && wake) begin
-        phase        <= D_PROBE;
-        issued       <= '0;
+      if (((phase == D_SLEEP) && wake) || (go_phase && go_restart) || start) begin
         progress     <= 1'b0;
         nested_valid <= 1'b0;
-      end
-      if (go_phase) begin
-        phase <= next_phase;
-        if (go_restart) begin
-          issued       <= '0;
-          progress     <= 1'b0;
-          nested_valid <= 1'b0;
-        end
       end
 
       if (start) begin
-        active       <= 1'b1;
-        phase        <= D_PROBE;
-        issued       <= '0;
-        progress     <= 1'b0;
-        nested_valid <= 1'b0;
+        active <= 1'b1;
       end else if (finish) begin
         active <= 1'b0;
       end
+    end
+  end
 
-      // A slot is issued only in a phase that offers one, where no other
-      // change of phase or issued children can happen, so the issue is
-      // written last, nearest the flops, because it arrives late with the
-      // grant.
-      if (issue && !bumping) begin
-        case (phase)
-          D_PROBE:  issued[child] <= 1'b1;
-          D_PEEK:   phase <= D_PEEKING;
-          D_NESTED: phase <= D_NESTING;
-          D_PARENT: phase <= D_PARENTING;
-          default:  phase <= phase;
-        endcase
-      end
+  always_ff @(posedge clk) begin
+    if (!rst && issue && !bumping) begin
+      assert ((phase_rest == phase) && (issued_rest == issued));
     end
   end
 
