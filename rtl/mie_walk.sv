@@ -767,9 +767,18 @@ module mie_walk
   assign pick_valid = cand_valid && picked_ready;
 
   logic load_issue;
+  logic issue_room;
+
+  // The grant arrives late from the front end, so everything that loads
+  // with the issue register is formed first and kept as a net, and the
+  // grant joins it last.
+  (* keep *)
+  logic load_ready;
   logic event_hold;
 
-  assign load_issue = pick_valid && (!issue_valid || slot_take) && !event_hold;
+  assign load_ready = pick_valid && !event_hold;
+  assign issue_room = !issue_valid || slot_take;
+  assign load_issue = load_ready && issue_room;
 
   // Leaves under each descent's target, as a mask and value of the leaf
   // number, and the walk of each descent
@@ -2457,11 +2466,15 @@ module mie_walk
     end
   end
 
+  (* keep *)
+  logic [DESCENTS-1:0] desc_load_ready;
+
   for (genvar e = 0; e < DESCENTS; e++) begin : descent
+    assign desc_load_ready[e] = load_ready && (picked_state == W_DESCEND) && (picked_engine == 1'(e));
     assign desc_start_e[e]  = desc_start && (desc_new == 1'(e));
     assign desc_finish_e[e] = desc_end && slot_own && (slot_engine == 1'(e));
     assign desc_resume_e[e] = desc_resume && (slot_engine == 1'(e));
-    assign desc_issue_e[e]  = load_issue && (picked_state == W_DESCEND) && (picked_engine == 1'(e));
+    assign desc_issue_e[e]  = desc_load_ready[e] && issue_room;
     assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
     mie_walk_descent unit (
@@ -3058,6 +3071,19 @@ module mie_walk
   logic [WALKS-1:0] release_hot;
 
   (* keep *)
+  logic [WALKS-1:0] load_early;
+  (* keep *)
+  logic [WALKS-1:0] release_early;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      load_early[i]    = load_ready && pick_hot[i] && (state[i] != W_DESCEND);
+      release_early[i] = (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
+                      && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write));
+    end
+  end
+
+  (* keep *)
   logic [WALKS-1:0][4:0] state_rest;
   (* keep *)
   logic [WALKS-1:0]      lock_rest;
@@ -3065,10 +3091,9 @@ module mie_walk
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
       decided_hot[i] = d_walk_hot[i] || (event_go && !d_valid && event_hot[i]);
-      load_hot[i]    = load_issue && pick_hot[i] && (state[i] != W_DESCEND);
+      load_hot[i]    = load_early[i] && issue_room;
       retire_hot[i]  = retire_valid && (retire_index == 4'(i));
-      release_hot[i] = slot_take && (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
-                    && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write));
+      release_hot[i] = release_early[i] && slot_take;
     end
   end
 
