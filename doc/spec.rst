@@ -1236,9 +1236,11 @@ candidate, so the issue register loads from a registered walk index and a
 check that the candidate can still go on, and the issue register feeds the
 front end's slot register, so no path runs from one slot's result into the
 SRAMs or the status flops of another in the same cycle. The grant that
-empties the issue register arrives late from the front end, so the walk's
-state and lock, the counts of slots in flight and the descent's phase take
-the load as their last select. The checks of find, evict, bump and drop
+empties the issue register and the retire of a path-table entry arrive late
+from the front end. Everything that loads with the issue register, and each
+walk's next state and lock and each descent's next phase without the load or
+the retire, is therefore formed first and kept as a net, so that the two
+late signals join at the flops. The checks of find, evict, bump and drop
 slots at edge 2 use the registered stage-1 status and the tag compare that
 every lookup makes at that edge, and their status change joins the row that
 a lookup makes anyway, which is held a cycle before it reaches the flops
@@ -1276,7 +1278,7 @@ paths that leave the walk and come back are named below.
 
 The table gives the worst setup slack of each group of walk registers over
 the paths that stay in the walk, in the synthesised netlist of commit
-1aeb9aa, which trial T13 placed, and of commit 836c160, whose walk keeps
+1aeb9aa, which trial T13 placed, and of commit 0479d67, whose walk keeps
 the same decisions at the same edges (``make synth``, timed by OpenSTA at
 the slow corner with no wires, functional mode). Both netlists meet setup
 with no failing endpoint. At commit 1567971, before the decision split, the
@@ -1285,29 +1287,29 @@ worst walk path had -687 ps and 3,327 walk endpoints failed.
 .. table:: Walk slack in the synthesised netlist
 
    ======================================================  =========  =========
-   Registers                                               1aeb9aa    836c160
+   Registers                                               1aeb9aa    0479d67
    ======================================================  =========  =========
-   Walk registers copied at edge 5                         +283 ps    +410 ps
-   Decide stage                                            +206 ps    +384 ps
-   Write stage (walk registers, way operation, flags)      +219 ps    +399 ps
-   Lock flops                                              +281 ps    +697 ps
-   Slot choice and issue register                          +263 ps    +421 ps
-   Event choice                                            +281 ps    +443 ps
-   Answers                                                 +270 ps    +415 ps
-   Bank write register                                     +290 ps    +432 ps
-   Descent units                                           +264 ps    +410 ps
+   Walk registers copied at edge 5                         +283 ps    +411 ps
+   Decide stage                                            +206 ps    +397 ps
+   Write stage (walk registers, way operation, flags)      +219 ps    +392 ps
+   Lock flops                                              +281 ps    +694 ps
+   Slot choice and issue register                          +263 ps    +426 ps
+   Event choice                                            +281 ps    +430 ps
+   Answers                                                 +270 ps    +421 ps
+   Bank write register                                     +290 ps    +429 ps
+   Descent units                                           +264 ps    +441 ps
    ======================================================  =========  =========
 
 Two kinds of walk path pass through other units. The grant that empties the
 issue register starts at the node banks' stage-3 register and runs through
-the front end's slot booking into the walk's state, lock and descent
-registers, at +193 ps at commit 1aeb9aa and +218 ps at commit 836c160, of
-which about ten gates lie in the walk. A replay's handover and the answer's
+the front end's slot booking into the walk's state, lock, count and descent
+registers, at +193 ps at commit 1aeb9aa and +236 ps at commit 0479d67, of
+which about nine cells lie in the walk. A replay's handover and the answer's
 successor run from the issue register through the path table's successor
 lookup and back, at +344 ps (``change_c``) and +363 ps (``pass_valid``) at
-commit 1aeb9aa and at +334 ps and +368 ps at commit 836c160. The walk has
-60,981 cells and 7,918 um2 at commit 836c160, against 64,968 cells and
-8,287 um2 at commit 1aeb9aa.
+commit 1aeb9aa and at +350 ps and +360 ps at commit 0479d67. The walk has
+61,258 cells and 7,945 um2 at commit 0479d67, against 64,968 cells and 8,287
+um2 at commit 1aeb9aa.
 
 The status flops of the tag lookup (128 sets of 32 bits) spread over much
 of the north band, so a net that reaches every set, and a read tree that
@@ -1804,12 +1806,14 @@ review, section 2.
   logic moves by up to about 50 ps between runs. Trial T13 (commit 1aeb9aa)
   missed by 231.4 ps, led by the write stage's enables of the 16 walks, the
   decide stage's choice of the way to descend, the age order and the
-  16-way reads of one walk. Commits b446456 to 836c160 restructure these
+  16-way reads of one walk. Commits b446456 to 0479d67 restructure these
   without moving any decision to another edge (section 10.2), and in the
-  synthesised netlist of commit 836c160 every path that stays in the walk
-  has at least +384 ps, against +206 ps at commit 1aeb9aa. They have not
-  been placed. The grant from the front end's slot booking, at +218 ps, is
-  now the walk's worst path.
+  synthesised netlist of commit 0479d67 every path that stays in the walk
+  has at least +392 ps, against +206 ps at commit 1aeb9aa. They have not
+  been placed. The grant from the front end's slot booking, at +236 ps, is
+  now the walk's worst path. Timed with placement parasitics on trial T13's
+  placed database, it misses by 119.4 ps into the walk's state, with about
+  500 ps of its delay inside the walk.
 * Size. The synthesised netlist has 186,665 cells at commit 1aeb9aa
   (walk 64,968, tag lookup 29,017, 30,738 flops, 24,813 um2), against
   118,143 in the frozen netlist and the corrected estimate of about
