@@ -1845,7 +1845,6 @@ module mie_walk
   // Context of the deciding walk
   logic [3:0]  c_level;
   logic [26:0] c_node;
-  logic        c_write;
   logic [1:0]  c_mode;
   logic        c_pin;
   logic [6:0]  c_pin_set;
@@ -1857,7 +1856,6 @@ module mie_walk
 
   assign c_level     = d_context ? decided_level : event_level;
   assign c_node      = d_context ? decided_node : event_node;
-  assign c_write     = d_context ? decided_write : event_write;
   assign c_mode      = d_context ? decided_mode : event_mode;
   assign c_pin       = d_context ? decided_pin : event_pin;
   assign c_pin_set   = d_context ? decided_pin_set : event_pin_set;
