@@ -246,6 +246,14 @@ module mie_walk
     endcase
   endfunction
 
+  // Address bits 33:3 of the first child of a node
+  function automatic logic [30:0] child_base(input logic [3:0] lvl, input logic [26:0] n);
+    logic [33:0] first;
+
+    first      = node_address(tree_base, lvl + 4'd1, {n[23:0], 3'd0});
+    child_base = first[33:3];
+  endfunction
+
   // Summary word of a node of levels 3 to 5
   function automatic logic [8:0] word_of(input logic [3:0] lvl, input logic [26:0] n);
     case (lvl)
@@ -297,15 +305,23 @@ module mie_walk
   // Decision registers
   stage_t       d_slot;
   logic         d_valid;
+  logic         d_context;
+  logic         d_descent;
+  logic [WALKS-1:0] d_walk_hot;
   logic [31:0]  d_status;
   logic [63:0]  d_summary;
-  logic [3:0]   d_epoch;
+  logic         d_epoch_moved;
   logic [55:0]  d_counter;
   logic         d_buffer_found;
   logic [2:0]   d_buffer_index;
   logic         d_owner_hit;
   logic         d_owner_linger;
   logic [3:0]   d_owner_index;
+  logic [15:0]  d_owner_hot;
+  logic [15:0]  d_hot;
+  logic         d_written;
+  logic [30:0]  d_child_base;
+  logic [33:0]  d_address;
   logic [2:0]   d_entry;
 
   logic        s5_walk;
@@ -313,6 +329,9 @@ module mie_walk
   logic [15:0] owner_hits;
   logic [15:0] linger_hits;
   logic [3:0]  owner_first;
+  logic [15:0] owner_first_hot;
+  logic [26:0] s5_node;
+  logic        s5_written;
 
   assign s5_walk = s5.valid && (s5.kind == KIND_WALK);
   assign s5_tag  = {s5.level, s5.line[29:3]};
@@ -339,24 +358,70 @@ module mie_walk
         owner_first = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      owner_first_hot[i] = owner_hits[i] && ((owner_hits & ((16'd1 << i) - 16'd1)) == 16'd0);
+    end
+  end
+
+  // Written test of the find in stage 5. A flag set by the decision of the
+  // cycle before is still in the walk's own register, so it is taken from
+  // there.
+  assign s5_node = s5.line[29:3];
+
+  always_comb begin
+    case (s5.level)
+      4'd1:    s5_written = flags1[s5_node[2:0]] || (flag1_set && (flag1_index == s5_node[2:0]));
+      4'd2:    s5_written = flags2[s5_node[5:0]] || (flag2_set && (flag2_index == s5_node[5:0]));
+      4'd3:    s5_written = |carry_summary[5];
+      4'd4:    s5_written = |carry_summary[5][8*s5_node[2:0] +: 8];
+      4'd5:    s5_written = carry_summary[5][s5_node[5:0]];
+      default: s5_written = walk_counter != 56'd0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     d_slot         <= s5;
     d_status       <= carry_status[5];
     d_summary      <= carry_summary[5];
-    d_epoch        <= carry_epoch[5];
+    d_epoch_moved  <= carry_epoch[5] != (summary_write ? epoch + 4'd1 : epoch);
     d_counter      <= walk_counter;
     d_buffer_found <= buffer_query_found;
     d_buffer_index <= buffer_query_index;
     d_owner_hit    <= |owner_hits;
     d_owner_linger <= |linger_hits;
     d_owner_index  <= owner_first;
+    d_owner_hot    <= owner_first_hot;
+    d_hot          <= 16'd1 << s5.id[3:0];
+    d_written      <= s5_written;
+    d_child_base   <= child_base(s5.level, s5_node);
+    d_address      <= s5_address;
     d_entry        <= buffer_free_index;
+    if (rst_q) begin
+      d_descent  <= 1'b0;
+      d_walk_hot <= '0;
+    end else begin
+      d_descent  <= s5_walk && (s5.id[7:4] != SLOT_WALK);
+      d_walk_hot <= (s5_walk && (s5.id[7:4] == SLOT_WALK)) ? 16'd1 << s5.id[3:0] : 16'd0;
+    end
+  end
+
+  // A copy of d_valid selects the deciding walk's registers, so that the
+  // decision keeps its own copy. The keeps stop synthesis merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
     if (rst_q) begin
       d_valid <= 1'b0;
     end else begin
       d_valid <= s5_walk;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      d_context <= 1'b0;
+    end else begin
+      d_context <= s5_walk;
     end
   end
 
@@ -580,6 +645,7 @@ module mie_walk
   logic [WALKS-1:0] offer;
   logic [WALKS-1:0] above;
   logic [3:0]  pick;
+  logic [WALKS-1:0] pick_hot;
   logic        pick_valid;
   logic        cand_valid;
   logic        cand_keep;
@@ -590,7 +656,7 @@ module mie_walk
   always_comb begin
     offer = ready;
     if (cand_valid && !cand_keep) begin
-      offer[pick] = 1'b0;
+      offer = offer & ~pick_hot;
     end
   end
 
@@ -625,30 +691,100 @@ module mie_walk
     end else begin
       cand_valid <= choice_valid;
     end
-    pick <= choice;
+    pick     <= choice;
+    pick_hot <= 16'd1 << choice;
   end
 
-  assign pick_valid = cand_valid && ready[pick];
-
-  logic load_issue;
-  logic event_hold;
-
-  assign load_issue = pick_valid && (!issue_valid || slot_take) && !event_hold;
-
-  // Leaves under each descent's target, as a mask and value of the leaf
-  // number
-  logic [26:0] top_mask [DESCENTS];
-  logic [26:0] top_lines [DESCENTS];
+  // Walk registers of the candidate, read through its one-hot
+  walk_state_t picked_state;
+  logic        picked_ready;
+  logic [3:0]  picked_level;
+  logic [26:0] picked_node;
+  logic [29:0] picked_line;
+  logic [6:0]  picked_node_set;
+  logic [1:0]  picked_node_way;
+  logic        picked_pin;
+  logic [6:0]  picked_pin_set;
+  logic [1:0]  picked_pin_way;
+  logic [31:0] picked_partner;
+  logic [1:0]  picked_mode;
+  logic        picked_victim_held;
+  logic [3:0]  picked_victim_level;
+  logic [26:0] picked_victim_node;
+  logic        picked_victim_dirty;
+  logic [7:0]  picked_id;
+  logic        picked_write;
+  logic [1:0]  picked_force;
+  logic        picked_engine;
 
   always_comb begin
-    for (int e = 0; e < DESCENTS; e++) begin
-      logic [4:0] shift;
-
-      shift        = 5'(4'd9 - top_level[e]) * 5'd3;
-      top_mask[e]  = 27'h7ffffff << shift;
-      top_lines[e] = top_node[e] << shift;
+    picked_state        = W_IDLE;
+    picked_ready        = 1'b0;
+    picked_level        = '0;
+    picked_node         = '0;
+    picked_line         = '0;
+    picked_node_set     = '0;
+    picked_node_way     = '0;
+    picked_pin          = 1'b0;
+    picked_pin_set      = '0;
+    picked_pin_way      = '0;
+    picked_partner      = '0;
+    picked_mode         = '0;
+    picked_victim_held  = 1'b0;
+    picked_victim_level = '0;
+    picked_victim_node  = '0;
+    picked_victim_dirty = 1'b0;
+    picked_id           = '0;
+    picked_write        = 1'b0;
+    picked_force        = '0;
+    picked_engine       = 1'b0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (pick_hot[i]) begin
+        picked_state        = walk_state_t'(picked_state | state[i]);
+        picked_ready        = picked_ready | ready[i];
+        picked_level        = picked_level | level[i];
+        picked_node         = picked_node | node[i];
+        picked_line         = picked_line | entry_line[i];
+        picked_node_set     = picked_node_set | node_set[i];
+        picked_node_way     = picked_node_way | node_way[i];
+        picked_pin          = picked_pin | pin_valid[i];
+        picked_pin_set      = picked_pin_set | pin_set[i];
+        picked_pin_way      = picked_pin_way | pin_way[i];
+        picked_partner      = picked_partner | partner[i];
+        picked_mode         = picked_mode | mode[i];
+        picked_victim_held  = picked_victim_held | victim_held[i];
+        picked_victim_level = picked_victim_level | victim_level[i];
+        picked_victim_node  = picked_victim_node | victim_node[i];
+        picked_victim_dirty = picked_victim_dirty | victim_dirty[i];
+        picked_id           = picked_id | entry_id[i];
+        picked_write        = picked_write | entry_write[i];
+        picked_force        = picked_force | force_status[i];
+        picked_engine       = picked_engine | desc_eng[i];
+      end
     end
   end
+
+  assign pick_valid = cand_valid && picked_ready;
+
+  logic load_issue;
+  logic issue_room;
+
+  // The grant arrives late from the front end, so everything that loads
+  // with the issue register is formed first and kept as a net, and the
+  // grant joins it last.
+  (* keep *)
+  logic load_ready;
+  logic event_hold;
+
+  assign load_ready = pick_valid && !event_hold;
+  assign issue_room = !issue_valid || slot_take;
+  assign load_issue = load_ready && issue_room;
+
+  // Leaves under each descent's target, as a mask and value of the leaf
+  // number, and the walk of each descent
+  logic [26:0]      top_mask [DESCENTS];
+  logic [26:0]      top_lines [DESCENTS];
+  logic [WALKS-1:0] desc_walk_hot [DESCENTS];
 
   // A leaf under a running descent is not handed to the next request of the
   // leaf, so that a stream of requests to one leaf cannot keep the descent
@@ -681,18 +817,18 @@ module mie_walk
     logic [31:0] new_tag;
     logic [29:0] line;
 
-    lvl  = level[pick];
-    n    = node[pick];
-    line = entry_line[pick];
+    lvl  = picked_level;
+    n    = picked_node;
+    line = picked_line;
 
     pick_op            = STAGE_EMPTY;
     pick_op.valid      = 1'b1;
     pick_op.kind       = KIND_WALK;
     pick_op.level      = lvl;
     pick_op.line       = {n, 3'd0};
-    pick_op.set        = node_set[pick];
+    pick_op.set        = picked_node_set;
     pick_op.tag_access = 1'b1;
-    pick_op.way        = node_way[pick];
+    pick_op.way        = picked_node_way;
     pick_tag_write     = '0;
     pick_tag_data      = '0;
     pick_word          = word_of(lvl, n);
@@ -712,16 +848,16 @@ module mie_walk
       end
     end
 
-    case (state[pick])
+    case (picked_state)
       W_PROBE: begin
         pick_op.op = OP_FIND;
       end
       W_STEP: begin
         pick_op.op        = OP_FIND;
         pick_op.write     = 1'b1;
-        pick_op.node_read = pin_valid[pick];
-        pick_op.read_set  = pin_set[pick];
-        pick_op.way       = pin_way[pick];
+        pick_op.node_read = picked_pin;
+        pick_op.read_set  = picked_pin_set;
+        pick_op.way       = picked_pin_way;
         pick_op.line      = {n, n[2:0]};
         pick_lock         = !pick_op.held;
       end
@@ -729,56 +865,56 @@ module mie_walk
         pick_op.held   = 1'b0;
         pick_op.op     = OP_TAG;
         pick_op.write  = 1'b1;
-        pick_tag_write = node_way[pick][1] ? 2'b10 : 2'b01;
-        pick_tag_data  = node_way[pick][0] ? {new_tag, partner[pick]} : {partner[pick], new_tag};
-        pick_summary   = (mode[pick] == MODE_INSTANTIATE) && (lvl == 4'd5);
+        pick_tag_write = picked_node_way[1] ? 2'b10 : 2'b01;
+        pick_tag_data  = picked_node_way[0] ? {new_tag, picked_partner} : {picked_partner, new_tag};
+        pick_summary   = (picked_mode == MODE_INSTANTIATE) && (lvl == 4'd5);
       end
       W_EVICT: begin
         pick_op.op     = OP_EVICT;
         pick_op.write  = 1'b1;
-        pick_op.held   = victim_held[pick];
-        pick_op.level  = victim_level[pick];
-        pick_op.line   = {victim_node[pick], 3'd0};
-        pick_tag_write = node_way[pick][1] ? 2'b10 : 2'b01;
-        pick_tag_data  = node_way[pick][0] ? {new_tag, partner[pick]} : {partner[pick], new_tag};
-        pick_summary   = (mode[pick] == MODE_INSTANTIATE) && (lvl == 4'd5);
+        pick_op.held   = picked_victim_held;
+        pick_op.level  = picked_victim_level;
+        pick_op.line   = {picked_victim_node, 3'd0};
+        pick_tag_write = picked_node_way[1] ? 2'b10 : 2'b01;
+        pick_tag_data  = picked_node_way[0] ? {new_tag, picked_partner} : {picked_partner, new_tag};
+        pick_summary   = (picked_mode == MODE_INSTANTIATE) && (lvl == 4'd5);
       end
       W_BUMP: begin
         pick_op.op    = OP_BUMP;
-        pick_op.write = victim_dirty[pick];
-        pick_op.level = victim_level[pick] - 4'd1;
-        pick_op.line  = {3'd0, victim_node[pick][26:3], victim_node[pick][2:0]};
-        pick_op.set   = set_of(victim_level[pick] - 4'd1, {3'd0, victim_node[pick][26:3]});
+        pick_op.write = picked_victim_dirty;
+        pick_op.level = picked_victim_level - 4'd1;
+        pick_op.line  = {3'd0, picked_victim_node[26:3], picked_victim_node[2:0]};
+        pick_op.set   = set_of(picked_victim_level - 4'd1, {3'd0, picked_victim_node[26:3]});
       end
       W_READ: begin
         pick_op.op         = OP_READ;
         pick_op.tag_access = 1'b0;
         pick_op.node_read  = 1'b1;
-        pick_op.read_set   = node_set[pick];
+        pick_op.read_set   = picked_node_set;
         pick_op.line       = {n, line[2:0]};
       end
       W_REPLAY: begin
         pick_op.kind         = KIND_REPLAY;
         pick_op.op           = OP_FIND;
         pick_op.level        = 4'd9;
-        pick_op.id           = entry_id[pick];
-        pick_op.write        = entry_write[pick];
+        pick_op.id           = picked_id;
+        pick_op.write        = picked_write;
         pick_op.line         = line;
-        pick_op.force_status = force_status[pick];
-        pick_op.held         = pin_valid[pick];
+        pick_op.force_status = picked_force;
+        pick_op.held         = picked_pin;
         pick_op.tag_access   = 1'b0;
-        pick_op.set          = (force_status[pick] == FORCE_NONE) ? line[9:3] : pin_set[pick];
-        pick_op.way          = pin_way[pick];
+        pick_op.set          = (picked_force == FORCE_NONE) ? line[9:3] : picked_pin_set;
+        pick_op.way          = picked_pin_way;
       end
       default: begin
         // slots of the walk's descent
-        pick_op.op    = desc_op[desc_eng[pick]];
-        pick_op.write = desc_write[desc_eng[pick]];
-        pick_op.held  = desc_held[desc_eng[pick]];
-        pick_op.level = desc_level[desc_eng[pick]];
-        pick_op.line  = desc_line[desc_eng[pick]];
-        pick_op.set   = desc_set[desc_eng[pick]];
-        pick_slot     = desc_kind[desc_eng[pick]];
+        pick_op.op    = desc_op[picked_engine];
+        pick_op.write = desc_write[picked_engine];
+        pick_op.held  = desc_held[picked_engine];
+        pick_op.level = desc_level[picked_engine];
+        pick_op.line  = desc_line[picked_engine];
+        pick_op.set   = desc_set[picked_engine];
+        pick_slot     = desc_kind[picked_engine];
       end
     endcase
     if (pick_op.kind == KIND_WALK) begin
@@ -810,10 +946,10 @@ module mie_walk
       issue_tag_data  <= pick_tag_data;
       issue_word      <= pick_word;
       issue_summary   <= pick_summary;
-      issue_yield     <= leaf_yields(entry_line[pick], force_status[pick]);
+      issue_yield     <= leaf_yields(picked_line, picked_force);
     end
     last_pick     <= pick;
-    last_lock_set <= node_set[pick];
+    last_lock_set <= picked_node_set;
   end
 
   // A replay hands its pin to the next request of its leaf when one is
@@ -888,13 +1024,29 @@ module mie_walk
   assign issue_evict = load_issue && (pick_op.kind == KIND_WALK) && (pick_op.op == OP_EVICT);
   assign leave_evict = s5_walk && (s5.op == OP_EVICT);
 
+  // The issue load arrives late with the grant, so it only chooses between
+  // two counts formed without it and kept as nets.
+  (* keep *)
+  logic [3:0] evicts_left;
+  (* keep *)
+  logic [3:0] evicts_more;
+  (* keep *)
+  logic [1:0] reads_left;
+  (* keep *)
+  logic [1:0] reads_more;
+
+  assign evicts_left = evicts_pending - 4'(leave_evict);
+  assign evicts_more = evicts_left + 4'd1;
+  assign reads_left  = reads_pending - 2'(staging_load);
+  assign reads_more  = reads_left + 2'd1;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       evicts_pending <= '0;
       reads_pending  <= '0;
     end else begin
-      evicts_pending <= evicts_pending + 4'(issue_evict) - 4'(leave_evict);
-      reads_pending <= reads_pending + 2'(load_issue && (state[pick] == W_READ)) - 2'(staging_load);
+      evicts_pending <= issue_evict ? evicts_more : evicts_left;
+      reads_pending  <= (load_issue && (picked_state == W_READ)) ? reads_more : reads_left;
     end
   end
 
@@ -905,17 +1057,58 @@ module mie_walk
   logic       answer_loaded;
   logic       replay_retire;
   logic [3:0] answer_walk;
+  logic [WALKS-1:0] answer_hot;
   logic [WALKS-1:0] answer_want;
   logic [3:0] answer_pick;
+  logic [WALKS-1:0] answer_pick_hot;
 
   always_comb begin
     answer_pick = '0;
     for (int i = 0; i < WALKS; i++) begin
-      answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && (answer_walk == 4'(i)));
+      answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && answer_hot[i]);
     end
     for (int i = WALKS - 1; i >= 0; i--) begin
       if (answer_want[i]) begin
         answer_pick = 4'(i);
+      end
+    end
+    for (int i = 0; i < WALKS; i++) begin
+      answer_pick_hot[i] = answer_want[i] && ((answer_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+    end
+  end
+
+  // Registers of the walk to answer, and of the walk answered, read through
+  // one-hot selects
+  logic [29:0] answer_pick_line;
+  logic [1:0]  answer_pick_force;
+  logic [7:0]  answer_pick_id;
+  logic [55:0] answer_pick_value;
+  logic [1:0]  answer_force;
+  logic        answer_pin_valid;
+  logic [6:0]  answer_pin_set;
+  logic [1:0]  answer_pin_way;
+
+  always_comb begin
+    answer_pick_line  = '0;
+    answer_pick_force = '0;
+    answer_pick_id    = '0;
+    answer_pick_value = '0;
+    answer_force      = '0;
+    answer_pin_valid  = 1'b0;
+    answer_pin_set    = '0;
+    answer_pin_way    = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (answer_pick_hot[i]) begin
+        answer_pick_line  = answer_pick_line | entry_line[i];
+        answer_pick_force = answer_pick_force | force_status[i];
+        answer_pick_id    = answer_pick_id | entry_id[i];
+        answer_pick_value = answer_pick_value | answer_value[i];
+      end
+      if (answer_hot[i]) begin
+        answer_force     = answer_force | force_status[i];
+        answer_pin_valid = answer_pin_valid | pin_valid[i];
+        answer_pin_set   = answer_pin_set | pin_set[i];
+        answer_pin_way   = answer_pin_way | pin_way[i];
       end
     end
   end
@@ -935,7 +1128,7 @@ module mie_walk
   assign answer_valid    = answer_loaded && (drop_count != 2'd2) && !((drop_count == 2'd1) && drop_push)
                         && !replay_retire;
   assign answer_handover = successor_valid
-                        && !((force_status[answer_walk] == FORCE_ELIDED) && successor_write)
+                        && !((answer_force == FORCE_ELIDED) && successor_write)
                         && !answer_yield;
 
   // The pin drop of an answered walk is registered before it joins the
@@ -947,10 +1140,10 @@ module mie_walk
     if (rst_q) begin
       drop_push <= 1'b0;
     end else begin
-      drop_push <= answer_take && !answer_handover && pin_valid[answer_walk];
+      drop_push <= answer_take && !answer_handover && answer_pin_valid;
     end
-    drop_push_set <= pin_set[answer_walk];
-    drop_push_way <= pin_way[answer_walk];
+    drop_push_set <= answer_pin_set;
+    drop_push_way <= answer_pin_way;
   end
 
   always_ff @(posedge clk) begin
@@ -966,11 +1159,12 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (answer_load) begin
       answer_walk    <= answer_pick;
-      answer_yield   <= leaf_yields(entry_line[answer_pick], force_status[answer_pick]);
-      answer_id      <= entry_id[answer_pick];
-      answer_counter <= (force_status[answer_pick] == FORCE_NONE) ? answer_value[answer_pick] : 56'd0;
-      answer_status  <= (force_status[answer_pick] == FORCE_FAIL) ? STATUS_INTEGRITY_FAIL
-                      : (force_status[answer_pick] == FORCE_ELIDED) ? STATUS_ELIDED : STATUS_VERIFIED;
+      answer_hot     <= answer_pick_hot;
+      answer_yield   <= leaf_yields(answer_pick_line, answer_pick_force);
+      answer_id      <= answer_pick_id;
+      answer_counter <= (answer_pick_force == FORCE_NONE) ? answer_pick_value : 56'd0;
+      answer_status  <= (answer_pick_force == FORCE_FAIL) ? STATUS_INTEGRITY_FAIL
+                      : (answer_pick_force == FORCE_ELIDED) ? STATUS_ELIDED : STATUS_VERIFIED;
     end
   end
 
@@ -1015,10 +1209,10 @@ module mie_walk
   assign retire_index     = replay_retire ? replay_walk : answer_walk;
   assign retire_handover  = replay_retire ? replay_handover : answer_handover;
   assign retire_successor = replay_retire ? replay_successor : successor_index;
-  assign retire_pin_valid = replay_retire ? replay_pin_valid : pin_valid[answer_walk];
-  assign retire_pin_set   = replay_retire ? replay_pin_set : pin_set[answer_walk];
-  assign retire_pin_way   = replay_retire ? replay_pin_way : pin_way[answer_walk];
-  assign retire_force     = replay_retire ? replay_force : force_status[answer_walk];
+  assign retire_pin_valid = replay_retire ? replay_pin_valid : answer_pin_valid;
+  assign retire_pin_set   = replay_retire ? replay_pin_set : answer_pin_set;
+  assign retire_pin_way   = replay_retire ? replay_pin_way : answer_pin_way;
+  assign retire_force     = replay_retire ? replay_force : answer_force;
 
   // The successor takes the pin a cycle after the entry is freed, from
   // registers, so that the successor lookup in the path table ends at a
@@ -1108,29 +1302,40 @@ module mie_walk
       event_cand_valid <= event_choice_valid;
     end
     event_pick <= event_choice;
-    event_hot  <= event_choice_hot;
   end
 
-  assign event_go = event_cand_valid && event_want[event_pick];
+  // A copy of the select gathers the failure address, so that the select's
+  // load is shared. The keeps stop synthesis merging the two copies.
+  logic [WALKS-1:0] event_fail_hot;
 
-  logic        dec;
-  logic        walk_dec;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    event_hot <= event_choice_hot;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    event_fail_hot <= event_choice_hot;
+  end
+
+  assign event_go = event_cand_valid && |(event_want & event_hot);
+
   logic [3:0]  dw;
+  logic [WALKS-1:0] dw_hot;
   logic        slot_result;
 
   assign slot_result = d_valid;
-  assign dec         = d_valid || event_go;
-  assign walk_dec    = dec && !(d_valid && (d_slot.id[7:4] != SLOT_WALK));
 
-  // Descent of the deciding walk, and of the walk of a descent slot's result
-  logic dw_own;
-  logic dw_engine;
-  logic result_engine;
+  // Descent of the slot's walk. Only slot results start, end or resume a
+  // descent, and a descent slot's result goes to its walk's descent.
+  logic slot_own;
+  logic slot_engine;
 
-  assign dw_own        = (desc_active[0] && (desc_walk[0] == dw)) || (desc_active[1] && (desc_walk[1] == dw));
-  assign dw_engine     = desc_active[1] && (desc_walk[1] == dw);
-  assign result_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
+  assign slot_own    = (desc_active[0] && (desc_walk[0] == d_slot.id[3:0]))
+                    || (desc_active[1] && (desc_walk[1] == d_slot.id[3:0]));
+  assign slot_engine = desc_active[1] && (desc_walk[1] == d_slot.id[3:0]);
   assign dw          = d_valid ? d_slot.id[3:0] : event_pick;
+  assign dw_hot      = d_valid ? d_hot : event_hot;
 
   // --------------------------------------------------------------------------
   // Decide stage
@@ -1233,6 +1438,20 @@ module mie_walk
     slot_victim_entry <= ahead_victim_entry;
   end
 
+  // Root counter of a level-1 victim, with the step that the decision of
+  // this cycle writes
+  logic [55:0] slot_root;
+  logic [55:0] decided_root_step;
+  logic [7:0]  decided_root_load;
+
+  always_ff @(posedge clk) begin
+    if (decided_root_load[ahead_victim_node[2:0]]) begin
+      slot_root <= decided_root_step;
+    end else begin
+      slot_root <= root[ahead_victim_node[2:0]];
+    end
+  end
+
   // A way whose subtree holds the path of an older walk that has passed the
   // way's level is kept for that walk, and no descent starts on it. The
   // compare is made in stage 4 and registered for the decide stage. A walk
@@ -1274,8 +1493,19 @@ module mie_walk
     end
   end
 
+  // The compare of each way's node with the slot's path is made here too.
+  logic [3:0] ahead_on_path;
+  logic [3:0] slot_on_path;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      ahead_on_path[w] = carry_tags[4][32*w +: 27] == node_of(ahead_line, carry_tags[4][32*w + 28 +: 4]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    slot_kept <= ahead_kept;
+    slot_kept    <= ahead_kept;
+    slot_on_path <= ahead_on_path;
   end
 
   // Way classes of the set that the slot read
@@ -1296,7 +1526,7 @@ module mie_walk
 
       st       = carry_status[5][8*w +: 8];
       tg       = carry_tags[5][32*w +: 32];
-      on_path  = tg[26:0] == node_of(slot_line, tg[31:28]);
+      on_path  = slot_on_path[w];
       emptying = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
         if (desc_active[e] && (top_set[e] == slot_node_set) && (top_way[e] == 2'(w))
@@ -1314,48 +1544,78 @@ module mie_walk
     reserve_choice = (|way_free) ? first_way(way_free) : evict_choice;
   end
 
-  // A busy way with the deepest node has the smallest subtree to clear.
+  // A busy way with the deepest node has the smallest subtree to clear, and
+  // the lowest way wins a tie. Every pair is compared at once, so the choice
+  // is one-hot after a single compare.
+  logic [3:0] descend_hot;
+
   always_comb begin
     logic [4:0] score [4];
-    logic [4:0] best;
 
-    descend_choice = '0;
-    best           = '0;
     for (int w = 0; w < 4; w++) begin
       score[w] = {carry_tags[5][32*w + 28 +: 4], way_old[w]};
     end
-    for (int w = 3; w >= 0; w--) begin
-      if (way_descend[w] && (score[w] >= best)) begin
-        best           = score[w];
-        descend_choice = 2'(w);
+    for (int w = 0; w < 4; w++) begin
+      descend_hot[w] = way_descend[w];
+      for (int v = 0; v < 4; v++) begin
+        if ((v < w) && way_descend[v] && (score[v] >= score[w])) begin
+          descend_hot[w] = 1'b0;
+        end
+        if ((v > w) && way_descend[v] && (score[v] > score[w])) begin
+          descend_hot[w] = 1'b0;
+        end
       end
     end
+    descend_hot[0] = descend_hot[0] || (way_descend == 4'd0);
+    descend_choice = {descend_hot[3] || descend_hot[2], descend_hot[3] || descend_hot[1]};
   end
 
   // A new descent must not share a subtree with one that runs, nor hold the
   // pin of the walk of a running descent, which would make each descent
   // wait for the other. Each way is compared, so that no compare waits for
-  // the choice.
-  logic [3:0] way_taken;
+  // the choice. Nodes are compared in leaf position, where an ancestor is a
+  // masked compare, because a valid tag's node is below 8^level.
+  logic [3:0]  way_taken;
+  logic [3:0]  owner_level [DESCENTS];
+  logic [26:0] owner_leaves [DESCENTS];
+
+  always_comb begin
+    for (int e = 0; e < DESCENTS; e++) begin
+      logic [3:0]  walk_level;
+      logic [26:0] walk_node;
+      logic [4:0]  shift;
+
+      walk_level = '0;
+      walk_node  = '0;
+      for (int i = 0; i < WALKS; i++) begin
+        if (desc_walk_hot[e][i]) begin
+          walk_level = walk_level | level[i];
+          walk_node  = walk_node | node[i];
+        end
+      end
+      owner_level[e]  = walk_level - 4'd1;
+      shift           = 5'(4'd9 - owner_level[e]) * 5'd3;
+      owner_leaves[e] = 27'(walk_node[26:3]) << shift;
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       logic [3:0]  way_level;
-      logic [26:0] way_node;
+      logic [4:0]  shift;
+      logic [26:0] way_mask;
+      logic [26:0] way_leaves;
 
       way_level    = carry_tags[5][32*w + 28 +: 4];
-      way_node     = carry_tags[5][32*w +: 27];
+      shift        = 5'(4'd9 - way_level) * 5'd3;
+      way_mask     = 27'h7ffffff << shift;
+      way_leaves   = carry_tags[5][32*w +: 27] << shift;
       way_taken[w] = 1'b0;
       for (int e = 0; e < DESCENTS; e++) begin
-        logic [3:0]  owner_level;
-        logic [26:0] owner_pin;
-
-        owner_level = level[desc_walk[e]] - 4'd1;
-        owner_pin   = 27'(node[desc_walk[e]][26:3]);
         if (desc_active[e]
-            && (((way_level >= top_level[e]) && (ancestor(way_node, way_level - top_level[e]) == top_node[e]))
-                || ((top_level[e] > way_level) && (ancestor(top_node[e], top_level[e] - way_level) == way_node))
-                || ((owner_level >= way_level) && (ancestor(owner_pin, owner_level - way_level) == way_node)))) begin
+            && (((way_level >= top_level[e]) && ((way_leaves & top_mask[e]) == top_lines[e]))
+                || ((top_level[e] > way_level) && ((top_lines[e] & way_mask) == way_leaves))
+                || ((owner_level[e] >= way_level) && ((owner_leaves[e] & way_mask) == way_leaves)))) begin
           way_taken[w] = 1'b1;
         end
       end
@@ -1371,6 +1631,21 @@ module mie_walk
       if (desc_active[e] && (desc_walk[e] != s5.id[3:0]) && (s5.level > top_level[e])
           && (ancestor(s5.line[29:3], s5.level - top_level[e]) == top_node[e])) begin
         slot_inside = 1'b1;
+      end
+    end
+  end
+
+  // Tag of the way to descend
+  logic [3:0]  target_level;
+  logic [26:0] target_node;
+
+  always_comb begin
+    target_level = '0;
+    target_node  = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (descend_hot[w]) begin
+        target_level = target_level | carry_tags[5][32*w + 28 +: 4];
+        target_node  = target_node | carry_tags[5][32*w +: 27];
       end
     end
   end
@@ -1407,7 +1682,6 @@ module mie_walk
   logic [26:0] decided_target_node;
   logic        decided_taken;
   logic        decided_inside;
-  logic [55:0] decided_root_step;
   logic [33:0] decided_address;
 
   always_ff @(posedge clk) begin
@@ -1438,12 +1712,41 @@ module mie_walk
     decided_old_dirty    <= carry_status[5][8*evict_choice + WAY_DIRTY];
     decided_descend      <= |way_descend;
     decided_descend_way  <= descend_choice;
-    decided_target_level <= carry_tags[5][32*descend_choice + 28 +: 4];
-    decided_target_node  <= carry_tags[5][32*descend_choice +: 27];
-    decided_taken        <= way_taken[descend_choice];
+    decided_target_level <= target_level;
+    decided_target_node  <= target_node;
+    decided_taken        <= |(way_taken & descend_hot);
     decided_inside       <= slot_inside;
-    decided_root_step    <= counter_step(root[slot_victim_node[2:0]]);
+    decided_root_step    <= counter_step(slot_root);
+    for (int r = 0; r < 8; r++) begin
+      decided_root_load[r] <= !rst_q && s5_walk && (s5.id[7:4] == SLOT_WALK) && (s5.op == OP_EVICT) && s5.found && s5.dirty
+                           && (slot_victim_level == 4'd1) && (slot_victim_node[2:0] == 3'(r));
+    end
     decided_address      <= node_address(tree_base, slot_level, slot_node);
+  end
+
+  // Leaves under each descent's target, formed from the decide-stage target.
+  // Like the descent's own registers they load in every cycle that it is
+  // idle, so that no shifter sits in front of their compares and the start
+  // enables only the active flag.
+  logic [26:0]      target_mask;
+  logic [26:0]      target_lines;
+
+  always_comb begin
+    logic [4:0] shift;
+
+    shift        = 5'(4'd9 - decided_target_level) * 5'd3;
+    target_mask  = 27'h7ffffff << shift;
+    target_lines = decided_target_node << shift;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DESCENTS; e++) begin
+      if (!desc_active[e]) begin
+        top_mask[e]      <= target_mask;
+        top_lines[e]     <= target_lines;
+        desc_walk_hot[e] <= dw_hot;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -1465,42 +1768,44 @@ module mie_walk
   logic [3:0]  event_waiters;
   logic [6:0]  event_new_pin_set;
   logic [1:0]  event_new_pin_way;
-  logic [33:0] event_address;
+  logic [33:0] event_fail_address;
   walk_state_t event_state;
 
   always_comb begin
-    event_level       = '0;
-    event_node        = '0;
-    event_line        = '0;
-    event_write       = 1'b0;
-    event_mode        = '0;
-    event_pin         = 1'b0;
-    event_pin_set     = '0;
-    event_pin_way     = '0;
-    event_node_set    = '0;
-    event_node_way    = '0;
-    event_waiters     = '0;
-    event_new_pin_set = '0;
-    event_new_pin_way = '0;
-    event_address     = '0;
-    event_state       = W_IDLE;
+    event_level        = '0;
+    event_node         = '0;
+    event_line         = '0;
+    event_write        = 1'b0;
+    event_mode         = '0;
+    event_pin          = 1'b0;
+    event_pin_set      = '0;
+    event_pin_way      = '0;
+    event_node_set     = '0;
+    event_node_way     = '0;
+    event_waiters      = '0;
+    event_new_pin_set  = '0;
+    event_new_pin_way  = '0;
+    event_fail_address = '0;
+    event_state        = W_IDLE;
     for (int i = 0; i < WALKS; i++) begin
       if (event_hot[i]) begin
-        event_level       = event_level | level[i];
-        event_node        = event_node | node[i];
-        event_line        = event_line | entry_line[i];
-        event_write       = event_write | entry_write[i];
-        event_mode        = event_mode | mode[i];
-        event_pin         = event_pin | pin_valid[i];
-        event_pin_set     = event_pin_set | pin_set[i];
-        event_pin_way     = event_pin_way | pin_way[i];
-        event_node_set    = event_node_set | node_set[i];
-        event_node_way    = event_node_way | node_way[i];
-        event_waiters     = event_waiters | waiters[i];
-        event_new_pin_set = event_new_pin_set | new_pin_set[i];
-        event_new_pin_way = event_new_pin_way | new_pin_way[i];
-        event_address     = event_address | address[i];
-        event_state       = walk_state_t'(event_state | state[i]);
+        event_level        = event_level | level[i];
+        event_node         = event_node | node[i];
+        event_line         = event_line | entry_line[i];
+        event_write        = event_write | entry_write[i];
+        event_mode         = event_mode | mode[i];
+        event_pin          = event_pin | pin_valid[i];
+        event_pin_set      = event_pin_set | pin_set[i];
+        event_pin_way      = event_pin_way | pin_way[i];
+        event_node_set     = event_node_set | node_set[i];
+        event_node_way     = event_node_way | node_way[i];
+        event_waiters      = event_waiters | waiters[i];
+        event_new_pin_set  = event_new_pin_set | new_pin_set[i];
+        event_new_pin_way  = event_new_pin_way | new_pin_way[i];
+        event_state        = walk_state_t'(event_state | state[i]);
+      end
+      if (event_fail_hot[i]) begin
+        event_fail_address = event_fail_address | address[i];
       end
     end
   end
@@ -1517,10 +1822,29 @@ module mie_walk
     end
   end
 
+  // An event's walk holds the node of its level on its request's path, so
+  // the node below takes only the next three bits of the leaf number.
+  logic [26:0] event_down_node;
+  logic [2:0]  event_down_child;
+
+  always_comb begin
+    case (event_level)
+      4'd0:    event_down_child = event_line[29:27];
+      4'd1:    event_down_child = event_line[26:24];
+      4'd2:    event_down_child = event_line[23:21];
+      4'd3:    event_down_child = event_line[20:18];
+      4'd4:    event_down_child = event_line[17:15];
+      4'd5:    event_down_child = event_line[14:12];
+      4'd6:    event_down_child = event_line[11:9];
+      4'd7:    event_down_child = event_line[8:6];
+      default: event_down_child = event_line[5:3];
+    endcase
+    event_down_node = {event_node[23:0], event_down_child};
+  end
+
   // Context of the deciding walk
   logic [3:0]  c_level;
   logic [26:0] c_node;
-  logic        c_write;
   logic [1:0]  c_mode;
   logic        c_pin;
   logic [6:0]  c_pin_set;
@@ -1530,25 +1854,29 @@ module mie_walk
   logic [26:0] c_down_node;
   logic [6:0]  c_down_set;
 
-  assign c_level     = d_valid ? decided_level : event_level;
-  assign c_node      = d_valid ? decided_node : event_node;
-  assign c_write     = d_valid ? decided_write : event_write;
-  assign c_mode      = d_valid ? decided_mode : event_mode;
-  assign c_pin       = d_valid ? decided_pin : event_pin;
-  assign c_pin_set   = d_valid ? decided_pin_set : event_pin_set;
-  assign c_pin_way   = d_valid ? decided_pin_way : event_pin_way;
-  assign c_node_set  = d_valid ? decided_node_set : event_node_set;
-  assign c_node_way  = d_valid ? decided_node_way : event_node_way;
-  assign c_down_node = d_valid ? decided_down_node : node_of(event_line, event_level + 4'd1);
-  assign c_down_set  = d_valid ? decided_down_set
-                               : set_of(event_level + 4'd1, node_of(event_line, event_level + 4'd1));
+  assign c_level     = d_context ? decided_level : event_level;
+  assign c_node      = d_context ? decided_node : event_node;
+  assign c_mode      = d_context ? decided_mode : event_mode;
+  assign c_pin       = d_context ? decided_pin : event_pin;
+  assign c_pin_set   = d_context ? decided_pin_set : event_pin_set;
+  assign c_pin_way   = d_context ? decided_pin_way : event_pin_way;
+  assign c_node_set  = d_context ? decided_node_set : event_node_set;
+  assign c_node_way  = d_context ? decided_node_way : event_node_way;
+  assign c_down_node = d_context ? decided_down_node : event_down_node;
+  assign c_down_set  = d_context ? decided_down_set : set_of(event_level + 4'd1, event_down_node);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q && event_go && !d_valid && (event_level < 4'd9)) begin
+      assert (event_down_node == node_of(event_line, event_level + 4'd1));
+    end
+  end
 
   // The decide stage read the descent table before the write stage of the
   // cycle before started a descent. A descent that ended there only makes
   // the decide stage more careful, and its wake is repeated a cycle later
   // for the walks that wait because of it.
-  logic       desc_started;
-  logic [6:0] desc_started_set;
+  logic desc_started;
+  logic desc_started_same;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -1556,42 +1884,48 @@ module mie_walk
     end else begin
       desc_started <= |desc_start_e;
     end
-    desc_started_set <= c_node_set;
+    desc_started_same <= c_node_set == slot_node_set;
   end
 
-  // Written test
+  // Written test, registered with the slot
   logic [26:0] d_node;
   logic [3:0]  d_level;
   logic        written;
 
   assign d_node  = d_slot.line[29:3];
   assign d_level = d_slot.level;
-
-  always_comb begin
-    case (d_level)
-      4'd1:    written = flags1[d_node[2:0]];
-      4'd2:    written = flags2[d_node[5:0]];
-      4'd3:    written = |d_summary;
-      4'd4:    written = |d_summary[8*d_node[2:0] +: 8];
-      4'd5:    written = d_summary[d_node[5:0]];
-      default: written = d_counter != 56'd0;
-    endcase
-  end
+  assign written = d_written;
 
   // Owner of the node, with the one made by the decision a cycle before
-  logic        last_owner_valid;
-  logic [30:0] last_owner_tag;
-  logic [3:0]  last_owner_walk;
-  logic        owner_found;
-  logic        owner_lingers;
-  logic        last_clear_valid;
-  logic [3:0]  last_clear_walk;
-  logic [3:0]  owner_index;
+  logic             last_owner_valid;
+  logic             last_owner_match;
+  logic [3:0]       last_owner_walk;
+  logic [WALKS-1:0] last_owner_hot;
+  logic             owner_found;
+  logic             owner_lingers;
+  logic             last_clear_valid;
+  logic             last_clear_match;
+  logic [3:0]       owner_index;
+  logic [WALKS-1:0] owner_hot;
+  logic [WALKS-1:0] owners_full;
+  logic             owner_full;
+  logic [WALKS-1:0] owners_idle;
+  logic             slot_own_idle;
 
-  assign owner_found   = d_owner_hit
-                      || (last_owner_valid && (last_owner_tag == {d_level, d_node}) && (last_owner_walk != dw));
-  assign owner_lingers = d_owner_hit && (d_owner_linger || (last_clear_valid && (last_clear_walk == d_owner_index)));
+  assign owner_found   = d_owner_hit || (last_owner_valid && last_owner_match);
+  assign owner_lingers = d_owner_hit && (d_owner_linger || (last_clear_valid && last_clear_match));
   assign owner_index   = d_owner_hit ? d_owner_index : last_owner_walk;
+  assign owner_hot     = d_owner_hit ? d_owner_hot : last_owner_hot;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      owners_full[i] = waiters[i] == 4'd14;
+      owners_idle[i] = owner_valid[i] && (owner_linger[i] == 3'd0);
+    end
+  end
+
+  assign owner_full = |(owners_full & owner_hot);
+  assign slot_own_idle = |(owners_idle & d_hot);
 
   // ---- decision outputs
 
@@ -1636,7 +1970,6 @@ module mie_walk
   logic        counter_now;
   logic [2:0]  counter_index;
   logic [55:0] counter_value;
-  logic        root_step;
   logic        copy_start;
   logic        copy_end;
   logic        l5_start;
@@ -1662,9 +1995,10 @@ module mie_walk
   assign hit_count = d_status[8*hit_way +: 4];
 
   always_comb begin
-    logic [3:0]  next_level;
+    logic [3:0]  slot_next_level;
+    logic [3:0]  event_next_level;
     logic        probe;
-    logic        finishing;
+    logic        slot_finishing;
     logic        restart;
 
     n_state          = d_valid ? W_FLIGHT : event_state;
@@ -1707,7 +2041,6 @@ module mie_walk
     counter_now      = 1'b0;
     counter_index    = decided_victim_entry;
     counter_value    = d_counter;
-    root_step        = 1'b0;
     copy_start       = 1'b0;
     copy_end         = 1'b0;
     l5_start         = 1'b0;
@@ -1720,19 +2053,20 @@ module mie_walk
     desc_end         = 1'b0;
     desc_resume      = 1'b0;
 
-    next_level = c_level + 4'd1;
-    probe      = !d_slot.write;
-    finishing  = dw_own && desc_finishing[dw_engine];
-    restart    = 1'b0;
+    slot_next_level  = decided_level + 4'd1;
+    event_next_level = event_level + 4'd1;
+    probe            = !d_slot.write;
+    slot_finishing   = slot_own && desc_finishing[slot_engine];
+    restart          = 1'b0;
 
-    if (slot_result && (d_slot.id[7:4] != SLOT_WALK)) begin
+    if (slot_result && d_descent) begin
       // ---- results of descent slots, which the descent itself takes
-      op_valid      = desc_down[result_engine];
-      op_set        = desc_down_set[result_engine];
-      op_way        = desc_down_way[result_engine];
-      counter_now   = desc_counter[result_engine];
-      counter_index = desc_entry[result_engine];
-      wake          = desc_changed[result_engine];
+      op_valid      = desc_down[slot_engine];
+      op_set        = desc_down_set[slot_engine];
+      op_way        = desc_down_way[slot_engine];
+      counter_now   = desc_counter[slot_engine];
+      counter_index = desc_entry[slot_engine];
+      wake          = desc_changed[slot_engine];
     end else if (slot_result) begin
       // ---- results of the walk's own slots
       case (d_slot.op)
@@ -1740,10 +2074,10 @@ module mie_walk
           if (d_slot.found) begin
             // The node is pinned, and the pin on the parent is dropped.
             n_lock_clear = 1'b1;
-            op_valid     = c_pin;
+            op_valid     = decided_pin;
             n_pin_set    = 1'b1;
             n_pin_valid  = 1'b1;
-            desc_end     = finishing;
+            desc_end     = slot_finishing;
             if (d_level == 4'd9) begin
               n_state     = W_REPLAY;
               n_force_set = 1'b1;
@@ -1751,7 +2085,7 @@ module mie_walk
             end else begin
               n_state     = W_STEP;
               n_level_set = 1'b1;
-              n_level     = next_level;
+              n_level     = slot_next_level;
             end
           end else if (d_slot.hit) begin
             // Inside a descent the walk waits without a pin, and at a full
@@ -1759,7 +2093,7 @@ module mie_walk
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
             n_wait_probe = probe;
-            desc_end     = finishing;
+            desc_end     = slot_finishing;
             restart      = |desc_active;
           end else if (d_slot.held) begin
             // a node under a running descent, which the walk leaves alone
@@ -1777,8 +2111,8 @@ module mie_walk
             n_state = W_STEP;
           end else if (owner_found) begin
             n_lock_clear = 1'b1;
-            desc_end     = finishing;
-            if (waiters[owner_index] != 4'd14) begin
+            desc_end     = slot_finishing;
+            if (!owner_full) begin
               n_state      = W_OWNED;
               n_wait_owner = 1'b1;
             end else begin
@@ -1787,18 +2121,17 @@ module mie_walk
           end else if (d_buffer_found && copy_busy) begin
             n_lock_clear = 1'b1;
             n_state      = W_WAIT;
-            desc_end     = finishing;
-          end else if (!d_buffer_found && !written && !c_write) begin
+            desc_end     = slot_finishing;
+          end else if (!d_buffer_found && !written && !decided_write) begin
             // not written: a read ends here with ELIDED
             n_lock_clear = 1'b1;
             n_state      = W_ANSWER;
             n_force_set  = 1'b1;
             n_force      = FORCE_ELIDED;
-            desc_end     = finishing;
-          end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || (d_epoch != epoch))) begin
+            desc_end     = slot_finishing;
+          end else if (!d_buffer_found && !written && (d_level == 4'd5) && (l5_busy || d_epoch_moved)) begin
             n_state = W_STEP;
-          end else if (desc_started && !decided_free
-                       && (!decided_evict || (desc_started_set == c_node_set))) begin
+          end else if (desc_started && !decided_free && (!decided_evict || desc_started_same)) begin
             // The way classes and subtree compares missed the descent that
             // started at the last edge, so the find goes again.
             n_state = W_STEP;
@@ -1812,18 +2145,18 @@ module mie_walk
             l5_start      = !d_buffer_found && !written && (d_level == 4'd5);
             if (decided_free) begin
               n_state  = W_TAG;
-              desc_end = finishing;
+              desc_end = slot_finishing;
             end else begin
               n_state        = W_EVICT;
               n_victim_set   = 1'b1;
-              desc_end       = finishing && ((c_node_set != top_set[dw_engine])
-                                             || (decided_evict_way != top_way[dw_engine]));
+              desc_end       = slot_finishing && ((decided_node_set != top_set[slot_engine])
+                                             || (decided_evict_way != top_way[slot_engine]));
             end
-          end else if (decided_descend && !dw_own && desc_free && !decided_taken && !decided_inside) begin
+          end else if (decided_descend && !slot_own && desc_free && !decided_taken && !decided_inside) begin
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
             desc_start   = 1'b1;
-          end else if (finishing) begin
+          end else if (slot_finishing) begin
             // The target is still busy, so the descent goes on.
             n_lock_clear = 1'b1;
             n_state      = W_DESCEND;
@@ -1838,7 +2171,7 @@ module mie_walk
         end
 
         OP_TAG: begin
-          if (c_mode == MODE_FETCH) begin
+          if (decided_mode == MODE_FETCH) begin
             n_state = W_FETCH;
             n_fetch = 1'b1;
           end else begin
@@ -1847,31 +2180,30 @@ module mie_walk
         end
 
         OP_EVICT: begin
-          desc_end = dw_own;
+          desc_end = slot_own;
           if (d_slot.found) begin
             wake           = 1'b1;
             n_victim_set   = 1'b1;
             n_entry_set    = 1'b1;
-            n_fetch        = c_mode == MODE_FETCH;
+            n_fetch        = decided_mode == MODE_FETCH;
             if (decided_victim_level == 4'd1) begin
               // the root takes the increment of a level-1 victim
-              root_step     = d_slot.dirty;
               counter_now   = d_slot.dirty;
               counter_index = d_entry;
               counter_value = decided_root_step;
-              n_state       = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
+              n_state       = (decided_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
             end else begin
               n_state = W_BUMP;
             end
           end else begin
             n_state  = W_STEP;
-            copy_end = copy_busy && (copy_walk == dw);
+            copy_end = copy_busy && (copy_walk == d_slot.id[3:0]);
           end
         end
 
         OP_BUMP: begin
           counter_now = decided_victim_dirty;
-          n_state     = (c_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
+          n_state     = (decided_mode == MODE_FETCH) ? W_FETCH : W_WRITE;
         end
 
         OP_READ: begin
@@ -1885,7 +2217,7 @@ module mie_walk
       endcase
       // An owner whose find again ends in a wait gives its node up, and the
       // walks counted on it find the node again.
-      if ((d_slot.op == OP_FIND) && owner_valid[dw] && (owner_linger[dw] == 3'd0)
+      if ((d_slot.op == OP_FIND) && slot_own_idle
           && ((n_state == W_WAIT) || (n_state == W_ANSWER) || (n_state == W_OWNED))) begin
         n_owner_clear = 1'b1;
         owner_drop    = 1'b1;
@@ -1895,41 +2227,41 @@ module mie_walk
       // the pin and later probes again from its parent's level, so that no
       // descent waits for a walk that waits for the descent.
       if (restart) begin
-        op_valid     = c_pin;
+        op_valid     = decided_pin;
         n_pin_set    = 1'b1;
         n_pin_valid  = 1'b0;
         n_wait_probe = 1'b1;
-        if (c_level != 4'd1) begin
+        if (decided_level != 4'd1) begin
           n_level_set = 1'b1;
-          n_level     = c_level - 4'd1;
+          n_level     = decided_level - 4'd1;
         end
       end
-    end else if (dec) begin
+    end else if (event_go) begin
       // ---- events
       case (event_state)
         W_PASS, W_FILLED: begin
           wake          = 1'b1;
           owner_pass    = 1'b1;
           n_owner_clear = 1'b1;
-          copy_end      = copy_busy && (copy_walk == dw);
+          copy_end      = copy_busy && (copy_walk == event_pick);
           op_valid      = 1'b1;
-          op_kind       = ((event_state == W_FILLED) && (c_mode == MODE_INSTANTIATE)
-                           && (c_level != 4'd3) && (c_level != 4'd4)) ? WAY_FILL_DIRTY : WAY_FILL_CLEAN;
+          op_kind       = ((event_state == W_FILLED) && (event_mode == MODE_INSTANTIATE)
+                           && (event_level != 4'd3) && (event_level != 4'd4)) ? WAY_FILL_DIRTY : WAY_FILL_CLEAN;
           op_count      = 4'd1 + event_waiters;
-          op_set        = c_node_set;
-          op_way        = c_node_way;
-          flag1_now     = (c_mode == MODE_INSTANTIATE) && (c_level == 4'd1);
-          flag2_now     = (c_mode == MODE_INSTANTIATE) && (c_level == 4'd2);
+          op_set        = event_node_set;
+          op_way        = event_node_way;
+          flag1_now     = (event_mode == MODE_INSTANTIATE) && (event_level == 4'd1);
+          flag2_now     = (event_mode == MODE_INSTANTIATE) && (event_level == 4'd2);
           n_pin_set     = 1'b1;
           n_pin_valid   = 1'b1;
-          if (c_level == 4'd9) begin
+          if (event_level == 4'd9) begin
             n_force_set = 1'b1;
             n_force     = FORCE_NONE;
-            n_state     = ((event_state == W_PASS) && !c_write) ? W_ANSWER : W_REPLAY;
+            n_state     = ((event_state == W_PASS) && !event_write) ? W_ANSWER : W_REPLAY;
           end else begin
             n_state     = W_STEP;
             n_level_set = 1'b1;
-            n_level     = next_level;
+            n_level     = event_next_level;
           end
         end
         W_FAIL: begin
@@ -1939,32 +2271,32 @@ module mie_walk
           n_owner_clear = 1'b1;
           op_valid      = 1'b1;
           op_kind       = WAY_FREE;
-          op_set        = c_node_set;
-          op_way        = c_node_way;
+          op_set        = event_node_set;
+          op_way        = event_node_way;
           n_state       = W_ANSWER;
           n_force_set   = 1'b1;
           n_force       = FORCE_FAIL;
         end
         W_WOKEN: begin
           // pinned on the owner's node, below which the walk goes on
-          op_valid    = c_pin;
+          op_valid    = event_pin;
           n_pin_set   = 1'b1;
           n_pin_valid = 1'b1;
-          if (c_level == 4'd9) begin
+          if (event_level == 4'd9) begin
             n_state     = W_REPLAY;
             n_force_set = 1'b1;
             n_force     = FORCE_NONE;
           end else begin
             n_state     = W_STEP;
             n_level_set = 1'b1;
-            n_level     = next_level;
+            n_level     = event_next_level;
           end
         end
         W_EVICT: begin
           // A copy whose evict slot waits for a writeback entry gives up
           // its hold and finds again, or the held entry could be the one
           // that it waits for (rule M12).
-          copy_end = copy_busy && (copy_walk == dw);
+          copy_end = copy_busy && (copy_walk == event_pick);
           n_state  = W_STEP;
         end
         default: begin
@@ -1979,15 +2311,15 @@ module mie_walk
 
   // Way operation register: the decision's operation, or else a dropped pin
   // of an answered walk.
-  assign drop_pop = !(dec && op_valid) && (drop_count != 2'd0);
+  assign drop_pop = !op_valid && (drop_count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       way_op_valid <= 1'b0;
     end else begin
-      way_op_valid <= (dec && op_valid) || (drop_count != 2'd0);
+      way_op_valid <= op_valid || (drop_count != 2'd0);
     end
-    if (dec && op_valid) begin
+    if (op_valid) begin
       way_op_kind  <= op_kind;
       way_op_set   <= op_set;
       way_op_way   <= op_way;
@@ -2029,14 +2361,14 @@ module mie_walk
       fail_event <= 1'b0;
       buffer_counter_valid <= 1'b0;
     end else begin
-      flag1_set  <= dec && flag1_now;
-      flag2_set  <= dec && flag2_now;
-      fail_event <= dec && fail_now;
-      buffer_counter_valid <= dec && counter_now;
+      flag1_set  <= flag1_now;
+      flag2_set  <= flag2_now;
+      fail_event <= fail_now;
+      buffer_counter_valid <= counter_now;
     end
     flag1_index          <= c_node[2:0];
     flag2_index          <= c_node[5:0];
-    fail_addr            <= event_address;
+    fail_addr            <= event_fail_address;
     buffer_counter_index <= counter_index;
     buffer_counter_value <= counter_value;
   end
@@ -2046,31 +2378,32 @@ module mie_walk
       last_owner_valid <= 1'b0;
       last_clear_valid <= 1'b0;
     end else begin
-      last_owner_valid <= dec && n_owner_set;
-      last_clear_valid <= dec && n_owner_clear;
+      last_owner_valid <= n_owner_set;
+      last_clear_valid <= n_owner_clear;
     end
-    last_owner_tag  <= {c_level, c_node};
-    last_owner_walk <= dw;
-    last_clear_walk <= dw;
+    last_owner_match <= ({c_level, c_node} == s5_tag) && (dw != s5.id[3:0]);
+    last_owner_walk  <= dw;
+    last_owner_hot   <= dw_hot;
+    last_clear_match <= dw == owner_first;
   end
 
   // A level-5 instantiation writes the word that its find read.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       l5_busy <= 1'b0;
-    end else if (dec && l5_start) begin
+    end else if (l5_start) begin
       l5_busy <= 1'b1;
     end else if (summary_write) begin
       l5_busy <= 1'b0;
     end
-    if (dec && l5_start) begin
+    if (l5_start) begin
       summary_data <= d_summary | (64'd1 << d_node[5:0]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALKS; i++) begin
-      set_changed[i] <= dec && (dw == 4'(i)) && n_level_set;
+      set_changed[i] <= dw_hot[i] && n_level_set;
     end
   end
 
@@ -2086,8 +2419,8 @@ module mie_walk
       wake_again <= 1'b0;
     end else begin
       wake_timer <= wake_timer + 6'd1;
-      wake_again <= dec && desc_end;
-      wake_all   <= (dec && desc_end) || wake_again || (wake_timer == 6'd63);
+      wake_again <= desc_end;
+      wake_all   <= (desc_end) || wake_again || (wake_timer == 6'd63);
     end
   end
 
@@ -2131,11 +2464,15 @@ module mie_walk
     end
   end
 
+  (* keep *)
+  logic [DESCENTS-1:0] desc_load_ready;
+
   for (genvar e = 0; e < DESCENTS; e++) begin : descent
-    assign desc_start_e[e]  = dec && desc_start && (desc_new == 1'(e));
-    assign desc_finish_e[e] = dec && desc_end && dw_own && (dw_engine == 1'(e));
-    assign desc_resume_e[e] = dec && desc_resume && (dw_engine == 1'(e));
-    assign desc_issue_e[e]  = load_issue && (state[pick] == W_DESCEND) && (desc_eng[pick] == 1'(e));
+    assign desc_load_ready[e] = load_ready && (picked_state == W_DESCEND) && (picked_engine == 1'(e));
+    assign desc_start_e[e]  = desc_start && (desc_new == 1'(e));
+    assign desc_finish_e[e] = desc_end && slot_own && (slot_engine == 1'(e));
+    assign desc_resume_e[e] = desc_resume && (slot_engine == 1'(e));
+    assign desc_issue_e[e]  = desc_load_ready[e] && issue_room;
     assign desc_result_e[e] = d_valid && (d_slot.id[7:4] != SLOT_WALK) && desc_active[e] && (desc_walk[e] == d_slot.id[3:0]);
 
     mie_walk_descent unit (
@@ -2164,6 +2501,8 @@ module mie_walk
       .result_way        (hit_way),
       .result_child      (d_slot.line[2:0]),
       .result_entry      (d_entry),
+      .result_child_base (d_child_base),
+      .result_address    (d_address),
       .child_query_addr  (child_query_addr[e]),
       .child_query_found (child_query_found[e]),
       .next_query_addr   (next_query_addr[e]),
@@ -2205,12 +2544,12 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (rst_q) begin
       copy_busy <= 1'b0;
-    end else if (dec && copy_start) begin
+    end else if (copy_start) begin
       copy_busy <= 1'b1;
-    end else if (dec && copy_end) begin
+    end else if (copy_end) begin
       copy_busy <= 1'b0;
     end
-    if (dec && copy_start) begin
+    if (copy_start) begin
       copy_entry <= d_buffer_index;
       copy_walk  <= dw;
     end
@@ -2237,11 +2576,15 @@ module mie_walk
   // walk or beat decode in the cycle they accept it.
   logic         request_valid;
   logic         request_beat;
-  logic [3:0]   request_walk;
+  logic [WALKS-1:0] request_hot;
   logic         request_half;
   logic [WALKS-1:0] write_want;
   logic [3:0]   write_pick;
+  logic [WALKS-1:0] write_pick_hot;
   logic         write_half;
+  logic         write_copy;
+  logic [6:0]   write_set;
+  logic [1:0]   write_way;
   logic         step_want;
   logic         load_step;
   logic         load_beat;
@@ -2255,9 +2598,13 @@ module mie_walk
 
   always_comb begin
     write_pick = '0;
+    write_half = 1'b0;
+    write_copy = 1'b0;
+    write_set  = '0;
+    write_way  = '0;
     for (int i = 0; i < WALKS; i++) begin
       write_want[i] = (state[i] == W_WRITE) && (beats[i] != 2'b11)
-                   && !(request_valid && !request_beat && (request_walk == 4'(i)))
+                   && !(request_valid && !request_beat && request_hot[i])
                    && ((mode[i] == MODE_INSTANTIATE) || (copy_ready && (copy_walk == 4'(i))));
     end
     for (int i = WALKS - 1; i >= 0; i--) begin
@@ -2265,10 +2612,18 @@ module mie_walk
         write_pick = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      write_pick_hot[i] = write_want[i] && ((write_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+      if (write_pick_hot[i]) begin
+        write_half = write_half | beats[i][0];
+        write_copy = write_copy | (mode[i] == MODE_COPY);
+        write_set  = write_set | node_set[i];
+        write_way  = write_way | node_way[i];
+      end
+    end
   end
 
-  assign write_half = beats[write_pick][0];
-  assign step_want  = |write_want;
+  assign step_want = |write_want;
 
   assign beat_walk  = beat_tag[3:0];
   assign beat_owned = (beat_tag < 8'(WALKS)) && fetching[beat_walk] && read_issued[beat_walk];
@@ -2298,18 +2653,18 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (!request_valid && (step_want || beat_owned)) begin
       if (step_want) begin
-        bank_write_bank <= node_set[write_pick][2:0];
+        bank_write_bank <= write_set[2:0];
         bank_write_half <= write_half;
-        bank_write_row  <= {node_set[write_pick][6:3], node_way[write_pick]};
-        bank_write_data <= (mode[write_pick] == MODE_COPY) ? buffer_read_data : 256'd0;
-        request_walk    <= write_pick;
+        bank_write_row  <= {write_set[6:3], write_way};
+        bank_write_data <= write_copy ? buffer_read_data : 256'd0;
+        request_hot     <= write_pick_hot;
         request_half    <= write_half;
       end else begin
         bank_write_bank <= node_set[beat_walk][2:0];
         bank_write_half <= beat_half;
         bank_write_row  <= {node_set[beat_walk][6:3], node_way[beat_walk]};
         bank_write_data <= beat_data;
-        request_walk    <= beat_walk;
+        request_hot     <= 16'd1 << beat_walk;
         request_half    <= beat_half;
       end
     end
@@ -2347,24 +2702,27 @@ module mie_walk
   // The grant is one-hot, so each walk sees its own send without a decode
   // of read_pick.
   always_comb begin
-    logic taken;
-
-    taken     = !south_up;
     read_pick = '0;
+    read_addr = '0;
     for (int i = 0; i < WALKS; i++) begin
-      read_want[i]  = fetching[i] && read_need[i];
-      read_grant[i] = read_want[i] && !taken;
-      taken         = taken || read_want[i];
+      read_want[i] = fetching[i] && read_need[i];
     end
     for (int i = WALKS - 1; i >= 0; i--) begin
       if (read_want[i]) begin
         read_pick = 4'(i);
       end
     end
+    for (int i = 0; i < WALKS; i++) begin
+      read_grant[i] = read_want[i] && south_up && ((read_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+      if (read_grant[i]) begin
+        read_addr = read_addr | address[i];
+      end
+    end
   end
 
+  // The address is only taken with a grant, so it is gathered through the
+  // grant.
   assign read_valid = |read_grant;
-  assign read_addr  = address[read_pick];
   assign read_tag   = 8'(read_pick);
 
   // ==========================================================================
@@ -2481,20 +2839,29 @@ module mie_walk
     if (rst_q) begin
       victim_query_walk_valid <= 1'b0;
     end else begin
-      victim_query_walk_valid <= dec && n_victim_set && (n_state == W_EVICT);
+      victim_query_walk_valid <= n_victim_set && (n_state == W_EVICT);
     end
     victim_query_walk <= dw;
   end
 
   // ---- age order
 
+  logic [WALKS-1:0] walk_begin;
   logic [WALKS-1:0] walk_start;
 
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
-      walk_start[i] = ((state[i] == W_IDLE) && entry_valid[i] && entry_head[i]
-                       && !(retire_valid && (retire_index == 4'(i))))
-                   || (pass_valid && (pass_walk == 4'(i)));
+      walk_begin[i] = (state[i] == W_IDLE) && entry_valid[i] && entry_head[i];
+      walk_start[i] = walk_begin[i] || (pass_valid && (pass_walk == 4'(i)));
+    end
+  end
+
+  // A walk frees its entry from its answer or replay state, never while
+  // idle, so a start needs no test of the retire in the same cycle. The
+  // retire reaches the walk late, through the front end and the path table.
+  always_ff @(posedge clk) begin
+    if (!rst_q && retire_valid) begin
+      assert (state[retire_index] != W_IDLE);
     end
   end
 
@@ -2522,12 +2889,10 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (rst_q) begin
       for (int i = 0; i < WALKS; i++) begin
-        state[i]        <= W_IDLE;
         owner_linger[i] <= '0;
         waiters[i]      <= '0;
       end
       pin_valid   <= '0;
-      lock_valid  <= '0;
       owner_valid <= '0;
       fetching    <= '0;
       read_need   <= '0;
@@ -2540,39 +2905,22 @@ module mie_walk
         root[r] <= '0;
       end
     end else begin
-      if (dec && root_step) begin
-        root[decided_victim_node[2:0]] <= decided_root_step;
+      // A dirty level-1 victim steps its root counter. Its write enable is
+      // formed in the decide stage, so it waits for no decision.
+      for (int r = 0; r < 8; r++) begin
+        if (decided_root_load[r]) begin
+          root[r] <= decided_root_step;
+        end
       end
 
       for (int i = 0; i < WALKS; i++) begin
         logic mine;
 
-        mine = walk_dec && (dw == 4'(i));
+        mine = d_walk_hot[i] || (event_go && !d_valid && event_hot[i]);
 
-        // background progress
-        if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
-          state[i] <= result_pass ? W_PASS : W_FAIL;
-        end
-        if ((state[i] == W_WAIT)
-            && (wake_all
-                || (change_a && (change_a_set == wait_set[i]))
-                || (change_b && (change_b_set == wait_set[i]))
-                || (change_c && (change_c_set == wait_set[i])))) begin
-          state[i] <= wait_probe[i] ? W_PROBE : W_STEP;
-        end
-        if ((state[i] == W_FETCH) && (beats[i] == 2'b11)) begin
-          state[i] <= W_READ;
-        end
-        if ((state[i] == W_WRITE) && (beats[i] == 2'b11)) begin
-          state[i] <= W_FILLED;
-        end
-        if ((state[i] == W_OWNED) && dec && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
-          state[i]       <= owner_pass ? W_WOKEN : W_FAILED;
+        if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
           new_pin_set[i] <= c_node_set;
           new_pin_way[i] <= c_node_way;
-        end
-        if ((state[i] == W_OWNED) && dec && (dw == wait_owner[i]) && owner_drop) begin
-          state[i] <= W_STEP;
         end
         if (owner_linger[i] != 3'd0) begin
           owner_linger[i] <= owner_linger[i] - 3'd1;
@@ -2581,18 +2929,8 @@ module mie_walk
           end
         end
 
-        // the target is empty as far as the pass can tell, so the walk finds
-        // its node again and evicts the target under its lock
-        for (int e = 0; e < DESCENTS; e++) begin
-          if (desc_pass_end[e] && (desc_walk[e] == 4'(i))) begin
-            state[i] <= W_STEP;
-          end
-        end
-
         // start of a walk at the head of its leaf
-        if ((state[i] == W_IDLE) && entry_valid[i] && entry_head[i]
-            && !(retire_valid && (retire_index == 4'(i)))) begin
-          state[i]     <= W_PROBE;
+        if (walk_begin[i]) begin
           level[i]     <= 4'd8;
           node[i]      <= node_of(entry_line[i], 4'd8);
           node_set[i]  <= set_of(4'd8, node_of(entry_line[i], 4'd8));
@@ -2600,27 +2938,11 @@ module mie_walk
           waiters[i]   <= '0;
         end
 
-        // slot loaded into the issue register
-        if (load_issue && (pick == 4'(i)) && (state[i] != W_DESCEND)) begin
-          state[i] <= W_FLIGHT;
-          if (pick_lock) begin
-            lock_valid[i] <= 1'b1;
-          end
-        end
-
-        // grant of a reserving slot releases the lock
-        if (slot_take && (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
-            && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write))) begin
-          lock_valid[i] <= 1'b0;
-        end
-
         // entry freed: the walk ends, and its successor takes the pin
         if (retire_valid && (retire_index == 4'(i))) begin
-          state[i]     <= W_IDLE;
           pin_valid[i] <= 1'b0;
         end
         if (pass_valid && (pass_walk == 4'(i))) begin
-          state[i]        <= W_REPLAY;
           level[i]        <= 4'd9;
           pin_valid[i]    <= pass_pin_valid;
           pin_set[i]      <= pass_pin_set;
@@ -2631,7 +2953,6 @@ module mie_walk
 
         // decision
         if (mine) begin
-          state[i] <= n_state;
           if (n_level_set) begin
             level[i]    <= n_level;
             node[i]     <= n_node;
@@ -2644,9 +2965,6 @@ module mie_walk
             pin_valid[i] <= n_pin_valid;
             pin_set[i]   <= n_pin_where;
             pin_way[i]   <= n_pin_way;
-          end
-          if (n_lock_clear) begin
-            lock_valid[i] <= 1'b0;
           end
           if (n_mode_set) begin
             mode[i] <= n_mode;
@@ -2683,7 +3001,7 @@ module mie_walk
             answer_value[i] <= d_counter;
           end
         end
-        if (dec && n_wait_owner && (owner_index == 4'(i))) begin
+        if (n_wait_owner && owner_hot[i]) begin
           waiters[i] <= waiters[i] + 4'd1;
         end
         if (victim_query_walk_valid && (victim_query_walk == 4'(i))) begin
@@ -2691,7 +3009,7 @@ module mie_walk
         end
 
         // fetch flags
-        if (request_valid && bank_write_ready && (request_walk == 4'(i))) begin
+        if (request_valid && bank_write_ready && request_hot[i]) begin
           beats[i][request_half] <= 1'b1;
         end
         if (read_grant[i] && read_ready) begin
@@ -2738,12 +3056,135 @@ module mie_walk
     end
   end
 
+  // ---- walk state and lock
+
+  // The issue load and the retire arrive late through the front end, so
+  // each walk's next state and lock are formed without them, and kept as
+  // nets, so that the two late signals only choose at the flops. Neither
+  // meets any other change of the walk's state or lock (asserted): only a
+  // ready walk loads, and only an answering or replaying walk retires.
+  logic [WALKS-1:0] decided_hot;
+  logic [WALKS-1:0] load_hot;
+  logic [WALKS-1:0] retire_hot;
+  logic [WALKS-1:0] release_hot;
+
+  (* keep *)
+  logic [WALKS-1:0] load_early;
+  (* keep *)
+  logic [WALKS-1:0] release_early;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      load_early[i]    = load_ready && pick_hot[i] && (state[i] != W_DESCEND);
+      release_early[i] = (issue_walk == 4'(i)) && (issue_op.kind == KIND_WALK)
+                      && ((issue_op.op == OP_TAG) || ((issue_op.op == OP_EVICT) && issue_op.write));
+    end
+  end
+
+  (* keep *)
+  logic [WALKS-1:0][4:0] state_rest;
+  (* keep *)
+  logic [WALKS-1:0]      lock_rest;
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      decided_hot[i] = d_walk_hot[i] || (event_go && !d_valid && event_hot[i]);
+      load_hot[i]    = load_early[i] && issue_room;
+      retire_hot[i]  = retire_valid && (retire_index == 4'(i));
+      release_hot[i] = release_early[i] && slot_take;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < WALKS; i++) begin
+      walk_state_t next;
+
+      next = state[i];
+
+      // background progress
+      if ((state[i] == W_HASH) && result_valid && (result_tag == 8'(i))) begin
+        next = result_pass ? W_PASS : W_FAIL;
+      end
+      if ((state[i] == W_WAIT)
+          && (wake_all
+              || (change_a && (change_a_set == wait_set[i]))
+              || (change_b && (change_b_set == wait_set[i]))
+              || (change_c && (change_c_set == wait_set[i])))) begin
+        next = wait_probe[i] ? W_PROBE : W_STEP;
+      end
+      if ((state[i] == W_FETCH) && (beats[i] == 2'b11)) begin
+        next = W_READ;
+      end
+      if ((state[i] == W_WRITE) && (beats[i] == 2'b11)) begin
+        next = W_FILLED;
+      end
+      if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && (owner_pass || owner_fail)) begin
+        next = owner_pass ? W_WOKEN : W_FAILED;
+      end
+      if ((state[i] == W_OWNED) && (dw == wait_owner[i]) && owner_drop) begin
+        next = W_STEP;
+      end
+
+      // the target is empty as far as the pass can tell, so the walk finds
+      // its node again and evicts the target under its lock
+      for (int e = 0; e < DESCENTS; e++) begin
+        if (desc_pass_end[e] && (desc_walk[e] == 4'(i))) begin
+          next = W_STEP;
+        end
+      end
+
+      if (walk_begin[i]) begin
+        next = W_PROBE;
+      end
+      if (pass_valid && (pass_walk == 4'(i))) begin
+        next = W_REPLAY;
+      end
+      if (decided_hot[i]) begin
+        next = n_state;
+      end
+      state_rest[i] = next;
+      lock_rest[i]  = lock_valid[i] && !(decided_hot[i] && n_lock_clear);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WALKS; i++) begin
+      if (rst_q) begin
+        state[i]      <= W_IDLE;
+        lock_valid[i] <= 1'b0;
+      end else begin
+        if (load_hot[i]) begin
+          state[i] <= W_FLIGHT;
+        end else if (retire_hot[i]) begin
+          state[i] <= W_IDLE;
+        end else begin
+          state[i] <= walk_state_t'(state_rest[i]);
+        end
+        lock_valid[i] <= (load_hot[i] && pick_lock) || (lock_rest[i] && !release_hot[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      for (int i = 0; i < WALKS; i++) begin
+        if (load_hot[i]) begin
+          assert ((state_rest[i] == state[i]) && !retire_hot[i] && (lock_rest[i] == lock_valid[i])
+                  && !release_hot[i]);
+        end
+        if (retire_hot[i]) begin
+          assert (state_rest[i] == state[i]);
+        end
+      end
+    end
+  end
+
   // Fetch address and parent counter of each walk
   for (genvar i = 0; i < WALKS; i++) begin : walk
     logic gated_clk;
     logic load;
 
-    assign load = dec && (dw == 4'(i)) && n_owner_set;
+    assign load = dw_hot[i] && n_owner_set;
 
     mie_clock_gate gate (
       .clk         (clk),

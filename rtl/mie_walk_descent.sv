@@ -33,6 +33,8 @@ module mie_walk_descent
   input  logic [1:0]   result_way,
   input  logic [2:0]   result_child,
   input  logic [2:0]   result_entry,
+  input  logic [30:0]  result_child_base,
+  input  logic [33:0]  result_address,
 
   output logic [33:0]  child_query_addr,
   input  logic         child_query_found,
@@ -142,23 +144,28 @@ module mie_walk_descent
 
   assign remaining = ~issued;
 
+  // The children after the first are found from the remaining mask alone,
+  // so that the two choices are made side by side.
+  logic [7:0] later;
+
   always_comb begin
     child      = '0;
     next_child = '0;
+    for (int c = 0; c < 8; c++) begin
+      later[c] = remaining[c] && ((remaining & ((8'd1 << c) - 8'd1)) != 8'd0);
+    end
     for (int c = 7; c >= 0; c--) begin
       if (remaining[c]) begin
         child = 3'(c);
       end
-    end
-    for (int c = 7; c >= 0; c--) begin
-      if (remaining[c] && (3'(c) != child)) begin
+      if (later[c]) begin
         next_child = 3'(c);
       end
     end
   end
 
   assign child_any        = remaining != 8'd0;
-  assign next_any         = (remaining & ~(8'd1 << child)) != 8'd0;
+  assign next_any         = later != 8'd0;
   assign nesting          = phase == D_NESTED;
   assign child_level      = cur_level + 4'd1;
   assign child_node       = {cur_node[23:0], child};
@@ -372,6 +379,58 @@ module mie_walk_descent
   // State
   // --------------------------------------------------------------------------
 
+  // The issue arrives late with the grant, so the next phase, children,
+  // count and bump mask are formed without it, and kept as nets, so that
+  // the issue only chooses at the flops. A slot is issued only in a phase
+  // that offers one, where no other change of phase or children happens
+  // (asserted).
+  (* keep *)
+  descent_t   phase_rest;
+  (* keep *)
+  logic [7:0] issued_rest;
+  (* keep *)
+  logic [3:0] out_left;
+  (* keep *)
+  logic [3:0] out_more;
+  (* keep *)
+  logic [7:0] bump_set;
+  logic       issue_child;
+  logic       issue_phase;
+
+  assign out_left    = out - 4'(result);
+  assign out_more    = out_left + 4'd1;
+  assign issue_child = issue && !bumping && (phase == D_PROBE);
+  assign issue_phase = issue && !bumping && ((phase == D_PEEK) || (phase == D_NESTED) || (phase == D_PARENT));
+
+  always_comb begin
+    phase_rest  = phase;
+    issued_rest = issued;
+    bump_set    = '0;
+    if (set_bump) begin
+      bump_set[result_node[2:0]] = 1'b1;
+    end
+
+    // After a pass over the target the walk finds its own node again, and
+    // a nested node is read again by a peek.
+    if (pass_done) begin
+      phase_rest = cur_top ? D_FINAL : D_PEEK;
+    end
+    if ((phase == D_SLEEP) && wake) begin
+      phase_rest  = D_PROBE;
+      issued_rest = '0;
+    end
+    if (go_phase) begin
+      phase_rest = next_phase;
+      if (go_restart) begin
+        issued_rest = '0;
+      end
+    end
+    if (start) begin
+      phase_rest  = D_PROBE;
+      issued_rest = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active    <= 1'b0;
@@ -380,26 +439,20 @@ module mie_walk_descent
       out       <= '0;
       bump_mask <= '0;
     end else begin
-      logic [7:0] mask;
-
-      mask = bump_mask;
-      if (issue && bumping) begin
-        mask[bump_next] = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        bump_mask[c] <= bump_set[c] || (bump_mask[c] && !(issue && bumping && (bump_next == 3'(c))));
+        issued[c]    <= issued_rest[c] || (issue_child && (child == 3'(c)));
       end
-      if (set_bump) begin
-        mask[result_node[2:0]] = 1'b1;
-      end
-      bump_mask <= mask;
-      out       <= out + 4'(issue) - 4'(result);
+      out <= issue ? out_more : out_left;
 
-      if (issue && !bumping) begin
+      if (issue_phase) begin
         case (phase)
-          D_PROBE:  issued[child] <= 1'b1;
           D_PEEK:   phase <= D_PEEKING;
           D_NESTED: phase <= D_NESTING;
-          D_PARENT: phase <= D_PARENTING;
-          default:  phase <= phase;
+          default:  phase <= D_PARENTING;
         endcase
+      end else begin
+        phase <= phase_rest;
       end
 
       if (changed) begin
@@ -408,36 +461,22 @@ module mie_walk_descent
       if (set_nested) begin
         nested_valid <= 1'b1;
       end
-
-      // After a pass over the target the walk finds its own node again, and
-      // a nested node is read again by a peek.
-      if (pass_done) begin
-        phase <= cur_top ? D_FINAL : D_PEEK;
-      end
-      if ((phase == D_SLEEP) && wake) begin
-        phase        <= D_PROBE;
-        issued       <= '0;
+      if (((phase == D_SLEEP) && wake) || (go_phase && go_restart) || start) begin
         progress     <= 1'b0;
         nested_valid <= 1'b0;
-      end
-      if (go_phase) begin
-        phase <= next_phase;
-        if (go_restart) begin
-          issued       <= '0;
-          progress     <= 1'b0;
-          nested_valid <= 1'b0;
-        end
       end
 
       if (start) begin
-        active       <= 1'b1;
-        phase        <= D_PROBE;
-        issued       <= '0;
-        progress     <= 1'b0;
-        nested_valid <= 1'b0;
+        active <= 1'b1;
       end else if (finish) begin
         active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && issue && !bumping) begin
+      assert ((phase_rest == phase) && (issued_rest == issued));
     end
   end
 
@@ -454,8 +493,11 @@ module mie_walk_descent
   logic [30:0] nested_sibling_base;
   logic [33:0] nested_address;
 
+  // An idle descent loads the target offered to it in every cycle, so that
+  // its start sets only the active flag and the phase. Whatever they hold
+  // while the descent is idle is never used.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!active) begin
       top_sibling_base <= first_child(start_level, start_node);
       top_address      <= node_address(tree_base, start_level, start_node);
       sibling_base     <= first_child(start_level, start_node);
@@ -468,20 +510,20 @@ module mie_walk_descent
       cur_address  <= nested_address;
     end
     if (set_nested) begin
-      nested_sibling_base <= first_child(result_level, result_node);
-      nested_address      <= node_address(tree_base, result_level, result_node);
+      nested_sibling_base <= result_child_base;
+      nested_address      <= result_address;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!active) begin
       walk      <= start_walk;
       top_set   <= start_set;
       top_way   <= start_way;
       top_level <= start_level;
       top_node  <= start_node;
     end
-    if (start) begin
+    if (!active) begin
       cur_top   <= 1'b1;
       cur_set   <= start_set;
       cur_way   <= start_way;
