@@ -16,8 +16,10 @@ second gave S1 to S6. The third, of the walk pipeline that replaced the
 single walk sequencer (design specification, sections 3 to 5), gave W1 to
 W17, the review of the split of the walk decision into a decide and a
 write stage gave W18 to W22, the review of the progress rule M13 gave
-W23 to W30, and the review of the status without child bits gave C1 to
-C5. Each row below gives the failing case, its severity, the fix
+W23 to W30, the review of the status without child bits gave C1 to
+C5, and the review of the tag lookup's status reads under select flops,
+with a way operation that spends a read and a write cycle in the tag
+lookup, gave T1 to T5. Each row below gives the failing case, its severity, the fix
 now in the specification, and the test or run in this repository that covers
 it. Bench runs are named by their plusargs. The state of each cover is given
 in section 2.
@@ -291,6 +293,31 @@ in section 2.
      - minor
      - Section 3.3 now says that the count holds cached children and pins together
      - None needed
+   * - T1
+     - The plan gave stage 1's write select as the stage 0 select delayed by one cycle, but the held row is written at edge 3, so lookups of sets S and T at edges 0 and 1 would write S's row into T
+     - critical as written
+     - The text now gives the held row's write select as the stage 0 select two cycles later; the RTL of b642105 already delays it twice (s0_sets, s1_sets, write_sets)
+     - Bench runs (every log identical to that of 1aeb9aa)
+   * - T2
+     - The slot ways were still read under a decode of the slot register's set in the cycle of the read, against the plan's own rule that no read decodes a set number
+     - major
+     - Select flops per set, loaded at the grant that loads the slot register (commit 9d4a4d5, section 3.1 table)
+     - Bench runs; trial T17 (slot read -88.1 ps, three endpoints)
+   * - T3
+     - A pin by stage 1 and an operation's count step on one way at one edge (count 2) left the new count undefined, 1 or 3, which either drops a pin or never frees the way
+     - critical as written
+     - The text now states that changes of one way at one edge add (count less the step, plus the pin, less a bump or drop); the RTL folds the step into stage 1's base row before stage 1's own change
+     - Bench runs; no directed test meets both changes on one way at one edge
+   * - T4
+     - The timing text said the way operation reaches the select flops in the cycle of its offer, but way operations are not offered
+     - minor
+     - Now the cycle after the walk's write stage (section 10.2)
+     - None needed
+   * - T5
+     - The path from the front end's port to the stage 0 select flops had no budget, about 640 ps after the 470 ps input delay
+     - minor
+     - Budget written in section 10.2
+     - Trial T17: fails by 57.4 ps on 21 selects (open)
 
 2. State of the cover
 =====================
@@ -472,6 +499,15 @@ livelock run. The table gives the state of each cover.
    * - C4, C5
      - None needed
      - Text corrected
+   * - T1, T2, T4
+     - Bench runs, trial T17
+     - Text corrected, slot selects built; every bench log identical to that of 1aeb9aa
+   * - T3
+     - Bench runs
+     - Text corrected. No directed test meets both changes on one way at one edge
+   * - T5
+     - Trial T17
+     - Open. The port to the stage 0 selects fails by 57.4 ps placed
 
 The runs ``+test=backpressure``, ``+test=random +seed=1`` and
 ``+test=random +seed=2`` also pass and cover no single finding, and so does

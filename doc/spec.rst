@@ -157,15 +157,21 @@ write cycle, replaces what was read. Stage 1's row wins, because it is the
 newest row of its set whether or not stage 1 changes it, and it holds the
 operation. Stage 1 folds the operation in its read cycle from the
 operation's own fields, taking a count step down from its own row's count,
-which is the row that the operation reads. The operation's own read takes
+which is the row that the operation reads. Changes of one way at one edge
+add up. A way's new count is its count in that row, less the operation's
+step, plus stage 1's pin, less stage 1's bump or drop. The operation's own read takes
 neither change, because stage 1 folds the operation and so comes after it.
 The evict check of stage 0 (section 3.4) applies the operation in its read
-cycle to the slot ways in the same way as stage 1.
+cycle to the slot ways in the same way as stage 1. It reads only the bits of
+a count of one, so a way of count two that two changes step down at one
+edge still reads as busy. The check then fails, which costs the walk one
+step and loses no change.
 
 Every read takes its select from a flop of each set. The stage 0 read's
 select is loaded at edge 0 with the accepted request's set, decoded from
-the port, or else with the slot ways' select, and stage 1's write select is
-that flop delayed by a cycle. The
+the port, or else with the slot ways' select. Stage 1's select is that flop
+a cycle later, and the held row's write select the same flop two cycles
+later, for the write at edge 3. The
 operation's select is decoded from the walk's way operation register at
 the edge that registers the operation, and its write select is that flop
 delayed by a cycle. The slot ways' select is decoded from the walk's
@@ -1387,12 +1393,16 @@ levels) and the multiplexer of the newer rows (two gate levels). No read
 decodes a set number in its own cycle, because on the placed trial T13 the
 decode and its broadcast over the array took about 300 ps after the set
 arrived. The walk's way operation therefore reaches only the select flops
-in the cycle of its offer (the walk's register, a decode and the broadcast
-to 128 flops), reads its row in the next cycle and writes it in the cycle
-after. Each copy of the operation's read forms the write data of 32 sets, a
+in the cycle after the walk's write stage (the walk's register, a decode
+and the broadcast to 128 flops), reads its row in the next cycle and writes
+it in the cycle after. Each copy of the operation's read forms the write data of 32 sets, a
 quarter of the array. After the input delay of the front end's port, only
 the accept reaches the 128 select flops of the stage 0 read, because the
 request's set is decoded beside them and the slot's set comes decoded.
+That path has the cycle less the 470 ps input delay, the 35 ps uncertainty
+and the flop's setup, about 640 ps, for the accept, the multiplexer of each
+select and the broadcast to 128 flops. Placed, it failed by 57.4 ps on 21
+selects (trial T17, runs/t14_seeds.rst).
 
 The node banks take every select of the centre register, and of the
 lookup's own half and counter, from registers at edge 4 (section 4.2). A
