@@ -1204,7 +1204,12 @@ accumulator runs from its operand register through the 64 x 64 carry-less
 product (at most 64 terms per bit in a balanced xor tree) and the one-layer
 reduction, about a dozen gate levels. The path-table compare is sixteen
 27-bit compares against the registered request, and its result reaches
-``fe_req_ready`` only through registers. Walk way operations and walk bank
+``fe_req_ready`` only through registers. The entry freed by an answer or a
+replay arrives late in its cycle from the front end's answer choice, and is
+decoded into a one-hot register of the path table. For one cycle that
+register masks the valid bits, order masks and match pipeline on their
+outputs, until their own registers have dropped the entry, so the free ends
+at a register and never reaches the compares. Walk way operations and walk bank
 writes reach the status flops and the bank write register only from
 registers (sections 3.1 and 4.3), and the DRAM read queue shifts so that its
 head beat is always in entry 0. Without these registers a path ran from the

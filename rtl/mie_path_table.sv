@@ -54,6 +54,31 @@ module mie_path_table
 
   assign retire = retire_valid ? (16'd1 << retire_index) : 16'd0;
 
+  // Retired entries
+  // The retire arrives late in the cycle from the front end's answer choice,
+  // so it is registered and masks the valid bits, order masks and matches
+  // on their outputs for the one cycle until the registers drop the entry.
+  // An entry is never retired in the cycle of its allocation.
+  logic [15:0] retired;
+  logic [15:0] valid_kept;
+  logic [15:0] waits_kept [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      retired <= '0;
+    end else begin
+      retired <= retire;
+    end
+  end
+
+  assign valid = valid_kept & ~retired;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      waits_on[i] = waits_kept[i] & ~retired;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Edge 1: compare against every entry and the two requests ahead
   // --------------------------------------------------------------------------
@@ -73,21 +98,26 @@ module mie_path_table
 
   logic [15:0] match1;
   logic [15:0] match2;
+  logic [15:0] match1_kept;
+  logic [15:0] match2_kept;
   logic        ahead1_at2;
   logic        ahead2_at2;
 
+  assign match1 = match1_kept & ~retired;
+  assign match2 = match2_kept & ~retired;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      match1       <= '0;
-      match2       <= '0;
+      match1_kept  <= '0;
+      match2_kept  <= '0;
       ahead1_match <= 1'b0;
       ahead2_match <= 1'b0;
       ahead1_at2   <= 1'b0;
       ahead2_at2   <= 1'b0;
       table_match  <= 1'b0;
     end else begin
-      match1       <= match_now & ~retire;
-      match2       <= match1 & ~retire;
+      match1_kept  <= match_now;
+      match2_kept  <= match1;
       ahead1_match <= s0.valid && (s0.kind == KIND_REQUEST) && ahead1_now;
       ahead2_match <= s0.valid && (s0.kind == KIND_REQUEST) && ahead2_now;
       ahead1_at2   <= ahead1_match;
@@ -129,7 +159,6 @@ module mie_path_table
     if (ahead2_at2 && recent2_valid) begin
       order = order | (16'd1 << recent2_index);
     end
-    order = order & ~retire;
   end
 
   always_ff @(posedge clk) begin
@@ -148,18 +177,18 @@ module mie_path_table
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      valid <= '0;
+      valid_kept <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        waits_on[i] <= '0;
+        waits_kept[i] <= '0;
       end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (allocate && (free_index == 4'(i))) begin
-          valid[i]    <= 1'b1;
-          waits_on[i] <= order;
+          valid_kept[i] <= 1'b1;
+          waits_kept[i] <= order;
         end else begin
-          valid[i]    <= valid[i] && !retire[i];
-          waits_on[i] <= waits_on[i] & ~retire;
+          valid_kept[i] <= valid[i];
+          waits_kept[i] <= waits_on[i];
         end
       end
     end
