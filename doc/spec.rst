@@ -842,7 +842,8 @@ the victim (rule M10).
 
 A beat's entry and half are chosen into a select register, and the half is
 read into a data register in the next cycle, so a beat is offered at most
-every second cycle. Copies back into the cache use the same select and data
+every second cycle. The select register has four one-hot copies of 16 bits,
+each driving the multiplexer of one 64-bit quarter of the data register. Copies back into the cache use the same select and data
 register, and one copy runs at a time. A copy asks for half 0 two cycles
 before it writes it and for half 1 as soon as half 0 is written, and takes
 the select in every cycle that it reads.
@@ -1247,7 +1248,8 @@ register, so in stage 0 it runs from the tag SRAM output of the slot in
 stage 1 through that slot's per-way compare and its own fields to the
 write enables, about 240 ps of SRAM output, a 32-bit compare and about
 twelve gates. The writeback buffer's half-node multiplexer takes its
-select from a register and drives a register that serves both the DRAM
+select from one-hot registers, a copy for each quarter of the half, and
+drives a register that serves both the DRAM
 beats and the copies, and its signing job leaves through a multiplexer on a
 registered entry select. The bank-row paths are derived below.
 

@@ -221,6 +221,7 @@ module mie_writeback
   logic                 half_beat;
   logic                 half_fresh;
   logic                 half_load;
+  logic [3:0]           half_label_next;
   logic [255:0]         half_data;
 
   // Take the south link state a cycle late to keep the long wire from the
@@ -255,8 +256,9 @@ module mie_writeback
   // Select register
   // A copy read takes the register in every cycle that it is asserted. A
   // beat that is still waiting then is dropped and chosen again later.
-  assign beat_accept = write_valid && write_ready;
-  assign half_load   = read_valid || ((!half_beat || beat_accept) && (|beat_want));
+  assign beat_accept     = write_valid && write_ready;
+  assign half_load       = read_valid || ((!half_beat || beat_accept) && (|beat_want));
+  assign half_label_next = read_valid ? {read_index, read_half} : beat_index;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -274,17 +276,57 @@ module mie_writeback
 
   always_ff @(posedge clk) begin
     if (half_load) begin
-      half_entry  <= read_valid ? read_index : beat_index[3:1];
-      half_select <= read_valid ? read_half : beat_index[0];
+      half_entry  <= half_label_next[3:1];
+      half_select <= half_label_next[0];
     end
+  end
+
+  // One-hot select copies
+  // Each quarter of the half-node register takes its own one-hot copy of
+  // the select, loaded with the select register, so that no binary select
+  // fans out over all 4,096 data flops. The keep stops synthesis merging the
+  // copies.
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 256 / SLICES;
+
+  logic [2*ENTRIES-1:0] half_hot [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    logic [2*ENTRIES-1:0] hot;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (half_load) begin
+        hot <= (2*ENTRIES)'(1) << half_label_next;
+      end
+    end
+
+    assign half_hot[s] = hot;
   end
 
   // Half-node register
   // The one multiplexer serves both the DRAM beats and the copies back into
   // the cache. A copy read has its data two cycles after the request.
+  logic [255:0] half_next;
+
+  always_comb begin
+    half_next = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [255:0] word;
+
+        word = {mac[e][32*h +: 32], counters[e][224*h +: 224]};
+        for (int s = 0; s < SLICES; s++) begin
+          half_next[SLICE_BITS*s +: SLICE_BITS] = half_next[SLICE_BITS*s +: SLICE_BITS]
+                                                | (word[SLICE_BITS*s +: SLICE_BITS] & {SLICE_BITS{half_hot[s][2*e + h]}});
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (half_fresh) begin
-      half_data <= {mac[half_entry][32*half_select +: 32], counters[half_entry][224*half_select +: 224]};
+      half_data <= half_next;
     end
   end
 
