@@ -462,6 +462,7 @@ module mie
   logic [33:0]  next_query_addr [2];
   logic [1:0]   next_query_found;
   logic [3:0]   buffer_free_count;
+  logic [7:0]   buffer_free_above;
   logic [2:0]   buffer_free_index;
   logic         buffer_alloc_valid;
   logic [33:0]  buffer_alloc_addr;
@@ -602,6 +603,7 @@ module mie
     .alloc_addr       (buffer_alloc_addr),
     .alloc_data       (node_data),
     .free_count       (buffer_free_count),
+    .free_above       (buffer_free_above),
     .free_index       (buffer_free_index),
     .counter_valid    (buffer_counter_valid),
     .counter_index    (buffer_counter_index),

@@ -16,6 +16,7 @@ module mie_writeback
   input  logic [33:0]  alloc_addr,
   input  logic [511:0] alloc_data,
   output logic [3:0]   free_count,
+  output logic [7:0]   free_above,
   output logic [2:0]   free_index,
   input  logic         counter_valid,
   input  logic [2:0]   counter_index,
@@ -113,11 +114,29 @@ module mie_writeback
     end
   end
 
+  logic [3:0] free_next;
+
+  assign free_next = free_now - 4'(alloc_valid);
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       free_count <= '0;
     end else begin
-      free_count <= free_now - 4'(alloc_valid);
+      free_count <= free_next;
+    end
+  end
+
+  // Free count as flags
+  // Bit k is set while more than k entries are free, so that a reader with
+  // a count of its own selects a flag instead of comparing against the
+  // binary count.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      free_above <= '0;
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        free_above[k] <= free_next > 4'(k);
+      end
     end
   end
 
