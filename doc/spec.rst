@@ -1213,7 +1213,8 @@ replay arrives late in its cycle from the front end's answer choice, and is
 decoded into a one-hot register of the path table. For one cycle that
 register masks the valid bits, order masks and match pipeline on their
 outputs, until their own registers have dropped the entry, so the free ends
-at a register and never reaches the compares. Walk way operations and walk bank
+at a register and never reaches the compares. It also selects the table's
+next free count between two values formed ahead of it. Walk way operations and walk bank
 writes reach the status flops and the bank write register only from
 registers (sections 3.1 and 4.3), and the DRAM read queue shifts so that its
 head beat is always in entry 0. Without these registers a path ran from the

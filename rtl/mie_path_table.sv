@@ -194,11 +194,20 @@ module mie_path_table
     end
   end
 
+  // Free count
+  // The retire selects between two counts formed ahead of it, because it
+  // arrives late in the cycle.
+  logic [4:0] free_kept;
+
+  assign free_kept = table_free - 5'(allocate);
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       table_free <= 5'(ENTRIES);
+    end else if (retire_valid) begin
+      table_free <= free_kept + 5'd1;
     end else begin
-      table_free <= table_free - 5'(allocate) + 5'(retire_valid);
+      table_free <= free_kept;
     end
   end
 
