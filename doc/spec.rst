@@ -279,10 +279,10 @@ is dropped. An evict slot is offered only while the writeback buffer has
 more free entries than evict slots in flight. The buffer's free count is
 registered, less an entry taken at the same edge, so it may count an entry
 freed in the last cycle as taken but never the reverse. The same next count
-also loads eight flags, of which flag k is set while more than k entries
-are free, so the test against the evict slots in flight can be a flag
-selected by that number. A slot whose check
-fails changes nothing, and the walk decides again.
+also loads eight flags, of which flag k is set while more than k entries are
+free, so the test against the evict slots in flight can be a flag selected
+by that number. A slot whose check fails changes nothing, and the walk
+decides again.
 
 The parent's counter for a dirty victim is then raised by a bump slot, which
 is the walk's next slot, so that no walk ends or fails before its victim's
@@ -846,10 +846,11 @@ the victim (rule M10).
 A beat's entry and half are chosen into a select register, and the half is
 read into a data register in the next cycle, so a beat is offered at most
 every second cycle. The select register has four one-hot copies of 16 bits,
-each driving the multiplexer of one 64-bit quarter of the data register. Copies back into the cache use the same select and data
-register, and one copy runs at a time. A copy asks for half 0 two cycles
-before it writes it and for half 1 as soon as half 0 is written, and takes
-the select in every cycle that it reads.
+each driving the multiplexer of one 64-bit quarter of the data register.
+Copies back into the cache use the same select and data register, and one
+copy runs at a time. A copy asks for half 0 two cycles before it writes it
+and for half 1 as soon as half 0 is written, and takes the select in every
+cycle that it reads.
 
 The entry is freed when ``dram_wr_done`` has been seen for both beats,
 unless a copy back into the cache is in progress, in which case it is freed
@@ -1214,12 +1215,12 @@ decoded into a one-hot register of the path table. For one cycle that
 register masks the valid bits, order masks and match pipeline on their
 outputs, until their own registers have dropped the entry, so the free ends
 at a register and never reaches the compares. It also selects the table's
-next free count between two values formed ahead of it. Walk way operations and walk bank
-writes reach the status flops and the bank write register only from
-registers (sections 3.1 and 4.3), and the DRAM read queue shifts so that its
-head beat is always in entry 0. Without these registers a path ran from the
-beat head through the walk's bank write choice into the status flops of all
-512 ways in one cycle.
+next free count between two values formed ahead of it. Walk way operations
+and walk bank writes reach the status flops and the bank write register only
+from registers (sections 3.1 and 4.3), and the DRAM read queue shifts so
+that its head beat is always in entry 0. Without these registers a path ran
+from the beat head through the walk's bank write choice into the status
+flops of all 512 ways in one cycle.
 
 Every walk decision is taken from registers, in the two stages of section
 5.2. The walk's registers are copied at edge 5 through a multiplexer on the
@@ -1251,11 +1252,11 @@ edge 1. Its set's ways are read a cycle ahead from the front end's slot
 register, so in stage 0 it runs from the tag SRAM output of the slot in
 stage 1 through that slot's per-way compare and its own fields to the
 write enables, about 240 ps of SRAM output, a 32-bit compare and about
-twelve gates. The writeback buffer's half-node multiplexer takes its
-select from one-hot registers, a copy for each quarter of the half, and
-drives a register that serves both the DRAM
-beats and the copies, and its signing job leaves through a multiplexer on a
-registered entry select. The bank-row paths are derived below.
+twelve gates. The writeback buffer's half-node multiplexer takes its select
+from one-hot registers, a copy for each quarter of the half, and drives a
+register that serves both the DRAM beats and the copies, and its signing job
+leaves through a multiplexer on a registered entry select. The bank-row
+paths are derived below.
 
 A descent asks the writeback buffer about the child that it probes next.
 Every level offset of the node address is a multiple of 8, so the address of
@@ -1302,6 +1303,36 @@ of a registered set number (two gate levels and its fan-out buffers), an
 and-or of 128 rows (five gate levels) and the multiplexer of the newer
 rows (two gate levels), fourteen cells from register to register in the
 synthesised netlist of commit a95c7e5.
+
+Placement of trial T17 missed setup on paths into the path table and the
+writeback buffer. The free of a path-table entry reached the table about 810
+ps into the cycle, after a crossing of about 200 um from the node banks, and
+then ran through its decode into the match pipeline, the valid bits and the
+free count (-80.7 ps). The binary half-node select reached the writeback
+multiplexer about 900 ps into the cycle through its fan-out tree (-63.3 ps).
+Both now end at registers. The table gives the slack of the registers at the
+ends of these paths in the synthesised netlists of commits 4fba639 and
+2c254df (``make synth``, slow corner, no wires). The change has not been
+placed.
+
+.. table:: Path table and writeback slack before and after, synthesis
+
+   ======================================  ==========  ==========
+   Registers                               4fba639     2c254df
+   ======================================  ==========  ==========
+   Path table, first match stage           +487 ps     +712 ps
+   Path table, second match stage          +494 ps     +871 ps
+   Path table, valid bits                  +507 ps     +647 ps
+   Path table, free count                  +464 ps     +572 ps
+   Path table, freed entry                 none        +629 ps
+   Writeback, half-node data               +689 ps     +758 ps
+   ======================================  ==========  ==========
+
+The path table grows from 4,188 to 4,902 cells (590.7 to 651.6 um2), mostly
+the masks on the outputs of its 256 order bits, and the writeback buffer
+from 19,159 to 20,309 cells while its area falls from 3,030.9 to 2,974.4
+um2. The free-count flags of section 3.4 are not in the netlist, because
+no unit reads them yet.
 
 10.3 Flow margins
 -----------------
