@@ -314,8 +314,11 @@ the writeback buffer at edge 6 with its address and data, and a clean one
 is dropped. An evict slot is offered only while the writeback buffer has
 more free entries than evict slots in flight. The buffer's free count is
 registered, less an entry taken at the same edge, so it may count an entry
-freed in the last cycle as taken but never the reverse. A slot whose check
-fails changes nothing, and the walk decides again.
+freed in the last cycle as taken but never the reverse. The same next count
+also loads eight flags, of which flag k is set while more than k entries are
+free, so the test against the evict slots in flight can be a flag selected
+by that number. A slot whose check fails changes nothing, and the walk
+decides again.
 
 The parent's counter for a dirty victim is then raised by a bump slot, which
 is the walk's next slot, so that no walk ends or fails before its victim's
@@ -898,10 +901,12 @@ the victim (rule M10).
 
 A beat's entry and half are chosen into a select register, and the half is
 read into a data register in the next cycle, so a beat is offered at most
-every second cycle. Copies back into the cache use the same select and data
-register, and one copy runs at a time. A copy asks for half 0 two cycles
-before it writes it and for half 1 as soon as half 0 is written, and takes
-the select in every cycle that it reads.
+every second cycle. The select register has four one-hot copies of 16 bits,
+each driving the multiplexer of one 64-bit quarter of the data register.
+Copies back into the cache use the same select and data register, and one
+copy runs at a time. A copy asks for half 0 two cycles before it writes it
+and for half 1 as soon as half 0 is written, and takes the select in every
+cycle that it reads.
 
 The entry is freed when ``dram_wr_done`` has been seen for both beats,
 unless a copy back into the cache is in progress, in which case it is freed
@@ -1260,12 +1265,18 @@ accumulator runs from its operand register through the 64 x 64 carry-less
 product (at most 64 terms per bit in a balanced xor tree) and the one-layer
 reduction, about a dozen gate levels. The path-table compare is sixteen
 27-bit compares against the registered request, and its result reaches
-``fe_req_ready`` only through registers. Walk way operations and walk bank
-writes reach the status flops and the bank write register only from
-registers (sections 3.1 and 4.3), and the DRAM read queue shifts so that its
-head beat is always in entry 0. Without these registers a path ran from the
-beat head through the walk's bank write choice into the status flops of all
-512 ways in one cycle.
+``fe_req_ready`` only through registers. The entry freed by an answer or a
+replay arrives late in its cycle from the front end's answer choice, and is
+decoded into a one-hot register of the path table. For one cycle that
+register masks the valid bits, order masks and match pipeline on their
+outputs, until their own registers have dropped the entry, so the free ends
+at a register and never reaches the compares. It also selects the table's
+next free count between two values formed ahead of it. Walk way operations
+and walk bank writes reach the status flops and the bank write register only
+from registers (sections 3.1 and 4.3), and the DRAM read queue shifts so
+that its head beat is always in entry 0. Without these registers a path ran
+from the beat head through the walk's bank write choice into the status
+flops of all 512 ways in one cycle.
 
 Every walk decision is taken from registers, in the two stages of section
 5.2. The walk's registers are copied at edge 5 through a multiplexer on the
@@ -1320,9 +1331,10 @@ a cycle ahead from the front end's slot register, so in stage 0 it runs from
 the tag SRAM output of the slot in stage 1 through that slot's per-way
 compare and its own fields to the write enables, about 240 ps of SRAM
 output, a 32-bit compare and about twelve gates. The writeback buffer's
-half-node multiplexer takes its select from a register and drives a register
-that serves both the DRAM beats and the copies, and its signing job leaves
-through a multiplexer on a registered entry select. The bank-row paths are
+half-node multiplexer takes its select from one-hot registers, a copy for
+each quarter of the half, and drives a register that serves both the DRAM
+beats and the copies, and its signing job leaves through a multiplexer on a
+registered entry select. The bank-row paths are
 derived below.
 
 A descent asks the writeback buffer about the child that it probes next.
@@ -1469,6 +1481,36 @@ kcycle, a hit latency of 7 cycles and 127 nodes per kcycle), so no change
 is seen at the ports in those runs. Coverage reads 99.3% of lines and 98.9%
 of branches, and the four-state check passes. No placement trial and no
 mutant draw has run on these changes.
+
+Placement of trial T17 missed setup on paths into the path table and the
+writeback buffer. The free of a path-table entry reached the table about 810
+ps into the cycle, after a crossing of about 200 um from the node banks, and
+then ran through its decode into the match pipeline, the valid bits and the
+free count (-80.7 ps). The binary half-node select reached the writeback
+multiplexer about 900 ps into the cycle through its fan-out tree (-63.3 ps).
+Both now end at registers. The table gives the slack of the registers at the
+ends of these paths in the synthesised netlists of commits 4fba639 and
+2c254df (``make synth``, slow corner, no wires). The change has not been
+placed.
+
+.. table:: Path table and writeback slack before and after, synthesis
+
+   ======================================  ==========  ==========
+   Registers                               4fba639     2c254df
+   ======================================  ==========  ==========
+   Path table, first match stage           +487 ps     +712 ps
+   Path table, second match stage          +494 ps     +871 ps
+   Path table, valid bits                  +507 ps     +647 ps
+   Path table, free count                  +464 ps     +572 ps
+   Path table, freed entry                 none        +629 ps
+   Writeback, half-node data               +689 ps     +758 ps
+   ======================================  ==========  ==========
+
+The path table grows from 4,188 to 4,902 cells (590.7 to 651.6 um2), mostly
+the masks on the outputs of its 256 order bits, and the writeback buffer
+from 19,159 to 20,309 cells while its area falls from 3,030.9 to 2,974.4
+um2. The free-count flags of section 3.4 are not in the netlist, because
+no unit reads them yet.
 
 10.3 Flow margins
 -----------------
@@ -1970,6 +2012,12 @@ review, section 2.
   contexts make up most of the excess, and fewer of them lowered the
   rate sharply (a trial with 8 path-table entries gave 96 nodes per kcycle
   with the child bits removed).
+* Buffer room of the walk. The walk's slot choice still compares the
+  writeback buffer's binary free count with its evict slots in flight, a
+  path that missed by 60.2 ps on about 70 walk endpoints in trial T17.
+  Selecting the buffer's flag by that number (section 3.4) would leave a
+  multiplexer under a register select in place of the compare. The walk
+  does not read the flags yet.
 * Placed timing of the tag lookup. Placed in the frozen outline (661.5 x
   132.3 um, 65.6% starting utilisation, 212,095 cells after repair, trial
   T7), the netlist of commit 9abd5b2 missed setup by up to 431 ps on about
