@@ -313,11 +313,11 @@ so the read-out holds every update of the lookups ahead of it (section
 the writeback buffer at edge 6 with its address and data, and a clean one
 is dropped. An evict slot is offered only while the writeback buffer has
 more free entries than evict slots in flight. The buffer's free count is
-registered, less an entry taken at the same edge, so it may count an entry
-freed in the last cycle as taken but never the reverse. The same next count
-also loads eight flags, of which flag k is set while more than k entries are
-free, so the test against the evict slots in flight can be a flag selected
-by that number. A slot whose check fails changes nothing, and the walk
+formed from the entries' valid bits, less an entry taken at the same edge,
+and registered as eight flags, of which flag k is set while more than k
+entries are free. It may count an entry freed in the last cycle as taken
+but never the reverse. The walk selects the flag by its number of evict
+slots in flight, which never exceeds eight. A slot whose check fails changes nothing, and the walk
 decides again.
 
 The parent's counter for a dirty victim is then raised by a bump slot, which
@@ -2012,12 +2012,6 @@ review, section 2.
   contexts make up most of the excess, and fewer of them lowered the
   rate sharply (a trial with 8 path-table entries gave 96 nodes per kcycle
   with the child bits removed).
-* Buffer room of the walk. The walk's slot choice still compares the
-  writeback buffer's binary free count with its evict slots in flight, a
-  path that missed by 60.2 ps on about 70 walk endpoints in trial T17.
-  Selecting the buffer's flag by that number (section 3.4) would leave a
-  multiplexer under a register select in place of the compare. The walk
-  does not read the flags yet.
 * Placed timing of the tag lookup. Placed in the frozen outline (661.5 x
   132.3 um, 65.6% starting utilisation, 212,095 cells after repair, trial
   T7), the netlist of commit 9abd5b2 missed setup by up to 431 ps on about

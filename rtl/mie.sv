@@ -465,7 +465,6 @@ module mie
   logic [1:0]   child_query_found;
   logic [33:0]  next_query_addr [2];
   logic [1:0]   next_query_found;
-  logic [3:0]   buffer_free_count;
   logic [7:0]   buffer_free_above;
   logic [2:0]   buffer_free_index;
   logic         buffer_alloc_valid;
@@ -572,7 +571,7 @@ module mie
     .child_query_found    (child_query_found),
     .next_query_addr      (next_query_addr),
     .next_query_found     (next_query_found),
-    .buffer_free_count    (buffer_free_count),
+    .buffer_free_above    (buffer_free_above),
     .buffer_free_index    (buffer_free_index),
     .buffer_alloc_valid   (buffer_alloc_valid),
     .buffer_alloc_addr    (buffer_alloc_addr),
@@ -606,7 +605,6 @@ module mie
     .alloc_valid      (buffer_alloc_valid),
     .alloc_addr       (buffer_alloc_addr),
     .alloc_data       (node_data),
-    .free_count       (buffer_free_count),
     .free_above       (buffer_free_above),
     .free_index       (buffer_free_index),
     .counter_valid    (buffer_counter_valid),

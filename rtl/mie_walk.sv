@@ -107,7 +107,7 @@ module mie_walk
   input  logic [1:0]   child_query_found,
   output logic [33:0]  next_query_addr [2],
   input  logic [1:0]   next_query_found,
-  input  logic [3:0]   buffer_free_count,
+  input  logic [7:0]   buffer_free_above,
   input  logic [2:0]   buffer_free_index,
   output logic         buffer_alloc_valid,
   output logic [33:0]  buffer_alloc_addr,
@@ -607,7 +607,7 @@ module mie_walk
     end
   end
 
-  assign buffer_room  = buffer_free_count > evicts_pending;
+  assign buffer_room  = !evicts_pending[3] && buffer_free_above[evicts_pending[2:0]];
   assign staging_free = (2'(staging_valid[0]) + 2'(staging_valid[1]) + reads_pending) < 2'd2;
 
   // A walk can offer its next slot. The owner of a descent offers the

@@ -15,7 +15,6 @@ module mie_writeback
   input  logic         alloc_valid,
   input  logic [33:0]  alloc_addr,
   input  logic [511:0] alloc_data,
-  output logic [3:0]   free_count,
   output logic [7:0]   free_above,
   output logic [2:0]   free_index,
   input  logic         counter_valid,
@@ -117,14 +116,6 @@ module mie_writeback
   logic [3:0] free_next;
 
   assign free_next = free_now - 4'(alloc_valid);
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      free_count <= '0;
-    end else begin
-      free_count <= free_next;
-    end
-  end
 
   // Free count as flags
   // Bit k is set while more than k entries are free, so that a reader with
