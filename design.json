@@ -47,7 +47,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=elision,query",
+      "+test=elision,query,counted",
       "+test=evict",
       "+test=tamper,fail_count",
       "+test=apb,limits",
@@ -57,7 +57,7 @@
       "+test=stream",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=descent,meet,fail_once,held,progress,copy"
+      "+test=descent,meet,fail_once,held,progress,copy,nested"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3088,6 +3088,76 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Test: counted (rule M8 count)
+  // ==========================================================================
+
+  // Level-8 node P is off chip, with written leaves A and B and never-written
+  // leaves C and D under it, A and B off chip too. Reads of a written leaf X
+  // elsewhere take entries 0 to 6 and 11 to 14, so that the read of A takes
+  // entry 7 and fetches P, and reads of B, C and D in entries 8 to 10 wait on
+  // that fetch. A first-touch write in entry 15 starts a walk while they
+  // wait. Once all are answered P holds A and B, and a read of C must pin it
+  // again. A count that lost the waiting walks would wrap to 15 and stop
+  // that read.
+  task automatic test_counted();
+    longint unsigned parent;
+    longint unsigned leaves [4];
+    longint unsigned other;
+    longint unsigned mark;
+    bit [29:0]       lines [4];
+    bit [29:0]       other_line;
+    bit [2:0]        first;
+
+    bring_up();
+    fast_neighbours();
+    parent = random_below(64'd1 << 24);
+    first = 3'($urandom_range(7));
+    foreach (leaves[i]) begin
+      leaves[i] = parent * 8 + 64'(3'(first + 3'(2 * i)));
+      lines[i] = any_line(leaves[i]);
+    end
+    do begin
+      other = random_below(64'd1 << 27);
+    end while ((other >> 6) == (parent >> 3));
+    other_line = any_line(other);
+    mark = cycle;
+    send_line(lines[0], 1'b1);
+    send_line(lines[1], 1'b1);
+    send_line(other_line, 1'b1);
+    wait_quiet();
+    evict_node(LEAF_LEVEL, leaves[0], mark);
+    evict_node(LEAF_LEVEL, leaves[1], mark);
+    evict_node(LEAF_LEVEL, other, mark);
+    evict_node(LEAF_LEVEL - 1, parent, mark);
+    send_line(any_line((parent ^ 64'd1) * 8), 1'b0);
+    wait_quiet();
+    phase($sformatf("walks in entries 8 to 10 on the fetch of node %h by entry 7",
+                    node_address(LEAF_LEVEL - 1, parent)));
+
+    dram_profile(500, 550, 100, 100, 100);
+    repeat (7) begin
+      send_line(other_line, 1'b0);
+    end
+    send_line(lines[0], 1'b0);
+    wait_cycles(20);
+    for (int i = 1; i < 4; i++) begin
+      send_line(lines[i], 1'b0);
+    end
+    wait_cycles(200);
+    repeat (4) begin
+      send_line(other_line, 1'b0);
+    end
+    send_line(fresh_line(), 1'b1);
+    wait_quiet();
+
+    phase("node P pinned again after its counted walks");
+    fast_neighbours();
+    read_within(lines[2], 1000, "rule M8");
+    read_within(lines[3] ^ 30'd1, 1000, "rule M8");
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
   // Test: fail_once (rule M9)
   // ==========================================================================
 
@@ -3604,6 +3674,87 @@ module mie_tb;
     answer_limit = 0;
     phase($sformatf("%0d writes of A and %0d of B answered, the longest after %0d cycles",
                     answered_count(line_a), answered_count(line_b), longest_wait));
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: nested (descent over a nested node)
+  // ==========================================================================
+
+  localparam int NESTED_LIMIT = 3000;
+
+  // Level-7 set S holds four level-7 nodes, each with one cached level-8
+  // child and one cached leaf below that. First-touch writes of leaves under
+  // three more level-7 nodes of set S each need a way there. The first two
+  // start the two descents, which evict the level-8 children as nested
+  // nodes, and the third waits. Every write must be answered in time, and
+  // every level-7 node of the four that leaves the cache must take its
+  // subtree with it.
+  task automatic test_nested();
+    bit [4:0]        x;
+    bit [6:0]        set;
+    longint unsigned parents [7];
+    longint unsigned leaves [$];
+    longint unsigned mark;
+    bit [29:0]       lines [$];
+    int              emptied;
+    bit              ok;
+
+    bring_up();
+    fast_neighbours();
+    do begin
+      x = 5'($urandom());
+      set = {2'b11, x};
+      leaves.delete();
+      ok = 1'b1;
+      foreach (parents[i]) begin
+        parents[i] = (random_below(64'd1 << 16) << 5) + 64'(x);
+        leaves.push_back((parents[i] * 8 + 64'($urandom_range(7))) * 8 + 64'($urandom_range(7)));
+        for (int j = 0; j < i; j++) begin
+          ok &= parents[i] >> 3 != parents[j] >> 3;
+        end
+        if (i == 3) begin
+          ok &= progress_fit(leaves, set, 4);
+        end
+      end
+      ok &= progress_fit(leaves, set, 7);
+    end while (!ok);
+    phase($sformatf("set %0d: four level-7 nodes, each with a cached level-8 child", set));
+
+    foreach (leaves[i]) begin
+      lines.push_back(any_line(leaves[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      send_line(lines[i], 1'b1);
+      wait_quiet();
+    end
+
+    phase("first-touch writes under three more level-7 nodes of the set");
+    mark = cycle;
+    answer_limit = NESTED_LIMIT;
+    for (int i = 4; i < 7; i++) begin
+      send_line(lines[i], 1'b1);
+    end
+    wait_quiet();
+    answer_limit = 0;
+
+    emptied = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (written_back_since(node_address(7, parents[i]), mark)) begin
+        emptied++;
+        if (!written_back_since(leaf_node(lines[i]), mark)
+            || !written_back_since(ancestor(leaves[i], 8), mark)) begin
+          bench_error($sformatf("node %h left the cache before leaf %h or its parent",
+                                node_address(7, parents[i]), leaves[i]));
+        end
+      end
+    end
+    phase($sformatf("writes answered after %0d cycles, %0d of the four nodes emptied",
+                    cycle - mark, emptied));
+
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b0);
+    end
     wait_quiet();
   endtask
 
@@ -4179,11 +4330,13 @@ module mie_tb;
       "descent":      test_descent();
       "meet":         test_meet();
       "fail_once":    test_fail_once();
+      "counted":      test_counted();
       "stall":        test_stall();
       "fail_count":   test_fail_count();
       "held":         test_held();
       "progress":     test_progress();
       "copy":         test_copy();
+      "nested":       test_nested();
       "hold":         test_hold();
       "random":       test_random();
       default:        bench_error($sformatf("unknown test %s", name));
