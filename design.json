@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=elision,query,counted",
-      "+test=evict",
+      "+test=evict,pinned",
       "+test=tamper,fail_count",
       "+test=apb,limits",
       "+test=backpressure,stall,hold",

@@ -2856,12 +2856,13 @@ module mie_tb;
     stream_on = 1'b0;
   endtask
 
-  // Fills the leaf's set with busy interior nodes, one written leaf below
-  // each, until the leaf has been written back. While the leaf is idle no
+  // Fills the node's set with busy interior nodes, one written leaf below
+  // each, until the node has been written back. While the node is idle no
   // busy way is a victim, so every fill evicts it or takes a way for good.
-  // Other leaves of the set would not do, because descents over their
+  // Other leaves of a leaf's set would not do, because descents over their
   // parents keep freeing ways in the set and the leaf is then never chosen.
-  task automatic evict_leaf_clear_of(longint unsigned leaf, bit [6:0] avoid, longint unsigned mark);
+  task automatic evict_clear_of(int node_level, longint unsigned index, bit [6:0] avoid,
+                                longint unsigned mark);
     bit [6:0]        set;
     bit [6:0]        path_set;
     int              level;
@@ -2870,11 +2871,11 @@ module mie_tb;
     longint unsigned used [$];
     bit              ok;
 
-    set = cache_set(LEAF_LEVEL, leaf);
+    set = cache_set(node_level, index);
     level = set[6:5] == 2'd0 ? 8 : 4 + int'(set[6:5]);
     for (int round = 0; round < 12; round++) begin
-      if (written_back_since(node_address(LEAF_LEVEL, leaf), mark)
-          && u_dram.node_quiet(node_address(LEAF_LEVEL, leaf))) begin
+      if (written_back_since(node_address(node_level, index), mark)
+          && u_dram.node_quiet(node_address(node_level, index))) begin
         return;
       end
 
@@ -2885,7 +2886,7 @@ module mie_tb;
         node = (random_below(64'd1 << (3 * level - 5)) << 5) + 64'(set[4:0]);
         below = node * (64'd1 << (3 * (LEAF_LEVEL - level)))
                 + random_below(64'd1 << (3 * (LEAF_LEVEL - level)));
-        ok = node != leaf >> (3 * (LEAF_LEVEL - level));
+        ok = level > node_level || node != index >> (3 * (node_level - level));
         foreach (used[i]) begin
           ok &= node != used[i];
         end
@@ -2900,7 +2901,12 @@ module mie_tb;
       send_line(any_line(below), 1'b1);
       wait_quiet();
     end
-    bench_error($sformatf("leaf %h was not written back", leaf));
+    bench_error($sformatf("node %h of level %0d was not written back", node_address(node_level, index),
+                          node_level));
+  endtask
+
+  task automatic evict_leaf_clear_of(longint unsigned leaf, bit [6:0] avoid, longint unsigned mark);
+    evict_clear_of(LEAF_LEVEL, leaf, avoid, mark);
   endtask
 
   // True when no ancestor of the leaf from level 1 to 7 lies in the set.
@@ -3759,6 +3765,172 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Test: pinned (evict check of a victim pinned after the find)
+  // ==========================================================================
+
+  // Every set and way has check gates of its own, so the test covers one.
+  // Way 3 of set 124 is the one that the sign-off mutant draw holds.
+  localparam bit [6:0] PINNED_SET = 7'd124;
+
+  // True when no node of the leaf's path but its level-7 node lies in the
+  // set.
+  function automatic bit only_level7_in(longint unsigned leaf, bit [6:0] set);
+    for (int level = 1; level <= LEAF_LEVEL; level++) begin
+      if (level != 7 && cache_set(level, leaf >> (3 * (LEAF_LEVEL - level))) == set) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Level-7 set S is filled in way order by X, U1, U2 and V, each with one
+  // written leaf, and X is then pushed out by U3, so that V stays in way 3
+  // with no cached child. With the scheduler's write completions held, a
+  // row of leaf writes fills the writeback buffer. A read of leaf A under
+  // X then chooses V as its victim and waits for a free entry before its
+  // evict slot. A read of leaf B under V meanwhile pins V. Once the
+  // completions are let go, the evict slot finds V pinned and must leave
+  // it, and B's walk must read B's counters from V.
+  task automatic test_pinned();
+    bit [6:0]        set;
+    longint unsigned region;
+    longint unsigned leaves [$];
+    longint unsigned singles [5];
+    longint unsigned mark;
+    bit [29:0]       rows [5][8];
+    bit [29:0]       lines [5];
+    bit              leaf_sets [bit [6:0]];
+    bit              node_sets [bit [6:0]];
+    bit              crowded [bit [6:0]];
+    bit              ok;
+
+    set = PINNED_SET;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      // A descent that the evictions start elsewhere can still take a node
+      // of set S, and the setup then starts again from both resets.
+      if (attempt != 0) begin
+        phase("setup: node X still cached or node V no longer cached, again from reset");
+        both_resets();
+        wait_cycles(4);
+      end
+      bring_up();
+      fast_neighbours();
+      do begin
+        region = random_below((64'd1 << 27) - 1024) & ~64'h7;
+        leaves.delete();
+        for (int j = 0; j < 5; j++) begin
+          for (int k = 0; k < 8; k++) begin
+            leaves.push_back(region + 128 * 64'(j) + 64'(k));
+          end
+        end
+        ok = ancestors_fit(leaves);
+
+        // The fillers of a set below 32 lie under level-8 nodes of that set,
+        // and their leaves can keep clear of it and its neighbours unless the
+        // set is 0 or 18.
+        leaf_sets.delete();
+        node_sets.delete();
+        leaf_sets[7'd0] = 1'b1;
+        leaf_sets[7'd18] = 1'b1;
+        node_sets[7'd0] = 1'b1;
+        node_sets[7'd18] = 1'b1;
+        foreach (leaves[i]) begin
+          ok &= upper_path_clear_of(leaves[i], set) && 7'(leaves[i]) != set;
+          leaf_sets[7'(leaves[i])] = 1'b1;
+          node_sets[cache_set(8, leaves[i] >> 3)] = 1'b1;
+        end
+
+        // X, U1, U2, V and U3, each with a leaf set and a level-8 set of its
+        // own
+        foreach (singles[i]) begin
+          singles[i] = (((random_below(64'd1 << 16) << 5) + 64'(set[4:0])) << 6) + random_below(64);
+          ok &= only_level7_in(singles[i], set) && !leaf_sets.exists(7'(singles[i]))
+                && !node_sets.exists(cache_set(8, singles[i] >> 3));
+          leaf_sets[7'(singles[i])] = 1'b1;
+          node_sets[cache_set(8, singles[i] >> 3)] = 1'b1;
+        end
+
+        // The sets that the evictions and rows fill hold no node of the five
+        // paths above level 8, because a descent there would take one.
+        crowded = leaf_sets;
+        crowded[cache_set(8, singles[0] >> 3)] = 1'b1;
+        crowded[cache_set(8, singles[3] >> 3)] = 1'b1;
+        foreach (singles[i]) begin
+          for (int level = 1; level < LEAF_LEVEL - 1; level++) begin
+            ok &= !crowded.exists(cache_set(level, singles[i] >> (3 * (LEAF_LEVEL - level))));
+          end
+        end
+      end while (!ok);
+      foreach (singles[i]) begin
+        lines[i] = any_line(singles[i]);
+      end
+      for (int j = 0; j < 5; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          rows[j][k] = any_line(region + 128 * 64'(j) + 64'(k));
+        end
+      end
+      phase($sformatf("set %0d: node X %h pushed out, node V %h in way 3 with no cached child", set,
+                      singles[0] >> 6, singles[3] >> 6));
+
+      mark = cycle;
+      for (int i = 0; i < 4; i++) begin
+        send_line(lines[i], 1'b1);
+        wait_quiet();
+      end
+      evict_leaf_clear_of(singles[0], set, mark);
+      evict_clear_of(LEAF_LEVEL - 1, singles[0] >> 3, set, mark);
+      send_line(lines[4], 1'b1);
+      wait_quiet();
+      evict_leaf_clear_of(singles[3], set, mark);
+      evict_clear_of(LEAF_LEVEL - 1, singles[3] >> 3, set, mark);
+      for (int j = 0; j < 4; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          send_line(rows[j][k], 1'b1);
+        end
+        wait_answered();
+      end
+      wait_quiet();
+      if (written_back_since(node_address(7, singles[0] >> 6), mark)
+          && !written_back_since(node_address(7, singles[3] >> 6), mark)) begin
+        break;
+      end
+
+      if (attempt == 3) begin
+        bench_error("setup: node X still cached or node V no longer cached after four attempts");
+        return;
+      end
+    end
+
+    phase("write completions held, a fifth row fills the writeback buffer");
+    u_dram.done_hold = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      send_line(rows[4][k], 1'b1);
+    end
+    wait_cycles(400);
+
+    phase("read of A waits to evict V, and a read of B pins V");
+    send_line(lines[0], 1'b0);
+    wait_cycles(100);
+    send_line(lines[3], 1'b0);
+    wait_cycles(200);
+    u_dram.done_hold = 1'b0;
+    wait_quiet();
+
+    // B's parent leaves the cache, which raises its counter in V, and is
+    // read back and verified against V.
+    phase("leaf B and its parent written back, and read again");
+    mark = cycle;
+    send_line(lines[3], 1'b1);
+    wait_quiet();
+    evict_leaf_clear_of(singles[3], set, mark);
+    evict_clear_of(LEAF_LEVEL - 1, singles[3] >> 3, set, mark);
+    foreach (lines[i]) begin
+      send_line(lines[i], 1'b0);
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
   // Test: copy (rule M12)
   // ==========================================================================
 
@@ -4337,6 +4509,7 @@ module mie_tb;
       "progress":     test_progress();
       "copy":         test_copy();
       "nested":       test_nested();
+      "pinned":       test_pinned();
       "hold":         test_hold();
       "random":       test_random();
       default:        bench_error($sformatf("unknown test %s", name));
