@@ -491,7 +491,9 @@ gives its counterexample back.
    M8     Walks counted on an owner are pinned on its       Reads of a never-written leaf B and a written
           node when it becomes valid.                       leaf A under one evicted level-8 node P, then
                                                             reads of B and of a leaf C in P's set in turn.
-                                                            A's read ends within 1,000 cycles.
+                                                            A's read ends within 1,000 cycles. Three reads
+                                                            counted on P's owner while every path-table
+                                                            entry is taken, then a read that pins P again.
    M9     Walks counted on an owner fail with it.           Reads of two leaves under one tampered node, one
                                                             cycle apart. One DRAM read of the node, both
                                                             INTEGRITY_FAIL, FAIL_COUNT up by one.
@@ -526,7 +528,9 @@ gives its counterexample back.
           below the two staging entries.                    the hash unit busy signing. All VERIFIED.
    P10    A failed evict check sends the walk back to a     A descent that frees the victim of a cold read
           locked find.                                      while a read of the freed leaf follows. Both
-                                                            reads return their own counters.
+                                                            reads return their own counters. An evict slot
+                                                            held by a full writeback buffer while a read
+                                                            pins its victim, which must stay cached.
    M12    A copy that waits for a free writeback entry      Eight dirty leaves evicted with
           gives up its hold and finds again.                ``dram_wr_done`` held back, their sets filled
                                                             with dirty leaves, then reads of the eight

@@ -1679,7 +1679,13 @@ review, section 2.
   pinned inside the descent's target (W4), in walk steps and not in cycles
   (Walk and Pipeline Models, section 9). The directed test of M12
   (``+test=copy``) holds the write completions back while eight copies
-  into sets of dirty leaves wait for a writeback entry. P1 and P4
+  into sets of dirty leaves wait for a writeback entry. ``+test=nested``
+  empties level-7 nodes with a cached level-8 child by both descents while
+  a third walk waits for a way in the same set, and ``+test=counted``
+  counts three walks on an owner while all 16 path-table entries are in
+  use and the walk of entry 15 starts. ``+test=pinned`` holds an evict
+  slot behind a full writeback buffer while another walk pins its victim
+  (section 3.4). P1 and P4
   are met by mechanisms that the Murphi models do not contain. The rule of
   P4 as modelled would also be safe, but it would book about 40% of cycles
   under random hits, far below the lookup rate.
@@ -1713,6 +1719,11 @@ review, section 2.
   livelock's set in the bench and fails at commit 6f17b9b, before the
   rule, in seeds 1 to 30, where one walk starves; the two-sided case of
   seed 49 is not reproduced. The three races that section 5.3 leaves open are not excluded.
+  At commit a26bf18 ``+test=links +seed=5`` hangs. From cycle 22,700 a
+  descent on a level-8 node finds nothing to evict in each pass and
+  sleeps until the next wake, while the node stays busy and 14 requests
+  stay unanswered. Seeds 2 to 9 of the other tests of the twelve runs
+  pass.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port

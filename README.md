@@ -51,7 +51,7 @@ pipeline.
 | Starting utilisation | set at 53% at RTL freeze | 63.0% in the frozen outline (52.9% for the frozen netlist), 66.6% placed | trial T13 (1aeb9aa) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
 | Coverage, lines and branches | >= 90% | 99.3% of lines, 98.7% of branches | make test, 7f7f1b6 |
-| Mutants | at least 85% of 30, and 70% of 20 in control logic | 22 of 30 (73.3%, open; one more proved equivalent and one set aside) and 17 of 20 (85%); 26 of 30 before the child bits went (9385d63) | make test, 7f7f1b6 RTL and bench |
+| Mutants | at least 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%; one more proved equivalent and one set aside) and 17 of 20 (85%); 22 of 30 before the bench's tests of the M8 count, nested descents and the pinned victim (7f7f1b6) | `signoff run --only mutants`, a26bf18 |
 | Setup and hold after the clock tree, SS (hold also FF) | | -41.0 ps setup, +13.5 and +10.0 ps hold (T5); +10.7, +16.2, +9.9 ps (P20) | trial T5, run P20 |
 | core_clk spread at the registers, SS | | 86 ps (568 to 653 ps, T5, 8 threads); 78 ps (P20, 12 threads) | trial T5, run P20 |
 | Setup and hold at global route, before detailed routing | | +11.3 ps setup, +18.3 and +8.4 ps hold, after two repair rounds (T5); -153.9 ps with no repair (P20) | trial T5, run P20 |
@@ -78,11 +78,13 @@ path table, writeback and lookup pipeline, whose eight runs pass, each
 under five minutes; the full RTL at size with three hash lanes and the
 model rules M7 to M13; a self-checking testbench of twelve runs written
 from the specification, with directed tests of the rules M7 to M10, M12
-and M13, of
+and M13, of the M8 count with all 16 path-table entries in use, of a
+descent over nested nodes, of the evict check on a victim pinned after
+its find, of
 the path table's leaf-query bypass, of the victim order in all 128 leaf
 sets, of walk answers under back-to-back hits (review finding W7) and of
 the failure count read over APB up to 4,095 failures; coverage above its
-bar and the control draw of mutants above its own; synthesis with clock gates, scan flops and 16 chains; and the
+bar and both draws of mutants above theirs; synthesis with clock gates, scan flops and 16 chains; and the
 floorplan, power grid, placement, clock tree, routing, ECO, final, GDS and
 hand-off view stages driven by make, with the kit's set-up apart from the
 block's settings (flow/asap7.tcl, flow/cells/) and datasheets of the flow
@@ -112,8 +114,7 @@ above the cells' own share of the free core, because the fixed 0.45 lay
 below the walk pipeline's own share and the placer spread every unit
 evenly over the core (runs/t10_size.rst).
 
-Open, each listed in signoff/pending: the main mutant draw (22 of 30
-against 26); the placed timing of the walk
+Open, each listed in signoff/pending: the placed timing of the walk
 pipeline (-231.4 ps, trial T13), whose leading paths cross the tag
 lookup's 128 sets in one cycle, fan a write-stage decision out to the 16
 walks or gather a node across the centre, and which needs a write stage
@@ -139,10 +140,24 @@ The node rate holds only for the bench's short DRAM latency; with the
 walk's cap on owed pads a DDR5 round trip would limit it to about 70 to
 90 per kcycle (W10). The pipeline model has leaf walks only, so nested
 and mutually waiting descents rest on the bench runs. The main mutant
-draw catches 22 of 30 against 26 on this RTL (signoff/pending lists the
-survivors); two of them (the walk's event offer and the second wake after
-a descent ends) change only how fast walks finish, which no port test
-bounds.
+draw catches 26 of 30, the bar exactly. Two survivors (the walk's event
+offer and the second wake after a descent ends) change only how fast
+walks finish, which no port test bounds. A third drops the age order's
+update for a walk that starts while another entry retires, which happens
+in about 8% of starts and only reorders walks. In seeds 2 to 9 of the
+twelve runs' tests this survivor and the second-wake one hang only
+`+test=backpressure,stall,hold +seed=5`, which passes on the RTL, and no
+directed test of either was found. The fourth clears bit 22 of the
+level-8 node from which a level-9 find probes again after a descent held
+it. That needs a descent to start between the walk's pin and its find,
+which a trial with 16 descents under a write stream reached once or twice
+a run and never with bit 22 set. The stage-0 evict check has gates of its
+own for each of the 512 ways, and `+test=pinned` tests one of them (set
+124, way 3).
+`+test=links +seed=5` hangs on this RTL. From cycle 22,700 a descent on a
+level-8 node repeats its pass every 64 cycles while the node stays busy,
+and 14 requests stay unanswered. The other 87 runs of seeds 2 to 9 of the
+twelve runs' tests pass (commit a26bf18).
 The mutant check runs two Yosys proofs of this netlist side by side, about
 24 GB each. On the 47 GB machine without swap the out-of-memory killer
 stops one of them, and the verdict then depends on which: 25 of 30 when
