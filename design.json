@@ -47,8 +47,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=elision,query",
-      "+test=evict",
+      "+test=elision,query,counted",
+      "+test=evict,pinned",
       "+test=tamper,fail_count",
       "+test=apb,limits",
       "+test=backpressure,stall,hold",
@@ -57,7 +57,7 @@
       "+test=stream",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=descent,meet,fail_once,held,progress,copy"
+      "+test=descent,meet,fail_once,held,progress,copy,nested"
     ]
   },
   "spec": "doc/spec.rst",
