@@ -484,7 +484,11 @@ round-robin choice, registered as the candidate of the next cycle, loads
 one of them into the issue register in each cycle (section 4.4). The
 candidate loads only if it can still go on in that cycle, and a candidate
 that is not the owner of a descent is left out of the next choice, because
-its slot leaves or it is not ready. The descent goes first in the choice. The walk slots are listed below.
+its slot leaves or it is not ready. The descent goes first in the choice.
+A find below a running descent's target takes no lock (section 5.3) and is
+offered while another walk holds its set, because its walk's pin keeps the
+target busy and the find drops that pin under rule M7. The walk slots are
+listed below.
 
 .. table:: Walk slots
 
@@ -690,7 +694,12 @@ lists them.
        holds its set. The choice also passes over the set loaded in the
        cycle before, and over a walk whose set changed in the cycle before,
        which the registered compare does not show yet. An evict slot whose
-       check fails sends its walk back to a locked find of the set.
+       check fails sends its walk back to a locked find of the set. A find
+       below a running descent's target (rule M7) takes no lock and
+       reserves nothing, so it is offered whoever holds its set. The offer
+       takes the compare with the descents from a register, so such a find
+       is loaded only if it is still under a descent in the cycle of the
+       load.
    * - Two walks never fill or instantiate one node
      - Node owner. The decision that reserves a way for a node makes the
        walk its owner until the node is valid or freed, and the owner entry
@@ -773,9 +782,10 @@ ends:
 * for an owner, whose fetch ends in a valid node or a failure (M8, M9),
 * for a descent, which ends because no walk pins a new node in its subtree.
   The walks with finds that wait inside it are younger and drop their
-  pins under M7, fills and owner events inside it end (M8, M9), and a
-  replay or answer of a leaf inside it drops its pin instead of handing it
-  to the next request of the leaf (section 5.2),
+  pins under M7, by finds that no set lock holds back (section 5.2), fills
+  and owner events inside it end (M8, M9), and a replay or answer of a
+  leaf inside it drops its pin instead of handing it to the next request
+  of the leaf (section 5.2),
 * for a count below 15, which falls as those walks move on,
 * for a way, because a way is then reserved (a fill that ends), pinned as a
   leaf by a replay, being emptied (a descent that ends) or on its own path.
