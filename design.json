@@ -49,11 +49,11 @@
       "+test=workload",
       "+test=elision,query",
       "+test=evict",
-      "+test=tamper,fail_count",
-      "+test=apb,limits",
+      "+test=tamper,fail_count,apb,limits",
       "+test=backpressure,stall,hold",
       "+test=resets",
       "+test=links",
+      "+test=links +seed=5",
       "+test=stream",
       "+test=random +seed=1",
       "+test=random +seed=2",

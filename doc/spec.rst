@@ -1745,6 +1745,23 @@ review, section 2.
   livelock's set in the bench and fails at commit 6f17b9b, before the
   rule, in seeds 1 to 30, where one walk starves; the two-sided case of
   seed 49 is not reproduced. The three races that section 5.3 leaves open are not excluded.
+  ``+test=links +seed=5`` stopped at commit 4fba639 with 14 requests
+  unanswered from cycle 22,681. The oldest walk (entry 15) ran a descent
+  on a level-8 node in set 0, which the next oldest walk (entry 13) had
+  pinned just before as it moved down to its leaf. That walk's find lay
+  under the descent and would have dropped the pin, but it was offered
+  only in cycles in which no other walk held the lock of set 0. Five other
+  walks of the set took the lock in turn and were woken every 64 cycles,
+  and every pass of the descent moved the round robin to entry 15, so the
+  turn restarted from the lowest entries and never reached entry 13. The
+  descent then passed for ever. Section 5.2 now offers a find below a
+  running descent's target without the set lock. The run passes with it,
+  as do seeds 1 to 20 of ``+test=links``, and it is a registered bench
+  run. Keeping the round robin's place across the descent's slots alone
+  did not end the hang (the run stopped at cycle 53,416 with two descents
+  in set 0, each with a pinning walk held back by the lock) and lowered
+  the workload's node rate from 127 to 125 per kcycle, so it is not
+  built.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port

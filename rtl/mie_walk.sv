@@ -546,18 +546,21 @@ module mie_walk
   assign staging_free = (2'(staging_valid[0]) + 2'(staging_valid[1]) + reads_pending) < 2'd2;
 
   // A walk can offer its next slot. The owner of a descent offers the
-  // descent's slots.
+  // descent's slots. A find below a running descent's target takes no lock
+  // and drops a pin that keeps the target busy, so it is offered while
+  // another walk holds its set. The walks of that set may take the lock in
+  // turn for as long as the descent runs.
   logic [WALKS-1:0] ready;
+  logic [WALKS-1:0] set_free;
+  logic [WALKS-1:0] held_late;
 
   always_comb begin
     for (int i = 0; i < WALKS; i++) begin
-      logic free_set;
-
-      free_set = !locked_other[i] && !set_changed[i]
-              && !(last_lock_valid && (last_lock_set == node_set[i]) && (last_pick != 4'(i)));
+      set_free[i] = !locked_other[i] && !set_changed[i]
+                 && !(last_lock_valid && (last_lock_set == node_set[i]) && (last_pick != 4'(i)));
       case (state[i])
         W_PROBE:   ready[i] = 1'b1;
-        W_STEP:    ready[i] = free_set || lock_valid[i];
+        W_STEP:    ready[i] = set_free[i] || lock_valid[i] || held_late[i];
         W_TAG:     ready[i] = 1'b1;
         W_EVICT:   ready[i] = buffer_room && !(victim_query_walk_valid && (victim_query_walk == 4'(i)));
         W_BUMP:    ready[i] = 1'b1;
@@ -628,7 +631,12 @@ module mie_walk
     pick <= choice;
   end
 
-  assign pick_valid = cand_valid && ready[pick];
+  // A find offered as held on the late compare loads only if it is still
+  // held, because it would otherwise take the lock of a set that another
+  // walk holds.
+  logic held_stale;
+
+  assign pick_valid = cand_valid && ready[pick] && !held_stale;
 
   logic load_issue;
   logic event_hold;
@@ -647,6 +655,22 @@ module mie_walk
       shift        = 5'(4'd9 - top_level[e]) * 5'd3;
       top_mask[e]  = 27'h7ffffff << shift;
       top_lines[e] = top_node[e] << shift;
+    end
+  end
+
+  // Walks whose finds lie below a running descent's target, a cycle late
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WALKS; i++) begin
+      logic held;
+
+      held = 1'b0;
+      for (int e = 0; e < DESCENTS; e++) begin
+        if (desc_active[e] && (desc_walk[e] != 4'(i)) && (level[i] > top_level[e])
+            && ((entry_line[i][29:3] & top_mask[e]) == top_lines[e])) begin
+          held = 1'b1;
+        end
+      end
+      held_late[i] <= held;
     end
   end
 
@@ -785,6 +809,8 @@ module mie_walk
       pick_op.id = {pick_slot, pick};
     end
   end
+
+  assign held_stale = (state[pick] == W_STEP) && !set_free[pick] && !lock_valid[pick] && !pick_op.held;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
