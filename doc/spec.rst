@@ -535,7 +535,11 @@ round-robin choice, registered as the candidate of the next cycle, loads
 one of them into the issue register in each cycle (section 4.4). The
 candidate loads only if it can still go on in that cycle, and a candidate
 that is not the owner of a descent is left out of the next choice, because
-its slot leaves or it is not ready. The descent goes first in the choice. The walk slots are listed below.
+its slot leaves or it is not ready. The descent goes first in the choice.
+A find below a running descent's target takes no lock (section 5.3) and is
+offered while another walk holds its set, because its walk's pin keeps the
+target busy and the find drops that pin under rule M7. The walk slots are
+listed below.
 
 .. table:: Walk slots
 
@@ -749,7 +753,12 @@ lists them.
        holds its set. The choice also passes over the set loaded in the
        cycle before, and over a walk whose set changed in the cycle before,
        which the registered compare does not show yet. An evict slot whose
-       check fails sends its walk back to a locked find of the set.
+       check fails sends its walk back to a locked find of the set. A find
+       below a running descent's target (rule M7) takes no lock and
+       reserves nothing, so it is offered whoever holds its set. The offer
+       takes the compare with the descents from a register, so such a find
+       is loaded only if it is still under a descent in the cycle of the
+       load.
    * - Two walks never fill or instantiate one node
      - Node owner. The decision that reserves a way for a node makes the
        walk its owner until the node is valid or freed, and the owner entry
@@ -832,9 +841,10 @@ ends:
 * for an owner, whose fetch ends in a valid node or a failure (M8, M9),
 * for a descent, which ends because no walk pins a new node in its subtree.
   The walks with finds that wait inside it are younger and drop their
-  pins under M7, fills and owner events inside it end (M8, M9), and a
-  replay or answer of a leaf inside it drops its pin instead of handing it
-  to the next request of the leaf (section 5.2),
+  pins under M7, by finds that no set lock holds back (section 5.2), fills
+  and owner events inside it end (M8, M9), and a replay or answer of a
+  leaf inside it drops its pin instead of handing it to the next request
+  of the leaf (section 5.2),
 * for a count below 15, which falls as those walks move on,
 * for a way, because a way is then reserved (a fill that ends), pinned as a
   leaf by a replay, being emptied (a descent that ends) or on its own path.
@@ -1961,11 +1971,23 @@ review, section 2.
   livelock's set in the bench and fails at commit 6f17b9b, before the
   rule, in seeds 1 to 30, where one walk starves; the two-sided case of
   seed 49 is not reproduced. The three races that section 5.3 leaves open are not excluded.
-  At commit a26bf18 ``+test=links +seed=5`` hangs. From cycle 22,700 a
-  descent on a level-8 node finds nothing to evict in each pass and
-  sleeps until the next wake, while the node stays busy and 14 requests
-  stay unanswered. Seeds 2 to 9 of the other tests of the twelve runs
-  pass.
+  ``+test=links +seed=5`` stopped at commit 4fba639 with 14 requests
+  unanswered from cycle 22,681. The oldest walk (entry 15) ran a descent
+  on a level-8 node in set 0, which the next oldest walk (entry 13) had
+  pinned just before as it moved down to its leaf. That walk's find lay
+  under the descent and would have dropped the pin, but it was offered
+  only in cycles in which no other walk held the lock of set 0. Five other
+  walks of the set took the lock in turn and were woken every 64 cycles,
+  and every pass of the descent moved the round robin to entry 15, so the
+  turn restarted from the lowest entries and never reached entry 13. The
+  descent then passed for ever. Section 5.2 now offers a find below a
+  running descent's target without the set lock. The run passes with it,
+  as do seeds 1 to 20 of ``+test=links``, and it is a registered bench
+  run. Keeping the round robin's place across the descent's slots alone
+  did not end the hang (the run stopped at cycle 53,416 with two descents
+  in set 0, each with a pinning walk held back by the lock) and lowered
+  the workload's node rate from 127 to 125 per kcycle, so it is not
+  built.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port
