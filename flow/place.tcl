@@ -128,6 +128,15 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
     -max_utilization $place_max_utilization
 detailed_placement
+
+# Repair gives up once its worst endpoint stops improving, however many
+# endpoints are left. In trial T18 it stopped after 1,700 moves with 2,523
+# endpoints failing, and a second call on that database took them to 924
+# and TNS from -155 to -27 ns.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
+    -max_utilization $place_max_utilization
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
