@@ -438,3 +438,14 @@ each run that decided something follows the table.
      - not measured
      - 28,669 placed (181,353 cells synthesised)
      - t14_seeds.rst
+   * - T18
+     - unit seeds, RTL of a4dfdb6 and 097e8dc merged, one repair, 8 threads
+     - placement
+     - -185.6 placed (2,523 failing endpoints); -173.1 after a second repair (924)
+     - -155.5 placed; -27.2 after a second repair
+     - -7.3 placed
+     - 50,799 gcells (placement estimate)
+     - not run
+     - not measured
+     - 28,847 placed
+     - t14_seeds.rst

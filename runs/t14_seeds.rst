@@ -145,7 +145,39 @@ The path table now sits at 123 to 267 um, west of the front end and of the
 node banks' centre, so its compare against stage 5 crosses 200 um. The
 picture is runs/images/t17_place.png.
 
-7. Not run or not checked
+7. Placement repair (T18)
+=========================
+
+T18 placed the two branches' later commits (a4dfdb6 and 097e8dc merged)
+with the same seeds. Before repair it read -960.1 ps and -900 ns on 3,776
+endpoints, close to T17's -652.2 ps and -940 ns, but repair stopped after
+1,700 moves, against 3,900 in T17:
+
+.. code-block:: text
+
+       0* |  0 |    0 |   0 | 0 |  0 | +0.0% | -960.097 | -228361.0 | -900320.3 | 3776 | walk.answer_yield
+    final | 18 | 2047 |  82 | 0 | 32 | +0.0% | -189.723 |  -87978.5 | -160363.8 | 2572 | walk.answer_yield
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Repair chases its worst endpoint and gives up once that endpoint stops
+improving, however many others are left. The worst path, from a walk's
+state to ``answer_yield``, runs 14 gates and about 350 ps of wire buffers
+across the walk. A second ``repair_timing`` on T18's legalised database,
+with the same settings, gave:
+
+.. code-block:: text
+
+   figure                           T18 (one repair)   second repair
+   setup WNS, SS, ideal clocks      -185.6 ps          -173.1 ps
+   setup TNS                        -155.5 ns          -27.2 ns
+   failing endpoints                2,523              924
+
+The placement stage now repairs twice. The families of T18 that T17 had
+met or nearly met (the writeback's half select at -147.5 ps against -63.3
+ps, with no change of its RTL) show that one repair's result on this
+netlist depends on where it stops, not on the structure alone.
+
+8. Not run or not checked
 =========================
 
 No trial went beyond placement, and none ran the floorplan and scan check

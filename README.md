@@ -50,8 +50,8 @@ pipeline.
 | Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -231.4 ps, 3,634 endpoints (open); -187.2 ps in CI's placement of the same RTL and flow (288d232); -127.3 ps with the child bits tied off in a scratch copy (T12); -431.2 ps before this round (T7); frozen netlist -12.9 ps (T5) | trial T13 (1aeb9aa RTL, af51ae5 flow), trials T12, T7 and T5 |
 | Starting utilisation | set at 53% at RTL freeze | 63.0% in the frozen outline (52.9% for the frozen netlist), 66.6% placed | trial T13 (1aeb9aa) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
-| Coverage, lines and branches | >= 90% | 99.3% of lines, 98.7% of branches | make test, 7f7f1b6 |
-| Mutants | at least 85% of 30, and 70% of 20 in control logic | 26 of 30 (86.7%; one more proved equivalent and one set aside) and 17 of 20 (85%); 22 of 30 before the bench's tests of the M8 count, nested descents and the pinned victim (7f7f1b6) | `signoff run --only mutants`, a26bf18 |
+| Coverage, lines and branches | >= 90% | 99.3% of lines, 98.8% of branches | make test, b6d771e |
+| Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%; one more proved equivalent and one set aside) and 16 of 20 (80%); 26 of 30 on a26bf18 before the register-boundary changes, 22 of 30 on 7f7f1b6 before the tests of the M8 count, nested descents and the pinned victim | make test, b6d771e |
 | Setup and hold after the clock tree, SS (hold also FF) | | -41.0 ps setup, +13.5 and +10.0 ps hold (T5); +10.7, +16.2, +9.9 ps (P20) | trial T5, run P20 |
 | core_clk spread at the registers, SS | | 86 ps (568 to 653 ps, T5, 8 threads); 78 ps (P20, 12 threads) | trial T5, run P20 |
 | Setup and hold at global route, before detailed routing | | +11.3 ps setup, +18.3 and +8.4 ps hold, after two repair rounds (T5); -153.9 ps with no repair (P20) | trial T5, run P20 |
@@ -143,24 +143,22 @@ The node rate holds only for the bench's short DRAM latency; with the
 walk's cap on owed pads a DDR5 round trip would limit it to about 70 to
 90 per kcycle (W10). The pipeline model has leaf walks only, so nested
 and mutually waiting descents rest on the bench runs. The main mutant
-draw catches 26 of 30, the bar exactly. Two survivors (the walk's event
+draw catches 27 of 30 on commit b6d771e. Two survivors (the walk's event
 offer and the second wake after a descent ends) change only how fast
-walks finish, which no port test bounds. A third drops the age order's
-update for a walk that starts while another entry retires, which happens
-in about 8% of starts and only reorders walks. In seeds 2 to 9 of the
-twelve runs' tests this survivor and the second-wake one hang only
-`+test=backpressure,stall,hold +seed=5`, which passes on the RTL, and no
-directed test of either was found. The fourth clears bit 22 of the
+walks finish, which no port test bounds. The third clears bit 22 of the
 level-8 node from which a level-9 find probes again after a descent held
 it. That needs a descent to start between the walk's pin and its find,
 which a trial with 16 descents under a write stream reached once or twice
-a run and never with bit 22 set. The stage-0 evict check has gates of its
-own for each of the 512 ways, and `+test=pinned` tests one of them (set
-124, way 3).
-`+test=links +seed=5` hangs on this RTL. From cycle 22,700 a descent on a
-level-8 node repeats its pass every 64 cycles while the node stays busy,
-and 14 requests stay unanswered. The other 87 runs of seeds 2 to 9 of the
-twelve runs' tests pass (commit a26bf18).
+a run and never with bit 22 set. The control draw's four survivors are in
+the walk (the hash job's pad flag, the slot result's entry set, the age
+order's row clear and the level's reset).
+`+test=links +seed=5` hung on the RTL before commit b6d771e: a descent on
+a level-8 node waited for ever on a pin whose walk's find was offered only
+while no other walk held the set's lock, and five walks of that set took
+the lock in turn. A find below a running descent's target is now offered
+without the lock (design specification, sections 5.2 and 5.3), the run is
+one of the twelve, and seeds 1 to 20 of `+test=links` pass. That no find
+waits without bound behind the round robin is not proven.
 The mutant check runs two Yosys proofs of this netlist side by side, about
 24 GB each. On the 47 GB machine without swap the out-of-memory killer
 stops one of them, and the verdict then depends on which: 25 of 30 when
