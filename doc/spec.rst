@@ -2031,8 +2031,10 @@ review, section 2.
   16-way reads of one walk. Commits b446456 to 0479d67 restructure these
   without moving any decision to another edge (section 10.2), and in the
   synthesised netlist of commit 0479d67 every path that stays in the walk
-  has at least +392 ps, against +206 ps at commit 1aeb9aa. They have not
-  been placed. The grant from the front end's slot booking, at +236 ps, is
+  has at least +392 ps, against +206 ps at commit 1aeb9aa. Placed with
+  the changes of the other units, the starting areas of section 9.1 and two
+  setup repairs (trial T19, commit 28f7331), the block reads -33.2 ps on 98
+  endpoints, within the 59 ps allowed at placement (runs/t14_seeds.rst). The grant from the front end's slot booking, at +236 ps, is
   now the walk's worst path. Timed with placement parasitics on trial T13's
   placed database, it misses by 119.4 ps into the walk's state, with about
   500 ps of its delay inside the walk.

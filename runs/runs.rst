@@ -449,3 +449,14 @@ each run that decided something follows the table.
      - not measured
      - 28,847 placed
      - t14_seeds.rst
+   * - T19
+     - 28f7331 (RTL of b6d771e, seeds, two repairs), 8 threads
+     - placement
+     - -33.2 placed (98 failing endpoints)
+     - -1.0 placed
+     - -9.6 placed
+     - 45,189 gcells (placement estimate)
+     - not run
+     - not measured
+     - 29,177 placed (188,044 cells synthesised, starting utilisation 63.2%)
+     - t14_seeds.rst

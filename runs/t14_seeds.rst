@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. t14_seeds.rst
-.. Trials T14 to T17, unit seeds and register boundaries
+.. Trials T14 to T19, unit seeds, register boundaries, repair
 .. ===========================================================================
 
-=========================================================
-Trials T14 to T17: unit seeds and register boundaries
-=========================================================
+==============================================================
+Trials T14 to T19: unit seeds, register boundaries and repair
+==============================================================
 
 1. Runs
 =======
@@ -23,6 +23,8 @@ lookup, node banks and walk at commits 9387e72 and da1d77a.
    T15    timing-driven global placement                   placement       stopped after 53 minutes
    T16    unit seeds                                       placement       -164.6 ps
    T17    unit seeds, register boundaries                  placement       -93.3 ps
+   T18    later register boundaries, one repair            placement       -185.6 ps
+   T19    main at 28f7331, two repairs                     placement       -33.2 ps
 
 2. Where T13 placed the units
 =============================
@@ -177,11 +179,44 @@ met or nearly met (the writeback's half select at -147.5 ps against -63.3
 ps, with no change of its RTL) show that one repair's result on this
 netlist depends on where it stops, not on the structure alone.
 
-8. Not run or not checked
+8. Trial T19
+============
+
+T19 placed main at commit 28f7331: the register boundaries of the tag
+lookup, node banks, walk, path table and writeback buffer, the walk's
+buffer room from the writeback buffer's flags, the find offered under a
+descent without its set's lock, the seeds and the second repair. Its
+picture is runs/images/t19_place.png.
+
+.. code-block:: text
+
+   figure                           T13 (1aeb9aa)    T19 (28f7331)
+   cells after synthesis            186,665          188,044
+   starting utilisation             63.0%            63.2%
+   placed utilisation               66.6%            65.5%
+   setup WNS, SS, ideal clocks      -231.4 ps        -33.2 ps
+   setup TNS                        -305 ns          -1.0 ns
+   hold WNS                         -7.3 ps          -9.6 ps
+   route overflow, estimate         333,296          45,189
+
+The first repair stopped at -79.0 ps with 687 endpoints failing, and the
+second took them to -35.4 ps and 98:
+
+.. code-block:: text
+
+    final |  85 | 4342 | 360 | 7 | 252 | +0.1% | -78.989 | -53825.9 | -14631.6 | 687 | walk.answer_yield
+    final |  23 |  583 |  63 | 0 | 157 | +0.0% | -35.418 | -45564.0 |  -1227.6 |  98 | walk.descent[0].unit.phase[3]
+
+The placed WNS is within the 59 ps that the specification allows at this
+stage. Placement of this netlist has moved its worst path by 45 to 100 ps
+between checkouts (section 3 of runs/t10_size.rst), so the margin of 26 ps
+is not yet a repeatable result.
+
+9. Not run or not checked
 =========================
 
 No trial went beyond placement, and none ran the floorplan and scan check
-or the early sign-off run by hand. The bench ran on the two branches
+or the early sign-off run by hand (CI runs both on its own placement). The bench ran on the two branches
 whose merge T17 placed, not on the merged copy itself. A global route
 with congestion iterations on T13's placement did not finish 20 iterations
 in an hour and was stopped at the twelfth, so the overflow figures above

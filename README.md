@@ -18,37 +18,41 @@ report (doc/spec.rst sections 4.5 and 10.1), and the walk pipeline with
 three hash lanes, because the node rate was under a tenth of its target
 (doc/spec.rst sections 5 and 10.9). The walk pipeline meets the hit path's
 targets and raises the node rate from 21 to 127 per kcycle, against 250.
-It has 186,665 cells against the corrected estimate of about 130,000 and
-starts at 63.0% in the outline frozen at RTL freeze (a die of 661.50 x
-132.30 um, 87,516.5 um2, set from 53%). Placed, it misses setup by 231 ps
-(trial T13), against 431 ps before this round of changes (trial T7)
-(runs/t10_size.rst).
+It has 188,044 cells against the corrected estimate of about 130,000 and
+starts at 63.2% in the outline frozen at RTL freeze (a die of 661.50 x
+132.30 um, 87,516.5 um2, set from 53%). Placed, it reads -33.2 ps of setup
+slack against the -59 ps allowed at that stage (trial T19 on commit
+28f7331), after registers were moved in the tag lookup, node banks, walk,
+path table and writeback buffer, each large unit was given a starting
+area in placement, and placement repair was run twice
+(runs/t14_seeds.rst). No stage after placement has run on this netlist.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Bench figures are
-from `signoff run --only bench` on the RTL of commit 1aeb9aa, the walk
-pipeline without child bits, unless a row says otherwise.
+from `make test` on the RTL of commit b6d771e, which gives the same bench
+figures as the walk pipeline without child bits (1aeb9aa), unless a row
+says otherwise.
 Layout figures come from two netlists. Run P20 is `make signoff THREADS=12
 RECORD=1` from a clean checkout of fd93f4b on the frozen RTL (with the
 queue change), which built every stage and ran the whole sign-off
 (runs/p20_make.rst). Trials R1, E1 and T5 ran the flow of bbaccfd on that
 netlist (runs/t5_route_repair.rst), and trial T7 placed the walk pipeline
-(runs/t7_walk_split.rst), and trials T10 to T13 placed its later netlists
-(runs/t10_size.rst). No run of `make signoff` has been made on the walk
+(runs/t7_walk_split.rst), and trials T10 to T19 placed its later netlists
+(runs/t10_size.rst, runs/t14_seeds.rst). No run of `make signoff` has been made on the walk
 pipeline.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, 1aeb9aa |
-| Hit latency | <= 7 cycles | 7 | bench, 1aeb9aa |
-| Node rate (verified or written back) | >= 250 per kcycle | 127 (open); 158 with the child bits (e899ee1) | bench, 1aeb9aa |
-| Streaming misses, lookups and nodes | informative | 156 lookups and 40 nodes per kcycle (S1) | bench, 1aeb9aa |
-| Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 186,665 (walk 64,968, tag lookup 29,017) | synthesis of 1aeb9aa (trial T13) |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, b6d771e |
+| Hit latency | <= 7 cycles | 7 | bench, b6d771e |
+| Node rate (verified or written back) | >= 250 per kcycle | 127 (open); 158 with the child bits (e899ee1) | bench, b6d771e |
+| Streaming misses, lookups and nodes | informative | 156 lookups and 40 nodes per kcycle (S1) | bench, b6d771e |
+| Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 188,044 (walk 64,300, tag lookup 31,228) | synthesis of 28f7331 (trial T19) |
 | Setup at synthesis, SS, no wires | | met (walk +198 ps, tag lookup +29 ps) | synthesis of a983c26 |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -231.4 ps, 3,634 endpoints (open); -187.2 ps in CI's placement of the same RTL and flow (288d232); -127.3 ps with the child bits tied off in a scratch copy (T12); -431.2 ps before this round (T7); frozen netlist -12.9 ps (T5) | trial T13 (1aeb9aa RTL, af51ae5 flow), trials T12, T7 and T5 |
-| Starting utilisation | set at 53% at RTL freeze | 63.0% in the frozen outline (52.9% for the frozen netlist), 66.6% placed | trial T13 (1aeb9aa) |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -33.2 ps, 98 endpoints, TNS -1.0 ns; -93.3 ps (T17) and -185.6 ps with one repair (T18) on earlier commits of the same changes; -231.4 ps before them (T13); frozen netlist -12.9 ps (T5) | trial T19 (28f7331), trials T17, T18, T13 and T5 |
+| Starting utilisation | set at 53% at RTL freeze | 63.2% in the frozen outline (52.9% for the frozen netlist), 65.5% placed | trial T19 (28f7331) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
 | Coverage, lines and branches | >= 90% | 99.3% of lines, 98.8% of branches | make test, b6d771e |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%; one more proved equivalent and one set aside) and 16 of 20 (80%); 26 of 30 on a26bf18 before the register-boundary changes, 22 of 30 on 7f7f1b6 before the tests of the M8 count, nested descents and the pinned victim | make test, b6d771e |
@@ -112,16 +116,13 @@ estimates and stops on EST-0027. The M7 straps are at 10.8 um, which gave
 eight threads. Placement now takes its density from the netlist, 12 points
 above the cells' own share of the free core, because the fixed 0.45 lay
 below the walk pipeline's own share and the placer spread every unit
-evenly over the core (runs/t10_size.rst).
+evenly over the core (runs/t10_size.rst). Each large unit now starts
+Nesterov placement from an area of its own band, because the placer had
+set the tag lookup 300 um west of the walk, and setup repair runs twice,
+because it stops once its worst endpoint stops improving
+(runs/t14_seeds.rst).
 
-Open, each listed in signoff/pending: the placed timing of the walk
-pipeline (-231.4 ps, trial T13), whose leading paths cross the tag
-lookup's 128 sets in one cycle, fan a write-stage decision out to the 16
-walks or gather a node across the centre, and which still needs a write
-stage that applies its decision a cycle later (the tag lookup's status
-reads and way operations and the node banks' centre selects were
-restructured after T13 and wait for a placement trial, design
-specification, sections 3.1, 4.2 and 10.2); the node rate (127 per kcycle
+Open, each listed in signoff/pending: the node rate (127 per kcycle
 against 250, with the
 review's fixes W8 to W11 and the descent mask of C1 not built; the
 fill-beat fix W11 lowered the rate in two trials); the streaming miss
