@@ -212,6 +212,13 @@ stage. Placement of this netlist has moved its worst path by 45 to 100 ps
 between checkouts (section 3 of runs/t10_size.rst), so the margin of 26 ps
 is not yet a repeatable result.
 
+Every endpoint left failing on T19's legalised database starts at the
+walk's one-hot candidate register (``pick_hot``) and ends in the walk's
+state or a descent unit's phase, children or bump mask, the load of the
+issue register that waits for the grant from the front end's slot booking
+(88 endpoints, worst -33.2 ps), apart from one path into ``answer_yield``
+(-32.2 ps).
+
 9. Not run or not checked
 =========================
 
