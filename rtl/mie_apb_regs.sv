@@ -39,6 +39,7 @@ module mie_apb_regs (
 
   logic        core_alive_q;
   logic        core_request_q;
+  logic        core_holds_q;
   logic        core_running_q;
   logic        config_ack_core;
   logic        config_ack_seen_q;
@@ -47,12 +48,14 @@ module mie_apb_regs (
     if (core_rst) begin
       core_alive_q      <= 1'b0;
       core_request_q    <= 1'b0;
+      core_holds_q      <= 1'b0;
       core_running_q    <= 1'b0;
       config_ack_seen_q <= 1'b0;
       cfg_take          <= 1'b0;
     end else begin
       core_alive_q      <= 1'b1;
       core_request_q    <= cfg_request;
+      core_holds_q      <= ~cfg_request;
       core_running_q    <= core_running;
       config_ack_seen_q <= config_ack_core;
       cfg_take          <= config_ack_core & ~config_ack_seen_q & core_request_q;
@@ -132,6 +135,7 @@ module mie_apb_regs (
   // running core as stopped and open the key registers for two cycles.
   logic core_alive_apb;
   logic core_request_apb;
+  logic core_holds_apb;
   logic core_running_apb;
   logic fail_request_apb;
   logic core_alive_seen_q;
@@ -153,6 +157,15 @@ module mie_apb_regs (
     .rst (1'b0),
     .d   (core_request_q),
     .q   (core_request_apb)
+  );
+
+  mie_sync #(
+    .WIDTH (1)
+  ) core_holds_sync (
+    .clk (apb_clk),
+    .rst (1'b0),
+    .d   (core_holds_q),
+    .q   (core_holds_apb)
   );
 
   mie_sync #(
@@ -209,6 +222,7 @@ module mie_apb_regs (
   logic        start_q;
   logic        key_valid_q;
   logic        locked_q;
+  logic        locked;
   logic        fail_q;
   logic [15:0] fail_count_q;
   logic [33:0] fail_address_q;
@@ -246,14 +260,17 @@ module mie_apb_regs (
                 | select_fail_address_low
                 | select_fail_address_high;
 
-  // Every writable register is frozen once the core has the configuration
+  // Every writable register is frozen from the grant until a core reset. The
+  // core's own level covers the span after an APB reset alone, in which
+  // locked_q is clear but the core still holds what it copied.
+  assign locked          = locked_q | core_holds_apb;
   assign protected_write = apb_pwrite & writable;
-  assign write_error     = apb_pwrite & (~writable | locked_q | core_running_apb);
+  assign write_error     = apb_pwrite & (~writable | locked);
   assign access_error    = ~mapped | write_error;
 
   assign read_value = ({32{select_id}}                & ID_VALUE)
                     | ({32{select_ctrl}}              & {31'd0, start_q})
-                    | ({32{select_status}}            & {28'd0, fail_q, core_running_apb, locked_q, key_valid_q})
+                    | ({32{select_status}}            & {28'd0, fail_q, core_running_apb, locked, key_valid_q})
                     | ({32{select_fail_count}}        & {16'd0, fail_count_q})
                     | ({32{select_window_base}}       & {28'd0, cfg_window_base})
                     | ({32{select_tree_base}}         & {26'd0, cfg_tree_base})
@@ -388,7 +405,7 @@ module mie_apb_regs (
   end
 
   always_ff @(posedge apb_clk) begin
-    if (apb_rst) begin
+    if (apb_rst || core_reset_seen) begin
       fail_address_q <= 34'd0;
     end else if (fail_accept) begin
       fail_address_q <= fail_snapshot_address_q;

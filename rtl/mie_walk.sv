@@ -264,6 +264,30 @@ module mie_walk
   endfunction
 
   // --------------------------------------------------------------------------
+  // Choice helpers
+  // --------------------------------------------------------------------------
+
+  // The eldest walk goes first when it asks, else the lowest index. The
+  // eldest walk is one-hot or none.
+  function automatic logic [WALKS-1:0] eldest_first(input logic [WALKS-1:0] want,
+                                                    input logic [WALKS-1:0] eldest_walk);
+    if (|(want & eldest_walk)) begin
+      eldest_first = want & eldest_walk;
+    end else begin
+      eldest_first = want & (~want + WALKS'(1));
+    end
+  endfunction
+
+  function automatic logic [3:0] hot_index(input logic [WALKS-1:0] hot);
+    hot_index = '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (hot[i]) begin
+        hot_index = hot_index | 4'(i);
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
   // South link state
   // --------------------------------------------------------------------------
 
@@ -561,8 +585,10 @@ module mie_walk
     end
   end
 
-  // Walks older than each walk
+  // Walks older than each walk, and the eldest walk that runs
   logic [WALKS-1:0] older [WALKS];
+  logic [WALKS-1:0] eldest;
+  logic [3:0]       eldest_index;
 
   // ==========================================================================
   // Slot choice
@@ -637,11 +663,13 @@ module mie_walk
     end
   end
 
-  // Round robin from the walk after the last one chosen. The descent goes
-  // first, because walks that need a way wait for it. The choice is
-  // registered as the candidate of the next cycle, which issues if it is
-  // still ready then. A candidate that is not a descent's owner is left out
-  // of the next choice, since its slot leaves or it is not ready.
+  // Round robin from the walk after the last one chosen. The eldest walk
+  // goes ahead of the round robin, so that its wait is bounded, and the
+  // descent goes first, because walks that need a way wait for it. The
+  // choice is registered as the candidate of the next cycle, which issues if
+  // it is still ready then. A candidate that is neither a descent's owner nor
+  // the eldest walk is left out of the next choice, since its slot leaves or
+  // it is not ready.
   logic [3:0]  round_robin;
   logic [3:0]  choice;
   logic        choice_valid;
@@ -654,7 +682,8 @@ module mie_walk
   logic        cand_keep;
 
   assign cand_keep = (desc_active[0] && !desc_finishing[0] && (desc_walk[0] == pick))
-                  || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick));
+                  || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick))
+                  || (|(pick_hot & eldest));
 
   always_comb begin
     offer = ready;
@@ -680,6 +709,9 @@ module mie_walk
           choice = 4'(k);
         end
       end
+    end
+    if (|(offer & eldest)) begin
+      choice = eldest_index;
     end
     for (int e = DESCENTS - 1; e >= 0; e--) begin
       if (desc_ready[e] || (desc_finishing[e] && offer[desc_walk[e]])) begin
@@ -1094,18 +1126,12 @@ module mie_walk
   logic [WALKS-1:0] answer_pick_hot;
 
   always_comb begin
-    answer_pick = '0;
     for (int i = 0; i < WALKS; i++) begin
       answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && answer_hot[i]);
     end
-    for (int i = WALKS - 1; i >= 0; i--) begin
-      if (answer_want[i]) begin
-        answer_pick = 4'(i);
-      end
-    end
-    for (int i = 0; i < WALKS; i++) begin
-      answer_pick_hot[i] = answer_want[i] && ((answer_want & ((16'd1 << i) - 16'd1)) == 16'd0);
-    end
+    // lowest index first
+    answer_pick_hot = answer_want & (~answer_want + WALKS'(1));
+    answer_pick     = hot_index(answer_pick_hot);
   end
 
   // Registers of the walk to answer, and of the walk answered, read through
@@ -1314,16 +1340,9 @@ module mie_walk
     if (event_go && !d_valid) begin
       event_offer[event_pick] = 1'b0;
     end
-    event_choice       = '0;
     event_choice_valid = |event_offer;
-    for (int i = WALKS - 1; i >= 0; i--) begin
-      if (event_offer[i]) begin
-        event_choice = 4'(i);
-      end
-    end
-    for (int i = 0; i < WALKS; i++) begin
-      event_choice_hot[i] = event_choice == 4'(i);
-    end
+    event_choice_hot   = eldest_first(event_offer, eldest);
+    event_choice       = hot_index(event_choice_hot);
   end
 
   always_ff @(posedge clk) begin
@@ -2628,7 +2647,6 @@ module mie_walk
   assign copy_ready = copy_busy && (copy_wait == 2'd2);
 
   always_comb begin
-    write_pick = '0;
     write_half = 1'b0;
     write_copy = 1'b0;
     write_set  = '0;
@@ -2638,13 +2656,10 @@ module mie_walk
                    && !(request_valid && !request_beat && request_hot[i])
                    && ((mode[i] == MODE_INSTANTIATE) || (copy_ready && (copy_walk == 4'(i))));
     end
-    for (int i = WALKS - 1; i >= 0; i--) begin
-      if (write_want[i]) begin
-        write_pick = 4'(i);
-      end
-    end
+    // lowest index first
+    write_pick_hot = write_want & (~write_want + WALKS'(1));
+    write_pick     = hot_index(write_pick_hot);
     for (int i = 0; i < WALKS; i++) begin
-      write_pick_hot[i] = write_want[i] && ((write_want & ((16'd1 << i) - 16'd1)) == 16'd0);
       if (write_pick_hot[i]) begin
         write_half = write_half | beats[i][0];
         write_copy = write_copy | (mode[i] == MODE_COPY);
@@ -2733,18 +2748,16 @@ module mie_walk
   // The grant is one-hot, so each walk sees its own send without a decode
   // of read_pick.
   always_comb begin
-    read_pick = '0;
+    logic [WALKS-1:0] read_first;
+
     read_addr = '0;
     for (int i = 0; i < WALKS; i++) begin
       read_want[i] = fetching[i] && read_need[i];
     end
-    for (int i = WALKS - 1; i >= 0; i--) begin
-      if (read_want[i]) begin
-        read_pick = 4'(i);
-      end
-    end
+    read_first = eldest_first(read_want, eldest);
+    read_pick  = hot_index(read_first);
+    read_grant = south_up ? read_first : '0;
     for (int i = 0; i < WALKS; i++) begin
-      read_grant[i] = read_want[i] && south_up && ((read_want & ((16'd1 << i) - 16'd1)) == 16'd0);
       if (read_grant[i]) begin
         read_addr = read_addr | address[i];
       end
@@ -2794,25 +2807,16 @@ module mie_walk
   end
 
   always_comb begin
-    logic taken;
-
-    taken    = 1'b0;
-    pad_pick = '0;
     for (int i = 0; i < WALKS; i++) begin
       logic staged;
 
-      staged       = (staging_valid[0] && (staging_walk[0] == 4'(i)))
-                  || (staging_valid[1] && (staging_walk[1] == 4'(i)));
-      pad_want[i]  = fetching[i] && pad_need[i] && !tag_busy[i] && aes_ok
-                  && ((pad_room && !(|pad_again)) || staged || pad_again[i]);
-      pad_grant[i] = pad_want[i] && !taken;
-      taken        = taken || pad_want[i];
+      staged      = (staging_valid[0] && (staging_walk[0] == 4'(i)))
+                 || (staging_valid[1] && (staging_walk[1] == 4'(i)));
+      pad_want[i] = fetching[i] && pad_need[i] && !tag_busy[i] && aes_ok
+                 && ((pad_room && !(|pad_again)) || staged || pad_again[i]);
     end
-    for (int i = WALKS - 1; i >= 0; i--) begin
-      if (pad_want[i]) begin
-        pad_pick = 4'(i);
-      end
-    end
+    pad_grant = eldest_first(pad_want, eldest);
+    pad_pick  = hot_index(pad_grant);
   end
 
   // Walk and writeback requests take turns.
@@ -2893,6 +2897,28 @@ module mie_walk
   always_ff @(posedge clk) begin
     if (!rst_q && retire_valid) begin
       assert (state[retire_index] != W_IDLE);
+    end
+  end
+
+  // Eldest walk that runs, a cycle late
+  always_ff @(posedge clk) begin
+    logic [WALKS-1:0] busy;
+
+    for (int j = 0; j < WALKS; j++) begin
+      busy[j] = state[j] != W_IDLE;
+    end
+    if (rst_q) begin
+      eldest <= '0;
+    end else begin
+      for (int i = 0; i < WALKS; i++) begin
+        eldest[i] <= busy[i] && !(|(older[i] & busy));
+      end
+    end
+    eldest_index <= '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (busy[i] && !(|(older[i] & busy))) begin
+        eldest_index <= 4'(i);
+      end
     end
   end
 

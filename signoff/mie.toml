@@ -81,7 +81,7 @@ reason = "requests name a 64-byte data line, so the byte offset within the line 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["registers.core_alive_q", "registers.core_running_q", "registers.config_ack_q",
+from   = ["registers.core_alive_q", "registers.core_holds_q", "registers.core_running_q", "registers.config_ack_q",
           "registers.core_request_q", "registers.fail_ack_q", "registers.fail_request_q"]
 reason = "single-bit levels of the request and acknowledge pairs and of the core state, each into a two-flop synchroniser"
 

@@ -173,7 +173,8 @@ module apb_regs_tb;
     cfg_request  = 1'b0;
     core_running = 1'b0;
     repeat (cycles) @(negedge core_clk);
-    core_rst = 1'b0;
+    core_rst    = 1'b0;
+    cfg_request = 1'b1;
   endtask
 
   task automatic apb_reset();
@@ -249,8 +250,9 @@ module apb_regs_tb;
     fail_event     = 1'b0;
     fail_node_addr = '0;
     repeat (3) @(negedge apb_clk);
-    apb_rst  = 1'b0;
-    core_rst = 1'b0;
+    apb_rst     = 1'b0;
+    core_rst    = 1'b0;
+    cfg_request = 1'b1;
     outputs = {apb_prdata, apb_pready, apb_pslverr, cfg_take, cfg_key, cfg_window_base, cfg_tree_base};
     if ($isunknown(outputs)) begin
       $display("ERROR: output unknown after reset: %h", outputs);
@@ -351,7 +353,7 @@ module apb_regs_tb;
 
     // APB reset alone: registers clear, the core keeps running and writes stay refused
     apb_reset();
-    check_read(STATUS, 32'h4, 1'b0);
+    check_read(STATUS, 32'h6, 1'b0);
     check_read(CTRL, 32'd0, 1'b0);
     check_read(FAIL_COUNT, 32'd0, 1'b0);
     check_read(FAIL_ADDR_LO, 32'd0, 1'b0);
@@ -393,25 +395,33 @@ module apb_regs_tb;
     $display("core reset in a burst of 50 failures: %0d counted after it", fails_since_reset);
     core_reset(64);
 
-    // Core reset alone at the minimum length: key, START and LOCKED clear
+    // Core reset alone at the minimum length: key and failure record clear.
+    // The core asks for its configuration from the end of a reset, so the
+    // key is written without START.
     core_reset(64);
     check_read(STATUS, 32'h0, 1'b0);
     key = {$urandom, $urandom};
-    configure(key, 4'h3, 6'h15);
+    check_write(KEY_LO, key[31:0], 1'b0);
+    check_write(KEY_HI, key[63:32], 1'b0);
+    check_write(WINDOW_BASE, 32'h0000_0003, 1'b0);
+    check_write(TREE_BASE, 32'h0000_0015, 1'b0);
     check_read(STATUS, 32'h1, 1'b0);
     send_fails(2, 34'h0_0000_0040, last_address);
     check_read(FAIL_COUNT, 32'd2, 1'b0);
+    check_read(FAIL_ADDR_LO, last_address[31:0], 1'b0);
     core_reset(64);
-    @(negedge core_clk);
-    cfg_request = 1'b1;
     check_read(STATUS, 32'h0, 1'b0);
     check_read(CTRL, 32'd0, 1'b0);
     check_read(FAIL_COUNT, 32'd0, 1'b0);
+    check_read(FAIL_ADDR_LO, 32'd0, 1'b0);
+    check_read(FAIL_ADDR_HI, 32'd0, 1'b0);
+    check_write(CTRL, 32'd1, 1'b0);
     repeat (100) @(negedge core_clk);
     if (takes != 1) begin
       $display("ERROR: a key was copied again after a core reset");
       errors++;
     end
+    check_write(CTRL, 32'd0, 1'b0);
     key = {$urandom, $urandom};
     configure(key, 4'h5, 6'h0F);
     repeat (100) @(negedge core_clk);
@@ -458,6 +468,32 @@ module apb_regs_tb;
     configure(key, 4'h9, 6'h09);
     start_core(key, 4'h9, 6'h09);
     check_read(STATUS, 32'h7, 1'b0);
+
+    // APB reset between the copy and RUNNING: the core's level keeps LOCKED
+    core_reset(64);
+    key = {$urandom, $urandom};
+    configure(key, 4'h6, 6'h16);
+    previous = takes;
+    while (takes == previous) begin
+      @(negedge core_clk);
+    end
+    cfg_request = 1'b0;
+    apb_reset();
+    check_read(STATUS, 32'h2, 1'b0);
+    check_write(WINDOW_BASE, 32'h0000_0001, 1'b1);
+    check_write(TREE_BASE, 32'h0000_0002, 1'b1);
+    check_write(KEY_LO, 32'd0, 1'b1);
+    check_write(KEY_HI, 32'd0, 1'b1);
+    check_write(CTRL, 32'd1, 1'b1);
+    check_read(STATUS, 32'h2, 1'b0);
+    check_read(WINDOW_BASE, 32'd0, 1'b0);
+    core_running = 1'b1;
+    repeat (40) @(negedge core_clk);
+    check_read(STATUS, 32'h6, 1'b0);
+    if (takes != previous + 1 || taken_window_base !== 4'h6 || taken_tree_base !== 6'h16) begin
+      $display("ERROR: copy around an APB reset in start-up: takes %0d", takes - previous);
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("PASS apb_regs: %0d configuration copies", takes);
