@@ -39,7 +39,7 @@ The ports are listed below by edge. Widths are in bits. A single-bit
    fe_req_valid       in   1      Request valid
    fe_req_ready       out  1      Request ready, driven from a register
    fe_req_addr        in   40     Byte address of the data line (bits 5:0 ignored)
-   fe_req_id          in   8      Request ID, returned with the response
+   fe_req_id          in   8      Request ID, returned with the response; not interpreted, and may be shared
    fe_req_write       in   1      1 for a write (increment), 0 for a read
    fe_rsp_valid       out  1      Response valid
    fe_rsp_ready       in   1      Response ready
@@ -104,7 +104,7 @@ The ports are listed below by edge. Widths are in bits. A single-bit
    apb_paddr          in   12     APB byte address
    apb_pwdata         in   32     APB write data
    apb_prdata         out  32     APB read data
-   apb_pready         out  1      Transfer complete; low only while the APB logic is in reset
+   apb_pready         out  1      Transfer complete, in the access phase
    apb_pslverr        out  1      Error response
    scan_en            in   1      Scan shift enable, 0 in functional operation
    scan_in            in   16     Scan chain inputs
@@ -130,7 +130,7 @@ carrying its ID and one of the statuses below.
    Status  Name             Meaning
    ======  ===============  ===============================================
    0       VERIFIED         Counter read from a verified or on-chip node
-   1       ELIDED           The line was never written; counter is 0
+   1       ELIDED           No line of the line's leaf was ever written; counter is 0
    2       INTEGRITY_FAIL   A node on the line's path failed verification; counter is 0
    3       OUT_OF_WINDOW    Address outside the protected window; counter is 0
    4       SATURATED        Write to a counter at 2^56 - 1; not incremented, counter returned
@@ -151,7 +151,8 @@ port is down until after that port is up again, and in cycles that the engine
 books for its own use. A request accepted in the first two cycles of a port
 drop is served in the normal way, and a miss among them waits until the port
 is up. The front end may hold a request with ``fe_req_valid`` high for any
-number of cycles.
+number of cycles, and a request may change or be withdrawn until it is
+accepted.
 
 Two requests to one line complete in the order in which they were accepted,
 and the second sees the effect of the first. Responses to different lines may
@@ -171,7 +172,7 @@ that stops taking responses soon sees ``fe_req_ready`` low.
 --------------
 
 Each of the two ports has a link pair. The engine drives ``dram_link_up`` and
-``aes_link_up`` high only while it is running (out of reset, configured and
+``aes_link_up`` high exactly while it is running (out of reset, configured and
 initialised). The neighbour drives its ``*_peer_up`` the same way. A port is
 up while both of its signals are high. While a port is down, no transfer is
 sent or accepted on it, both credit counts of the east port are zero, and
@@ -179,7 +180,8 @@ every transfer outstanding on it (read requests without both beats, pad
 requests without their pad, write beats without their ``dram_wr_done``) is
 void. The engine repeats, after the port comes up again, every write whose
 completion it has not seen, and every read or pad request whose transfer was
-void, with the same tag. The neighbour must discard its own state of the port while it is down.
+void, and every pad request whose pad it has not used yet, with the same tag.
+The neighbour must discard its own state of the port while it is down.
 ``fe_link_up`` is high while the engine is running.
 
 A transfer or a credit counts only at an edge at which both signals of the
@@ -211,7 +213,9 @@ completed.
 
 The east port is credit based in both directions. Each cycle with
 ``aes_req_credit`` high gives the engine one request credit, and the engine
-sends ``aes_req_valid`` only against a credit. Each cycle with
+sends ``aes_req_valid`` only against a credit. The engine holds at most 31
+request credits, so the cluster grants no more than 31 ahead of the requests
+that it has received. Each cycle with
 ``aes_rsp_credit`` high gives the cluster one response credit. Once the port
 is up the engine grants 16 response credits, one per pad buffer entry, and
 grants one more each time an entry is freed. The cluster sends
@@ -278,14 +282,14 @@ reached 2^56 - 1 is not incremented.
 6. Registers
 ============
 
-The APB port is APB3. ``apb_pready`` is high in every cycle except the two
-``apb_clk`` cycles after ``apb_rst_n`` rises, while the APB logic is still in
-its synchronised reset, so a transfer started in the first cycle after the
-reset ends waits and then completes normally. Registers are 32-bit words at
+The APB port is APB3. ``apb_pready`` is high in the access phase of every
+transfer. The APB logic leaves its synchronised reset at the third
+``apb_clk`` edge after ``apb_rst_n`` rises, so a transfer whose setup phase is
+the first cycle after the rise completes at the fourth edge. Registers are 32-bit words at
 word addresses. An access to an address not in the table (including an
 address with bits 1:0 not zero), or a write to a read-only register, returns
 ``apb_pslverr`` and changes nothing. Reads of write-only registers return
-zero.
+zero. Bits outside the listed fields read as zero and ignore writes.
 
 .. table:: Register map
 
@@ -313,15 +317,18 @@ the APB side and are cleared by either reset. A failure appears in them within
 The start-up sequence after a core reset is to write WINDOW_BASE, TREE_BASE,
 KEY_LO and KEY_HI, then CTRL.START. The core then copies the key and the
 bases (LOCKED is set), clears its summary memory and raises RUNNING and the
-link-up outputs. The key has no read path.
+link-up outputs. START written before KEY_HI takes effect at the KEY_HI
+write, from which the 600 cycles count. The key has no read path.
 
-A write to CTRL, KEY_LO, KEY_HI, WINDOW_BASE or TREE_BASE while LOCKED or
-RUNNING is set returns ``apb_pslverr`` and changes nothing. RUNNING follows
-the core's own state through a synchroniser, so it stays set across an APB
-reset alone. The key and the bases can therefore be replaced only after a
-core reset, and never under a live tree. After an APB reset alone software
-may write no register but CTRL while RUNNING is set, and CTRL too returns
-``apb_pslverr``; it reads STATUS and waits.
+LOCKED is set from the grant of the copy until a core reset. It also shows
+the core's own record that it holds a configuration, through a
+synchroniser, so LOCKED stays set across an APB reset alone once the core
+has taken the configuration. RUNNING follows the core's state in the same
+way. A write to CTRL, KEY_LO, KEY_HI, WINDOW_BASE or TREE_BASE while LOCKED
+or RUNNING is set returns ``apb_pslverr`` and changes nothing. The key and
+the bases can therefore be replaced only after a core reset, and never under
+a live tree. After an APB reset alone software reads STATUS, and while
+LOCKED is set it writes no register.
 
 7. Resets
 =========
@@ -339,19 +346,26 @@ reset or none.
                    cycles       state, the path table, the writeback buffer
                                 and both credit counts. Link-ups and
                                 ``fe_req_ready`` fall within 3 cycles of the
-                                reset's assertion. KEY_VALID, START and LOCKED
-                                are cleared on the APB side. The engine stays
-                                down until software writes a new key and START.
-                                Every line then reads ELIDED.
-   apb_rst_n       4 apb_clk    Clears every APB register, LOCKED and the
-                   cycles       failure record included. The core keeps
-                                running on the key and bases that it copied.
-                                RUNNING still reads 1.
+                                reset's assertion, and ``fe_rsp_valid`` one
+                                cycle later. KEY_VALID, START, LOCKED and the
+                                failure record are cleared on the APB side.
+                                WINDOW_BASE, TREE_BASE, KEY_LO and KEY_HI keep
+                                their values. The engine stays down until
+                                software writes a new key and START. Every
+                                line then reads ELIDED.
+   apb_rst_n       4 apb_clk    Clears every APB register and the failure
+                   cycles       record. WINDOW_BASE and TREE_BASE read 0. The
+                                core keeps running on the key and bases that
+                                it copied, and LOCKED and RUNNING follow the
+                                core (section 6).
    ==============  ===========  ===============================================
 
 The core reset's minimum length covers its own synchroniser, four
 ``apb_clk`` periods (34 ``core_clk`` cycles) for the APB side to see the core
-down, and the link-down exchange with the neighbours. Applying both resets
+down, and the link-down exchange with the neighbours. These lengths, and the
+10 ``apb_clk`` cycles in which a failure is recorded, hold for ``core_clk``
+up to 850 MHz and ``apb_clk`` up to 100 MHz, with an ``apb_clk`` period of at
+most 14 ``core_clk`` periods and ``core_clk`` no slower than ``apb_clk``. Applying both resets
 together has the effect of both. Requests accepted before a core reset, and their responses, are void. A
 request accepted in the first cycle after a core reset ends is impossible, since ``fe_req_ready`` stays low until the
 engine is running again. The contents of DRAM survive a core reset, but the
@@ -381,7 +395,8 @@ engine's own work, meet on one address or resource.
                                                port has gone down and up
    A node that fails verification              Every request waiting on its walk gets INTEGRITY_FAIL;
                                                FAIL, FAIL_COUNT and FAIL_ADDR are updated; the node is not cached
-   A key or base write while running           ``apb_pslverr``; traffic continues on the old key
+   A key or base write while LOCKED or         ``apb_pslverr``; traffic continues on the old key
+   RUNNING
    Counter at 2^56 - 1                         Write returns SATURATED with the counter unchanged
    Parent counter at 2^56 - 1                  The child is written back with the same parent counter,
                                                so its pad repeats; this needs 2^56 writebacks of one node
@@ -400,8 +415,11 @@ The table gives every number that a test needs.
    Hit latency                      7 cycles, accepting edge to the edge that takes the response;
                                     also for OUT_OF_WINDOW and for summary-elided reads
    Lookup rate                      at least 941 accepted per 1,000 cycles, hits, two reads to one write
-   Node rate                        at least 250 verified or written back per 1,000 cycles with the hash unit busy
-   Path table                       16 requests in flight beyond the pipeline
+   Node rate                        at least 250 verified or written back per 1,000 cycles, on requests one
+                                    write in three at random over 256 leaves that fill 16 leaf sets, DRAM
+                                    latency 4 to 12 cycles, pads 4 to 10 cycles, every ready and credit given
+   Path table                       16 entries; a request is accepted only while two stay free beyond
+                                    those that stages 0 to 2 may take
    Writeback buffer                 8 nodes
    Pad buffer                       16 entries
    Core reset minimum               64 core_clk cycles

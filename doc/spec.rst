@@ -534,8 +534,16 @@ slot in flight. Every walk that can go on asks for a slot, and a
 round-robin choice, registered as the candidate of the next cycle, loads
 one of them into the issue register in each cycle (section 4.4). The
 candidate loads only if it can still go on in that cycle, and a candidate
-that is not the owner of a descent is left out of the next choice, because
-its slot leaves or it is not ready. The descent goes first in the choice.
+that is neither the owner of a descent nor the eldest walk is left out of
+the next choice, because its slot leaves or it is not ready. The descent
+goes first in the choice, and the eldest walk that runs, in the age order
+of rule M13, goes ahead of the round robin. The eldest walk also goes first
+in the choice of the event to decide and in the choices of the DRAM read
+and the pad request to send, which otherwise take the lowest index. The
+eldest walk is registered a cycle late from the age order. The choices of
+the answer and of the bank write stay in index order, because the eldest
+first there lowered the node rate from 137 to 121 per kcycle on the
+workload.
 A find below a running descent's target takes no lock (section 5.3) and is
 offered while another walk holds its set, because its walk's pin keeps the
 target busy and the find drops that pin under rule M7. The walk slots are
@@ -867,7 +875,13 @@ younger walk takes what the oldest walk waits for:
 Each of them needs a younger walk or a stream of requests that wins the
 same race again and again, and no bench run has shown one. The rule does
 not exclude them, so the argument bounds the steps of the oldest walk and
-not its waits.
+not its waits. The argument also needs each find of the oldest walk to be
+decided. The eldest walk goes first in the slot, event, DRAM read and pad
+choices (section 5.2), so it waits there only for a running descent's
+slots and for the cycle that the candidate register adds. A walk that
+waits in the answer or bank-write choice waits only behind walks of lower
+index in the same state, each of which leaves it after one answer or two
+bank writes, but nothing bounds how often they return.
 
 5.4 Failure
 -----------
@@ -988,9 +1002,12 @@ The core holds its request while it waits in start-up. The APB side grants
 it once START and KEY_VALID are set and no write to a frozen register is in
 flight, and the core copies the bases through a gated register and the key
 into the hash unit on the acknowledge. The APB side learns of a core reset
-from a core-alive flop and clears START, KEY_VALID and LOCKED when it sees
-that flop fall. The synchronisers from the core into the APB domain have no
-reset, so an APB reset alone cannot show a running core as stopped.
+from a core-alive flop and clears START, KEY_VALID, LOCKED and the failure
+record when it sees that flop fall. A core flop that is set from the copy
+until a core reset crosses back and holds LOCKED, and with it the refusal of
+writes to the frozen registers, across an APB reset alone. The
+synchronisers from the core into the APB domain have no reset, so an APB
+reset alone cannot show a running or configured core as stopped.
 Section 10.8 derives the minimum length of each reset.
 
 9. Floorplan and clocking
