@@ -364,8 +364,8 @@ The core reset's minimum length covers its own synchroniser, four
 ``apb_clk`` periods (34 ``core_clk`` cycles) for the APB side to see the core
 down, and the link-down exchange with the neighbours. These lengths, and the
 10 ``apb_clk`` cycles in which a failure is recorded, hold for ``core_clk``
-up to 850 MHz and ``apb_clk`` up to 100 MHz, with an ``apb_clk`` period of at
-most 14 ``core_clk`` periods and ``core_clk`` no slower than ``apb_clk``. Applying both resets
+up to 850 MHz and ``apb_clk`` up to 100 MHz, with an ``apb_clk`` period of 5
+to 14 ``core_clk`` periods. Applying both resets
 together has the effect of both. Requests accepted before a core reset, and their responses, are void. A
 request accepted in the first cycle after a core reset ends is impossible, since ``fe_req_ready`` stays low until the
 engine is running again. The contents of DRAM survive a core reset, but the

@@ -537,13 +537,12 @@ candidate loads only if it can still go on in that cycle, and a candidate
 that is neither the owner of a descent nor the eldest walk is left out of
 the next choice, because its slot leaves or it is not ready. The descent
 goes first in the choice, and the eldest walk that runs, in the age order
-of rule M13, goes ahead of the round robin. The eldest walk also goes first
-in the choice of the event to decide and in the choices of the DRAM read
-and the pad request to send, which otherwise take the lowest index. The
-eldest walk is registered a cycle late from the age order. The choices of
-the answer and of the bank write stay in index order, because the eldest
-first there lowered the node rate from 137 to 121 per kcycle on the
-workload.
+of rule M13 and registered a cycle late, goes ahead of the round robin.
+The event to decide, the DRAM read and the pad request to send are chosen
+oldest first in the age order, so a walk waits there only for older walks.
+The choices of the answer and of the bank write take the lowest index,
+because a trial with the eldest walk first there lowered the node rate
+from 137 to 121 per kcycle on the workload.
 A find below a running descent's target takes no lock (section 5.3) and is
 offered while another walk holds its set, because its walk's pin keeps the
 target busy and the find drops that pin under rule M7. The walk slots are
@@ -876,12 +875,21 @@ Each of them needs a younger walk or a stream of requests that wins the
 same race again and again, and no bench run has shown one. The rule does
 not exclude them, so the argument bounds the steps of the oldest walk and
 not its waits. The argument also needs each find of the oldest walk to be
-decided. The eldest walk goes first in the slot, event, DRAM read and pad
-choices (section 5.2), so it waits there only for a running descent's
-slots and for the cycle that the candidate register adds. A walk that
-waits in the answer or bank-write choice waits only behind walks of lower
-index in the same state, each of which leaves it after one answer or two
-bank writes, but nothing bounds how often they return.
+decided. The eldest walk goes ahead of the round robin (section 5.2), so
+once its set is free it waits in the slot choice only for a running
+descent's slots and for the cycle that the candidate register adds. The
+event, DRAM read and pad choices take the oldest walk first, so a walk
+waits there only for older walks, and the owner that the oldest walk
+waits on only for the walks older than that owner. Three waits stay
+without a bound:
+
+* the set lock that a younger walk holds while its evict slot waits for
+  writeback room behind descent evict slots,
+* the bank-write choice, in which a zero or copy half of any walk goes
+  ahead of a fetched beat (section 4.3) and halves go by lowest index,
+* the answer choice, by lowest index, which holds ``fe_req_ready`` low
+  once an answer has waited 4 cycles, so only walks that already run can
+  answer ahead of it.
 
 5.4 Failure
 -----------
@@ -1003,7 +1011,8 @@ it once START and KEY_VALID are set and no write to a frozen register is in
 flight, and the core copies the bases through a gated register and the key
 into the hash unit on the acknowledge. The APB side learns of a core reset
 from a core-alive flop and clears START, KEY_VALID, LOCKED and the failure
-record when it sees that flop fall. A core flop that is set from the copy
+record when it sees that flop fall. The clear wins over a grant, and no
+grant is given while the synchronised core-alive level is low. A core flop that is set from the copy
 until a core reset crosses back and holds LOCKED, and with it the refusal of
 writes to the frozen registers, across an APB reset alone. The
 synchronisers from the core into the APB domain have no reset, so an APB
@@ -1755,6 +1764,15 @@ cycles), the acknowledge reaches the core in up to 4 cycles, the key powers
 take 3, the summary clearing 256, and RUNNING reaches STATUS in up to 3
 ``apb_clk`` periods (26 cycles). Start-up therefore takes about 310 cycles
 against the 600 of the interface.
+
+An APB reset that starts just before a grant clears the key and base
+registers one ``apb_clk`` edge after the grant, and the core copies them
+up to 4 ``core_clk`` cycles after it, or 5 when a synchroniser takes an
+extra edge to settle. The copy therefore reads the granted values only
+while the ``apb_clk`` period is at least 5 ``core_clk`` periods, which the
+interface states as a condition of the clocks. At 850 MHz and 100 MHz the
+ratio is 8.5. The 64-cycle core reset needs 3 + 2 + 4 periods of
+``apb_clk``, which holds up to a ratio of 14.
 
 10.9 Walk rate
 --------------

@@ -1341,7 +1341,11 @@ module mie_walk
       event_offer[event_pick] = 1'b0;
     end
     event_choice_valid = |event_offer;
-    event_choice_hot   = eldest_first(event_offer, eldest);
+
+    // oldest first
+    for (int i = 0; i < WALKS; i++) begin
+      event_choice_hot[i] = event_offer[i] && !(|(older[i] & event_offer));
+    end
     event_choice       = hot_index(event_choice_hot);
   end
 
@@ -2754,7 +2758,11 @@ module mie_walk
     for (int i = 0; i < WALKS; i++) begin
       read_want[i] = fetching[i] && read_need[i];
     end
-    read_first = eldest_first(read_want, eldest);
+
+    // oldest first
+    for (int i = 0; i < WALKS; i++) begin
+      read_first[i] = read_want[i] && !(|(older[i] & read_want));
+    end
     read_pick  = hot_index(read_first);
     read_grant = south_up ? read_first : '0;
     for (int i = 0; i < WALKS; i++) begin
@@ -2815,7 +2823,11 @@ module mie_walk
       pad_want[i] = fetching[i] && pad_need[i] && !tag_busy[i] && aes_ok
                  && ((pad_room && !(|pad_again)) || staged || pad_again[i]);
     end
-    pad_grant = eldest_first(pad_want, eldest);
+
+    // oldest first
+    for (int i = 0; i < WALKS; i++) begin
+      pad_grant[i] = pad_want[i] && !(|(older[i] & pad_want));
+    end
     pad_pick  = hot_index(pad_grant);
   end
 
@@ -2919,6 +2931,16 @@ module mie_walk
       if (busy[i] && !(|(older[i] & busy))) begin
         eldest_index <= 4'(i);
       end
+    end
+  end
+
+  // Choices in the age order pick exactly one walk
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert ($onehot0(event_choice_hot));
+      assert ($onehot0(read_grant));
+      assert ($onehot0(pad_grant));
+      assert ($onehot0(eldest));
     end
   end
 
