@@ -19,7 +19,8 @@ write stage gave W18 to W22, the review of the progress rule M13 gave
 W23 to W30, the review of the status without child bits gave C1 to
 C5, and the review of the tag lookup's status reads under select flops,
 with a way operation that spends a read and a write cycle in the tag
-lookup, gave T1 to T5. Each row below gives the failing case, its severity, the fix
+lookup, gave T1 to T5, and the review of the eldest walk's place in the
+walk's choices and of LOCKED across an APB reset gave E1 to E5. Each row below gives the failing case, its severity, the fix
 now in the specification, and the test or run in this repository that covers
 it. Bench runs are named by their plusargs. The state of each cover is given
 in section 2.
@@ -318,6 +319,31 @@ in section 2.
      - minor
      - Budget written in section 10.2
      - Trial T17: fails by 57.4 ps on 21 selects (open)
+   * - E1
+     - The oldest walk waits on a younger owner whose DRAM read or pad request loses the lowest-index choice to a stream of other walks' requests while the scheduler or the cluster takes one in 50 cycles
+     - major
+     - The event, DRAM read and pad choices take the oldest walk first in the age order (section 5.2)
+     - Bench runs with the age-order assertions; test=same_set
+   * - E2
+     - A younger walk holds the lock of the oldest walk's set while its evict slot waits for writeback room behind descent evict slots, which younger walks keep starting
+     - major
+     - None yet; listed in section 5.3 as a wait without a bound
+     - None (open)
+   * - E3
+     - The text said a bank write waits only behind lower indexes, but zero and copy halves of any walk go ahead of a fetched beat (section 4.3)
+     - minor
+     - Text corrected; the wait is listed in section 5.3 as without a bound
+     - None (open)
+   * - E4
+     - An APB reset just before a grant clears the key and bases before the core copies them when the apb_clk period is under about 4 core_clk periods, and LOCKED then hides an engine running on a zero key
+     - critical at those ratios
+     - The interface allows an apb_clk period of 5 to 14 core_clk periods, derived in section 10.8; 850 and 100 MHz give 8.5
+     - None at other ratios; the bench runs at 850 and 100 MHz
+   * - E5
+     - The plan did not say whether a core reset's clear or a grant wins when both reach the APB side at one edge
+     - minor
+     - The clear wins, and no grant is given while the core-alive level is low (section 8)
+     - Unit bench apb_regs (core reset in each phase of the handshake)
 
 2. State of the cover
 =====================
