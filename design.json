@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=elision,query,counted",
-      "+test=evict,pinned",
+      "+test=evict,pinned,same_set",
       "+test=tamper,fail_count,apb,limits",
       "+test=backpressure,stall,hold",
       "+test=resets",

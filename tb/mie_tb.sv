@@ -4333,6 +4333,79 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Test: same_set
+  // ==========================================================================
+
+  localparam int SAME_SET_LIMIT = 20000;
+
+  // Lines 512 MiB apart: leaf (i + 1) * 2^20 and its level-8 and level-4
+  // ancestors all fall in cache set 0.
+  function automatic bit [39:0] same_set_address(int i);
+    return {window_base, 36'(64'(i + 1) << 29) + 36'd64};
+  endfunction
+
+  // The batch goes out one request per cycle, and every request must be
+  // answered within the bound.
+  task automatic same_set_batch(int count, bit write);
+    longint unsigned start;
+    longint unsigned accepted_before;
+    longint unsigned answered_before;
+    accepted_before = accepted_total;
+    answered_before = checked_total;
+    for (int i = 0; i < count; i++) begin
+      send(same_set_address(i), write);
+    end
+    start = cycle;
+    while ((request_queue.size() != 0 || presenting || pending_count != 0)
+           && cycle - start < SAME_SET_LIMIT) begin
+      @(posedge core_clk);
+    end
+    if (request_queue.size() != 0 || presenting || pending_count != 0) begin
+      bench_error($sformatf("%0d of %0d %s to one cache set answered within %0d cycles (%0d accepted)",
+                            checked_total - answered_before, count, write ? "writes" : "reads",
+                            SAME_SET_LIMIT, accepted_total - accepted_before));
+    end
+  endtask
+
+  task automatic test_same_set();
+    longint unsigned fetches;
+
+    fast_neighbours();
+    bring_up();
+
+    phase("sixteen first-touch writes whose paths share one set");
+    same_set_batch(16, 1'b1);
+    wait_quiet();
+
+    phase("batches of 11 to 15 such writes, each on a fresh tree");
+    for (int count = 11; count <= 15; count++) begin
+      core_reset();
+      bring_up();
+      same_set_batch(count, 1'b1);
+      wait_quiet();
+    end
+
+    phase("sixteen reads of such lines written one at a time");
+    core_reset();
+    bring_up();
+    for (int i = 0; i < 16; i++) begin
+      send(same_set_address(i), 1'b1);
+      wait_answered();
+    end
+    wait_quiet();
+    fetches = u_dram.reads_completed;
+    same_set_batch(16, 1'b0);
+    wait_quiet();
+
+    // Set 0 has four ways for the sixteen leaves and their ancestors, so at
+    // least twelve leaves are off chip and fetched.
+    if (u_dram.reads_completed - fetches < 12) begin
+      bench_error($sformatf("%0d node fetches for sixteen reads of leaves that share one set",
+                            u_dram.reads_completed - fetches));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -4488,31 +4561,32 @@ module mie_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":     test_workload();
-      "elision":      test_elision();
-      "evict":        test_evict();
-      "tamper":       test_tamper();
-      "apb":          test_apb();
-      "backpressure": test_backpressure();
-      "limits":       test_limits();
-      "resets":       test_resets();
-      "links":        test_links();
-      "stream":       test_stream();
-      "query":        test_query();
-      "descent":      test_descent();
-      "meet":         test_meet();
-      "fail_once":    test_fail_once();
-      "counted":      test_counted();
-      "stall":        test_stall();
-      "fail_count":   test_fail_count();
-      "held":         test_held();
-      "progress":     test_progress();
-      "copy":         test_copy();
-      "nested":       test_nested();
-      "pinned":       test_pinned();
-      "hold":         test_hold();
-      "random":       test_random();
-      default:        bench_error($sformatf("unknown test %s", name));
+      "workload":      test_workload();
+      "elision":       test_elision();
+      "evict":         test_evict();
+      "tamper":        test_tamper();
+      "apb":           test_apb();
+      "backpressure":  test_backpressure();
+      "limits":        test_limits();
+      "resets":        test_resets();
+      "links":         test_links();
+      "stream":        test_stream();
+      "query":         test_query();
+      "descent":       test_descent();
+      "meet":          test_meet();
+      "fail_once":     test_fail_once();
+      "counted":       test_counted();
+      "stall":         test_stall();
+      "fail_count":    test_fail_count();
+      "held":          test_held();
+      "progress":      test_progress();
+      "copy":          test_copy();
+      "nested":        test_nested();
+      "pinned":        test_pinned();
+      "hold":          test_hold();
+      "random":        test_random();
+      "same_set":      test_same_set();
+      default:         bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
 
