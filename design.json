@@ -51,7 +51,7 @@
       "+test=evict,pinned,same_set",
       "+test=tamper,fail_count,apb,limits",
       "+test=backpressure,stall,hold",
-      "+test=resets",
+      "+test=resets,startup_reset",
       "+test=links",
       "+test=links +seed=5",
       "+test=stream",

@@ -4406,6 +4406,194 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Test: startup_reset
+  // ==========================================================================
+
+  localparam int STARTUP_PASSES = 2;
+
+  int              apb_edges     = 0;
+  bit              link_was_up   = 1'b0;
+  longint unsigned link_rise     = 0;
+
+  always @(posedge apb_clk) begin
+    apb_edges++;
+  end
+
+  always @(posedge core_clk) begin
+    if (fe_link_up && !link_was_up) begin
+      link_rise = cycle;
+    end
+    link_was_up = fe_link_up;
+  end
+
+  // apb_clk cycles from the completion of the START write until
+  // STATUS.RUNNING reads 1
+  task automatic startup_span(output int span);
+    bit [31:0]       status;
+    int              start;
+    longint unsigned deadline;
+    bit [3:0]        window;
+    core_reset();
+    window = random_window();
+    load_configuration(window, random_tree(window), random_key());
+    reg_write(REG_CTRL, 32'h1);
+    start = apb_edges;
+    deadline = cycle + START_LIMIT;
+    status = '0;
+    while (!status[STATUS_RUNNING] && cycle < deadline) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (!status[STATUS_RUNNING]) begin
+      bench_error($sformatf("STATUS.RUNNING not set %0d cycles after CTRL.START", START_LIMIT));
+    end
+    span = apb_edges - start;
+  endtask
+
+  // Writes to five leaves of one leaf set, so that at least one dirty node
+  // is written back under the tree base, and a read in the other window.
+  task automatic startup_alive(bit [3:0] other_window);
+    longint unsigned leaf;
+    longint unsigned beats;
+    leaf = random_below((64'd1 << 27) - 640);
+    beats = u_dram.write_beats;
+    for (int k = 0; k < 5; k++) begin
+      send_line(any_line(leaf + 128 * 64'(k)), 1'b1);
+    end
+    send({other_window, random_line(), 6'($urandom())}, 1'b0);
+    wait_quiet();
+    if (u_dram.write_beats == beats) begin
+      bench_error("five written leaves of one set left no writeback");
+    end
+  endtask
+
+  int startup_held    = 0;
+  int startup_waiting = 0;
+
+  // Configuration and START after a core reset, then an APB reset asserted
+  // delay apb_clk cycles after the START write completes and offset ns after
+  // an edge, then a second configuration written.
+  task automatic startup_case(int delay, real offset);
+    string           names [5];
+    bit [11:0]       addresses [5];
+    bit [31:0]       values [5];
+    bit              refused [5];
+    bit [3:0]        window;
+    bit [5:0]        tree;
+    bit [63:0]       key;
+    bit [3:0]        window_again;
+    bit [5:0]        tree_again;
+    bit [63:0]       key_again;
+    bit [31:0]       status;
+    longint unsigned start_done;
+    string           where;
+
+    names = '{"WINDOW_BASE", "TREE_BASE", "KEY_LO", "KEY_HI", "CTRL"};
+    addresses = '{REG_WINDOW_BASE, REG_TREE_BASE, REG_KEY_LO, REG_KEY_HI, REG_CTRL};
+    where = $sformatf("APB reset %0d apb_clk cycles and %.3f ns after START", delay, offset);
+
+    window = random_window();
+    tree = random_tree(window);
+    key = random_key();
+    window_again = random_window();
+    while (window_again == window) begin
+      window_again = random_window();
+    end
+    tree_again = random_tree(window_again);
+    while (tree_again == tree) begin
+      tree_again = random_tree(window_again);
+    end
+    key_again = random_key();
+    values = '{{28'd0, window_again}, {26'd0, tree_again}, key_again[31:0], key_again[63:32], 32'h1};
+
+    // start-up
+    core_reset();
+    load_configuration(window, tree, key);
+    reg_write(REG_CTRL, 32'h1);
+    start_done = cycle;
+
+    // APB reset at the minimum length
+    repeat (delay) @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b0;
+    bad_fetches_at_apb = u_dram.bad_fetches;
+    fail_responses_apb = 0;
+    repeat (APB_RESET_MIN) @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b1;
+
+    // second configuration
+    reg_read(REG_STATUS, status);
+    for (int i = 0; i < 4; i++) begin
+      u_apb.write(addresses[i], values[i], refused[i]);
+    end
+
+    if (status[STATUS_LOCKED]) begin
+      startup_held++;
+      u_apb.write(REG_CTRL, 32'h1, refused[4]);
+      foreach (refused[i]) begin
+        if (!refused[i]) begin
+          bench_error($sformatf("%s: %s write accepted while LOCKED is set", where, names[i]));
+        end
+      end
+      reg_expect(REG_STATUS, 32'h2, 32'h3);
+      reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
+      reg_expect(REG_TREE_BASE, 32'h0, 32'h3F);
+      reg_expect(REG_CTRL, 32'h0, 32'h1);
+      wait_running();
+      if (link_rise <= start_done || link_rise - start_done > START_LIMIT) begin
+        bench_error($sformatf("%s: engine not running %0d cycles after START", where, START_LIMIT));
+      end
+      status_expect(1'b0, 1'b1, 1'b1);
+      window_base = window;
+      tree_base = tree;
+      hash_key = key;
+      startup_alive(window_again);
+    end else begin
+      startup_waiting++;
+      while (cycle < start_done + START_LIMIT) begin
+        @(posedge core_clk);
+      end
+      if (link_rise > start_done) begin
+        bench_error($sformatf("%s: LOCKED read 0, yet the engine came up without a new START", where));
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (refused[i]) begin
+          bench_error($sformatf("%s: %s write refused while LOCKED reads 0 and the engine waits",
+                                where, names[i]));
+        end
+      end
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+      reg_write(REG_CTRL, 32'h1);
+      wait_running();
+      status_expect(1'b1, 1'b1, 1'b1);
+      window_base = window_again;
+      tree_base = tree_again;
+      hash_key = key_again;
+      startup_alive(window);
+    end
+  endtask
+
+  task automatic test_startup_reset();
+    int span;
+
+    fast_neighbours();
+
+    phase("start-up without an APB reset");
+    startup_span(span);
+
+    // The core clock's phase against the APB edges drifts from case to case,
+    // and each pass adds a further fraction of a core cycle.
+    phase($sformatf("APB reset in each of %0d apb_clk cycles of start-up", span + 1));
+    for (int pass = 0; pass < STARTUP_PASSES; pass++) begin
+      for (int delay = 0; delay <= span; delay++) begin
+        startup_case(delay, (0.25 + pass) * period_ns / STARTUP_PASSES);
+      end
+    end
+    phase($sformatf("%0d cases with the configuration held, %0d with the engine waiting",
+                    startup_held, startup_waiting));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -4455,9 +4643,13 @@ module mie_tb;
     end
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    split_names(test_name, test_names);
     apb_offset_ns = 3.7;
-    if (test_name == "resets" || test_name == "random") begin
-      apb_offset_ns = 3.7 + $urandom_range(1000) / 1000.0;
+    foreach (test_names[i]) begin
+      if (test_names[i] inside {"resets", "random", "startup_reset"}) begin
+        apb_offset_ns = 3.7 + $urandom_range(1000) / 1000.0;
+        break;
+      end
     end
     model = new();
     cycle = 0;
@@ -4486,7 +4678,6 @@ module mie_tb;
     wait_cycles(4);
 
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
-    split_names(test_name, test_names);
     foreach (test_names[i]) begin
       if (i != 0) begin
         between_tests();
@@ -4586,6 +4777,7 @@ module mie_tb;
       "hold":          test_hold();
       "random":        test_random();
       "same_set":      test_same_set();
+      "startup_reset": test_startup_reset();
       default:         bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
