@@ -49,7 +49,7 @@
       "+test=workload",
       "+test=elision,query,counted",
       "+test=evict,pinned,same_set",
-      "+test=tamper,fail_count,apb,limits",
+      "+test=tamper,fail_count,apb,limits,fail_reset",
       "+test=backpressure,stall,hold",
       "+test=resets,startup_reset",
       "+test=links",

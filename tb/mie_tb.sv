@@ -4594,6 +4594,44 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Test: fail_reset
+  // ==========================================================================
+
+  task automatic test_fail_reset();
+    bit [29:0] line;
+    bit [33:0] leaf;
+
+    fast_neighbours();
+    bring_up();
+
+    phase("a leaf fetched with one counter bit flipped");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line});
+    u_dram.tamper_node(leaf, 256 * $urandom_range(1) + $urandom_range(223));
+    failing[leaf] = 1'b1;
+    send_line(line, 1'b0);
+    wait_answered();
+    repeat (20) @(posedge apb_clk);
+    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    reg_expect(REG_FAIL_COUNT, 32'd1, 32'hFFFF);
+    reg_expect(REG_FAIL_ADDR_LO, leaf[31:0]);
+    reg_expect(REG_FAIL_ADDR_HI, {30'd0, leaf[33:32]}, 32'h3);
+
+    phase("a core reset alone clears the failure record");
+    core_reset();
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    reg_expect(REG_FAIL_ADDR_LO, 32'h0);
+    reg_expect(REG_FAIL_ADDR_HI, 32'h0, 32'h3);
+    configure(window_base, tree_base, random_key());
+    send_line(line, 1'b0);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -4778,6 +4816,7 @@ module mie_tb;
       "random":        test_random();
       "same_set":      test_same_set();
       "startup_reset": test_startup_reset();
+      "fail_reset":    test_fail_reset();
       default:         bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
