@@ -2198,7 +2198,7 @@ module mie_tb;
     phase("an APB reset alone under traffic");
     apb_reset();
     first_read_expect(REG_ID, ID_VALUE);
-    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_STATUS, 32'h6, 32'h7);
     reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
     reg_expect(REG_TREE_BASE, 32'h0, 32'h3F);
     reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
@@ -2207,7 +2207,7 @@ module mie_tb;
     reg_write(REG_KEY_HI, 32'hAAAA_AAAA, 1'b1);
     reg_write(REG_WINDOW_BASE, {28'd0, ~window}, 1'b1);
     reg_write(REG_TREE_BASE, {26'd0, ~tree}, 1'b1);
-    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_STATUS, 32'h6, 32'h7);
     wait_cycles(1500);
     traffic_on = 1'b0;
     traffic_outside = 0;
@@ -2491,7 +2491,7 @@ module mie_tb;
       bench_error("WINDOW_BASE write in the first cycle after an APB reset accepted while RUNNING");
     end
     reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
-    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_STATUS, 32'h6, 32'h7);
     wait_cycles(500);
     traffic_on = 1'b0;
     wait_quiet();
@@ -2553,7 +2553,7 @@ module mie_tb;
         configure(window_base, tree_base, random_key());
       end else begin
         wait_cycles(20);
-        reg_expect(REG_STATUS, 32'h4, 32'h5);
+        reg_expect(REG_STATUS, 32'h6, 32'h7);
       end
       check_alive(1'b1);
     end
@@ -4286,8 +4286,8 @@ module mie_tb;
         end
         3: begin
           apb_reset(APB_RESET_MIN + $urandom_range(3));
-          first_read_expect(REG_STATUS, 32'h4, 32'h5);
-          reg_expect(REG_STATUS, 32'h4, 32'h5);
+          first_read_expect(REG_STATUS, 32'h6, 32'h7);
+          reg_expect(REG_STATUS, 32'h6, 32'h7);
         end
         4: begin
           traffic_on = 1'b0;
