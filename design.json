@@ -48,10 +48,10 @@
     "plusargs": [
       "+test=workload",
       "+test=elision,query,counted",
-      "+test=evict,pinned",
-      "+test=tamper,fail_count,apb,limits",
+      "+test=evict,pinned,same_set",
+      "+test=tamper,fail_count,apb,limits,fail_reset",
       "+test=backpressure,stall,hold",
-      "+test=resets",
+      "+test=resets,startup_reset",
       "+test=links",
       "+test=links +seed=5",
       "+test=stream",

@@ -2198,7 +2198,7 @@ module mie_tb;
     phase("an APB reset alone under traffic");
     apb_reset();
     first_read_expect(REG_ID, ID_VALUE);
-    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_STATUS, 32'h6, 32'h7);
     reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
     reg_expect(REG_TREE_BASE, 32'h0, 32'h3F);
     reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
@@ -2207,7 +2207,7 @@ module mie_tb;
     reg_write(REG_KEY_HI, 32'hAAAA_AAAA, 1'b1);
     reg_write(REG_WINDOW_BASE, {28'd0, ~window}, 1'b1);
     reg_write(REG_TREE_BASE, {26'd0, ~tree}, 1'b1);
-    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_STATUS, 32'h6, 32'h7);
     wait_cycles(1500);
     traffic_on = 1'b0;
     traffic_outside = 0;
@@ -2491,7 +2491,7 @@ module mie_tb;
       bench_error("WINDOW_BASE write in the first cycle after an APB reset accepted while RUNNING");
     end
     reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
-    reg_expect(REG_STATUS, 32'h4, 32'h5);
+    reg_expect(REG_STATUS, 32'h6, 32'h7);
     wait_cycles(500);
     traffic_on = 1'b0;
     wait_quiet();
@@ -2553,7 +2553,7 @@ module mie_tb;
         configure(window_base, tree_base, random_key());
       end else begin
         wait_cycles(20);
-        reg_expect(REG_STATUS, 32'h4, 32'h5);
+        reg_expect(REG_STATUS, 32'h6, 32'h7);
       end
       check_alive(1'b1);
     end
@@ -4286,8 +4286,8 @@ module mie_tb;
         end
         3: begin
           apb_reset(APB_RESET_MIN + $urandom_range(3));
-          first_read_expect(REG_STATUS, 32'h4, 32'h5);
-          reg_expect(REG_STATUS, 32'h4, 32'h5);
+          first_read_expect(REG_STATUS, 32'h6, 32'h7);
+          reg_expect(REG_STATUS, 32'h6, 32'h7);
         end
         4: begin
           traffic_on = 1'b0;
@@ -4330,6 +4330,305 @@ module mie_tb;
     response_ready_percent = 100;
     request_gap_percent = 0;
     wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: same_set
+  // ==========================================================================
+
+  localparam int SAME_SET_LIMIT = 20000;
+
+  // Lines 512 MiB apart: leaf (i + 1) * 2^20 and its level-8 and level-4
+  // ancestors all fall in cache set 0.
+  function automatic bit [39:0] same_set_address(int i);
+    return {window_base, 36'(64'(i + 1) << 29) + 36'd64};
+  endfunction
+
+  // The batch goes out one request per cycle, and every request must be
+  // answered within the bound.
+  task automatic same_set_batch(int count, bit write);
+    longint unsigned start;
+    longint unsigned accepted_before;
+    longint unsigned answered_before;
+    accepted_before = accepted_total;
+    answered_before = checked_total;
+    for (int i = 0; i < count; i++) begin
+      send(same_set_address(i), write);
+    end
+    start = cycle;
+    while ((request_queue.size() != 0 || presenting || pending_count != 0)
+           && cycle - start < SAME_SET_LIMIT) begin
+      @(posedge core_clk);
+    end
+    if (request_queue.size() != 0 || presenting || pending_count != 0) begin
+      bench_error($sformatf("%0d of %0d %s to one cache set answered within %0d cycles (%0d accepted)",
+                            checked_total - answered_before, count, write ? "writes" : "reads",
+                            SAME_SET_LIMIT, accepted_total - accepted_before));
+    end
+  endtask
+
+  task automatic test_same_set();
+    longint unsigned fetches;
+
+    fast_neighbours();
+    bring_up();
+
+    phase("sixteen first-touch writes whose paths share one set");
+    same_set_batch(16, 1'b1);
+    wait_quiet();
+
+    phase("batches of 11 to 15 such writes, each on a fresh tree");
+    for (int count = 11; count <= 15; count++) begin
+      core_reset();
+      bring_up();
+      same_set_batch(count, 1'b1);
+      wait_quiet();
+    end
+
+    phase("sixteen reads of such lines written one at a time");
+    core_reset();
+    bring_up();
+    for (int i = 0; i < 16; i++) begin
+      send(same_set_address(i), 1'b1);
+      wait_answered();
+    end
+    wait_quiet();
+    fetches = u_dram.reads_completed;
+    same_set_batch(16, 1'b0);
+    wait_quiet();
+
+    // Set 0 has four ways for the sixteen leaves and their ancestors, so at
+    // least twelve leaves are off chip and fetched.
+    if (u_dram.reads_completed - fetches < 12) begin
+      bench_error($sformatf("%0d node fetches for sixteen reads of leaves that share one set",
+                            u_dram.reads_completed - fetches));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: startup_reset
+  // ==========================================================================
+
+  localparam int STARTUP_PASSES = 2;
+
+  int              apb_edges     = 0;
+  bit              link_was_up   = 1'b0;
+  longint unsigned link_rise     = 0;
+
+  always @(posedge apb_clk) begin
+    apb_edges++;
+  end
+
+  always @(posedge core_clk) begin
+    if (fe_link_up && !link_was_up) begin
+      link_rise = cycle;
+    end
+    link_was_up = fe_link_up;
+  end
+
+  // apb_clk cycles from the completion of the START write until
+  // STATUS.RUNNING reads 1
+  task automatic startup_span(output int span);
+    bit [31:0]       status;
+    int              start;
+    longint unsigned deadline;
+    bit [3:0]        window;
+    core_reset();
+    window = random_window();
+    load_configuration(window, random_tree(window), random_key());
+    reg_write(REG_CTRL, 32'h1);
+    start = apb_edges;
+    deadline = cycle + START_LIMIT;
+    status = '0;
+    while (!status[STATUS_RUNNING] && cycle < deadline) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (!status[STATUS_RUNNING]) begin
+      bench_error($sformatf("STATUS.RUNNING not set %0d cycles after CTRL.START", START_LIMIT));
+    end
+    span = apb_edges - start;
+  endtask
+
+  // Writes to five leaves of one leaf set, so that at least one dirty node
+  // is written back under the tree base, and a read in the other window.
+  task automatic startup_alive(bit [3:0] other_window);
+    longint unsigned leaf;
+    longint unsigned beats;
+    leaf = random_below((64'd1 << 27) - 640);
+    beats = u_dram.write_beats;
+    for (int k = 0; k < 5; k++) begin
+      send_line(any_line(leaf + 128 * 64'(k)), 1'b1);
+    end
+    send({other_window, random_line(), 6'($urandom())}, 1'b0);
+    wait_quiet();
+    if (u_dram.write_beats == beats) begin
+      bench_error("five written leaves of one set left no writeback");
+    end
+  endtask
+
+  int startup_held    = 0;
+  int startup_waiting = 0;
+
+  // Configuration and START after a core reset, then an APB reset asserted
+  // delay apb_clk cycles after the START write completes and offset ns after
+  // an edge, then a second configuration written.
+  task automatic startup_case(int delay, real offset);
+    string           names [5];
+    bit [11:0]       addresses [5];
+    bit [31:0]       values [5];
+    bit              refused [5];
+    bit [3:0]        window;
+    bit [5:0]        tree;
+    bit [63:0]       key;
+    bit [3:0]        window_again;
+    bit [5:0]        tree_again;
+    bit [63:0]       key_again;
+    bit [31:0]       status;
+    longint unsigned start_done;
+    string           where;
+
+    names = '{"WINDOW_BASE", "TREE_BASE", "KEY_LO", "KEY_HI", "CTRL"};
+    addresses = '{REG_WINDOW_BASE, REG_TREE_BASE, REG_KEY_LO, REG_KEY_HI, REG_CTRL};
+    where = $sformatf("APB reset %0d apb_clk cycles and %.3f ns after START", delay, offset);
+
+    window = random_window();
+    tree = random_tree(window);
+    key = random_key();
+    window_again = random_window();
+    while (window_again == window) begin
+      window_again = random_window();
+    end
+    tree_again = random_tree(window_again);
+    while (tree_again == tree) begin
+      tree_again = random_tree(window_again);
+    end
+    key_again = random_key();
+    values = '{{28'd0, window_again}, {26'd0, tree_again}, key_again[31:0], key_again[63:32], 32'h1};
+
+    // start-up
+    core_reset();
+    load_configuration(window, tree, key);
+    reg_write(REG_CTRL, 32'h1);
+    start_done = cycle;
+
+    // APB reset at the minimum length
+    repeat (delay) @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b0;
+    bad_fetches_at_apb = u_dram.bad_fetches;
+    fail_responses_apb = 0;
+    repeat (APB_RESET_MIN) @(posedge apb_clk);
+    #(offset);
+    apb_rst_n = 1'b1;
+
+    // second configuration
+    reg_read(REG_STATUS, status);
+    for (int i = 0; i < 4; i++) begin
+      u_apb.write(addresses[i], values[i], refused[i]);
+    end
+
+    if (status[STATUS_LOCKED]) begin
+      startup_held++;
+      u_apb.write(REG_CTRL, 32'h1, refused[4]);
+      foreach (refused[i]) begin
+        if (!refused[i]) begin
+          bench_error($sformatf("%s: %s write accepted while LOCKED is set", where, names[i]));
+        end
+      end
+      reg_expect(REG_STATUS, 32'h2, 32'h3);
+      reg_expect(REG_WINDOW_BASE, 32'h0, 32'hF);
+      reg_expect(REG_TREE_BASE, 32'h0, 32'h3F);
+      reg_expect(REG_CTRL, 32'h0, 32'h1);
+      wait_running();
+      if (link_rise <= start_done || link_rise - start_done > START_LIMIT) begin
+        bench_error($sformatf("%s: engine not running %0d cycles after START", where, START_LIMIT));
+      end
+      status_expect(1'b0, 1'b1, 1'b1);
+      window_base = window;
+      tree_base = tree;
+      hash_key = key;
+      startup_alive(window_again);
+    end else begin
+      startup_waiting++;
+      while (cycle < start_done + START_LIMIT) begin
+        @(posedge core_clk);
+      end
+      if (link_rise > start_done) begin
+        bench_error($sformatf("%s: LOCKED read 0, yet the engine came up without a new START", where));
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (refused[i]) begin
+          bench_error($sformatf("%s: %s write refused while LOCKED reads 0 and the engine waits",
+                                where, names[i]));
+        end
+      end
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+      reg_write(REG_CTRL, 32'h1);
+      wait_running();
+      status_expect(1'b1, 1'b1, 1'b1);
+      window_base = window_again;
+      tree_base = tree_again;
+      hash_key = key_again;
+      startup_alive(window);
+    end
+  endtask
+
+  task automatic test_startup_reset();
+    int span;
+
+    fast_neighbours();
+
+    phase("start-up without an APB reset");
+    startup_span(span);
+
+    // The core clock's phase against the APB edges drifts from case to case,
+    // and each pass adds a further fraction of a core cycle.
+    phase($sformatf("APB reset in each of %0d apb_clk cycles of start-up", span + 1));
+    for (int pass = 0; pass < STARTUP_PASSES; pass++) begin
+      for (int delay = 0; delay <= span; delay++) begin
+        startup_case(delay, (0.25 + pass) * period_ns / STARTUP_PASSES);
+      end
+    end
+    phase($sformatf("%0d cases with the configuration held, %0d with the engine waiting",
+                    startup_held, startup_waiting));
+  endtask
+
+  // ==========================================================================
+  // Test: fail_reset
+  // ==========================================================================
+
+  task automatic test_fail_reset();
+    bit [29:0] line;
+    bit [33:0] leaf;
+
+    fast_neighbours();
+    bring_up();
+
+    phase("a leaf fetched with one counter bit flipped");
+    line = random_line();
+    leaf = leaf_node(line);
+    write_and_evict('{line});
+    u_dram.tamper_node(leaf, 256 * $urandom_range(1) + $urandom_range(223));
+    failing[leaf] = 1'b1;
+    send_line(line, 1'b0);
+    wait_answered();
+    repeat (20) @(posedge apb_clk);
+    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    reg_expect(REG_FAIL_COUNT, 32'd1, 32'hFFFF);
+    reg_expect(REG_FAIL_ADDR_LO, leaf[31:0]);
+    reg_expect(REG_FAIL_ADDR_HI, {30'd0, leaf[33:32]}, 32'h3);
+
+    phase("a core reset alone clears the failure record");
+    core_reset();
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
+    reg_expect(REG_FAIL_ADDR_LO, 32'h0);
+    reg_expect(REG_FAIL_ADDR_HI, 32'h0, 32'h3);
+    configure(window_base, tree_base, random_key());
+    send_line(line, 1'b0);
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    reg_expect(REG_FAIL_COUNT, 32'h0, 32'hFFFF);
   endtask
 
   // ==========================================================================
@@ -4382,9 +4681,13 @@ module mie_tb;
     end
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    split_names(test_name, test_names);
     apb_offset_ns = 3.7;
-    if (test_name == "resets" || test_name == "random") begin
-      apb_offset_ns = 3.7 + $urandom_range(1000) / 1000.0;
+    foreach (test_names[i]) begin
+      if (test_names[i] inside {"resets", "random", "startup_reset"}) begin
+        apb_offset_ns = 3.7 + $urandom_range(1000) / 1000.0;
+        break;
+      end
     end
     model = new();
     cycle = 0;
@@ -4413,7 +4716,6 @@ module mie_tb;
     wait_cycles(4);
 
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
-    split_names(test_name, test_names);
     foreach (test_names[i]) begin
       if (i != 0) begin
         between_tests();
@@ -4488,31 +4790,34 @@ module mie_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":     test_workload();
-      "elision":      test_elision();
-      "evict":        test_evict();
-      "tamper":       test_tamper();
-      "apb":          test_apb();
-      "backpressure": test_backpressure();
-      "limits":       test_limits();
-      "resets":       test_resets();
-      "links":        test_links();
-      "stream":       test_stream();
-      "query":        test_query();
-      "descent":      test_descent();
-      "meet":         test_meet();
-      "fail_once":    test_fail_once();
-      "counted":      test_counted();
-      "stall":        test_stall();
-      "fail_count":   test_fail_count();
-      "held":         test_held();
-      "progress":     test_progress();
-      "copy":         test_copy();
-      "nested":       test_nested();
-      "pinned":       test_pinned();
-      "hold":         test_hold();
-      "random":       test_random();
-      default:        bench_error($sformatf("unknown test %s", name));
+      "workload":      test_workload();
+      "elision":       test_elision();
+      "evict":         test_evict();
+      "tamper":        test_tamper();
+      "apb":           test_apb();
+      "backpressure":  test_backpressure();
+      "limits":        test_limits();
+      "resets":        test_resets();
+      "links":         test_links();
+      "stream":        test_stream();
+      "query":         test_query();
+      "descent":       test_descent();
+      "meet":          test_meet();
+      "fail_once":     test_fail_once();
+      "counted":       test_counted();
+      "stall":         test_stall();
+      "fail_count":    test_fail_count();
+      "held":          test_held();
+      "progress":      test_progress();
+      "copy":          test_copy();
+      "nested":        test_nested();
+      "pinned":        test_pinned();
+      "hold":          test_hold();
+      "random":        test_random();
+      "same_set":      test_same_set();
+      "startup_reset": test_startup_reset();
+      "fail_reset":    test_fail_reset();
+      default:         bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
 
