@@ -2937,10 +2937,10 @@ module mie_walk
   // Choices in the age order pick exactly one walk
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert ($onehot0(event_choice_hot));
-      assert ($onehot0(read_grant));
-      assert ($onehot0(pad_grant));
-      assert ($onehot0(eldest));
+      assert ((event_choice_hot & (event_choice_hot - WALKS'(1))) == '0);
+      assert ((read_grant & (read_grant - WALKS'(1))) == '0);
+      assert ((pad_grant & (pad_grant - WALKS'(1))) == '0);
+      assert ((eldest & (eldest - WALKS'(1))) == '0);
     end
   end
 
