@@ -1819,7 +1819,12 @@ stage (commit a983c26), which adds no cycle to a walk step, it is 153,
 with rule M13 (commit 4d6e42e) 158, and with every descent pass probing
 all eight children (commit 1aeb9aa) 127. A pass over a node with two cached
 children now takes nine slots where it took three (review finding C1), and
-seeds 1 to 12 of the workload give 127.75 on average.
+seeds 1 to 12 of the workload gave 127.75 on average. With the eldest
+walk ahead of the round robin and the event, DRAM read and pad choices
+taken oldest first (commit b5aa74f, section 5.2) it is 124. A trial with
+the eldest walk first in those three choices instead of the age order
+gave 137, but left the owner that the oldest walk waits on without a
+bound (review finding E1).
 
 The rate also holds only for the bench's short DRAM latency. A pad is owed
 from its request until the hash unit takes it, at least R + 20 cycles for a
@@ -1949,8 +1954,8 @@ three-cycle booking bounds the wait that this adds.
 The items below are open. The figures behind them are in the design
 review, section 2.
 
-* Node rate. The walk pipeline reaches 127 nodes per kcycle on the
-  workload's miss phase (commit 1aeb9aa), against 21 with the single
+* Node rate. The walk pipeline reaches 124 nodes per kcycle on the
+  workload's miss phase (commit b5aa74f), against 21 with the single
   sequencer and the target of 250. It reached 158 with the child bits
   (commit 4d6e42e), which the netlist could not hold in the frozen outline
   (section 10.7). A mask per descent unit of the children that its last

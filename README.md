@@ -17,7 +17,7 @@ changes followed: the response queue's entry load enable, for a timing
 report (doc/spec.rst sections 4.5 and 10.1), and the walk pipeline with
 three hash lanes, because the node rate was under a tenth of its target
 (doc/spec.rst sections 5 and 10.9). The walk pipeline meets the hit path's
-targets and raises the node rate from 21 to 127 per kcycle, against 250.
+targets and raises the node rate from 21 to 124 per kcycle, against 250.
 It has 188,044 cells against the corrected estimate of about 130,000 and
 starts at 63.2% in the outline frozen at RTL freeze (a die of 661.50 x
 132.30 um, 87,516.5 um2, set from 53%). Placed, it reads -33.2 ps of setup
@@ -31,9 +31,8 @@ area in placement, and placement repair was run twice
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Bench figures are
-from `make test` on the RTL of commit b6d771e, which gives the same bench
-figures as the walk pipeline without child bits (1aeb9aa), unless a row
-says otherwise.
+from `make test` on the RTL of commit b5aa74f, unless a row says
+otherwise.
 Layout figures come from two netlists. Run P20 is `make signoff THREADS=12
 RECORD=1` from a clean checkout of fd93f4b on the frozen RTL (with the
 queue change), which built every stage and ran the whole sign-off
@@ -45,17 +44,17 @@ pipeline.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, b6d771e |
-| Hit latency | <= 7 cycles | 7 | bench, b6d771e |
-| Node rate (verified or written back) | >= 250 per kcycle | 127 (open); 158 with the child bits (e899ee1) | bench, b6d771e |
-| Streaming misses, lookups and nodes | informative | 156 lookups and 40 nodes per kcycle (S1) | bench, b6d771e |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, b5aa74f |
+| Hit latency | <= 7 cycles | 7 | bench, b5aa74f |
+| Node rate (verified or written back) | >= 250 per kcycle | 124 (open); 127 before the oldest-first choices (b6d771e), 158 with the child bits (e899ee1) | bench, b5aa74f |
+| Streaming misses, lookups and nodes | informative | 157 lookups and 40 nodes per kcycle (S1) | bench, b5aa74f |
 | Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 188,044 (walk 64,300, tag lookup 31,228) | synthesis of 28f7331 (trial T19) |
 | Setup at synthesis, SS, no wires | | met (walk +198 ps, tag lookup +29 ps) | synthesis of a983c26 |
 | Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -33.2 ps, 98 endpoints, TNS -1.0 ns; -93.3 ps (T17) and -185.6 ps with one repair (T18) on earlier commits of the same changes; -231.4 ps before them (T13); frozen netlist -12.9 ps (T5) | trial T19 (28f7331), trials T17, T18, T13 and T5 |
 | Starting utilisation | set at 53% at RTL freeze | 63.2% in the frozen outline (52.9% for the frozen netlist), 65.5% placed | trial T19 (28f7331) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
-| Coverage, lines and branches | >= 90% | 99.3% of lines, 98.8% of branches | make test, b6d771e |
-| Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%; one more proved equivalent and one set aside) and 16 of 20 (80%); 26 of 30 on a26bf18 before the register-boundary changes, 22 of 30 on 7f7f1b6 before the tests of the M8 count, nested descents and the pinned victim | make test, b6d771e |
+| Coverage, lines and branches | >= 90% | 99.3% of lines, 98.9% of branches | make test, b5aa74f |
+| Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%; one more proved equivalent and one set aside) and 17 of 20 (85%; one more proved equivalent) | make test, b5aa74f |
 | Setup and hold after the clock tree, SS (hold also FF) | | -41.0 ps setup, +13.5 and +10.0 ps hold (T5); +10.7, +16.2, +9.9 ps (P20) | trial T5, run P20 |
 | core_clk spread at the registers, SS | | 86 ps (568 to 653 ps, T5, 8 threads); 78 ps (P20, 12 threads) | trial T5, run P20 |
 | Setup and hold at global route, before detailed routing | | +11.3 ps setup, +18.3 and +8.4 ps hold, after two repair rounds (T5); -153.9 ps with no repair (P20) | trial T5, run P20 |
@@ -86,8 +85,10 @@ and M13, of the M8 count with all 16 path-table entries in use, of a
 descent over nested nodes, of the evict check on a victim pinned after
 its find, of
 the path table's leaf-query bypass, of the victim order in all 128 leaf
-sets, of walk answers under back-to-back hits (review finding W7) and of
-the failure count read over APB up to 4,095 failures; coverage above its
+sets, of walk answers under back-to-back hits (review finding W7), of
+the failure count read over APB up to 4,095 failures, of sixteen
+first-touch writes through one set, of an APB reset released in each
+cycle of start-up and of the failure record across a core reset; coverage above its
 bar and both draws of mutants above theirs; synthesis with clock gates, scan flops and 16 chains; and the
 floorplan, power grid, placement, clock tree, routing, ECO, final, GDS and
 hand-off view stages driven by make, with the kit's set-up apart from the
@@ -122,7 +123,7 @@ set the tag lookup 300 um west of the walk, and setup repair runs twice,
 because it stops once its worst endpoint stops improving
 (runs/t14_seeds.rst).
 
-Open, each listed in signoff/pending: the node rate (127 per kcycle
+Open, each listed in signoff/pending: the node rate (124 per kcycle
 against 250, with the
 review's fixes W8 to W11 and the descent mask of C1 not built; the
 fill-beat fix W11 lowered the rate in two trials); the streaming miss
@@ -144,22 +145,25 @@ The node rate holds only for the bench's short DRAM latency; with the
 walk's cap on owed pads a DDR5 round trip would limit it to about 70 to
 90 per kcycle (W10). The pipeline model has leaf walks only, so nested
 and mutually waiting descents rest on the bench runs. The main mutant
-draw catches 27 of 30 on commit b6d771e. Two survivors (the walk's event
+draw catches 27 of 30 on commit b5aa74f. Two survivors (the walk's event
 offer and the second wake after a descent ends) change only how fast
 walks finish, which no port test bounds. The third clears bit 22 of the
 level-8 node from which a level-9 find probes again after a descent held
 it. That needs a descent to start between the walk's pin and its find,
 which a trial with 16 descents under a write stream reached once or twice
-a run and never with bit 22 set. The control draw's four survivors are in
-the walk (the hash job's pad flag, the slot result's entry set, the age
-order's row clear and the level's reset).
-`+test=links +seed=5` hung on the RTL before commit b6d771e: a descent on
-a level-8 node waited for ever on a pin whose walk's find was offered only
-while no other walk held the set's lock, and five walks of that set took
-the lock in turn. A find below a running descent's target is now offered
-without the lock (design specification, sections 5.2 and 5.3), the run is
-one of the twelve, and seeds 1 to 20 of `+test=links` pass. That no find
-waits without bound behind the round robin is not proven.
+a run and never with bit 22 set. The control draw's three survivors are
+in the walk (the hash job's pad flag, the slot result's entry set and the
+reset of the new pin's way).
+The eldest walk goes ahead of the slot choice's round robin, and the
+event, DRAM read and pad choices take the oldest walk first, so the
+oldest walk's own waits in these choices are bounded. Three waits stay
+without a bound (design specification, section 5.3; review findings E2
+and E3): a set lock held by a younger walk whose evict slot waits for
+writeback room behind descent evict slots, the bank-write choice and the
+answer choice. No bench run has met them. `+test=same_set` (sixteen
+first-touch writes whose level-4 and level-8 ancestors share set 0)
+answers its 16 writes in about 7,700 cycles against a bound of 20,000,
+because the walks then finish one after another.
 The mutant check runs two Yosys proofs of this netlist side by side, about
 24 GB each. On the 47 GB machine without swap the out-of-memory killer
 stops one of them, and the verdict then depends on which: 25 of 30 when
