@@ -267,17 +267,6 @@ module mie_walk
   // Choice helpers
   // --------------------------------------------------------------------------
 
-  // The eldest walk goes first when it asks, else the lowest index. The
-  // eldest walk is one-hot or none.
-  function automatic logic [WALKS-1:0] eldest_first(input logic [WALKS-1:0] want,
-                                                    input logic [WALKS-1:0] eldest_walk);
-    if (|(want & eldest_walk)) begin
-      eldest_first = want & eldest_walk;
-    end else begin
-      eldest_first = want & (~want + WALKS'(1));
-    end
-  endfunction
-
   function automatic logic [3:0] hot_index(input logic [WALKS-1:0] hot);
     hot_index = '0;
     for (int i = 0; i < WALKS; i++) begin
@@ -1130,8 +1119,10 @@ module mie_walk
       answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && answer_hot[i]);
     end
     // lowest index first
-    answer_pick_hot = answer_want & (~answer_want + WALKS'(1));
-    answer_pick     = hot_index(answer_pick_hot);
+    for (int i = 0; i < WALKS; i++) begin
+      answer_pick_hot[i] = answer_want[i] && ((answer_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+    end
+    answer_pick = hot_index(answer_pick_hot);
   end
 
   // Registers of the walk to answer, and of the walk answered, read through
@@ -2661,8 +2652,10 @@ module mie_walk
                    && ((mode[i] == MODE_INSTANTIATE) || (copy_ready && (copy_walk == 4'(i))));
     end
     // lowest index first
-    write_pick_hot = write_want & (~write_want + WALKS'(1));
-    write_pick     = hot_index(write_pick_hot);
+    for (int i = 0; i < WALKS; i++) begin
+      write_pick_hot[i] = write_want[i] && ((write_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+    end
+    write_pick = hot_index(write_pick_hot);
     for (int i = 0; i < WALKS; i++) begin
       if (write_pick_hot[i]) begin
         write_half = write_half | beats[i][0];
