@@ -460,3 +460,25 @@ each run that decided something follows the table.
      - not measured
      - 29,177 placed (188,044 cells synthesised, starting utilisation 63.2%)
      - t14_seeds.rst
+   * - T20
+     - 485be5f (oldest-first walk choices, answer and bank-write choices by lowest-bit increment), 8 threads
+     - placement
+     - -73.3 placed (46 failing endpoints after repair, walk.answer_yield)
+     - -0.5 placed
+     - -7.3 placed
+     - 48,953 gcells (placement estimate)
+     - not run
+     - not measured
+     - 29,289 placed (189,510 cells synthesised)
+     - t20_oldest_first.rst
+   * - T21
+     - 4798f8a (oldest-first walk choices, prefix answer and bank-write choices), 8 threads
+     - placement
+     - -26.9 placed (236 failing endpoints after repair)
+     - -1.7 placed
+     - -9.4 placed
+     - 51,070 gcells (placement estimate)
+     - not run
+     - not measured
+     - 29,208 placed (188,786 cells synthesised, utilisation 65.5% placed)
+     - t20_oldest_first.rst

@@ -18,14 +18,16 @@ report (doc/spec.rst sections 4.5 and 10.1), and the walk pipeline with
 three hash lanes, because the node rate was under a tenth of its target
 (doc/spec.rst sections 5 and 10.9). The walk pipeline meets the hit path's
 targets and raises the node rate from 21 to 124 per kcycle, against 250.
-It has 188,044 cells against the corrected estimate of about 130,000 and
+It has 188,786 cells against the corrected estimate of about 130,000 and
 starts at 63.2% in the outline frozen at RTL freeze (a die of 661.50 x
-132.30 um, 87,516.5 um2, set from 53%). Placed, it reads -33.2 ps of setup
-slack against the -59 ps allowed at that stage (trial T19 on commit
-28f7331), after registers were moved in the tag lookup, node banks, walk,
-path table and writeback buffer, each large unit was given a starting
-area in placement, and placement repair was run twice
-(runs/t14_seeds.rst). No stage after placement has run on this netlist.
+132.30 um, 87,516.5 um2, set from 53%). Placed, it reads -26.9 ps of setup
+slack against the -59 ps allowed at that stage (trial T21 on commit
+4798f8a, runs/t20_oldest_first.rst), after registers were moved in the tag
+lookup, node banks, walk, path table and writeback buffer, each large unit
+was given a starting area in placement, and placement repair was run twice
+(runs/t14_seeds.rst). No routed layout of the current RTL exists, so the
+block has not been laid out or signed off with the oldest-first walk
+choices, the held LOCKED and the cleared FAIL_ADDR.
 
 ## Targets and results
 
@@ -38,8 +40,8 @@ RECORD=1` from a clean checkout of fd93f4b on the frozen RTL (with the
 queue change), which built every stage and ran the whole sign-off
 (runs/p20_make.rst). Trials R1, E1 and T5 ran the flow of bbaccfd on that
 netlist (runs/t5_route_repair.rst), and trial T7 placed the walk pipeline
-(runs/t7_walk_split.rst), and trials T10 to T19 placed its later netlists
-(runs/t10_size.rst, runs/t14_seeds.rst). No run of `make signoff` has been made on the walk
+(runs/t7_walk_split.rst), and trials T10 to T21 placed its later netlists
+(runs/t10_size.rst, runs/t14_seeds.rst, runs/t20_oldest_first.rst). No run of `make signoff` has been made on the walk
 pipeline.
 
 | Target | Limit | Measured | Run, commit |
@@ -48,10 +50,10 @@ pipeline.
 | Hit latency | <= 7 cycles | 7 | bench, b5aa74f |
 | Node rate (verified or written back) | >= 250 per kcycle | 124 (open); 127 before the oldest-first choices (b6d771e), 158 with the child bits (e899ee1) | bench, b5aa74f |
 | Streaming misses, lookups and nodes | informative | 157 lookups and 40 nodes per kcycle (S1) | bench, b5aa74f |
-| Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 188,044 (walk 64,300, tag lookup 31,228) | synthesis of 28f7331 (trial T19) |
+| Cells, synthesised | <= 260,000 (twice the corrected estimate of about 130,000) | 188,786 (walk 65,450, tag lookup 30,991) | synthesis of 4798f8a (trial T21) |
 | Setup at synthesis, SS, no wires | | met (walk +198 ps, tag lookup +29 ps) | synthesis of a983c26 |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -33.2 ps, 98 endpoints, TNS -1.0 ns; -93.3 ps (T17) and -185.6 ps with one repair (T18) on earlier commits of the same changes; -231.4 ps before them (T13); frozen netlist -12.9 ps (T5) | trial T19 (28f7331), trials T17, T18, T13 and T5 |
-| Starting utilisation | set at 53% at RTL freeze | 63.2% in the frozen outline (52.9% for the frozen netlist), 65.5% placed | trial T19 (28f7331) |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -26.9 ps, 236 endpoints, TNS -1.7 ns; -73.3 ps (T20) with a carry chain in the answer choice; -33.2 ps (T19) before the oldest-first choices; -231.4 ps before the register moves (T13); frozen netlist -12.9 ps (T5) | trial T21 (4798f8a), trials T20, T19, T13 and T5 |
+| Starting utilisation | set at 53% at RTL freeze | 63.2% in the frozen outline (52.9% for the frozen netlist), 65.5% placed | trial T21 (4798f8a) |
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
 | Coverage, lines and branches | >= 90% | 99.3% of lines, 98.9% of branches | make test, b5aa74f |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%; one more proved equivalent and one set aside) and 17 of 20 (85%; one more proved equivalent) | make test, b5aa74f |
