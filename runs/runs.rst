@@ -473,10 +473,10 @@ each run that decided something follows the table.
      - t20_oldest_first.rst
    * - T21
      - 4798f8a (oldest-first walk choices, prefix answer and bank-write choices), 8 threads
-     - placement
-     - -26.9 placed (236 failing endpoints after repair)
-     - -1.7 placed
-     - -9.4 placed
+     - clock tree
+     - -26.9 placed (236 failing endpoints after repair); -68.0 after the tree
+     - -1.7 placed; -2.9 after the tree
+     - -9.4 placed; +11.4 SS and +6.9 FF after the tree
      - 51,070 gcells (placement estimate)
      - not run
      - not measured

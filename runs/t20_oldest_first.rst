@@ -23,8 +23,8 @@ FAIL_ADDR cleared by a core reset (design specification, sections 5.2 and
    trial  commit    change                                            stage reached       placed WNS
    T20    485be5f   oldest-first choices, answer and bank-write       placement           -73.3 ps
                     choices rewritten as lowest-bit isolation
-   T21    4798f8a   answer and bank-write choices back in their       placement, clock    -26.9 ps
-                    prefix form                                       tree started
+   T21    4798f8a   answer and bank-write choices back in their       clock tree          -26.9 ps
+                    prefix form
 
 2. T20
 ======
@@ -78,11 +78,35 @@ stage.
 
 .. image:: images/t21_place.png
 
-4. Not run
+4. Clock tree of T21
+====================
+
+``make cts`` on T21's placement, from the stage report:
+
+.. code-block:: text
+
+   core_clk latency at the registers before repair, in ps.
+   corner   branch       earliest       latest
+   slow     gated           531.1        629.0
+   slow     free            547.5        632.8
+
+   corner   check    WNS tree     TNS tree   WNS hold     TNS hold  WNS final    TNS final
+   slow     setup      -337.1    -154463.1     -148.1     -31612.6      -68.0      -2896.7
+   slow     hold       -117.4     -48197.6       11.4          0.0       11.4          0.0
+   fast     hold        -86.0     -52720.9        8.9          0.0        6.9          0.0
+
+   hold repair cells                   3556
+   recovery cells                      2562
+   standard cells                    208274
+
+The tree spreads core_clk over 101.7 ps at the slow corner (T5 on the
+frozen netlist: 86 ps), and the stage ends 68.0 ps short of setup with
+hold met at both corners.
+
+5. Not run
 ==========
 
-The clock tree of T21 was started after placement (see the table of runs
-for its result). Global and detailed routing, the ECO stage, the final
-stage and sign-off were not run on this netlist, so the slack, slew, IR,
-DRC and correlation rows of signoff/pending have no figure of the current
-RTL.
+Global and detailed routing, the ECO stage, the final stage and sign-off
+were not run on this netlist, so the slack, slew, IR, DRC and correlation
+rows of signoff/pending have no figure of the current RTL. CI's own
+placement of the same commit, in a clone at four threads, read -44.4 ps.

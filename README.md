@@ -57,8 +57,8 @@ pipeline.
 | SLVT share | <= 28% of instances | 1.0% after the tree (T5); 1.8% final (P20, own check) | trial T5, run P20 |
 | Coverage, lines and branches | >= 90% | 99.3% of lines, 98.9% of branches | make test, b5aa74f |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%; one more proved equivalent and one set aside) and 17 of 20 (85%; one more proved equivalent) | make test, b5aa74f |
-| Setup and hold after the clock tree, SS (hold also FF) | | -41.0 ps setup, +13.5 and +10.0 ps hold (T5); +10.7, +16.2, +9.9 ps (P20) | trial T5, run P20 |
-| core_clk spread at the registers, SS | | 86 ps (568 to 653 ps, T5, 8 threads); 78 ps (P20, 12 threads) | trial T5, run P20 |
+| Setup and hold after the clock tree, SS (hold also FF) | | -68.0 ps setup, +11.4 and +6.9 ps hold (T21, current RTL); -41.0, +13.5, +10.0 ps (T5); +10.7, +16.2, +9.9 ps (P20) | trial T21 (4798f8a), trial T5, run P20 |
+| core_clk spread at the registers, SS | | 101.7 ps (531.1 to 632.8 ps, T21, 8 threads); 86 ps (T5, 8 threads); 78 ps (P20, 12 threads) | trial T21 (4798f8a), trial T5, run P20 |
 | Setup and hold at global route, before detailed routing | | +11.3 ps setup, +18.3 and +8.4 ps hold, after two repair rounds (T5); -153.9 ps with no repair (P20) | trial T5, run P20 |
 | Global-route overflow | none before detailed routing | none, before and after repair (R1, T5); the walk pipeline's placement estimate overflows in 412,994 gcells (T7) | trials R1, T5, T7 |
 | Detailed routing | no violation | 0 after 9 passes (T5, 82 minutes, 25.6 GB at 8 threads; R1 the same) | trials T5, R1 |
