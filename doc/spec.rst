@@ -538,11 +538,9 @@ that is neither the owner of a descent nor the eldest walk is left out of
 the next choice, because its slot leaves or it is not ready. The descent
 goes first in the choice, and the eldest walk that runs, in the age order
 of rule M13 and registered a cycle late, goes ahead of the round robin.
-The event to decide, the DRAM read and the pad request to send are chosen
-oldest first in the age order, so a walk waits there only for older walks.
-The choices of the answer and of the bank write take the lowest index,
-because a trial with the eldest walk first there lowered the node rate
-from 137 to 121 per kcycle on the workload.
+The event to decide, the DRAM read, the pad request to send, the answer and
+the bank write are chosen oldest first in the age order, so a walk waits
+there only for older walks.
 A find below a running descent's target takes no lock (section 5.3) and is
 offered while another walk holds its set, because its walk's pin keeps the
 target busy and the find drops that pin under rule M7. The walk slots are
@@ -878,18 +876,15 @@ not its waits. The argument also needs each find of the oldest walk to be
 decided. The eldest walk goes ahead of the round robin (section 5.2), so
 once its set is free it waits in the slot choice only for a running
 descent's slots and for the cycle that the candidate register adds. The
-event, DRAM read and pad choices take the oldest walk first, so a walk
-waits there only for older walks, and the owner that the oldest walk
-waits on only for the walks older than that owner. Three waits stay
-without a bound:
+event, DRAM read, pad, answer and bank-write choices take the oldest walk
+first, so a walk waits there only for older walks, and the owner that the
+oldest walk waits on only for the walks older than that owner. Two waits
+stay without a bound:
 
 * the set lock that a younger walk holds while its evict slot waits for
   writeback room behind descent evict slots,
-* the bank-write choice, in which a zero or copy half of any walk goes
-  ahead of a fetched beat (section 4.3) and halves go by lowest index,
-* the answer choice, by lowest index, which holds ``fe_req_ready`` low
-  once an answer has waited 4 cycles, so only walks that already run can
-  answer ahead of it.
+* a fetched beat, behind the zero and copy halves of any walk, which the
+  request register takes first (section 4.3).
 
 5.4 Failure
 -----------

@@ -1118,9 +1118,9 @@ module mie_walk
     for (int i = 0; i < WALKS; i++) begin
       answer_want[i] = (state[i] == W_ANSWER) && !(answer_loaded && answer_hot[i]);
     end
-    // lowest index first
+    // oldest first
     for (int i = 0; i < WALKS; i++) begin
-      answer_pick_hot[i] = answer_want[i] && ((answer_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+      answer_pick_hot[i] = answer_want[i] && !(|(older[i] & answer_want));
     end
     answer_pick = hot_index(answer_pick_hot);
   end
@@ -2651,9 +2651,9 @@ module mie_walk
                    && !(request_valid && !request_beat && request_hot[i])
                    && ((mode[i] == MODE_INSTANTIATE) || (copy_ready && (copy_walk == 4'(i))));
     end
-    // lowest index first
+    // oldest first
     for (int i = 0; i < WALKS; i++) begin
-      write_pick_hot[i] = write_want[i] && ((write_want & ((16'd1 << i) - 16'd1)) == 16'd0);
+      write_pick_hot[i] = write_want[i] && !(|(older[i] & write_want));
     end
     write_pick = hot_index(write_pick_hot);
     for (int i = 0; i < WALKS; i++) begin
@@ -2933,6 +2933,8 @@ module mie_walk
       assert ((event_choice_hot & (event_choice_hot - WALKS'(1))) == '0);
       assert ((read_grant & (read_grant - WALKS'(1))) == '0);
       assert ((pad_grant & (pad_grant - WALKS'(1))) == '0);
+      assert ((answer_pick_hot & (answer_pick_hot - WALKS'(1))) == '0);
+      assert ((write_pick_hot & (write_pick_hot - WALKS'(1))) == '0);
       assert ((eldest & (eldest - WALKS'(1))) == '0);
     end
   end

@@ -157,15 +157,15 @@ a run and never with bit 22 set. The control draw's three survivors are
 in the walk (the hash job's pad flag, the slot result's entry set and the
 reset of the new pin's way).
 The eldest walk goes ahead of the slot choice's round robin, and the
-event, DRAM read and pad choices take the oldest walk first, so the
-oldest walk's own waits in these choices are bounded. Three waits stay
-without a bound (design specification, section 5.3; review findings E2
-and E3): a set lock held by a younger walk whose evict slot waits for
-writeback room behind descent evict slots, the bank-write choice and the
-answer choice. No bench run has met them. `+test=same_set` (sixteen
-first-touch writes whose level-4 and level-8 ancestors share set 0)
-answers its 16 writes in about 7,700 cycles against a bound of 20,000,
-because the walks then finish one after another.
+event, DRAM read, pad, answer and bank-write choices take the oldest walk
+first, so the oldest walk's own waits in these choices are bounded. Two
+waits stay without a bound (design specification, section 5.3; review
+findings E2 and E3): a set lock held by a younger walk whose evict slot
+waits for writeback room behind descent evict slots, and a fetched beat
+behind the zero and copy halves of any walk. No bench run has met them.
+`+test=same_set` (sixteen first-touch writes whose level-4 and level-8
+ancestors share set 0) answers its 16 writes in about 7,700 cycles against
+a bound of 20,000, because the walks then finish one after another.
 The mutant check runs two Yosys proofs of this netlist side by side, about
 24 GB each. On the 47 GB machine without swap the out-of-memory killer
 stops one of them, and the verdict then depends on which: 25 of 30 when
