@@ -332,8 +332,8 @@ in section 2.
    * - E3
      - The text said a bank write waits only behind lower indexes, but zero and copy halves of any walk go ahead of a fetched beat (section 4.3)
      - minor
-     - Text corrected; the wait is listed in section 5.3 as without a bound
-     - None (open)
+     - A beat that a zero or copy half has passed is loaded next, so it waits behind at most one half (section 4.3)
+     - Bench runs; no directed test holds a beat behind a stream of halves
    * - E4
      - An APB reset just before a grant clears the key and bases before the core copies them when the apb_clk period is under about 4 core_clk periods, and LOCKED then hides an engine running on a zero key
      - critical at those ratios

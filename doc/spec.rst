@@ -442,7 +442,9 @@ halves copied from the writeback buffer. The counter increment of an
 eviction goes through the write path instead (section 3.4). Each walk write
 is offered to the banks from a request register in the walk, which is
 loaded only when it is empty, so fill beats are written at most once every
-two cycles. A zero or copy half is loaded ahead of a waiting beat.
+two cycles. A zero or copy half is loaded ahead of a waiting beat, but a
+beat that a half has passed is loaded next, so a beat waits behind at most
+one half.
 
 4.4 Booked cycles and ready
 ---------------------------
@@ -878,13 +880,10 @@ once its set is free it waits in the slot choice only for a running
 descent's slots and for the cycle that the candidate register adds. The
 event, DRAM read, pad, answer and bank-write choices take the oldest walk
 first, so a walk waits there only for older walks, and the owner that the
-oldest walk waits on only for the walks older than that owner. Two waits
-stay without a bound:
-
-* the set lock that a younger walk holds while its evict slot waits for
-  writeback room behind descent evict slots,
-* a fetched beat, behind the zero and copy halves of any walk, which the
-  request register takes first (section 4.3).
+oldest walk waits on only for the walks older than that owner. A fetched
+beat waits behind at most one zero or copy half (section 4.3). One wait
+stays without a bound, the set lock that a younger walk holds while its
+evict slot waits for writeback room behind descent evict slots.
 
 5.4 Failure
 -----------

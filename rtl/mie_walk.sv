@@ -2631,6 +2631,9 @@ module mie_walk
   logic [6:0]   write_set;
   logic [1:0]   write_way;
   logic         step_want;
+  logic         step_first;
+  logic         beat_ready;
+  logic         beat_passed;
   logic         load_step;
   logic         load_beat;
   logic         beat_owned;
@@ -2672,10 +2675,15 @@ module mie_walk
   assign beat_owned = (beat_tag < 8'(WALKS)) && fetching[beat_walk] && read_issued[beat_walk];
 
   // A write waits for an empty register, which keeps the banks' ready out of
-  // the beat pop and the register load.
-  assign load_step = step_want && !request_valid;
-  assign load_beat = !step_want && beat_valid && south_up && beat_owned && !request_valid;
-  assign beat_pop  = beat_valid && (!beat_owned || load_beat);
+  // the beat pop and the register load. Halves go ahead of a beat, but a
+  // beat that a half has passed goes next, so that instantiations and copies
+  // cannot hold a fetch back. The flag stops halves even once that beat has
+  // gone, which keeps the data select on registers.
+  assign beat_ready = beat_valid && south_up && beat_owned;
+  assign step_first = step_want && !beat_passed;
+  assign load_step  = step_first && !request_valid;
+  assign load_beat  = beat_ready && !step_first && !request_valid;
+  assign beat_pop   = beat_valid && (!beat_owned || load_beat);
 
   assign bank_write_valid = request_valid;
 
@@ -2693,9 +2701,18 @@ module mie_walk
     end
   end
 
+  // Beat passed by a half
   always_ff @(posedge clk) begin
-    if (!request_valid && (step_want || beat_owned)) begin
-      if (step_want) begin
+    if (rst_q) begin
+      beat_passed <= 1'b0;
+    end else begin
+      beat_passed <= beat_ready && !load_beat && (beat_passed || load_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_valid && (step_first || beat_owned)) begin
+      if (step_first) begin
         bank_write_bank <= write_set[2:0];
         bank_write_half <= write_half;
         bank_write_row  <= {write_set[6:3], write_way};
