@@ -89,6 +89,13 @@ ps. The failing endpoints, by register, were mostly inside the block:
    writeback.entry            82      fe_rsp_counter              8
    walk.victim_counter        56      others                    171
 
+The repairs of this run saw routed wires only in the ECO stage. The
+gather chain's cells of the bank mux were therefore of x1 drive and drove
+20 to 40 fF with 250 to 530 ps of slew, and the worst routed path (-218.1
+ps) crossed five of them after about 370 ps of buffering from its select
+register. The route stage now sizes and buffers the chain on global-route
+parasitics (runs/t5_route_repair.rst).
+
 3. Tree-stage trials
 ====================
 

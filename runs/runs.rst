@@ -482,3 +482,24 @@ each run that decided something follows the table.
      - not measured
      - 29,208 placed (188,786 cells synthesised, utilisation 65.5% placed)
      - t20_oldest_first.rst
+
+2. Bench records
+================
+
+Bench runs that decided something have records of their own, listed in
+the table.
+
+.. list-table:: Bench records
+   :header-rows: 1
+
+   * - Record
+     - Runs
+     - Commits
+   * - b_walk_bench.rst
+     - Node rate of the workload at each change of the walk, rate trials
+       that were not kept, and the cover of the walk pipeline's bench
+     - 778e603 to b5aa74f
+   * - b_walk_progress.rst
+     - Seeded and directed bench runs that found walk hangs and a
+       livelock, and the rules that ended them
+     - 94f5af1 to aa25faa

@@ -209,7 +209,7 @@ second took them to -35.4 ps and 98:
 
 The placed WNS is within the 59 ps that the specification allows at this
 stage. Placement of this netlist has moved its worst path by 45 to 100 ps
-between checkouts (section 3 of runs/t10_size.rst), so the margin of 26 ps
+between checkouts (section 5 of runs/t10_size.rst), so the margin of 26 ps
 is not yet a repeatable result.
 
 Every endpoint left failing on T19's legalised database starts at the
@@ -219,8 +219,118 @@ issue register that waits for the grant from the front end's slot booking
 (88 endpoints, worst -33.2 ps), apart from one path into ``answer_yield``
 (-32.2 ps).
 
-9. Not run or not checked
-=========================
+9. Register boundaries at synthesis
+===================================
+
+The register boundaries that T17 and T19 placed were first judged at
+synthesis (``make synth``, timed by OpenSTA at the slow corner with no
+wires, functional mode). Commits b446456 to 0479d67 restructure the walk
+without moving any decision to another edge (design specification,
+sections 5.2 and 10.2). The table gives the worst slack of each group of
+walk registers over the paths that stay in the walk, on the RTL of T13 and
+on commit 0479d67. Both netlists meet setup with no failing endpoint.
+
+.. code-block:: text
+
+   registers                                             1aeb9aa    0479d67
+   walk registers copied at edge 5                       +283 ps    +411 ps
+   decide stage                                          +206 ps    +397 ps
+   write stage (walk registers, way operation, flags)    +219 ps    +392 ps
+   lock flops                                            +281 ps    +694 ps
+   slot choice and issue register                        +263 ps    +426 ps
+   event choice                                          +281 ps    +430 ps
+   answers                                               +270 ps    +421 ps
+   bank write register                                   +290 ps    +429 ps
+   descent units                                         +264 ps    +441 ps
+   walk cells, area                                      64,968,    61,258,
+                                                         8,287 um2  7,945 um2
+
+Of the paths that leave the walk and come back, the grant that empties the
+issue register, from the node banks' stage-3 register through the front
+end's slot booking into the walk's state, lock, count and descent
+registers, reads +193 ps at 1aeb9aa and +236 ps at 0479d67. Timed with
+placement parasitics on T13's placed database it misses by 119.4 ps into
+the walk's state, with about 500 ps of its delay inside the walk. A
+replay's handover and the answer's successor, through the path table's
+successor lookup, read +344 ps (``change_c``) and +363 ps (``pass_valid``)
+at 1aeb9aa, and +350 ps and +360 ps at 0479d67.
+
+Synthesis slack does not rank the tag lookup's and node banks' paths,
+because T13 read +531.8 ps at synthesis and -231.4 ps placed for the
+operation read. The table therefore also gives the cells on each path, for
+the leading families of T13 on the RTL of 1aeb9aa and the same reads on
+commit bddfa7d.
+
+.. code-block:: text
+
+   family in T13 (1aeb9aa)           slack, cells     path on bddfa7d                  slack, cells
+   walk.way_op_set to op_read        +531.8 ps, 16    operation selects to op_read     +653.6 ps, 11
+   s0_set to stored_read             +556.7 ps, 14    stage 0 selects to stored_read   +688.2 ps, 11
+   slot register to slot_read        +588.8 ps, 15    slot selects to slot_read        +706.6 ps, 10
+   held_row to count_n               +674.9 ps, 13    held_row to count_n              +907.2 ps, 4
+                                                      operation copy to count_n        +742.5 ps, 9
+   counter to node_data              +583.2 ps, 15    counter to node_data             +574.1 ps, 17
+   buffer_valid and s4 to node_data  +593.5 ps, 15    no path (matches of edge 4)
+   counter to fe_rsp_counter         +522.6 ps, 17    counter to fe_rsp_counter        +490.3 ps, 19
+
+On bddfa7d the walk's way operation ends at the 128 operation selects
+(+780.9 ps at the worst select), and the front end's port at the 128 stage
+0 selects (+297.3 ps after the 470 ps input delay). The tag compare into
+the held row reads +370.1 ps against +390.5 ps, and the node banks' worst
+endpoint, the counter slot from the bank write register, +120.9 ps against
++173.5 ps. That path starts with an inverter of fanout 19 from the register
+that also drives the 16 data macros, which placement buffers.
+
+.. code-block:: text
+
+   instance                          1aeb9aa                bddfa7d
+   tag_lookup                        29,017, 5,778.2 um2    31,324, 6,105.6 um2
+   node_banks (16 macros included)   21,364, 26,969.8 um2   19,338, 26,778.0 um2
+   whole block                       186,665, 24,812.5 um2  187,024, 24,923.3 um2
+
+The tag lookup grows by 5.7% in area: 384 select flops (operation, stage 0
+and slot), the four copies of the operation's read with their new rows,
+and the count-of-one bits of the slot ways. The node banks lose 2,000 cells
+of key compares and priority multiplexers. On bddfa7d every run of the
+testbench passes and prints the same log as on commit df6f3d6, whose RTL is
+that of 1aeb9aa (984 lookups per kcycle, a hit latency of 7 cycles and 127
+nodes per kcycle). Coverage reads 99.3% of lines and 98.9% of branches, and
+the four-state check passes. No placement and no mutant draw ran on
+bddfa7d itself, and T19 placed these changes as part of 28f7331.
+
+10. Path table and writeback after T17
+======================================
+
+T17 missed setup on paths into the path table and the writeback buffer.
+The free of a path-table entry reached the table about 810 ps into the
+cycle, after a crossing of about 200 um from the node banks, and then ran
+through its decode into the match pipeline, the valid bits and the free
+count (-80.7 ps). The binary half-node select reached the writeback
+multiplexer about 900 ps into the cycle through its fan-out tree (-63.3
+ps). Both now end at registers (design specification, sections 6 and
+10.2). The table gives the slack of the registers at the ends of these
+paths in the synthesised netlists of commits 4fba639 and 2c254df (``make
+synth``, slow corner, no wires).
+
+.. code-block:: text
+
+   registers                               4fba639     2c254df
+   path table, first match stage           +487 ps     +712 ps
+   path table, second match stage          +494 ps     +871 ps
+   path table, valid bits                  +507 ps     +647 ps
+   path table, free count                  +464 ps     +572 ps
+   path table, freed entry                 none        +629 ps
+   writeback, half-node data               +689 ps     +758 ps
+
+The path table grows from 4,188 to 4,902 cells (590.7 to 651.6 um2),
+mostly the masks on the outputs of its 256 order bits, and the writeback
+buffer from 19,159 to 20,309 cells while its area falls from 3,030.9 to
+2,974.4 um2. At 2c254df the writeback buffer's free-count flags were not
+in the netlist, because no unit read them yet. The walk reads them from
+commit f0757d0 on, and T19 placed both changes.
+
+11. Not run or not checked
+==========================
 
 No trial went beyond placement, and none ran the floorplan and scan check
 or the early sign-off run by hand (CI runs both on its own placement). The bench ran on the two branches

@@ -21,7 +21,19 @@ reads only registers that the copy stage loads at edge 5, and writes the
 walk's tables from registers at edge 7 (design specification, sections
 5.2 and 10.2). On the synthesised netlist at SS, with no wires, the walk's
 worst endpoint rose from -687 ps to +162 ps and the netlist met timing
-(WNS 0, the tag lookup worst at +29 ps).
+(WNS 0, the tag lookup worst at +29 ps). Before the split (commit 1567971)
+3,327 walk endpoints failed, nearly all written by the single decision
+stage of about 1.8 ns. At commit a983c26, which adds rule M12 to the split,
+every walk endpoint has at least +198 ps against the 150 ps then kept for
+wires, and the block has no failing endpoint.
+
+Two units whose RTL did not change moved between these syntheses. The
+writeback buffer's worst path, from the ``dram_wr_ready`` port through six
+gates, read +318 ps against +342 ps at commit 1567971 (+328 ps in two other
+runs of the change), and the hash unit's worst path, from the walk's
+staging register, +487 ps against +480 ps (+442 ps in one run before its
+pad test was formed ahead of the head select). Synthesis of unchanged
+logic moves by up to about 50 ps between runs.
 
 2. Placement
 ============
@@ -141,7 +153,48 @@ CI flow would stop on this error; both stay in the history (merged without
 their files in d287b66), and the livelock stays a known weakness. The
 size of the walk and of the tag lookup is the first item, ahead of either.
 
-5. Not run or not checked
+5. Synthesis of the two-cycle update and of rule M13
+====================================================
+
+Commit a95c7e5 holds the RTL of the tag lookup's two-cycle update. In its
+synthesised netlist every tag lookup endpoint has at least +344 ps (9,611
+endpoints, none below +300 ps), against +29 ps and 8,517 endpoints below
++300 ps at commit 9abd5b2. The unit grows from 49,066 to 51,262 cells. The
+twelve bench runs and seeds 13 to 40 of ten of them give logs identical to
+those of commit 9abd5b2 apart from wall time, so the change moves no event
+that the testbench records. The table gives the worst setup slack of each
+unit in both netlists (``make synth``, slow corner, no wires).
+
+.. code-block:: text
+
+   unit              9abd5b2      a95c7e5
+   tag_lookup        +29 ps       +344 ps
+   walk              +162 ps      +164 ps
+   node_banks        +173 ps      +156 ps
+   writeback         +328 ps      +335 ps
+   dram_if           +335 ps      +322 ps
+   mie (top level)   +359 ps      +373 ps
+   pad_port          +384 ps      +384 ps
+   frontend          +407 ps      +409 ps
+   hash_unit         +442 ps      +485 ps
+   path_table        +462 ps      +460 ps
+   registers         +744 ps      +743 ps
+
+The node banks, the DRAM interface and the path table lost 2 to 17 ps on
+paths whose RTL did not change (the node banks' write-data register into
+the counter adder, and ``dram_peer_up`` through the top level into the DRAM
+interface's accepted flags). The node banks' netlist came out 473 cells
+smaller from the same RTL, so these figures show the variation of about
+50 ps between synthesis runs of section 1.
+
+With rule M13 (commit 4d6e42e) the walk's worst endpoint, a clock gate
+enable reached from the walk state, has +186 ps, and the registered
+compare of the kept ways has +395 ps or more. A trial that also limited
+the pin drop of a find at a count of 15 to a descent's subtree (commit
+4df2677) left +103 ps on the write stage and was taken out (review finding
+W28).
+
+6. Not run or not checked
 =========================
 
 T7 stopped after placement. Its placed database passed the floorplan and

@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. b_walk_bench.rst
+.. Bench runs of the walk pipeline, node rate and cover
+.. ===========================================================================
+
+====================================================
+Bench runs: node rate and cover of the walk pipeline
+====================================================
+
+1. Runs
+=======
+
+The node rate is measured by ``+test=workload`` in its miss phase, on the
+workload that the interface specification, section 9, defines (DRAM latency
+4 to 12 cycles, pads 4 to 10 cycles). The same run gives the lookup rate
+and the worst hit latency. Each figure below is that of the bench at the
+named commit, with the bench's default seed unless a seed is named.
+
+2. Node rate by commit
+======================
+
+The table gives the workload's node rate at each change of the walk that
+moved it.
+
+.. code-block:: text
+
+   commit    change                                                 nodes per kcycle
+   before    single walk sequencer, two hash lanes                  21
+   778e603   walk pipeline with a child bit per child of each way   155
+   5936aef   choice of the next slot registered a cycle ahead       150
+   2896c00   waiting event chosen a cycle ahead                     148
+   a983c26   decision split into a decide and a write stage,        153
+             rule M12
+   4d6e42e   rule M13, the age order of the walks                   158
+   1aeb9aa   no child bits, every descent pass probes all eight     127 (seeds 1 to 12: 127.75 on average)
+   58c2acf   eldest walk first in the slot, event, DRAM read and    137
+             pad choices
+   b5aa74f   eldest walk ahead of the round robin, event, DRAM      124
+             read and pad choices oldest first in the age order
+
+The split into a decide and a write stage adds no cycle to a walk step.
+Without the child bits a pass over a node with two cached children takes
+nine slots where it took three (review finding C1). The eldest-first
+choices of 58c2acf left the owner that the oldest walk waits on without a
+bound (review finding E1), so the event, DRAM read and pad choices take the
+oldest walk first in the age order instead, at 124.
+
+3. Trials not kept
+==================
+
+Each trial below changed the walk on a copy, ran the workload, and was
+taken out.
+
+.. code-block:: text
+
+   trial                                                     nodes per kcycle     finding
+   spare register behind the walk's bank write request       153 -> 144 (any      W11
+   register, fill beats in consecutive cycles                write), 145 (second
+                                                             beat of a fetch only)
+   replay hand-off refused while any walk waits on the       151                  W24
+   leaf's set
+   round robin's place kept across a descent's slots         127 -> 125           (runs/b_walk_progress.rst)
+   eldest walk first in the answer and bank-write choices    137 -> 121           E1
+   (on 58c2acf)
+
+4. Cover of the walk pipeline by commit
+=======================================
+
+The walk pipeline's bench was merged at commit b4b6bc2. All twelve bench
+runs passed, and ``+test=descent,meet,fail_once`` held the directed tests
+of rules M7, M8 and M9. On the single-sequencer RTL, which lacks rules M7
+and M9, ``+test=descent`` and ``+test=fail_once`` failed: a read under a
+descent was not answered within 3,000 cycles while a write stream went
+on, and two fetches of one failing node were counted twice. The RTL had
+first failed every run as Yosys reads it, because the tag lookup wrote
+through variable part-selects, and passed once they became constant
+selects (commit 2197b64). Ten of the runs passed with seeds 13 to 40 on the
+last four RTL commits of the walk pipeline.
+
+.. code-block:: text
+
+   figure                            b4b6bc2          a983c26          4d6e42e
+   twelve bench runs                 pass             pass             pass
+   lookups per kcycle                984              984              984
+   worst hit latency                 7                7                7
+   nodes per kcycle                  148              153              158
+   hash unit busy, miss phase        44.4%            -                -
+   +test=stream, lookups and nodes   158 and 40       -                -
+   coverage, lines and branches      99.4%, 98.9%     not run          -
+   main mutant draw                  24 of 30         not run          -
+                                     (80% against 85%)
+   seeded runs                       seeds 13 to 40   280 of 280       679 of 680
+                                     of ten runs      (seeds 13-40)    (seeds 13-80)
+   make model                        8 runs pass      8 runs pass      10 runs (with the
+                                                                       progress and
+                                                                       livelock runs)
+   synthesis, worst walk endpoint    -                +198 ps          +186 ps
+
+A dash marks a figure that the record of that commit does not give. The control mutant draw passed on b4b6bc2. The seeded runs of a983c26 had
+the walk's assertions compiled in, and those of 4d6e42e did not. The seeded
+results are in runs/b_walk_progress.rst, and the synthesis figures in
+runs/t7_walk_split.rst.
+
+5. Leaf query test
+==================
+
+``+test=query`` was written on the single-sequencer RTL for the path
+table's leaf query and its bypass of an entry written in the cycle of the
+compare. A walk answers eight parked reads of a never-written leaf ELIDED
+while a read of a written leaf that is off chip parks in the entry that the
+first replay freed, one cycle later in each of 40 trials. With the bypass
+removed from a copy of that RTL, 20 of the 40 trials failed in each of five
+seeds (the read answered ELIDED), and the other runs passed. The walk
+pipeline finds the next request of a leaf by its order mask and has no
+leaf query, and the test checks the same outcome on it.
+
+6. Not run or not checked
+=========================
+
+The breakdown of walk slots in the design specification, section 10.9, is
+that of commit 778e603, which still had the child bits. Coverage and the
+mutant draw were not run on the split RTL of a983c26.
