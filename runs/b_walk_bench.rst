@@ -96,9 +96,10 @@ last four RTL commits of the walk pipeline.
                                                                        livelock runs)
    synthesis, worst walk endpoint    -                +198 ps          +186 ps
 
-A dash marks a figure that the record of that commit does not give. The control mutant draw passed on b4b6bc2. The seeded runs of a983c26 had
-the walk's assertions compiled in, and those of 4d6e42e did not. The seeded
-results are in runs/b_walk_progress.rst, and the synthesis figures in
+A dash marks a figure that this record does not give. The control
+mutant draw passed on b4b6bc2. The seeded runs of a983c26 had the walk's
+assertions compiled in, and those of 4d6e42e did not. The seeded results
+are in runs/b_walk_progress.rst, and the synthesis figures in
 runs/t7_walk_split.rst.
 
 5. Leaf query test
