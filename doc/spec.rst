@@ -17,7 +17,7 @@ protocols, register map, node format and the outcome of colliding requests
 are given in the interface specification, which this document does not
 repeat. This document gives the organisation of the RTL as built, the sizes
 and margins behind it, and the points at which it departs from the Murphi
-models of ``doc/model.rst``.
+models (Walk and Pipeline Models).
 
 The tree, its node format and its MAC are those of the interface
 specification, section 5. Level 0 (eight root counters) and the written
@@ -541,8 +541,9 @@ of rule M13 and registered a cycle late, goes ahead of the round robin.
 The event to decide, the DRAM read and the pad request to send are chosen
 oldest first in the age order, so a walk waits there only for older walks.
 The choices of the answer and of the bank write take the lowest index,
-because a trial with the eldest walk first there lowered the node rate
-from 137 to 121 per kcycle on the workload.
+because the eldest walk first there lowered the workload's node rate to
+121 per kcycle, against 137 by index (trial on commit 58c2acf,
+runs/b_walk_bench.rst).
 A find below a running descent's target takes no lock (section 5.3) and is
 offered while another walk holds its set, because its walk's pin keeps the
 target busy and the find drops that pin under rule M7. The walk slots are
@@ -1052,34 +1053,32 @@ in run P12) and 3 um in the centre group. The table gives the place of every mac
    Summary 1             fakeram_256x64        R0      East end of the centre group
    ====================  ====================  ======  ===============================
 
-In the first floorplan the tags and summaries stood in the north band beside
-the request pipeline. Macros block M1 to M4, so there they took the M4
-tracks of the north band at the centre, where the most east-west nets cross,
-and global route overflowed there (run P6). In the row they block only
-layers that the data macros block already. With the netlist of run P6, the
-move cut the overflow after placement from 90,411 to 19,494 gcells and the
-placed WNS from -622 to -439 ps (run P9).
+Macros block M1 to M4, so the tag and summary macros stand in the row,
+where they block only layers that the data macros block already, and the
+north band keeps its M4 tracks at the centre, where the most east-west
+nets cross. On one netlist the row placement has 19,494 gcells of overflow
+after placement and a placed WNS of -439 ps, against 90,411 gcells and -622
+ps with the macros in the north band (runs P9 and P6).
 
-The placer is given no regions. Regions that held the lookup units, the
-hash units and the walk units in their bands raised the global-route
-overflow fourfold in run P5, because each region packed
-its cells far above the density around it. Placement instead spreads the
-cells at a target density 12 points above their own share of the free core
-(0.45 for the frozen netlist) and inflates them where global routing sees
-the east-west layers crowd. A fixed 0.45 lay below the walk pipeline's own
-share of 0.47, and the placer then spread every unit evenly over the whole
-core (trial T10, runs/t10_size.rst). The pins are placed so that the request
+The placer is given no regions, because a region packs its cells far above
+the density around it, and regions for the lookup, hash and walk units
+raised the global-route overflow fourfold (run P5). Placement instead
+spreads the cells at a target density 12 points above their own share of
+the free core (0.45 for the frozen netlist) and inflates them where global
+routing sees the east-west layers crowd. A fixed target below the cells'
+own share makes the placer spread every unit evenly over the whole core
+(trial T10, runs/t10_size.rst). The pins are placed so that the request
 pipeline and the tag logic gather under the ``fe_`` pins, the hash lanes
 and the pad port near the ``aes_`` pins, and the DRAM interface and the
 writeback buffer under the ``dram_`` pins.
 
-Each large unit starts Nesterov placement from an area of its own instead,
-as the table gives, with its cells in the order of the initial placement.
-Without these seeds the placer set the tag lookup 300 um west of the walk
-and the hash unit 460 um from the pad port (trial T13). The placer keeps the
-order of the units along the band but not the edges of their areas, and
-with the seeds the placed WNS of one netlist rose from -231.4 to -164.6 ps
-(trial T16, runs/t14_seeds.rst).
+Each large unit starts Nesterov placement from an area of its own, as the
+table gives, with its cells in the order of the initial placement. The
+placer keeps the order of the units along the band but not the edges of
+their areas. Without these seeds the placer set the tag lookup 300 um west
+of the walk and the hash unit 460 um from the pad port (trial T13), and
+with them the placed WNS of the same netlist is -164.6 ps against -231.4
+ps (trial T16, runs/t14_seeds.rst).
 
 .. table:: Starting areas of the large units
 
@@ -1138,13 +1137,14 @@ the straps, each a VDD and VSS pair.
    =====  ==========  ============  ==========  ===========
 
 The drop peaks at the tag macros in the middle of the row, where the
-request pipeline and the tag lookup's status flops are densest. With M7 at
-21.6 um the final database of run P20 dropped 3.07% on VDD there. The same
-database with its grid rebuilt at an M7 pitch of 10.8 um dropped 2.03%, and
-an M6 pitch of 5.4 um gave 2.19%. M7 carries about 6% of the signal demand
-against 39% on M6, so the M7 straps were doubled. The M5 straps stand at a
-quarter of the M6 pitch, because the tag macros (16.7 um wide) reach the
-grid only where M5 crosses their M4 supply pins.
+request pipeline and the tag lookup's status flops are densest. The final
+database of run P20, with M7 at 21.6 um, dropped 3.07% on VDD there, and
+the same database with its grid rebuilt at the M7 pitch of 10.8 um drops
+2.03% (a probe, not a sign-off run, record of trials R1, E1 and T5, section
+2). The pitch is halved on M7 rather than M6, because M7 carries about 6%
+of the signal demand against 39% on M6. The M5 straps stand at a quarter of
+the M6 pitch, because the tag macros (16.7 um wide) reach the grid only
+where M5 crosses their M4 supply pins.
 
 9.4 Clock gates
 ---------------
@@ -1201,14 +1201,15 @@ rows, and the core lies inside a 1.08 um margin. The macros take
 16 x 33.25 x 46.80 + 2 x 16.72 x 21.60 + 2 x 16.72 x 42.00 = 27,024 um2.
 The RTL is frozen at commit 178d106, and the outline below is that of its
 scan netlist (run P13). A later RTL change needs a reason from a report, a
-review finding or a failing test. Since the freeze the response queue's
-tail entry loads on every result (section 4.5), because the worst setup
-paths after the tree ran from ``fe_rsp_ready`` into the load enables of
-all eight entries (runs P16 to P18). The tag lookup's status reads end in
-registers and its status writes come from registers (section 3.1), because
-trial T7 missed setup by up to 431 ps on the paths through them (section
-12). The table gives the estimate made before synthesis and the figures of
-the frozen netlist.
+review finding or a failing test, and two such changes are in the RTL.
+The response queue's tail entry loads on every result (section 4.5),
+because with a load enable on every entry the
+worst setup paths after the tree ran from ``fe_rsp_ready`` into those
+enables (runs P16 to P18). The tag lookup's status reads end in registers
+and its status writes come from registers (section 3.1), because trial T7
+missed setup by up to 431 ps on the paths through them
+(runs/t7_walk_split.rst). The table gives the estimate made before
+synthesis and the figures of the frozen netlist.
 
 .. table:: Outline at RTL freeze
 
@@ -1310,9 +1311,9 @@ at a register and never reaches the compares. It also selects the table's
 next free count between two values formed ahead of it. Walk way operations
 and walk bank writes reach the status flops and the bank write register only
 from registers (sections 3.1 and 4.3), and the DRAM read queue shifts so
-that its head beat is always in entry 0. Without these registers a path ran
-from the beat head through the walk's bank write choice into the status
-flops of all 512 ways in one cycle.
+that its head beat is always in entry 0. No path therefore runs from the
+beat head through the walk's bank write choice into the status flops of
+all 512 ways in one cycle.
 
 Every walk decision is taken from registers, in the two stages of section
 5.2. The walk's registers are copied at edge 5 through a multiplexer on the
@@ -1380,54 +1381,48 @@ three bits. That address and the address of the node itself are registered
 with the node, so no adder sits in front of the writeback compare.
 
 Every walk path must leave 150 ps of the flop-to-flop budget for wires in
-the synthesised netlist. The walk and the writeback buffer need about 22,300
-um2 at the placement density, more than the 17,800 um2 of the south band,
-so the walk spreads into the pin channels and a walk path can run about 400
-um, half the band and one crossing of the macro row. On M6 such a wire has
-an unbuffered RC delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110
-ps with one repeater at its middle, which the allowance covers.
-
-Placement of commit 1aeb9aa in the frozen outline (trial T13) took about
-400 ps from the walk's deepest paths, which ran 25 to 30 gates deep with
-small gates driving 6 to 10 loads at 150 to 300 ps of slew, far more than
-the wire allowance above. Every path that stays in the walk must therefore
-leave 380 ps of the flop-to-flop budget in the synthesised netlist. The
-paths that leave the walk and come back are named below.
+the synthesised netlist, and every path that stays in the walk 380 ps. The
+walk and the writeback buffer need about 22,300 um2 at the placement
+density, more than the 17,800 um2 of the south band, so the walk spreads
+into the pin channels and a walk path can run about 400 um, half the band
+and one crossing of the macro row. On M6 such a wire has an unbuffered RC
+delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110 ps with one
+repeater at its middle, which 150 ps covers. The paths that stay in the
+walk need more, because placement of trial T13 took about 400 ps from the
+walk's deepest paths, which ran 25 to 30 gates deep with small gates
+driving 6 to 10 loads at 150 to 300 ps of slew. The paths that leave the
+walk and come back are named below.
 
 The table gives the worst setup slack of each group of walk registers over
 the paths that stay in the walk, in the synthesised netlist of commit
-1aeb9aa, which trial T13 placed, and of commit 0479d67, whose walk keeps
-the same decisions at the same edges (``make synth``, timed by OpenSTA at
-the slow corner with no wires, functional mode). Both netlists meet setup
-with no failing endpoint. At commit 1567971, before the decision split, the
-worst walk path had -687 ps and 3,327 walk endpoints failed.
+0479d67 (``make synth``, timed by OpenSTA at the slow corner with no wires,
+functional mode). It meets setup with no failing endpoint. The walk has
+61,258 cells and 7,945 um2 in that netlist.
 
-.. table:: Walk slack in the synthesised netlist
+.. table:: Walk slack in the synthesised netlist of commit 0479d67
 
-   ======================================================  =========  =========
-   Registers                                               1aeb9aa    0479d67
-   ======================================================  =========  =========
-   Walk registers copied at edge 5                         +283 ps    +411 ps
-   Decide stage                                            +206 ps    +397 ps
-   Write stage (walk registers, way operation, flags)      +219 ps    +392 ps
-   Lock flops                                              +281 ps    +694 ps
-   Slot choice and issue register                          +263 ps    +426 ps
-   Event choice                                            +281 ps    +430 ps
-   Answers                                                 +270 ps    +421 ps
-   Bank write register                                     +290 ps    +429 ps
-   Descent units                                           +264 ps    +441 ps
-   ======================================================  =========  =========
+   ======================================================  =========
+   Registers                                               Slack
+   ======================================================  =========
+   Walk registers copied at edge 5                         +411 ps
+   Decide stage                                            +397 ps
+   Write stage (walk registers, way operation, flags)      +392 ps
+   Lock flops                                              +694 ps
+   Slot choice and issue register                          +426 ps
+   Event choice                                            +430 ps
+   Answers                                                 +421 ps
+   Bank write register                                     +429 ps
+   Descent units                                           +441 ps
+   ======================================================  =========
 
 Two kinds of walk path pass through other units. The grant that empties the
 issue register starts at the node banks' stage-3 register and runs through
 the front end's slot booking into the walk's state, lock, count and descent
-registers, at +193 ps at commit 1aeb9aa and +236 ps at commit 0479d67, of
-which about nine cells lie in the walk. A replay's handover and the answer's
-successor run from the issue register through the path table's successor
-lookup and back, at +344 ps (``change_c``) and +363 ps (``pass_valid``) at
-commit 1aeb9aa and at +350 ps and +360 ps at commit 0479d67. The walk has
-61,258 cells and 7,945 um2 at commit 0479d67, against 64,968 cells and 8,287
-um2 at commit 1aeb9aa.
+registers, at +236 ps at commit 0479d67, of which about nine cells lie in
+the walk. It is the walk's worst path. A replay's handover and the
+answer's successor run from the issue register through the path table's
+successor lookup and back, at +350 ps (``change_c``) and +360 ps
+(``pass_valid``).
 
 The status flops of the tag lookup (128 sets of 32 bits) spread over much
 of the north band, so a net that reaches every set, and a read tree that
@@ -1443,110 +1438,33 @@ decode and its broadcast over the array took about 300 ps after the set
 arrived. The walk's way operation therefore reaches only the select flops
 in the cycle after the walk's write stage (the walk's register, a decode
 and the broadcast to 128 flops), reads its row in the next cycle and writes
-it in the cycle after. Each copy of the operation's read forms the write data of 32 sets, a
-quarter of the array. After the input delay of the front end's port, only
-the accept reaches the 128 select flops of the stage 0 read, because the
-request's set is decoded beside them and the slot's set comes decoded.
-That path has the cycle less the 470 ps input delay, the 35 ps uncertainty
-and the flop's setup, about 640 ps, for the accept, the multiplexer of each
-select and the broadcast to 128 flops. Placed, it failed by 57.4 ps on 21
-selects (trial T17, runs/t14_seeds.rst).
+it in the cycle after. Each copy of the operation's read forms the write
+data of 32 sets, a quarter of the array. After the input delay of the
+front end's port, only the accept reaches the 128 select flops of the
+stage 0 read, because the request's set is decoded beside them and the
+slot's set comes decoded. That path has the cycle less the 470 ps input
+delay, the 35 ps uncertainty and the flop's setup, about 640 ps, for the
+accept, the multiplexer of each select and the broadcast to 128 flops. At
+synthesis it has +297.3 ps after the input delay (commit bddfa7d). Placed,
+it fails by 26.9 ps and is the worst endpoint of trial T21
+(runs/t20_oldest_first.rst, review finding T5).
+
+Synthesis slack does not rank the tag lookup's paths, because trial T13
+read +531.8 ps at synthesis and -231.4 ps placed for the operation read.
+Changes to them are therefore judged in a placement trial
+(runs/t14_seeds.rst).
 
 The node banks take every select of the centre register, and of the
 lookup's own half and counter, from registers at edge 4 (section 4.2). A
-saturated counter steps to its own value, so saturation no longer selects
+saturated counter steps to its own value, so saturation does not select
 512 bits. The carry of the step is formed from whole-byte flags kept as
 nets of their own, because ABC spends the slack of a path on area, and on
 commit a4dfdb6 it built the carry as one chain of AND gates over 56 bits.
 
-Placement is judged in a trial of its own. The changes were checked at
-synthesis, with ``make synth`` and OpenSTA on its netlist (slow corner, no
-wires, functional mode). Synthesis slack does not rank these paths, because
-trial T13 read +531.8 ps at synthesis and -231.4 ps placed for the
-operation read, so the table also gives the cells on each path. It compares
-the leading families of trial T13 on the RTL of commit 1aeb9aa with the
-same reads on commit bddfa7d.
-
-.. table:: Synthesis slack of the trial T13 families
-
-   ========================================  ===============  =================================  ===============
-   Family in trial T13 (1aeb9aa)             Slack, cells     Path on bddfa7d                    Slack, cells
-   ========================================  ===============  =================================  ===============
-   walk.way_op_set to op_read                +531.8 ps, 16    Operation selects to op_read       +653.6 ps, 11
-   s0_set to stored_read                     +556.7 ps, 14    Stage 0 selects to stored_read     +688.2 ps, 11
-   Slot register to slot_read                +588.8 ps, 15    Slot selects to slot_read          +706.6 ps, 10
-   held_row to count_n                       +674.9 ps, 13    held_row to count_n                +907.2 ps, 4
-                                                              Operation copy to count_n          +742.5 ps, 9
-   counter to node_data                      +583.2 ps, 15    counter to node_data               +574.1 ps, 17
-   buffer_valid and s4 to node_data          +593.5 ps, 15    No path (matches of edge 4)
-   counter to fe_rsp_counter                 +522.6 ps, 17    counter to fe_rsp_counter          +490.3 ps, 19
-   ========================================  ===============  =================================  ===============
-
-The walk's way operation now ends at the 128 operation selects (+780.9 ps
-at the worst select), and the front end's port at the 128 stage 0 selects
-(+297.3 ps after the 470 ps input delay). The tag compare into the held
-row reads +370.1 ps against +390.5 ps, and the node banks' worst endpoint,
-the counter slot from the bank write register, +120.9 ps against +173.5
-ps. That path starts with an inverter of fanout 19 from the register that
-also drives the 16 data macros, which placement buffers.
-
-The table gives the cells and area of the two units at synthesis on both
-commits.
-
-.. table:: Tag lookup and node banks at synthesis
-
-   ================================  =================  =================
-   Instance                          1aeb9aa            bddfa7d
-   ================================  =================  =================
-   tag_lookup                        29,017, 5,778.2    31,324, 6,105.6
-                                     um2                um2
-   node_banks (16 macros included)   21,364, 26,969.8   19,338, 26,778.0
-                                     um2                um2
-   Whole block                       186,665, 24,812.5  187,024, 24,923.3
-                                     um2                um2
-   ================================  =================  =================
-
-The tag lookup grows by 5.7% in area: 384 select flops (operation, stage 0
-and slot), the four copies of the operation's read with their new rows,
-and the count-of-one bits of the slot ways. The node banks lose 2,000 cells
-of key compares and priority multiplexers.
-
-On commit bddfa7d every run of the testbench passes and prints the same
-log as on commit df6f3d6, whose RTL is that of 1aeb9aa (984 lookups per
-kcycle, a hit latency of 7 cycles and 127 nodes per kcycle), so no change
-is seen at the ports in those runs. Coverage reads 99.3% of lines and 98.9%
-of branches, and the four-state check passes. No placement trial and no
-mutant draw has run on these changes.
-
-Placement of trial T17 missed setup on paths into the path table and the
-writeback buffer. The free of a path-table entry reached the table about 810
-ps into the cycle, after a crossing of about 200 um from the node banks, and
-then ran through its decode into the match pipeline, the valid bits and the
-free count (-80.7 ps). The binary half-node select reached the writeback
-multiplexer about 900 ps into the cycle through its fan-out tree (-63.3 ps).
-Both now end at registers. The table gives the slack of the registers at the
-ends of these paths in the synthesised netlists of commits 4fba639 and
-2c254df (``make synth``, slow corner, no wires). The change has not been
-placed.
-
-.. table:: Path table and writeback slack before and after, synthesis
-
-   ======================================  ==========  ==========
-   Registers                               4fba639     2c254df
-   ======================================  ==========  ==========
-   Path table, first match stage           +487 ps     +712 ps
-   Path table, second match stage          +494 ps     +871 ps
-   Path table, valid bits                  +507 ps     +647 ps
-   Path table, free count                  +464 ps     +572 ps
-   Path table, freed entry                 none        +629 ps
-   Writeback, half-node data               +689 ps     +758 ps
-   ======================================  ==========  ==========
-
-The path table grows from 4,188 to 4,902 cells (590.7 to 651.6 um2), mostly
-the masks on the outputs of its 256 order bits, and the writeback buffer
-from 19,159 to 20,309 cells while its area falls from 3,030.9 to 2,974.4
-um2. The free-count flags of section 3.4 are not in the netlist, because
-no unit reads them yet.
+The freed path-table entry (above) and the writeback buffer's half-node
+select (section 6) end at registers, because in trial T17 they reached
+their tables about 810 and 900 ps into the cycle and missed by 80.7 and
+63.3 ps (runs/t14_seeds.rst).
 
 10.3 Flow margins
 -----------------
@@ -1615,23 +1533,22 @@ and forwarding logic and to repeaters. Track count is the harder limit.
 Each half of the row carries its 256-bit gather towards the centre and the
 256-bit bank write bus away from it, 512 wires against 731 M6 tracks over
 the row (46.8 um at a 0.064 um pitch) less the straps. With the macros
-arranged by bank, each half-row gathered 512 bits from every bank and up to
-1,024 wires crossed its middle, which global route could not carry (runs P6
-and P7).
+arranged by bank, each half-row would gather 512 bits from every bank and
+up to 1,024 wires would cross its middle, which global route could not
+carry in runs P6 and P7.
 
 Each half-row gathers through a chain of AND-OR cells in placement order,
 from its outer pair towards the centre, so that exactly 256 wires cross
 every point of the half-row. A balanced tree would take the eight macros
 of a half-row in three levels in place of four or five, but it would carry
 512 wires over the inner quarter of each half-row beside the bank write
-bus. The chain is kept, and its cells are sized and buffered for their
-wires by the route stage's repair on global-route parasitics
-(section 10.3). In run P20, whose repairs saw routed wires only in the ECO
-stage, the chain cells were of x1 drive and drove 20 to 40 fF with 250 to
-530 ps of slew, and the worst routed path (-218.1 ps) crossed five of them
-after about 370 ps of buffering from its select register. In trial T5
-the route stage met setup at global route (+11.3 ps at SS) with the gather
-paths repaired in place.
+bus. The chain is therefore kept, and its cells are sized and buffered for
+their wires by the route stage's repair on global-route parasitics
+(section 10.3). The worst routed path of run P20, whose flow had no such
+repair, crossed five chain cells of x1 drive (record of run P20, section
+2). With the repair the route stage of trial T5 met setup at global route
+(+11.3 ps at SS) on the same netlist, with the gather paths repaired in
+place.
 
 10.5 Queues and tables
 ----------------------
@@ -1720,12 +1637,13 @@ frozen core, against the 53% that set it (trial T13).
 Most of the walk's cells are the 16 walk contexts, their lock and owner
 compares, the issue choice and the decide and write stages. Rule M13 adds
 the age matrix and the compare of four ways with the paths of 16 walks.
-Eight child bits per way, which told a descent which children were cached,
-took 4,096 flops and about 21,000 cells in the tag lookup (51,312 cells
-with them), and with them the netlist started at 67.1% and placement's
-repair stopped at the 70% limit (trial T10). They are not built, so every
-descent pass probes all eight children, and the workload's node rate falls
-from 158 to 127 per kcycle (section 10.9).
+The status holds no child bits, so every descent pass probes all eight
+children. Eight child bits per way, which would tell a descent which
+children are cached, take 4,096 flops and about 21,000 cells in the tag
+lookup (51,312 cells with them). With them the netlist started at 67.1%
+and placement's repair stopped at the 70% limit (trial T10,
+runs/t10_size.rst). Without them the workload's node rate fell from 158
+to 127 per kcycle (commits 4d6e42e and 1aeb9aa, runs/b_walk_bench.rst).
 
 10.8 Resets and start-up
 ------------------------
@@ -1786,11 +1704,15 @@ the walk had every cycle. The workload's miss phase is far from that case.
 Its 256 leaves share 16 leaf sets and their level-8 parents share 4 to 6
 level-8 sets, every level-8 node in those sets has cached leaves, so most
 level-8 fetches need a descent, and walks that need a way in those sets wait
-for one. The table gives the run of the bench at commit 778e603
-(``+test=workload``, miss phase, 4,500 cycles, DRAM latency 4 to 12 cycles
-and pad latency 4 to 10).
+for one. The workload's node rate is 124 per kcycle (commit b5aa74f),
+against the target of 250.
 
-.. table:: Walk slots in the workload's miss phase
+The breakdown of the walk slots below is that of the bench at commit
+778e603, whose status still held child bits (``+test=workload``, miss
+phase, 4,500 cycles, DRAM latency 4 to 12 cycles and pad latency 4 to 10).
+Its rate was 155 nodes per kcycle. The table gives it.
+
+.. table:: Walk slots in the workload's miss phase, commit 778e603
 
    =================================  ===============
    Quantity                           Value
@@ -1811,20 +1733,14 @@ About 4.8 slots go to each node, and walk slots take 76% of the cycles. Finds
 are almost half of the slots, and a third of them meet a full set and wait.
 A walk that waits for the lock of a full set, which another walk's find
 holds for about ten cycles, is the commonest stall, and the descents are
-busy in 83% of the cycles. The rate is 155 nodes per kcycle. With the
-choice of the next slot registered a cycle ahead (commit 5936aef, section
-4.4) it is 150, and with the waiting event also chosen a cycle ahead
-(commit 2896c00) 148. With the decision split into a decide and a write
-stage (commit a983c26), which adds no cycle to a walk step, it is 153,
-with rule M13 (commit 4d6e42e) 158, and with every descent pass probing
-all eight children (commit 1aeb9aa) 127. A pass over a node with two cached
-children now takes nine slots where it took three (review finding C1), and
-seeds 1 to 12 of the workload gave 127.75 on average. With the eldest
-walk ahead of the round robin and the event, DRAM read and pad choices
-taken oldest first (commit b5aa74f, section 5.2) it is 124. A trial with
-the eldest walk first in those three choices instead of the age order
-gave 137, but left the owner that the oldest walk waits on without a
-bound (review finding E1).
+busy in 83% of the cycles. Without the child bits every descent pass
+probes all eight children (section 10.7), so a pass over a node with two
+cached children takes nine slots where it took three (review finding C1).
+The event, DRAM read and pad choices take the oldest walk first in the
+age order (section 5.2). The eldest walk first in them gave 137 per kcycle
+(commit 58c2acf), but it leaves the owner that the oldest walk waits on
+without a bound (review finding E1). The rate of each change of the walk,
+and the trials that were not kept, are in runs/b_walk_bench.rst.
 
 The rate also holds only for the bench's short DRAM latency. A pad is owed
 from its request until the hash unit takes it, at least R + 20 cycles for a
@@ -1836,8 +1752,8 @@ to 90 per kcycle.
 11. Model rules in the RTL
 ==========================
 
-The Murphi models forced the rules M1 to M13 and P1 to P10 (``doc/model.rst``,
-sections 5 and 6). The table gives how the RTL meets each one.
+The Murphi models forced the rules M1 to M13 and P1 to P10 (Walk and Pipeline
+Models, sections 5 and 6). The table gives how the RTL meets each one.
 
 .. list-table:: Model rules
    :header-rows: 1
@@ -1951,183 +1867,73 @@ three-cycle booking bounds the wait that this adds.
 12. Open items
 ==============
 
-The items below are open. The figures behind them are in the design
-review, section 2.
+The items below are open.
 
-* Node rate. The walk pipeline reaches 124 nodes per kcycle on the
-  workload's miss phase (commit b5aa74f), against 21 with the single
-  sequencer and the target of 250. It reached 158 with the child bits
-  (commit 4d6e42e), which the netlist could not hold in the frozen outline
-  (section 10.7). A mask per descent unit of the children that its last
-  pass found busy would recover later passes (finding C1) and is not
-  built.
-  Section 10.9 gives where the cycles go. The fixes that the third design
-  review proposed for the slot count (W8), the decision stage (W9), the pad
-  count (W10) and the fill-beat path (W11) are not built.
+* Node rate. The workload's miss phase reaches 124 nodes per kcycle
+  against the target of 250 (commit b5aa74f, section 10.9). A mask per
+  descent unit of the children that its last pass found busy would recover
+  later passes (review finding C1) and is not built, and neither are the
+  review's fixes for the slot count (W8), the decision stage (W9), the pad
+  count (W10) and the fill-beat path (W11). The rate holds only for the
+  bench's DRAM latency (section 10.9).
 * Model cover. The pipeline model has several walks, but leaf walks only
-  under a parent that is always cached, so nested descents and two
-  descents waiting for each other rest on the bench runs alone. Its
-  progress run has two walks and a descent over three levels, with a walk
-  pinned inside the descent's target (W4), in walk steps and not in cycles
-  (Walk and Pipeline Models, section 9). The directed test of M12
-  (``+test=copy``) holds the write completions back while eight copies
-  into sets of dirty leaves wait for a writeback entry. ``+test=nested``
-  empties level-7 nodes with a cached level-8 child by both descents while
-  a third walk waits for a way in the same set, and ``+test=counted``
-  counts three walks on an owner while all 16 path-table entries are in
-  use and the walk of entry 15 starts. ``+test=pinned`` holds an evict
-  slot behind a full writeback buffer while another walk pins its victim
-  (section 3.4). P1 and P4
-  are met by mechanisms that the Murphi models do not contain. The rule of
-  P4 as modelled would also be safe, but it would book about 40% of cycles
-  under random hits, far below the lookup rate.
-* Walk progress. Beyond the seeds 13 to 40 that pass, seeds 41 to 80 of
-  the same ten bench runs fail in 1 of 400 runs at commit a983c26
-  (``+test=evict +seed=49``, three requests unanswered for 20,000 cycles)
-  and in 3 of 400 at commit 1567971 (``+test=links +seed=62`` hangs the
-  same way, and two runs of ``+test=evict`` and
-  ``+test=descent,meet,fail_once`` find a node that their eviction phase
-  expected written back still cached). The evict run is a livelock of two
-  walks whose level-7 nodes share set 117 with its other ways busy. Walk A
-  fetches its level-7 node and pins it, walk B starts a descent on that
-  node for a way of its own, A's next finds lie in the descent's subtree
-  (rule M7), so A drops its pins and probes again from above, B evicts A's
-  node, and A then starts a descent on an ancestor of B's path for the way
-  that it needs, which sends B back up in the same way. The cycle repeats
-  about every 450 cycles. The descent rules keep two descents from waiting
-  for each other but give neither walk priority. Rule M13 (sections 3.3 and
-  5.3) lets the older walk keep its path. At commit 4d6e42e both runs pass,
-  the twelve bench runs pass with 984 lookups and 158 nodes per kcycle and
-  a worst hit latency of 7, and seeds 13 to 80 of the ten runs pass in 679
-  of 680. The miss is ``+test=evict +seed=21``, whose phase of write hits to
-  two ways of one set expects both leaves cached and dirty at its mark. The
-  leaf was evicted and written back at cycle 31,518, before the mark at
-  31,583, as section 3.3 allows, so the bench reported it not written back.
-  Commits 4df2677 and a9d638f missed in the same phase with seeds 23, and
-  21 and 70. The bench now accepts such a leaf when DRAM holds the
-  reference model's counters for it, and ``+test=evict`` passes in seeds
-  13 to 80. The progress run of the pipeline model passes with the rule
-  and finds the livelock without it. ``+test=progress`` builds the
-  livelock's set in the bench and fails at commit 6f17b9b, before the
-  rule, in seeds 1 to 30, where one walk starves; the two-sided case of
-  seed 49 is not reproduced. The three races that section 5.3 leaves open are not excluded.
-  ``+test=links +seed=5`` stopped at commit 4fba639 with 14 requests
-  unanswered from cycle 22,681. The oldest walk (entry 15) ran a descent
-  on a level-8 node in set 0, which the next oldest walk (entry 13) had
-  pinned just before as it moved down to its leaf. That walk's find lay
-  under the descent and would have dropped the pin, but it was offered
-  only in cycles in which no other walk held the lock of set 0. Five other
-  walks of the set took the lock in turn and were woken every 64 cycles,
-  and every pass of the descent moved the round robin to entry 15, so the
-  turn restarted from the lowest entries and never reached entry 13. The
-  descent then passed for ever. Section 5.2 now offers a find below a
-  running descent's target without the set lock. The run passes with it,
-  as do seeds 1 to 20 of ``+test=links``, and it is a registered bench
-  run. Keeping the round robin's place across the descent's slots alone
-  did not end the hang (the run stopped at cycle 53,416 with two descents
-  in set 0, each with a pinning walk held back by the lock) and lowered
-  the workload's node rate from 127 to 125 per kcycle, so it is not
-  built.
+  under a parent that is always cached, so nested descents and two descents
+  waiting for each other rest on the bench runs alone. Its progress run has
+  two walks and a descent over three levels, with a walk pinned inside the
+  descent's target (W4), in walk steps and not in cycles (Walk and Pipeline
+  Models, section 9). The directed tests below cover cases that the models
+  leave out:
+
+  - ``+test=copy`` (M12) holds the write completions back while eight
+    copies into sets of dirty leaves wait for a writeback entry,
+  - ``+test=nested`` empties level-7 nodes with a cached level-8 child by
+    both descents while a third walk waits for a way in the same set,
+  - ``+test=counted`` counts three walks on an owner while all 16
+    path-table entries are in use and the walk of entry 15 starts,
+  - ``+test=pinned`` holds an evict slot behind a full writeback buffer
+    while another walk pins its victim (section 3.4).
+
+  P1 and P4 are met by mechanisms that the Murphi models do not contain.
+  The rule of P4 as modelled would also be safe, but it would book about
+  40% of cycles under random hits, far below the lookup rate.
+* Walk progress. Rule M13 (sections 3.3 and 5.3) bounds the steps of the
+  oldest walk but not its waits. The three races and the three waits
+  without a bound of section 5.3 are not excluded (review findings W24,
+  W25, E2 and E3), and no bench run has shown one. Seeds 13 to 80 of ten
+  bench runs pass in 679 of 680 at commit 4d6e42e. The miss is a check of
+  the bench's evict phase, which accepts an early writeback from commit
+  0b44954, and ``+test=evict`` then passes in seeds 13 to 80.
+  ``+test=progress`` builds the livelock of two walks over one set that
+  the rule ends, and fails without the rule (commit 6f17b9b), but it does
+  not reproduce the two-sided case of ``+test=evict +seed=49``. The hangs
+  and their fixes are recorded in runs/b_walk_progress.rst.
 * Clock gate enables. Each clock gate is copied for every local group of
   its registers, and a copy's enable is checked at its clock pin, which is
   reached about 135 ps before the mean register arrival that the port
-  budgets count from. After the tree the worst paths ran from fe_rsp_ready
-  and dram_wr_ready into the gates of the response queue and the DRAM
-  write register, through hold buffers at the port, and missed by 78 to
-  197 ps at the slow corner (trial T2 and run P17). With the response
-  queue change the tree stage of run P20 met setup (+10.7 ps), and the
-  worst routed paths are inside the block (the gather of the bank mux, the
-  writeback counters and the tag lookup's child counts).
+  budgets count from. In trial T2 and run P17 the worst paths after the
+  tree ran from ``fe_rsp_ready`` and ``dram_wr_ready`` through hold
+  buffers at the port into the gates of the response queue and the DRAM
+  write register, and missed by 78 to 197 ps at the slow corner (record of
+  run P16). With the response queue's tail entry loading on every result
+  (section 4.5) the tree stage of run P20 meets setup (+10.7 ps), and the
+  worst routed paths of P20 are inside the block (the gather of the bank
+  mux, the writeback counters and the tag lookup's child counts).
 * Hold. Hold is met after the tree (runs P16, P17 and P20). After the ECO
   stage of run P20 it misses by 26.7 ps at the fast corner on 6
   endpoints, the five reported all scan inputs (SI pins), and by 7.1 ps
   at the typical corner on 3.
-* Walk timing. The decision split of section 5.2 meets the synthesised
-  target. In the netlist of commit a983c26 (slow corner, no wires) every walk
-  endpoint has at least +198 ps, against the 150 ps kept for wires (section
-  10.2), and the block has no failing endpoint. With rule M13 (commit
-  4d6e42e) the walk's worst endpoint, a clock gate enable reached from the
-  walk state, has +186 ps, and the registered compare of the kept ways has
-  +395 ps or more. A trial that also limited the count-15 pin drop to a descent's
-  subtree (commit 4df2677) left +103 ps on the write stage and was taken out. Before the split (commit
-  1567971) the walk missed by 687 ps on 3,327 endpoints, nearly all written
-  by the single decision stage of about 1.8 ns. Placed in the frozen
-  outline (trial T7, commit 9abd5b2), the split netlist misses by 431 ps on
-  13,975 endpoints, against 1,367 ps before the split (trial T6). The
-  allowance of 150 ps is not enough at this size: the tag lookup (8,521
-  endpoints, its walk operation's read of a set's row through the 128-way
-  tree and write-back to the 128 sets in one cycle) and the walk's write
-  stage (4,407, each decided field fanned out to the 16 walk contexts) both
-  lose about 400 ps to wire, and units with 170 to 460 ps to spare at
-  synthesis fail by 160 to 330 ps. Two units whose RTL did not change moved between runs: the
-  writeback buffer's worst path, from the dram_wr_ready port through six
-  gates, has +318 ps against +342 ps at commit 1567971 (+328 ps in two other
-  runs of this change), and the hash unit's worst path, from the walk's
-  staging register, has +487 ps against +480 ps (+442 ps in one run before
-  its pad test was formed ahead of the head select). Synthesis of unchanged
-  logic moves by up to about 50 ps between runs. Trial T13 (commit 1aeb9aa)
-  missed by 231.4 ps, led by the write stage's enables of the 16 walks, the
-  decide stage's choice of the way to descend, the age order and the
-  16-way reads of one walk. Commits b446456 to 0479d67 restructure these
-  without moving any decision to another edge (section 10.2), and in the
-  synthesised netlist of commit 0479d67 every path that stays in the walk
-  has at least +392 ps, against +206 ps at commit 1aeb9aa. Placed with
-  the changes of the other units, the starting areas of section 9.1 and two
-  setup repairs (trial T19, commit 28f7331), the block reads -33.2 ps on 98
-  endpoints, within the 59 ps allowed at placement (runs/t14_seeds.rst). The grant from the front end's slot booking, at +236 ps, is
-  now the walk's worst path. Timed with placement parasitics on trial T13's
-  placed database, it misses by 119.4 ps into the walk's state, with about
-  500 ps of its delay inside the walk.
-* Size. The synthesised netlist has 186,665 cells at commit 1aeb9aa
-  (walk 64,968, tag lookup 29,017, 30,738 flops, 24,813 um2), against
-  118,143 in the frozen netlist and the corrected estimate of about
-  130,000, and its scan netlist starts at 63.0% of the frozen core against
-  52.9% for the frozen netlist. Placement's trials on the walk pipeline are
-  recorded in runs/t7_walk_split.rst and runs/t10_size.rst. The walk's 16
-  contexts make up most of the excess, and fewer of them lowered the
-  rate sharply (a trial with 8 path-table entries gave 96 nodes per kcycle
-  with the child bits removed).
-* Placed timing of the tag lookup. Placed in the frozen outline (661.5 x
-  132.3 um, 65.6% starting utilisation, 212,095 cells after repair, trial
-  T7), the netlist of commit 9abd5b2 missed setup by up to 431 ps on about
-  14,000 endpoints, 8,521 of them in the tag lookup. Its status flops took
-  a row read through a 128-way tree, its new value and the fan-out to all
-  128 sets in one cycle, a 128-way read drove the tag and summary write
-  enables, and the tag SRAM output reached the counts of every set.
-  Commit a95c7e5 builds the structure of section 3.1, and in its
-  synthesised netlist every tag lookup endpoint has at least 344 ps of
-  slack (9,611 endpoints, none below 300 ps), against 29 ps and 8,517
-  endpoints below 300 ps before. The unit grows from 49,066 to 51,262
-  cells. The twelve bench runs and seeds 13 to 40 of ten of them give logs
-  identical to those of commit 9abd5b2 apart from wall time, so the
-  change moves no event that the testbench records. The change has not been placed, so it is not yet known whether
-  300 ps covers the placed wires. The walk's own paths of trial T7 are
-  not addressed here.
-
-The table gives the worst setup slack of each unit in the synthesised
-netlists of commits 9abd5b2 and a95c7e5 (``make synth``, slow corner, no
-wires). Node banks, the DRAM interface and the path table lost 2 to 17 ps
-on paths whose RTL did not change (the node banks' write-data register
-into the counter adder, and ``dram_peer_up`` through the top level into
-the DRAM interface's accepted flags). The node banks' netlist itself came
-out 473 cells smaller from the same RTL, so these figures show the
-variation of about 50 ps between synthesis runs that the walk item above
-records.
-
-.. table:: Worst setup slack by unit, synthesised netlist
-
-   ================  ===========  ===========
-   Unit              9abd5b2      a95c7e5
-   ================  ===========  ===========
-   tag_lookup        +29 ps       +344 ps
-   walk              +162 ps      +164 ps
-   node_banks        +173 ps      +156 ps
-   writeback         +328 ps      +335 ps
-   dram_if           +335 ps      +322 ps
-   mie (top level)   +359 ps      +373 ps
-   pad_port          +384 ps      +384 ps
-   frontend          +407 ps      +409 ps
-   hash_unit         +442 ps      +485 ps
-   path_table        +462 ps      +460 ps
-   registers         +744 ps      +743 ps
-   ================  ===========  ===========
+* Placed timing of the walk pipeline. Trial T21 (commit 4798f8a) places at
+  -26.9 ps on 236 endpoints, within the 59 ps allowed at placement, led by
+  the front end's port into the stage 0 selects (section 10.2, review
+  finding T5) and then the walk's query address and states behind the
+  decide stage. After its clock tree it misses setup by 68.0 ps at the
+  slow corner, with hold met at both corners
+  (runs/t20_oldest_first.rst). No routed layout of the current RTL
+  exists.
+* Size. The synthesised netlist of commit 4798f8a has 188,786 cells
+  (trial T21), against 118,143 in the frozen netlist and the corrected
+  estimate of about 130,000, and the scan netlist of trial T19 starts at
+  63.2% of the frozen core against 52.9% for the frozen netlist. The walk's
+  16 contexts make up most of the excess (section 10.7), and fewer of them
+  lowered the rate sharply (a trial with 8 path-table entries gave 96
+  nodes per kcycle with the child bits removed).
