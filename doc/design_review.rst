@@ -10,20 +10,32 @@ Memory Integrity Engine: Review
 1. Findings
 ===========
 
-The plan was reviewed three times against the requirements, by working
-concrete cases through it. The first review gave findings R1 to R11 and the
-second gave S1 to S6. The third, of the walk pipeline that replaced the
-single walk sequencer (design specification, sections 3 to 5), gave W1 to
-W17, the review of the split of the walk decision into a decide and a
-write stage gave W18 to W22, the review of the progress rule M13 gave
-W23 to W30, the review of the status without child bits gave C1 to
-C5, and the review of the tag lookup's status reads under select flops,
-with a way operation that spends a read and a write cycle in the tag
-lookup, gave T1 to T5, and the review of the eldest walk's place in the
-walk's choices and of LOCKED across an APB reset gave E1 to E5. Each row below gives the failing case, its severity, the fix
-now in the specification, and the test or run in this repository that covers
-it. Bench runs are named by their plusargs. The state of each cover is given
-in section 2.
+The plan, and each later change of the architecture, was reviewed against
+the requirements by working concrete cases through it. The table gives the
+findings of each review by their prefix.
+
+.. table:: Reviews
+
+   ==========  ==================================================================
+   Findings    Plan or change reviewed
+   ==========  ==================================================================
+   R1 to R11   The plan
+   S1 to S6    The plan, second review
+   W1 to W17   The walk pipeline in place of the single walk sequencer (design
+               specification, sections 3 to 5)
+   W18 to W22  The split of the walk decision into a decide and a write stage
+   W23 to W30  The progress rule M13
+   C1 to C5    The status without child bits
+   T1 to T5    The tag lookup's status reads under select flops, with a way
+               operation that spends a read and a write cycle in the tag lookup
+   E1 to E5    The eldest walk's place in the walk's choices, and LOCKED across
+               an APB reset
+   ==========  ==================================================================
+
+Each row of the table below gives the failing case, its severity, the fix
+now in the specification, and the test or run in this repository that
+covers it. Bench runs are named by their plusargs. The state of each cover
+is given in section 2.
 
 .. list-table:: Findings and their cover
    :header-rows: 1
@@ -172,7 +184,7 @@ in section 2.
    * - W11
      - Fill beats written at most every second cycle cap the fill path at 250 per kcycle, and write hits make each beat book cycles
      - major
-     - None yet. A spare register behind the walk's bank write request register, so that fill beats can be written in consecutive cycles, lowered the workload's node rate from 153 to 144 per kcycle (any write) and to 145 (the second beat of a fetch only), and was not kept
+     - None. A spare register behind the walk's bank write request register, so that fill beats can be written in consecutive cycles, lowered the workload's node rate from 153 to 144 per kcycle (runs/b_walk_bench.rst)
      - ``FIGURE nodes_per_kcycle``, ``test=stream``
    * - W12
      - A south-port drop discards a beat taken from the port after both beats arrived, and the fetch is not sent again
@@ -207,7 +219,7 @@ in section 2.
    * - W18
      - The split of the decision gives no figure for either stage. By the stage budget less the wire allowance each stage has about 837 ps of logic against about 1.7 ns for the old stage, the event path keeps the 16-way multiplexer of the walk registers in the write stage, and the candidate choice (-98 ps) and the lock flops (-31 ps) are outside the split
      - major
-     - The write stage reads the event's walk through a one-hot select registered with the event choice, the decide stage compares every way's subtree with every running descent so that no compare waits for the way choice, a descent offers its next probe from a registered fresh-query flag instead of the child choice, and a child's writeback query address takes the child number in its low bits. Stage figures are those of the synthesised netlist (design specification, section 12)
+     - The write stage reads the event's walk through a one-hot select registered with the event choice, the decide stage compares every way's subtree with every running descent so that no compare waits for the way choice, a descent offers its next probe from a registered fresh-query flag instead of the child choice, and a child's writeback query address takes the child number in its low bits. Stage figures are those of the synthesised netlist (design specification, section 10.2)
      - ``make synth`` and static timing of the netlist at the slow corner
    * - W19
      - An M7 find decided in the cycle after the end of the descent that it waits for starts its wait after the end's wake, and sleeps until the 64-cycle wake
@@ -237,7 +249,7 @@ in section 2.
    * - W24
      - A replay hands its pin to the next request of its leaf for as long as requests to the leaf arrive, so a descent over the leaf never ends, or an older walk that needs a way in the leaf's set waits for ever
      - major
-     - Partly. A replay or answer of a leaf under a running descent's target drops its pin, and the next request starts its own walk (section 5.2). The leaf-set case is open (section 5.3). A trial that also refused the hand-off while any walk waited on the leaf's set lowered the workload's node rate to 151 per kcycle and was not kept
+     - Partly. A replay or answer of a leaf under a running descent's target drops its pin, and the next request starts its own walk (section 5.2). The leaf-set case is open (section 5.3). Refusing the hand-off while any walk waits on the leaf's set lowered the workload's node rate to 151 per kcycle (runs/b_walk_bench.rst)
      - Seeds 13 to 80 of ten bench runs. No directed test
    * - W25
      - A way or descent unit freed by a descent's end goes to younger walks whose finds are already in flight, ahead of the oldest walk's woken find, without bound
@@ -257,7 +269,7 @@ in section 2.
    * - W28
      - A find at a count of 15 drops the oldest walk's pin whenever any descent runs
      - minor
-     - None. Dropping the pin only when it lies in a running descent's subtree lowered the walk's worst synthesised slack to +103 ps (commit 4df2677), and without it the walk has +186 ps (commit 4d6e42e), so the change was taken out
+     - None. Dropping the pin only when it lies in a running descent's subtree lowers the walk's worst synthesised slack to +103 ps, against +186 ps without it (commits 4df2677 and 4d6e42e)
      - None. No bench run is known to reach a count of 15
    * - W29
      - Sixty subtree compares against every walk's registers in the decide stage overrun its slack
@@ -348,44 +360,17 @@ in section 2.
 2. State of the cover
 =====================
 
-All twelve bench runs of ``make test`` pass on the RTL of the walk
-pipeline (commit b4b6bc2). The run ``+test=descent,meet,fail_once``
-holds the directed tests of the model rules M7, M8 and M9 (Walk and
-Pipeline Models, section 8). On the single-sequencer RTL, which lacks
-rules M7 and M9, ``+test=descent`` and ``+test=fail_once`` failed (a read
-under a descent not answered within 3,000 cycles while a write stream
-went on, and two fetches of one failing node counted twice). The workload
-run (``+test=workload``) gives 984 lookups per kcycle, a worst hit
-latency of 7 and 148 nodes per kcycle, against 21 with the single
-sequencer, with the hash unit busy in 44.4% of the cycles of its miss
-phase. The stream run (``+test=stream``) gives 158 lookups and 40 nodes per kcycle.
-Coverage is 99.4% of lines and 98.9% of branches. The main mutant draw
-catches 24 of 30 (80% against 85%), and its survivors are listed in
-signoff/pending; the control draw passes. The RTL first failed every run
-as Yosys reads it, because the tag lookup wrote through variable
-part-selects, and passes since they became constant selects (commit
-2197b64). The eight runs
-of ``make model`` pass on the models of the walk pipeline. Beyond the
-twelve runs, ten of them passed with seeds 13 to 40 on the last four RTL
-commits of the walk pipeline. With the decision split into a decide and a
-write stage (commit a983c26) the twelve runs pass with 153 nodes per kcycle,
-984 lookups per kcycle and a worst hit latency of 7, the same ten runs pass
-with seeds 13 to 40 (280 runs, with the walk's assertions compiled in),
-and the eight runs of ``make model`` pass. The synthesised netlist of that
-commit meets setup at the slow corner before wires, with at least +198 ps
-on every walk endpoint, where commit 1567971 missed by 687 ps. Placement of
-commit 5936aef left -1,367 ps, and the split netlist has not been placed
-(design specification, section 12). Coverage and the mutant draw were not
-run on the split RTL. With rule M13 (commit 4d6e42e) the twelve runs pass
-with 984 lookups and 158 nodes per kcycle and a worst hit latency of 7,
-``+test=evict +seed=49`` and ``+test=links +seed=62`` no longer hang, and
-seeds 13 to 80 of the ten runs pass in 679 of 680. The miss
-(``+test=evict +seed=21``) is the bench's phase of write hits to two ways
-of one set, whose leaf was written back 65 cycles before the phase's mark.
-Those seeded runs were made without the walk's assertions. The netlist
-meets setup at the slow corner before wires with +186 ps on every walk
-endpoint. The ten runs of ``make model`` include the progress run and the
-livelock run. The table gives the state of each cover.
+``make test`` passes on commit b5aa74f. Every bench run passes, with 984
+lookups per kcycle, a worst hit latency of 7 and 124 nodes per kcycle on
+the workload, coverage reads 99.3% of lines and 98.9% of branches, and the
+main mutant draw catches 27 of 30 and the control draw 17 of 20. The run
+``+test=descent,meet,fail_once`` holds the directed tests of the model
+rules M7, M8 and M9 (Walk and Pipeline Models, section 8). The ten runs of
+``make model`` include the progress run and the livelock run, which fails
+as it must. The bench, coverage and mutant figures of earlier commits of
+the walk pipeline are in runs/b_walk_bench.rst, and the seeded runs and
+the hangs that they found in runs/b_walk_progress.rst. The table gives the
+state of each cover.
 
 .. list-table:: State of the cover
    :header-rows: 1
@@ -406,7 +391,7 @@ livelock run. The table gives the state of each cover.
    * - R4
      - ``+test=evict``, ``nodes_per_kcycle``
      - ``+test=evict`` passes. The node rate is open at 148 per kcycle
-       against 250
+       against 250 (commit b4b6bc2)
    * - R5
      - ``hit_latency`` and ``lookups_per_kcycle`` of ``+test=workload``,
        ``mie_pipeline``
@@ -435,7 +420,7 @@ livelock run. The table gives the state of each cover.
    * - S1
      - ``+test=stream``
      - The run passes its checks. Throughput is open at 158 lookups and 40
-       nodes per kcycle
+       nodes per kcycle (commit b4b6bc2)
    * - S2
      - ``+test=evict``, ``mie_messages``
      - Passes
@@ -475,7 +460,9 @@ livelock run. The table gives the state of each cover.
    * - W18
      - Synthesis and static timing at the slow corner
      - Met before wires: every walk endpoint at +198 ps or more at commit
-       a983c26 (design specification, sections 10.2 and 12)
+       a983c26 (runs/t7_walk_split.rst), and every path that stays in the
+       walk at +392 ps or more at commit 0479d67 (design specification,
+       section 10.2)
    * - W19
      - ``+test=descent``, ``+test=workload``
      - Passes
@@ -490,7 +477,8 @@ livelock run. The table gives the state of each cover.
    * - W23
      - Progress run of ``make model``; seeds 13 to 80
      - The progress run passes and the livelock run fails as it must. 679
-       of 680 seeded runs pass, and the miss is the bench phase above. The
+       of 680 seeded runs pass at commit 4d6e42e, and the miss is a check
+       of the bench's evict phase (runs/b_walk_progress.rst). The
        directed test ``+test=progress`` (in the descent run) fails on the RTL
        before M13 (commit 6f17b9b) in seeds 1 to 30 and passes after it
    * - W24
@@ -614,19 +602,15 @@ at most, so each of the two sets holds three leaves and one level-8 node
 with a cached child in a neighbouring set. That node's recently-used bit
 is set at its fill and takes part in the clearing rule.
 
-The walk pipeline no longer queries the path table for the head of its
-leaf. The next request of a leaf is found by its order mask in the cycle
-in which an entry is freed (design specification, section 5.2), so the
-leaf query and its bypass of an entry written in the cycle of the compare
-are gone. ``+test=query`` was written for that bypass on the
-single-sequencer RTL: a walk answers eight parked reads of a never-written
-leaf ELIDED while a read of a written leaf that is off chip parks in the
-entry that the first replay freed, one cycle later in each of 40 trials.
-With the bypass removed from a copy of that RTL, 20 of the 40 trials
-failed in each of five seeds (the read answered ELIDED), and the other
-runs passed. On the walk pipeline the test checks the same outcome. It
-runs after ``+test=elision`` in the run ``+test=elision,query``, because
-the bench holds twelve runs at most.
+The next request of a leaf is found by its order mask in the cycle in
+which an entry is freed (design specification, section 5.2).
+``+test=query`` checks that successor: a walk answers eight parked reads of
+a never-written leaf ELIDED while a read of a written leaf that is off chip
+parks in the entry that the first replay freed, one cycle later in each of
+40 trials, and the read must not be answered ELIDED. It runs after
+``+test=elision`` in the run ``+test=elision,query``, because the bench
+holds twelve runs at most. Its history on the single-sequencer RTL is in
+runs/b_walk_bench.rst.
 
 3. Findings of the layout runs
 ==============================
