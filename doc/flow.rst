@@ -205,15 +205,16 @@ P20's tree database, whose grid has the M7 straps at 21.6 um.
    Worst path             -20.2%      5%, open
    =====================  ==========  =========
 
-An earlier table, fitted on run P20's final database, put M5 and M7 about
-18% over OpenRCX on both R1 and T5, because P20's ECO stage had routed
-every net again from an incremental global route and used those layers
-less than a route stage does. Of the 33 paths, 11 are gather paths of the
-bank mux and 6 end in the walk's pad buffer, on which the check's fresh
+The fit is taken on a routing of the route stage, not on run P20's final
+database, because P20's ECO stage routed every net again from an incremental
+global route and used M5 and M7 less than a route stage does. A table fitted
+there reads about 18% over OpenRCX on those layers in both R1 and T5 (record
+of trials R1, E1 and T5, section 8). Of the 33 paths, 11 are gather paths of
+the bank mux and 6 end in the walk's pad buffer, on which the check's fresh
 global route takes another course than the detailed router did, and the
-worst are the enables of one clock gate, whose clock arrival differs
-between the two views (record of trials R1, E1 and T5, sections 7 and 8).
-A judgement on a routed run of the current grid with the walk pipeline's
+worst are the enables of one clock gate, whose clock arrival differs between
+the two views (record of trials R1, E1 and T5, sections 7 and 8). A
+judgement on a routed run of the current grid with the walk pipeline's
 netlist is still to be made.
 
 6. Stage margins
@@ -282,15 +283,15 @@ which is open.
    ================================  =========================================
 
 Most of the gap in run P20 arose between the tree and the routed design
-(-218.1 ps on the route stage's extraction), which the ECO stage of that
-run did not recover, because its repair judged the nets that it changed
-on wire load models. The route stage now repairs on global-route
-parasitics before detailed routing, and the ECO stage on placement
-estimates. Trial T5 ran that flow on P20's netlist: it met setup at global
-route (+11.3 ps), and its route stage's extraction read -42.1 ps at SS
-against -41.0 ps after the tree, 1.1 ps apart on the whole design (record
-of trials R1, E1 and T5, section 7). The project's check, endpoint by
-endpoint against the sign-off's timing, was not run on T5.
+(-218.1 ps on the route stage's extraction), and the ECO stage of that run
+did not recover it, because its repair judged the nets that it changed on
+wire load models. The route stage therefore repairs on global-route
+parasitics before detailed routing, and the ECO stage judges changed nets
+on placement estimates. On P20's netlist this flow (trial T5) meets setup
+at global route (+11.3 ps), and its route stage's extraction reads -42.1
+ps at SS against -41.0 ps after the tree, 1.1 ps apart on the whole
+design (record of trials R1, E1 and T5, section 7). The project's check,
+endpoint by endpoint against the sign-off's timing, was not run on T5.
 
 7. Hand-off views
 =================
