@@ -209,7 +209,7 @@ The fit is taken on a routing of the route stage, not on run P20's final
 database, because P20's ECO stage routed every net again from an incremental
 global route and used M5 and M7 less than a route stage does. A table fitted
 there reads about 18% over OpenRCX on those layers in both R1 and T5 (record
-of trials R1, E1 and T5, section 8). Of the 33 paths, 11 are gather paths of
+of trials R1, E1 and T5, sections 3 and 8). Of the 33 paths, 11 are gather paths of
 the bank mux and 6 end in the walk's pad buffer, on which the check's fresh
 global route takes another course than the detailed router did, and the
 worst are the enables of one clock gate, whose clock arrival differs between
