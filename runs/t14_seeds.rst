@@ -222,7 +222,7 @@ issue register that waits for the grant from the front end's slot booking
 9. Register boundaries at synthesis
 ===================================
 
-The register boundaries that T17 and T19 placed were first judged at
+The register boundaries that T17 to T19 placed were first judged at
 synthesis (``make synth``, timed by OpenSTA at the slow corner with no
 wires, functional mode). Commits b446456 to 0479d67 restructure the walk
 without moving any decision to another edge (design specification,
