@@ -66,15 +66,26 @@ set band_edges [dict create \
     north [list [expr {$row_top + round($macro_halo * $dbu)}] [$core yMax]] \
     south [list [$core yMin] [expr {$row_bottom - round($macro_halo * $dbu)}]]]
 
+# A cell belongs to the longest seeded hierarchy path above it, so that a
+# unit's submodules can start apart from the rest of the unit.
 set seeded_units {}
 foreach {unit band west east} $unit_seeds {
     lappend seeded_units $unit
 }
+set seeded_units [lsort -decreasing -command {apply {{a b} {
+    expr {[string length $a] - [string length $b]}
+}}} $seeded_units]
 set unit_members [dict create]
 foreach inst [$block getInsts] {
-    set unit [lindex [split [$inst getName] .] 0]
-    if {$unit in $seeded_units && ![$inst isFixed]} {
-        dict lappend unit_members $unit $inst
+    if {[$inst isFixed]} {
+        continue
+    }
+    set path [string map {\\ {}} [$inst getName]]
+    foreach unit $seeded_units {
+        if {[string first $unit $path] == 0 && [string index $path [string length $unit]] in {. [}} {
+            dict lappend unit_members $unit $inst
+            break
+        }
     }
 }
 

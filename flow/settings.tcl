@@ -124,20 +124,26 @@ set clock_layers     M4-M7
 # own 0.33. A fixed density below a larger netlist's own share is raised by
 # the placer to a uniform spread over the whole core.
 set place_density_margin  0.12
-# Starting area of each large unit: band, and west and east edges in um.
-# The request pipeline stands under the fe_ pins, the tag lookup west of
-# it, the walk between the tag lookup and the hash unit, and the pad port
-# at the aes_ pins. The DRAM interface and the writeback buffer face the
-# dram_ pins.
+# Starting area of each large unit or submodule: band, and west and east
+# edges in um. The request pipeline stands under the fe_ pins, the tag
+# lookup west of it, the walk between the tag lookup and the hash unit, and
+# the pad port at the aes_ pins. The DRAM interface and the writeback buffer
+# face the dram_ pins. The north band holds about 21,600 um2 of cells at
+# the placement density, less than the units that need the fe_ pins, the
+# tag macros and each other, so the hash lanes, which take one 64-bit block
+# and return one sum, start in the south band. Left in the north band, they
+# pushed about 9,300 cells of the tag lookup's status array into the south
+# band at the west end, and global route overflowed over the macros there.
 set unit_seeds {
-    tag_lookup  north   60  270
-    frontend    north  270  400
-    path_table  north  270  400
-    walk        north  250  500
-    hash_unit   north  480  661
-    pad_port    north  600  661
-    writeback   south  200  460
-    dram_if     south  210  450
+    tag_lookup      north   40  260
+    frontend        north  270  400
+    path_table      north  270  400
+    walk            north  240  560
+    hash_unit       north  520  661
+    hash_unit.lane  south  420  661
+    pad_port        north  600  661
+    writeback       south  160  440
+    dram_if         south  210  450
 }
 set place_setup_margin    0
 set place_repair_tns      100
@@ -204,10 +210,11 @@ set endpoint_count     1000
 # Routing
 # ----------------------------------------------------------------------------
 
-# After the tree the router advised about 11 % on the upper horizontal
-# layers (GRT-0704), with 39 % of all tracks in use. Each layer gives up a
-# third less than placement assumes, and M2 keeps the most for pin access.
-set global_route_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.20 M6 0.10 M7 0.20}
+# Layers given up to detailed routing. M2 keeps the most for pin access.
+# Over the macro row only M5 to M7 route, and there trial T21 overflowed
+# with M5, M6 and M7 at 44%, 56% and 24% of their tracks in use, so these
+# three give up less than the pin layers below them.
+set global_route_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 set congestion_iterations    20
 set antenna_iterations       3
 set detail_iterations        64
