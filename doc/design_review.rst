@@ -339,8 +339,8 @@ is given in section 2.
    * - E2
      - A younger walk holds the lock of the oldest walk's set while its evict slot waits for writeback room behind descent evict slots, which younger walks keep starting
      - major
-     - While the eldest walk waits for a set that another walk holds, the holder goes ahead of the round robin in its place, and no descent's evict slot takes writeback room while the holder is in its evict state (sections 3.4, 5.2 and 5.3)
-     - Bench runs with the one-hot assertion of the favoured walk; no directed test starts descents behind a held lock
+     - None yet; listed in section 5.3 as a wait without a bound
+     - None (open)
    * - E3
      - The text said a bank write waits only behind lower indexes, but zero and copy halves of any walk go ahead of a fetched beat (section 4.3)
      - minor

@@ -312,9 +312,7 @@ so the read-out holds every update of the lookups ahead of it (section
 4.2), and no lookup behind the slot can hit the way. A dirty victim enters
 the writeback buffer at edge 6 with its address and data, and a clean one
 is dropped. An evict slot is offered only while the writeback buffer has
-more free entries than evict slots in flight, and a descent's evict slot
-is also held back while the holder of the set that the eldest walk waits
-for is in its evict state (section 5.3). The buffer's free count is
+more free entries than evict slots in flight. The buffer's free count is
 formed from the entries' valid bits, less an entry taken at the same edge,
 and registered as eight flags, of which flag k is set while more than k
 entries are free. It may count an entry freed in the last cycle as taken
@@ -538,12 +536,10 @@ slot in flight. Every walk that can go on asks for a slot, and a
 round-robin choice, registered as the candidate of the next cycle, loads
 one of them into the issue register in each cycle (section 4.4). The
 candidate loads only if it can still go on in that cycle, and a candidate
-that is neither the owner of a descent nor the favoured walk is left out of
+that is neither the owner of a descent nor the eldest walk is left out of
 the next choice, because its slot leaves or it is not ready. The descent
-goes first in the choice, and the favoured walk goes ahead of the round
-robin. It is the eldest walk that runs, in the age order of rule M13 and
-registered a cycle late, or, while the eldest walk waits for a set that
-another walk holds, the holder of that set, registered a cycle later.
+goes first in the choice, and the eldest walk that runs, in the age order
+of rule M13 and registered a cycle late, goes ahead of the round robin.
 The event to decide, the DRAM read, the pad request to send, the answer and
 the bank write are chosen oldest first in the age order, so a walk waits
 there only for older walks.
@@ -885,12 +881,9 @@ descent's slots and for the cycle that the candidate register adds. The
 event, DRAM read, pad, answer and bank-write choices take the oldest walk
 first, so a walk waits there only for older walks, and the owner that the
 oldest walk waits on only for the walks older than that owner. A fetched
-beat waits behind at most one zero or copy half (section 4.3). A younger
-walk that holds the set that the eldest walk waits for takes the eldest
-walk's place ahead of the round robin, and while it is in its evict state
-no descent's evict slot takes writeback room. Its evict slot, which
-releases the lock at its grant, then waits only for a free writeback
-entry, and the buffer frees entries by writebacks that wait for no walk.
+beat waits behind at most one zero or copy half (section 4.3). One wait
+stays without a bound, the set lock that a younger walk holds while its
+evict slot waits for writeback room behind descent evict slots.
 
 5.4 Failure
 -----------

@@ -577,12 +577,7 @@ module mie_walk
   // Walks older than each walk, and the eldest walk that runs
   logic [WALKS-1:0] older [WALKS];
   logic [WALKS-1:0] eldest;
-
-  // Walk ahead of the round robin, and writeback room kept from descents
-  logic [WALKS-1:0] favoured;
-  logic [3:0]       favoured_index;
-  logic             room_kept;
-  logic             desc_room;
+  logic [3:0]       eldest_index;
 
   // ==========================================================================
   // Slot choice
@@ -657,13 +652,13 @@ module mie_walk
     end
   end
 
-  // Round robin from the walk after the last one chosen. The eldest walk,
-  // or the walk that holds the set it waits for, goes ahead of the round
-  // robin, so that its wait is bounded, and the descent goes first, because
-  // walks that need a way wait for it. The choice is registered as the
-  // candidate of the next cycle, which issues if it is still ready then. A
-  // candidate that is neither a descent's owner nor the favoured walk is
-  // left out of the next choice, since its slot leaves or it is not ready.
+  // Round robin from the walk after the last one chosen. The eldest walk
+  // goes ahead of the round robin, so that its wait is bounded, and the
+  // descent goes first, because walks that need a way wait for it. The
+  // choice is registered as the candidate of the next cycle, which issues if
+  // it is still ready then. A candidate that is neither a descent's owner nor
+  // the eldest walk is left out of the next choice, since its slot leaves or
+  // it is not ready.
   logic [3:0]  round_robin;
   logic [3:0]  choice;
   logic        choice_valid;
@@ -677,7 +672,7 @@ module mie_walk
 
   assign cand_keep = (desc_active[0] && !desc_finishing[0] && (desc_walk[0] == pick))
                   || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick))
-                  || (|(pick_hot & favoured));
+                  || (|(pick_hot & eldest));
 
   always_comb begin
     offer = ready;
@@ -704,8 +699,8 @@ module mie_walk
         end
       end
     end
-    if (|(offer & favoured)) begin
-      choice = favoured_index;
+    if (|(offer & eldest)) begin
+      choice = eldest_index;
     end
     for (int e = DESCENTS - 1; e >= 0; e--) begin
       if (desc_ready[e] || (desc_finishing[e] && offer[desc_walk[e]])) begin
@@ -2538,7 +2533,7 @@ module mie_walk
       .finish            (desc_finish_e[e]),
       .resume            (desc_resume_e[e]),
       .issue             (desc_issue_e[e]),
-      .buffer_room       (desc_room),
+      .buffer_room       (buffer_room),
       .wake              (wake_all),
       .result            (desc_result_e[e]),
       .result_kind       (d_slot.id[7:4]),
@@ -2927,52 +2922,27 @@ module mie_walk
     end
   end
 
-  // Eldest walk that runs, a cycle late. While it waits for a set that
-  // another walk holds, the holder takes its place ahead of the round robin,
-  // and no descent takes writeback room while the holder waits in its evict
-  // state. Descents of younger walks could otherwise take every free entry
-  // and keep the lock held for as long as they start.
+  // Eldest walk that runs, a cycle late
   always_ff @(posedge clk) begin
     logic [WALKS-1:0] busy;
-    logic [WALKS-1:0] first;
-    logic [6:0]       eldest_set;
-    logic             eldest_waits;
-    logic [WALKS-1:0] holder;
-    logic [WALKS-1:0] evicting;
 
     for (int j = 0; j < WALKS; j++) begin
       busy[j] = state[j] != W_IDLE;
     end
-    for (int i = 0; i < WALKS; i++) begin
-      first[i] = busy[i] && !(|(older[i] & busy));
-    end
-
-    eldest_set   = '0;
-    eldest_waits = 1'b0;
-    for (int i = 0; i < WALKS; i++) begin
-      if (eldest[i]) begin
-        eldest_set   = eldest_set | node_set[i];
-        eldest_waits = eldest_waits | ((state[i] == W_STEP) && locked_other[i] && !ready[i]);
+    if (rst_q) begin
+      eldest <= '0;
+    end else begin
+      for (int i = 0; i < WALKS; i++) begin
+        eldest[i] <= busy[i] && !(|(older[i] & busy));
       end
     end
-    for (int j = 0; j < WALKS; j++) begin
-      holder[j]   = eldest_waits && lock_valid[j] && !eldest[j] && (node_set[j] == eldest_set);
-      evicting[j] = state[j] == W_EVICT;
+    eldest_index <= '0;
+    for (int i = 0; i < WALKS; i++) begin
+      if (busy[i] && !(|(older[i] & busy))) begin
+        eldest_index <= 4'(i);
+      end
     end
-
-    if (rst_q) begin
-      eldest    <= '0;
-      favoured  <= '0;
-      room_kept <= 1'b0;
-    end else begin
-      eldest    <= first;
-      favoured  <= (|holder) ? holder : first;
-      room_kept <= |(holder & evicting);
-    end
-    favoured_index <= (|holder) ? hot_index(holder) : hot_index(first);
   end
-
-  assign desc_room = buffer_room && !room_kept;
 
   // Choices in the age order pick exactly one walk
   always_ff @(posedge clk) begin
@@ -2983,7 +2953,6 @@ module mie_walk
       assert ((answer_pick_hot & (answer_pick_hot - WALKS'(1))) == '0);
       assert ((write_pick_hot & (write_pick_hot - WALKS'(1))) == '0);
       assert ((eldest & (eldest - WALKS'(1))) == '0);
-      assert ((favoured & (favoured - WALKS'(1))) == '0);
     end
   end
 
