@@ -30,6 +30,9 @@ findings of each review by their prefix.
                operation that spends a read and a write cycle in the tag lookup
    E1 to E5    The eldest walk's place in the walk's choices, and LOCKED across
                an APB reset
+   N1 to N4    The answer and bank-write choices in age order, the bound on a
+               fetched beat's wait, and a rule for finding E2 that favours
+               the holder of the eldest walk's set (not built)
    ==========  ==================================================================
 
 Each row of the table below gives the failing case, its severity, the fix
@@ -356,6 +359,26 @@ is given in section 2.
      - minor
      - The clear wins, and no grant is given while the core-alive level is low (section 8)
      - Unit bench apb_regs (core reset in each phase of the handshake)
+   * - N1
+     - With the holder of the eldest walk's set favoured in its place, registered two cycles late, the holder's release leaves the set to the round robin for two cycles, and a younger walk's locked find of the set is loaded ahead of the eldest walk, for as long as requests bring new walks to the set
+     - major
+     - The holder rule is not built, so the eldest walk stays ahead of the round robin throughout, and finding E2 stays open
+     - None needed
+   * - N2
+     - The owner that the eldest walk is counted on fails its evict check when a younger walk pins its victim, finds its set again and evicts another dirty victim while the writeback buffer is full, and descents of younger walks take every freed entry, as in E2
+     - major
+     - None yet; listed in section 5.3 beside E2
+     - None (open)
+   * - N3
+     - Section 5.2 said the bank write is chosen oldest first, so a walk waits only for older walks, but beats go in the order of the DRAM read queue and a younger walk's half can go ahead of an older walk's beat
+     - minor
+     - Text corrected: halves go oldest first, beats in queue order, and a beat waits behind at most one half (sections 4.3, 5.2 and 5.3)
+     - Bench runs
+   * - N4
+     - The text of the holder rule said that writebacks wait for no walk, but a writeback entry waits for the evicting walk's bump slot
+     - minor
+     - The sentence went with the holder rule, which is not built
+     - None needed
 
 2. State of the cover
 =====================

@@ -540,9 +540,11 @@ that is neither the owner of a descent nor the eldest walk is left out of
 the next choice, because its slot leaves or it is not ready. The descent
 goes first in the choice, and the eldest walk that runs, in the age order
 of rule M13 and registered a cycle late, goes ahead of the round robin.
-The event to decide, the DRAM read, the pad request to send, the answer and
-the bank write are chosen oldest first in the age order, so a walk waits
-there only for older walks.
+The event to decide, the DRAM read, the pad request to send and the
+answer are chosen oldest first in the age order, so a walk waits there only
+for older walks. Zero and copy halves are chosen oldest first too and go
+ahead of a waiting fetched beat, and beats go in the order of the DRAM read
+queue, but a beat that a half has passed is loaded next (section 4.3).
 A find below a running descent's target takes no lock (section 5.3) and is
 offered while another walk holds its set, because its walk's pin keeps the
 target busy and the find drops that pin under rule M7. The walk slots are
@@ -878,12 +880,15 @@ not its waits. The argument also needs each find of the oldest walk to be
 decided. The eldest walk goes ahead of the round robin (section 5.2), so
 once its set is free it waits in the slot choice only for a running
 descent's slots and for the cycle that the candidate register adds. The
-event, DRAM read, pad, answer and bank-write choices take the oldest walk
-first, so a walk waits there only for older walks, and the owner that the
-oldest walk waits on only for the walks older than that owner. A fetched
-beat waits behind at most one zero or copy half (section 4.3). One wait
-stays without a bound, the set lock that a younger walk holds while its
-evict slot waits for writeback room behind descent evict slots.
+event, DRAM read, pad and answer choices take the oldest walk first, so a
+walk waits there only for older walks. In the bank-write choice a half
+waits only for older walks' halves and one beat, and a fetched beat for
+the beats ahead of it in the queue and at most one half (section 4.3). One
+wait stays without a bound: the set lock that a younger walk holds while
+its evict slot waits for writeback room behind descent evict slots (review
+finding E2). The owner that the oldest walk waits on can meet the same
+wait, when its evict check fails and its find of the set waits behind a
+younger holder (review finding N2).
 
 5.4 Failure
 -----------

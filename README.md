@@ -160,9 +160,10 @@ The eldest walk goes ahead of the slot choice's round robin, and the
 event, DRAM read, pad, answer and bank-write choices take the oldest walk
 first, so the oldest walk's own waits in these choices are bounded, and a
 fetched beat waits behind at most one zero or copy half. One wait stays
-without a bound (design specification, section 5.3; review finding E2): a
-set lock held by a younger walk whose evict slot waits for writeback room
-behind descent evict slots. No bench run has met it.
+without a bound (design specification, section 5.3; review findings E2 and
+N2): a set lock held by a younger walk whose evict slot waits for writeback
+room behind descent evict slots, which the owner that the oldest walk
+waits on can also meet. No bench run has met it.
 `+test=same_set` (sixteen first-touch writes whose level-4 and level-8
 ancestors share set 0) answers its 16 writes in about 7,700 cycles against
 a bound of 20,000, because the walks then finish one after another.
