@@ -82,6 +82,43 @@ was far from met. The run was stopped during repair at global route.
 3. T28: the data row on the south edge
 ======================================
 
+T28 moved the row onto the south edge of the core, at the first step of
+the 2.16 um macro grid (1.08 um above the core edge), so that one band of
+82.3 um holds every unit. The scan pins joined the APB and clock pins on
+the west edge of the band, and every unit was seeded in the band over the
+same west-to-east spans as before. The tag and summary macros still
+reached the top of the row.
+
+.. code-block:: text
+
+   figure                               P21 (c119410)         T28 (c215018)
+   cells placed                         202,697               200,071
+   cell area placed (um2)               29,801                29,316
+   placed setup WNS / TNS               -81.2 ps / -0.47 ns   -35.1 ps / -0.39 ns
+   placed hold WNS                      -9.5 ps               -9.5 ps
+   placer's weighted congestion         1.267                 1.195
+   overflow estimate (gcells)           78,302                36,524
+     data row, horizontal / vertical    8,139 / 26,667        19,909 / 1,820
+   after the tree, setup WNS / TNS SS   -78.2 ps / -6.07 ns   -43.0 ps / -0.73 ns
+   after the tree, hold SS / FF         +10.8 / +10.0 ps      +16.1 / +10.0 ps
+   core_clk at the registers, SS        530 to 626 ps         520 to 590 ps
+
+The vertical estimate over the row fell from 26,667 to 1,820 gcells,
+because no unit stood on both sides of the row. A design review of the
+trial found that the tags, standing at the top of the row, left a pocket
+of about 970 um2 of rows under them that opened only towards the dram_
+pins. The placer filled it with 3,309 cells, among them most of the DRAM
+interface, whose nets then ran east and west under the macros (1,900
+gcells of horizontal overflow in the strip under the row, between x = 215
+and 431 um). T29 (section 4) stands the tags and summaries on the bottom
+of the row. The review also found that the pin placement took the M5
+strap offset for the strap's edge, where the power grid takes it for the
+centre, so five M5 pins overlapped a strap and six touched one. T29 moves
+the keep-out by half a strap width.
+
+.. image:: images/t28_place.png
+   :alt: Placed layout of trial T28, with the row on the south edge
+
 T28's global route ran its 20 extra iterations in 27 minutes and stopped
 on the flow's overflow check with 1,653 gcells, against 5,730 for P21:
 
