@@ -1,29 +1,32 @@
 .. ===========================================================================
 .. p21_row_south.rst
-.. Run P21 and trial T28, the data row on the south edge
+.. Run P21 and trials T28 and T29, the data row on the south edge
 .. ===========================================================================
 
-=====================================================
-Run P21 and trial T28: the data row on the south edge
-=====================================================
+===============================================================
+Run P21 and trials T28 and T29: the data row on the south edge
+===============================================================
 
 1. Runs
 =======
 
-Both ran at eight threads in build folders of their own. P21 took the
+Each ran at eight threads in a build folder of its own. P21 took the
 placed database of a clean CI build of commit c119410 (the RTL with the
 path-table drain) and ran the flow's clock-tree and route stages on it,
 with ``ROUTE_ALLOW_OVERFLOW=1`` so that the route stage would not stop at
 its overflow check. T28 ran ``make place image cts route`` from the same
-synthesis and scan netlist, on the floorplan of section 3.
+synthesis and scan netlist, on the floorplan of section 3, and T29 ran
+the same stages from synthesis (section 4).
 
 .. code-block:: text
 
    run  commit             change                                   stage reached                 result
    P21  c119410            none                                     global route, stopped         overflow 5,730,
                                                                                                   setup -1,422 ps
-   T28  c119410 + c215018  data row on the south core edge, every   see section 3                 see section 3
+   T28  c119410 + db96d9f  data row on the south core edge, every   global route                  overflow 1,653
                            unit seeded in the one band above it
+   T29  3f9d643 + RTL      every macro on the bottom of the row;    global route                  overflow 132
+        change not taken   walk slot-choice change (section 4)
 
 2. P21: the current RTL on the floorplan of T24
 ===============================================
@@ -91,7 +94,7 @@ reached the top of the row.
 
 .. code-block:: text
 
-   figure                               P21 (c119410)         T28 (c215018)
+   figure                               P21 (c119410)         T28 (db96d9f)
    cells placed                         202,697               200,071
    cell area placed (um2)               29,801                29,316
    placed setup WNS / TNS               -81.2 ps / -0.47 ns   -35.1 ps / -0.39 ns
@@ -139,3 +142,69 @@ x = 250 and 300 um and 332 between x = 400 and 450 um, on either side of
 the pocket under the tags. The nets named there were the gather cells and
 read data of macros 6 to 9 and 956 ``dram_rd_data`` and ``dram_wr_data``
 nets, which ran under the macros into the pocket.
+
+4. T29: every macro on the bottom of the row
+============================================
+
+T29 stood the tags and summaries on the bottom of the row, so that the
+rows over them open into the band, and moved the M5 pins' strap keep-out
+by half a strap width (commit 3f9d643). Its netlist came from an RTL
+change that is not in this tree: the walk's slot choice made a second time
+without a candidate that loads, and an evict slot that frees no dirty way
+giving its writeback allowance back at edge 2, which raised the node rate
+of ``make node-rate`` from 123.1 to 128.4 per kcycle. That change was not
+taken, because it left three new mutant survivors (the main draw caught 25
+of 30, against 85% required). The netlist has 192,625 cells in 25,384 um2
+at synthesis, 132 more than P21's.
+
+The tree stage first stopped in legalisation (DPL-0036) with six gather
+cells at the bottom of pin channel 3. The channels now open only to the
+north and are 173 rows tall, so the stages from the tree on legalise
+within 200 rows (commit 821e856), and the stage was run again.
+
+.. code-block:: text
+
+   figure                               T28                   T29
+   placed setup WNS / TNS               -35.1 ps / -0.39 ns   -24.7 ps / -0.14 ns
+   placed hold WNS                      -9.5 ps               -8.7 ps
+   overflow estimate (gcells)           36,524                17,339
+     data row, horizontal / vertical    19,909 / 1,820        13,161 / 1,720
+   after the tree, setup WNS / TNS SS   -43.0 ps / -0.73 ns   -22.5 ps / -0.24 ns
+   after the tree, hold SS / FF         +16.1 / +10.0 ps      +12.7 / +10.0 ps
+   core_clk at the registers, SS        520 to 590 ps         507 to 598 ps
+   global-route overflow (gcells)       1,653                 132
+
+Global route ran its 20 extra iterations and stopped on the overflow
+check with 132 gcells:
+
+.. code-block:: text
+
+   layer  adjustment     resource       demand    usage   overflow
+   M2           0.25      1471367       933399   63.44%         13
+   M3           0.20      2053730      1159671   56.47%          3
+   M4           0.10      1776788      1111905   62.58%         34
+   M5           0.10      1948411       645742   33.14%          2
+   M6           0.05      1979827       965843   48.78%         75
+   M7           0.05      1878204       197736   10.53%          5
+   total                                                       132
+
+All of it lies in the row, 102 gcells between x = 250 and 300 um (over
+macro 7 and pin channel 3) and 18 between 400 and 450 um. The nets named
+there are gather cells and read data of the nearest macros and 305
+``dram_rd_data`` and ``dram_wr_data`` nets. The ``dram_`` pins spread over
+240 um from x = 210 um, while the DRAM interface now stands over the tags
+at the centre, so the pins at the ends of the span reach it along M6 over
+the macros. A narrower ``dram_`` span over the centre group is the next
+change to try. The route stage was started again with
+``ROUTE_ALLOW_OVERFLOW=1`` and stopped in its global route, to free the
+machine for CI; no detailed route has run.
+
+.. image:: images/t29_place.png
+   :alt: Placed layout of trial T29, every macro on the bottom of the row
+
+5. Not run
+==========
+
+No detailed route, ECO, final stage or sign-off ran on P21, T28 or T29.
+The static drop was estimated on T28's placement only (design review,
+finding F3).

@@ -571,7 +571,7 @@ each run that decided something follows the table.
      - 29,801 placed (192,493 cells synthesised, utilisation 66.2% placed)
      - p21_row_south.rst
    * - T28
-     - c119410 with the data row on the south core edge (c215018), 8 threads
+     - c119410 with the data row on the south core edge (db96d9f), 8 threads
      - global route, stopped on overflow
      - -35.1 placed; -43.0 after the tree
      - -0.39 placed; -0.73 after the tree
@@ -580,6 +580,17 @@ each run that decided something follows the table.
      - not run
      - not measured
      - 29,316 placed
+     - p21_row_south.rst
+   * - T29
+     - 3f9d643 floorplan with an RTL change of the walk's slot choice that is not in this tree, 8 threads
+     - global route, stopped on overflow
+     - -24.7 placed; -22.5 after the tree
+     - -0.14 placed; -0.24 after the tree
+     - -8.7 placed; +12.7 SS and +10.0 FF after the tree
+     - 17,339 gcells (placement estimate); 132 at global route (M6 75)
+     - not run
+     - not measured
+     - 29,248 placed (192,625 cells synthesised, utilisation 65.6% placed)
      - p21_row_south.rst
 
 2. Bench records
