@@ -10,12 +10,14 @@ block is hardened once in ASAP7 and placed once per channel. This repository
 holds its RTL, testbench, protocol models, constraints and Yosys/OpenROAD
 flow.
 
-![Placed layout of the current RTL, trial T24](runs/images/t24_place.png)
+![Placed layout of the walk pipeline with the row on the south edge, trial T29](runs/images/t29_place.png)
 
-The block is not signed off. No routed layout of the current RTL exists:
-global route of the walk pipeline overflows over the west end of the macro
-row (trials T21 to T27, runs/t21_route_congestion.rst), so the flow stops
-before detailed routing. The only routed and signed-off layout is that of
+The block is not signed off. No routed layout of the current RTL exists.
+With the macro row 27 um above the south edge, global route of the current
+RTL overflowed by 5,730 gcells (run P21). The row now stands on the south
+edge of the core with every unit in the band above it, and global route of
+the walk pipeline left 132 gcells (trial T29, runs/p21_row_south.rst), so
+the flow still stops before detailed routing. The only routed and signed-off layout is that of
 the frozen RTL of commit 178d106 with one later change (run P20, commit
 fd93f4b), which ended in SIGNOFF FAIL (runs/p20_make.rst).
 
@@ -23,8 +25,8 @@ Two changes followed the RTL freeze: the response queue's entry load
 enable, for a timing report (doc/spec.rst, section 4.5), and the walk
 pipeline with three hash lanes, because the node rate was under a tenth of
 its target (doc/spec.rst, sections 5 and 10.9). The walk pipeline has
-188,972 cells, against the corrected estimate of about 130,000, and starts
-at 63.2% in the outline frozen at RTL freeze (a die of 661.50 x 132.30 um,
+192,493 cells, against the corrected estimate of about 130,000, and starts
+at 63.8% in the outline frozen at RTL freeze (a die of 661.50 x 132.30 um,
 set from 53%).
 
 ## Targets and results
@@ -32,9 +34,10 @@ set from 53%).
 The table gives each target of the specification against the latest
 measured figure and the run and commit that gave it. Bench figures are
 from `make test` on commit c0f45c6, the current RTL. Layout figures of the
-walk pipeline come from trial T24 (a012145, runs/t21_route_congestion.rst),
-whose RTL differs from the current one in the path table's drain of
-waiting requests (doc/spec.rst, section 5.1).
+walk pipeline come from trial T29 (the floorplan of 3f9d643,
+runs/p21_row_south.rst), whose netlist carried a change of the walk's slot
+choice and writeback allowance that is not in this tree, and from run P21
+(the current RTL on the earlier floorplan).
 Routed and signed-off figures come only from run P20 (`make signoff
 THREADS=12 RECORD=1` on fd93f4b, the frozen RTL with the queue change) and
 from trial T5, the current route stage on P20's netlist
@@ -48,13 +51,13 @@ from trial T5, the current route stage on P20's netlist
 | Streaming misses, lookups and nodes | informative | 141 lookups and 36 nodes per kcycle (review finding S1; 157 and 40 before the drain) | bench, c0f45c6 |
 | Coverage, lines and branches | >= 90% | 99.2% of lines, 98.6% of branches | make test, c0f45c6 |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, c0f45c6 |
-| Cells, synthesised | <= 260,000 (twice the corrected estimate) | 188,972 | synthesis of a012145 (T24) |
-| Starting utilisation | set at 53% at RTL freeze | 63.2% in the frozen outline, 65.5% placed | trial T24 |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -0.8 ps (one endpoint), hold -7.2 ps | trial T24 |
-| Setup and hold after the clock tree, SS (hold also FF) | | -29.0 ps setup, +12.9 and +10.0 ps hold | trial T24 |
-| core_clk spread at the registers, SS | | 90.0 ps (533.6 to 623.6 ps, 8 threads) | trial T24 |
-| Global-route overflow | none before detailed routing | 1,625 (T24); 2,662 on T21's placement with the current layer adjustments (T22) and 10,057 before them (T21); 9,401 at a denser placement (T25) and 5,329 with a sparse strip under the row (T26), neither taken | trials T21 to T27 |
-| SLVT share | <= 28% of instances | 1.6% after the tree | trial T24 |
+| Cells, synthesised | <= 260,000 (twice the corrected estimate) | 192,493 | synthesis of c119410 (P21) |
+| Starting utilisation | set at 53% at RTL freeze | 63.8% in the frozen outline, 65.6% placed | trial T29 |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -24.7 ps (TNS -0.14 ns), hold -8.7 ps; -81.2 ps for the current RTL on the earlier floorplan (P21) | trial T29, run P21 |
+| Setup and hold after the clock tree, SS (hold also FF) | | -22.5 ps setup, +12.7 and +10.0 ps hold | trial T29 |
+| core_clk spread at the registers, SS | | 91.2 ps (506.6 to 597.8 ps, 8 threads) | trial T29 |
+| Global-route overflow | none before detailed routing | 132 with the row on the south edge (T29, M6 75); 1,653 with the small macros at the top of the row (T28); 5,730 for the current RTL on the earlier floorplan (P21) | trials T28 and T29, run P21 |
+| SLVT share | <= 28% of instances | 1.3% after the tree | trial T29 |
 | Detailed routing | no violation | not reached on the current RTL; 0 after 9 passes on P20's netlist (T5) | trial T5 |
 | Signed-off WNS, SS, func | >= 0 | not reached on the current RTL; -206.5 ps setup, hold -26.7 ps at FF (P20, open) | signoff on run P20 |
 | Slew and capacitance | Liberty limits | not reached on the current RTL; 694 slew misses and 1 capacitance miss at SS (P20, open) | signoff on run P20 |
@@ -83,17 +86,17 @@ block's settings (flow/asap7.tcl, flow/cells/) and datasheets of the flow
 
 Open, each listed in signoff/pending:
 
-* Routing of the current RTL. Global route overflows (1,625 in trial T24) over the
-  lower edge of the macro row, at the west end and beside the centre group,
-  half of it on M6, the only horizontal signal layer over the macros; the
-  nets there are mostly the bank mux's gather and write data and buffers
-  (runs/t21_route_congestion.rst). A sparse strip under the row (T26) and a
-  taller south band (T27) moved the overflow to x = 200 to 300 um, west of
-  the centre group, where the tag lookup, walk, front end and bank mux
-  meet. The next step is fewer cells in those units or a floorplan that
-  gives the centre group more room. No detailed route, ECO or sign-off has
-  run on the walk pipeline, and no layout run at all on the current RTL,
-  whose path table drains a leaf's waiting requests.
+* Routing of the current RTL. With the macro row 27 um above the south
+  edge, the tag lookup and the node data path stood on both sides of the
+  row and global route overflowed by 5,730 gcells (run P21). The row now
+  stands on the south edge of the core with every unit in the band above
+  it, and every macro on the bottom of the row. Global route of trial T29
+  left 132 gcells, over macro 7 and pin channel 3 and beside macro 9, on
+  ``dram_`` nets that run along the row from the ends of the 240 um pin
+  span to the DRAM interface over the tags (runs/p21_row_south.rst). A
+  narrower ``dram_`` span is the next change to try. No detailed route,
+  ECO or sign-off has run on the walk pipeline, and the current RTL has
+  been placed on the new floorplan only by CI.
 * Everything measured on a routed layout: signed-off setup and hold, slew
   and capacitance, IR drop on VDD, the path correlation, post-CTS against
   signed-off WNS, and the goals check. No `make signoff` has run on the
@@ -103,7 +106,12 @@ Open, each listed in signoff/pending:
   (`make node-rate` fails). No order of the choices among walks tried
   moved the mean by more than 0.4 (runs/b_walk_bench.rst, section 4). The
   review's fixes W8 to W11 and the descent mask of C1 are not built
-  (doc/spec.rst, section 10.9).
+  (doc/spec.rst, section 10.9). A trial change of the walk's slot choice
+  (a candidate that loads left out of the next choice) and of the
+  writeback allowance (given back at edge 2 by an evict slot that frees no
+  dirty way) reached 128.4 over 200 pools, but left three mutant
+  survivors that no bench test catches (25 of 30 in the main draw), and is
+  not taken.
 * The streaming miss rate (review finding S1), 141 lookups per kcycle,
   which the drain of waiting requests lowered from 157.
 
