@@ -109,7 +109,7 @@ reached the top of the row.
 The vertical estimate over the row fell from 26,667 to 1,820 gcells,
 because no unit stood on both sides of the row. A design review of the
 trial found that the tags, standing at the top of the row, left a pocket
-of about 970 um2 of rows under them that opened only towards the dram_
+of about 970 um2 of rows under them that opened only towards the ``dram_``
 pins. The placer filled it with 3,309 cells, among them most of the DRAM
 interface, whose nets then ran east and west under the macros (1,900
 gcells of horizontal overflow in the strip under the row, between x = 215
