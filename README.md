@@ -95,8 +95,10 @@ Open, each listed in signoff/pending:
   ``dram_`` nets that run along the row from the ends of the 240 um pin
   span to the DRAM interface over the tags (runs/p21_row_south.rst). A
   narrower ``dram_`` span is the next change to try. No detailed route,
-  ECO or sign-off has run on the walk pipeline, and the current RTL has
-  been placed on the new floorplan only by CI.
+  ECO or sign-off has run on the walk pipeline. CI's placement of the
+  current RTL on the new floorplan (cc4bd3e) read -104.0 ps setup (TNS
+  -1.79 ns), past the -59 ps allowed at placement, with an overflow
+  estimate of 19,885 gcells; its paths have not been read yet.
 * Everything measured on a routed layout: signed-off setup and hold, slew
   and capacitance, IR drop on VDD, the path correlation, post-CTS against
   signed-off WNS, and the goals check. No `make signoff` has run on the
