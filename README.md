@@ -122,9 +122,9 @@ Known weaknesses:
 * One wait of the oldest walk has no bound (doc/spec.rst, section 5.3;
   review findings E2 and N2): a set lock held by a younger walk whose
   evict slot waits for writeback room behind descent evict slots, which
-  the owner that the oldest walk waits on can also meet. The three races
-  of section 5.3 are not excluded (findings W24, W25, W27 and W28). No
-  bench run has met any of them.
+  the owner that the oldest walk waits on can also meet. The two races of
+  section 5.3 are not excluded (finding W25). No bench run has met any of
+  them.
 * A drain of waiting requests holds `fe_req_ready` low and stops the walk
   for k + 2 cycles, longer while the front end holds responses off, and it
   lowered the streaming rate from 157 to 141 lookups per kcycle. The
