@@ -538,6 +538,7 @@ module mie_walk
   logic [26:0]         top_node [DESCENTS];
   logic [DESCENTS-1:0] desc_pass_end;
   logic [DESCENTS-1:0] desc_ready;
+  logic [DESCENTS-1:0] desc_again;
   logic [2:0]          desc_op [DESCENTS];
   logic [DESCENTS-1:0] desc_write;
   logic [DESCENTS-1:0] desc_held;
@@ -666,12 +667,32 @@ module mie_walk
   logic [3:0]  choice;
   logic        choice_valid;
   logic [WALKS-1:0] offer;
-  logic [WALKS-1:0] above;
   logic [3:0]  pick;
   logic [WALKS-1:0] pick_hot;
   logic        pick_valid;
   logic        cand_valid;
   logic        cand_keep;
+
+  function automatic logic [3:0] next_after(input logic [WALKS-1:0] offered, input logic [3:0] last);
+    logic [WALKS-1:0] above;
+
+    next_after = '0;
+    for (int k = 0; k < WALKS; k++) begin
+      above[k] = offered[k] && (4'(k) > last);
+    end
+    for (int k = WALKS - 1; k >= 0; k--) begin
+      if (offered[k]) begin
+        next_after = 4'(k);
+      end
+    end
+    if (|above) begin
+      for (int k = WALKS - 1; k >= 0; k--) begin
+        if (above[k]) begin
+          next_after = 4'(k);
+        end
+      end
+    end
+  endfunction
 
   assign cand_keep = (desc_active[0] && !desc_finishing[0] && (desc_walk[0] == pick))
                   || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick))
@@ -685,23 +706,8 @@ module mie_walk
   end
 
   always_comb begin
-    for (int k = 0; k < WALKS; k++) begin
-      above[k] = offer[k] && (4'(k) > round_robin);
-    end
-    choice       = '0;
+    choice       = next_after(offer, round_robin);
     choice_valid = |offer;
-    for (int k = WALKS - 1; k >= 0; k--) begin
-      if (offer[k]) begin
-        choice = 4'(k);
-      end
-    end
-    if (|above) begin
-      for (int k = WALKS - 1; k >= 0; k--) begin
-        if (above[k]) begin
-          choice = 4'(k);
-        end
-      end
-    end
     if (|(offer & eldest)) begin
       choice = eldest_index;
     end
@@ -712,14 +718,40 @@ module mie_walk
     end
   end
 
+  // Choice for a candidate that loads in this cycle. A kept candidate has
+  // its slot in flight then, so it is left out too, and its descent stays
+  // first only if it offers again once this slot is issued. The cycle after
+  // the load of the eldest walk or of a descent's last probe therefore
+  // still has a candidate.
+  logic [WALKS-1:0] offer_loaded;
+  logic [3:0]       choice_loaded;
+  logic             choice_loaded_valid;
+
+  always_comb begin
+    offer_loaded        = offer & ~pick_hot;
+    choice_loaded       = next_after(offer_loaded, pick);
+    choice_loaded_valid = |offer_loaded;
+    if (|(offer_loaded & eldest)) begin
+      choice_loaded = eldest_index;
+    end
+    for (int e = DESCENTS - 1; e >= 0; e--) begin
+      if ((desc_walk[e] == pick) ? desc_again[e]
+                                 : (desc_ready[e] || (desc_finishing[e] && offer_loaded[desc_walk[e]]))) begin
+        choice_loaded       = desc_walk[e];
+        choice_loaded_valid = 1'b1;
+      end
+    end
+  end
+
+  // The late load only selects between the two choices.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= choice_valid;
+      cand_valid <= load_issue ? choice_loaded_valid : choice_valid;
     end
-    pick     <= choice;
-    pick_hot <= 16'd1 << choice;
+    pick     <= load_issue ? choice_loaded : choice;
+    pick_hot <= load_issue ? 16'd1 << choice_loaded : 16'd1 << choice;
   end
 
   // Walk registers of the candidate, read through its one-hot
@@ -2524,6 +2556,7 @@ module mie_walk
       .top_node          (top_node[e]),
       .pass_end          (desc_pass_end[e]),
       .ready             (desc_ready[e]),
+      .ready_again       (desc_again[e]),
       .slot_op           (desc_op[e]),
       .slot_write        (desc_write[e]),
       .slot_held         (desc_held[e]),

@@ -51,6 +51,7 @@ module mie_walk_descent
   output logic         pass_end,
 
   output logic         ready,
+  output logic         ready_again,
   output logic [2:0]   slot_op,
   output logic         slot_write,
   output logic         slot_held,
@@ -233,6 +234,11 @@ module mie_walk_descent
     endcase
     ready = ready && active;
   end
+
+  // Whether a probe pass still offers a slot once this cycle's slot is
+  // issued. The slot choice takes it as a forecast only.
+  assign ready_again = active && (phase == D_PROBE)
+                    && (bumping ? (((bump_mask & (bump_mask - 8'd1)) != 8'd0) || child_any) : next_any);
 
   always_comb begin
     slot_op    = OP_EVICT;
