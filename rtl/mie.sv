@@ -541,6 +541,7 @@ module mie
     .summary_rdata        (summary_rdata),
     .set_status           (set_status),
     .s0                   (s0),
+    .s2                   (s2),
     .s4                   (s4),
     .s5                   (s5),
     .node_data            (node_data),

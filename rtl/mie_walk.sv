@@ -40,6 +40,7 @@ module mie_walk
   input  logic [63:0]  summary_rdata,
   input  logic [31:0]  set_status,
   input  stage_t       s0,
+  input  stage_t       s2,
   input  stage_t       s4,
   input  stage_t       s5,
   input  logic [511:0] node_data,
@@ -1094,12 +1095,16 @@ module mie_walk
     end
   end
 
-  // Evict slots and read-back slots in flight
+  // Evict slots that may still take a writeback entry, and read-back slots
+  // in flight. An evict slot knows at edge 2 whether it frees a dirty way,
+  // and one that does not leaves the count there.
   logic issue_evict;
   logic leave_evict;
+  logic leave_clean;
 
   assign issue_evict = load_issue && (pick_op.kind == KIND_WALK) && (pick_op.op == OP_EVICT);
-  assign leave_evict = s5_walk && (s5.op == OP_EVICT);
+  assign leave_clean = s2.valid && (s2.kind == KIND_WALK) && (s2.op == OP_EVICT) && !(s2.found && s2.dirty);
+  assign leave_evict = s5_walk && (s5.op == OP_EVICT) && s5.found && s5.dirty;
 
   // The issue load arrives late with the grant, so it only chooses between
   // two counts formed without it and kept as nets.
@@ -1112,7 +1117,7 @@ module mie_walk
   (* keep *)
   logic [1:0] reads_more;
 
-  assign evicts_left = evicts_pending - 4'(leave_evict);
+  assign evicts_left = evicts_pending - 4'(leave_evict) - 4'(leave_clean);
   assign evicts_more = evicts_left + 4'd1;
   assign reads_left  = reads_pending - 2'(staging_load);
   assign reads_more  = reads_left + 2'd1;
