@@ -1123,6 +1123,12 @@ module mie_walk
   assign reads_more  = reads_left + 2'd1;
 
   always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert (evicts_pending >= 4'(leave_evict) + 4'(leave_clean));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst_q) begin
       evicts_pending <= '0;
       reads_pending  <= '0;

@@ -102,6 +102,13 @@ module mie_writeback
     end
   end
 
+  // The walk's allowance keeps every allocation to a free entry.
+  always_ff @(posedge clk) begin
+    if (!rst_q && alloc_valid) begin
+      assert (!valid[free_index]);
+    end
+  end
+
   // The free count is registered, less the entry taken at the same edge, so
   // it never counts more free entries than there are.
   logic [3:0] free_now;
