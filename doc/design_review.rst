@@ -175,7 +175,7 @@ is given in section 2.
      - About five slots per fetched node cap the node rate at 200 per kcycle, or 133 while requests wait
      - major
      - Partly. The first read is answered without a slot, waits keep their pins, and two descents run at once, but each descent pass probes all eight children (C1), and beat capture into staging, parent-way pointers and a probe hint are not built. The rate is derived in the specification, section 10.9
-     - ``FIGURE nodes_per_kcycle`` (108 on one pool and 123.1 over 200 pools against 250, commit 46ff61b); listed in signoff/pending
+     - ``FIGURE nodes_per_kcycle`` (133 on one pool and 128.4 over 200 pools against 250, commit 050416a); listed in signoff/pending
    * - W9
      - Seven decisions per node at one per cycle, and a wake of every waiting walk after each fill, free or eviction
      - major
@@ -294,8 +294,8 @@ is given in section 2.
    * - C2
      - A probe of an uncached, clean or busy child holds a unit of the writeback-buffer allowance of section 3.4 until its decision, so with three free entries a pass of eight probes takes three rounds and ordinary evict slots wait behind it
      - major
-     - None yet. Releasing a probe's unit at edge 3 when it frees no dirty way changes the gate of section 3.4 and is left to the node-rate work
-     - None. No bench run measures it
+     - An evict slot that frees no dirty way gives its unit back at edge 3, after its compare (section 3.4), and an assertion holds every allocation to a free entry
+     - ``make node-rate`` and the bench record's slot counts (runs/b_walk_bench.rst, section 8)
    * - C3
      - The cut of about 21,000 cells leaves the netlist at about 63% of the frozen core, well above 53%, and the change named no utilisation limit
      - major
@@ -496,7 +496,7 @@ state of each cover.
      - Passes. Each fails on a copy of the RTL without the stall, and ``hold`` also on copies whose stall starts at once or fires whenever an answer waits
    * - W8 to W11
      - ``nodes_per_kcycle``
-     - Open at 123.1 per kcycle over 200 pools against 250 (commit 46ff61b)
+     - Open at 128.4 per kcycle over 200 pools against 250 (commit 050416a)
    * - W13
      - ``make model``
      - Passes (eight runs)
@@ -550,8 +550,8 @@ state of each cover.
      - ``nodes_per_kcycle``
      - Open. 127 per kcycle against 158 with the child bits
    * - C2
-     - None
-     - Open. No fix and no run
+     - ``make node-rate``
+     - Fixed. Evict slots wait for writeback room in 705 of 40,000 cycles, 2,919 before, and the node rate over 200 pools rises from 126.7 to 128.4
    * - C3
      - Trials T10 to T13
      - With the child bits the netlist stopped placement at the 70% limit

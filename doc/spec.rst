@@ -312,12 +312,16 @@ so the read-out holds every update of the lookups ahead of it (section
 4.2), and no lookup behind the slot can hit the way. A dirty victim enters
 the writeback buffer at edge 6 with its address and data, and a clean one
 is dropped. An evict slot is offered only while the writeback buffer has
-more free entries than evict slots in flight. The buffer's free count is
+more free entries than evict slots that can still take one. An evict slot
+counts from its issue until its compare at edge 2 shows whether it frees a
+dirty way. A slot that does not leaves the count at edge 3, and one that
+does counts on until its entry is taken at edge 6, so a probe of an
+uncached or clean child holds no entry after edge 3. The buffer's free count is
 formed from the entries' valid bits, less an entry taken at the same edge,
 and registered as eight flags, of which flag k is set while more than k
 entries are free. It may count an entry freed in the last cycle as taken
-but never the reverse. The walk selects the flag by its number of evict
-slots in flight, which never exceeds eight. A slot whose check fails changes nothing, and the walk
+but never the reverse. The walk selects the flag by its count, which never
+exceeds eight. A slot whose check fails changes nothing, and the walk
 decides again.
 
 The parent's counter for a dirty victim is then raised by a bump slot, which
@@ -580,7 +584,11 @@ round-robin choice, registered as the candidate of the next cycle, loads
 one of them into the issue register in each cycle (section 4.4). The
 candidate loads only if it can still go on in that cycle, and a candidate
 that is neither the owner of a descent nor the eldest walk is left out of
-the next choice, because its slot leaves or it is not ready. The descent
+the next choice, because its slot leaves or it is not ready. A candidate
+that loads is left out whatever it is, and its descent goes first in that
+choice only if the descent still offers a probe or bump once the loaded
+slot is issued. The choice is made both ways and the load selects one, so
+the grant does not reach the choice. The descent
 goes first in the choice, and the eldest walk that runs, in the age order
 of rule M13 and registered a cycle late, goes ahead of the round robin.
 The event to decide, the DRAM read, the pad request to send and the
@@ -1757,52 +1765,58 @@ the walk had every cycle. The workload's miss phase is far from that case.
 Its 256 leaves share 16 leaf sets and their level-8 parents share 4 to 6
 level-8 sets, every level-8 node in those sets has cached leaves, so most
 level-8 fetches need a descent, and walks that need a way in those sets wait
-for one. The workload's node rate is 123.1 per kcycle as a mean over 200
-pools (commit 46ff61b, ``make node-rate``), against the target of 250.
+for one. The workload's node rate is 128.4 per kcycle as a mean over 200
+pools, with a standard error of 0.26 (commit 050416a, ``make node-rate``),
+against the target of 250. Single pools of 40,000 cycles range from about
+116 to 138, and the bench's own workload run counts one pool (133 at commit
+050416a).
 
-The breakdown of the walk slots below is that of the bench at commit
-778e603, whose status still held child bits (``+test=workload``, miss
-phase, 4,500 cycles, DRAM latency 4 to 12 cycles and pad latency 4 to 10).
-Its rate was 155 nodes per kcycle. The table gives it.
+The path table holds 14.6 of its 16 entries on average and 14.1 walks run,
+so a request is accepted only as a walk ends, and the rate is set by how
+many walk slots each node takes. The table below gives where the cycles
+and slots go, counted by a scratch copy of the bench that was not committed
+(``+test=workload``, 3,000 cycles then 40,000 counted, mean of seeds 1 to
+8, 127.4 nodes per kcycle on those seeds).
 
-.. table:: Walk slots in the workload's miss phase, commit 778e603
+.. table:: Cycles and walk slots per 40,000 cycles of the workload, commit a2ce90f
 
-   =================================  ===============
-   Quantity                           Value
-   =================================  ===============
-   Walk slots granted                 3,437
-   Finds (of which probes)            1,576 (560)
-   Evicts, bumps, tags, read-backs    205, 200, 267, 466
-   Descent evicts and bumps           470, 132
-   Replays                            121
-   Descents started                   172
-   Descent-cycles of the two units    7,511 of 9,000
-   Cycles with the hash unit busy     2,120
-   Nodes fetched and written back     467 and 243
-   Requests accepted                  387
-   =================================  ===============
+   ==================================================  ===============
+   Quantity                                            Value
+   ==================================================  ===============
+   Cycles with a walk slot                             31,539
+   Cycles with an accepted request or a drain replay   2,886
+   Cycles without either                               5,575
+   Finds (found, reserve a way, start or resume a      11,054 (2,498,
+   descent, probe upwards, wait for a descent unit)    3,553, 1,284,
+                                                       1,432, 1,646)
+   Descent slots (probes of uncached children)         11,174 (8,197)
+   Read-backs, tags, evicts, bumps, replays            3,539, 2,108,
+                                                       1,446, 1,434, 784
+   Finds after a wake that wait again                  1,110 of 2,136
+   Issue cycles with no candidate                      4,250
+   Issue cycles whose candidate could not load         1,141
+   Issue cycles held for a waiting event               761
+   Cycles with evict slots held for writeback room     705
+   Descent units busy (of 2)                           1.70
+   Hash unit busy                                      38%
+   ==================================================  ===============
 
-About 4.8 slots go to each node, and walk slots take 76% of the cycles. Finds
-are almost half of the slots, and a third of them meet a full set and wait.
-A walk that waits for the lock of a full set, which another walk's find
-holds for about ten cycles, is the commonest stall, and the descents are
-busy in 83% of the cycles. Without the child bits every descent pass
-probes all eight children (section 10.7), so a pass over a node with two
-cached children takes nine slots where it took three (review finding C1).
+About 6.2 slots go to each node, and walk slots take 79% of the cycles.
+The largest use of slots that does no work is the descent probes of
+uncached children, a quarter of all slots, because every descent pass
+probes all eight children (section 10.7, review finding C1). The two
+descent units are busy 85% of the time, so finds that need a descent
+wait for a unit and find again when a descent ends. A cycle without a
+candidate has no walk that can go on apart from the one just loaded,
+because a walk that becomes ready is a candidate only in the next cycle.
 The event, DRAM read, pad, answer and bank-write choices take the oldest
 walk first in the age order, and the eldest walk goes ahead of the slot
 choice's round robin (section 5.2). The eldest walk first in the event,
 DRAM read and pad choices alone leaves the owner that the oldest walk waits
-on without a bound (review finding E1). The bench's own workload run
-counts one pool of leaves (108 per kcycle at commit 46ff61b, 131 at
-a012145), and single pools range from about 113 to 130. Over 60
-pools, each on a freshly reset engine and counted over 40,000 cycles, the
-mean is 123.4 per kcycle with a standard error of 0.4 (commit e823e9d).
-The index-order choices of commit d4f2646 give 124.2 and the eldest walk
-first in the slot, event, DRAM read and pad choices 122.8 on the same
-pools, and no other order of these choices tried moved the mean by more
-than 0.4. The rate of each change of the walk, and the trials that were not
-kept, are in runs/b_walk_bench.rst.
+on without a bound (review finding E1). No other order of these choices
+tried moved the mean by more than 0.4 per kcycle. The rate of each change
+of the walk, and the trials that were not kept, are in
+runs/b_walk_bench.rst.
 
 The rate also holds only for the bench's short DRAM latency. A pad is owed
 from its request until the hash unit takes it, at least R + 20 cycles for a
@@ -1931,8 +1945,8 @@ three-cycle booking bounds the wait that this adds.
 
 The items below are open.
 
-* Node rate. The workload's miss phase reaches 123.1 nodes per kcycle
-  over 200 pools against the target of 250 (commit 46ff61b, section 10.9). A mask per
+* Node rate. The workload's miss phase reaches 128.4 nodes per kcycle
+  over 200 pools against the target of 250 (commit 050416a, section 10.9). A mask per
   descent unit of the children that its last pass found busy would recover
   later passes (review finding C1) and is not built, and neither are the
   review's fixes for the slot count (W8), the decision stage (W9), the pad

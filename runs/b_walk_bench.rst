@@ -43,6 +43,10 @@ moved it.
    f1c64fc   holder of the eldest walk's set favoured in its        127 (seeds 1 to 12: 124.75, 1 to 48: 127.69)
              place, not kept (review findings N1 and N2)
    a012145   f1c64fc taken out                                      131
+   0b472ca   a candidate that loads is left out of the next         126.71 over 200 pools
+             choice
+   a2ce90f   evict allowance given back at edge 2 by a slot         128.37 over 200 pools
+             that frees no dirty way
 
 The split into a decide and a write stage adds no cycle to a walk step.
 Without the child bits a pass over a node with two cached children takes
@@ -226,11 +230,91 @@ Over 200 pools of the workload of the interface specification, section 9
 123.14 at 46ff61b, with standard errors of 0.23 and 0.22, so the drain
 does not change it. The figure of seed 1 alone falls from 131 to 108.
 
-8. Not run or not checked
+8. Slot losses and the writeback allowance
+==========================================
+
+A scratch copy of the bench, not committed, counted in every cycle of the
+workload's 40,000 counted cycles what the front end took (a request, a
+walk slot, a drain replay or nothing), why the walk's issue register was
+not loaded, the state of every walk, the outcome of every find and descent
+probe, and the cycles in which evict slots waited for writeback room. The
+figures below are means of seeds 1 to 8 per 40,000 cycles, at commit
+c119410 and at a2ce90f.
+
+The path table held 14.6 of 16 entries and 14.1 walks ran, so requests
+were accepted only as walks ended, and the rate followed the slots that
+the walk could issue. In 4,488 cycles the registered candidate could not
+load: in 2,593 it was a descent whose last probe had loaded in the cycle
+before, and in 1,201 it was the eldest walk, whose slot had loaded in the
+cycle before. Both are kept candidates, which the choice did not leave out
+after their load, so the next cycle had no slot to issue. Evict slots also
+waited for writeback room in 2,919 cycles, because every evict slot held
+a unit of the writeback allowance until edge 6, while 7,787 of the 9,857
+descent probes met an uncached child and the 1,278 clean ones never take an
+entry (review finding C2). No rule of the design specification, section
+5.3, needs either loss.
+
+Commit 0b472ca makes the choice a second time with the loading candidate
+left out, and with its descent first only if the descent still offers a
+probe or bump once the loaded slot is issued, and the late load selects
+between the two choices. Commit a2ce90f gives an evict slot's unit back at
+edge 3 when its compare at edge 2 shows no dirty way to free, and commit 050416a
+asserts that every writeback allocation finds a free entry and that the
+count never falls below zero. With the allowance removed from a copy the
+first assertion fails in ``+test=workload``.
+
+.. code-block:: text
+
+   figure (seeds 1 to 8, per 40,000 cycles)          c119410    a2ce90f
+   nodes per kcycle                                  123.24     127.41
+   cycles with a walk slot                           30,312     31,539
+   cycles with a request or drain replay             2,759      2,886
+   cycles with neither                               6,929      5,575
+   issue cycles, candidate could not load            4,488      1,141
+     of which a descent just loaded                  2,593      307
+     of which the eldest walk just loaded            1,201      0
+   issue cycles with no candidate                    2,849      4,250
+   issue cycles held for a waiting event             342        761
+   cycles with evict slots held for writeback room   2,919      705
+   descent slots (probes of uncached children)       10,622     11,174
+                                                     (7,787)    (8,197)
+   finds                                             10,675     11,054
+   finds that wait for a descent unit                1,558      1,646
+   finds after a wake that wait again                1,041      1,110
+
+The rest of the slots are largely set by the design. A quarter of all slots
+are probes of uncached children, because each descent pass probes all
+eight children (review finding C1), and both descent units are busy 85% of
+the time, so finds that need one wait and find again when a descent ends.
+
+The node rate over 200 pools (``make node-rate``, four at a time) and the
+other figures of the bench are given in the table below.
+
+.. code-block:: text
+
+   figure                                     c119410          0b472ca          a2ce90f          050416a
+   node rate, 200 pools (std. error)          123.14 (0.22)    126.71 (0.25)    128.37 (0.26)    128.37 (0.26)
+   paired against c119410, 200 pools          -                +3.57 (0.32)     +5.23 (0.32)     -
+   higher on                                  -                156 of 200       174 of 200       -
+   twelve bench runs                          pass             pass             pass             pass
+   lookups per kcycle, worst hit latency      984, 7           984, 7           984, 7           984, 7
+   nodes per kcycle, bench's one pool         108              135              133              133
+   +test=stream, lookups and nodes            141 and 36       142 and 36       143 and 36       143 and 36
+   +test=stream lookups, seeds 1 to 9         141.67           -                -                141.89
+   seeds 1 to 24 of the three lists           -                72 of 72         72 of 72         72 of 72
+
+The three lists are ``+test=random``,
+``+test=descent,meet,fail_once,held,progress,copy,nested`` and
+``+test=backpressure,stall,hold,refetch,drain_join``. On 050416a the twelve
+bench runs, the 72 seeded runs and 60 pools of the workload also pass with
+the assertions compiled in (``verilator --assert``). The paired figures
+compare the same 200 seeds pool by pool.
+
+9. Not run or not checked
 =========================
 
-The breakdown of walk slots in the design specification, section 10.9, is
-that of commit 778e603, which still had the child bits. Coverage and the
-mutant draw were not run on the split RTL of a983c26. The pool
-measurements of section 4 were not repeated with the walk's assertions
-compiled in, and the trials in it were not synthesized.
+Coverage and the mutant draw were not run on the split RTL of a983c26, nor
+on 0b472ca to 050416a. The pool measurements of section 4 were not
+repeated with the walk's assertions compiled in, and the trials in it were
+not synthesized. The changes of 0b472ca and a2ce90f were not synthesized
+either, so their timing at the slow corner is not checked.

@@ -44,8 +44,8 @@ from trial T5, the current route stage on P20's netlist
 |---|---|---|---|
 | Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, c0f45c6 |
 | Hit latency | <= 7 cycles | 7 | bench, c0f45c6 |
-| Node rate (verified or written back) | >= 250 per kcycle | 123.1 as a mean over 200 pools, 108 on the bench's one pool (open) | make node-rate and bench, c0f45c6 |
-| Streaming misses, lookups and nodes | informative | 141 lookups and 36 nodes per kcycle (review finding S1; 157 and 40 before the drain) | bench, c0f45c6 |
+| Node rate (verified or written back) | >= 250 per kcycle | 128.4 as a mean over 200 pools, 133 on the bench's one pool (open) | make node-rate and bench, 050416a |
+| Streaming misses, lookups and nodes | informative | 143 lookups and 36 nodes per kcycle (review finding S1; 157 and 40 before the drain) | bench, 050416a |
 | Coverage, lines and branches | >= 90% | 99.2% of lines, 98.6% of branches | make test, c0f45c6 |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, c0f45c6 |
 | Cells, synthesised | <= 260,000 (twice the corrected estimate) | 188,972 | synthesis of a012145 (T24) |
@@ -98,13 +98,13 @@ Open, each listed in signoff/pending:
   and capacitance, IR drop on VDD, the path correlation, post-CTS against
   signed-off WNS, and the goals check. No `make signoff` has run on the
   walk pipeline.
-* The node rate, 123.1 per kcycle over 200 pools against 250, and below
-  the 127 of one pool that was listed before the walk's age-order choices
-  (`make node-rate` fails). No order of the choices among walks tried
-  moved the mean by more than 0.4 (runs/b_walk_bench.rst, section 4). The
+* The node rate, 128.4 per kcycle over 200 pools against 250
+  (`make node-rate` passes its limit of 127). A quarter of the walk's
+  slots are descent probes of uncached children, and both descent units
+  are busy 85% of the time (runs/b_walk_bench.rst, section 8). The
   review's fixes W8 to W11 and the descent mask of C1 are not built
   (doc/spec.rst, section 10.9).
-* The streaming miss rate (review finding S1), 141 lookups per kcycle,
+* The streaming miss rate (review finding S1), 143 lookups per kcycle,
   which the drain of waiting requests lowered from 157.
 
 Known weaknesses:
@@ -125,9 +125,8 @@ Known weaknesses:
   ancestors share set 0) answers its 16 writes in about 7,700 cycles
   against its bound of 20,000, because the walks then finish one after
   another.
-* A descent pass probes all eight children, and each probe holds a unit
-  of the writeback buffer's allowance until its decision, so ordinary
-  evictions can wait behind a pass (review finding C2).
+* A descent pass probes all eight children, a quarter of the walk's slots
+  in the workload (review finding C1).
 * The node rate holds only for the bench's short DRAM latency. With the
   walk's cap on owed pads a DDR5 round trip limits it to about 70 to 90
   per kcycle (review finding W10).
