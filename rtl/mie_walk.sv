@@ -673,6 +673,7 @@ module mie_walk
   logic        pick_valid;
   logic        cand_valid;
   logic        cand_keep;
+  logic        load_issue;
 
   function automatic logic [3:0] next_after(input logic [WALKS-1:0] offered, input logic [3:0] last);
     logic [WALKS-1:0] above;
@@ -831,7 +832,6 @@ module mie_walk
 
   assign pick_valid = cand_valid && picked_ready && !held_stale;
 
-  logic load_issue;
   logic issue_room;
 
   // The grant arrives late from the front end, so everything that loads
