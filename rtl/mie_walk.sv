@@ -745,7 +745,17 @@ module mie_walk
     end
   end
 
-  // The late load only selects between the two choices.
+  // The late load only selects between the two choices. The one-hot forms
+  // are kept as nets, so that synthesis does not move their decode behind
+  // the select.
+  (* keep *)
+  logic [WALKS-1:0] choice_hot;
+  (* keep *)
+  logic [WALKS-1:0] choice_loaded_hot;
+
+  assign choice_hot        = 16'd1 << choice;
+  assign choice_loaded_hot = 16'd1 << choice_loaded;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       cand_valid <= 1'b0;
@@ -753,7 +763,7 @@ module mie_walk
       cand_valid <= load_issue ? choice_loaded_valid : choice_valid;
     end
     pick     <= load_issue ? choice_loaded : choice;
-    pick_hot <= load_issue ? 16'd1 << choice_loaded : 16'd1 << choice;
+    pick_hot <= load_issue ? choice_loaded_hot : choice_hot;
   end
 
   // Walk registers of the candidate, read through its one-hot
