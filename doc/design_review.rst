@@ -175,7 +175,7 @@ is given in section 2.
      - About five slots per fetched node cap the node rate at 200 per kcycle, or 133 while requests wait
      - major
      - Partly. The first read is answered without a slot, waits keep their pins, and two descents run at once, but each descent pass probes all eight children (C1), and beat capture into staging, parent-way pointers and a probe hint are not built. The rate is derived in the specification, section 10.9
-     - ``FIGURE nodes_per_kcycle`` (133 on one pool and 128.4 over 200 pools against 250, commit 050416a); listed in signoff/pending
+     - ``FIGURE nodes_per_kcycle`` (133 on one pool and 128.4 over 200 pools against 250, commit 9ff510f); listed in signoff/pending
    * - W9
      - Seven decisions per node at one per cycle, and a wake of every waiting walk after each fill, free or eviction
      - major
@@ -496,7 +496,7 @@ state of each cover.
      - Passes. Each fails on a copy of the RTL without the stall, and ``hold`` also on copies whose stall starts at once or fires whenever an answer waits
    * - W8 to W11
      - ``nodes_per_kcycle``
-     - Open at 128.4 per kcycle over 200 pools against 250 (commit 050416a)
+     - Open at 128.4 per kcycle over 200 pools against 250 (commit 9ff510f)
    * - W13
      - ``make model``
      - Passes (eight runs)

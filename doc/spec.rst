@@ -1766,10 +1766,10 @@ Its 256 leaves share 16 leaf sets and their level-8 parents share 4 to 6
 level-8 sets, every level-8 node in those sets has cached leaves, so most
 level-8 fetches need a descent, and walks that need a way in those sets wait
 for one. The workload's node rate is 128.4 per kcycle as a mean over 200
-pools, with a standard error of 0.26 (commit 050416a, ``make node-rate``),
+pools, with a standard error of 0.26 (commit 9ff510f, ``make node-rate``),
 against the target of 250. Single pools of 40,000 cycles range from about
 116 to 138, and the bench's own workload run counts one pool (133 at commit
-050416a).
+9ff510f).
 
 The path table holds 14.6 of its 16 entries on average and 14.1 walks run,
 so a request is accepted only as a walk ends, and the rate is set by how
@@ -1946,7 +1946,7 @@ three-cycle booking bounds the wait that this adds.
 The items below are open.
 
 * Node rate. The workload's miss phase reaches 128.4 nodes per kcycle
-  over 200 pools against the target of 250 (commit 050416a, section 10.9). A mask per
+  over 200 pools against the target of 250 (commit 9ff510f, section 10.9). A mask per
   descent unit of the children that its last pass found busy would recover
   later passes (review finding C1) and is not built, and neither are the
   review's fixes for the slot count (W8), the decision stage (W9), the pad

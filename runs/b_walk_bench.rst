@@ -261,7 +261,11 @@ between the two choices. Commit a2ce90f gives an evict slot's unit back at
 edge 3 when its compare at edge 2 shows no dirty way to free, and commit 050416a
 asserts that every writeback allocation finds a free entry and that the
 count never falls below zero. With the allowance removed from a copy the
-first assertion fails in ``+test=workload``.
+first assertion fails in ``+test=workload``. Commits 620aaa5 and 9ff510f
+change no function. The first declares ``load_issue`` ahead of its first
+use, because ``make synth`` stopped at elaboration on 0b472ca to 050416a,
+and the second keeps the two one-hot choices as nets ahead of the late
+select, because synthesis had moved their decode behind it.
 
 .. code-block:: text
 
@@ -292,29 +296,37 @@ other figures of the bench are given in the table below.
 
 .. code-block:: text
 
-   figure                                     c119410          0b472ca          a2ce90f          050416a
+   figure                                     c119410          0b472ca          a2ce90f          9ff510f
    node rate, 200 pools (std. error)          123.14 (0.22)    126.71 (0.25)    128.37 (0.26)    128.37 (0.26)
-   paired against c119410, 200 pools          -                +3.57 (0.32)     +5.23 (0.32)     -
-   higher on                                  -                156 of 200       174 of 200       -
+   paired against c119410, 200 pools          -                +3.57 (0.32)     +5.23 (0.32)     +5.23 (0.32)
+   higher on                                  -                156 of 200       174 of 200       174 of 200
    twelve bench runs                          pass             pass             pass             pass
    lookups per kcycle, worst hit latency      984, 7           984, 7           984, 7           984, 7
    nodes per kcycle, bench's one pool         108              135              133              133
    +test=stream, lookups and nodes            141 and 36       142 and 36       143 and 36       143 and 36
    +test=stream lookups, seeds 1 to 9         141.67           -                -                141.89
    seeds 1 to 24 of the three lists           -                72 of 72         72 of 72         72 of 72
+   walk's worst endpoint, synthesised         +115.9 ps        -                -                +135.6 ps
+   cells and area, synthesised                192,493          -                -                192,625
+                                              25,366.2 um2                                       25,383.5 um2
 
 The three lists are ``+test=random``,
 ``+test=descent,meet,fail_once,held,progress,copy,nested`` and
-``+test=backpressure,stall,hold,refetch,drain_join``. On 050416a the twelve
+``+test=backpressure,stall,hold,refetch,drain_join``. On 9ff510f the twelve
 bench runs, the 72 seeded runs and 60 pools of the workload also pass with
 the assertions compiled in (``verilator --assert``). The paired figures
-compare the same 200 seeds pool by pool.
+compare the same 200 seeds pool by pool. The synthesised figures are those
+of ``make synth`` timed by OpenSTA at the slow corner with no wires in
+functional mode, where no endpoint of the block fails. The worst walk
+endpoint of both is the grant path into a walk's state register, below
+the 150 ps that the design specification, section 10.2, keeps for wires.
+On 620aaa5 it was +74.4 ps, at the candidate's one-hot register.
 
 9. Not run or not checked
 =========================
 
 Coverage and the mutant draw were not run on the split RTL of a983c26, nor
-on 0b472ca to 050416a. The pool measurements of section 4 were not
-repeated with the walk's assertions compiled in, and the trials in it were
-not synthesized. The changes of 0b472ca and a2ce90f were not synthesized
-either, so their timing at the slow corner is not checked.
+on 0b472ca to 9ff510f, and neither was ``make model``. The pool
+measurements of section 4 were not repeated with the walk's assertions
+compiled in, and the trials in it were not synthesized. No placement or
+route has run on 9ff510f, so the walk's slack with wires is not known.

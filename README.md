@@ -44,8 +44,8 @@ from trial T5, the current route stage on P20's netlist
 |---|---|---|---|
 | Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, c0f45c6 |
 | Hit latency | <= 7 cycles | 7 | bench, c0f45c6 |
-| Node rate (verified or written back) | >= 250 per kcycle | 128.4 as a mean over 200 pools, 133 on the bench's one pool (open) | make node-rate and bench, 050416a |
-| Streaming misses, lookups and nodes | informative | 143 lookups and 36 nodes per kcycle (review finding S1; 157 and 40 before the drain) | bench, 050416a |
+| Node rate (verified or written back) | >= 250 per kcycle | 128.4 as a mean over 200 pools, 133 on the bench's one pool (open) | make node-rate and bench, 9ff510f |
+| Streaming misses, lookups and nodes | informative | 143 lookups and 36 nodes per kcycle (review finding S1; 157 and 40 before the drain) | bench, 9ff510f |
 | Coverage, lines and branches | >= 90% | 99.2% of lines, 98.6% of branches | make test, c0f45c6 |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, c0f45c6 |
 | Cells, synthesised | <= 260,000 (twice the corrected estimate) | 188,972 | synthesis of a012145 (T24) |
