@@ -86,7 +86,7 @@ if {[llength $data_list] != 2 * $data_pairs || [llength $tag_list] != 2 || [llen
     error "expected [expr {2 * $data_pairs}] data, 2 tag and 2 summary macros"
 }
 
-set data_y [to_grid [expr {$core_ly + $south_band}] $y_grid]
+set data_y [to_grid [expr {$core_ly + $south_band}] $y_grid up]
 set data_top [expr {$data_y + $data_height}]
 if {$data_top > $core_uy - $north_band} {
     error "the data row leaves a north band of [format %.1f [expr {$core_uy - $data_top}]] um"
@@ -171,13 +171,11 @@ tapcell \
 # span that faces its logic, so that the neighbours can rely on the order.
 # Top and bottom pins skip the M5 tracks under the supply straps.
 set band_ly  [expr {$data_top + $macro_halo}]
-set south_uy [expr {$data_y - $macro_halo}]
 set spans [dict create \
     top    [list $north_lx $north_ux] \
     bottom [list [expr {$centre_x - $south_pin_span / 2.0}] [expr {$centre_x + $south_pin_span / 2.0}]] \
     right  [list $band_ly [expr {$core_uy - 1.0}]] \
-    left   [list $band_ly [expr {$core_uy - 1.0}]] \
-    scan   [list [expr {$core_ly + 1.0}] $south_uy]]
+    left   [list $band_ly [expr {$core_uy - 1.0}]]]
 
 set track_pitch $pin_track_pitch
 set track_offset $pin_track_offset
@@ -198,7 +196,7 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach {prefix side} $pin_sides {
         if {[string match $prefix* $name]} {
-            dict lappend groups [expr {$prefix eq "scan_" ? "scan" : $side}] $name
+            dict lappend groups $side $name
         }
     }
 }

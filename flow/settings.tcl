@@ -70,8 +70,12 @@ set frozen_die_height 132.30
 
 # data row: eight facing pairs, flush with the west and east core edges,
 # with the tags and summaries at its centre
+# The row stands on the south core edge, so that every unit shares one band
+# and only the DRAM beats cross the row, on M5 and M7 over the macros. With
+# a south band of 27 um the tag lookup and the node data path spread to both
+# sides of the row, and global route overflowed where they crossed it.
 set data_pairs       8
-set south_band       27.0
+set south_band       0.0
 set north_band       40.0
 set min_pin_channel  5.0
 set max_pin_channel  10.0
@@ -128,22 +132,17 @@ set place_density_margin  0.12
 # edges in um. The request pipeline stands under the fe_ pins, the tag
 # lookup west of it, the walk between the tag lookup and the hash unit, and
 # the pad port at the aes_ pins. The DRAM interface and the writeback buffer
-# face the dram_ pins. The north band holds about 21,600 um2 of cells at
-# the placement density, less than the units that need the fe_ pins, the
-# tag macros and each other, so the hash lanes, which take one 64-bit block
-# and return one sum, start in the south band. Left in the north band, they
-# pushed about 9,300 cells of the tag lookup's status array into the south
-# band at the west end, and global route overflowed over the macros there.
+# face the dram_ pins across the row.
 set unit_seeds {
     tag_lookup      north   40  260
     frontend        north  270  400
     path_table      north  270  400
     walk            north  240  560
     hash_unit       north  520  661
-    hash_unit.lane  south  420  661
+    hash_unit.lane  north  420  661
     pad_port        north  600  661
-    writeback       south  160  440
-    dram_if         south  210  450
+    writeback       north  160  440
+    dram_if         north  210  450
 }
 set place_setup_margin    0
 set place_repair_tns      100
