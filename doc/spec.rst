@@ -1072,8 +1072,7 @@ Section 10.8 derives the minimum length of each reset.
 
 The outline is a 5:1 rectangle with its long edges against the front end
 (north) and the DRAM scheduler (south). Section 10.1 derives its size. One
-row, 27 um above the south core edge, holds every macro across the full core
-width. The 16 data macros form eight facing pairs, four on each side of the
+row on the south core edge holds every macro across the full core width. The 16 data macros form eight facing pairs, four on each side of the
 centre. The left macro of each pair is mirrored, so that both face their pins
 into a shared channel. The west pairs hold half 0 of banks 0 to 7 from west
 to east, and the east pairs half 1. The tag and summary macros stand
@@ -1088,8 +1087,8 @@ in run P12) and 3 um in the centre group. The table gives the place of every mac
    ====================  ====================  ======  ===============================
    Instances             Macro                 Orient  Place
    ====================  ====================  ======  ===============================
-   Data, even            fakeram7_64x256       MY      Left of each pair, row 27 um
-                                                       above the south core edge
+   Data, even            fakeram7_64x256       MY      Left of each pair, on the
+                                                       south core edge
    Data, odd             fakeram7_64x256       R0      Right of each pair, same row
    Summary 0             fakeram_256x64        MY      West end of the centre group
    Tags, way pair 0      fakeram7_128x64       MY      West of the centre channel
@@ -1099,7 +1098,7 @@ in run P12) and 3 um in the centre group. The table gives the place of every mac
 
 Macros block M1 to M4, so the tag and summary macros stand in the row,
 where they block only layers that the data macros block already, and the
-north band keeps its M4 tracks at the centre, where the most east-west
+band above the row keeps its M4 tracks at the centre, where the most east-west
 nets cross. On one netlist the row placement has 19,494 gcells of overflow
 after placement and a placed WNS of -439 ps, against 90,411 gcells and -622
 ps with the macros in the north band (runs P9 and P6).
@@ -1122,29 +1121,26 @@ placer keeps the order of the units along the band but not the edges of
 their areas. Without these seeds the placer set the tag lookup 300 um west
 of the walk and the hash unit 460 um from the pad port (trial T13), and
 with them the placed WNS of the same netlist is -164.6 ps against -231.4
-ps (trial T16, runs/t14_seeds.rst). The hash lanes start in the south
-band, because each takes one 64-bit block and a key power and returns one
-sum, so few of their nets cross the row. The north band holds about
-21,600 um2 of cells at the placement density, less than the units that
-need the ``fe_`` pins, the tag macros and each other, and with the lanes
-also in the north band the placer moved about 9,300 cells of the tag
-lookup's status array into the south band at the west end (trial T21,
-runs/t21_route_congestion.rst).
+ps (trial T16, runs/t14_seeds.rst). Every unit starts in the band above
+the row, so only the DRAM beats cross the row, on M5 and M7 over the
+macros. With the row 27 um above the south edge, the tag lookup and the
+node data path spread to both sides of it, and global route overflowed by
+5,730 gcells where their nets crossed it (run P21, runs/p21_row_south.rst).
 
 .. table:: Starting areas of the large units
 
-   ===========================  ======  ===============
-   Units                        Band    West to east
-   ===========================  ======  ===============
-   Tag lookup                   North   40 to 260 um
-   Front end, path table        North   270 to 400 um
-   Walk                         North   240 to 560 um
-   Hash unit without its lanes  North   520 to 661 um
-   Hash lanes                   South   420 to 661 um
-   Pad port                     North   600 to 661 um
-   Writeback buffer             South   160 to 440 um
-   DRAM interface               South   210 to 450 um
-   ===========================  ======  ===============
+   ===========================  ===============
+   Units                        West to east
+   ===========================  ===============
+   Tag lookup                   40 to 260 um
+   Front end, path table        270 to 400 um
+   Walk                         240 to 560 um
+   Hash unit without its lanes  520 to 661 um
+   Hash lanes                   420 to 661 um
+   Pad port                     600 to 661 um
+   Writeback buffer             160 to 440 um
+   DRAM interface               210 to 450 um
+   ===========================  ===============
 
 9.2 Pins
 --------
@@ -1159,13 +1155,15 @@ span that faces their logic. The table gives the pin sides.
    ============================================  ======  =====  ==========================
    ``fe_``                                       North   M5     124 um at the centre
    ``dram_``                                     South   M5     240 um at the centre
-   ``aes_``                                      East    M4     North band
-   ``apb_``, ``core_clk``, ``core_rst_n``        West    M4     North band
-   ``scan_en``, ``scan_in``, ``scan_out``        West    M4     South band
+   ``aes_``                                      East    M4     Band above the row
+   ``apb_``, ``core_clk``, ``core_rst_n``,       West    M4     Band above the row
+   ``scan_en``, ``scan_in``, ``scan_out``
    ============================================  ======  =====  ==========================
 
 North and south pins avoid the M5 tracks under the supply straps, and a
-pin moved off a strap takes the next free track.
+pin moved off a strap takes the next free track. The ``dram_`` pins stand
+under the row, and their nets rise to the band on M5 and M7 over the
+macros, which block only M1 to M4.
 
 9.3 Layers and power
 --------------------
@@ -1322,9 +1320,8 @@ global route.
 The data row needs 16 x 33.25 = 532 um of width. At the frozen core width
 127.3 um remain. The backs of each pair abut, and the rest is shared between
 the eight pin channels (6.43 um each) and the tag and summary macros at the
-centre of the row. The south band is held at 27 um for the DRAM
-interface, walk and writeback logic. The north band takes the rest of the
-height and must hold the 42 um summary macros upright.
+centre of the row. The row stands on the south core edge, and the band
+above it takes the remaining 82.3 um of the core height for every unit.
 
 10.2 Stage budget
 -----------------
@@ -1433,9 +1430,8 @@ with the node, so no adder sits in front of the writeback compare.
 Every walk path must leave 150 ps of the flop-to-flop budget for wires in
 the synthesised netlist, and every path that stays in the walk 380 ps. The
 walk and the writeback buffer need about 22,300 um2 at the placement
-density, more than the 17,800 um2 of the south band, so the walk spreads
-into the pin channels and a walk path can run about 400 um, half the band
-and one crossing of the macro row. On M6 such a wire has an unbuffered RC
+density, a third of the band above the row, so the walk spreads along the
+band and a walk path can run about 400 um. On M6 such a wire has an unbuffered RC
 delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110 ps with one
 repeater at its middle, which 150 ps covers. The paths that stay in the
 walk need more, because placement of trial T13 took about 400 ps from the
@@ -1478,7 +1474,7 @@ of its next entry runs from the path table's registers through sixteen
 set copy. These paths have not been synthesised yet.
 
 The status flops of the tag lookup (128 sets of 32 bits) spread over much
-of the north band, so a net that reaches every set, and a read tree that
+of the band, so a net that reaches every set, and a read tree that
 gathers from every set, carries long wires. Placement of commit 9abd5b2 in
 the frozen outline (trial T7) added 400 ps and more to such paths, so every
 tag lookup path must leave 300 ps of the flop-to-flop budget in the
