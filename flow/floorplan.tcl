@@ -94,8 +94,8 @@ if {$data_top > $core_uy - $north_band} {
 
 # West to east: four data pairs, the tag and summary group, four data pairs.
 # Each pair faces its pins into a shared channel. In the group the tags face
-# each other and each summary faces the back of its tag, so the north band
-# keeps every routing layer over the request pipeline.
+# each other and each summary faces the back of its tag, so the band keeps
+# every routing layer over the request pipeline.
 set row {}
 for {set pair 0} {$pair < $data_pairs} {incr pair} {
     if {$pair == $data_pairs / 2} {
@@ -127,8 +127,8 @@ if {$pin_channel < $min_pin_channel} {
     error "pin channels of [format %.2f $pin_channel] um are under $min_pin_channel um"
 }
 
-# Macros stand on the bottom of the row, and the tags and summaries reach
-# its top edge, nearest the request pipeline. Each origin rounds up to the
+# Every macro stands on the bottom of the row, so that the rows over the
+# tags and summaries open into the band. Each origin rounds up to the
 # site grid from its exact place, so rounding never adds up along the row,
 # and the last macro is flush with the east core edge.
 set space_width [dict create channel $pin_channel centre $centre_channel gap $pair_gap {} 0.0]
@@ -137,8 +137,7 @@ set taken $core_lx
 foreach {item space} [concat $row {{}}] {
     lassign $item inst orient
     set width  [microns [[$inst getMaster] getWidth]]
-    set height [microns [[$inst getMaster] getHeight]]
-    set y [expr {$height == $data_height ? $data_y : [to_grid [expr {$data_top - $height}] $y_grid]}]
+    set y $data_y
     set origin [to_grid [expr {max($x, $taken)}] $site_width up]
     set taken [expr {$origin + $width}]
     if {$space eq ""} {
@@ -183,8 +182,9 @@ set pin_length 0.192
 lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
 set strap_span [expr {2 * $strap_width + $strap_spacing + 2 * $track_pitch}]
 
+# The strap offset is the centre of the VDD strap.
 proc under_strap {x} {
-    set along [expr {fmod($x - $::core_lx - $::strap_offset + $::track_pitch, $::strap_pitch)}]
+    set along [expr {fmod($x - $::core_lx - $::strap_offset + $::strap_width / 2.0 + $::track_pitch, $::strap_pitch)}]
     return [expr {$along < $::strap_span}]
 }
 
