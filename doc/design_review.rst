@@ -35,6 +35,8 @@ findings of each review by their prefix.
                the holder of the eldest walk's set (not built)
    D1 to D4    The drain of a leaf's waiting requests in place of one replay
                slot each
+   F1 to F5    The data row on the south core edge, with every unit in the
+               band above it
    ==========  ==================================================================
 
 Each row of the table below gives the failing case, its severity, the fix
@@ -401,6 +403,31 @@ is given in section 2.
      - minor
      - The write buffer's is now the buffer write-out
      - None needed
+   * - F1
+     - With the tags and summaries reaching the top of the row, the rows under the tags form a pocket of about 970 um2 that opens only towards the ``dram_`` pins. Placement of trial T28 filled it with 3,309 cells, most of the DRAM interface among them, and the ``dram_`` nets ran east and west under the macros (1,900 gcells of horizontal overflow in the strip under the row)
+     - serious
+     - Every macro stands on the bottom of the row, so the rows over the tags open into the band (design specification, section 9.1)
+     - Trial T29 (runs/p21_row_south.rst)
+   * - F2
+     - The specification cited a run record that was not yet in the tree
+     - serious
+     - The record of runs P21, T28 and T29 is committed with the change
+     - None needed
+   * - F3
+     - The static drop estimate on T28's placed database (flow/ir.tcl, default activity, no tree) is 6.83% on VDD at the hash lanes, where the lanes, the hash unit and the pad port all start at the east end, against 6.43% on T24's placement
+     - serious
+     - Not fixed. Both placed estimates are far over the 3% that run P20 nearly met at sign-off (3.07%), so the estimate does not show a change of the floorplan; the drop is judged at sign-off on a routed run
+     - Sign-off of a routed run (none yet)
+   * - F4
+     - Pin placement took the M5 strap offset for the strap's edge, where the power grid takes it for the centre, so five M5 pins overlapped a strap and six touched one
+     - minor
+     - The keep-out of a strap moves by half its width (flow/floorplan.tcl)
+     - Trial T29's floorplan
+   * - F5
+     - Statements of the specification and the integration notes gave the row on the core edge, the small macros level with its top, the walk's share of the band as a third and the row and clock pins at their old places
+     - minor
+     - Text corrected
+     - None needed
 
 2. State of the cover
 =====================
@@ -699,3 +726,8 @@ specification, and the run that shows it.
      - critical
      - Every status read tree ends in a register and every status write comes from registers: the operation row is read when the walk offers the operation, the row of stage 1 is held a cycle and written at edge 3, and the evict check reads its slot's ways a cycle ahead (design specification, sections 3.1 and 10.2)
      - Trial T7; synthesis of commit a95c7e5: tag lookup worst slack +344 ps, none of 9,611 endpoints below +300 ps (was +29 ps, 8,517 below); twelve bench runs and seeds 13 to 40 of ten runs pass, and their logs match those of commit 9abd5b2 cycle for cycle. Not placed yet
+   * - L6
+     - With the row 27 um above the south edge, the tag lookup and the node data path stand on both sides of the row, and global route of the RTL of c119410 overflows by 5,730 gcells over the west end of the row and west of the centre group, with the tag lookup's detoured nets 1,422 ps late
+     - critical
+     - The row stands on the south edge of the core and every unit in the band above it (design specification, section 9.1)
+     - Run P21 and trials T28 and T29 (runs/p21_row_south.rst)

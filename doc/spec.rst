@@ -1080,12 +1080,14 @@ Section 10.8 derives the minimum length of each reset.
 
 The outline is a 5:1 rectangle with its long edges against the front end
 (north) and the DRAM scheduler (south). Section 10.1 derives its size. One
-row on the south core edge holds every macro across the full core width. The 16 data macros form eight facing pairs, four on each side of the
-centre. The left macro of each pair is mirrored, so that both face their pins
+row holds every macro across the full core width. It stands 1.08 um above
+the south core edge, the first step of the 2.16 um macro grid, which leaves
+no room for a row of cells under it. The 16 data macros form eight facing
+pairs, four on each side of the centre. The left macro of each pair is mirrored, so that both face their pins
 into a shared channel. The west pairs hold half 0 of banks 0 to 7 from west
 to east, and the east pairs half 1. The tag and summary macros stand
-upright at the centre of the row, between pairs 3 and 4, with their top
-edges level with the row's. The tags face each other, and each summary
+upright at the centre of the row, between pairs 3 and 4, on the row's
+bottom edge, so that the cell rows over them open into the band. The tags face each other, and each summary
 faces the back of its tag. The backs of neighbouring pairs abut, and the
 pin channels take what the macros leave, up to 10 um for a data pair (6.4 um
 in run P12) and 3 um in the centre group. The table gives the place of every macro.
@@ -1095,8 +1097,8 @@ in run P12) and 3 um in the centre group. The table gives the place of every mac
    ====================  ====================  ======  ===============================
    Instances             Macro                 Orient  Place
    ====================  ====================  ======  ===============================
-   Data, even            fakeram7_64x256       MY      Left of each pair, on the
-                                                       south core edge
+   Data, even            fakeram7_64x256       MY      Left of each pair, 1.08 um
+                                                       above the south core edge
    Data, odd             fakeram7_64x256       R0      Right of each pair, same row
    Summary 0             fakeram_256x64        MY      West end of the centre group
    Tags, way pair 0      fakeram7_128x64       MY      West of the centre channel
@@ -1271,9 +1273,9 @@ synthesis and the figures of the frozen netlist.
 
 .. table:: Outline at RTL freeze
 
-   ==========================  ===============  ==================
+   ==========================  ===============  ======================
    Quantity                    Estimate         Frozen netlist
-   ==========================  ===============  ==================
+   ==========================  ===============  ======================
    Standard cells              about 50,000     118,143
    Flops                       about 15,000     24,122
    Standard-cell area (um2)    about 10,200     18,364.5
@@ -1286,8 +1288,8 @@ synthesis and the figures of the frozen netlist.
    Utilisation                 53%              52.90%
    Pin channel (um)            about 6.5        6.43
    Gap between pairs (um)                       0
-   North band (um)             about 45         56.34
-   ==========================  ===============  ==================
+   North band (um)             about 45         56.34 (row 27 um up)
+   ==========================  ===============  ======================
 
 The core target is (18,364.5 + 27,024.4) / 0.53 = 85,639.3 um2. The die
 height is then rounded to whole rows of 0.27 um, which gives the core area
@@ -1438,7 +1440,7 @@ with the node, so no adder sits in front of the writeback compare.
 Every walk path must leave 150 ps of the flop-to-flop budget for wires in
 the synthesised netlist, and every path that stays in the walk 380 ps. The
 walk and the writeback buffer need about 22,300 um2 at the placement
-density, a third of the band above the row, so the walk spreads along the
+density, about 42% of the band above the row, so the walk spreads along the
 band and a walk path can run about 400 um. On M6 such a wire has an unbuffered RC
 delay of 0.5 r c L^2 = 168 ps (section 10.4), and about 110 ps with one
 repeater at its middle, which 150 ps covers. The paths that stay in the
