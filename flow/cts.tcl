@@ -210,7 +210,7 @@ set before [llength [$block getInsts]]
 repair_design
 set enable_cells [expr {[llength [$block getInsts]] - $before}]
 set_case_analysis 0 [get_ports $scan_enable_port]
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 set before [llength [$block getInsts]]
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root \
@@ -219,7 +219,7 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root \
     -clk_nets $root_nets -no_insertion_delay -apply_ndr $clock_ndr
 set tree_buffers [expr {[llength [$block getInsts]] - $before}]
 
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 # ----------------------------------------------------------------------------
 # Propagated clocks and port budgets
@@ -293,7 +293,7 @@ set start [clock seconds]
 set hold_capped [repair_hold]
 set hold_minutes [expr {([clock seconds] - $start) / 60.0}]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 set hold_figures [corner_figures]
 
@@ -309,7 +309,7 @@ repair_setup $setup_margin $setup_repair_share $setup_repair_iterations
 if {[repair_hold]} {
     set hold_capped 1
 }
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 set recovery_cells [expr {[llength [$block getInsts]] - $before}]
 set recovery_minutes [expr {([clock seconds] - $start) / 60.0}]
 

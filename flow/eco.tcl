@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
 foreach inst $unchanged {
     $inst setPlacementStatus LOCKED
 }
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }

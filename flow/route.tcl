@@ -115,7 +115,7 @@ report_slack "Slack at global route, before repair"
 # adds are legalised and their nets routed again before the next repair.
 proc legalise_and_route {} {
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement $::legal_displacement
     utl::teeStringBegin
     global_route -end_incremental -allow_congestion -verbose \
         -congestion_report_file $::report_dir/route_repair_congestion.rpt

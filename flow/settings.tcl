@@ -175,6 +175,13 @@ set clock_cluster_diameter 30.0
 # so the tree takes none.
 set clock_ndr        none
 
+# Legalisation reach of the cells that repair adds from the tree stage on,
+# in sites and rows. The pin channels open only to the north and are 173
+# rows tall, so a buffer added at the bottom of a full channel must be able
+# to leave it at the top. With the default of 100 rows trial T29 stopped
+# with six gather cells of channel 3 unplaced.
+set legal_displacement {500 200}
+
 # Hold margin in ps. Flat timing at the top reads a block's hold 4 to 6 ps
 # worse than the block alone.
 set hold_margin      10
