@@ -81,3 +81,24 @@ was far from met. The run was stopped during repair at global route.
 
 3. T28: the data row on the south edge
 ======================================
+
+T28's global route ran its 20 extra iterations in 27 minutes and stopped
+on the flow's overflow check with 1,653 gcells, against 5,730 for P21:
+
+.. code-block:: text
+
+   layer  adjustment     resource       demand    usage   overflow
+   M2           0.25      1471083       983680   66.87%        148
+   M3           0.20      2053646      1229922   59.89%        138
+   M4           0.10      1777207      1174680   66.10%        282
+   M5           0.10      1948288       705693   36.22%        128
+   M6           0.05      1979827       950412   48.00%        895
+   M7           0.05      1878204       243170   12.95%         62
+   total                                                      1653
+
+Total demand fell by 13% against P21 (5,287,557 against 6,079,369
+tracks). Every gcell of overflow lay inside the row, 1,189 of them between
+x = 250 and 300 um and 332 between x = 400 and 450 um, on either side of
+the pocket under the tags. The nets named there were the gather cells and
+read data of macros 6 to 9 and 956 ``dram_rd_data`` and ``dram_wr_data``
+nets, which ran under the macros into the pocket.

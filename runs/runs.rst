@@ -559,6 +559,28 @@ each run that decided something follows the table.
      - not measured
      - 29,221 placed
      - t21_route_congestion.rst
+   * - P21
+     - c119410 (RTL with the drain), CI's placement, 8 threads
+     - global route, stopped in repair at global route
+     - -81.2 placed; -78.2 after the tree; -1,422.1 at global route
+     - -0.47 placed; -6.07 after the tree; -586.4 at global route
+     - -9.5 placed; +10.8 SS and +10.0 FF after the tree; -181.9 SS at global route
+     - 78,302 gcells (placement estimate); 5,730 at global route (M6 2,647)
+     - not run
+     - not measured
+     - 29,801 placed (192,493 cells synthesised, utilisation 66.2% placed)
+     - p21_row_south.rst
+   * - T28
+     - c119410 with the data row on the south core edge (c215018), 8 threads
+     - global route, stopped on overflow
+     - -35.1 placed; -43.0 after the tree
+     - -0.39 placed; -0.73 after the tree
+     - -9.5 placed; +16.1 SS and +10.0 FF after the tree
+     - 36,524 gcells (placement estimate); 1,653 at global route (M6 895)
+     - not run
+     - not measured
+     - 29,316 placed
+     - p21_row_south.rst
 
 2. Bench records
 ================
