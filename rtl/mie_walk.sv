@@ -40,6 +40,7 @@ module mie_walk
   input  logic [63:0]  summary_rdata,
   input  logic [31:0]  set_status,
   input  stage_t       s0,
+  input  stage_t       s2,
   input  stage_t       s4,
   input  stage_t       s5,
   input  logic [511:0] node_data,
@@ -538,6 +539,7 @@ module mie_walk
   logic [26:0]         top_node [DESCENTS];
   logic [DESCENTS-1:0] desc_pass_end;
   logic [DESCENTS-1:0] desc_ready;
+  logic [DESCENTS-1:0] desc_again;
   logic [2:0]          desc_op [DESCENTS];
   logic [DESCENTS-1:0] desc_write;
   logic [DESCENTS-1:0] desc_held;
@@ -666,12 +668,33 @@ module mie_walk
   logic [3:0]  choice;
   logic        choice_valid;
   logic [WALKS-1:0] offer;
-  logic [WALKS-1:0] above;
   logic [3:0]  pick;
   logic [WALKS-1:0] pick_hot;
   logic        pick_valid;
   logic        cand_valid;
   logic        cand_keep;
+  logic        load_issue;
+
+  function automatic logic [3:0] next_after(input logic [WALKS-1:0] offered, input logic [3:0] last);
+    logic [WALKS-1:0] above;
+
+    next_after = '0;
+    for (int k = 0; k < WALKS; k++) begin
+      above[k] = offered[k] && (4'(k) > last);
+    end
+    for (int k = WALKS - 1; k >= 0; k--) begin
+      if (offered[k]) begin
+        next_after = 4'(k);
+      end
+    end
+    if (|above) begin
+      for (int k = WALKS - 1; k >= 0; k--) begin
+        if (above[k]) begin
+          next_after = 4'(k);
+        end
+      end
+    end
+  endfunction
 
   assign cand_keep = (desc_active[0] && !desc_finishing[0] && (desc_walk[0] == pick))
                   || (desc_active[1] && !desc_finishing[1] && (desc_walk[1] == pick))
@@ -685,23 +708,8 @@ module mie_walk
   end
 
   always_comb begin
-    for (int k = 0; k < WALKS; k++) begin
-      above[k] = offer[k] && (4'(k) > round_robin);
-    end
-    choice       = '0;
+    choice       = next_after(offer, round_robin);
     choice_valid = |offer;
-    for (int k = WALKS - 1; k >= 0; k--) begin
-      if (offer[k]) begin
-        choice = 4'(k);
-      end
-    end
-    if (|above) begin
-      for (int k = WALKS - 1; k >= 0; k--) begin
-        if (above[k]) begin
-          choice = 4'(k);
-        end
-      end
-    end
     if (|(offer & eldest)) begin
       choice = eldest_index;
     end
@@ -712,14 +720,50 @@ module mie_walk
     end
   end
 
+  // Choice for a candidate that loads in this cycle. A kept candidate has
+  // its slot in flight then, so it is left out too, and its descent stays
+  // first only if it offers again once this slot is issued. The cycle after
+  // the load of the eldest walk or of a descent's last probe therefore
+  // still has a candidate.
+  logic [WALKS-1:0] offer_loaded;
+  logic [3:0]       choice_loaded;
+  logic             choice_loaded_valid;
+
+  always_comb begin
+    offer_loaded        = offer & ~pick_hot;
+    choice_loaded       = next_after(offer_loaded, pick);
+    choice_loaded_valid = |offer_loaded;
+    if (|(offer_loaded & eldest)) begin
+      choice_loaded = eldest_index;
+    end
+    for (int e = DESCENTS - 1; e >= 0; e--) begin
+      if ((desc_walk[e] == pick) ? desc_again[e]
+                                 : (desc_ready[e] || (desc_finishing[e] && offer_loaded[desc_walk[e]]))) begin
+        choice_loaded       = desc_walk[e];
+        choice_loaded_valid = 1'b1;
+      end
+    end
+  end
+
+  // The late load only selects between the two choices. The one-hot forms
+  // are kept as nets, so that synthesis does not move their decode behind
+  // the select.
+  (* keep *)
+  logic [WALKS-1:0] choice_hot;
+  (* keep *)
+  logic [WALKS-1:0] choice_loaded_hot;
+
+  assign choice_hot        = 16'd1 << choice;
+  assign choice_loaded_hot = 16'd1 << choice_loaded;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       cand_valid <= 1'b0;
     end else begin
-      cand_valid <= choice_valid;
+      cand_valid <= load_issue ? choice_loaded_valid : choice_valid;
     end
-    pick     <= choice;
-    pick_hot <= 16'd1 << choice;
+    pick     <= load_issue ? choice_loaded : choice;
+    pick_hot <= load_issue ? choice_loaded_hot : choice_hot;
   end
 
   // Walk registers of the candidate, read through its one-hot
@@ -798,7 +842,6 @@ module mie_walk
 
   assign pick_valid = cand_valid && picked_ready && !held_stale;
 
-  logic load_issue;
   logic issue_room;
 
   // The grant arrives late from the front end, so everything that loads
@@ -1062,12 +1105,16 @@ module mie_walk
     end
   end
 
-  // Evict slots and read-back slots in flight
+  // Evict slots that may still take a writeback entry, and read-back slots
+  // in flight. An evict slot knows at edge 2 whether it frees a dirty way,
+  // and one that does not leaves the count there.
   logic issue_evict;
   logic leave_evict;
+  logic leave_clean;
 
   assign issue_evict = load_issue && (pick_op.kind == KIND_WALK) && (pick_op.op == OP_EVICT);
-  assign leave_evict = s5_walk && (s5.op == OP_EVICT);
+  assign leave_clean = s2.valid && (s2.kind == KIND_WALK) && (s2.op == OP_EVICT) && !(s2.found && s2.dirty);
+  assign leave_evict = s5_walk && (s5.op == OP_EVICT) && s5.found && s5.dirty;
 
   // The issue load arrives late with the grant, so it only chooses between
   // two counts formed without it and kept as nets.
@@ -1080,10 +1127,16 @@ module mie_walk
   (* keep *)
   logic [1:0] reads_more;
 
-  assign evicts_left = evicts_pending - 4'(leave_evict);
+  assign evicts_left = evicts_pending - 4'(leave_evict) - 4'(leave_clean);
   assign evicts_more = evicts_left + 4'd1;
   assign reads_left  = reads_pending - 2'(staging_load);
   assign reads_more  = reads_left + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert (evicts_pending >= 4'(leave_evict) + 4'(leave_clean));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -2524,6 +2577,7 @@ module mie_walk
       .top_node          (top_node[e]),
       .pass_end          (desc_pass_end[e]),
       .ready             (desc_ready[e]),
+      .ready_again       (desc_again[e]),
       .slot_op           (desc_op[e]),
       .slot_write        (desc_write[e]),
       .slot_held         (desc_held[e]),
