@@ -57,7 +57,7 @@
       "+test=stream",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=descent,meet,fail_once,held,progress,copy,nested"
+      "+test=descent,meet,fail_once,held,progress,copy,nested +seed=25"
     ]
   },
   "spec": "doc/spec.rst",

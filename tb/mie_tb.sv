@@ -2948,9 +2948,15 @@ module mie_tb;
     longint unsigned below;
     longint unsigned used [$];
     bit              ok;
+    int              tries;
 
     set = cache_set(node_level, index);
     level = set[6:5] == 2'd0 ? 8 : 4 + int'(set[6:5]);
+    if (!clear_of_possible(set)) begin
+      bench_error($sformatf("node %h of level %0d lies in set %0d, which no path can keep clear of",
+                            node_address(node_level, index), node_level, set));
+      return;
+    end
     for (int round = 0; round < 12; round++) begin
       if (written_back_since(node_address(node_level, index), mark)
           && u_dram.node_quiet(node_address(node_level, index))) begin
@@ -2960,7 +2966,13 @@ module mie_tb;
       // Rest of the path clear of the set, its neighbours and the avoided
       // set. Every level-1 node lies in sets 32 to 39, so level 1 need only
       // miss the set itself.
+      tries = 0;
       do begin
+        tries++;
+        if (tries > 100000) begin
+          bench_error($sformatf("no path found clear of sets %0d and %0d", set, avoid));
+          return;
+        end
         node = (random_below(64'd1 << (3 * level - 5)) << 5) + 64'(set[4:0]);
         below = node * (64'd1 << (3 * (LEAF_LEVEL - level)))
                 + random_below(64'd1 << (3 * (LEAF_LEVEL - level)));
@@ -2982,6 +2994,13 @@ module mie_tb;
     bench_error($sformatf("node %h of level %0d was not written back", node_address(node_level, index),
                           node_level));
   endtask
+
+  // A filler of a set below 32 is a level-8 node of that set, and its leaf
+  // lies in the set group given by the set's low four bits. For sets 0 and
+  // 18 that is the set's own group, so no filler keeps clear of it.
+  function automatic bit clear_of_possible(bit [6:0] set);
+    return set != 7'd0 && set != 7'd18;
+  endfunction
 
   task automatic evict_leaf_clear_of(longint unsigned leaf, bit [6:0] avoid, longint unsigned mark);
     evict_clear_of(LEAF_LEVEL, leaf, avoid, mark);
@@ -3122,13 +3141,14 @@ module mie_tb;
       leaf_a = parent * 8 + 64'($urandom_range(7));
       leaf_b = parent * 8 + 64'(3'(leaf_a + 64'($urandom_range(1, 7))));
       leaf_c = (random_below(64'd1 << 20) << 7) + 64'(set);
-      ok = set >= 8 && 7'(leaf_a) != set && 7'(leaf_b) != set
+      ok = set >= 8 && 7'(leaf_a) != set && 7'(leaf_b) != set && clear_of_possible(7'(leaf_a))
            && upper_path_clear_of(leaf_a, set) && upper_path_clear_of(leaf_c, set);
       for (int i = 0; i < 4; i++) begin
         others[i] = parent + 32 * 64'(i + 1);
         kept[i] = others[i] * 8 + 64'(3'(leaf_a) ^ 3'(i + 1));
         ok &= 7'(kept[i]) != set && upper_path_clear_of(kept[i], set);
       end
+      ok &= clear_of_possible(7'(kept[3]));
     end while (!ok);
     phase($sformatf("set %0d: node %h off chip between three pinned nodes and one without children",
                     set, node_address(LEAF_LEVEL - 1, parent)));
