@@ -47,7 +47,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=elision,query,counted",
+      "+test=elision,query,counted,slot_rate,probe_rate",
       "+test=evict,pinned,same_set",
       "+test=tamper,fail_count,apb,limits,fail_reset",
       "+test=backpressure,stall,hold,refetch,drain_join",

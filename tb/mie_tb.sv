@@ -1598,6 +1598,158 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Walk slot rate
+  // ==========================================================================
+
+  // fe_req_ready of each cycle from the acceptance of the last queued
+  // request until every request is answered, 1 where it is low
+  task automatic ready_trace(output bit lows [$]);
+    lows.delete();
+    while (request_queue.size() != 0 || presenting) begin
+      @(posedge core_clk);
+    end
+    while (pending_count != 0) begin
+      @(posedge core_clk);
+      lows.push_back(!fe_req_ready);
+    end
+  endtask
+
+  // Most cycles with fe_req_ready low in any window of the given length
+  function automatic int densest_lows(bit lows [$], int span);
+    int count;
+    int best;
+    count = 0;
+    best = 0;
+    foreach (lows[i]) begin
+      count += int'(lows[i]);
+      if (i >= span) begin
+        count -= int'(lows[i - span]);
+      end
+      if (count > best) begin
+        best = count;
+      end
+    end
+    return best;
+  endfunction
+
+  // ==========================================================================
+  // Test: slot_rate
+  // ==========================================================================
+
+  localparam int RATE_WALKS = 12;
+  localparam int RATE_SPAN  = 48;
+
+  // First-touch writes of twelve fresh lines start twelve walks, which
+  // between them keep more than one slot offered in every cycle for most of
+  // their instantiation. The slot choice then loads one slot in each cycle,
+  // and the front end grants two of every three cycles, in each of which
+  // fe_req_ready is low (Design Specification, sections 4.4 and 5.2).
+  task automatic test_slot_rate();
+    bit lows [$];
+    int densest;
+
+    bring_up();
+    fast_neighbours();
+    for (int i = 0; i < RATE_WALKS; i++) begin
+      send_line(fresh_line(), 1'b1);
+    end
+    ready_trace(lows);
+    densest = densest_lows(lows, RATE_SPAN);
+    phase($sformatf("%0d walks answered in %0d cycles, fe_req_ready low in %0d cycles of the densest %0d",
+                    RATE_WALKS, lows.size(), densest, RATE_SPAN));
+    if (densest < 2 * RATE_SPAN / 3) begin
+      bench_error($sformatf("walk slots in at most %0d of %0d cycles while %0d walks ran, expected %0d",
+                            densest, RATE_SPAN, RATE_WALKS, 2 * RATE_SPAN / 3));
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Test: probe_rate
+  // ==========================================================================
+
+  // Level-8 set S holds four level-8 nodes, each with one written leaf. A
+  // first-touch write under a fifth level-8 node of S then finds no way
+  // free or idle and starts a descent on one of the four. The descent's
+  // walk is the only one, and its pass sends the eight probes in
+  // consecutive cycles as far as the front end lets it (Design
+  // Specification, section 3.3), so that they take eight of eleven cycles.
+  task automatic test_probe_rate();
+    bit [4:0]        x;
+    longint unsigned nodes [5];
+    longint unsigned leaves [5];
+    int              taken [bit [6:0]];
+    bit              seen [bit [33:0]];
+    bit [6:0]        set;
+    longint unsigned mark;
+    bit              lows [$];
+    int              densest;
+    int              emptied;
+    bit              ok;
+
+    bring_up();
+    fast_neighbours();
+
+    // The leaves and S have sets of their own, and the upper levels share
+    // sets only with each other, three nodes at most.
+    do begin
+      x = 5'($urandom());
+      taken.delete();
+      seen.delete();
+      taken[{2'b00, x}] = 0;
+      ok = 1'b1;
+      foreach (nodes[i]) begin
+        nodes[i] = (random_below(64'd1 << 19) << 5) + 64'(x);
+        leaves[i] = nodes[i] * 8 + 64'($urandom_range(7));
+        ok &= !taken.exists(7'(leaves[i]));
+        taken[7'(leaves[i])] = 0;
+      end
+      foreach (leaves[i]) begin
+        for (int level = 1; level < LEAF_LEVEL - 1; level++) begin
+          if (!seen.exists(ancestor(leaves[i], level))) begin
+            seen[ancestor(leaves[i], level)] = 1'b1;
+            set = cache_set(level, leaves[i] >> (3 * (LEAF_LEVEL - level)));
+            if (!taken.exists(set)) begin
+              taken[set] = 1;
+            end else begin
+              ok &= taken[set] != 0 && taken[set] < 3;
+              taken[set]++;
+            end
+          end
+        end
+      end
+    end while (!ok);
+    phase($sformatf("set %0d: four level-8 nodes with a written leaf each", {2'b00, x}));
+
+    for (int i = 0; i < 4; i++) begin
+      send_line(any_line(leaves[i]), 1'b1);
+      wait_quiet();
+    end
+
+    phase("first-touch write under a fifth level-8 node of the set");
+    mark = cycle;
+    send_line(any_line(leaves[4]), 1'b1);
+    ready_trace(lows);
+    wait_quiet();
+
+    emptied = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (written_back_since(node_address(LEAF_LEVEL - 1, nodes[i]), mark)) begin
+        emptied++;
+      end
+    end
+    densest = densest_lows(lows, 11);
+    phase($sformatf("%0d of the four nodes emptied, fe_req_ready low in %0d cycles of the densest 11",
+                    emptied, densest));
+    if (emptied != 1) begin
+      bench_error($sformatf("setup: %0d of the four level-8 nodes left the cache, expected one", emptied));
+    end
+    if (densest < 8) begin
+      bench_error($sformatf("descent probes in at most %0d of 11 cycles, expected 8", densest));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: workload
   // ==========================================================================
 
@@ -5136,6 +5288,8 @@ module mie_tb;
       "same_set":      test_same_set();
       "startup_reset": test_startup_reset();
       "fail_reset":    test_fail_reset();
+      "slot_rate":     test_slot_rate();
+      "probe_rate":    test_probe_rate();
       default:         bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
