@@ -4020,7 +4020,10 @@ module mie_tb;
 
   // Every set and way has check gates of its own, so the test covers one.
   // Way 3 of set 124 is the one that the sign-off mutant draw holds.
-  localparam bit [6:0] PINNED_SET = 7'd124;
+  localparam bit [6:0] PINNED_SET        = 7'd124;
+  localparam int       PINNED_ATTEMPTS   = 6;
+  localparam int       PINNED_ROWS       = 8;
+  localparam int       PINNED_ROW_WAIT   = 600;
 
   // True when no node of the leaf's path but its level-7 node lies in the
   // set.
@@ -4033,21 +4036,45 @@ module mie_tb;
     return 1'b1;
   endfunction
 
+  // Nodes with write beats that the scheduler has not completed
+  function automatic int unfinished_nodes();
+    int count;
+    count = 0;
+    foreach (u_dram.unfinished[node]) begin
+      count += int'(u_dram.unfinished[node] != 0);
+    end
+    return count;
+  endfunction
+
+  // Cycle of the first DRAM read request of the watched node, 0 until then
+  bit [33:0]       read_watch;
+  longint unsigned read_seen;
+  bit              read_watch_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (read_watch_on && read_seen == 0 && dram_rd_req_valid && dram_rd_req_ready
+        && dram_rd_req_addr == read_watch) begin
+      read_seen = cycle;
+    end
+  end
+
   // Level-7 set S is filled in way order by X, U1, U2 and V, each with one
   // written leaf, and X is then pushed out by U3, so that V stays in way 3
-  // with no cached child. With the scheduler's write completions held, a
-  // row of leaf writes fills the writeback buffer. A read of leaf A under
-  // X then chooses V as its victim and waits for a free entry before its
-  // evict slot. A read of leaf B under V meanwhile pins V. Once the
-  // completions are let go, the evict slot finds V pinned and must leave
-  // it, and B's walk must read B's counters from V.
+  // with no cached child. With the scheduler's write completions held,
+  // rows of leaf writes fill the writeback buffer, until eight nodes wait
+  // for the completions of their beats. A read of leaf A under X then
+  // chooses V as its victim and waits for a free entry before its evict
+  // slot, so X is not fetched yet. A read of leaf B under V meanwhile pins
+  // V. Once the completions are let go, the evict slot finds V pinned and
+  // must leave it, and B's walk must read B's counters from V.
   task automatic test_pinned();
     bit [6:0]        set;
     longint unsigned region;
     longint unsigned leaves [$];
     longint unsigned singles [5];
     longint unsigned mark;
-    bit [29:0]       rows [5][8];
+    longint unsigned released;
+    bit [29:0]       rows [PINNED_ROWS][8];
     bit [29:0]       lines [5];
     bit              leaf_sets [bit [6:0]];
     bit              node_sets [bit [6:0]];
@@ -4055,11 +4082,12 @@ module mie_tb;
     bit              ok;
 
     set = PINNED_SET;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      // A descent that the evictions start elsewhere can still take a node
-      // of set S, and the setup then starts again from both resets.
+    for (int attempt = 0; attempt < PINNED_ATTEMPTS; attempt++) begin
+      // A descent or a fill that the evictions start elsewhere can still
+      // take a node of set S or a child of U1, U2 or U3, and the setup then
+      // starts again from both resets.
       if (attempt != 0) begin
-        phase("setup: node X still cached or node V no longer cached, again from reset");
+        phase("setup: set S or the writeback buffer not as required, again from reset");
         both_resets();
         wait_cycles(4);
       end
@@ -4068,7 +4096,7 @@ module mie_tb;
       do begin
         region = random_below((64'd1 << 27) - 1024) & ~64'h7;
         leaves.delete();
-        for (int j = 0; j < 5; j++) begin
+        for (int j = 0; j < PINNED_ROWS; j++) begin
           for (int k = 0; k < 8; k++) begin
             leaves.push_back(region + 128 * 64'(j) + 64'(k));
           end
@@ -4114,7 +4142,7 @@ module mie_tb;
       foreach (singles[i]) begin
         lines[i] = any_line(singles[i]);
       end
-      for (int j = 0; j < 5; j++) begin
+      for (int j = 0; j < PINNED_ROWS; j++) begin
         for (int k = 0; k < 8; k++) begin
           rows[j][k] = any_line(region + 128 * 64'(j) + 64'(k));
         end
@@ -4139,32 +4167,70 @@ module mie_tb;
         end
         wait_answered();
       end
+
+      // One leaf of each later row brings in its row's path, so that the
+      // rows that fill the buffer instantiate only leaves and start no
+      // descent above them.
+      for (int j = 4; j < PINNED_ROWS; j++) begin
+        send_line(rows[j][0], 1'b1);
+        wait_answered();
+      end
       wait_quiet();
-      if (written_back_since(node_address(7, singles[0] >> 6), mark)
-          && !written_back_since(node_address(7, singles[3] >> 6), mark)) begin
+
+      // A way of a row's set can still hold a clean node or none, so that
+      // a row can evict fewer than eight dirty leaves.
+      phase("write completions held, rows of leaf writes fill the writeback buffer");
+      u_dram.done_hold = 1'b1;
+      for (int j = 4; j < PINNED_ROWS && unfinished_nodes() < 8; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          send_line(rows[j][k], 1'b1);
+        end
+        for (int waited = 0; waited < PINNED_ROW_WAIT && unfinished_nodes() < 8; waited++) begin
+          @(posedge core_clk);
+        end
+      end
+
+      // Every node of set S and every cached child of U1, U2 and U3 is
+      // dirty, so each of them that left the cache shows as a writeback.
+      ok = written_back_since(node_address(7, singles[0] >> 6), mark) && unfinished_nodes() >= 8;
+      foreach (singles[i]) begin
+        if (i != 0) begin
+          ok &= !written_back_since(node_address(7, singles[i] >> 6), mark);
+        end
+        if (i != 0 && i != 3) begin
+          ok &= !written_back_since(node_address(8, singles[i] >> 3), mark)
+                && !written_back_since(leaf_node(lines[i]), mark);
+        end
+      end
+      if (ok) begin
         break;
       end
 
-      if (attempt == 3) begin
-        bench_error("setup: node X still cached or node V no longer cached after four attempts");
+      u_dram.done_hold = 1'b0;
+      wait_quiet();
+      if (attempt == PINNED_ATTEMPTS - 1) begin
+        bench_error($sformatf("setup: set S or the writeback buffer not as required after %0d attempts",
+                              PINNED_ATTEMPTS));
         return;
       end
     end
 
-    phase("write completions held, a fifth row fills the writeback buffer");
-    u_dram.done_hold = 1'b1;
-    for (int k = 0; k < 8; k++) begin
-      send_line(rows[4][k], 1'b1);
-    end
-    wait_cycles(400);
-
     phase("read of A waits to evict V, and a read of B pins V");
+    read_watch = node_address(7, singles[0] >> 6);
+    read_seen = 0;
+    read_watch_on = 1'b1;
     send_line(lines[0], 1'b0);
     wait_cycles(100);
     send_line(lines[3], 1'b0);
     wait_cycles(200);
+    if (read_seen != 0) begin
+      bench_error($sformatf("setup: X fetched at cycle %0d, before the writeback buffer had room", read_seen));
+    end
     u_dram.done_hold = 1'b0;
+    released = cycle;
     wait_quiet();
+    read_watch_on = 1'b0;
+    phase($sformatf("completions let go at cycle %0d, X fetched at cycle %0d", released, read_seen));
 
     // B's parent leaves the cache, which raises its counter in V, and is
     // read back and verified against V.
