@@ -2807,6 +2807,75 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Test: stream_rate
+  // ==========================================================================
+
+  // Streaming misses with every ready and credit given. Each leaf of the
+  // stream is off chip, and seven of its eight requests wait behind the
+  // first. The rate is counted from the first offer to the acceptance of
+  // the last request.
+  localparam int STREAM_LOOKUPS_MIN = 156;
+  localparam int STREAM_NODES_MIN   = 40;
+
+  task automatic test_stream_rate();
+    bit [29:0]       base;
+    int              requests;
+    longint unsigned start_accepted;
+    longint unsigned start_nodes;
+    longint unsigned first_offer;
+    longint unsigned cycles;
+    longint unsigned lookups;
+    longint unsigned nodes;
+
+    bring_up();
+    dram_profile(6, 20, 100, 100, 100);
+    u_dram.done_delay_min = 2;
+    u_dram.done_delay_max = 10;
+    aes_profile(4, 12, 100, 100);
+    u_aes.credit_limit = 32;
+    base = random_line() & ~30'h3FFFF;
+
+    phase("one line in each of 768 leaves");
+    for (int i = 0; i < 768; i++) begin
+      send_line(base + 30'(i * 8 + (i % 8)), 1'b1);
+    end
+    wait_quiet();
+
+    phase("lines of the first 448 leaves in order, one write in three");
+    requests = 448 * 8;
+    start_accepted = accepted_total;
+    start_nodes = u_dram.reads_completed + u_dram.write_beats / 2;
+    for (int i = 0; i < requests; i++) begin
+      send_line(base + 30'(i), i % 3 == 2);
+    end
+
+    // Sampled just after the edge, once the monitor has counted it
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (!fe_req_valid);
+    first_offer = cycle;
+    while (accepted_total - start_accepted < 64'(requests)) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+    cycles = cycle - first_offer + 1;
+    lookups = (accepted_total - start_accepted) * 10000 / cycles;
+    nodes = (u_dram.reads_completed + u_dram.write_beats / 2 - start_nodes) * 10000 / cycles;
+    $display("stream_rate: %0d cycles, %0d.%0d lookups and %0d.%0d nodes per kcycle",
+             cycles, lookups / 10, lookups % 10, nodes / 10, nodes % 10);
+    if (lookups < 10 * STREAM_LOOKUPS_MIN) begin
+      bench_error($sformatf("stream of misses: %0d.%0d lookups per kcycle, expected at least %0d",
+                            lookups / 10, lookups % 10, STREAM_LOOKUPS_MIN));
+    end
+    if (nodes < 10 * STREAM_NODES_MIN) begin
+      bench_error($sformatf("stream of misses: %0d.%0d nodes per kcycle, expected at least %0d",
+                            nodes / 10, nodes % 10, STREAM_NODES_MIN));
+    end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
   // Test: query
   // ==========================================================================
 
@@ -5117,6 +5186,7 @@ module mie_tb;
       "resets":        test_resets();
       "links":         test_links();
       "stream":        test_stream();
+      "stream_rate":   test_stream_rate();
       "query":         test_query();
       "descent":       test_descent();
       "meet":          test_meet();
