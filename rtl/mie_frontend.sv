@@ -131,13 +131,13 @@ module mie_frontend
   logic [1:0] answer_wait;
 
   // After two walk slots in a row the next cycle goes to a waiting request
-  // whenever one could be taken.
-  assign keep = (streak == 2'd2) && ports_up && credit_room && room;
+  // whenever one could be taken, or to the drain while one runs.
+  assign keep = (streak == 2'd2) && ((ports_up && credit_room && room) || drain_active);
 
-  // A drain takes every cycle that it can, and neither a request nor a walk
-  // slot is taken while it runs. A replay of the walk also waits for the
-  // decision on the pin of a replay granted in the cycle before, because
-  // each of them can start a drain.
+  // A drain takes every cycle that no walk slot is granted, and no request
+  // is taken while it runs. A replay of the walk waits for the end of a
+  // drain and for the decision on the pin of a replay granted in the cycle
+  // before, because each of them can start a drain.
   stage_t slot_hold;
   logic   replay_held;
 
@@ -146,14 +146,14 @@ module mie_frontend
   assign drain_take = running
                    && drain_request
                    && !book_request
-                   && credit_room;
+                   && credit_room
+                   && !grant_next;
 
   assign grant_next = running
                    && slot_request
                    && !book_request
                    && !keep
-                   && !drain_active
-                   && ((slot_op.kind != KIND_REPLAY) || (credit_room && !replay_held));
+                   && ((slot_op.kind != KIND_REPLAY) || (credit_room && !replay_held && !drain_active));
 
   assign slot_take = grant_next;
 
@@ -223,11 +223,10 @@ module mie_frontend
   // Stage 0
   // --------------------------------------------------------------------------
 
-  // The granted walk operation waits here for one cycle, so that the walk
-  // can load its next one at the grant.
-  // No walk slot is granted while a drain runs.
+  // The granted walk operation or drain replay waits here for one cycle, so
+  // that the walk can load its next one at the grant.
   assign hold_load = grant_next || drain_take;
-  assign hold_set  = drain_active ? drain_op.set : slot_op.set;
+  assign hold_set  = grant_next ? slot_op.set : drain_op.set;
 
   always_ff @(posedge clk) begin
     if (grant_next) begin
