@@ -473,12 +473,13 @@ edges later, which holds the write buffer at three entries or fewer.
 
 The walk offers at most one operation in each cycle, from an issue
 register. The front end grants it in the cycle of the offer when the engine
-is running, no bank booking takes the next cycle, no drain runs, a replay
-finds two response credits and no replay was granted in the cycle before,
-and the next cycle is not kept for a request. The next
-cycle is kept for a request after two walk slots in a row while the path
-table and the credits have room, so the walk takes at most two of every
-three cycles from waiting requests. A granted operation is held in a slot
+is running, no bank booking takes the next cycle and the next cycle is not
+kept. A replay is granted only when no drain runs, two response credits are
+free and no replay was granted in the cycle before. After two walk slots in
+a row the next cycle is kept for a request while the path table and the
+credits have room, and for the drain while one runs, so the walk takes at
+most two of every three cycles from waiting requests and from a drain. A
+granted operation is held in a slot
 register of the front end and enters stage 0 a cycle later, while the walk
 loads its next operation into the issue register at the end of the cycle of
 the grant. The walk to load is chosen a cycle ahead: the choice of each
@@ -488,9 +489,10 @@ and up to nine slots are in flight between their grant and their decision.
 
 A walk slot is a granted cycle without an accepted request, in which stage
 0 carries the walk's operation. A replay also enters in a slot. A drain
-takes each cycle in which it has an entry to replay, no bank booking takes
-the next cycle and two response credits are free. Its replay is held in the
-same slot register and enters stage 0 a cycle later.
+takes each cycle in which it has an entry to replay, no walk slot is
+granted, no bank booking takes the next cycle and two response credits are
+free. Its replay is held in the same slot register and enters stage 0 a
+cycle later.
 
 4.5 Response queue
 ------------------
@@ -545,10 +547,13 @@ mask holds the freed entry, a request in stage 0 or 1 that matched the
 freed entry at its compare, or a request in stage 2 that parks with the
 freed entry in its mask. A request in stage 0 or 1 that matched parks,
 because the entry was still valid at its compare. When one remains, the
-drain of the leaf starts, keeps the walk's pin on the leaf and books every
-cycle until it ends, so that no request is accepted and no walk slot is
-granted meanwhile. In each cycle it replays the entry of the leaf whose
-mask is empty once the entry replayed in the cycle before is left out. The
+drain of the leaf starts, keeps the walk's pin on the leaf and holds
+``fe_req_ready`` low until it ends, so that no request is accepted
+meanwhile. Walk slots other than replays go ahead of it (section 4.4), but
+no walk replay is granted and no walk answer is taken while it runs,
+because each of them frees an entry and can start a drain. In each cycle
+that it takes, it replays the entry of the leaf whose mask is empty once
+the entry replayed in the cycle it last took is left out. The
 replay waits a cycle in the front end's slot register, in which its entry
 is freed, enters stage 0 at the end of that cycle and is answered at the
 fixed latency. In the cycle in which each drained entry is freed the same
@@ -560,12 +565,14 @@ A drain replays only requests of its leaf accepted before its first booked
 cycle, so the 16 entries and the requests in stages 0 to 2 bound their
 number. With ``fe_rsp_ready`` high, a drain of k requests lasts k + 2
 cycles, from the cycle in which it starts to the cycle in which its last
-entry is freed, plus each cycle in which two response credits are not free
-or a bank booking takes the next cycle. The longest drain of the twelve
-bench runs replays 15 requests in 27 cycles
+entry is freed, plus each cycle in which a walk slot is granted, two
+response credits are not free or a bank booking takes the next cycle. A
+walk slot takes at most two of every three of its cycles. The drain with
+the most replays in the twelve bench runs replays 15 requests in 27 cycles
 (``+test=evict,pinned,same_set``), with 10 such cycles. While the front end
-takes no responses a drain waits for credits, and under
-``+test=backpressure`` a drain of one request lasts 710 cycles.
+takes no responses a drain waits for credits, and under ``+test=random
++seed=2`` a drain of two requests lasts 59 cycles, 54 of them with
+``fe_rsp_ready`` low.
 
 A drain starts only after the answer or replay of a walk that holds its pin
 on a leaf on chip, or after a forced ELIDED or INTEGRITY_FAIL answer, which
@@ -932,8 +939,9 @@ not exclude them, so the argument bounds the steps of the oldest walk and
 not its waits. The argument also needs each find of the oldest walk to be
 decided. The eldest walk goes ahead of the round robin (section 5.2), so
 once its set is free it waits in the slot choice only for a running
-descent's slots, a drain and the cycle that the candidate register adds.
-Its replay and its answer also wait for a drain. The
+descent's slots, a cycle kept for a request or a drain replay, and the
+cycle that the candidate register adds. Its replay and its answer also
+wait for the end of a drain. The
 event, DRAM read, pad and answer choices take the oldest walk first, so a
 walk waits there only for older walks. In the bank-write choice a half
 waits only for older walks' halves and one beat, and a fetched beat for
@@ -1474,14 +1482,27 @@ functional mode). It meets setup with no failing endpoint. The walk has
 Two kinds of walk path pass through other units. The grant that empties the
 issue register starts at the node banks' stage-3 register and runs through
 the front end's slot booking into the walk's state, lock, count and descent
-registers, at +236 ps at commit 0479d67, of which about nine cells lie in
-the walk. It is the walk's worst path. The drain test of a freed entry
+registers, at +236 ps at commit 0479d67 and +108 ps at commit 399d1d8, of
+which about nine cells lie in the walk. It is the walk's worst path, and at
+399d1d8 it leaves less than the 150 ps kept for wires. The drain test of a freed entry
 starts at the answer choice or the replay register and runs through the
 path table's order masks and stage compares into ``fe_req_ready``, the
 front end's slot register and the walk's pin drop queue. The drain's choice
 of its next entry runs from the path table's registers through sixteen
 27-bit leaf compares into the slot register and the tag lookup's decoded
-set copy. These paths have not been synthesised yet.
+set copy. The table gives their worst setup slack in the synthesised
+netlist of commit 399d1d8, timed in the same way.
+
+.. table:: Drain paths in the synthesised netlist of commit 399d1d8
+
+   ======================================================  =========
+   Paths                                                   Slack
+   ======================================================  =========
+   Walk answer or replay register to ``fe_req_ready``      +276 ps
+   Walk registers to the pin drop queue                    +365 ps
+   Path table registers to the tag lookup's set copy       +220 ps
+   Path table registers to the front end's slot register   +440 ps
+   ======================================================  =========
 
 The status flops of the tag lookup (128 sets of 32 bits) spread over much
 of the band, so a net that reaches every set, and a read tree that

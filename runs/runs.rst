@@ -613,3 +613,7 @@ the table.
      - Seeded and directed bench runs that found walk hangs and a
        livelock, and the rules that ended them
      - 94f5af1 to aa25faa
+   * - b_stream_drain.rst
+     - Streaming misses, the cycle account of the drain, and walk slots
+       granted during a drain
+     - fc708a3 to 399d1d8

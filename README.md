@@ -47,8 +47,8 @@ from trial T5, the current route stage on P20's netlist
 |---|---|---|---|
 | Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, c0f45c6 |
 | Hit latency | <= 7 cycles | 7 | bench, c0f45c6 |
-| Node rate (verified or written back) | >= 250 per kcycle | 128.4 as a mean over 200 pools, 133 on the bench's one pool (open) | make node-rate and bench, 9ff510f |
-| Streaming misses, lookups and nodes | informative | 143 lookups and 36 nodes per kcycle (review finding S1; 157 and 40 before the drain) | bench, 9ff510f |
+| Node rate (verified or written back) | >= 250 per kcycle | 128.5 as a mean over 200 pools, 136 on the bench's one pool (open) | make node-rate and bench, 399d1d8 |
+| Streaming misses, lookups and nodes | >= 156 and 40 per kcycle | 146.1 lookups and 37.7 nodes per kcycle, 147.0 to 149.0 lookups on seeds 1 to 8 (`+test=stream_rate`, review finding S1, open) | bench, 399d1d8 |
 | Coverage, lines and branches | >= 90% | 99.2% of lines, 98.6% of branches | make test, c0f45c6 |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, c0f45c6 |
 | Cells, synthesised | <= 260,000 (twice the corrected estimate) | 192,493 | synthesis of c119410 (P21) |
@@ -103,14 +103,18 @@ Open, each listed in signoff/pending:
   and capacitance, IR drop on VDD, the path correlation, post-CTS against
   signed-off WNS, and the goals check. No `make signoff` has run on the
   walk pipeline.
-* The node rate, 128.4 per kcycle over 200 pools against 250
+* The node rate, 128.5 per kcycle over 200 pools against 250
   (`make node-rate` passes its limit of 127). A quarter of the walk's
   slots are descent probes of uncached children, and both descent units
   are busy 85% of the time (runs/b_walk_bench.rst, section 8). The
   review's fixes W8 to W11 and the descent mask of C1 are not built
   (doc/spec.rst, section 10.9).
-* The streaming miss rate (review finding S1), 143 lookups per kcycle,
-  which the drain of waiting requests lowered from 157.
+* The streaming miss rate (review finding S1), 146.1 lookups and 37.7
+  nodes per kcycle on `+test=stream_rate` against 156 and 40. A drain
+  holds `fe_req_ready` low until its last replay is in the pipeline, as
+  the interface specification, section 3.2, requires, and the walk takes
+  about 100 cycles from a leaf's first request to its answer
+  (runs/b_stream_drain.rst).
 
 Known weaknesses:
 
@@ -120,9 +124,9 @@ Known weaknesses:
   the owner that the oldest walk waits on can also meet. The two races of
   section 5.3 are not excluded (finding W25). No bench run has met any of
   them.
-* A drain of waiting requests holds `fe_req_ready` low and stops the walk
-  for k + 2 cycles, longer while the front end holds responses off, and it
-  lowered the streaming rate from 157 to 141 lookups per kcycle. The
+* A drain of waiting requests holds `fe_req_ready` low for k + 2 cycles,
+  plus each walk slot granted meanwhile, and longer while the front end
+  holds responses off. Walk replays and answers wait for its end. The
   pipeline model (`make model`) still has the earlier hand-over of the pin
   to the next request and does not model the drain. No layout trial has
   timed the drain's logic.
