@@ -143,12 +143,10 @@ module mie_frontend
 
   assign replay_held = slot_grant && (slot_hold.kind == KIND_REPLAY);
 
-  // The replay that a drain takes in its first cycle finds a credit left
-  // for the walk's own answer or replay.
   assign drain_take = running
                    && drain_request
                    && !book_request
-                   && (drain_active ? credit_room : answer_room)
+                   && credit_room
                    && !grant_next;
 
   assign grant_next = running

@@ -297,9 +297,7 @@ module mie_path_table
 
   // Entries of the drained leaf, and the next one in order. The entry
   // taken in the cycle before is still valid until its retire is
-  // registered, so it is left out of the order masks. In the cycle in
-  // which the drain starts, the next one is the entry that waits on the
-  // freed entry alone, which no other walk or drain frees then.
+  // registered, so it is left out of the order masks.
   logic [15:0] member;
   logic [15:0] taken;
   logic [15:0] next_hot;
@@ -307,17 +305,14 @@ module mie_path_table
   logic        next_valid;
   logic        next_write;
   logic        stop;
-  logic        early;
 
   assign taken = drain_retire ? (16'd1 << drain_last) : 16'd0;
-  assign early = retire_valid && retire_chain && !drain_active;
 
   always_comb begin
     next_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       member[i]   = valid[i] && (line[i][29:3] == drain_leaf);
-      next_hot[i] = drain_active ? (member[i] && !taken[i] && ((waits_on[i] & ~taken) == 16'd0))
-                                 : (early && valid[i] && (waits_on[i] == freed_hot));
+      next_hot[i] = drain_active && member[i] && !taken[i] && ((waits_on[i] & ~taken) == 16'd0);
     end
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (next_hot[i]) begin
@@ -333,21 +328,9 @@ module mie_path_table
     end
   end
 
-  // Forced status and pin of the replay, from the retire in the cycle in
-  // which the drain starts
-  logic [1:0] op_force;
-  logic       op_pin;
-  logic [6:0] op_pin_set;
-  logic [1:0] op_pin_way;
-
-  assign op_force   = drain_active ? drain_force : retire_force;
-  assign op_pin     = drain_active ? drain_pin : retire_carry;
-  assign op_pin_set = drain_active ? drain_pin_set : retire_pin_set;
-  assign op_pin_way = drain_active ? drain_pin_way : retire_pin_way;
-
   // A write behind reads answered ELIDED leads its own walk (rule M1).
   assign next_valid    = |next_hot;
-  assign stop          = next_valid && next_write && (op_force == FORCE_ELIDED);
+  assign stop          = next_valid && next_write && (drain_force == FORCE_ELIDED);
   assign drain_request = next_valid && !stop;
 
   // The drain books the next cycle from its start until the cycle in which
@@ -387,11 +370,11 @@ module mie_path_table
     drain_op.id           = id[next_index];
     drain_op.write        = write[next_index];
     drain_op.line         = line[next_index];
-    drain_op.force_status = op_force;
-    drain_op.held         = op_pin;
+    drain_op.force_status = drain_force;
+    drain_op.held         = drain_pin;
     drain_op.tag_access   = 1'b0;
-    drain_op.set          = (op_force == FORCE_NONE) ? line[next_index][9:3] : op_pin_set;
-    drain_op.way          = op_pin_way;
+    drain_op.set          = (drain_force == FORCE_NONE) ? line[next_index][9:3] : drain_pin_set;
+    drain_op.way          = drain_pin_way;
   end
 
   always_ff @(posedge clk) begin
@@ -399,7 +382,6 @@ module mie_path_table
       assert (!(retire_valid && drain_retire));
       assert (!(drain_start && drain_active));
       assert ((next_hot & (next_hot - 16'd1)) == 16'd0);
-      assert (!(early && next_valid) || drain_start);
     end
   end
 
