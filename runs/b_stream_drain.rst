@@ -56,7 +56,9 @@ which gave 149.0 lookups per kcycle on seed 1 and 147.0 to 149.0 on seeds
 1 to 8. Two more trials were run and not taken: a walk answer taken
 beside a lookup result into two queue entries (148.4, 147.7, 148.1 on
 seeds 1 to 3, no gain), and drain replays left out of the requests that
-may park (no change in any count).
+may park (no change in any count). A third, the drain's first replay taken
+in the cycle in which the drain starts (commit 0099376), is described in
+section 3.
 
 3. Bound of a drain within the interface rules
 ==============================================
@@ -71,8 +73,13 @@ are read first, and their walk answers that read through the result port
 in the cycle in which the drain starts, so the drain's k replays and the
 cycle of the slot register, k + 1 cycles, close the front end whatever the
 order of the replays. Taking the first replay in the cycle of the answer
-would save at most that one cycle per drain, 409 cycles of 24,041 on seed
-1, or at most 151.6 lookups per kcycle. The rest of the gap to 156 is the
+saves at most that one cycle per drain, 409 cycles of 24,041 on seed 1, or
+at most 151.6 lookups per kcycle. Commit 0099376 took it and gave 147.9 to
+149.8 lookups and 38.1 to 38.5 nodes per kcycle on seeds 1 to 8, with the
+node rate at 128.64 over 200 pools, but its synthesised netlist failed
+setup by 207.3 ps into the tag lookup's set copy, on a path from the
+walk's forced-status flops through the answer choice and the drain's
+take, so commit 2d020b8 reverted it. The rest of the gap to 156 is the
 walk's own time from a leaf's first request to its answer, about 100
 cycles, of which about 50 are walk slots in flight. 6fea9b1 reached 158.8
 because it accepted requests while the parked ones replayed, which
