@@ -17,7 +17,7 @@ NODE_RATE_BENCH ?=
 NODE_RATE_JOBS  ?= 3
 export NODE_RATE_BENCH NODE_RATE_JOBS
 
-.PHONY: own-checks own-checks-negative node-rate
+.PHONY: own-checks own-checks-negative node-rate stream-rate
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -52,6 +52,11 @@ own-checks:
 # the bench's own runs. It is not part of make test.
 node-rate:
 	bash scripts/node_rate.sh
+
+# The streaming-miss rate over eight seeds. The test misses its rates, so it
+# stands outside the bench's runs and make test, as a listed miss.
+stream-rate:
+	bash scripts/stream_rate.sh
 
 # ----------------------------------------------------------------------------
 # Negative cases

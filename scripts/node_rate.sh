@@ -27,22 +27,8 @@ rm -f "$WORK"/seed_*.log "$FIGURE"
 # Bench build
 # ----------------------------------------------------------------------------
 
-# The bench's main process lands in one generated file of about 25 MB, which
-# takes over 20 minutes at -O1. It is built without optimisation, as the
-# other slow files are, and the design keeps -O1.
 if [ -z "$BENCH" ]; then
-    FILES=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-    MODELS="$(ls tb/models/*.sv) tests/unit/models/ICGx1_ASAP7_75t_R.sv"
-    rm -rf "$WORK/obj"
-    verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-        --top-module mie_tb --prefix Vbench -o bench --Mdir "$WORK/obj" \
-        --output-split-cfuncs 1000 -Itb -Irtl $MODELS $FILES > "$WORK/build.log" 2>&1
-    largest=$(ls -S "$WORK"/obj/Vbench___024root__*.cpp | grep -v Slow | head -1)
-    largest=$(basename "$largest" .cpp)
-    sed -i "/^  $largest \\\\\$/d" "$WORK/obj/Vbench_classes.mk"
-    echo "VM_CLASSES_SLOW += $largest" >> "$WORK/obj/Vbench_classes.mk"
-    make -s -C "$WORK/obj" -f Vbench.mk -j "$JOBS" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$WORK/build.log" 2>&1
+    bash scripts/bench_build.sh "$WORK" "$JOBS"
     BENCH=$WORK/obj/bench
 fi
 echo "bench $BENCH"
