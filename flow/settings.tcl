@@ -89,7 +89,7 @@ set macro_halo       1.0
 set north_pin_span   124.0
 
 # The DRAM pins face the walk and the writeback buffer, not the whole edge.
-set south_pin_span   240.0
+set south_pin_span   120.0
 
 # pin layers and sides
 set pin_layer_hor    M4
@@ -142,7 +142,7 @@ set unit_seeds {
     hash_unit.lane  north  420  661
     pad_port        north  600  661
     writeback       north  160  440
-    dram_if         north  210  450
+    dram_if         north  270  390
 }
 set place_setup_margin    0
 set place_repair_tns      100
