@@ -1157,7 +1157,7 @@ node data path spread to both sides of it, and global route overflowed by
    Hash lanes                   420 to 661 um
    Pad port                     600 to 661 um
    Writeback buffer             160 to 440 um
-   DRAM interface               210 to 450 um
+   DRAM interface               270 to 390 um
    ===========================  ===============
 
 9.2 Pins
@@ -1172,7 +1172,7 @@ span that faces their logic. The table gives the pin sides.
    Ports                                         Edge    Layer  Span
    ============================================  ======  =====  ==========================
    ``fe_``                                       North   M5     124 um at the centre
-   ``dram_``                                     South   M5     240 um at the centre
+   ``dram_``                                     South   M5     120 um at the centre
    ``aes_``                                      East    M4     Band above the row
    ``apb_``, ``core_clk``, ``core_rst_n``,       West    M4     Band above the row
    ``scan_en``, ``scan_in``, ``scan_out``
