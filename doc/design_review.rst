@@ -112,7 +112,7 @@ is given in section 2.
      - Streaming misses take two lookup slots per line, and fills need more tag cycles than 941 lookups leave
      - major
      - Open: parked requests replay through the pipeline, one per booked cycle in a drain. See section 2
-     - test=stream_rate (bound at 156 lookups and 40 nodes per kcycle); listed in signoff/pending
+     - test=stream_rate in make stream-rate (bound at 156 lookups and 40 nodes per kcycle); listed in signoff/pending
    * - S2
      - A node being evicted is read as elided or refetched stale before its writeback
      - critical
@@ -491,11 +491,10 @@ state of each cover.
      - ``signoff run --early`` (sdc)
      - As for R9
    * - S1
-     - ``+test=stream,stream_rate``
-     - Fails. ``+test=stream_rate`` gives 146.1 lookups and 37.7 nodes per
-       kcycle against 156 and 40 on the run's seed, and 147.0 to 149.0
-       lookups on seeds 1 to 8 (commit 399d1d8). ``+test=stream`` passes
-       its checks
+     - ``+test=stream``, and ``+test=stream_rate`` in ``make stream-rate``
+     - Fails. ``+test=stream_rate`` gives 147.0 to 149.0 lookups and 37.8
+       to 38.1 nodes per kcycle on seeds 1 to 8 against 156 and 40 (commit
+       643804b). ``+test=stream`` passes its checks
    * - S2
      - ``+test=evict``, ``mie_messages``
      - Passes

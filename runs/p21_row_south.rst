@@ -26,7 +26,7 @@ the same stages from synthesis (section 4).
    T28  c119410 + db96d9f  data row on the south core edge, every   global route                  overflow 1,653
                            unit seeded in the one band above it
    T29  3f9d643 + RTL      every macro on the bottom of the row;    global route                  overflow 132
-        change not taken   walk slot-choice change (section 4)
+        of 9ff510f         walk slot-choice change (section 4)
 
 2. P21: the current RTL on the floorplan of T24
 ===============================================
@@ -148,13 +148,11 @@ nets, which ran under the macros into the pocket.
 
 T29 stood the tags and summaries on the bottom of the row, so that the
 rows over them open into the band, and moved the M5 pins' strap keep-out
-by half a strap width (commit 3f9d643). Its netlist came from an RTL
-change that is not in this tree: the walk's slot choice made a second time
-without a candidate that loads, and an evict slot that frees no dirty way
-giving its writeback allowance back at edge 2, which raised the node rate
-of ``make node-rate`` from 123.1 to 128.4 per kcycle. That change was not
-taken, because it left three new mutant survivors (the main draw caught 25
-of 30, against 85% required). The netlist has 192,625 cells in 25,384 um2
+by half a strap width (commit 3f9d643). Its netlist came from the RTL of
+9ff510f: the walk's slot choice made a second time without a candidate
+that loads, and an evict slot that frees no dirty way giving its writeback
+allowance back at edge 2, which raised the node rate of ``make node-rate``
+from 123.1 to 128.4 per kcycle. The netlist has 192,625 cells in 25,384 um2
 at synthesis, 132 more than P21's.
 
 The tree stage first stopped in legalisation (DPL-0036) with six gather

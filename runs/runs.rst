@@ -582,7 +582,7 @@ each run that decided something follows the table.
      - 29,316 placed
      - p21_row_south.rst
    * - T29
-     - 3f9d643 floorplan with an RTL change of the walk's slot choice that is not in this tree, 8 threads
+     - 3f9d643 floorplan with the RTL of 9ff510f (walk's slot choice), 8 threads
      - global route, stopped on overflow
      - -24.7 placed; -22.5 after the tree
      - -0.14 placed; -0.24 after the tree

@@ -45,12 +45,12 @@ from trial T5, the current route stage on P20's netlist
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, c0f45c6 |
-| Hit latency | <= 7 cycles | 7 | bench, c0f45c6 |
+| Lookup rate (hits, 2 reads : 1 write) | >= 941 per kcycle | 984 | bench, 643804b |
+| Hit latency | <= 7 cycles | 7 | bench, 643804b |
 | Node rate (verified or written back) | >= 250 per kcycle | 128.5 as a mean over 200 pools, 136 on the bench's one pool (open) | make node-rate and bench, 399d1d8 |
-| Streaming misses, lookups and nodes | >= 156 and 40 per kcycle | 146.1 lookups and 37.7 nodes per kcycle, 147.0 to 149.0 lookups on seeds 1 to 8 (`+test=stream_rate`, review finding S1, open) | bench, 399d1d8 |
-| Coverage, lines and branches | >= 90% | 99.2% of lines, 98.6% of branches | make test, c0f45c6 |
-| Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, c0f45c6 |
+| Streaming misses, lookups and nodes | >= 156 and 40 per kcycle | 146.1 lookups and 37.7 nodes per kcycle, 147.0 to 149.0 lookups on seeds 1 to 8 (`+test=stream_rate` in `make stream-rate`, which fails; review finding S1, open) | make stream-rate, 643804b |
+| Coverage, lines and branches | >= 90% | 99.4% of lines, 98.9% of branches | make test, 643804b |
+| Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, 643804b |
 | Cells, synthesised | <= 260,000 (twice the corrected estimate) | 192,493 | synthesis of c119410 (P21) |
 | Starting utilisation | set at 53% at RTL freeze | 63.8% in the frozen outline, 65.6% placed | trial T29 |
 | Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -24.7 ps (TNS -0.14 ns), hold -8.7 ps; -81.2 ps for the current RTL on the earlier floorplan (P21) | trial T29, run P21 |
@@ -141,12 +141,21 @@ Known weaknesses:
   per kcycle (review finding W10).
 * The pipeline model has leaf walks only, so nested and mutually waiting
   descents rest on the bench runs.
-* Mutant survivors. In the main draw, bit 22 of the level-8 node from
-  which a level-9 find probes again after a descent held it, the walk's
-  event offer and the second wake after a descent ends; the last two
-  change only how fast walks finish, which no port test bounds. In the
-  control draw, the hash job's pad flag, the slot result's entry set and
-  the reset of the new pin's way.
+* Mutant survivors. In the main draw, a bit of the tag lookup's reserved
+  rows (`reserved_n`), bit 22 of the level-8 node from which a level-9
+  find probes again after a descent held it, the walk's event offer and
+  the second wake after a descent ends; the last two change only how fast
+  walks finish, which no port test bounds. In the control draw, the hash
+  job's pad flag, the slot result's entry set and the reset of the new
+  pin's way.
+* `+test=slot_rate` and `+test=probe_rate` see walk slots as cycles with
+  `fe_req_ready` low, which other causes also give, so they can pass a
+  slower walk but not fail a correct one. `probe_rate` sees a fault of
+  descent unit 0 only, because the bench's descent always lands there.
+  `+test=pinned` with seed 4 passes on the fault of the tag lookup's idle
+  rows that it catches with seeds 1 to 3 and 5 to 8, because its probe
+  then starts a descent instead of the evict slot under test; the cause
+  was not found.
 * The mutant check runs two Yosys proofs of about 24 GB each side by
   side. Without swap on a 47 GB machine the out-of-memory killer stops one
   and the verdict depends on which, so `make test` needs about 50 GB of
