@@ -592,6 +592,28 @@ each run that decided something follows the table.
      - not measured
      - 29,248 placed (192,625 cells synthesised, utilisation 65.6% placed)
      - p21_row_south.rst
+   * - T30
+     - 9ff510f RTL with the dram_ pins over 120 um at the centre (5c70481), 8 threads
+     - global route, stopped on overflow; repair at global route stopped
+     - -80.7 placed; -25.3 after the tree; -299.3 at global route
+     - -0.09 placed; -0.32 after the tree; -71.8 at global route
+     - -9.3 placed; +10.7 SS and +10.0 FF after the tree; -26.2 FF at global route
+     - 14,488 gcells (placement estimate); 16 at global route (M4 12)
+     - not run
+     - not measured
+     - 29,277 placed
+     - t30_dram_span.rst
+   * - T31
+     - d5dd2bb (RTL of 399d1d8 on T30's floorplan), 8 threads
+     - repair at global route; detailed routing stopped at its start
+     - -10.7 placed; -95.9 after the tree; -424.1 at global route; -93.3 after its repair
+     - -0.01 placed; -1.98 after the tree; -46.4 at global route; -0.46 after its repair
+     - -9.3 placed; +16.0 SS and +9.5 FF after the tree; -45.2 SS and -71.5 FF at global route; +19.9 SS and +1.4 FF after its repair
+     - 14,025 gcells (placement estimate); 0 at global route
+     - not run
+     - not measured
+     - 29,292 placed (192,549 cells synthesised)
+     - t30_dram_span.rst
 
 2. Bench records
 ================

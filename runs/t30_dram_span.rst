@@ -21,7 +21,8 @@ floorplan of T30.
    run  commit             change                                     stage reached
    T30  9ff510f RTL,       dram_ pins over 120 um at the centre,      global route; stopped in
         5c70481 floorplan  DRAM interface seeded over the same span   repair at global route
-   T31  d5dd2bb            RTL of 399d1d8 on T30's floorplan          see section 3
+   T31  d5dd2bb            RTL of 399d1d8 on T30's floorplan          repair at global route;
+                                                                      detailed route stopped
 
 2. T30: the dram_ pins at the centre
 ====================================
@@ -95,9 +96,70 @@ no repaired figure exists for T30.
 3. T31: the current RTL on T30's floorplan
 ==========================================
 
-To be filled in by the run.
+T31 synthesised the RTL of 399d1d8 (192,549 cells in 25,342 um2, 56 fewer
+than T29's netlist) and ran every stage on T30's floorplan.
+
+.. code-block:: text
+
+   figure                               T30                   T31
+   placed setup WNS / TNS               -80.7 ps / -0.09 ns   -10.7 ps / -0.01 ns
+   placed hold WNS                      -9.3 ps               -9.3 ps
+   placer's weighted congestion         1.136                 1.098
+   overflow estimate (gcells)           14,488                14,025
+   after the tree, setup WNS / TNS SS   -25.3 ps / -0.32 ns   -95.9 ps / -1.98 ns
+   after the tree, hold SS / FF         +10.7 / +10.0 ps      +16.0 / +9.5 ps
+   core_clk at the registers, SS        515 to 580 ps         513 to 596 ps
+   global-route overflow (gcells)       16                    0
+
+The placed WNS is again ``walk.answer_yield``, one endpoint. After the
+tree the eight worst endpoints, -43 to -96 ps, are the enables of the
+eight groups into which the tree stage split one clock gate of the
+writeback buffer (``writeback.cell34104``); the next endpoint reads
+-35 ps. Global route ended without overflow, the first global route of
+the walk pipeline to do so:
+
+.. code-block:: text
+
+   layer  adjustment     resource       demand    usage   overflow
+   M2           0.25      1471308       976798   66.39%          0
+   M3           0.20      2053730      1185167   57.71%          0
+   M4           0.10      1776788      1086012   61.12%          0
+   M5           0.10      1948411       504214   25.88%          0
+   M6           0.05      1979827       956793   48.33%          0
+   M7           0.05      1878204       150040    7.99%          0
+   total                                                         0
+
+   Slack at global route, before repair, in ps.
+   corner   check           WNS            TNS
+   slow     setup        -424.1       -46444.2
+   slow     hold          -45.2         -612.3
+   fast     setup         -78.3         -142.0
+   fast     hold          -71.5        -2391.5
+
+The global route of T30 read -299.3 ps at the same point. The route
+stage's two rounds of repair at global route took 63 minutes and added
+2,756 cells, and global route stayed without overflow:
+
+.. code-block:: text
+
+   Slack at global route, in ps (SS setup, SS hold, FF hold).
+   before repair                                   -424.1   -45.2   -71.5
+   round 1, after slew and capacitance repair      -345.8   -43.2   -68.6
+   round 1, after setup and hold repair             -84.6   +20.9    +2.9
+   round 2, after slew and capacitance repair       -86.6   -14.2   -24.8
+   round 2, after setup and hold repair             -93.3   +19.9    +1.4
+
+Setup TNS after the second round was -0.46 ns. Setup repair itself ended
+at -65.3 ps on the write enable of summary macro 1
+(``tag_lookup.summary1.macro/we_in``); the hold repair and the incremental
+route after it lost another 28 ps. Detailed routing was stopped in its pin
+access, because setup was not near met.
+
+.. image:: images/t31_place.png
+   :alt: Placed layout of trial T31, the current RTL on T30's floorplan
 
 4. Not run
 ==========
 
-No detailed route, ECO, final stage or sign-off ran on T30 or T31.
+No detailed route, ECO, final stage or sign-off ran on T30 or T31. The
+paths of T31 after its repair were not read beyond the worst endpoint.

@@ -10,14 +10,14 @@ block is hardened once in ASAP7 and placed once per channel. This repository
 holds its RTL, testbench, protocol models, constraints and Yosys/OpenROAD
 flow.
 
-![Placed layout of the walk pipeline with the row on the south edge, trial T29](runs/images/t29_place.png)
+![Placed layout of the current RTL, trial T31](runs/images/t31_place.png)
 
-The block is not signed off. No routed layout of the current RTL exists.
-With the macro row 27 um above the south edge, global route of the current
-RTL overflowed by 5,730 gcells (run P21). The row now stands on the south
-edge of the core with every unit in the band above it, and global route of
-the walk pipeline left 132 gcells (trial T29, runs/p21_row_south.rst), so
-the flow still stops before detailed routing. The only routed and signed-off layout is that of
+The block is not signed off. No detailed route of the current RTL has
+finished. The macro row stands on the south edge of the core with every
+unit in the band above it and the `dram_` pins at the centre of the
+south edge, and global route of the current RTL ends without overflow
+(trial T31, runs/t30_dram_span.rst), at -93.3 ps setup after its
+repair at global route. The only routed and signed-off layout is that of
 the frozen RTL of commit 178d106 with one later change (run P20, commit
 fd93f4b), which ended in SIGNOFF FAIL (runs/p20_make.rst).
 
@@ -33,11 +33,10 @@ set from 53%).
 
 The table gives each target of the specification against the latest
 measured figure and the run and commit that gave it. Bench figures are
-from `make test` on commit c0f45c6, the current RTL. Layout figures of the
-walk pipeline come from trial T29 (the floorplan of 3f9d643,
-runs/p21_row_south.rst), whose netlist carried a change of the walk's slot
-choice and writeback allowance that is not in this tree, and from run P21
-(the current RTL on the earlier floorplan).
+from `make test` on commit 643804b, whose RTL and bench are the current
+ones. Layout figures of the current RTL come from trial T31 (commit
+d5dd2bb, runs/t30_dram_span.rst), and of earlier floorplans from trials
+T29 and T30 and run P21.
 Routed and signed-off figures come only from run P20 (`make signoff
 THREADS=12 RECORD=1` on fd93f4b, the frozen RTL with the queue change) and
 from trial T5, the current route stage on P20's netlist
@@ -51,13 +50,13 @@ from trial T5, the current route stage on P20's netlist
 | Streaming misses, lookups and nodes | >= 156 and 40 per kcycle | 146.1 lookups and 37.7 nodes per kcycle, 147.0 to 149.0 lookups on seeds 1 to 8 (`+test=stream_rate` in `make stream-rate`, which fails; review finding S1, open) | make stream-rate, 643804b |
 | Coverage, lines and branches | >= 90% | 99.4% of lines, 98.9% of branches | make test, 643804b |
 | Mutants | at least 85% of 30, and 70% of 20 in control logic | 27 of 30 (90%, one more proved equivalent and one set aside) and 17 of 20 (85%, two more proved equivalent) | make test, 643804b |
-| Cells, synthesised | <= 260,000 (twice the corrected estimate) | 192,493 | synthesis of c119410 (P21) |
-| Starting utilisation | set at 53% at RTL freeze | 63.8% in the frozen outline, 65.6% placed | trial T29 |
-| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -24.7 ps (TNS -0.14 ns), hold -8.7 ps; -81.2 ps for the current RTL on the earlier floorplan (P21) | trial T29, run P21 |
-| Setup and hold after the clock tree, SS (hold also FF) | | -22.5 ps setup, +12.7 and +10.0 ps hold | trial T29 |
-| core_clk spread at the registers, SS | | 91.2 ps (506.6 to 597.8 ps, 8 threads) | trial T29 |
-| Global-route overflow | none before detailed routing | 132 with the row on the south edge (T29, M6 75); 1,653 with the small macros at the top of the row (T28); 5,730 for the current RTL on the earlier floorplan (P21) | trials T28 and T29, run P21 |
-| SLVT share | <= 28% of instances | 1.3% after the tree | trial T29 |
+| Cells, synthesised | <= 260,000 (twice the corrected estimate) | 192,549 | synthesis of d5dd2bb (T31) |
+| Starting utilisation | set at 53% at RTL freeze | 63.8% in the frozen outline | trial T31 |
+| Placed WNS, SS, func, ideal clocks | >= -59 ps (5% of 1,176 ps) | -10.7 ps (one endpoint), hold -9.3 ps | trial T31 |
+| Setup and hold after the clock tree, SS (hold also FF) | | -95.9 ps setup (TNS -1.98 ns, eight split clock-gate enables of the writeback buffer), +16.0 and +9.5 ps hold | trial T31 |
+| core_clk spread at the registers, SS | | 83.6 ps (512.7 to 596.3 ps, 8 threads) | trial T31 |
+| Global-route overflow | none before detailed routing | 0, at -424.1 ps setup before repair (T31); 16 with T29's netlist on the same floorplan (T30); 132 with the 240 um `dram_` span (T29) | trials T29 to T31 |
+| SLVT share | <= 28% of instances | 1.3% after the tree | trial T31 |
 | Detailed routing | no violation | not reached on the current RTL; 0 after 9 passes on P20's netlist (T5) | trial T5 |
 | Signed-off WNS, SS, func | >= 0 | not reached on the current RTL; -206.5 ps setup, hold -26.7 ps at FF (P20, open) | signoff on run P20 |
 | Slew and capacitance | Liberty limits | not reached on the current RTL; 694 slew misses and 1 capacitance miss at SS (P20, open) | signoff on run P20 |
@@ -86,19 +85,19 @@ block's settings (flow/asap7.tcl, flow/cells/) and datasheets of the flow
 
 Open, each listed in signoff/pending:
 
-* Routing of the current RTL. With the macro row 27 um above the south
-  edge, the tag lookup and the node data path stood on both sides of the
-  row and global route overflowed by 5,730 gcells (run P21). The row now
-  stands on the south edge of the core with every unit in the band above
-  it, and every macro on the bottom of the row. Global route of trial T29
-  left 132 gcells, over macro 7 and pin channel 3 and beside macro 9, on
-  ``dram_`` nets that run along the row from the ends of the 240 um pin
-  span to the DRAM interface over the tags (runs/p21_row_south.rst). A
-  narrower ``dram_`` span is the next change to try. No detailed route,
-  ECO or sign-off has run on the walk pipeline. CI's placement of the
-  current RTL on the new floorplan (cc4bd3e) read -104.0 ps setup (TNS
-  -1.79 ns), past the -59 ps allowed at placement, with an overflow
-  estimate of 19,885 gcells; its paths have not been read yet.
+* Routing of the current RTL. With the row on the south edge and the
+  `dram_` pins over 120 um at its centre, global route of the current RTL
+  ends without overflow (trial T31), at -424.1 ps setup and -71.5 ps hold
+  at FF before its repair. The route stage's first round of repair at
+  global route reached -84.6 ps setup (TNS -1.59 ns) and +20.9 ps SS,
+  +2.9 ps FF hold, and its second round -93.3 ps (TNS -0.46 ns) with
+  +19.9 and +1.4 ps hold and no overflow, the worst endpoint being the
+  write enable of summary macro 1. Detailed routing was stopped at its
+  start, because setup was not near met. No ECO or sign-off has run on
+  the walk pipeline. After the tree the worst setup endpoints are the
+  eight split enables of one clock gate of the writeback buffer (-96 ps).
+  CI's placement of 59db98f read -17.4 ps, one endpoint
+  (`walk.answer_yield`, as in T31).
 * Everything measured on a routed layout: signed-off setup and hold, slew
   and capacitance, IR drop on VDD, the path correlation, post-CTS against
   signed-off WNS, and the goals check. No `make signoff` has run on the
@@ -128,8 +127,11 @@ Known weaknesses:
   plus each walk slot granted meanwhile, and longer while the front end
   holds responses off. Walk replays and answers wait for its end. The
   pipeline model (`make model`) still has the earlier hand-over of the pin
-  to the next request and does not model the drain. No layout trial has
-  timed the drain's logic.
+  to the next request and does not model the drain. With walk slots
+  granted during a drain, the grant path into the walk's state reads
+  +108 ps in the synthesised netlist (+236 ps at 0479d67), under the
+  150 ps that the design specification, section 10.2, keeps for wires;
+  only trial T31 has placed it, and its paths were not read one by one.
 * `+test=same_set` (sixteen first-touch writes whose level-4 and level-8
   ancestors share set 0) answers its 16 writes in about 7,700 cycles
   against its bound of 20,000, because the walks then finish one after
