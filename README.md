@@ -25,7 +25,7 @@ Two changes followed the RTL freeze: the response queue's entry load
 enable, for a timing report (doc/spec.rst, section 4.5), and the walk
 pipeline with three hash lanes, because the node rate was under a tenth of
 its target (doc/spec.rst, sections 5 and 10.9). The walk pipeline has
-192,493 cells, against the corrected estimate of about 130,000, and starts
+192,549 cells (T31), against the corrected estimate of about 130,000, and starts
 at 63.8% in the outline frozen at RTL freeze (a die of 661.50 x 132.30 um,
 set from 53%).
 
