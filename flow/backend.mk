@@ -3,52 +3,57 @@
 # Clock tree, routing, ECO and hand-off targets of mie
 # ============================================================================
 
-.PHONY: cts route eco final gds views pin-table
+.PHONY: cts groute route eco final gds views pin-table
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-INPUTS_cts   := flow/cts.tcl flow/repair.tcl flow/scan_common.tcl flow/load.tcl constraints/mie_func.sdc
-INPUTS_route := flow/route.tcl flow/repair.tcl flow/load.tcl constraints/mie_func.sdc
-INPUTS_eco   := flow/eco.tcl flow/repair.tcl flow/load.tcl constraints/mie_func.sdc
-INPUTS_final := flow/final.tcl flow/load.tcl constraints/mie_func.sdc constraints/mie_shift.sdc
-INPUTS_gds   := flow/backend.mk
-INPUTS_views := flow/views.tcl constraints/mie_views.sdc constraints/mie_func.sdc
+INPUTS_cts    := flow/cts.tcl flow/repair.tcl flow/scan_common.tcl flow/load.tcl constraints/mie_func.sdc
+INPUTS_groute := flow/groute.tcl flow/repair.tcl flow/load.tcl constraints/mie_func.sdc
+INPUTS_route  := flow/route.tcl flow/load.tcl
+INPUTS_eco    := flow/eco.tcl flow/repair.tcl flow/load.tcl constraints/mie_func.sdc
+INPUTS_final  := flow/final.tcl flow/load.tcl constraints/mie_func.sdc constraints/mie_shift.sdc
+INPUTS_gds    := flow/backend.mk
+INPUTS_views  := flow/views.tcl constraints/mie_views.sdc constraints/mie_func.sdc
 
-SECTIONS_cts   := Placement and routing|Clock tree
-SECTIONS_route := Placement and routing|Clock tree|Routing
-SECTIONS_eco   := Placement and routing|Clock tree|Routing
-SECTIONS_final := Clock tree|Routing|Final
-SECTIONS_gds   := Final
-SECTIONS_views := Floorplan|Final
+SECTIONS_cts    := Placement and routing|Clock tree
+SECTIONS_groute := Placement and routing|Clock tree|Routing
+SECTIONS_route  := Routing
+SECTIONS_eco    := Placement and routing|Clock tree|Routing
+SECTIONS_final  := Clock tree|Routing|Final
+SECTIONS_gds    := Final
+SECTIONS_views  := Floorplan|Final
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
 CTS_DB    := $(FLOW_DIR)/cts/mie_cts.odb
+GROUTE_DB := $(FLOW_DIR)/groute/mie_groute.odb
 ROUTE_DB  := $(FLOW_DIR)/route/mie_route.odb
 ECO_DB    := $(FLOW_DIR)/eco/mie_eco.odb
 FINAL_DB  := $(FLOW_DIR)/final/mie_final.odb
 FINAL_GDS := $(FLOW_DIR)/final/mie_final.gds
 VIEWS_DIR := $(FLOW_DIR)/views
 
-$(foreach stage,cts route eco,$(eval $(call openroad_stage,$(stage))))
+$(foreach stage,cts groute route eco,$(eval $(call openroad_stage,$(stage))))
 
-$(CTS_DB):   $(PLACE_DB)
-$(ROUTE_DB): $(CTS_DB)
-$(ECO_DB):   $(ROUTE_DB)
+$(CTS_DB):    $(PLACE_DB)
+$(GROUTE_DB): $(CTS_DB)
+$(ROUTE_DB):  $(GROUTE_DB)
+$(ECO_DB):    $(ROUTE_DB)
 
 # Each further mode's constraints are written in a session of their own.
 $(FINAL_DB): $(STAMPS)/final.hash $(ECO_DB)
 	$(call run_stage,$(OPENROAD) -no_init -no_splash -exit flow/final.tcl,final)
 	$(call run_stage,SDC_MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/final.tcl,final_shift)
 
-cts:   $(CTS_DB)
-route: $(ROUTE_DB)
-eco:   $(ECO_DB)
-final: $(FINAL_DB)
+cts:    $(CTS_DB)
+groute: $(GROUTE_DB)
+route:  $(ROUTE_DB)
+eco:    $(ECO_DB)
+final:  $(FINAL_DB)
 
 # ----------------------------------------------------------------------------
 # GDS
