@@ -13,8 +13,8 @@ ASAP7 Block Flow: Datasheet
 The flow hardens a flat block in ASAP7 with Yosys and OpenROAD. Each stage
 is one Tcl script under ``flow/`` that reads the checkpoint of the stage
 before it and writes its own: synthesis, scan swap, floorplan, power grid,
-placement with scan stitching, clock tree, routing, ECO and final, then the
-GDS and the hand-off views. GNU make drives the stages and reruns a stage
+placement with scan stitching, clock tree, global route with its repair,
+detailed route, ECO and final, then the GDS and the hand-off views. GNU make drives the stages and reruns a stage
 when the content of its inputs changes, not their dates.
 
 The settings come in two parts. ``flow/asap7.tcl`` holds what belongs to

@@ -178,7 +178,8 @@ through placement with its checks), `make early` (`signoff run --early` on
 the placed database), `make xcheck` (four-state reset check in Icarus),
 `make units` (unit benches), `make model` (Murphi checks, outside CI, about
 7 minutes), `make node-rate` (the workload's node rate over 200 pools) and
-`make stream-rate` (the streaming-miss test over eight seeds, which fails), `make cts`, `make route`, `make gds` and `make views` (the later
+`make stream-rate` (the streaming-miss test over eight seeds, which fails), `make cts`, `make groute` (global route and its repair),
+`make route` (detailed route), `make eco`, `make gds` and `make views` (the later
 stages and hand-off views), and `make signoff` (everything to GDS, the whole
 sign-off and the project's own checks, outside CI; `THREADS` sets the jobs
 of sign-off and of the scan shift check, every flow stage runs on the eight
