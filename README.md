@@ -13,7 +13,9 @@ flow.
 ![Placed layout of the current RTL, trial T31](runs/images/t31_place.png)
 
 The block is not signed off. No detailed route of the current RTL has
-finished. The macro row stands on the south edge of the core with every
+finished: trial T32, the detailed route of T31's repaired global route,
+was at its 24th pass with 57 violations when this README was written
+(runs/t32_detail_route.rst). The macro row stands on the south edge of the core with every
 unit in the band above it and the `dram_` pins at the centre of the
 south edge, and global route of the current RTL ends without overflow
 (trial T31, runs/t30_dram_span.rst), at -93.3 ps setup after its
@@ -35,8 +37,9 @@ The table gives each target of the specification against the latest
 measured figure and the run and commit that gave it. Bench figures are
 from `make test` on commit 643804b, whose RTL and bench are the current
 ones. Layout figures of the current RTL come from trial T31 (commit
-d5dd2bb, runs/t30_dram_span.rst), and of earlier floorplans from trials
-T29 and T30 and run P21.
+d5dd2bb, runs/t30_dram_span.rst) and its detailed route, trial T32
+(commit 849cc4c, runs/t32_detail_route.rst), and of earlier floorplans
+from trials T29 and T30 and run P21.
 Routed and signed-off figures come only from run P20 (`make signoff
 THREADS=12 RECORD=1` on fd93f4b, the frozen RTL with the queue change) and
 from trial T5, the current route stage on P20's netlist
@@ -57,7 +60,7 @@ from trial T5, the current route stage on P20's netlist
 | core_clk spread at the registers, SS | | 83.6 ps (512.7 to 596.3 ps, 8 threads) | trial T31 |
 | Global-route overflow | none before detailed routing | 0, at -424.1 ps setup before repair (T31); 16 with T29's netlist on the same floorplan (T30); 132 with the 240 um `dram_` span (T29) | trials T29 to T31 |
 | SLVT share | <= 28% of instances | 1.3% after the tree | trial T31 |
-| Detailed routing | no violation | not reached on the current RTL; 0 after 9 passes on P20's netlist (T5) | trial T5 |
+| Detailed routing | no violation | 57 after 23 passes on the current RTL, not finished (T32); 0 after 9 passes on P20's netlist (T5) | trials T32 and T5 |
 | Signed-off WNS, SS, func | >= 0 | not reached on the current RTL; -206.5 ps setup, hold -26.7 ps at FF (P20, open) | signoff on run P20 |
 | Slew and capacitance | Liberty limits | not reached on the current RTL; 694 slew misses and 1 capacitance miss at SS (P20, open) | signoff on run P20 |
 | Static IR drop | 3% per rail | not reached on the current RTL; 3.07% on VDD (P20, open); 2.03% on P20's database with the current M7 pitch (probe) | signoff on run P20 |
@@ -92,12 +95,13 @@ Open, each listed in signoff/pending:
   global route reached -84.6 ps setup (TNS -1.59 ns) and +20.9 ps SS,
   +2.9 ps FF hold, and its second round -93.3 ps (TNS -0.46 ns) with
   +19.9 and +1.4 ps hold and no overflow, the worst endpoint being the
-  write enable of summary macro 1. Detailed routing was stopped at its
-  start, because setup was not near met. No ECO or sign-off has run on
-  the walk pipeline. After the tree the worst setup endpoints are the
+  write enable of summary macro 1. Its detailed route (trial T32) left
+  162,947 violations after the first pass and 57 after the 23rd, four
+  hours in, and the last two passes removed none; it had not finished
+  when this README was written, and the place of those violations is not
+  known. No ECO or sign-off has run on the walk pipeline. After the tree the worst setup endpoints are the
   eight split enables of one clock gate of the writeback buffer (-96 ps).
-  CI's placement of 59db98f read -17.4 ps, one endpoint
-  (`walk.answer_yield`, as in T31).
+  CI's placement of 63fe3aa read +0.6 ps setup and -9.5 ps hold.
 * Everything measured on a routed layout: signed-off setup and hold, slew
   and capacitance, IR drop on VDD, the path correlation, post-CTS against
   signed-off WNS, and the goals check. No `make signoff` has run on the
@@ -158,6 +162,13 @@ Known weaknesses:
   rows that it catches with seeds 1 to 3 and 5 to 8, because its probe
   then starts a descent instead of the evict slot under test; the cause
   was not found.
+* Placement of one RTL with one flow read -10.7 ps (T31), -17.4 ps (CI
+  of 59db98f) and +0.6 ps (CI of 63fe3aa) at eight threads. The
+  synthesised netlists of T31 and of the second CI have the same cell
+  count and area but name their cells and wires in another order, and
+  the runs differ in their build folder, which the cell library's paths
+  follow; the cause of the order was not traced, so synthesis does not
+  yet repeat exactly from one build folder to another.
 * The mutant check runs two Yosys proofs of about 24 GB each side by
   side. Without swap on a 47 GB machine the out-of-memory killer stops one
   and the verdict depends on which, so `make test` needs about 50 GB of
@@ -191,7 +202,7 @@ project builds), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
 KLayout, and rumur for the models. The ASAP7 platform is read in place from
 $FLOW_HOME/platforms/asap7. The Debian package rumur is used as named.
 `make test` needs about 50 GB of memory and swap together for the mutant
-check's two proofs, and detailed routing about 26 GB at eight threads.
+check's two proofs, and detailed routing about 31 GB at eight threads (T32).
 
 ## Layout of the repository
 
