@@ -101,7 +101,32 @@ still held violations.
 Peak memory was 31.0 GB. At pass 23, four hours after the start, 57
 violations were left and the last two passes removed none.
 
-4. Not run or not checked
+4. Cell density after repair
+============================
+
+The violations of the later passes were not located (section 5). A count
+of standard-cell area and pins in bins of 10 by 10 um on the ``groute``
+checkpoint finds the densest cells in the strip just above the macro row,
+whose top edge is at y = 49.0 um:
+
+.. code-block:: text
+
+   bin (um)                   cell area   pins
+   x 140-150, y 50-60            92%       2,506
+   x 510-520, y 50-60            89%       2,051
+   x 520-530, y 50-60            87%       2,332
+   x 220-230, y 50-60            86%       2,110
+   x 430-440, y 50-60            80%       2,223
+   bins over 80%                 4 of 673
+   most pins in a bin            2,807 (x 120-130, y 120-130, 58%)
+
+Below that strip only M5 to M7 cross the macros, so pin access there
+competes with every net that drops into the row. A density cap along the
+row's top edge is the change to judge at global route and in the first
+passes of the next detailed route, once the DRC report shows whether the
+violations lie there.
+
+5. Not run or not checked
 =========================
 
 The detailed route was still in its 24th pass when this record was
