@@ -165,10 +165,12 @@ Known weaknesses:
 * Placement of one RTL with one flow read -10.7 ps (T31), -17.4 ps (CI
   of 59db98f) and +0.6 ps (CI of 63fe3aa) at eight threads. The
   synthesised netlists of T31 and of the second CI have the same cell
-  count and area but name their cells and wires in another order, and
-  the runs differ in their build folder, which the cell library's paths
-  follow; the cause of the order was not traced, so synthesis does not
-  yet repeat exactly from one build folder to another.
+  count and area but number their cells and wires in another order.
+  Synthesis does not repeat exactly even in one build folder: two runs
+  of `make synth` in one folder, two with address randomisation off
+  (setarch -R) and two with read_slang on one thread each gave two
+  netlists with the same cells and the same log, numbered apart. The
+  cause was not found, so placement can repeat only from one netlist.
 * The mutant check runs two Yosys proofs of about 24 GB each side by
   side. Without swap on a 47 GB machine the out-of-memory killer stops one
   and the verdict depends on which, so `make test` needs about 50 GB of
