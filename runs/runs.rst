@@ -616,12 +616,12 @@ each run that decided something follows the table.
      - t30_dram_span.rst
    * - T32
      - 849cc4c (T31 continued from its repaired global route), 8 threads
-     - detailed route, 57 violations at pass 23, still running at the record
+     - detailed route, 2 violations after pass 50, still running at the record
      - -93.3 after repair at global route (13 endpoints)
      - -0.46 after repair at global route
      - +19.9 SS and +1.4 FF after repair at global route
      - 0 at global route
-     - 57 after pass 23 (162,947 after pass 0)
+     - 2 after pass 50 (162,947 after pass 0, 57 after pass 23)
      - not measured
      - as T31
      - t32_detail_route.rst

@@ -99,7 +99,19 @@ still held violations.
    11            790       5.3      23             57      18.6
 
 Peak memory was 31.0 GB. At pass 23, four hours after the start, 57
-violations were left and the last two passes removed none.
+violations were left. The later passes took from a few seconds to 19
+minutes each:
+
+.. code-block:: text
+
+   pass   violations   minutes      pass   violations   minutes
+   24             57       4.3      43              7      18.9
+   28             30       4.0      46              5      11.7
+   35             15       3.3      48              2      13.1
+   39             14       2.7      50              2       0.0
+
+Pass 50 ended five hours and 20 minutes after the start, with two
+violations left.
 
 4. Cell density after repair
 ============================
@@ -129,9 +141,9 @@ violations lie there.
 5. Not run or not checked
 =========================
 
-The detailed route was still in its 24th pass when this record was
+The detailed route was still in its 51st pass when this record was
 written, so no routed database, DRC report, extraction or ECO of T32
-exists, and the place of the 57 violations is not known. The final stage,
+exists, and the place of the last violations is not known. The final stage,
 GDS and sign-off did not run. The detailed route of T31's netlist is the
 next run to finish and read.
 

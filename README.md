@@ -14,7 +14,7 @@ flow.
 
 The block is not signed off. No detailed route of the current RTL has
 finished: trial T32, the detailed route of T31's repaired global route,
-was at its 24th pass with 57 violations when this README was written
+was at its 51st pass with 2 violations when this README was written
 (runs/t32_detail_route.rst). The macro row stands on the south edge of the core with every
 unit in the band above it and the `dram_` pins at the centre of the
 south edge, and global route of the current RTL ends without overflow
@@ -60,7 +60,7 @@ from trial T5, the current route stage on P20's netlist
 | core_clk spread at the registers, SS | | 83.6 ps (512.7 to 596.3 ps, 8 threads) | trial T31 |
 | Global-route overflow | none before detailed routing | 0, at -424.1 ps setup before repair (T31); 16 with T29's netlist on the same floorplan (T30); 132 with the 240 um `dram_` span (T29) | trials T29 to T31 |
 | SLVT share | <= 28% of instances | 1.3% after the tree | trial T31 |
-| Detailed routing | no violation | 57 after 23 passes on the current RTL, not finished (T32); 0 after 9 passes on P20's netlist (T5) | trials T32 and T5 |
+| Detailed routing | no violation | 2 after 50 passes on the current RTL, not finished (T32); 0 after 9 passes on P20's netlist (T5) | trials T32 and T5 |
 | Signed-off WNS, SS, func | >= 0 | not reached on the current RTL; -206.5 ps setup, hold -26.7 ps at FF (P20, open) | signoff on run P20 |
 | Slew and capacitance | Liberty limits | not reached on the current RTL; 694 slew misses and 1 capacitance miss at SS (P20, open) | signoff on run P20 |
 | Static IR drop | 3% per rail | not reached on the current RTL; 3.07% on VDD (P20, open); 2.03% on P20's database with the current M7 pitch (probe) | signoff on run P20 |
@@ -96,10 +96,10 @@ Open, each listed in signoff/pending:
   +2.9 ps FF hold, and its second round -93.3 ps (TNS -0.46 ns) with
   +19.9 and +1.4 ps hold and no overflow, the worst endpoint being the
   write enable of summary macro 1. Its detailed route (trial T32) left
-  162,947 violations after the first pass and 57 after the 23rd, four
-  hours in, and the last two passes removed none; it had not finished
-  when this README was written, and the place of those violations is not
-  known. No ECO or sign-off has run on the walk pipeline. After the tree the worst setup endpoints are the
+  162,947 violations after the first pass, 57 after the 23rd, four
+  hours in, and 2 after the 50th, five hours and 20 minutes in; it had
+  not finished when this README was written, and the place of those
+  violations is not known. No ECO or sign-off has run on the walk pipeline. After the tree the worst setup endpoints are the
   eight split enables of one clock gate of the writeback buffer (-96 ps).
   CI's placement of 63fe3aa read +0.6 ps setup and -9.5 ps hold.
 * Everything measured on a routed layout: signed-off setup and hold, slew
